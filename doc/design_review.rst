@@ -1,0 +1,167 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through it: area
+and pin counts against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards. A second review of the plan added six
+cases (R1 to R6). Every finding below held for the plan, and the specification carries the
+fix.
+
+Tests are runs of the top-level testbench, named by their ``+test=`` value. Flow runs are
+named by the stage and report that show the result. "Planned" marks a test or run that does
+not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 29 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The buffer macro has all pins on one edge, both ports' data pins interleaved bit
+       by bit and both ports' address and clock pins in the middle. Mirroring a column
+       only reverses the bit order, so separate write and read regions along the macros
+       cannot exist.
+     - serious
+     - The central band is shared by both domains across its full width. Bit-slice
+       registers of both ports stand along every pin edge, address and control at each
+       macro's middle, and both clock trees reach every macro's middle and whole edge.
+     - Floorplan check in CI (orientations face the band), planned. Placed partition,
+       slow corner timing report of edges 0 to 1 and 1 to 2, run record, planned.
+   * - DR2
+     - A second 32-bit AXI write to a 64-bit coefficient word overwrites the first half,
+       and a partial-strobe write to a stagger word overwrites the whole word, when the
+       bit masks are tied to ones.
+     - minor
+     - Bit masks driven by byte from ``WSTRB``, and by half from address bit 2 for the
+       coefficient memory.
+     - ``axi`` (half-word and partial-strobe writes read back), planned.
+   * - DR3
+     - With the divider held by the core reset, a core reset early in a ``clk_cfg`` high
+       phase leaves a runt pulse to cfg flops that are not in reset. A joint release frees
+       the cfg domain 3.5 cfg cycles after the pins, and a core reset alone freezes AXI in
+       mid-transfer.
+     - serious
+     - The divider is held only by the cfg reset, synchronized on ``clk_core``, which also
+       releases the cfg domain as a synchronous recovery path. ``clk_cfg`` runs through a
+       core reset.
+     - ``reset_each`` (core reset alone during AXI traffic), planned. Routed top, reset
+       release script for all four domains, planned.
+   * - DR4
+     - A reset announced to the other domain by a synchronized flag is never seen while
+       ``clk_smp`` is stopped, so the writer drops every window. With both clocks running,
+       Gray bits and the flag resolve in different cycles and the reader can start a line
+       on an unwritten slot.
+     - serious
+     - Crossing state is cleared by each domain's own reset and, on the other side, by the
+       crossing-clear handshake of the specification, section Resets.
+     - ``reset_each`` (during a ``clk_smp`` stop and with a partition clock gated),
+       ``reset_sweep`` (every cycle of a crossing transfer, minimum length, random start),
+       ``reset_all``, planned.
+   * - DR5
+     - A partition disabled between two lines and enabled 40 pulses later never rejoins,
+       since its writer drops every window against an old release count, or, if the count
+       jumps forward, reads slots written 40 pulses earlier.
+     - serious
+     - A disabled writer stores nothing and flags nothing. Enabling sends a restart
+       descriptor that clears both sides, and the partition rejoins at the first line
+       whose oldest pulse is that descriptor's window.
+     - ``beam_gate`` (each partition stopped and restarted mid-stream, no stale sample,
+       no overflow while disabled), planned.
+   * - DR6
+     - With ``out_ready`` low long enough, window k + 5 is dropped while line k holds its
+       slot. Line k + 5 then waits for a window that never completes, and the block hangs.
+     - serious
+     - Every window completes, dropped ones with good = 0. A dropped pulse is blind over
+       the line, and a cell with two blind pulses is output as zero and counted.
+     - ``backpressure`` (stall past four windows, then release), ``blind`` (window
+       without a descriptor, two blind pulses), planned.
+   * - DR7
+     - With the FIFO stalled mid-line, an AXI access to a scheduler memory waits for the
+       end of the line, and the whole register bus hangs with it.
+     - serious
+     - The line's stagger entries and coefficient words are copied into registers at line
+       start, so the memories are free during a line. Every access completes within 16
+       ``clk_cfg`` cycles.
+     - ``axi`` (bound asserted on every access, also during a stalled line), planned.
+   * - DR8
+     - Each partition clock gate drives its port 745 to 2,235 um away directly. That stage
+       takes 0.53 to 1.22 ns at slow, so near and far partitions differ by 0.7 to 1.8 ns
+       against the 0.7 ns skew cap.
+     - serious
+     - Each gate drives a ``sg13g2_buf_16`` and a scripted post-gate trunk. The four are
+       matched in length (about 2.3 mm) with the inner two padded. Top trunks have
+       ``buf_16`` repeaters every 1 to 1.5 mm.
+     - Routed top, flat insertion delay and skew script at the slow corner for
+       ``clk_core`` and ``clk_smp``, run record, planned.
+   * - DR9
+     - TopMetal2 is horizontal like the Metal1 rails, so a top grid on TopMetal2 alone
+       reaches neither the strip's cells nor the top SRAMs' Metal4 supply pins.
+     - minor
+     - Vertical straps on Metal4 or TopMetal1 in the strip and Metal5 straps over the
+       three top SRAMs, within the top's 1.0% drop.
+     - Routed top, ``signoff`` grid and IR checks, planned.
+   * - DR10
+     - The interpolated samples leave on the north edge and so go up the top-row channel,
+       which also carries the ``sch_*`` signals down and both clocks. The plan had them
+       going down.
+     - minor
+     - Channel contents corrected. The channel above the central band is sized for about
+       170 signals and both clock trunks.
+     - Placed partition, global-route congestion map, run record, planned.
+   * - R1
+     - Arrival time counted in ``clk_smp`` cycles stops during a transmit gap, so every
+       sample after the gap lands as many cells early as the gap is long, and the tail
+       keeps data eight pulses old. A model with the same count agrees.
+     - serious
+     - A window is one or two segments, each with its own sof and a cell offset in the
+       descriptor. The window completes after its last segment.
+     - ``blind`` (gaps at every position against a segment start), ``smp_stops`` (20
+       random-phase stops), planned.
+   * - R2
+     - The combined reset clears the running domain's side asynchronously, so a count
+       can be captured half-cleared or metastable by registers that are not in reset, and
+       an fmt reset moves the FIFO write pointer inside the SRAM's setup window.
+     - serious
+     - A crossing-clear handshake, in which the running side clears synchronously on a
+       synchronized request, and the crossing stays closed until both sides have cleared.
+     - ``reset_sweep`` (each reset in every cycle of a crossing transfer), ``reset_each``,
+       planned.
+   * - R3
+     - After a core reset alone the scheduler numbers events from 0 while the beamformer's
+       tags go on. Windows are dropped or written with descriptors made for other events,
+       with no overflow.
+     - serious
+     - A ``tx_tag`` input carries the event count mod 8 with ``tx_event``. Descriptors,
+       slots and lines are numbered by it, and the scheduler realigns to it after a reset.
+     - ``sequence`` (core reset realignment), planned.
+   * - R4
+     - A long output stall lets dropped windows advance a narrow completion count until it
+       wraps, overwriting the valid bits of stored pulses. Later lines pair data with the
+       wrong stagger entries for good.
+     - serious
+     - A window that finds its slot busy is dropped without completion and sets a sticky
+       overrun flag. After the current line all enabled partitions restart from one
+       common pulse.
+     - ``overrun``, ``backpressure``, planned.
+   * - R5
+     - When ``tx_first`` comes with the first event of a new sequence, the partitions
+       already hold the descriptor from the old sequence, and the correction cannot cross
+       while ``clk_smp`` is stopped. The window is written at the wrong cells and marked
+       good. After a reset the first window has no descriptor at all.
+     - serious
+     - ``tx_first`` is given with the event before the first event of the sequence. After
+       a core reset the first event is a priming event whose window is not stored.
+     - ``sequence`` (``tx_first`` mid-sequence, priming), planned.
+   * - R6
+     - An fmt reset in mid-line clears the output word count while the core side goes on,
+       so ``out_last`` is misplaced on every later line. A core reset alone does the
+       reverse.
+     - serious
+     - Whenever the FIFO is cleared, the word count is cleared with it and the core side
+       abandons the line in progress. The first word afterwards is cell 0 of a line.
+     - ``reset_each`` (fmt and core reset mid-line), ``reset_sweep``, planned.

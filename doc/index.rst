@@ -1,0 +1,11 @@
+============
+Petoskey-BRR
+============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

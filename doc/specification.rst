@@ -1,0 +1,1013 @@
+==========================
+Petoskey-BRR specification
+==========================
+
+Petoskey-BRR is the blind-range resampler of a staggered-SAR digital beamforming
+receiver, built in IHP SG13G2 for a 105 MHz core clock. It serves four scan-on-receive
+elevation beams of 512 range cells each. For every transmit event it takes each beam's
+receive window from the beamformer, places the complex samples (16-bit I and Q) in range
+cells, keeps the last eight pulses, and interpolates each cell across four consecutive
+pulses with a fractional-delay filter whose coefficient set depends on which pulse, if
+any, was blinded by a transmit gap at that range. The four interpolated beam segments are
+then weighted and joined into one merged line of 2,048 cells, which leaves through an
+output FIFO to the downlink formatter.
+
+The design has two levels. Four identical beam partitions (``brr_beam``, instances
+``u_beam0`` to ``u_beam3``) each hold one beam's pulse buffer and interpolator. The top
+(``brr_top``) holds the scheduler, the merge, the output FIFO, the AXI4-Lite registers
+and the clock and reset logic. The partition is hardened once and placed four times.
+
+The ports, registers and protocols seen from outside are specified in the interface
+specification. This manual covers the design behind them. Where it settles a point that
+the architecture left open, the rule is stated here as the design's own.
+
+
+Partitions and top units
+========================
+
+Partition ``brr_beam``
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``beam_in``
+     - smp
+     - Input register bank at the south pins (37 inputs), and the ``beam_ovf`` output
+       register.
+   * - ``beam_wr``
+     - smp
+     - Descriptor table (8 entries, by tag), segment and cell counting, slot status,
+       overrun detection, write data and address registers at the macro pins.
+   * - ``beam_buf``
+     - smp / core
+     - Four ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` behind one wrapper each (``u_buf0`` to
+       ``u_buf3``). Port A writes on ``clk_smp``, port B reads on ``clk_core``.
+   * - ``beam_rd``
+     - core
+     - Read commands, read data registers beside the macro pins, rotation of the words
+       into tap order, core side of the slot status and releases.
+   * - ``beam_interp``
+     - core
+     - ``TAPS``-tap interpolator with 2 x ``TAPS`` 16 x 16 multipliers, rounding and
+       saturation to 16-bit I and Q, output register.
+   * - ``beam_xclr``
+     - smp / core
+     - Crossing-clear handshake between the partition's two domains.
+
+Every partition port except clocks, resets and scan control is registered inside the
+partition at its edge. The beam bus enters on the south edge. Every other port is on the
+north edge.
+
+Top ``brr_top``
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``brr_clkrst``
+     - core
+     - ``clk_cfg`` divider with its test mux, four partition clock gates, one reset
+       synchronizer per domain, ``cfg_phase``.
+   * - ``brr_regs``
+     - cfg
+     - AXI4-Lite slave, register file, access windows onto the two scheduler memories.
+   * - ``brr_sched``
+     - core
+     - Transmit events and tags, stagger sequence memory (``u_stagger``), coefficient
+       memory (``u_coef``), descriptors one event ahead, line start, line registers,
+       read commands, blind-set selection, coefficient broadcast, releases, FIFO credit,
+       partition enables and status counters.
+   * - ``brr_merge``
+     - core
+     - Weights and joins the beam segments, rounds and saturates, writes the FIFO.
+   * - ``brr_ofifo``
+     - core / fmt
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (``u_ram``), Gray pointers, fmt word count
+       for ``out_last``, skid register to ``out_*``, core side of the crossing clear.
+
+
+Data flow
+=========
+
+The merged line has cells m = 0 to 2047. Beam b covers m = start_b to start_b + 511, where
+start_b is register ``SEG_START<b>`` (0 to 1536). Its beam-local range cell is
+c = m - start_b (0 to 511).
+
+Transmit events and tags
+------------------------
+
+Each transmit event t arrives as a one-cycle ``tx_event`` on ``clk_core`` with
+``tx_tag`` = t mod 8. The scheduler numbers descriptors, slots and lines by that tag and
+takes the tag of the first event after a core reset as given. Tags of consecutive events
+must be consecutive. The design does not check this.
+
+Each event has a stagger index idx(t) into the stagger sequence of ``SEQ_LAST`` + 1
+entries. The index of the next event is 0 if ``tx_first`` came with event t, and
+otherwise idx(t) + 1, wrapping from ``SEQ_LAST`` to 0. So ``tx_first`` is given with the
+event before the first event of a new sequence. After a core reset the scheduler ignores
+every ``tx_event`` until one arrives with ``tx_first``. That event, the priming event,
+has no index of its own.
+
+Stagger entry
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 10:0
+     - gap_lo
+     - First merged cell m blinded by a transmit gap in this pulse's window.
+   * - 17:11
+     - gap_len
+     - Number of blinded cells, 0 to 127 (0 = no gap).
+   * - 22:18
+     - phase
+     - Fractional-delay index of the line whose newest pulse is this one.
+   * - 31:23
+     - reserved
+     - Stored and read back as written, otherwise ignored.
+
+The blind cells of pulse p are gap_lo <= m < gap_lo + gap_len in merged coordinates. The
+sum is formed with 12 bits, so a gap that runs past cell 2047 is simply cut there.
+
+Descriptors
+-----------
+
+At event t the scheduler reads stagger entry idx(t + 1) and sends every enabled partition
+the descriptor of window t + 1. The descriptor goes out one event ahead because
+``clk_smp`` is stopped during the event itself. A descriptor sent at event t + 1 could not
+cross into the sample domain until the clock restarts, and the window's first sample may
+arrive on the first edge after the restart. Sent at event t, it has a whole pulse
+interval (at least about 21 us, or 1,680 ``clk_smp`` cycles) to cross, against a crossing
+of about six ``clk_core`` and three ``clk_smp`` cycles once the clock runs.
+
+The entry read at event t is also kept in an 8-entry register table by the tag of its
+window, so the lines later take their stagger entries from registers and the stagger
+memory is read only once per event.
+
+For partition b, with g0 = gap_lo - start_b and g1 = gap_lo + gap_len - start_b (signed):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Condition
+     - Segments
+     - Descriptor
+   * - gap_len = 0, or g1 <= 0, or g0 >= 512
+     - one
+     - off0 = 0, end = 511
+   * - g0 <= 0 < g1
+     - one
+     - off0 = g1, end = 511
+   * - 0 < g0 and g1 < 512
+     - two
+     - off0 = 0, off1 = g1, end = 511
+   * - 0 < g0 < 512 <= g1
+     - one
+     - off0 = 0, end = g0 - 1
+
+The rows are tried in order. Fields not named are 0. The descriptor sent to the partition
+is {tag[2:0], off0[8:0], off1[8:0], end[8:0], two, restart}. The restart bit is set on the
+first descriptor sent to a partition after it is enabled, and on the descriptor sent to
+every enabled partition after an overrun (see Lines).
+
+Windows and segments
+--------------------
+
+A receive window is one or two segments, each starting with ``beam<b>_sof``, both carrying
+the window's tag. The ``clk_smp`` stop for a transmit gap falls between them. Within a
+segment, sample n (n counts valid samples from the segment's sof, the sof sample being
+n = 0) goes to cell c = offset + n, where the offset is off0 for the first segment and off1
+for the second. Cycles with ``beam<b>_valid`` low and stopped clocks do not advance n.
+Samples with c > end are not written. A window completes when its last segment (the
+second if two = 1, else the first) writes cell end.
+
+The writer decides each window at its first sof:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Case at the sof
+     - Outcome
+   * - Valid descriptor for the tag, slot free
+     - Window is written and completes with good = 1.
+   * - No valid descriptor for the tag
+     - Dropped at once, completes with good = 0, ``beam_ovf`` pulse.
+   * - Slot of the tag still busy (not released)
+     - Overrun. Dropped without a completion, ``beam_ovf`` pulse, overrun flag set.
+   * - Another window still incomplete
+     - The old window completes as dropped (good = 0) with a ``beam_ovf`` pulse. The new
+       window is then decided as above.
+
+A sof carrying the window's own tag starts its second segment. A further sof with the same
+tag, beyond the descriptor's segment count, is ignored with its samples. Samples that
+arrive with no window in progress are ignored. A partition that is disabled, in reset or
+whose crossing is closed ignores the beam bus completely and raises no ``beam_ovf``.
+
+Buffer placement
+----------------
+
+The pulse with tag t is stored in macro t mod 4 (``u_buf0`` to ``u_buf3``), half t[2], at
+address {t[2], c[8:0]}. The write data is the beam word as received (I in 31:16, Q in
+15:0). Any four consecutive tags fall in four different macros, so the TAPS reads of one
+cell happen in one cycle. The eight tags fill exactly the eight halves of the four macros.
+
+Each slot (one per tag) is free, busy (being written or pending) or released. A completed
+window stays pending until the scheduler releases it. A slot is written only when free,
+and read only while pending, so port A and port B of a macro never address the same word
+in the same cycle. The RTL carries an assertion on this.
+
+Lines
+-----
+
+There is one line per pulse. Line k uses pulses k - TAPS + 1 to k, and tap j (j = 0 oldest)
+is pulse k - TAPS + 1 + j. Line k may start when ``RUN`` = 1, event k has been seen, every
+enabled partition reports slot k pending, and the FIFO credit allows issue. Lines start in
+tag order.
+
+A partition is joined to line k only if it reports all TAPS pulses of the line pending. An
+enabled partition that has slot k pending but not all older ones is treated as disabled
+for line k. Its reads are not issued and the merge ignores its beam. After a core reset,
+or after a restart of all partitions, the first line is the one whose oldest pulse is the
+window of the first descriptor sent afterwards. Earlier lines are skipped and not counted.
+
+The good bit of tap j is the AND of good[pulse j] over the joined partitions. When line k
+has issued its last read, the scheduler releases pulse k - TAPS + 1 in every enabled
+partition, which is a no-op where that slot is not pending. With TAPS = 4, line k holds
+slots k - 3 to k, so windows k + 1 to k + 4 can be written while it runs and window k + 5
+needs line k to have finished. This gives four windows of headroom against a stalled
+output (five with TAPS = 3).
+
+When a partition reports overrun, the scheduler finishes the current line and then, at the
+next ``tx_event``, sends every enabled partition a descriptor with restart = 1. The window
+of that descriptor is the first of the new regime. ``OVERRUN_COUNT`` counts these restarts.
+
+A descriptor with restart = 1 makes the partition clear its crossing state on both sides
+(see Resets) before it stores the descriptor. A window in progress at that time is
+abandoned. Descriptors that reach the partition while its crossing is closed are kept by
+tag and passed to the sample side once it reopens. Releases that arrive then are discarded.
+
+Blind-set selection
+-------------------
+
+The scheduler walks m = 0 to 2047, one cell per issued cycle. Tap j is blind at m if m is
+in pulse j's gap (see Stagger entry) or if the tap's good bit is 0. Then:
+
+* no blind tap: set = 0,
+* only tap j blind: set = j + 1,
+* two or more blind taps: every coefficient is forced to zero and ``ZERO_COUNT`` is
+  incremented once for that cell.
+
+The coefficient word address is {phase[4:0] of the line's newest pulse, set[2:0]}. The
+64-bit word holds tap 0 in bits 15:0, tap 1 in 31:16, tap 2 in 47:32 and tap 3 in 63:48,
+each signed with 1.0 = 16384. With TAPS = 3 only taps 0 to 2 and sets 0 to 3 are used.
+At line start the scheduler copies the line's TAPS + 1 coefficient words and its TAPS
+stagger entries into line registers, so neither memory is read during a line.
+
+For every m the scheduler sends a read command to each joined partition with
+start_b <= m < start_b + 512, carrying cell c = m - start_b, the newest tag of the line
+and the cell's TAPS coefficients. The coefficient set is broadcast once, and the same
+value goes to all four partitions.
+
+Interpolation
+-------------
+
+In partition b, tap j's pulse tag is p = rd_tag - (TAPS - 1) + j (mod 8), read from macro
+p[1:0] at {p[2], c}. With TAPS = 3 the unused macro is not enabled for reads. For I and Q
+separately, with x_j the signed 16-bit sample of tap j at cell c:
+
+.. code-block:: text
+
+   acc = sum over j of coef_j * x_j           (products and sum exact)
+   y   = saturate16((acc + 8192) >>> 14)      (arithmetic shift, round half up,
+                                               saturate to -32768 .. 32767)
+
+With all coefficients zero, y = 0.
+
+Merge
+-----
+
+At cell m, B is the set of joined partitions with start_b <= m < start_b + 512. The weight
+is w = 16384 when B has one member and w_b = ``WEIGHT<b>`` (signed 16 bit) when it has two
+or more. For I and Q separately:
+
+.. code-block:: text
+
+   acc = sum over b in B of w_b * y_b
+   z   = saturate16((acc + 8192) >>> 14)
+
+With B empty, z = 0. With one member, z = y exactly. The output word is {z_I, z_Q}. Every
+cell m = 0 to 2047 is output, in order, and the word of cell 2047 carries ``out_last``.
+The merge takes B from the scheduler's issue mask, delayed to meet the data.
+
+Output FIFO and credit
+----------------------
+
+The FIFO (256 x 32) is written on ``clk_core`` and read on ``clk_fmt`` with 9-bit Gray
+pointers, each crossing through a two-flop synchronizer. The core side counts
+free = 256 - (write pointer - synchronized read pointer). The scheduler issues a cell only
+while free > in_flight + 3, where in_flight counts cells issued and not yet written (at
+most 15, edges -3 to 12) and 3 is the read pointer's lag in ``clk_core`` cycles. A stale
+read pointer only understates the free space, so the FIFO never overflows. The read side
+reads only behind the synchronized write pointer, so both ports never address one word in
+the same cycle.
+
+With ``out_ready`` always high, issue runs at 105 MHz and the drain at 100 MHz. Over the
+2,048 issue cycles of a line (19.50 us) the formatter takes 1,950 words, so at most 98
+words plus 15 in flight are held. This is well under the credit limit of 256 - 15 - 3 =
+238 words, so a line is never throttled in steady operation, and the FIFO never runs
+empty once the line's first word arrives.
+
+
+Pipeline
+========
+
+Edge 0 is the ``clk_core`` edge at which the macros sample the read. The limit is 14
+edges from the read to the FIFO write. The design uses 12 and keeps two spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Stage
+     - Place
+   * - -3
+     - Scheduler command register
+     - top, scheduler
+   * - -2
+     - Top retiming register at the partition
+     - top, above the partition
+   * - -1
+     - Partition input register
+     - partition north band
+   * - 0
+     - Read edge of the macros
+     - partition
+   * - 1
+     - Read data registers beside the macro pins
+     - partition central band
+   * - 2
+     - Rotated words at the interpolator input
+     - partition
+   * - 3, 4
+     - Products (two stages)
+     - partition
+   * - 5
+     - Tap sum
+     - partition
+   * - 6
+     - Round, saturate, partition output register
+     - partition north band
+   * - 7
+     - Top retiming register at the partition
+     - top, above the partition
+   * - 8
+     - Merge input register
+     - top
+   * - 9, 10
+     - Weight products, weighted sum
+     - top
+   * - 11
+     - Round and saturate
+     - top
+   * - 12
+     - FIFO write edge
+     - top
+
+``ip_valid`` and ``ip_data`` leave the partition 7 cycles after the command at its port.
+The coefficients travel with the command and are delayed by three registers inside the
+partition to meet the rotated words at edge 2.
+
+The read data register stands beside the macro pins because the read leaves little of the
+period. At the slow corner the kit's view gives 7.41 to 7.49 ns from ``B_CLK`` to
+``B_DOUT`` over the loads of interest. With the 5% late derate that is about 7.8 ns.
+Of the 9.523 ns period, 0.286 ns goes to setup uncertainty, which leaves about 1.4 ns for
+the wire, the register's setup time and the skew between the macro clock pin and the
+register. No logic fits in that, and the rotation therefore takes the next stage.
+
+Line time
+---------
+
+A merged line is 2,048 words at one word per ``clk_fmt`` cycle, 20.48 us, which is
+20.48 us x 105 MHz = 2,151 ``clk_core`` cycles. The specification's limit is 2,300 cycles
+from the last sample of window k to the acceptance of line k's last word. The planned
+latency around the output time is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ``clk_core`` cycles
+   * - Last sample at the pin to slot pending on the sample side (input register, write
+       register, write edge, status)
+     - about 6
+   * - Completion through the synchronizer, ``st_pend`` register, top retiming register
+     - about 5
+   * - Line start decision and copy of TAPS + 1 coefficient words
+     - about 8
+   * - First command to FIFO write (edges -3 to 12)
+     - 15
+   * - FIFO write to first ``out_valid`` (Gray register, synchronizer, RAM read, skid)
+     - about 6
+   * - 2,048 words at 100 MHz
+     - 2,151
+   * - Total
+     - about 2,191
+
+This leaves about 109 cycles (4.7%) of the limit. The issue side is not the bottleneck,
+since 2,048 issue cycles are fewer than 2,151. A pulse interval shorter than the line time
+makes pending slots accumulate until an overrun, so the beamformer's pulse interval must
+be at least the line time, about 21 us.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 18 26
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Clocks
+   * - ``u_beam<b>/u_buf0..3`` (16)
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 685.49 x 385.37
+     - A ``clk_smp``, B ``clk_core``
+   * - ``u_sched/u_stagger``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - ``clk_core``
+   * - ``u_sched/u_coef``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - ``clk_core``
+   * - ``u_ofifo/u_ram``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - A ``clk_core``, B ``clk_fmt``
+
+The design holds 19 macros. Every macro has ``A_DLY`` and ``B_DLY`` tied to 1 and its BIST
+inputs tied to 0, and its ``MEN`` is high only in a cycle with an access. No memory is
+cleared by a reset.
+
+The pulse buffers and the FIFO write whole words, so their bit masks are tied to ones. The
+scheduler memories take 32-bit AXI writes. The stagger memory's mask is driven by byte
+from ``WSTRB`` (mask bits 8i + 7 to 8i from strobe bit i). The coefficient memory's write
+data is the AXI word on both halves, and its mask enables only the half chosen by address
+bit 2, by byte from ``WSTRB`` within that half. A write of one half then leaves the other
+half intact.
+
+Each memory port is used by one agent at a time. The stagger memory is read once per
+``tx_event`` and otherwise serves AXI. The coefficient memory is read for TAPS + 1
+consecutive cycles at line start and otherwise serves AXI. The scheduler's reads have
+priority, and an AXI access waits for them (see the interface specification, section
+Shared resources).
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 18 52
+
+   * - Clock
+     - Frequency
+     - Period (ns)
+     - Source and reach
+   * - ``clk_core``
+     - 105 MHz
+     - 9.523
+     - Top input, west. Scheduler, merge, FIFO write side, each partition's read side
+       through its clock gate.
+   * - ``clk_cfg``
+     - 52.5 MHz
+     - 19.047
+     - ``clk_core`` divided by two in ``brr_clkrst``. Register file only. Never leaves
+       the block.
+   * - ``clk_smp``
+     - 80 MHz
+     - 12.5
+     - Top input, west, asynchronous. Beam inputs and each partition's write side.
+       Stopped by the beamformer at any phase for each transmit event.
+   * - ``clk_fmt``
+     - 100 MHz
+     - 10.0
+     - Top input, west, asynchronous. FIFO read side and ``out_*``.
+   * - all, shift mode
+     - 20 MHz
+     - 50.0
+     - Scan shift, every clock.
+
+``clk_cfg`` comes from a ``clk_core`` flop that toggles, a clock gate cell after it on
+which the generated clock is defined, and the test mux. In ``test_mode`` the mux selects
+``clk_core``. The divider flop is held only by the cfg reset, so ``clk_cfg`` keeps running
+through a core reset. ``cfg_phase`` is a ``clk_core`` register that is high in the
+``clk_core`` cycle that ends on a rising edge of ``clk_cfg``, and low while the divider is
+held.
+
+The crossings between asynchronous domains are the slot status, releases and
+descriptors of each partition (smp and core), the FIFO pointers (core and fmt), the
+crossing-clear handshakes, ``sch_enable`` into the sample side and the reset
+synchronizers. Each carries a two-flop synchronizer (``brr_sync2``) on flags that change
+once per transfer, or Gray code on the FIFO pointers. Data words that cross with a flag
+are held stable from before the flag changes until it is acknowledged. Every such path is
+bounded by a maximum delay of one period of the faster of its two clocks, ignoring clock
+latency, and has no hold check. ``clk_cfg`` is synchronous to ``clk_core`` and its paths
+are timed normally.
+
+
+Clock tree plan
+===============
+
+The caps are 5.1 ns insertion delay and 0.7 ns skew for ``clk_core`` and ``clk_smp`` at
+the slow corner, counted flat over every register and macro clock pin of the clock in all
+four partitions. Both trees are designed, not left to the tree builder alone.
+
+``clk_core``, ``clk_smp`` and ``clk_fmt`` enter on the west edge and run in trunks along
+the top's strip, on Metal5 (horizontal) and TopMetal1 (vertical), with ``sg13g2_buf_16``
+repeaters every 1 to 1.5 mm. The four partition clock gates (``sg13g2_slgcp_1`` behind
+``brr_clkgate``, test enable from ``test_mode``) stand at the trunk's split point near the
+strip's centre (x of about 2,985 um). Each gate drives one ``sg13g2_buf_16`` and then its
+own post-gate trunk to one partition's ``clk_core`` port. The partition ports lie 745 um
+(inner) and 2,235 um (outer) from the split in x. The four post-gate trunks are placed by
+script and matched in length to the outer ones, about 2.3 mm, with the inner two padded,
+and the tree builder is given them as fixed nets. ``clk_smp`` is split and matched to the
+four partitions the same way, with a buffer in place of the gate. ``clk_fmt`` reaches only
+the FIFO read side and the ``out_*`` registers at the north edge.
+
+Inside a partition both trees start at the north-edge port, come down the central channel
+and reach every macro's middle (the clock pins of both ports) and the bit-slice registers
+along the whole pin edge. Macro clock pins are balanced with the registers. The macros'
+input hold times (about 1.0 ns at slow and 0.4 ns at fast) are met with delay cells on the
+launching side, not by skewing the macro clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Insertion delay, slow corner
+     - Planned (ns)
+     - Cap (ns)
+   * - Top trunk, about 5.5 mm at 0.2 ns/mm
+     - 1.1
+     -
+   * - Partition clock gate and ``buf_16``
+     - 0.3
+     -
+   * - Partition tree, port to register and macro pins
+     - 2.0
+     -
+   * - Total
+     - 3.4
+     - 5.1
+
+The 1.7 ns left covers the 5% late derate (0.17 ns on 3.4 ns) and the repeaters the
+trunk may need beyond the plan. Because all four partitions are the same hardened block,
+their inner trees are identical, and skew across partitions comes from the post-gate
+trunks. The skew budget of 0.7 ns is planned as 0.4 ns inside a partition (registers and
+macro pins), 0.1 ns of mismatch between the matched trunks, and 0.2 ns held in reserve.
+Without the matched trunks, a gate driving its port directly gives 0.53 to 1.22 ns for
+that stage at slow, a spread of 0.7 ns on its own.
+
+
+Resets
+======
+
+Each domain has one active-low reset pin (``rst_core_n``, ``rst_cfg_n``, ``rst_smp_n``,
+``rst_fmt_n``). A reset asserts asynchronously and is released by one two-flop
+synchronizer per domain in ``brr_clkrst``. The synchronizer for cfg runs on
+``clk_core`` and also holds the divider. Each synchronizer output is buffered as a reset
+tree through the hierarchy, so every flop of a domain leaves reset on the same edge, and
+recovery and removal are timed flat at both corners. The partitions receive
+``rst_core_n`` and ``rst_smp_n`` already synchronized.
+
+The release takes at most three of the domain's own cycles from the pin. The pin can rise
+at any phase, so the first stage captures it within one cycle and the second stage one
+cycle later. The third cycle covers a first stage that goes metastable and resolves late.
+For cfg the two stages run on ``clk_core``, so the cfg flops leave reset at most three
+``clk_core`` cycles (1.5 ``clk_cfg`` cycles) after the pin. The divider is released on the
+same edge and gives the first ``clk_cfg`` rising edge one ``clk_core`` cycle later. The
+release of the cfg flops is a synchronous recovery path from ``clk_core`` to ``clk_cfg``
+with a whole ``clk_core`` period.
+
+A reset needs no other domain's clock to assert, and a reset applied while its own clock
+is stopped takes effect at once and is released two own cycles after the clock restarts.
+
+Crossing-clear handshake
+------------------------
+
+State on both sides of a crossing is never cleared asynchronously by the foreign reset.
+Each crossing has a four-phase handshake with a two-flop synchronizer in each direction:
+
+#. A domain's own reset clears its own side asynchronously and sets its clear request,
+   also asynchronously. The request stays set after the reset is released.
+#. The other domain, still running, sees the synchronized request, clears its own side
+   synchronously and raises its acknowledge.
+#. The requesting side sees the acknowledge and drops its request. The other side sees the
+   request drop and drops its acknowledge.
+#. The crossing reopens when both sides have cleared and each sees the other's signal low.
+   No transfer is started across the crossing while it is closed.
+
+A restart descriptor starts the same handshake from the partition's core side. A stopped
+clock only delays the handshake, and nothing is lost or duplicated once it reopens.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Crossing
+     - State
+     - Cleared means
+   * - Partition smp and core (per partition)
+     - Descriptor table, slot status (busy, done, good), release toggles, overrun flag
+     - All slots empty, no descriptor valid, a window in progress abandoned (its remaining
+       samples ignored, no completion).
+   * - Top core and fmt
+     - FIFO pointers (both sides), fmt word count, skid register
+     - FIFO empty, word count 0, ``out_valid`` low.
+
+Reset of one domain alone
+-------------------------
+
+``rst_smp_n`` clears every partition's writer, descriptor table and slot status, and the
+core side through the handshake. A partition whose crossing clears during a line leaves
+that line. Its reads are no longer issued and the merge treats its beam as not joined for
+the rest of the line, which keeps its 2,048 words and its ``out_last``. Lines go on in
+sequence, and a partition joins a line again once all its TAPS pulses have completed after
+the clear. The window of the event in progress has lost its descriptor and is dropped.
+
+``rst_core_n`` resets the scheduler, the merge, every partition's core side, the FIFO write
+side and the partition clock-gate state. The FIFO and the fmt word count are cleared
+through the handshake, and ``out_valid`` stays low until the FIFO has data again. The
+first word written afterwards is cell 0 of a new line. The first ``tx_event`` after the
+reset must carry ``tx_first`` (the priming event). The status counters live in the
+scheduler and are cleared by this reset only.
+
+``rst_fmt_n`` clears the FIFO, the fmt word count and the skid register. The core side
+abandons the line in progress. No more of its words are written, cells in flight are
+discarded, its oldest pulse is released as if the line had finished, and the next line
+starts normally once the crossing reopens. The first word written afterwards is therefore
+cell 0 of a line, and ``out_last`` always marks cell 2047.
+
+``rst_cfg_n`` returns ``brr_regs`` to its reset values (``RUN`` = 0, every partition
+disabled). The scheduler finishes the line in progress with the settings it latched at line
+start and then applies the disabled state between lines. AXI accepts nothing while cfg is
+in reset.
+
+Minimum length
+--------------
+
+The minimum pulse on each reset pin is four cycles of its own clock while that clock runs,
+and for cfg four ``clk_cfg`` cycles (the slower of ``clk_cfg`` and ``clk_core``). Assertion
+clears every flop of the domain and sets the clear request at once, so nothing after the
+assertion needs the pin to stay low. The pulse must outlast the reset tree's insertion
+delay and the flops' minimum reset pulse width by a safe margin, and four cycles cover the
+two synchronizer stages twice over. The interface specification lists each length in
+nanoseconds.
+
+
+Clock stops and restarts
+========================
+
+``clk_smp`` is stopped by the beamformer at any phase for each transmit event, and for as
+long as it likes. The block never gates ``clk_smp``. Nothing in the sample domain depends
+on elapsed time. The cell count advances only on valid samples, so a stop inside a window
+moves nothing, and a stop during a gap falls between two segments. Every crossing out of
+the sample domain is a held flag or Gray pointer, so while the clock is stopped the core
+side sees stable values and simply waits. Crossings into the sample domain (descriptors,
+releases, enable, clear requests) are held until the sample side has taken them, so a
+restart finds them in place and nothing is lost or taken twice. The macros' port A sees a
+clean stopped clock, and the write register holds its word until the next edge.
+
+Partition clock gating
+----------------------
+
+The top stops an idle partition's ``clk_core`` under register control. ``BEAM_EN[b]`` in
+``CTRL`` is a request. The scheduler applies ``BEAM_EN[b]`` AND ``RUN`` only between
+lines, that is, after a line has issued its last read and before the next line starts, or
+at once when no line is active. Partition clock gates are ``sg13g2_slgcp_1`` cells, whose
+latch holds the enable while the clock is low, so the gated clock has no glitch. The gate
+enable is driven by a ``clk_core`` register in the top, and its path to the gate is timed
+as a clock-gating check.
+
+To disable partition b the scheduler stops issuing reads to it (the next line does not
+join it), drives ``sch_enable[b]`` low, which stops the writer storing or flagging
+anything once it reaches the sample side, and closes the gate 16 ``clk_core`` cycles later,
+after the partition's last command has left its pipeline. ``STATUS[b]`` drops with the
+gate.
+
+To enable partition b the scheduler opens the gate between lines, sets ``STATUS[b]``, and
+at the next ``tx_event`` raises ``sch_enable[b]`` together with the first descriptor to the
+partition, which carries restart = 1. The partition clears its crossing and stores the
+descriptor. It joins the first line whose oldest pulse is that descriptor's window, TAPS
+lines later. Until then the merge treats its beam as disabled.
+
+``RUN`` = 0 stops new lines at once. The line in progress finishes, after which every
+partition is disabled as above. Setting ``RUN`` back to 1 enables the partitions in
+``BEAM_EN``, so the restart protocol above applies to each of them.
+
+
+Floorplan
+=========
+
+Utilization is placed standard-cell area plus macro area over core area, 54% per
+partition. The first cut assumes 0.33 mm2 of cells per partition. The four buffer macros
+take 4 x 685.49 x 385.37 um = 1.057 mm2, so 54% needs a core of
+(0.33 + 1.057) / 0.54 = 2.57 mm2.
+
+The height follows from the bands. From south to north there are a 200 um band, a macro
+row (385.37 um), a 610 um central band, a macro row and a 200 um band, 1,780 um in all.
+The width is then at least 2.57 mm2 / 1.78 mm = 1,443 um, and two macro columns with a
+60 um channel between them and a 14 um margin each side need 1,460 um. The first-cut
+outline is 1,460 x 1,780 um (2.60 mm2), which gives 53.4%. The outline is set again from
+the measured cell area at RTL freeze.
+
+Partition floorplan
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Band (y, um)
+     - Contents
+     - Notes
+   * - 0 to 200
+     - South band
+     - Beam input registers at the south pins, ``beam_ovf`` register.
+   * - 200 to 585
+     - Bottom macro row
+     - ``u_buf0`` MX at x = 14, ``u_buf1`` R180 at x = 760, y = 200. Pins face up.
+   * - 585 to 1,195
+     - Central band
+     - Bit-slice registers of both ports along the four pin edges, the writer's control
+       and both ports' address registers near the macros' middles, the interpolator in the
+       centre.
+   * - 1,195 to 1,580
+     - Top macro row
+     - ``u_buf2`` R0 at x = 14, ``u_buf3`` MY at x = 760, y = 1,195. Pins face down.
+   * - 1,580 to 1,780
+     - North band
+     - Port registers for ``sch_*``, ``ip_*`` and ``st_*``, the crossing-clear logic.
+
+Every signal pin of the 1024x32 macro lies on one long edge, which in R0 is the bottom
+edge. The two ports' data pins are interleaved bit by bit along it (bit 0 at x = 2 to
+19 um, bit 31 at 666 to 683 um), and both ports' address, enable and clock pins sit in the
+middle (B at 307 to 339 um, A at 347 to 378 um). The orientations turn every pin edge into
+the central band. Mirroring the right column (R180 and MY) reverses its bit order, so
+both columns have bit 0 at the outer edge and their control pins at their own middle. The
+band is shared by both clock domains across its full width. Each macro's read and write
+data registers stand in bit slices along its whole pin edge, and the address and control
+registers of both ports at its middle.
+
+A 60 um channel between the columns (x = 699 to 760 um), under a placement blockage, joins
+the bands. Below the central band it carries the 38 beam signals up (37 inputs and
+``beam_ovf``). Above it, it carries the ``sch_*`` signals down (115 with TAPS = 4, 99 with
+TAPS = 3), the 51 ``ip_*`` and ``st_*`` signals up, both clock trunks, both resets and the
+scan signals. Metal2 and Metal4 give 125 vertical tracks each in 60 um (0.48 um pitch), so
+the 166 signals of TAPS = 4 use about two thirds of the 250 tracks, leaving room for the
+clock trunks' wider spacing.
+
+Top floorplan
+-------------
+
+The top is 5,970 x 2,714 um (2.2:1). The partitions stand in a row along the south edge at
+x = 20, 1,510, 3,000 and 4,490 um and y = 20 um, with 30 um channels between them. The
+width is 20 + 4 x 1,460 + 3 x 30 + 20 = 5,970 um, and the height is 5,970 / 2.2 =
+2,714 um, which leaves a strip 914 um high above the partitions for the top units.
+
+The merge and the scheduler sit at the strip's centre, above the partitions' north ports.
+The scheduler memories sit above them with their pins facing down. The FIFO sits on the
+north edge between the ``out_*`` pins and the merge, its pins facing down towards the
+merge. ``brr_regs`` and ``brr_clkrst`` sit at the strip's west end next to their pins. The
+clock trunks run along the strip, and the four partition clock gates stand at the split
+point at its centre. Beam pins lie on the south edge directly below each partition's own
+beam pins, so the top's part of a beam path is a straight wire across the 20 um margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Ports
+     - Edge
+     - Placement
+   * - ``beam*``
+     - south
+     - Below each partition's own beam pins.
+   * - ``out_*``
+     - north
+     - Above the FIFO.
+   * - ``tx_*``
+     - north
+     - Above the scheduler.
+   * - ``s_axi_*``, ``cfg_phase``
+     - west
+     - Next to ``brr_regs``.
+   * - clocks, resets, ``test_mode``, ``scan_*``
+     - west
+     - Next to ``brr_clkrst``.
+
+
+Layer plan and power grid
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Level
+     - Signals
+     - Power
+   * - ``brr_beam``
+     - Metal1 to Metal5
+     - Metal1 rails, Metal5 straps (horizontal, crossing the SRAMs' Metal4 supply pins),
+       TopMetal1 straps (vertical), which form the partition's supply pins.
+   * - ``brr_top``
+     - Metal1 to TopMetal1. Clock trunks on Metal5 and TopMetal1.
+     - TopMetal2 grid feeding the partitions' TopMetal1 pins. Vertical straps on Metal4 or
+       TopMetal1 in the strip, clear of the signal routes, and Metal5 straps over the three
+       top SRAMs.
+
+TopMetal2 runs horizontal like the Metal1 rails, so on its own it reaches neither the
+strip's cells nor the SRAMs' Metal4 supply pins. The vertical straps close that gap.
+
+The static IR-drop limit is 3% per rail, shared between the levels because their drops
+add: 2.0% inside a partition (24 mV of 1.2 V) and 1.0% in the top (12 mV). The
+partition's drop is measured from its TopMetal1 pins, and the top's from its TopMetal2
+pins to the partition pins and its own cells.
+
+
+Scan
+====
+
+Scan flops replace every flop except synchronizer stages, and no chain ends on a
+synchronizer's first stage. Chains stay within one clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - ``scan_in`` / ``scan_out`` bit
+     - Level
+     - Chain
+   * - 0
+     - top
+     - ``clk_core``, with the ``clk_cfg`` flops
+   * - 1
+     - top
+     - ``clk_fmt``
+   * - 2 + 2b
+     - partition b
+     - ``clk_core``
+   * - 3 + 2b
+     - partition b
+     - ``clk_smp``
+
+With ``test_mode`` high, every reset synchronizer passes its pin straight through, the
+``clk_cfg`` mux selects ``clk_core`` (so the cfg flops shift with the core chain), and the
+partition clock gates are forced on through their test enable. In shift mode every clock
+runs at 20 MHz (50 ns). The macros are not isolated during shift, so their contents are
+undefined after a scan test. In functional mode ``test_mode`` and ``scan_en`` are held low.
+
+
+Budgets
+=======
+
+Port budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 18 42
+
+   * - Path
+     - Period (ns)
+     - Outside (ns)
+     - Inside (ns)
+   * - ``beam*`` inputs and ``beam<b>_ovf``
+     - 12.5
+     - 8.1
+     - 4.4, of which 0.4 for the top's wire and 4.0 for the partition (pin to the input
+       register at the south edge)
+   * - ``out_*``
+     - 10.0
+     - 4.5
+     - 5.5
+   * - ``tx_*``
+     - 9.523
+     - 3.8
+     - 5.7
+   * - ``s_axi_*``
+     - 19.047
+     - 7.6
+     - 11.4
+   * - ``cfg_phase``, other top ports
+     - own clock
+     - 40%
+     - 60%
+   * - Partition north ports
+     - own clock
+     - 60% (5.71 ns on ``clk_core``)
+     - at least 40% (3.81 ns), register to port
+
+The beam path keeps only 4.4 ns of its 12.5 ns period because the beamformer's adder
+trees end across a shared channel. The partition's input register therefore sits at its
+south edge, and the top pin directly below it. Every partition port is registered at its
+edge, so the inside of a north port is a clock-to-output and a short wire, well inside
+its 40%.
+
+
+Timing margins
+==============
+
+Setup is checked at the slow corner (1.08 V, 125 C), hold at the slow and fast corners
+(1.32 V, -40 C, where the kit's fast SRAM views are at -55 C), with extracted
+parasitics and 5% early and late derates on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Period (ns)
+     - Setup uncertainty (3%, ns)
+     - Hold uncertainty (ns)
+   * - ``clk_core``
+     - 9.523
+     - 0.286
+     - 0.050
+   * - ``clk_cfg``
+     - 19.047
+     - 0.571
+     - 0.050
+   * - ``clk_smp``
+     - 12.5
+     - 0.375
+     - 0.050
+   * - ``clk_fmt``
+     - 10.0
+     - 0.300
+     - 0.050
+   * - shift mode
+     - 50.0
+     - 1.500
+     - 0.050
+
+
+Sizing
+======
+
+``TAPS`` sets the interpolator's taps and moves the partition's size most, through its
+2 x ``TAPS`` multipliers, the ``sch_coef`` width (16 x ``TAPS``) and the line registers.
+Four taps are planned and three are accepted. ``TAPS`` is set at the first synthesis to
+the value whose partition cell count comes nearest 16,000. Function is neither padded
+nor cut to reach a count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Level
+     - Estimate (cells)
+     - Measured at first synthesis
+   * - ``brr_beam`` (each)
+     - 16,000
+     - *Not yet measured. Enter the count, TAPS and the run here.*
+   * - ``brr_top`` (own cells)
+     - 13,000
+     - *Not yet measured. Enter the count and the run here.*
+   * - Whole design
+     - 77,000
+     - *Not yet measured.*
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL freeze
+     - Measured value
+   * - Partition cell area
+     - *Not yet measured.*
+   * - Partition outline at 54%
+     - *Not yet set. The first cut above stands until then.*
+   * - Top outline at about 2.2:1
+     - *Not yet set.*
