@@ -1,0 +1,72 @@
+include = "signoff/brr_beam.limits.toml"
+design = "designs/brr_beam.json"
+
+[files]
+synth = "build/beam/1_synth.v"
+odb = "build/beam/6_final.odb"
+gds = "build/beam/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/brr_beam_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/brr_beam_shift.sdc"]
+
+# port budgets, from the top's share of each path
+[[timing.port]]
+name = "beam*"
+modes = ["func"]
+input_ns = [0.0, 8.6]              # 4.4 ns from the top pin to the input register, 0.5 ns of it on the top
+output_ns = [0.0, 8.6]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 60.0]            # north ports keep at least 40% of the period inside
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops at the floorplan and are stitched into one chain per clock after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["done_toggle", "overrun", "mailbox_seen", "u_xclr.smp_request", "u_xclr.smp_acknowledge"]
+reason = "completion toggles, the overrun flag, the mailbox acknowledge and the clear handshake, from clk_smp into two-flop synchronizers on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mailbox_toggle", "release_toggle", "u_xclr.core_request", "u_xclr.core_acknowledge"]
+reason = "mailbox and release toggles and the clear handshake, from clk_core into two-flop synchronizers on clk_smp"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["sch_enable"]
+reason = "partition enable, a level from the top's ungated clk_core, synchronized into clk_smp"
+
+[[crossing]]
+scheme = "qualified"
+from = ["slot_good"]
+reason = "a slot's good bit is written with its completion toggle and read on clk_core only after that toggle is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["mailbox_tag", "mailbox_offset0", "mailbox_offset1", "mailbox_end", "mailbox_two"]
+reason = "descriptor mailbox, held on clk_core from the toggle until the synchronized acknowledge returns"
