@@ -1,0 +1,854 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import brr_model as bm
+
+# command codes, shared with tb/brr_tb.sv
+END = 0x00
+WRITE = 0x01
+READ = 0x02
+POLL = 0x03
+EVENT = 0x04
+BEAM = 0x05
+GO = 0x06
+JOIN = 0x07
+WAIT_NS = 0x08
+WAIT_LINES = 0x09
+EXPECT = 0x0A
+RESET = 0x0B
+READY = 0x0C
+WAIT_WORDS = 0x0D
+OVF = 0x0E
+SMP_HOLD = 0x0F
+WAIT_CYCLES = 0x10
+WAIT_VALID = 0x11
+WRITE_READ = 0x12
+NOTE = 0x13
+RELEASE = 0x14
+
+CORE = 1
+CFG = 2
+SMP = 4
+FMT = 8
+
+ABANDON = 1
+CONTINUE = 2
+ZERO_TAIL = 4
+
+CUT = 2
+TAIL = 4
+
+CTRL = 0x000
+SEQ_LAST = 0x004
+STATUS = 0x040
+DROP_COUNT = 0x044
+ZERO_COUNT = 0x048
+LINE_COUNT = 0x04C
+OVERRUN_COUNT = 0x050
+RESET_NS = {CORE: 40, CFG: 80, SMP: 52, FMT: 42}
+
+GENERATOR = "model/gen_cases.py"
+
+
+def seg_start(b):
+    return 0x010 + 4 * b
+
+
+def weight_reg(b):
+    return 0x020 + 4 * b
+
+
+def stagger_addr(i):
+    return 0x400 + 4 * i
+
+
+def coef_addr(i, high):
+    return 0x800 + 8 * i + 4 * high
+
+
+class Scenario:
+    def __init__(self, name, taps, seed):
+        self.name = name
+        self.taps = taps
+        self.rng = random.Random(seed)
+        self.model = bm.Receiver(taps)
+        self.commands = []
+        self.slots = []
+        self.emitted = 0
+        self.number = 0
+
+    # encoding
+    def command(self, op, sub=0, a=0, b=0, c=0, d=0, text=None):
+        word = (op << 120) | ((sub & 0xFF) << 112) | ((a & 0xFFFF) << 96)
+        word |= ((b & 0xFFFFFFFF) << 64) | ((c & 0xFFFFFFFF) << 32) | (d & 0xFFFFFFFF)
+        self.commands.append((word, text))
+
+    def note(self, text):
+        self.command(NOTE, text=text)
+
+    def flush_lines(self, measure=False):
+        """Queue the lines that the model has started since the last call."""
+        lines = self.model.lines
+        while self.emitted < len(lines):
+            line = lines[self.emitted]
+            self.emitted += 1
+            if any(line["words"]):
+                self.slots.append(line["words"])
+                self.command(EXPECT, 0, b=len(self.slots) - 1, c=int(measure), text="line %d" % line["line"])
+            else:
+                self.command(EXPECT, 1, c=int(measure), text="line %d, all zero" % line["line"])
+
+    def lines_seen(self):
+        return len(self.model.lines)
+
+    # registers
+    def write(self, addr, data, strb=0xF, order=0):
+        self.apply_write(addr, data, strb)
+        self.flush_lines()
+        self.command(WRITE, order, a=addr, b=data, c=strb)
+
+    def apply_write(self, addr, data, strb):
+        model = self.model
+        mask = 0
+        for i in range(4):
+            if strb >> i & 1:
+                mask |= 0xFF << (8 * i)
+
+        def merge(old):
+            return (old & ~mask) | (data & mask)
+
+        if addr >= 0x800:
+            index = (addr >> 3) & 0xFF
+            shift = 32 if addr & 4 else 0
+            old = model.coef[index]
+            part = merge((old >> shift) & 0xFFFFFFFF)
+            model.coef[index] = (old & ~(0xFFFFFFFF << shift)) | (part << shift)
+        elif addr >= 0x400:
+            index = (addr >> 2) & 0xFF
+            model.stagger[index] = merge(model.stagger[index])
+        elif addr == CTRL:
+            value = merge(self.ctrl_value())
+            model.write_ctrl(bool(value & 1), (value >> 4) & 0xF)
+        elif addr == SEQ_LAST:
+            model.seq_last = merge(model.seq_last) & 0xFF
+        elif 0x010 <= addr < 0x020:
+            b = (addr - 0x010) >> 2
+            model.starts[b] = merge(model.starts[b]) & 0x7FF
+        elif 0x020 <= addr < 0x030:
+            b = (addr - 0x020) >> 2
+            model.weights[b] = merge(model.weights[b]) & 0xFFFF
+
+    def ctrl_value(self):
+        model = self.model
+        enables = sum(1 << b for b in range(4) if model.parts[b].enabled)
+        return int(model.run) | (enables << 4)
+
+    def read(self, addr, expect, mask=0xFFFFFFFF):
+        self.command(READ, a=addr, b=expect, c=mask)
+
+    def poll(self, addr, expect, mask=0xFFFFFFFF, tries=200):
+        self.command(POLL, a=addr, b=expect, c=mask, d=tries)
+
+    def enable(self, enables, run=True):
+        self.write(CTRL, int(run) | (enables << 4))
+        self.poll(STATUS, enables, 0xF)
+
+    # tables
+    def setup(self, starts, weights, entries, coef_sets, enables=0xF):
+        model = self.model
+        for b in range(4):
+            self.write(seg_start(b), starts[b])
+            self.write(weight_reg(b), weights[b] & 0xFFFF)
+        self.write(SEQ_LAST, len(entries) - 1)
+        for i, entry in enumerate(entries):
+            self.write(stagger_addr(i), entry)
+        for index, word in sorted(coef_sets.items()):
+            self.write(coef_addr(index, 0), word & 0xFFFFFFFF)
+            self.write(coef_addr(index, 1), word >> 32)
+        self.enable(enables)
+        assert model.starts == list(starts)
+
+    def random_coefs(self, phases):
+        table = {}
+        for phase in phases:
+            for s in range(self.taps + 1):
+                taps = [self.rng.randint(-4000, 12000) for _ in range(4)]
+                if s:
+                    taps[s - 1] = 0
+                table[(phase << 3) | s] = bm.coef_word(taps)
+        return table
+
+    # transmit events and windows
+    def event(self, first=False, stop_ns=300, skip=0):
+        self.number += 1 + skip
+        number = self.number
+        self.model.event(number, first)
+        self.flush_lines()
+        self.command(EVENT, a=number % 8, b=int(first), c=stop_ns, text="event %d%s" % (number, ", first" if first else ""))
+        return number
+
+    def ignored_event(self, first=False):
+        self.number += 1
+        self.command(EVENT, a=self.number % 8, b=int(first), c=0, text="event %d, core in reset" % self.number)
+
+    def window(self, number=None, delay_ns=400, stops=0, bubbles=3, measure=False,
+               blocking=True, cut=None, skip=(), extra=0, layout=None, apply=True, tail=False):
+        if number is None:
+            number = self.number
+        model = self.model
+        if layout is None:
+            if number in model.index:
+                layout = [bm.segments(d) for d in model.window_layout(number)]
+            else:
+                layout = [[(0, 512)] for _ in range(4)]
+        before = len(model.lines)
+        for b in range(4):
+            if b in skip:
+                continue
+            seg_list = list(layout[b])
+            if extra and seg_list[-1][0] + seg_list[-1][1] == 512:
+                offset, count = seg_list[-1]
+                seg_list[-1] = (offset, count + extra)
+            seed = self.rng.getrandbits(32) | 1
+            beam_cut = None if cut is None else cut.get(b)
+            if apply and not tail:
+                model.stream(number, b, seg_list, seed, beam_cut)
+            n0 = seg_list[0][1]
+            n1 = seg_list[1][1] if len(seg_list) > 1 else 0
+            flags = (0 if beam_cut is None else CUT) | (TAIL if tail else 0)
+            gap = self.rng.randint(20, 90) if n1 else 0
+            self.command(BEAM, b, a=number % 8, b=seed,
+                         c=n0 | (n1 << 10) | ((beam_cut or 0) << 20),
+                         d=gap | (flags << 24))
+        self.flush_lines(measure)
+        assert not measure or len(model.lines) == before + 1
+        go_flags = int(blocking) | (int(measure) << 1)
+        self.command(GO, a=go_flags, b=delay_ns, c=stops, d=bubbles, text="window %d" % number)
+
+    def join(self):
+        self.command(JOIN)
+
+    def settle(self):
+        self.command(WAIT_LINES, b=self.lines_seen())
+
+    def wait_ns(self, ns):
+        self.command(WAIT_NS, b=ns)
+
+    def ready(self, mode):
+        self.model.stall(mode == 0)
+        self.flush_lines()
+        self.command(READY, b=mode)
+
+    def ovf(self, counts, mask=0xF):
+        self.model.ovf = [0, 0, 0, 0]
+        packed = 0
+        for b in range(4):
+            packed |= (counts[b] & 0xFF) << (8 * b)
+        self.command(OVF, b=packed, c=mask)
+
+    def ovf_model(self):
+        """Checks the model's beam_ovf counts since the last check."""
+        self.ovf(list(self.model.ovf))
+
+    def wait_words(self, words):
+        assert self.model.active is not None or self.model.lines
+        self.command(WAIT_WORDS, b=words, c=len(self.model.lines) - 1)
+
+    def wait_valid(self):
+        self.command(WAIT_VALID, c=len(self.model.lines) - 1)
+
+    def abandon_last(self):
+        self.model.lines[-1]["abandoned"] = True
+        self.model.line_count -= 1
+
+    def release(self, which):
+        self.command(RELEASE, which)
+
+    def reset(self, which, flags=0, length=None):
+        if length is None:
+            length = max(RESET_NS[r] for r in (CORE, CFG, SMP, FMT) if which & r)
+        self.command(RESET, which, b=length, c=flags)
+
+    def counters(self, lines=True, zeros=True, drops=True, overruns=True):
+        model = self.model
+        if drops:
+            self.read(DROP_COUNT, model.drop_count & 0xFFFF, 0xFFFF)
+        if zeros:
+            self.read(ZERO_COUNT, model.zero_count & 0xFFFF, 0xFFFF)
+        if lines:
+            self.read(LINE_COUNT, model.line_count & 0xFFFF, 0xFFFF)
+        if overruns:
+            self.read(OVERRUN_COUNT, model.overrun_count & 0xFFFF, 0xFFFF)
+
+    # output files
+    def save(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        self.command(END)
+        header = "// generated by %s, do not edit (run %s, TAPS = %d)\n" % (GENERATOR, self.name, self.taps)
+        with open(os.path.join(folder, self.name + ".cmd"), "w") as out:
+            out.write(header)
+            for word, text in self.commands:
+                line = "%032x" % word
+                if text:
+                    line += " // " + text
+                out.write(line + "\n")
+        with open(os.path.join(folder, self.name + ".exp"), "w") as out:
+            out.write(header)
+            if not self.slots:
+                out.write("00000000\n")
+            for index, words in enumerate(self.slots):
+                out.write("// slot %d\n" % index)
+                for word in words:
+                    out.write("%08x\n" % word)
+
+
+# stagger tables
+
+def entry(gap_lo, gap_len, phase, reserved=0):
+    return bm.stagger_word(gap_lo, gap_len, phase, reserved)
+
+
+def random_entries(rng, count, phases):
+    entries = []
+    for _ in range(count):
+        gap_len = rng.choice([0, rng.randint(1, 127), rng.randint(40, 127)])
+        gap_lo = rng.randint(0, 2047)
+        entries.append(entry(gap_lo, gap_len, rng.choice(phases), rng.getrandbits(9)))
+    return entries
+
+
+STARTS = [0, 480, 1000, 1536]
+WEIGHTS = [9000, 7400, 8200, 8800]
+STARTS_APART = [0, 512, 1024, 1536]
+
+
+def standard(sc, starts=STARTS, count=6, enables=0xF):
+    phases = [3, 17, 30]
+    entries = random_entries(sc.rng, count, phases)
+    # one entry per descriptor case in beam 1: inside, at its start, over its end
+    entries[1] = entry(starts[1] + 100, 70, 17)
+    entries[2] = entry(starts[1] - 20, 60, 3)
+    entries[3] = entry(starts[1] + 470, 90, 30)
+    sc.setup(starts, WEIGHTS, entries, sc.random_coefs(phases), enables)
+    return entries
+
+
+def prime(sc, start, window=False, layout=None):
+    sc.number = start - 1
+    number = sc.event(first=True)
+    if window:
+        # late enough that the partitions' crossings have reopened, so the window is dropped
+        sc.window(number, layout=layout, delay_ns=2500)
+    else:
+        sc.wait_ns(2000)
+    return number
+
+
+def pulse(sc, **options):
+    sc.event()
+    sc.window(**options)
+    sc.settle()
+
+
+# runs
+
+def run_workload(sc):
+    standard(sc)
+    prime(sc, 13)
+    sc.wait_ns(2000)
+    for i in range(sc.taps + 6):
+        number = sc.event(stop_ns=300)
+        measure = number >= 13 + sc.taps
+        sc.window(delay_ns=500, bubbles=0, measure=measure)
+        sc.wait_ns(25000 - 7200)
+    sc.settle()
+    sc.counters()
+
+
+def run_smp_stops(sc):
+    standard(sc)
+    prime(sc, 6)
+    for i in range(sc.taps + 1):
+        sc.event(stop_ns=sc.rng.randint(100, 600))
+        sc.window(stops=4, bubbles=5, extra=3 if i == 1 else 0)
+        sc.settle()
+    sc.counters()
+
+
+def run_beam_gate(sc):
+    standard(sc)
+    prime(sc, 21)
+    for _ in range(sc.taps):
+        pulse(sc)
+    sc.note("partition 3 stopped by a write in mid-line, applied after the line")
+    sc.event()
+    sc.window()
+    sc.wait_words(600)
+    sc.write(CTRL, 0x71)
+    sc.settle()
+    sc.poll(STATUS, 0x7, 0xF)
+    for b in range(4):
+        sc.note("partition %d stopped, partition %d restarted" % (b, (b - 1) % 4))
+        sc.enable(0xF & ~(1 << b))
+        sc.event()
+        sc.window(delay_ns=2500)
+        sc.settle()
+        sc.ovf_model()
+    sc.enable(0xF)
+    for _ in range(sc.taps + 1):
+        sc.event()
+        sc.window(delay_ns=2500)
+        sc.settle()
+        sc.ovf_model()
+    sc.counters(overruns=False)
+
+
+def rewrite_registers(sc, starts):
+    for b in range(4):
+        sc.write(seg_start(b), starts[b])
+        sc.write(weight_reg(b), WEIGHTS[b])
+    sc.write(SEQ_LAST, 5)
+
+
+def run_reset_each(sc, sections=("fmt", "core", "cfg", "stopped", "smp")):
+    standard(sc, starts=STARTS_APART)
+    prime(sc, 10)
+    for _ in range(sc.taps):
+        pulse(sc)
+
+    if "fmt" in sections:
+        reset_each_fmt(sc)
+    if "core" in sections:
+        reset_each_core(sc)
+    if "cfg" in sections:
+        reset_each_cfg(sc)
+    if "stopped" in sections:
+        reset_each_stopped(sc)
+    if "smp" in sections:
+        reset_each_smp(sc)
+
+
+def reset_each_fmt(sc):
+    sc.note("fmt reset mid-line")
+    sc.event()
+    sc.window()
+    sc.wait_words(sc.rng.randint(300, 1700))
+    sc.reset(FMT, ABANDON)
+    sc.abandon_last()
+    pulse(sc)
+
+
+def reset_each_core(sc):
+    sc.note("core reset mid-line and mid-window")
+    sc.event()
+    sc.window()
+    sc.event()
+    sc.window(blocking=False, apply=False)
+    sc.wait_words(sc.rng.randint(200, 500))
+    sc.reset(CORE, ABANDON | CONTINUE)
+    sc.read(stagger_addr(1), sc.model.stagger[1])
+    sc.join()
+    sc.abandon_last()
+    sc.model.reset_core()
+    sc.poll(STATUS, 0xF, 0xF)
+    sc.ovf([0, 0, 0, 0])
+    sc.event(first=True, skip=2)
+    sc.wait_ns(2000)
+    for _ in range(sc.taps):
+        pulse(sc)
+
+
+def reset_each_cfg(sc):
+    sc.note("cfg reset mid-line")
+    sc.event()
+    sc.window()
+    sc.wait_words(sc.rng.randint(300, 1700))
+    sc.reset(CFG)
+    sc.read(CTRL, 0)
+    sc.settle()
+    sc.model.reset_cfg()
+    sc.poll(STATUS, 0, 0xF)
+    rewrite_registers(sc, STARTS_APART)
+    sc.enable(0xF)
+    sc.event()
+    for _ in range(sc.taps):
+        pulse(sc)
+    sc.ovf_model()
+
+
+def reset_each_stopped(sc):
+    sc.note("core, fmt and cfg resets while clk_smp is stopped and partition 1 gated")
+    sc.enable(0xD)
+    sc.command(SMP_HOLD, b=1)
+    sc.reset(CORE)
+    sc.read(stagger_addr(2), sc.model.stagger[2])
+    sc.model.reset_core()
+    sc.reset(FMT)
+    sc.reset(CFG)
+    sc.read(CTRL, 0)
+    sc.model.reset_cfg()
+    sc.poll(STATUS, 0, 0xF)
+    sc.wait_ns(500)
+    sc.command(SMP_HOLD, b=0)
+    rewrite_registers(sc, STARTS_APART)
+    sc.enable(0xF)
+    sc.event(first=True, skip=1)
+    sc.wait_ns(2000)
+    for _ in range(sc.taps):
+        pulse(sc)
+    sc.ovf_model()
+
+
+def reset_each_smp(sc):
+    sc.note("smp reset mid-line, clk_smp stopped, partition 2 gated")
+    sc.enable(0xB)
+    sc.event()
+    sc.window()
+    sc.wait_words(sc.rng.randint(300, 1500))
+    sc.command(SMP_HOLD, b=1)
+    sc.reset(SMP, ZERO_TAIL)
+    sc.wait_ns(300)
+    sc.command(SMP_HOLD, b=0)
+    sc.window(layout=[[(0, 64)]] * 4, delay_ns=0, bubbles=0, tail=True)
+    sc.model.reset_smp()
+    sc.settle()
+    sc.ovf([0, 0, 0, 0])
+    sc.enable(0xF)
+    for _ in range(sc.taps + 1):
+        sc.event()
+        sc.window(delay_ns=2500)
+        sc.settle()
+    sc.ovf_model()
+
+
+def run_reset_sweep(sc):
+    standard(sc)
+    prime(sc, 3)
+    for _ in range(sc.taps):
+        pulse(sc)
+
+    sc.note("fmt reset in each cycle of the first FIFO transfers")
+    for i in range(6):
+        sc.event()
+        sc.window()
+        sc.wait_valid()
+        sc.command(WAIT_CYCLES, 2, b=i)
+        sc.reset(FMT, ABANDON)
+        sc.abandon_last()
+        sc.settle()
+
+    sc.note("core reset in each cycle of a descriptor transfer")
+    for i in range(8):
+        sc.event(stop_ns=0)
+        sc.command(WAIT_CYCLES, 0, b=i)
+        sc.reset(CORE)
+        sc.model.reset_core()
+        sc.poll(STATUS, 0xF, 0xF)
+        sc.event(first=True)
+        sc.wait_ns(2000)
+
+    sc.note("core reset in each cycle of a completion transfer")
+    for i in range(6):
+        sc.event()
+        sc.window(delay_ns=200, bubbles=0)
+        sc.command(WAIT_CYCLES, 1, b=i)
+        sc.reset(CORE)
+        sc.model.reset_core()
+        sc.poll(STATUS, 0xF, 0xF)
+        if i < 5:
+            sc.event(first=True)
+            sc.wait_ns(2000)
+
+    sc.note("priming and the next event 42 clk_core cycles apart, clk_smp stopped over both")
+    sc.command(SMP_HOLD, b=1)
+    sc.event(first=True, stop_ns=0)
+    sc.wait_ns(400)
+    sc.event(stop_ns=0)
+    sc.wait_ns(200)
+    sc.command(SMP_HOLD, b=0)
+    sc.window(delay_ns=2500)
+    sc.ovf_model()
+    sc.settle()
+    for _ in range(sc.taps):
+        pulse(sc)
+
+
+def run_reset_all(sc):
+    standard(sc)
+    prime(sc, 30)
+    for _ in range(sc.taps):
+        pulse(sc)
+    for hold in (False, True):
+        sc.note("all resets together%s" % (", clk_smp stopped" if hold else ""))
+        sc.event()
+        sc.window()
+        sc.event()
+        sc.window(blocking=False, apply=False)
+        sc.wait_words(sc.rng.randint(200, 600))
+        if hold:
+            sc.command(SMP_HOLD, b=1)
+        sc.reset(CORE | CFG | SMP | FMT, ABANDON)
+        sc.read(CTRL, 0)
+        if hold:
+            sc.wait_ns(200)
+            sc.command(SMP_HOLD, b=0)
+        sc.join()
+        sc.abandon_last()
+        model = sc.model
+        model.reset_core()
+        model.reset_cfg()
+        model.reset_smp()
+        sc.poll(STATUS, 0, 0xF)
+        sc.ovf([0, 0, 0, 0])
+        rewrite_registers(sc, STARTS)
+        sc.enable(0xF)
+        sc.event(first=True, skip=1)
+        sc.wait_ns(2000)
+        for _ in range(sc.taps):
+            pulse(sc)
+        sc.ovf_model()
+
+
+def stall_line(sc):
+    sc.ready(0)
+    sc.event()
+    sc.window()
+    sc.wait_valid()
+
+
+def run_backpressure(sc):
+    standard(sc)
+    prime(sc, 40)
+    for _ in range(sc.taps - 1):
+        pulse(sc)
+    sc.note("out_ready low past four windows")
+    stall_line(sc)
+    for _ in range(4):
+        sc.event()
+        sc.window()
+    sc.read(STATUS, 0x10F, 0x10F)
+    sc.ovf_model()
+    sc.ready(2)
+    sc.settle()
+    sc.ready(1)
+    sc.counters(overruns=False)
+
+    sc.note("a window without a descriptor")
+    sc.reset(CORE)
+    sc.model.reset_core()
+    sc.poll(STATUS, 0xF, 0xF)
+    sc.number += 3
+    prime(sc, sc.number + 1, window=True)
+    sc.ovf_model()
+    sc.note("eight events on, the slot of the priming window is free again")
+    for _ in range(9):
+        pulse(sc)
+        sc.ovf_model()
+
+
+def register_value(sc, addr):
+    model = sc.model
+    if addr == CTRL:
+        return sc.ctrl_value()
+    if addr == SEQ_LAST:
+        return model.seq_last
+    if 0x010 <= addr < 0x020:
+        return model.starts[(addr - 0x010) >> 2]
+    if 0x020 <= addr < 0x030:
+        return model.weights[(addr - 0x020) >> 2]
+    if addr >= 0x800:
+        word = model.coef[(addr >> 3) & 0xFF]
+        return (word >> 32 if addr & 4 else word) & 0xFFFFFFFF
+    if addr >= 0x400:
+        return model.stagger[(addr >> 2) & 0xFF]
+    return 0
+
+
+def write_check(sc, addr, data, strb=0xF, order=0):
+    sc.write(addr, data, strb, order)
+    sc.read(addr, register_value(sc, addr))
+
+
+def run_axi(sc):
+    standard(sc)
+    model = sc.model
+    sc.note("registers by byte, in either order")
+    write_check(sc, seg_start(2), 0x00000500, 0x2)
+    write_check(sc, seg_start(2), 0xFFFFFF11, 0x1, order=1)
+    write_check(sc, seg_start(2), STARTS[2], 0x3, order=2)
+    write_check(sc, weight_reg(3), 0x12345678, 0xC, order=2)
+    write_check(sc, weight_reg(3), 0xABCD0077, 0x1)
+    write_check(sc, weight_reg(3), WEIGHTS[3], 0x3, order=1)
+    write_check(sc, SEQ_LAST, 0xFFFFFF05, 0xE)
+    sc.read(0x0C0, 0)
+    sc.write(0x0C0, 0xFFFFFFFF)
+    sc.read(0x0C0, 0)
+    sc.write(LINE_COUNT, 0xFFFF)
+    sc.read(LINE_COUNT, 0)
+    sc.command(WRITE_READ, a=seg_start(1), b=STARTS[1], c=STARTS[1])
+
+    sc.note("stagger memory by byte, coefficient memory by half")
+    spare = 200
+    write_check(sc, stagger_addr(spare), 0x11223344)
+    write_check(sc, stagger_addr(spare), 0xAABBCCDD, 0x5)
+    write_check(sc, stagger_addr(spare), 0x55667788, 0x8, order=1)
+    write_check(sc, coef_addr(250, 0), 0x01020304)
+    write_check(sc, coef_addr(250, 1), 0x05060708, order=2)
+    sc.read(coef_addr(250, 0), 0x01020304)
+    write_check(sc, coef_addr(250, 1), 0xF0F0F0F0, 0x2)
+    sc.read(coef_addr(250, 0), 0x01020304)
+    write_check(sc, coef_addr(250, 0), 0xE0E0E0E0, 0x9)
+    sc.read(coef_addr(250, 1), register_value(sc, coef_addr(250, 1)))
+    sc.command(WRITE_READ, a=stagger_addr(spare), b=0x0BADF00D, c=0x0BADF00D)
+    for i in range(model.seq_last + 1):
+        sc.read(stagger_addr(i), model.stagger[i])
+
+    sc.note("tables in use, written by halves and bytes")
+    phase = 17
+    index = (phase << 3) | 1
+    old = model.coef[index]
+    sc.write(coef_addr(index, 1), 0x2000 | (old >> 32 & 0xFFFF0000), 0x3)
+    sc.write(coef_addr(index, 0), 0x10000000, 0xC)
+    sc.write(stagger_addr(4), entry(700, 33, phase), 0x3)
+    sc.write(stagger_addr(4), entry(700, 33, phase), 0xC)
+
+    prime(sc, 50)
+    for _ in range(sc.taps - 1):
+        pulse(sc)
+    sc.note("accesses during a stalled line")
+    stall_line(sc)
+    sc.wait_ns(4000)
+    sc.read(STATUS, 0x10F, 0x10F)
+    for i in range(model.seq_last + 1):
+        sc.read(stagger_addr(i), model.stagger[i])
+    sc.read(coef_addr((phase << 3) | 2, 0), model.coef[(phase << 3) | 2] & 0xFFFFFFFF)
+    write_check(sc, stagger_addr(spare), 0x01234567)
+    write_check(sc, coef_addr(251, 1), 0x89ABCDEF)
+    sc.read(LINE_COUNT, model.line_count, 0xFFFF)
+    sc.ready(1)
+    sc.settle()
+    pulse(sc)
+    sc.counters()
+
+
+def run_blind(sc):
+    taps = sc.taps
+    phases = [5, 22]
+    # each pulse has a gap, and neighbouring gaps overlap
+    entries = [
+        entry(100, 120, 5),
+        entry(180, 100, 22),
+        entry(600, 127, 5),
+        entry(700, 90, 22),
+        entry(1400, 127, 22),
+        entry(1480, 60, 5),
+        entry(1900, 127, 22),
+        entry(2000, 48, 5),
+    ]
+    sc.setup(STARTS, WEIGHTS, entries, sc.random_coefs(phases))
+    prime(sc, 60)
+    for _ in range(taps + 1):
+        pulse(sc)
+    sc.note("a window cut short, then dropped by the next sof")
+    sc.event()
+    sc.window(cut={1: 300})
+    sc.event()
+    sc.window()
+    sc.settle()
+    sc.ovf_model()
+    for _ in range(taps):
+        pulse(sc)
+    sc.ovf_model()
+    sc.counters()
+
+
+def run_sequence(sc):
+    standard(sc)
+    model = sc.model
+    prime(sc, 77)
+    for _ in range(sc.taps - 1):
+        pulse(sc)
+    sc.note("tx_first in mid-sequence")
+    sc.event(first=True)
+    sc.window()
+    sc.settle()
+    for _ in range(sc.taps + 1):
+        pulse(sc)
+    sc.counters(overruns=False)
+
+    sc.note("core reset with events during it, the tag jumps, priming with its window")
+    sc.reset(CORE, length=0)
+    sc.ignored_event()
+    sc.ignored_event(first=True)
+    sc.release(CORE)
+    model.reset_core()
+    sc.poll(STATUS, 0xF, 0xF)
+    sc.number += 2
+    prime(sc, sc.number + 1, window=True, layout=[[(0, 150), (230, 282)]] * 4)
+    sc.ovf_model()
+    for _ in range(sc.taps + 1):
+        pulse(sc)
+    sc.ovf_model()
+
+
+def run_overrun(sc):
+    standard(sc)
+    prime(sc, 90)
+    for _ in range(sc.taps - 1):
+        pulse(sc)
+    sc.note("stall until a window meets a busy slot")
+    stall_line(sc)
+    for _ in range(9 - sc.taps):
+        sc.event()
+        sc.window()
+    sc.ovf_model()
+    sc.ready(1)
+    sc.settle()
+    sc.wait_ns(6000)
+    sc.note("restart at the next event")
+    sc.event()
+    sc.window(delay_ns=2500)
+    sc.ovf_model()
+    for _ in range(sc.taps + 1):
+        pulse(sc)
+    sc.ovf_model()
+    sc.counters()
+
+
+RUNS = [
+    ("workload", run_workload),
+    ("smp_stops", run_smp_stops),
+    ("beam_gate", run_beam_gate),
+    ("reset_each", run_reset_each),
+    ("reset_sweep", run_reset_sweep),
+    ("reset_all", run_reset_all),
+    ("backpressure", run_backpressure),
+    ("axi", run_axi),
+    ("blind", run_blind),
+    ("sequence", run_sequence),
+    ("overrun", run_overrun),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--taps", type=int, nargs="*", default=[4, 3])
+    args = parser.parse_args()
+    for taps in args.taps:
+        folder = os.path.join(args.out, "taps%d" % taps)
+        for index, (name, build) in enumerate(RUNS):
+            sc = Scenario(name, taps, 1000 * taps + index)
+            build(sc)
+            sc.save(folder)
+            print("%s taps%d: %d commands, %d lines, %d stored" % (name, taps, len(sc.commands), len(sc.model.lines), len(sc.slots)))
+
+
+if __name__ == "__main__":
+    main()

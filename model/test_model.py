@@ -1,0 +1,179 @@
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import brr_model as bm
+
+
+def one_tap(word, taps=4):
+    return [word] + [bm.join_word(0, 0)] * (taps - 1)
+
+
+def segments_of(gap_lo, gap_len, start):
+    return bm.segments(bm.descriptor(bm.stagger_word(gap_lo, gap_len, 0), start))
+
+
+def rejoin_after_smp_reset(taps, reset_after_event):
+    """Members of each line from the first event after an smp reset, beams 0 and 1 enabled."""
+    model = line_case(taps)
+    first = 101 + taps
+    for number in range(first, first + taps + 2):
+        if number == first and not reset_after_event:
+            model.reset_smp()
+        model.event(number, False)
+        if number == first and reset_after_event:
+            model.reset_smp()
+        for b in range(2):
+            model.stream(number, b, bm.segments(model.window_layout(number)[b]), seed=number * 8 + b + 1)
+    return [len(line["joined"]) for line in model.lines if line["line"] >= first]
+
+
+# hand-worked cases: name, function, arguments, expected, and arguments that must miss it
+CASES = [
+    # 0.5 * 3 + 0.5 * 4 = 3.5 rounds up, -3.5 rounds up to -3
+    ("round half up", bm.interpolate,
+     ([8192, 8192, 0, 0], [bm.join_word(3, -3), bm.join_word(4, -4), 0, 0]), (4, -3),
+     ([8192, 8192, 0, 0], [bm.join_word(3, -3), bm.join_word(3, -4), 0, 0])),
+    ("unity tap", bm.interpolate,
+     ([0, 16384, 0, 0], [0, bm.join_word(-1234, 777), 0, 0]), (-1234, 777),
+     ([16384, 0, 0, 0], [0, bm.join_word(-1234, 777), 0, 0])),
+    # 1.99994 * 32767 saturates high, 1.99994 * -32768 low
+    ("saturation", bm.interpolate,
+     ([32767, 0, 0, 0], one_tap(bm.join_word(32767, -32768))), (32767, -32768),
+     ([16383, 0, 0, 0], one_tap(bm.join_word(32767, -32768)))),
+    # (8192 * 100 + 8192 * 201 + 8192) >> 14 = 151
+    ("merge weights", bm.merge, ([8192, 8192], [(100, -100), (201, -201)]), bm.join_word(151, -150),
+     ([8192, 8191], [(100, -100), (201, -201)])),
+    ("merge single", bm.merge, ([16384], [(-5, 32767)]), bm.join_word(-5, 32767),
+     ([16383], [(-5, 32767)])),
+    # gap 700..759 seen from beam start 480: cells 220..279
+    ("two segments", segments_of, (700, 60, 480), [(0, 220), (280, 232)], (700, 60, 481)),
+    ("gap over the start", segments_of, (460, 60, 480), [(40, 472)], (461, 60, 480)),
+    ("gap over the end", segments_of, (950, 100, 480), [(0, 470)], (950, 100, 479)),
+    ("gap outside", segments_of, (1000, 100, 480), [(0, 512)], (990, 100, 480)),
+    ("no gap", segments_of, (700, 0, 480), [(0, 512)], (700, 1, 480)),
+    ("stagger fields", lambda word: bm.stagger_fields(word), (bm.stagger_word(1234, 99, 21, 0x1FF),), (1234, 99, 21),
+     (bm.stagger_word(1234, 99, 20, 0x1FF),)),
+    # the first descriptor sent after the clear is for window first + 1, so line first + TAPS
+    # is the first one joined, and the lines before it are zero lines
+    ("rejoin after an smp reset", rejoin_after_smp_reset, (4, False), [0, 0, 0, 0, 2, 2], (4, True)),
+    ("rejoin after an smp reset, three taps", rejoin_after_smp_reset, (3, False), [0, 0, 0, 2, 2], (3, True)),
+    ("coefficient word", bm.coef_taps, (bm.coef_word([1, -1, 16384, -32768]), 4), [1, -1, 16384, -32768],
+     (bm.coef_word([1, -1, 16384, -32768]) ^ (1 << 47), 4)),
+]
+
+
+def line_case(taps=4, drop=None):
+    """Two beams overlapping by 12 cells, every tap one gap, tap 1 and 2 gaps overlapping."""
+    model = bm.Receiver(taps)
+    model.starts = [0, 500, 1100, 1600]
+    model.weights = [8192, 8192, 0, 0]
+    model.seq_last = 7
+    gaps = [(10, 5), (40, 20), (50, 20), (300, 10)]
+    for i in range(8):
+        gap_lo, gap_len = gaps[i % 4]
+        model.stagger[i] = bm.stagger_word(gap_lo, gap_len, 9)
+    for s in range(taps + 1):
+        values = [4096] * 4
+        if s:
+            values[s - 1] = 0
+        model.coef[(9 << 3) | s] = bm.coef_word(values)
+    model.write_ctrl(True, 0x3)
+    model.event(100, True)
+    for number in range(101, 101 + taps):
+        model.event(number, False)
+        for b in range(2):
+            segs = bm.segments(model.window_layout(number)[b])
+            cut = 10 if (drop is not None and number == drop and b == 1) else None
+            model.stream(number, b, segs, seed=number * 8 + b + 1, cut=cut)
+    return model
+
+
+@pytest.mark.parametrize("name, function, arguments, expected, wrong", CASES, ids=[case[0] for case in CASES])
+def test_hand_case(name, function, arguments, expected, wrong):
+    assert function(*arguments) == expected
+
+
+@pytest.mark.parametrize("name, function, arguments, expected, wrong", CASES, ids=[case[0] for case in CASES])
+def test_hand_case_fails_on_wrong_input(name, function, arguments, expected, wrong):
+    assert function(*wrong) != expected
+
+
+def test_unwritten_cell_is_refused():
+    with pytest.raises(ValueError):
+        bm.interpolate([100, 0, 0, 0], [None, 0, 0, 0])
+
+
+def test_first_line_after_priming():
+    model = line_case()
+    assert [line["line"] for line in model.lines] == [104]
+
+
+def test_line_sets_and_zero_cells():
+    model = line_case()
+    words = model.lines[0]["words"]
+    beam0 = model.parts[0]
+    pulses = [101, 102, 103, 104]
+
+    def sample(cell, j):
+        return bm.split_word(beam0.buffer[pulses[j] % 8][cell])
+
+    # cell 0: no tap blind, all four taps at 0.25
+    expected = bm.round14(sum(4096 * sample(0, j)[0] for j in range(4)))
+    assert bm.split_word(words[0])[0] == expected
+    # cell 12: tap 0 blind (gap 10..14), set 1 has tap 0 at zero
+    expected = bm.round14(sum(4096 * sample(12, j)[0] for j in (1, 2, 3)))
+    assert bm.split_word(words[12])[0] == expected
+    # cells 50..59: taps 1 and 2 blind, forced to zero and counted
+    assert words[50:60] == [0] * 10
+    assert model.zero_count == 10
+
+
+def test_overlap_uses_weights():
+    model = line_case()
+    words = model.lines[0]["words"]
+    cell = 505
+    beams = []
+    for b, start in ((0, 0), (1, 500)):
+        part = model.parts[b]
+        row = [part.buffer[p % 8][cell - start] for p in (101, 102, 103, 104)]
+        beams.append(bm.interpolate([4096] * 4, row))
+    assert words[cell] == bm.merge([8192, 8192], beams)
+    # beyond both beams nothing covers the cell
+    assert words[1050] == 0
+
+
+def test_dropped_window_blinds_its_tap():
+    # window 102 of beam 1 stops early and is closed by the next sof
+    model = line_case(drop=102)
+    words = model.lines[0]["words"]
+    assert model.drop_count == 1
+    assert model.ovf == [0, 1, 0, 0]
+    # tap 1 blind everywhere, so any gap of another tap makes zero
+    assert words[10:15] == [0] * 5
+    assert words[300:310] == [0] * 10
+    assert words[0] != 0
+
+
+def test_overrun_restarts_at_the_next_event():
+    model = line_case()
+    model.lines.clear()
+    model.stall(True)
+    for number in range(105, 111):
+        model.event(number, False)
+        for b in range(2):
+            model.stream(number, b, bm.segments(model.window_layout(number)[b]), seed=number)
+    assert [line["line"] for line in model.lines] == [105]
+    assert model.parts[0].overrun
+    model.stall(False)
+    model.event(111, False)
+    assert model.overrun_count == 1
+    assert model.next_line == 112 + 3
+
+
+def test_taps_three_first_line():
+    model = line_case(taps=3)
+    assert [line["line"] for line in model.lines] == [103]

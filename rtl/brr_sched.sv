@@ -1,0 +1,801 @@
+module brr_sched #(
+  parameter int TAPS = 4
+) (
+  input  logic                 clk_core,
+  input  logic                 core_reset_n,
+  input  logic                 cfg_reset_n,
+
+  input  logic                 tx_event,
+  input  logic                 tx_first,
+  input  logic [2:0]           tx_tag,
+
+  input  logic                 run,
+  input  logic [3:0]           beam_enable,
+  input  logic [7:0]           seq_last,
+  input  logic [43:0]          segment_start,
+  input  logic [63:0]          weight,
+
+  input  logic                 mem_request,
+  input  logic                 mem_write,
+  input  logic                 mem_coef,
+  input  logic [7:0]           mem_index,
+  input  logic                 mem_half,
+  input  logic [31:0]          mem_wdata,
+  input  logic [3:0]           mem_strobe,
+  output logic                 mem_done,
+  output logic [31:0]          mem_rdata,
+
+  input  logic [31:0]          st_pend,
+  input  logic [31:0]          st_good,
+  input  logic [3:0]           st_overrun,
+  input  logic [3:0]           st_open,
+
+  output logic [3:0]           sch_enable,
+  output logic [3:0]           clock_enable,
+  output logic [3:0]           sch_rd_valid,
+  output logic [35:0]          sch_rd_cell,
+  output logic [2:0]           sch_rd_tag,
+  output logic [16*TAPS-1:0]   sch_coef,
+  output logic [3:0]           sch_desc_valid,
+  output logic [2:0]           sch_desc_tag,
+  output logic [35:0]          sch_desc_off0,
+  output logic [35:0]          sch_desc_off1,
+  output logic [35:0]          sch_desc_end,
+  output logic [3:0]           sch_desc_two,
+  output logic [3:0]           sch_desc_restart,
+  output logic [3:0]           sch_rel_valid,
+  output logic [2:0]           sch_rel_tag,
+
+  output logic                 merge_valid,
+  output logic                 merge_first,
+  output logic [3:0]           merge_mask,
+  output logic                 merge_overlap,
+  output logic [63:0]          line_weight,
+
+  input  logic                 fifo_open,
+  input  logic [8:0]           fifo_read_pointer,
+
+  output logic                 line_active,
+  output logic [15:0]          drop_count,
+  output logic [15:0]          zero_count,
+  output logic [15:0]          line_count,
+  output logic [15:0]          overrun_count
+);
+
+  localparam int COEF_WIDTH = 16 * TAPS;
+  localparam logic [2:0] TAG_SPAN = 3'(TAPS - 1);
+  localparam logic [5:0] CREDIT_SKIP = 6'(1 - TAPS);
+  localparam logic [5:0] CREDIT_MAX = 6'd15;
+  localparam logic [4:0] WAIT_JOIN = 5'(TAPS);
+  localparam logic [8:0] FIFO_LIMIT = 9'd252;
+
+  typedef enum logic [1:0] {
+    LINE_IDLE,
+    LINE_LOAD,
+    LINE_WALK
+  } line_state_t;
+
+  // transmit event input register
+  logic       event_valid;
+  logic       event_first;
+  logic [2:0] event_tag;
+
+  // event pipeline
+  logic [7:0]  sequence_index;
+  logic        stagger_read;
+  logic        stagger_capture;
+  logic [2:0]  stagger_tag;
+  logic [2:0]  capture_tag;
+  logic        entry_valid;
+  logic [2:0]  entry_tag;
+  logic [10:0] entry_gap_lo;
+  logic [6:0]  entry_gap_len;
+  logic [4:0]  entry_phase;
+  logic        event_busy;
+  logic [31:0] stagger_rdata;
+
+  // per tag stagger fields
+  logic [7:0][10:0] table_gap_lo;
+  logic [7:0][6:0]  table_gap_len;
+  logic [7:0][4:0]  table_phase;
+
+  // partition status inputs
+  logic [3:0][7:0] pend;
+  logic [3:0][7:0] good;
+  logic [3:0][7:0] pend_previous;
+  logic [3:0]      overrun;
+  logic [3:0]      open;
+
+  // partition tracking
+  logic [3:0]      applied;
+  logic [3:0]      restart_pending;
+  logic [3:0]      synced;
+  logic [3:0]      restarting;
+  logic [3:0]      restart_closed;
+  logic [3:0]      closed_seen;
+  logic [3:0][4:0] wait_lines;
+  logic [3:0][4:0] drain;
+  logic            resync_all;
+  logic            restart_all;
+  logic            overrun_pending;
+
+  // line sequencing
+  line_state_t     line_state;
+  logic [5:0]      credit;
+  logic [5:0]      credit_next;
+  logic [4:0]      wait_next;
+  logic [2:0]      next_line;
+  logic            resync;
+  logic            apply_enable;
+  logic            start_ready;
+  logic            line_start;
+  logic [3:0]      required;
+  logic [3:0]      joined;
+  logic [3:0]      pend_ok;
+  logic [3:0]      history_ok;
+  logic [TAPS-1:0] tap_good;
+
+  // line registers
+  logic [2:0]                  line_tag;
+  logic [3:0]                  line_joined;
+  logic [TAPS-1:0]             line_good;
+  logic [TAPS-1:0][10:0]       line_gap_lo;
+  logic [TAPS-1:0][6:0]        line_gap_len;
+  logic [4:0]                  line_phase;
+  logic [43:0]                 line_segment_start;
+  logic [TAPS:0][COEF_WIDTH-1:0] line_coef;
+
+  // coefficient load
+  logic [2:0]  load_count;
+  logic        coef_read;
+  logic        coef_capture;
+  logic [2:0]  capture_set;
+  logic [63:0] coef_rdata;
+
+  // walk
+  logic [10:0]     merged_cell;
+  logic            issue;
+  logic            last_cell;
+  logic            abandon;
+  logic [8:0]      issued_count;
+  logic [8:0]      occupancy;
+  logic [TAPS-1:0] blind;
+  logic [2:0]      blind_count;
+  logic [2:0]      blind_set;
+  logic [3:0]      covered;
+  logic [2:0]      cover_count;
+  logic [35:0]     range_cell;
+
+  // walk stage 1
+  logic        walk_valid;
+  logic        walk_first;
+  logic [3:0]  walk_mask;
+  logic        walk_overlap;
+  logic [35:0] walk_cell;
+  logic [2:0]  walk_set;
+  logic        walk_zero;
+
+  // release
+  logic       release_request;
+  logic       release_delay;
+  logic [2:0] release_tag;
+
+  // stale slot of a resync event
+  logic [3:0] stale_wait;
+  logic [3:0] stale_closed;
+  logic [2:0] stale_tag;
+  logic [3:0] stale_found;
+  logic [3:0] stale_release;
+
+  // descriptors
+  logic [3:0][8:0] desc_off0;
+  logic [3:0][8:0] desc_off1;
+  logic [3:0][8:0] desc_end;
+  logic [3:0]      desc_two;
+
+  // counters
+  logic [5:0] drop_new;
+
+  // memory window arbiter
+  logic        axi_access;
+  logic        axi_stagger;
+  logic        axi_coef;
+  logic [31:0] byte_mask;
+
+  assign event_busy = event_valid | stagger_read | stagger_capture | entry_valid;
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      event_valid <= 1'b0;
+      event_first <= 1'b0;
+      event_tag <= '0;
+    end else begin
+      event_valid <= tx_event;
+      event_first <= tx_first;
+      event_tag <= tx_tag;
+    end
+  end
+
+  // sequence position of the next window, then its stagger entry
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      sequence_index <= '0;
+      stagger_read <= 1'b0;
+      stagger_tag <= '0;
+      stagger_capture <= 1'b0;
+      capture_tag <= '0;
+      entry_valid <= 1'b0;
+      entry_tag <= '0;
+      entry_gap_lo <= '0;
+      entry_gap_len <= '0;
+      entry_phase <= '0;
+    end else begin
+      if (event_valid) begin
+        if (event_first || sequence_index == seq_last) begin
+          sequence_index <= '0;
+        end else begin
+          sequence_index <= sequence_index + 8'd1;
+        end
+      end
+      stagger_read <= event_valid;
+      stagger_tag <= event_tag + 3'd1;
+      stagger_capture <= stagger_read;
+      capture_tag <= stagger_tag;
+      entry_valid <= stagger_capture;
+      if (stagger_capture) begin
+        entry_tag <= capture_tag;
+        entry_gap_lo <= stagger_rdata[10:0];
+        entry_gap_len <= stagger_rdata[17:11];
+        entry_phase <= stagger_rdata[22:18];
+      end
+    end
+  end
+
+  // descriptor per partition
+  for (genvar b = 0; b < 4; b++) begin : g_desc
+    logic signed [12:0] gap_start;
+    logic signed [12:0] gap_end;
+    logic               gap_none;
+    logic               gap_head;
+    logic               gap_inside;
+
+    assign gap_start = $signed({2'b00, entry_gap_lo}) - $signed({2'b00, segment_start[11*b +: 11]});
+    assign gap_end = gap_start + $signed({6'd0, entry_gap_len});
+    assign gap_none = (entry_gap_len == 7'd0) || (gap_end <= 13'sd0) || (gap_start >= 13'sd512);
+    assign gap_head = (gap_start <= 13'sd0);
+    assign gap_inside = (gap_end < 13'sd512);
+
+    always_comb begin
+      desc_off0[b] = 9'd0;
+      desc_off1[b] = 9'd0;
+      desc_end[b] = 9'd511;
+      desc_two[b] = 1'b0;
+      if (gap_none) begin
+        desc_off0[b] = 9'd0;
+      end else if (gap_head) begin
+        // a gap over the whole range leaves only the last cell
+        desc_off0[b] = gap_inside ? gap_end[8:0] : 9'd511;
+      end else if (gap_inside) begin
+        desc_off1[b] = gap_end[8:0];
+        desc_two[b] = 1'b1;
+      end else begin
+        desc_end[b] = gap_start[8:0] - 9'd1;
+      end
+    end
+  end
+
+  // partition status register
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      pend <= '0;
+      good <= '0;
+      pend_previous <= '0;
+      overrun <= '0;
+      open <= '0;
+    end else begin
+      pend <= st_pend;
+      good <= st_good;
+      pend_previous <= pend;
+      overrun <= st_overrun;
+      open <= st_open;
+    end
+  end
+
+  // line start check
+  for (genvar b = 0; b < 4; b++) begin : g_join
+    logic [TAPS-1:0] history;
+
+    for (genvar j = 0; j < TAPS; j++) begin : g_tap
+      assign history[j] = pend[b][next_line - 3'(j)];
+    end
+
+    assign required[b] = applied[b] & synced[b] & open[b] & ~closed_seen[b] & (wait_lines[b] < WAIT_JOIN);
+    assign pend_ok[b] = ~required[b] | pend[b][next_line];
+    assign history_ok[b] = &history;
+    assign joined[b] = required[b] & (wait_lines[b] == 5'd0) & history_ok[b];
+  end
+
+  for (genvar j = 0; j < TAPS; j++) begin : g_good
+    logic [2:0] tag;
+    logic [3:0] good_by_beam;
+
+    assign tag = next_line - TAG_SPAN + 3'(j);
+
+    for (genvar b = 0; b < 4; b++) begin : g_beam
+      assign good_by_beam[b] = ~joined[b] | good[b][tag];
+    end
+
+    assign tap_good[j] = &good_by_beam;
+  end
+
+  assign apply_enable = (line_state == LINE_IDLE) && !event_busy && (beam_enable != applied);
+  assign start_ready = run && !credit[5] && (credit != 6'd0) && !event_busy && fifo_open && !overrun_pending && !resync_all;
+  assign line_start = (line_state == LINE_IDLE) && !apply_enable && start_ready && (&pend_ok);
+
+  // commit of an event: credit and restarts
+  // a restart of every enabled partition at one event skips lines as a core
+  // reset does, and the first line is the one of the restart descriptor
+  assign restart_all = (applied != 4'd0) && ((applied & ~restart_pending) == 4'd0);
+  assign resync = resync_all | restart_all | (overrun_pending & (line_state == LINE_IDLE));
+
+  always_comb begin
+    if (resync) begin
+      credit_next = CREDIT_SKIP;
+    end else if (credit == CREDIT_MAX) begin
+      credit_next = credit;
+    end else begin
+      credit_next = credit + 6'd1;
+    end
+  end
+
+  always_comb begin
+    logic [5:0] lines;
+
+    lines = credit_next + 6'(TAPS - 1);
+    if (lines[5]) begin
+      wait_next = 5'd0;
+    end else begin
+      wait_next = lines[4:0];
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      credit <= '0;
+      next_line <= '0;
+      resync_all <= 1'b1;
+      overrun_pending <= 1'b0;
+      overrun_count <= '0;
+      table_gap_lo <= '0;
+      table_gap_len <= '0;
+      table_phase <= '0;
+    end else begin
+      if (entry_valid) begin
+        credit <= credit_next;
+        table_gap_lo[entry_tag] <= entry_gap_lo;
+        table_gap_len[entry_tag] <= entry_gap_len;
+        table_phase[entry_tag] <= entry_phase;
+        if (resync) begin
+          next_line <= entry_tag + TAG_SPAN;
+          resync_all <= 1'b0;
+        end
+        if (overrun_pending && line_state == LINE_IDLE) begin
+          overrun_pending <= 1'b0;
+          overrun_count <= overrun_count + 16'd1;
+        end
+      end else begin
+        if (line_start) begin
+          credit <= credit - 6'd1;
+          next_line <= next_line + 3'd1;
+        end
+        if (|(applied & synced & ~restarting & overrun)) begin
+          overrun_pending <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // partition enables, applied between lines
+  for (genvar b = 0; b < 4; b++) begin : g_track
+    always_ff @(posedge clk_core or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        applied[b] <= 1'b0;
+        restart_pending[b] <= 1'b0;
+        synced[b] <= 1'b0;
+        restarting[b] <= 1'b0;
+        restart_closed[b] <= 1'b0;
+        closed_seen[b] <= 1'b0;
+        wait_lines[b] <= '0;
+        drain[b] <= '0;
+        clock_enable[b] <= 1'b0;
+      end else begin
+        clock_enable[b] <= applied[b] | (drain[b] != 5'd0);
+        if (apply_enable) begin
+          applied[b] <= beam_enable[b];
+          if (beam_enable[b] && !applied[b]) begin
+            restart_pending[b] <= 1'b1;
+          end
+          if (!beam_enable[b]) begin
+            restart_pending[b] <= 1'b0;
+            synced[b] <= 1'b0;
+            restarting[b] <= 1'b0;
+            restart_closed[b] <= 1'b0;
+            closed_seen[b] <= 1'b0;
+          end
+          if (!beam_enable[b] && applied[b]) begin
+            drain[b] <= 5'd31;
+          end
+        end else if (drain[b] != 5'd0) begin
+          drain[b] <= drain[b] - 5'd1;
+        end
+
+        if (entry_valid && applied[b]) begin
+          closed_seen[b] <= 1'b0;
+          if (resync || restart_pending[b]) begin
+            restart_pending[b] <= 1'b0;
+            synced[b] <= 1'b1;
+            restarting[b] <= 1'b1;
+            restart_closed[b] <= 1'b0;
+            wait_lines[b] <= wait_next;
+          end else if (!restarting[b] && (closed_seen[b] || !open[b] || !synced[b])) begin
+            synced[b] <= open[b];
+            wait_lines[b] <= wait_next;
+          end
+        end else begin
+          if (applied[b] && synced[b] && !restarting[b] && !open[b]) begin
+            closed_seen[b] <= 1'b1;
+          end
+          // a restart lasts until its crossing clear has closed and reopened,
+          // which can take longer than the next event while clk_smp is stopped
+          if (restarting[b] && !open[b]) begin
+            restart_closed[b] <= 1'b1;
+          end
+          if (restarting[b] && restart_closed[b] && open[b]) begin
+            restarting[b] <= 1'b0;
+            restart_closed[b] <= 1'b0;
+          end
+          if (line_start && wait_lines[b] != 5'd0) begin
+            wait_lines[b] <= wait_lines[b] - 5'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // stale slot release
+  // the window of a resync event belongs only to skipped lines, so no line end
+  // releases it. Its slot is released once it turns pending after the crossing
+  // has cleared, until the tag's next descriptor is sent.
+  for (genvar b = 0; b < 4; b++) begin : g_stale
+    assign stale_found[b] = stale_wait[b] & stale_closed[b] & open[b] & pend[b][stale_tag];
+  end
+
+  assign stale_release = stale_found & {4{~release_delay}};
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      stale_wait <= '0;
+      stale_closed <= '0;
+      stale_tag <= '0;
+    end else begin
+      if (entry_valid && resync) begin
+        stale_wait <= applied;
+        stale_closed <= '0;
+        stale_tag <= entry_tag - 3'd1;
+      end else begin
+        if (entry_valid && entry_tag == stale_tag) begin
+          stale_wait <= '0;
+        end else begin
+          stale_wait <= stale_wait & applied & ~stale_release;
+        end
+        stale_closed <= stale_closed | (stale_wait & ~open);
+      end
+    end
+  end
+
+  // line state
+  assign abandon = (line_state != LINE_IDLE) && !fifo_open;
+  assign occupancy = issued_count - fifo_read_pointer;
+  assign issue = (line_state == LINE_WALK) && fifo_open && (occupancy < FIFO_LIMIT);
+  assign last_cell = (merged_cell == 11'd2047);
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      line_state <= LINE_IDLE;
+      line_tag <= '0;
+      line_joined <= '0;
+      line_good <= '0;
+      line_gap_lo <= '0;
+      line_gap_len <= '0;
+      line_phase <= '0;
+      line_segment_start <= '0;
+      line_weight <= '0;
+      load_count <= '0;
+      merged_cell <= '0;
+      line_count <= '0;
+      release_request <= 1'b0;
+      release_tag <= '0;
+    end else begin
+      release_request <= 1'b0;
+      if (abandon) begin
+        line_state <= LINE_IDLE;
+        release_request <= 1'b1;
+        release_tag <= line_tag - TAG_SPAN;
+      end else begin
+        // a partition whose crossing clears leaves the line for its remainder
+        if (line_state != LINE_IDLE) begin
+          line_joined <= line_joined & open;
+        end
+
+        case (line_state)
+          LINE_IDLE: begin
+            if (line_start) begin
+              line_state <= LINE_LOAD;
+              line_tag <= next_line;
+              line_joined <= joined;
+              line_good <= tap_good;
+              line_phase <= table_phase[next_line];
+              load_count <= '0;
+              merged_cell <= '0;
+            end
+          end
+          LINE_LOAD: begin
+            // settings and gaps that the walk needs are taken in the first
+            // load cycle, from line_tag, to keep them off the start decision
+            if (load_count == 3'd0) begin
+              line_segment_start <= segment_start;
+              line_weight <= weight;
+              for (int j = 0; j < TAPS; j++) begin
+                line_gap_lo[j] <= table_gap_lo[line_tag - TAG_SPAN + 3'(j)];
+                line_gap_len[j] <= table_gap_len[line_tag - TAG_SPAN + 3'(j)];
+              end
+            end
+            load_count <= load_count + 3'd1;
+            if (load_count == 3'(TAPS)) begin
+              line_state <= LINE_WALK;
+            end
+          end
+          LINE_WALK: begin
+            if (issue) begin
+              merged_cell <= merged_cell + 11'd1;
+            end
+            if (issue && last_cell) begin
+              line_state <= LINE_IDLE;
+              line_count <= line_count + 16'd1;
+              release_request <= 1'b1;
+              release_tag <= line_tag - TAG_SPAN;
+            end
+          end
+          default: begin
+            line_state <= LINE_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  assign line_active = (line_state != LINE_IDLE);
+
+  // coefficient sets of the line
+  assign coef_read = (line_state == LINE_LOAD) && fifo_open;
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      coef_capture <= 1'b0;
+      capture_set <= '0;
+      line_coef <= '0;
+    end else begin
+      coef_capture <= coef_read;
+      capture_set <= load_count;
+      if (coef_capture) begin
+        line_coef[capture_set] <= coef_rdata[COEF_WIDTH-1:0];
+      end
+    end
+  end
+
+  // blind taps and covering partitions of the cell
+  for (genvar j = 0; j < TAPS; j++) begin : g_blind
+    logic [11:0] offset;
+
+    assign offset = {1'b0, merged_cell} - {1'b0, line_gap_lo[j]};
+    assign blind[j] = ~line_good[j] | (~offset[11] & (offset[10:0] < {4'd0, line_gap_len[j]}));
+  end
+
+  always_comb begin
+    blind_count = '0;
+    blind_set = '0;
+    for (int j = 0; j < TAPS; j++) begin
+      blind_count = blind_count + {2'd0, blind[j]};
+      if (blind[j]) begin
+        blind_set = 3'(j + 1);
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_cover
+    logic [11:0] offset;
+
+    assign offset = {1'b0, merged_cell} - {1'b0, line_segment_start[11*b +: 11]};
+    assign covered[b] = line_joined[b] & ~offset[11] & (offset[10:9] == 2'b00);
+    assign range_cell[9*b +: 9] = offset[8:0];
+  end
+
+  always_comb begin
+    cover_count = '0;
+    for (int b = 0; b < 4; b++) begin
+      cover_count = cover_count + {2'd0, covered[b]};
+    end
+  end
+
+  // walk stage 1
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      walk_valid <= 1'b0;
+      walk_first <= 1'b0;
+      walk_mask <= '0;
+      walk_overlap <= 1'b0;
+      walk_cell <= '0;
+      walk_set <= '0;
+      walk_zero <= 1'b0;
+    end else begin
+      walk_valid <= issue;
+      if (issue) begin
+        walk_first <= (merged_cell == 11'd0);
+        walk_mask <= covered;
+        walk_overlap <= (cover_count >= 3'd2);
+        walk_cell <= range_cell;
+        walk_set <= blind_set;
+        walk_zero <= (blind_count >= 3'd2);
+      end
+    end
+  end
+
+  // release one cycle after the last read command
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      release_delay <= 1'b0;
+    end else begin
+      release_delay <= release_request;
+    end
+  end
+
+  // command register
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      sch_rd_valid <= '0;
+      sch_rd_cell <= '0;
+      sch_rd_tag <= '0;
+      sch_coef <= '0;
+      merge_valid <= 1'b0;
+      merge_first <= 1'b0;
+      merge_mask <= '0;
+      merge_overlap <= 1'b0;
+      sch_desc_valid <= '0;
+      sch_desc_tag <= '0;
+      sch_desc_off0 <= '0;
+      sch_desc_off1 <= '0;
+      sch_desc_end <= '0;
+      sch_desc_two <= '0;
+      sch_desc_restart <= '0;
+      sch_rel_valid <= '0;
+      sch_rel_tag <= '0;
+      sch_enable <= '0;
+    end else begin
+      sch_rd_valid <= walk_mask & {4{walk_valid & fifo_open}};
+      merge_valid <= walk_valid & fifo_open;
+      if (walk_valid) begin
+        sch_rd_cell <= walk_cell;
+        sch_rd_tag <= line_tag;
+        sch_coef <= walk_zero ? '0 : line_coef[walk_set];
+        merge_first <= walk_first;
+        merge_mask <= walk_mask;
+        merge_overlap <= walk_overlap;
+      end
+
+      sch_desc_valid <= applied & {4{entry_valid}};
+      if (entry_valid) begin
+        sch_desc_tag <= entry_tag;
+        sch_desc_off0 <= desc_off0;
+        sch_desc_off1 <= desc_off1;
+        sch_desc_end <= desc_end;
+        sch_desc_two <= desc_two;
+        sch_desc_restart <= restart_pending | {4{resync}};
+      end
+
+      if (release_delay) begin
+        sch_rel_valid <= applied;
+        sch_rel_tag <= release_tag;
+      end else begin
+        sch_rel_valid <= applied & stale_release;
+        sch_rel_tag <= stale_tag;
+      end
+      sch_enable <= applied;
+    end
+  end
+
+  // fifo credit, counts issued cells against the synchronized read pointer
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      issued_count <= '0;
+    end else if (!fifo_open) begin
+      issued_count <= '0;
+    end else if (issue) begin
+      issued_count <= issued_count + 9'd1;
+    end
+  end
+
+  // status counts
+  always_comb begin
+    logic [3:0][7:0] dropped;
+
+    dropped = pend & ~pend_previous & ~good;
+    drop_new = '0;
+    for (int b = 0; b < 4; b++) begin
+      for (int t = 0; t < 8; t++) begin
+        drop_new = drop_new + {5'd0, dropped[b][t]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      drop_count <= '0;
+      zero_count <= '0;
+    end else begin
+      drop_count <= drop_count + {10'd0, drop_new};
+      if (walk_valid && walk_zero) begin
+        zero_count <= zero_count + 16'd1;
+      end
+    end
+  end
+
+  // scheduler memories
+  // event and line reads own the port in their cycle. A window access from
+  // the register block takes the next free cycle, and its read data is held
+  // in mem_rdata until the request drops.
+  assign axi_stagger = mem_request & ~axi_access & ~mem_done & ~mem_coef & ~stagger_read;
+  assign axi_coef = mem_request & ~axi_access & ~mem_done & mem_coef & ~coef_read;
+
+  for (genvar i = 0; i < 4; i++) begin : g_byte
+    assign byte_mask[8*i+7:8*i] = {8{mem_strobe[i]}};
+  end
+
+  brr_sram_1p_256x32 u_stagger (
+    .clk       (clk_core),
+    .enable    (stagger_read | axi_stagger),
+    .write     (axi_stagger & mem_write),
+    .address   (stagger_read ? sequence_index : mem_index),
+    .write_data(mem_wdata),
+    .write_mask(byte_mask),
+    .read_data (stagger_rdata)
+  );
+
+  brr_sram_1p_256x64 u_coef (
+    .clk       (clk_core),
+    .enable    (coef_read | axi_coef),
+    .write     (axi_coef & mem_write),
+    .address   (coef_read ? {line_phase, load_count} : mem_index),
+    .write_data({mem_wdata, mem_wdata}),
+    .write_mask(mem_half ? {byte_mask, 32'd0} : {32'd0, byte_mask}),
+    .read_data (coef_rdata)
+  );
+
+  always_ff @(posedge clk_core or negedge cfg_reset_n) begin
+    if (!cfg_reset_n) begin
+      axi_access <= 1'b0;
+      mem_done <= 1'b0;
+      mem_rdata <= '0;
+    end else begin
+      axi_access <= axi_stagger | axi_coef;
+      if (axi_access) begin
+        mem_rdata <= mem_coef ? (mem_half ? coef_rdata[63:32] : coef_rdata[31:0]) : stagger_rdata;
+      end
+      if (!mem_request) begin
+        mem_done <= 1'b0;
+      end else if (axi_access) begin
+        mem_done <= 1'b1;
+      end
+    end
+  end
+
+endmodule
