@@ -39,7 +39,7 @@ not exist yet.
      - minor
      - Bit masks driven by byte from ``WSTRB``, and by half from address bit 2 for the
        coefficient memory.
-     - ``axi`` (half-word and partial-strobe writes read back), planned.
+     - ``axi`` (half-word and partial-strobe writes read back).
    * - DR3
      - With the divider held by the core reset, a core reset early in a ``clk_cfg`` high
        phase leaves a runt pulse to cfg flops that are not in reset. A joint release frees
@@ -49,7 +49,7 @@ not exist yet.
      - The divider is held only by the cfg reset, synchronized on ``clk_core``, which also
        releases the cfg domain as a synchronous recovery path. ``clk_cfg`` runs through a
        core reset.
-     - ``reset_each`` (core reset alone during AXI traffic), planned. Routed top, reset
+     - ``reset_each`` (AXI accesses straight after a core reset alone). Routed top, reset
        release script for all four domains, planned.
    * - DR4
      - A reset announced to the other domain by a synchronized flag is never seen while
@@ -60,8 +60,8 @@ not exist yet.
      - Crossing state is cleared by each domain's own reset and, on the other side, by the
        crossing-clear handshake of the specification, section Resets.
      - ``reset_each`` (during a ``clk_smp`` stop and with a partition clock gated),
-       ``reset_sweep`` (every cycle of a crossing transfer, minimum length, random start),
-       ``reset_all``, planned.
+       ``reset_sweep`` (each of the first 6 to 8 cycles of a descriptor, completion and
+       FIFO transfer, near the minimum length), ``reset_all``.
    * - DR5
      - A partition disabled between two lines and enabled 40 pulses later never rejoins,
        since its writer drops every window against an old release count, or, if the count
@@ -71,15 +71,15 @@ not exist yet.
        descriptor that clears both sides, and the partition rejoins at the first line
        whose oldest pulse is that descriptor's window.
      - ``beam_gate`` (each partition stopped and restarted mid-stream, no stale sample,
-       no overflow while disabled), planned.
+       no overflow while disabled).
    * - DR6
      - With ``out_ready`` low long enough, window k + 5 is dropped while line k holds its
        slot. Line k + 5 then waits for a window that never completes, and the block hangs.
      - serious
      - Every window completes, dropped ones with good = 0. A dropped pulse is blind over
        the line, and a cell with two blind pulses is output as zero and counted.
-     - ``backpressure`` (stall past four windows, then release), ``blind`` (window
-       without a descriptor, two blind pulses), planned.
+     - ``backpressure`` (stall past four windows, then release, and a window without a
+       descriptor), ``blind`` (a window cut short and dropped, two blind pulses).
    * - DR7
      - With the FIFO stalled mid-line, an AXI access to a scheduler memory waits for the
        end of the line, and the whole register bus hangs with it.
@@ -87,7 +87,7 @@ not exist yet.
      - The line's stagger entries and coefficient words are copied into registers at line
        start, so the memories are free during a line. Every access completes within 16
        ``clk_cfg`` cycles.
-     - ``axi`` (bound asserted on every access, also during a stalled line), planned.
+     - ``axi`` (bound asserted on every access, also during a stalled line).
    * - DR8
      - Each partition clock gate drives its port 745 to 2,235 um away directly. That stage
        takes 0.53 to 1.22 ns at slow, so near and far partitions differ by 0.7 to 1.8 ns
@@ -120,8 +120,8 @@ not exist yet.
      - serious
      - A window is one or two segments, each with its own sof and a cell offset in the
        descriptor. The window completes after its last segment.
-     - ``blind`` (gaps at every position against a segment start), ``smp_stops`` (20
-       random-phase stops), planned.
+     - ``blind`` (gaps inside a beam, over its start and over its end, two segments),
+       ``smp_stops`` (at least 20 random-phase stops, some inside a segment).
    * - R2
      - The combined reset clears the running domain's side asynchronously, so a count
        can be captured half-cleared or metastable by registers that are not in reset, and
@@ -129,8 +129,8 @@ not exist yet.
      - serious
      - A crossing-clear handshake, in which the running side clears synchronously on a
        synchronized request, and the crossing stays closed until both sides have cleared.
-     - ``reset_sweep`` (each reset in every cycle of a crossing transfer), ``reset_each``,
-       planned.
+     - ``reset_sweep`` (core and fmt resets swept over crossing transfers),
+       ``reset_each``.
    * - R3
      - After a core reset alone the scheduler numbers events from 0 while the beamformer's
        tags go on. Windows are dropped or written with descriptors made for other events,
@@ -138,7 +138,7 @@ not exist yet.
      - serious
      - A ``tx_tag`` input carries the event count mod 8 with ``tx_event``. Descriptors,
        slots and lines are numbered by it, and the scheduler realigns to it after a reset.
-     - ``sequence`` (core reset realignment), planned.
+     - ``sequence`` (core reset with ignored events and a tag jump, realignment).
    * - R4
      - A long output stall lets dropped windows advance a narrow completion count until it
        wraps, overwriting the valid bits of stored pulses. Later lines pair data with the
@@ -147,7 +147,8 @@ not exist yet.
      - A window that finds its slot busy is dropped without completion and sets a sticky
        overrun flag. After the current line all enabled partitions restart from one
        common pulse.
-     - ``overrun``, ``backpressure``, planned.
+     - ``overrun`` (stall until a window meets a busy slot, restart at the next event),
+       ``backpressure`` (stall of four windows without an overrun).
    * - R5
      - When ``tx_first`` comes with the first event of a new sequence, the partitions
        already hold the descriptor from the old sequence, and the correction cannot cross
@@ -156,7 +157,7 @@ not exist yet.
      - serious
      - ``tx_first`` is given with the event before the first event of the sequence. After
        a core reset the first event is a priming event whose window is not stored.
-     - ``sequence`` (``tx_first`` mid-sequence, priming), planned.
+     - ``sequence`` (``tx_first`` mid-sequence, priming).
    * - R6
      - An fmt reset in mid-line clears the output word count while the core side goes on,
        so ``out_last`` is misplaced on every later line. A core reset alone does the
@@ -164,4 +165,4 @@ not exist yet.
      - serious
      - Whenever the FIFO is cleared, the word count is cleared with it and the core side
        abandons the line in progress. The first word afterwards is cell 0 of a line.
-     - ``reset_each`` (fmt and core reset mid-line), ``reset_sweep``, planned.
+     - ``reset_each`` (fmt and core reset mid-line), ``reset_sweep``.

@@ -105,17 +105,18 @@ Disabling and enabling a partition
 ----------------------------------
 
 #. To disable partition b, clear ``BEAM_EN[b]``. At the next line boundary the partition
-   leaves the lines, its writer stops storing and flagging, and its ``clk_core`` is
-   stopped 16 cycles later. Poll ``STATUS[b]`` until it reads 0, within one line time
-   (about 21 us) while lines run.
+   leaves the lines, its writer abandons its window in progress and stops storing and
+   flagging, and its ``clk_core`` is stopped 32 cycles later. Poll ``STATUS[b]`` until it
+   reads 0, within one line time (about 21 us) while lines run.
 #. To enable it, set ``BEAM_EN[b]``. ``STATUS[b]`` rises at the next line boundary, or at
    once when no line is active. The window of the next event is not stored, and may raise
    one ``beam_ovf`` pulse. The partition joins the first line whose oldest pulse is the
    window of the event after that, TAPS lines later.
-#. To stop everything, write ``RUN`` = 0. The line in progress finishes, no new line
-   starts, and every partition is disabled. ``STATUS`` reads 0 when done. Writing
-   ``RUN`` = 1 enables the partitions in ``BEAM_EN`` as in the step above. Change
-   ``SEG_START<b>`` only while ``RUN`` = 0.
+#. To stop the lines, write ``RUN`` = 0. The line in progress finishes and no new line
+   starts. The partitions keep their enables and go on storing windows, so to stop
+   everything write ``BEAM_EN`` = 0 as well, after which ``STATUS`` reads 0. Writing
+   ``RUN`` = 1 and the wanted ``BEAM_EN`` bits enables the partitions as in the step above.
+   Change ``SEG_START<b>`` only while ``RUN`` = 0.
 
 Recovering from overrun
 -----------------------
@@ -153,8 +154,8 @@ once and is released two cycles after the clock restarts.
 ``rst_smp_n``
    Hold for at least 50.0 ns with ``clk_smp`` running. Every partition's stored windows
    and descriptors are cleared, the line in progress goes on without them, and windows are
-   stored again from the second event after the crossing reopens. No ``tx_first`` is
-   needed.
+   stored again from the second event after the crossing reopens. The lines before the one
+   whose oldest pulse is that window are output as zero lines. No ``tx_first`` is needed.
 
 ``rst_fmt_n``
    Hold for at least 40.0 ns with ``clk_fmt`` running. The FIFO is emptied and the line in

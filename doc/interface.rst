@@ -222,12 +222,17 @@ open. The outcomes at a window's first sof are:
      - Previous window dropped with one ``beam_ovf`` pulse and counted. The new window is
        then judged as above.
    * - Partition disabled, smp domain in reset, or crossing closed
-     - Samples ignored. No ``beam_ovf``, nothing counted.
+     - Samples ignored. No ``beam_ovf``, nothing counted. Disabling a partition abandons
+       its window in progress without a completion.
 
 ``beam<b>_ovf`` is high for one ``clk_smp`` cycle per dropped window, 2 to 4 cycles after
-the sof that caused it. Two drops at one sof give two consecutive high cycles within the
-same window of 2 to 4 cycles. A further sof with the window's tag after its last segment,
-and samples that belong to no window, are ignored without ``beam_ovf``.
+the sof that caused it. When one sof drops two windows, ``beam<b>_ovf`` is high 2 and 4
+cycles after it, with a low cycle between. A sof with the window's tag
+beyond the descriptor's segment count is ignored together with the samples after it. The
+writer remembers the tag of the last window it decided (stored, dropped, overrun,
+completed or abandoned by a clear): a later sof with that tag, and its samples, are ignored
+without ``beam_ovf`` until a descriptor for that tag arrives or the partition is disabled.
+Samples that belong to no window are ignored without ``beam_ovf``.
 
 
 Transmit events
@@ -270,9 +275,10 @@ high, and ``out_data`` and ``out_last`` are held while ``out_valid`` is high and
 ``out_last`` is high with the word of cell 2047 and only then.
 
 Lines leave in pulse order. A skipped line (one that the scheduler did not start, see
-specification, section Lines) leaves no words. ``out_ready`` may be low for any time. The
-block then holds back lines and, past four stored windows of headroom (five with
-TAPS = 3), drops windows with an overrun.
+specification, section Lines) leaves no words. A line that no partition joins, for example
+while the partitions wait to rejoin after an smp reset, is output as 2,048 zero words.
+``out_ready`` may be low for any time. The block then holds back lines and, past four
+stored windows of headroom (five with TAPS = 3), drops windows with an overrun.
 
 The only breaks in these rules are resets. A core or fmt reset may take ``out_valid`` low
 while it is high and not accepted, and the interrupted line never gets its ``out_last``.
@@ -329,7 +335,8 @@ Register writes honour ``WSTRB`` by byte.
      - ``DROP_COUNT``
      - RO
      - 0
-     - [15:0] windows dropped with a completion (good = 0), over all partitions. Wraps.
+     - [15:0] windows completed with good = 0, counted once in each partition that
+       drops them (a window dropped in four partitions counts 4). Wraps.
    * - 0x048
      - ``ZERO_COUNT``
      - RO
@@ -359,10 +366,11 @@ Register writes honour ``WSTRB`` by byte.
 
 ``CTRL`` reads back as written. ``STATUS`` shows what the scheduler has applied.
 ``RUN`` takes effect at once. No line starts while it is 0, and a line in progress
-finishes. ``BEAM_EN`` takes effect at the next line boundary, or at once when no line is
-active. A partition is enabled when ``RUN`` and its ``BEAM_EN`` bit are both 1. The
-counters and ``STATUS`` are held in the core domain, cleared by ``rst_core_n`` and not by
-``rst_cfg_n``. A disabled partition adds nothing to ``DROP_COUNT``.
+finishes. ``RUN`` leaves the partition enables as they are. ``BEAM_EN`` takes effect at the
+next line boundary, or at once when no line is active, and a partition is enabled when its
+``BEAM_EN`` bit is 1. The counters and ``STATUS`` are held in the core domain, cleared by
+``rst_core_n`` and not by ``rst_cfg_n``. A disabled partition adds nothing to
+``DROP_COUNT``.
 
 The memories are not cleared by any reset, and a word reads as unknown until written. A
 memory write honours ``WSTRB`` by byte, and a coefficient write changes only the half that
@@ -380,8 +388,8 @@ AXI behaviour
 * If a read and a write are both ready to be performed in the same cycle, the write goes
   first, so a read of the same address returns the new value.
 * Every access completes, with ``BVALID`` or ``RVALID`` offered, within 16 ``clk_cfg``
-  cycles of its last request beat (the later of the AW and W handshakes, or the AR
-  handshake). This holds while a line is stalled by ``out_ready`` or by ``rst_fmt_n``.
+  cycles of being offered (``AWVALID`` and ``WVALID`` both asserted, or ``ARVALID``
+  asserted). This holds while a line is stalled by ``out_ready`` or by ``rst_fmt_n``.
 * While cfg is in reset, ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID``
   are low. An access cut by a cfg reset is lost. A memory write in flight at that moment
   may or may not have been performed.
@@ -452,11 +460,13 @@ Overrun
 =======
 
 A window that finds its slot still in use is dropped without completion, and the
-partition's overrun flag is set. The scheduler finishes the current line and, at the next
-``tx_event``, restarts every enabled partition. ``OVERRUN_COUNT`` increments once per
-restart. The window of that event is lost as for the priming event, and the first line
-after the restart is the one whose oldest pulse is the window of the next event. Lines
-whose pulses span the overrun are skipped.
+partition's overrun flag is set. The scheduler finishes the current line, starts no new
+line until the restart, and at the next ``tx_event`` restarts every enabled partition.
+``OVERRUN_COUNT`` increments once per restart. The window of that event is lost as for
+the priming event, and the first line after the restart is the one whose oldest pulse is
+the window of the next event. Lines whose pulses span the overrun are skipped. A pulse
+that completes while every line that would use it is skipped is released at once, so its
+slot is free for the window eight events later.
 
 
 Resets
@@ -517,9 +527,17 @@ through the crossing-clear handshake also the core side of each. A partition tha
 joined to the line in progress leaves it. The merge treats its beam as not joined for the
 rest of that line, which still has 2,048 words and its ``out_last``. Beam samples are
 ignored until the crossing reopens, at most 16 ``clk_smp`` cycles after the domain leaves
-reset while ``clk_core`` runs (later if the partition's clock is gated). A partition joins
-a line again once all TAPS of its pulses have completed after the clear. The window of
-the event in progress is lost, and windows from the next descriptor on are stored.
+reset while ``clk_core`` runs (later if the partition's clock is gated). The window of the
+event in progress is lost, and windows from the first descriptor sent after the crossing
+reopened are stored.
+
+Lines go on in sequence. A partition is required again for line k (line k waits for its
+window k) once window k's descriptor was sent after the crossing reopened, and is joined
+to line k once the oldest pulse of line k has such a descriptor. While no partition is
+required, lines start on their events alone. Lines between the clear and the rejoin are
+output as zero lines. If the first descriptor after the reopening goes out at event t, for
+window t + 1, lines up to t + TAPS - 1 are zero lines and line t + TAPS is the first with
+data again.
 
 ``rst_fmt_n`` alone clears the FIFO, the word count and the skid register. The line in
 progress is abandoned. No more of its words are written, its oldest pulse is released,
@@ -557,8 +575,9 @@ other side's clock is stopped completes once that clock runs again.
 Partition ports
 ===============
 
-``brr_beam`` has parameter ``TAPS``. Every port except clocks, resets and scan control is
-registered at the partition's edge.
+``brr_beam`` has parameter ``TAPS``. Every port except clocks, resets, scan control and
+``sch_enable`` is registered at the partition's edge. The partition's ``clk_core`` is gated
+while it is disabled, so ``sch_enable`` goes straight into its ``clk_smp`` synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -608,7 +627,7 @@ registered at the partition's edge.
      - in
      - 1
      - core (top, ungated)
-     - Level. Synchronized inside into smp.
+     - Level. Not registered at the edge, straight into its ``clk_smp`` synchronizer.
    * - ``sch_rd_valid``
      - in
      - 1
@@ -664,12 +683,12 @@ registered at the partition's edge.
      - out
      - 1
      - core
-     - 7 ``clk_core`` cycles after ``sch_rd_valid`` at the port.
+     - 7 ``clk_core`` edges after the edge that samples ``sch_rd_valid``.
    * - ``ip_data``
      - out
      - 32
      - core
-     - Interpolated {I, Q}.
+     - Interpolated {I, Q}. Holds its last value while ``ip_valid`` is low.
    * - ``st_pend``
      - out
      - 8
@@ -702,10 +721,13 @@ registered at the partition's edge.
      - [0] ``clk_core`` chain, [1] ``clk_smp`` chain. Outputs 0 until stitched.
 
 A read command at the port is registered at edge -1, the macros read at edge 0, and
-``ip_valid`` with ``ip_data`` appear after the output register at edge 6, 7 cycles after
-the command. Tap j reads pulse tag p = ``sch_rd_tag`` - (TAPS - 1) + j (mod 8) from macro
-p[1:0] at address {p[2], ``sch_rd_cell``}. With TAPS = 3 the fourth macro is not enabled
-for reads. A descriptor with ``sch_desc_restart`` = 1 closes the crossing and clears it
-before the descriptor is stored. Descriptors that arrive while the crossing is closed are
-kept by tag and passed on when it reopens. Releases that arrive while it is closed are
-discarded, since the clear has emptied every slot.
+``ip_valid`` with ``ip_data`` appear after the output register at edge 6, 7 ``clk_core``
+edges after the edge that samples ``sch_rd_valid``, through 8 register stages counting the
+macro. The write and read data registers at the macro pins have no reset, since they carry
+data only and every use is qualified by a valid flag. Tap j reads pulse tag p =
+``sch_rd_tag`` - (TAPS - 1) + j (mod 8) from macro p[1:0] at address {p[2],
+``sch_rd_cell``}. With TAPS = 3 the fourth macro is not enabled for reads. A descriptor
+with ``sch_desc_restart`` = 1 closes the crossing and clears it before the descriptor is
+stored. Descriptors that arrive while the crossing is closed are kept by tag and passed on
+when it reopens. Releases that arrive while it is closed are discarded, since the clear
+has emptied every slot.

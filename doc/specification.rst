@@ -59,9 +59,11 @@ Partition ``brr_beam``
      - smp / core
      - Crossing-clear handshake between the partition's two domains.
 
-Every partition port except clocks, resets and scan control is registered inside the
-partition at its edge. The beam bus enters on the south edge. Every other port is on the
-north edge.
+Every partition port except clocks, resets, scan control and ``sch_enable`` is registered
+inside the partition at its edge. The partition's ``clk_core`` is gated while it is
+disabled, so ``sch_enable`` cannot pass a ``clk_core`` register there and goes straight
+into its ``clk_smp`` synchronizer. The beam bus enters on the south edge. Every other port
+is on the north edge.
 
 Top ``brr_top``
 ---------------
@@ -214,10 +216,19 @@ The writer decides each window at its first sof:
      - The old window completes as dropped (good = 0) with a ``beam_ovf`` pulse. The new
        window is then decided as above.
 
-A sof carrying the window's own tag starts its second segment. A further sof with the same
-tag, beyond the descriptor's segment count, is ignored with its samples. Samples that
-arrive with no window in progress are ignored. A partition that is disabled, in reset or
-whose crossing is closed ignores the beam bus completely and raises no ``beam_ovf``.
+A sof carrying the window's own tag starts its second segment. A sof with the window's tag
+beyond the descriptor's segment count is ignored together with the samples after it. The
+writer remembers the tag of the last window it decided, whether stored, dropped, overrun,
+completed or abandoned by a clear. A later sof with that tag is ignored with its samples,
+so the second segment of a dropped window raises no second ``beam_ovf``. The tag is
+forgotten when a descriptor for it arrives or the partition is disabled. Samples that
+arrive with no window in progress are ignored. A partition
+that is disabled, in reset or whose crossing is closed ignores the beam bus completely and
+raises no ``beam_ovf``.
+
+Each dropped window gives one ``beam_ovf`` pulse. When one sof drops two windows (the old
+one incomplete and the new one without a descriptor or with a busy slot), the pulses come
+2 and 4 ``clk_smp`` cycles after the sof with a low cycle between them.
 
 Buffer placement
 ----------------
@@ -237,14 +248,23 @@ Lines
 
 There is one line per pulse. Line k uses pulses k - TAPS + 1 to k, and tap j (j = 0 oldest)
 is pulse k - TAPS + 1 + j. Line k may start when ``RUN`` = 1, event k has been seen, every
-enabled partition reports slot k pending, and the FIFO credit allows issue. Lines start in
-tag order.
+partition required for line k reports slot k pending, and the FIFO credit allows issue.
+Lines start in tag order. ``RUN`` = 0 stops new lines, and the line in progress finishes.
 
-A partition is joined to line k only if it reports all TAPS pulses of the line pending. An
-enabled partition that has slot k pending but not all older ones is treated as disabled
-for line k. Its reads are not issued and the merge ignores its beam. After a core reset,
-or after a restart of all partitions, the first line is the one whose oldest pulse is the
-window of the first descriptor sent afterwards. Earlier lines are skipped and not counted.
+Each partition has a start point, which is its last restart or, after its crossing was
+cleared on its own (an smp reset), the first descriptor sent to it after the crossing
+reopened. An enabled partition is required for line k once window k's descriptor was sent
+at or after that point. It is joined to line k once the oldest pulse of line k has a
+descriptor sent at or after that point and it reports all TAPS pulses of the line pending.
+A partition that is not joined is treated as disabled for the line. Its reads are not
+issued and the merge ignores its beam. With no partition required, lines start on their
+events alone, and a line with no partition joined is output as 2,048 zero words.
+
+After a core reset, or after a restart of all partitions, the first line is the one whose
+oldest pulse is the window of the first descriptor sent afterwards. Earlier lines are
+skipped and not counted. A pulse that completes while every line that would use it is
+skipped is released at once, since no line end releases it. This covers the window of a
+priming or restart event.
 
 The good bit of tap j is the AND of good[pulse j] over the joined partitions. When line k
 has issued its last read, the scheduler releases pulse k - TAPS + 1 in every enabled
@@ -253,9 +273,10 @@ slots k - 3 to k, so windows k + 1 to k + 4 can be written while it runs and win
 needs line k to have finished. This gives four windows of headroom against a stalled
 output (five with TAPS = 3).
 
-When a partition reports overrun, the scheduler finishes the current line and then, at the
-next ``tx_event``, sends every enabled partition a descriptor with restart = 1. The window
-of that descriptor is the first of the new regime. ``OVERRUN_COUNT`` counts these restarts.
+When a partition reports overrun, the scheduler finishes the current line and starts no
+new line until the restart. At the next ``tx_event`` it sends every enabled partition a
+descriptor with restart = 1. The window of that descriptor is the first of the new regime.
+``OVERRUN_COUNT`` counts these restarts.
 
 A descriptor with restart = 1 makes the partition clear its crossing state on both sides
 (see Resets) before it stores the descriptor. A window in progress at that time is
@@ -277,7 +298,9 @@ The coefficient word address is {phase[4:0] of the line's newest pulse, set[2:0]
 64-bit word holds tap 0 in bits 15:0, tap 1 in 31:16, tap 2 in 47:32 and tap 3 in 63:48,
 each signed with 1.0 = 16384. With TAPS = 3 only taps 0 to 2 and sets 0 to 3 are used.
 At line start the scheduler copies the line's TAPS + 1 coefficient words and its TAPS
-stagger entries into line registers, so neither memory is read during a line.
+stagger entries into line registers, so neither memory is read during a line. It latches
+``SEG_START<b>`` and ``WEIGHT<b>`` at the same time, and the line uses those values to its
+end.
 
 For every m the scheduler sends a read command to each joined partition with
 start_b <= m < start_b + 512, carrying cell c = m - start_b, the newest tag of the line
@@ -319,19 +342,18 @@ Output FIFO and credit
 ----------------------
 
 The FIFO (256 x 32) is written on ``clk_core`` and read on ``clk_fmt`` with 9-bit Gray
-pointers, each crossing through a two-flop synchronizer. The core side counts
-free = 256 - (write pointer - synchronized read pointer). The scheduler issues a cell only
-while free > in_flight + 3, where in_flight counts cells issued and not yet written (at
-most 15, edges -3 to 12) and 3 is the read pointer's lag in ``clk_core`` cycles. A stale
-read pointer only understates the free space, so the FIFO never overflows. The read side
-reads only behind the synchronized write pointer, so both ports never address one word in
-the same cycle.
+pointers, each crossing through a two-flop synchronizer. The scheduler counts the cells it
+has issued and issues a cell only while issued cells minus the synchronized read pointer
+is below 252. That difference covers the words in the FIFO and the cells in flight (at
+most 15, edges -3 to 12). A stale read pointer only overstates it, so the FIFO never
+holds more than 252 words and never overflows. The read side reads only behind the
+synchronized write pointer, so both ports never address one word in the same cycle.
 
 With ``out_ready`` always high, issue runs at 105 MHz and the drain at 100 MHz. Over the
 2,048 issue cycles of a line (19.50 us) the formatter takes 1,950 words, so at most 98
-words plus 15 in flight are held. This is well under the credit limit of 256 - 15 - 3 =
-238 words, so a line is never throttled in steady operation, and the FIFO never runs
-empty once the line's first word arrives.
+words plus 15 in flight are counted. This is well under the limit of 252, so a line is
+never throttled in steady operation, and the FIFO never runs empty once the line's first
+word arrives.
 
 
 Pipeline
@@ -390,7 +412,9 @@ edges from the read to the FIFO write. The design uses 12 and keeps two spare.
      - FIFO write edge
      - top
 
-``ip_valid`` and ``ip_data`` leave the partition 7 cycles after the command at its port.
+``ip_valid`` and ``ip_data`` leave the partition 7 ``clk_core`` edges after the edge that
+samples ``sch_rd_valid`` at the partition (edge -1), through 8 register stages counting
+the macro. ``ip_data`` holds its last value while ``ip_valid`` is low.
 The coefficients travel with the command and are delayed by three registers inside the
 partition to meet the rotated words at edge 2.
 
@@ -467,7 +491,9 @@ Memories
 
 The design holds 19 macros. Every macro has ``A_DLY`` and ``B_DLY`` tied to 1 and its BIST
 inputs tied to 0, and its ``MEN`` is high only in a cycle with an access. No memory is
-cleared by a reset.
+cleared by a reset. The write data register and the read data registers at the buffer
+macro pins have no reset either. They carry data only, and every use of them is qualified
+by a valid flag that is reset.
 
 The pulse buffers and the FIFO write whole words, so their bit masks are tied to ones. The
 scheduler memories take 32-bit AXI writes. The stagger memory's mask is driven by byte
@@ -653,8 +679,10 @@ Reset of one domain alone
 core side through the handshake. A partition whose crossing clears during a line leaves
 that line. Its reads are no longer issued and the merge treats its beam as not joined for
 the rest of the line, which keeps its 2,048 words and its ``out_last``. Lines go on in
-sequence, and a partition joins a line again once all its TAPS pulses have completed after
-the clear. The window of the event in progress has lost its descriptor and is dropped.
+sequence. A partition rejoins at the first line whose oldest pulse has a descriptor sent
+after its crossing reopened (see Lines), and the lines between the clear and the rejoin
+are output as zero lines. The window of the event in progress has lost its descriptor and
+is dropped.
 
 ``rst_core_n`` resets the scheduler, the merge, every partition's core side, the FIFO write
 side and the partition clock-gate state. The FIFO and the fmt word count are cleared
@@ -703,28 +731,27 @@ Partition clock gating
 ----------------------
 
 The top stops an idle partition's ``clk_core`` under register control. ``BEAM_EN[b]`` in
-``CTRL`` is a request. The scheduler applies ``BEAM_EN[b]`` AND ``RUN`` only between
-lines, that is, after a line has issued its last read and before the next line starts, or
-at once when no line is active. Partition clock gates are ``sg13g2_slgcp_1`` cells, whose
+``CTRL`` is a request. The scheduler applies ``BEAM_EN[b]`` only between lines, that is,
+after a line has issued its last read and before the next line starts, or at once when no
+line is active. Partition clock gates are ``sg13g2_slgcp_1`` cells, whose
 latch holds the enable while the clock is low, so the gated clock has no glitch. The gate
 enable is driven by a ``clk_core`` register in the top, and its path to the gate is timed
 as a clock-gating check.
 
 To disable partition b the scheduler stops issuing reads to it (the next line does not
-join it), drives ``sch_enable[b]`` low, which stops the writer storing or flagging
-anything once it reaches the sample side, and closes the gate 16 ``clk_core`` cycles later,
-after the partition's last command has left its pipeline. ``STATUS[b]`` drops with the
-gate.
+join it), drives ``sch_enable[b]`` low and clears ``STATUS[b]``, and closes the gate 32
+``clk_core`` cycles later, after the partition's last command has left its pipeline. Once
+``sch_enable[b]`` low reaches the sample side, the writer abandons its window in progress
+without a completion and stores and flags nothing more. Descriptors and releases that
+reach the partition are still taken.
 
-To enable partition b the scheduler opens the gate between lines, sets ``STATUS[b]``, and
-at the next ``tx_event`` raises ``sch_enable[b]`` together with the first descriptor to the
-partition, which carries restart = 1. The partition clears its crossing and stores the
-descriptor. It joins the first line whose oldest pulse is that descriptor's window, TAPS
-lines later. Until then the merge treats its beam as disabled.
+To enable partition b the scheduler opens the gate between lines and raises
+``sch_enable[b]`` and ``STATUS[b]``. At the next ``tx_event`` it sends the partition its
+first descriptor, which carries restart = 1. The partition clears its crossing and stores
+the descriptor. It joins the first line whose oldest pulse is that descriptor's window,
+TAPS lines later. Until then the merge treats its beam as disabled.
 
-``RUN`` = 0 stops new lines at once. The line in progress finishes, after which every
-partition is disabled as above. Setting ``RUN`` back to 1 enables the partitions in
-``BEAM_EN``, so the restart protocol above applies to each of them.
+``RUN`` gates only the start of lines and leaves the partition enables as they are.
 
 
 Floorplan
