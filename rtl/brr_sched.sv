@@ -98,6 +98,23 @@ module brr_sched #(
   logic [7:0][10:0] table_gap_lo;
   logic [7:0][6:0]  table_gap_len;
   logic [7:0][4:0]  table_phase;
+  logic             table_write;
+  logic [2:0]       table_tag;
+  logic [10:0]      write_gap_lo;
+  logic [6:0]       write_gap_len;
+  logic [4:0]       write_phase;
+
+  // entries held back from the table
+  logic [2:0]            entry_distance;
+  logic                  entry_held;
+  logic [TAPS-1:0]       held_valid;
+  logic [TAPS-1:0][2:0]  held_tag;
+  logic [TAPS-1:0][10:0] held_gap_lo;
+  logic [TAPS-1:0][6:0]  held_gap_len;
+  logic [TAPS-1:0][4:0]  held_phase;
+  logic [TAPS-1:0]       held_free;
+  logic [TAPS-1:0]       held_insert;
+  logic [TAPS-1:0]       held_commit;
 
   // partition status inputs
   logic [3:0][7:0] pend;
@@ -366,15 +383,9 @@ module brr_sched #(
       resync_all <= 1'b1;
       overrun_pending <= 1'b0;
       overrun_count <= '0;
-      table_gap_lo <= '0;
-      table_gap_len <= '0;
-      table_phase <= '0;
     end else begin
       if (entry_valid) begin
         credit <= credit_next;
-        table_gap_lo[entry_tag] <= entry_gap_lo;
-        table_gap_len[entry_tag] <= entry_gap_len;
-        table_phase[entry_tag] <= entry_phase;
         if (resync) begin
           next_line <= entry_tag + TAG_SPAN;
           resync_all <= 1'b0;
@@ -392,6 +403,93 @@ module brr_sched #(
           overrun_pending <= 1'b1;
         end
       end
+    end
+  end
+
+  // stagger table
+  // an entry whose tag the next line still reads is held back and written once
+  // that line has started, because a long output stall lets the events run far
+  // enough ahead of the lines to reach that tag again
+  assign entry_distance = next_line - entry_tag;
+  assign entry_held = entry_valid & ~credit_next[5] & (credit_next != 6'd0) & (entry_distance <= TAG_SPAN);
+
+  for (genvar i = 0; i < TAPS; i++) begin : g_held
+    logic [2:0] distance;
+
+    assign distance = next_line - held_tag[i];
+    assign held_free[i] = held_valid[i] & (distance > TAG_SPAN);
+  end
+
+  always_comb begin
+    logic insert_found;
+    logic commit_found;
+
+    insert_found = 1'b0;
+    commit_found = 1'b0;
+    held_insert = '0;
+    held_commit = '0;
+    for (int i = 0; i < TAPS; i++) begin
+      if (!held_valid[i] && !insert_found) begin
+        held_insert[i] = entry_held;
+        insert_found = 1'b1;
+      end
+      if (held_free[i] && !commit_found) begin
+        held_commit[i] = ~entry_valid & (line_state != LINE_LOAD);
+        commit_found = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    table_write = entry_valid & ~entry_held;
+    table_tag = entry_tag;
+    write_gap_lo = entry_gap_lo;
+    write_gap_len = entry_gap_len;
+    write_phase = entry_phase;
+    for (int i = 0; i < TAPS; i++) begin
+      if (held_commit[i]) begin
+        table_write = 1'b1;
+        table_tag = held_tag[i];
+        write_gap_lo = held_gap_lo[i];
+        write_gap_len = held_gap_len[i];
+        write_phase = held_phase[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      held_valid <= '0;
+      held_tag <= '0;
+      held_gap_lo <= '0;
+      held_gap_len <= '0;
+      held_phase <= '0;
+    end else begin
+      for (int i = 0; i < TAPS; i++) begin
+        if (entry_valid && resync) begin
+          held_valid[i] <= 1'b0;
+        end else if (held_insert[i]) begin
+          held_valid[i] <= 1'b1;
+          held_tag[i] <= entry_tag;
+          held_gap_lo[i] <= entry_gap_lo;
+          held_gap_len[i] <= entry_gap_len;
+          held_phase[i] <= entry_phase;
+        end else if (held_commit[i]) begin
+          held_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      table_gap_lo <= '0;
+      table_gap_len <= '0;
+      table_phase <= '0;
+    end else if (table_write) begin
+      table_gap_lo[table_tag] <= write_gap_lo;
+      table_gap_len[table_tag] <= write_gap_len;
+      table_phase[table_tag] <= write_phase;
     end
   end
 
