@@ -145,11 +145,17 @@ module brr_regs (
       if (aw_address[11:2] == 10'h001) begin
         seq_last <= write_merged[7:0];
       end
-      if (aw_address[11:4] == 8'h01) begin
-        segment_start[11*write_slot +: 11] <= write_merged[10:0];
-      end
-      if (aw_address[11:4] == 8'h02) begin
-        weight[16*write_slot +: 16] <= write_merged[15:0];
+
+      // each slot is written through a constant select. a part-select with a
+      // variable base on the left reaches the Yosys netlist as a shift by a
+      // negative amount, which Verilator reads as no shift at all.
+      for (int slot = 0; slot < 4; slot++) begin
+        if (aw_address[11:4] == 8'h01 && write_slot == slot) begin
+          segment_start[11*slot +: 11] <= write_merged[10:0];
+        end
+        if (aw_address[11:4] == 8'h02 && write_slot == slot) begin
+          weight[16*slot +: 16] <= write_merged[15:0];
+        end
       end
     end
   end
