@@ -111,16 +111,23 @@ class Partition:
         self.required_from = 0
         self.join_from = 0
         self.resync = False
+        self.decided = None
         self.clear()
         self.buffer = [[None] * CELLS for _ in range(8)]
 
     def clear(self):
+        # the tag of the last decided window outlives a clear, so an abandoned window stays ignored
         self.descriptors = [None] * 8
         self.pending = [False] * 8
         self.good = [False] * 8
         self.pulse = [None] * 8
         self.window = None
+        self.writing = False
         self.overrun = False
+
+    def forget(self):
+        self.clear()
+        self.decided = None
 
 
 class Receiver:
@@ -134,6 +141,8 @@ class Receiver:
         self.starts = [0] * BEAMS
         self.weights = [0] * BEAMS
         self.stagger = [0] * 256
+        self.entries = {}
+        self.layouts = {}
         self.coef = [0] * 256
         self.parts = [Partition() for _ in range(BEAMS)]
         self.restart = set()
@@ -163,6 +172,10 @@ class Receiver:
                 self.restart.add(b)
             if not on:
                 self.restart.discard(b)
+                if part.enabled:
+                    part.window = None
+                    part.writing = False
+                    part.decided = None
             part.enabled = on
         self.advance()
 
@@ -195,6 +208,8 @@ class Receiver:
 
         window = number + 1
         entry = self.stagger[following]
+        self.entries[window] = entry
+        self.layouts[window] = [descriptor(entry, self.starts[b]) for b in range(BEAMS)]
         restarting = set(self.restart)
         everyone = set(self.enabled())
         if everyone and restarting >= everyone:
@@ -207,31 +222,56 @@ class Receiver:
                 part.resync = False
                 part.required_from = window
                 part.join_from = window + self.taps - 1
-            desc = descriptor(entry, self.starts[b])
+            desc = dict(self.layouts[window][b])
             desc["pulse"] = window
             part.descriptors[window % 8] = desc
+            if part.decided == window % 8 and part.window is None:
+                part.decided = None
         self.restart.clear()
         if self.next_line is None:
             self.next_line = window + self.taps - 1
         self.advance()
 
     def window_layout(self, number):
-        entry = self.stagger[self.index[number]]
-        return [descriptor(entry, self.starts[b]) for b in range(BEAMS)]
+        return self.layouts[number]
 
     # beam streams
     def stream(self, number, b, seg_list, seed, cut=None):
-        """Apply one beam's window; seg_list is what the beamformer sends."""
+        """Apply what the beamformer sends on one beam: a sof with the window's tag per segment."""
         part = self.parts[b]
         if not part.enabled:
             return
-        tag = number % 8
         total = sum(count for _, count in seg_list)
         words = sample_stream(seed, total)
         sent = total if cut is None else min(cut, total)
         position = 0
+        for _, count in seg_list:
+            if position >= sent:
+                break
+            self.sof(b, number)
+            for n in range(count):
+                if position >= sent:
+                    break
+                self.sample(b, n, words[position])
+                position += 1
+
+    def sof(self, b, number):
+        part = self.parts[b]
+        tag = number % 8
+        if part.decided == tag:
+            # the window's next segment, or a sof past its segments or after its decision
+            desc = part.desc if part.window is not None else None
+            if desc is not None and part.segment == 0 and desc["two"]:
+                part.segment = 1
+                part.offset = desc["off1"]
+                part.writing = True
+            else:
+                part.writing = False
+            return
 
         self.finish_truncated(b)
+        part.decided = tag
+        part.writing = False
         if part.pending[tag]:
             part.overrun = True
             self.ovf[b] += 1
@@ -242,27 +282,33 @@ class Receiver:
         if desc is None or desc["pulse"] != number:
             self.complete(b, number, False)
             return
+        part.window = number
+        part.desc = desc
+        part.segment = 0
+        part.offset = desc["off0"]
+        part.writing = True
 
-        for offset, count in seg_list:
-            for n in range(count):
-                if position >= sent:
-                    break
-                cell = offset + n
-                if cell < CELLS:
-                    part.buffer[tag][cell] = words[position]
-                position += 1
-        last_offset, last_count = seg_list[-1]
-        finished = sent == total and last_offset + last_count - 1 >= desc["end"]
-        if finished:
+    def sample(self, b, n, word):
+        part = self.parts[b]
+        if part.window is None or not part.writing:
+            return
+        cell = part.offset + n
+        desc = part.desc
+        if cell > desc["end"]:
+            return
+        part.buffer[part.window % 8][cell] = word
+        if cell == desc["end"] and part.segment == int(desc["two"]):
+            number = part.window
+            part.window = None
+            part.writing = False
             self.complete(b, number, True)
-        else:
-            part.window = number
 
     def finish_truncated(self, b):
         part = self.parts[b]
         if part.window is not None:
             number = part.window
             part.window = None
+            part.writing = False
             self.complete(b, number, False)
 
     def complete(self, b, number, good):
@@ -290,12 +336,19 @@ class Receiver:
         self.last_event = None
         self.active = None
         self.overrun_pending = False
+        self.drop_count = 0
+        self.zero_count = 0
+        self.line_count = 0
+        self.overrun_count = 0
 
     def reset_smp(self):
-        # the crossings count again from the first descriptor sent after they reopen
+        # the crossings count again from the first descriptor sent after they reopen, so no
+        # partition is required for a line until then
         for part in self.parts:
-            part.clear()
+            part.forget()
             part.resync = True
+            part.required_from = float("inf")
+            part.join_from = float("inf")
         self.advance()
 
     def reset_fmt(self):
@@ -373,9 +426,9 @@ class Receiver:
         good = [all(self.parts[b].good[p % 8] for b in members) for p in pulses]
         gaps = []
         for p in pulses:
-            gap_lo, gap_len, _ = stagger_fields(self.stagger[self.index[p]])
+            gap_lo, gap_len, _ = stagger_fields(self.entries[p])
             gaps.append((gap_lo, gap_lo + gap_len))
-        _, _, phase = stagger_fields(self.stagger[self.index[pulses[-1]]])
+        _, _, phase = stagger_fields(self.entries[pulses[-1]])
         sets = [coef_taps(self.coef[(phase << 3) | s], taps) for s in range(taps + 1)]
 
         words = []

@@ -31,6 +31,74 @@ def rejoin_after_smp_reset(taps, reset_after_event):
     return [len(line["joined"]) for line in model.lines if line["line"] >= first]
 
 
+def one_beam(taps=3, gap=(0, 0)):
+    """Beam 0 alone, primed at event 10, the window of event 11 described."""
+    model = bm.Receiver(taps)
+    model.seq_last = 0
+    model.stagger[0] = bm.stagger_word(gap[0], gap[1], 0)
+    model.write_ctrl(True, 0x1)
+    model.event(10, True)
+    model.event(11, False)
+    return model
+
+
+def segment_past_count(seg_list):
+    """Window 11 sent as seg_list: (pending, good, beam_ovf, cell 0 holds the first sample)."""
+    model = one_beam()
+    model.stream(11, 0, seg_list, seed=5)
+    part = model.parts[0]
+    return part.pending[3], part.good[3], model.ovf[0], part.buffer[3][0] == bm.sample_stream(5, 1)[0]
+
+
+def decided_tag_again(events_between):
+    """Window 11 stored, then sent again after more events: (beam_ovf, overrun)."""
+    model = one_beam()
+    model.stream(11, 0, [(0, 512)], seed=5)
+    for number in range(12, 12 + events_between):
+        model.event(number, False)
+    model.stream(11, 0, [(0, 512)], seed=9)
+    return model.ovf[0], model.parts[0].overrun
+
+
+def smp_reset_in_window(reset):
+    """Lines started with window 13 cut short in mid-window, with or without an smp reset."""
+    model = one_beam()
+    for number in range(11, 13):
+        model.stream(number, 0, [(0, 512)], seed=number)
+        model.event(number + 1, False)
+    model.stream(13, 0, [(0, 512)], seed=13, cut=200)
+    if reset:
+        model.reset_smp()
+    return [line["line"] for line in model.lines]
+
+
+def cfg_reset_in_line(reset_at_start):
+    """Cell 505 of a stalled line over beams 0 and 1 (overlap 500..511) after a cfg reset."""
+    model = line_case()
+    model.lines.clear()
+    model.stall(True)
+    model.event(105, False)
+    if reset_at_start:
+        model.reset_cfg()
+    for b in range(2):
+        model.stream(105, b, bm.segments(model.window_layout(105)[b]), seed=105 * 8 + b)
+    model.reset_cfg()
+    model.stall(False)
+    if not model.lines:
+        return None
+    rows = [[model.parts[b].buffer[p % 8][505 - start] for p in (102, 103, 104, 105)]
+            for b, start in ((0, 0), (1, 500))]
+    values = [bm.interpolate([4096] * 4, row) for row in rows]
+    return model.lines[0]["words"][505] == bm.merge([8192, 8192], values)
+
+
+def stagger_rewrite(after_event):
+    """Whether line 104 keeps its gaps when stagger entry 1 (pulse 102, read at event 101) is rewritten."""
+    reference = line_case().lines[0]["words"]
+    model = line_case(rewrite=(1, bm.stagger_word(900, 20, 9), after_event))
+    return model.lines[0]["words"] == reference
+
+
 # hand-worked cases: name, function, arguments, expected, and arguments that must miss it
 CASES = [
     # 0.5 * 3 + 0.5 * 4 = 3.5 rounds up, -3.5 rounds up to -3
@@ -61,12 +129,22 @@ CASES = [
     # is the first one joined, and the lines before it are zero lines
     ("rejoin after an smp reset", rejoin_after_smp_reset, (4, False), [0, 0, 0, 0, 2, 2], (4, True)),
     ("rejoin after an smp reset, three taps", rejoin_after_smp_reset, (3, False), [0, 0, 0, 2, 2], (3, True)),
+    # a second sof on a one-segment window after it completed is ignored; in mid-window it
+    # leaves the window open
+    ("segment past the count", segment_past_count, ([(0, 512), (0, 40)],), (True, True, 0, True),
+     ([(0, 300), (300, 212)],)),
+    # the tag is forgotten once its next descriptor arrives (event 18 for window 19)
+    ("decided tag ignored", decided_tag_again, (6,), (0, False), (7,)),
+    # the first line is 13 (window 11 oldest), and it starts once the reset frees it of window 13
+    ("smp reset in mid-window", smp_reset_in_window, (True,), [13], (False,)),
+    ("cfg reset keeps the line's weights", cfg_reset_in_line, (False,), True, (True,)),
+    ("stagger entry taken at the event", stagger_rewrite, (True,), True, (False,)),
     ("coefficient word", bm.coef_taps, (bm.coef_word([1, -1, 16384, -32768]), 4), [1, -1, 16384, -32768],
      (bm.coef_word([1, -1, 16384, -32768]) ^ (1 << 47), 4)),
 ]
 
 
-def line_case(taps=4, drop=None):
+def line_case(taps=4, drop=None, rewrite=None):
     """Two beams overlapping by 12 cells, every tap one gap, tap 1 and 2 gaps overlapping."""
     model = bm.Receiver(taps)
     model.starts = [0, 500, 1100, 1600]
@@ -84,7 +162,11 @@ def line_case(taps=4, drop=None):
     model.write_ctrl(True, 0x3)
     model.event(100, True)
     for number in range(101, 101 + taps):
+        if rewrite and not rewrite[2] and number == 101:
+            model.stagger[rewrite[0]] = rewrite[1]
         model.event(number, False)
+        if rewrite and rewrite[2] and number == 101:
+            model.stagger[rewrite[0]] = rewrite[1]
         for b in range(2):
             segs = bm.segments(model.window_layout(number)[b])
             cut = 10 if (drop is not None and number == drop and b == 1) else None

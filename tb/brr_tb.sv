@@ -8,7 +8,7 @@ module brr_tb;
 
   localparam int TAPS = `BRR_TAPS;
   localparam int PROGRAM_SIZE = 4096;
-  localparam int EXPECT_SIZE = 16 * 2048;
+  localparam int EXPECT_SIZE = 24 * 2048;
   localparam int LINE_WORDS = 2048;
   localparam int LINE_LIMIT = 2300;
   localparam int AXI_BOUND = 16;
@@ -428,6 +428,7 @@ module brr_tb;
   logic [31:0] arm_seed [4];
   int          arm_first [4];
   int          arm_second [4];
+  int          arm_third [4];
   int          arm_cut [4];
   int          arm_gap [4];
   bit          arm_cutting [4];
@@ -463,14 +464,15 @@ module brr_tb;
     int spacing;
 
     state = arm_seed[b];
-    total = arm_first[b] + arm_second[b];
+    total = arm_first[b] + arm_second[b] + arm_third[b];
     limit = arm_cutting[b] ? arm_cut[b] : total;
     spacing = stops > 0 ? total / stops : 0;
     next_stop = spacing > 0 ? $urandom_range(1, spacing) : -1;
     sent = 0;
-    for (int segment = 0; segment < 2; segment++) begin
-      count = segment == 0 ? arm_first[b] : arm_second[b];
-      if (segment == 1) begin
+    // a third segment is a sof more than any descriptor allows
+    for (int segment = 0; segment < 3; segment++) begin
+      count = segment == 0 ? arm_first[b] : segment == 1 ? arm_second[b] : arm_third[b];
+      if (segment > 0) begin
         if (count == 0 || sent >= limit) begin
           break;
         end
@@ -783,6 +785,7 @@ module brr_tb;
         arm_second[sub] = int'(c[19:10]);
         arm_cut[sub] = int'(c[29:20]);
         arm_gap[sub] = int'(d[15:0]);
+        arm_third[sub] = int'(d[23:16]);
         arm_cutting[sub] = d[25];
         arm_tail[sub] = d[26];
         armed[sub] = 1'b1;
