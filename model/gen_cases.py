@@ -459,7 +459,7 @@ def rewrite_registers(sc, starts):
     sc.write(SEQ_LAST, 5)
 
 
-def run_reset_each(sc, sections=("fmt", "core", "cfg", "stopped", "smp", "smp_window")):
+def run_reset_each(sc, sections=("fmt", "core", "cfg", "stopped", "smp", "smp_window", "smp_queued")):
     standard(sc, starts=STARTS_APART)
     prime(sc, 10)
     for _ in range(sc.taps):
@@ -477,6 +477,8 @@ def run_reset_each(sc, sections=("fmt", "core", "cfg", "stopped", "smp", "smp_wi
         reset_each_smp(sc)
     if "smp_window" in sections:
         reset_each_smp_window(sc)
+    if "smp_queued" in sections:
+        reset_each_smp_queued(sc)
 
 
 def reset_each_fmt(sc):
@@ -587,6 +589,35 @@ def reset_each_smp_window(sc):
         sc.event()
         sc.window(delay_ns=2500)
         sc.settle()
+    sc.ovf_model()
+    sc.counters()
+
+
+def reset_each_smp_queued(sc):
+    # Fourteen lines wait, so the rejoin count after the smp reset needs its top bit. One
+    # stagger entry serves every window, because events that run more than eight ahead of
+    # the lines overwrite the scheduler's entries by tag.
+    queued = 14
+    sc.note("smp reset while RUN = 0 holds back %d lines, the partitions rejoin behind them" % queued)
+    sc.write(SEQ_LAST, 0)
+    sc.write(stagger_addr(0), entry(900, 40, 17))
+    sc.write(CTRL, 0xF0)
+    sc.event(first=True)
+    for _ in range(queued - 2):
+        sc.event()
+    sc.reset(SMP)
+    sc.model.reset_smp()
+    sc.wait_ns(1500)
+    sc.event()
+    sc.ovf([0, 0, 0, 0])
+    before = sc.lines_seen()
+    sc.write(CTRL, 0xF1)
+    assert sc.lines_seen() == before + queued
+    for part in range(1, 4):
+        sc.command(WAIT_LINES, b=before + part * queued // 4)
+    sc.settle()
+    for _ in range(sc.taps + 1):
+        pulse(sc)
     sc.ovf_model()
     sc.counters()
 
@@ -732,6 +763,36 @@ def run_backpressure(sc):
     for _ in range(sc.taps):
         pulse(sc)
     sc.ovf_model()
+    sc.counters(overruns=False)
+    events_ahead(sc)
+
+
+def events_ahead(sc):
+    # Line k stalls while events k+1 to k+7 arrive. The scheduler holds back the entries of
+    # windows k+7 and k+8 together, since lines k+1 and k+2 still read their tags, and the
+    # tag of k+8 has bit 2 clear. Only windows k+5 and k+8 have gaps, and they overlap, so a
+    # held entry written under another tag shows in ZERO_COUNT.
+    sc.note("partitions disabled, out_ready low while the events run eight ahead of the lines")
+    entries = [entry(0, 0, (3, 17, 30)[i % 3]) for i in range(8)]
+    entries[4] = entry(1500, 100, 17)
+    entries[7] = entry(1490, 120, 3)
+    sc.write(SEQ_LAST, len(entries) - 1)
+    for i, word in enumerate(entries):
+        sc.write(stagger_addr(i), word)
+    sc.enable(0x0)
+    while (sc.number + 1) % 8 > 3:
+        sc.event()
+        sc.settle()
+    sc.ready(0)
+    line = sc.event(first=True)
+    sc.wait_valid()
+    for _ in range(7):
+        sc.event()
+    assert sc.model.entries[line + 8] == entries[7] and sc.model.entries[line + 5] == entries[4]
+    sc.ready(1)
+    sc.command(WAIT_LINES, b=sc.lines_seen() - 4)
+    sc.settle()
+    sc.ovf([0, 0, 0, 0])
     sc.counters(overruns=False)
 
 
@@ -965,6 +1026,38 @@ def overrun_past_table(sc):
     sc.settle()
     sc.wait_ns(6000)
     restart_after_overrun(sc)
+    restart_sweep(sc)
+
+
+def restart_sweep(sc, delays=range(0, 16)):
+    # The restart's crossing clear cannot finish while clk_smp is stopped. clk_smp restarts
+    # at a fixed phase of clk_core, and the next event follows after a swept delay, so that
+    # in one step the crossing reopens in the very cycle in which the scheduler takes that
+    # event. Each restart comes from an overrun, which also tests that the restart before
+    # it has ended.
+    sc.note("overrun restarts of partition 0 with clk_smp stopped, the next event %d to %d clk_core cycles after clk_smp restarts"
+            % (delays[0], delays[-1]))
+    sc.write(CTRL, 0x10)
+    sc.poll(STATUS, 0x1, 0xF)
+    others = (1, 2, 3)
+    number = sc.event()
+    for delay in list(delays) + [None]:
+        sc.window(number, skip=others, bubbles=0)
+        sc.window(number + 1, skip=others, bubbles=0, cut={0: 8})
+        sc.window(number, skip=others, layout=[[(0, 4)]] * 4)
+        sc.wait_ns(200)
+        sc.ovf_model()
+        sc.command(SMP_HOLD, b=3)
+        sc.event(stop_ns=0)
+        sc.read(OVERRUN_COUNT, sc.model.overrun_count, 0xFFFF)
+        sc.wait_ns(300)
+        sc.command(SMP_HOLD, b=2)
+        if delay is None:
+            break
+        sc.command(WAIT_CYCLES, 0, b=delay)
+        number = sc.event(stop_ns=0)
+    sc.wait_ns(1000)
+    sc.counters()
 
 
 def resume_one_line(sc):

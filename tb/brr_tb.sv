@@ -178,6 +178,7 @@ module brr_tb;
   bit smp_hold;
   bit smp_hold_level;
   bit smp_held;
+  bit smp_exact;
   int smp_stops;
 
   initial begin
@@ -201,7 +202,8 @@ module brr_tb;
     end
   end
 
-  // the stop begins at the next edge to the requested level and ends at a random time
+  // the stop begins at the next edge to the requested level and ends at a random time,
+  // or for an exact release 1 ns after a clk_core edge with the clock held low
   task automatic smp_pause(input bit level);
     if (smp_stop_ns > 0.0 && smp_stop_level == level) begin
       smp_held = 1'b1;
@@ -214,7 +216,9 @@ module brr_tb;
       smp_held = 1'b1;
       smp_stops++;
       wait (!smp_hold);
-      #($urandom_range(0, 12000) * 1.0e-3);
+      if (!smp_exact) begin
+        #($urandom_range(0, 12000) * 1.0e-3);
+      end
       smp_held = 1'b0;
     end
   endtask
@@ -331,6 +335,15 @@ module brr_tb;
       delay++;
       if (aw_offered && w_offered) begin
         cycles++;
+      end
+      if (do_write && !b_done && !aw_todo && awready_seen) begin
+        fail($sformatf("AWREADY high while the write to %03h is outstanding", address));
+      end
+      if (do_write && !b_done && !w_todo && wready_seen) begin
+        fail($sformatf("WREADY high while the write to %03h is outstanding", address));
+      end
+      if (do_read && !r_done && !s_axi_arvalid && arready_seen) begin
+        fail($sformatf("ARREADY high while the read of %03h is outstanding", read_address));
       end
       if (s_axi_awvalid && awready_seen) begin
         aw_todo = 1'b0;
@@ -855,14 +868,20 @@ module brr_tb;
         end
       end
       OP_SMP_HOLD: begin
+        smp_exact = b[1];
         if (b[0]) begin
           #($urandom_range(0, 12500) * 1.0e-3);
-          smp_hold_level = 1'($urandom_range(0, 1));
+          smp_hold_level = smp_exact ? 1'b0 : 1'($urandom_range(0, 1));
           smp_hold = 1'b1;
           wait (smp_held);
         end else begin
+          if (smp_exact) begin
+            @(posedge clk_core);
+            #1;
+          end
           smp_hold = 1'b0;
           wait (!smp_held);
+          smp_exact = 1'b0;
         end
       end
       OP_WAIT_CYCLES: begin
@@ -927,6 +946,7 @@ module brr_tb;
     ready_mode = 1;
     smp_hold = 1'b0;
     smp_held = 1'b0;
+    smp_exact = 1'b0;
     smp_stops = 0;
     streams_active = 0;
     errors = 0;
