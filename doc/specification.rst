@@ -160,6 +160,15 @@ The entry read at event t is also kept in an 8-entry register table by the tag o
 window, so the lines later take their stagger entries from registers and the stagger
 memory is read only once per event.
 
+While the next line to start still reads a tag, an entry that events running ahead
+would write over it is held back in one of TAPS hold registers and written once that
+line has started. The table therefore serves the lines as long as the next line to
+start lags the latest event by at most seven events. Beyond that (only possible with RUN = 0, or with an output stall while
+no partition is joined, since otherwise the window overruns first) a further entry is
+dropped and later tags are written over. The lines concerned are zero lines, because no
+partition is joined to them, and only their ZERO_COUNT contribution can differ from
+what their own entries would give.
+
 For partition b, with g0 = gap_lo - start_b and g1 = gap_lo + gap_len - start_b (signed):
 
 .. list-table::
