@@ -1,5 +1,5 @@
 BUILD := build
-THREADS ?= 4
+THREADS ?= 6
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export PLATFORM_DIR SRAM_DIR THREADS
@@ -20,7 +20,8 @@ export SCAN_ENABLE := scan_en
 
 # placement settings
 export PLACE_DENSITY := 0.60
-export PLACE_TIMING := -timing_driven
+export PLACE_MODES := -routability_driven -timing_driven
+export PLACE_OPTIONS :=
 
 # a stamp is rewritten only when the hash of its inputs or settings changes, so stages
 # follow content and not dates
@@ -33,15 +34,17 @@ endef
 openroad = mkdir -p $(@D)/logs && $(2) openroad -no_init -no_splash -exit $(FLOW_DIR)/$(1).tcl > $(@D)/logs/$(1).log 2>&1 \
 	|| { tail -20 $(@D)/logs/$(1).log; exit 1; }
 
-.PHONY: beam-synth beam-floorplan beam-pdn beam-place beam-route-estimate beam-image top-synth clean-beam clean-top
+.PHONY: beam-synth beam-floorplan beam-pdn beam-place beam-route-estimate beam-image beam-abstract \
+	top-synth top-floorplan top-pdn top-place top-route-estimate top-image clean-beam clean-top
 FORCE:
 
 # partition brr_beam
 BEAM := $(BUILD)/beam
 beam_rtl = $(call json_list,designs/brr_beam.json,files)
 beam_macros := RM_IHPSG13_2P_1024x32_c2_bm_bist
-beam_vars = DESIGN=brr_beam LEVEL=beam LEVEL_DIR=$(BEAM) MACROS="$(beam_macros)" \
-	SDC_FILE=constraints/brr_beam_func.sdc DIE_AREA="0 0 1460 1780"
+beam_vars = DESIGN=brr_beam LEVEL=beam LEVEL_DIR=$(BEAM) MACROS="$(beam_macros)" BLOCKS="" \
+	SDC_FILE=constraints/brr_beam_func.sdc DIE_AREA="0 0 1460 1780" TOP_LAYER=Metal5 \
+	SCAN_CHAINS="clk_core clk_smp"
 
 beam-synth: $(BEAM)/1_synth.v
 beam-floorplan: $(BEAM)/2_floorplan.odb
@@ -55,7 +58,7 @@ $(BEAM)/synth.sha256: designs/brr_beam.json $(beam_rtl) flow/synth.tcl flow/abc_
 
 $(BEAM)/1_synth.v: $(BEAM)/synth.sha256
 	@mkdir -p $(@D)/logs
-	$(beam_vars) OUT_DIR=$(BEAM) RTL_FILES="$(beam_rtl)" BLOCKS="" \
+	$(beam_vars) OUT_DIR=$(BEAM) RTL_FILES="$(beam_rtl)" KEEP_REGISTERS="" \
 		yosys -c $(FLOW_DIR)/synth.tcl > $(@D)/logs/synth.log 2>&1 || { tail -20 $(@D)/logs/synth.log; exit 1; }
 
 $(BEAM)/floorplan.sha256: flow/floorplan.tcl flow/libraries.tcl flow/constraints.tcl flow/beam_macros.tcl \
@@ -65,7 +68,7 @@ $(BEAM)/floorplan.sha256: flow/floorplan.tcl flow/libraries.tcl flow/constraints
 $(BEAM)/2_floorplan.odb: $(BEAM)/1_synth.v $(BEAM)/floorplan.sha256
 	$(call openroad,floorplan,$(beam_vars))
 
-$(BEAM)/pdn.sha256: flow/pdn.tcl flow/libraries.tcl FORCE
+$(BEAM)/pdn.sha256: flow/pdn.tcl flow/beam_pdn.tcl flow/libraries.tcl FORCE
 	$(call stamp,)
 
 $(BEAM)/3_pdn.odb: $(BEAM)/2_floorplan.odb $(BEAM)/pdn.sha256
@@ -73,7 +76,7 @@ $(BEAM)/3_pdn.odb: $(BEAM)/2_floorplan.odb $(BEAM)/pdn.sha256
 
 $(BEAM)/place.sha256: flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl flow/libraries.tcl \
 		flow/constraints.tcl constraints/brr_beam_func.sdc FORCE
-	$(call stamp,$(PLACE_DENSITY) $(PLACE_TIMING))
+	$(call stamp,$(PLACE_DENSITY) $(PLACE_MODES) $(PLACE_OPTIONS))
 
 $(BEAM)/4_place.odb: $(BEAM)/3_pdn.odb $(BEAM)/place.sha256
 	$(call openroad,place,$(beam_vars) STAGE=place)
@@ -92,24 +95,110 @@ $(BEAM)/place.png: $(BEAM)/4_place.odb $(BEAM)/image.sha256
 	klayout -zz -r $(FLOW_DIR)/image.py -rd boxes=$(BEAM)/image.txt -rd png=$@ -rd width=500 \
 		> $(@D)/logs/image_klayout.log 2>&1
 
+# abstract for the top: the LEF and one Liberty view per corner, each corner in a
+# session of its own; the partition is not routed yet, so the top's figures are estimates
+beam_views := $(BEAM)/brr_beam.lef $(BEAM)/brr_beam_slow.lib $(BEAM)/brr_beam_typ.lib $(BEAM)/brr_beam_fast.lib
+ABSTRACT_DB := 4_place.odb
+
+beam-abstract: $(beam_views)
+
+$(BEAM)/abstract.sha256: flow/abstract.tcl flow/abstract_lef.tcl flow/libraries.tcl flow/constraints.tcl \
+		constraints/brr_beam_func.sdc FORCE
+	$(call stamp,$(ABSTRACT_DB))
+
+$(BEAM)/brr_beam.lef: $(BEAM)/$(ABSTRACT_DB) $(BEAM)/abstract.sha256
+	$(call openroad,abstract_lef,$(beam_vars) ABSTRACT_DB=$(ABSTRACT_DB))
+
+$(BEAM)/brr_beam_%.lib: $(BEAM)/$(ABSTRACT_DB) $(BEAM)/abstract.sha256
+	@mkdir -p $(@D)/logs
+	$(beam_vars) ABSTRACT_DB=$(ABSTRACT_DB) CORNER=$* openroad -no_init -no_splash -exit $(FLOW_DIR)/abstract.tcl \
+		> $(@D)/logs/abstract_$*.log 2>&1 || { tail -20 $(@D)/logs/abstract_$*.log; exit 1; }
+
 clean-beam:
 	rm -rf $(BEAM)
 
 # top level, with the partition as a hardened block
 TOP := $(BUILD)/top
 top_rtl = $(call json_list,designs/brr_top.json,files)
-top_macros := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-top_vars = DESIGN=brr_top LEVEL=top LEVEL_DIR=$(TOP) MACROS="$(top_macros)" SDC_FILE=constraints/brr_top_func.sdc
+top_macros := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+top_vars = DESIGN=brr_top LEVEL=top LEVEL_DIR=$(TOP) MACROS="$(top_macros)" BLOCKS=brr_beam BLOCK_DIR=$(BEAM) \
+	SDC_FILE=constraints/brr_top_func.sdc DIE_AREA="0 0 5970 2714" TOP_LAYER=TopMetal1 \
+	SCAN_CHAINS="{clk_core clk_cfg} clk_fmt"
+
+# synthesis also reads the partition's memory, since its wrapper is among the top's sources;
+# each partition's retiming registers stay its own
+top_keep := u_port*.sch_* u_port*.sample_*
 
 top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-place: $(TOP)/4_place.odb
+top-route-estimate: $(TOP)/5_global_route.odb
+top-image: $(TOP)/place.png
 
 $(TOP)/synth.sha256: designs/brr_top.json $(top_rtl) flow/synth.tcl flow/abc_delay.script FORCE
-	$(call stamp,$(DONT_USE_CELLS) $(ABC_PERIOD_PS) $(CLOCK_GATE_MIN_FLOPS))
+	$(call stamp,$(DONT_USE_CELLS) $(ABC_PERIOD_PS) $(CLOCK_GATE_MIN_FLOPS) $(top_keep))
 
 $(TOP)/1_synth.v: $(TOP)/synth.sha256
 	@mkdir -p $(@D)/logs
-	$(top_vars) OUT_DIR=$(TOP) RTL_FILES="$(top_rtl)" BLOCKS=brr_beam \
+	$(top_vars) MACROS="$(top_macros) $(beam_macros)" OUT_DIR=$(TOP) RTL_FILES="$(top_rtl)" KEEP_REGISTERS="$(top_keep)" \
 		yosys -c $(FLOW_DIR)/synth.tcl > $(@D)/logs/synth.log 2>&1 || { tail -20 $(@D)/logs/synth.log; exit 1; }
+
+$(TOP)/floorplan.sha256: flow/floorplan.tcl flow/libraries.tcl flow/constraints.tcl flow/top_macros.tcl \
+		flow/top_pins.tcl flow/scan_swap.tcl constraints/brr_top_func.sdc $(beam_views) FORCE
+	$(call stamp,)
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP)/floorplan.sha256
+	$(call openroad,floorplan,$(top_vars))
+
+$(TOP)/pdn.sha256: flow/pdn.tcl flow/top_pdn.tcl flow/libraries.tcl FORCE
+	$(call stamp,)
+
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(TOP)/pdn.sha256
+	$(call openroad,pdn,$(top_vars))
+
+# the strip is a thin band above fixed partitions, where the routability pass falls back to
+# an unspread snapshot and the timing-driven pass stops in its trial buffering of the reset
+# tree (RSZ-2008), so the top is placed by wirelength alone and repaired after
+top_place := PLACE_MODES="" PLACE_OPTIONS=""
+
+$(TOP)/place.sha256: flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl flow/top_reports.tcl flow/libraries.tcl \
+		flow/constraints.tcl constraints/brr_top_func.sdc FORCE
+	$(call stamp,$(PLACE_DENSITY) $(top_place))
+
+$(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(TOP)/place.sha256
+	$(call openroad,place,$(top_vars) $(top_place) STAGE=place)
+
+$(TOP)/global_route.sha256: flow/global_route.tcl flow/reports.tcl flow/top_reports.tcl FORCE
+	$(call stamp,)
+
+$(TOP)/5_global_route.odb: $(TOP)/4_place.odb $(TOP)/global_route.sha256
+	$(call openroad,global_route,$(top_vars) STAGE=global_route)
+
+$(TOP)/image.sha256: flow/image.tcl flow/image.py FORCE
+	$(call stamp,)
+
+$(TOP)/place.png: $(TOP)/4_place.odb $(TOP)/image.sha256
+	$(call openroad,image,$(top_vars) IMAGE_DB=4_place.odb)
+	klayout -zz -r $(FLOW_DIR)/image.py -rd boxes=$(TOP)/image.txt -rd png=$@ -rd width=900 \
+		> $(@D)/logs/image_klayout.log 2>&1
 
 clean-top:
 	rm -rf $(TOP)
+
+# checks
+.PHONY: ci test beam-check beam-early top-early
+
+ci test:
+	bash scripts/ci.sh
+
+beam-check: $(BEAM)/4_place.odb
+	DATABASE=$(BEAM)/4_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	for sdc in constraints/brr_beam_func.sdc constraints/brr_beam_shift.sdc; do \
+	  DATABASE=$(BEAM)/4_place.odb SDC_FILE=$$sdc openroad -no_init -no_splash -exit scripts/check_flow.tcl || exit 1; done
+
+beam-early: $(BEAM)/4_place.odb
+	signoff run signoff/brr_beam.toml --early $(BEAM)/4_place.odb --out $(BEAM)/early
+
+top-early: $(TOP)/1_synth.v
+	signoff run signoff/brr_top.toml --early $(TOP)/1_synth.v --out $(TOP)/early

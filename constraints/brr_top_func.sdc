@@ -62,13 +62,20 @@ set_output_delay {*}$cfg -min 0.0 $axi_outputs
 set_output_delay {*}$core -max 3.81 [get_ports cfg_phase]
 set_output_delay {*}$core -min 0.0 [get_ports cfg_phase]
 
-# resets, west edge, each against the clock of its synchronizer
-set_input_delay {*}$core -max 3.81 [get_ports {rst_core_n rst_cfg_n}]
-set_input_delay {*}$core -min 0.0 [get_ports {rst_core_n rst_cfg_n}]
-set_input_delay {*}$smp -max 5.0 [get_ports rst_smp_n]
-set_input_delay {*}$smp -min 0.0 [get_ports rst_smp_n]
-set_input_delay {*}$fmt -max 4.0 [get_ports rst_fmt_n]
-set_input_delay {*}$fmt -min 0.0 [get_ports rst_fmt_n]
+# resets, west edge. Each asserts and releases with no relation to any clock, and in this
+# mode reaches only the asynchronous reset pins of its own two-flop synchronizer, so the
+# wire is bounded to one period of the synchronizer's clock and has no hold check.
+set_max_delay -ignore_clock_latency 9.523 -from [get_ports {rst_core_n rst_cfg_n}]
+# release is asynchronous at the pin, see the bound above
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+# sample reset into its clk_smp synchronizer, bounded as above
+set_max_delay -ignore_clock_latency 12.5 -from [get_ports rst_smp_n]
+# release is asynchronous at the pin, see the bound above
+set_false_path -hold -from [get_ports rst_smp_n]
+# formatter reset into its clk_fmt synchronizer, bounded as above
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_fmt_n]
+# release is asynchronous at the pin, see the bound above
+set_false_path -hold -from [get_ports rst_fmt_n]
 
 # scan, west edge: chains 0, 2, 4, 6 and 8 on clk_core, 1 on clk_fmt, 3, 5, 7 and 9 on clk_smp
 set core_scan_in [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8] scan_en test_mode}]
@@ -95,14 +102,11 @@ set_input_delay {*}$fmt -min 0.0 -add_delay [get_ports {scan_en test_mode}]
 # clk_smp and clk_fmt are asynchronous to clk_core. Every path between them ends in a
 # two-flop synchronizer or in a register that a synchronized flag qualifies (Gray
 # pointers, held descriptors), so it is only bounded, to one clk_core period, and has no
-# hold check.
+# hold check. The partitions' own crossings back into clk_core lie inside their views,
+# so the top has none from clk_smp.
 set_max_delay -ignore_clock_latency 9.523 -from [get_clocks clk_core] -to [get_clocks clk_smp]
 # hold across the asynchronous crossing has no meaning, see the bound above
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
-# return direction of the partition crossings
-set_max_delay -ignore_clock_latency 9.523 -from [get_clocks clk_smp] -to [get_clocks clk_core]
-# hold across the asynchronous crossing has no meaning, see the bound above
-set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
 # FIFO write pointer and clear handshake into the formatter domain
 set_max_delay -ignore_clock_latency 9.523 -from [get_clocks clk_core] -to [get_clocks clk_fmt]
 # hold across the asynchronous crossing has no meaning, see the bound above

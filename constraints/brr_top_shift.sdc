@@ -60,10 +60,6 @@ set_input_delay {*}$fmt -min 0.0 -add_delay [get_ports {scan_en test_mode}]
 set_max_delay -ignore_clock_latency 9.523 -from [get_clocks clk_core] -to [get_clocks clk_smp]
 # hold across the asynchronous crossing has no meaning, see the bound above
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
-# return direction of the partition crossings
-set_max_delay -ignore_clock_latency 9.523 -from [get_clocks clk_smp] -to [get_clocks clk_core]
-# hold across the asynchronous crossing has no meaning, see the bound above
-set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
 # FIFO write side into the formatter domain
 set_max_delay -ignore_clock_latency 9.523 -from [get_clocks clk_core] -to [get_clocks clk_fmt]
 # hold across the asynchronous crossing has no meaning, see the bound above

@@ -1,6 +1,6 @@
 import pya
 
-colours = {"die": 0x000000, "blockage": 0xe09000, "macro": 0x8090a0, "cell": 0x3060c0, "flop": 0xc03030, "pin": 0x00a000}
+colours = {"die": 0x000000, "blockage": 0xe09000, "region": 0x20a0a0, "macro": 0x8090a0, "cell": 0x3060c0, "flop": 0xc03030, "pin": 0x00a000}
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("image")
@@ -26,7 +26,7 @@ for kind, colour in colours.items():
     properties.source_datatype = 0
     properties.fill_color = colour
     properties.frame_color = colour
-    properties.dither_pattern = {"die": 1, "blockage": 5}.get(kind, 0)
+    properties.dither_pattern = {"die": 1, "blockage": 5, "region": 5}.get(kind, 0)
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()

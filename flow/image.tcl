@@ -21,12 +21,16 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
   puts $out [box_line blockage [$blockage getBBox]]
 }
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    puts $out [box_line region $box]
+  }
+}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getName] ne "TopMetal1"} {
-        puts $out [box_line pin $box]
-      }
+      puts $out [box_line pin $box]
     }
   }
 }

@@ -10,8 +10,12 @@ foreach clock [all_clocks] {
 
 # setup slack per clock at the slow corner
 set summary [open $reports/$::env(STAGE)_summary.txt w]
+foreach block $::env(BLOCKS) {
+  puts $summary "estimate: $block is timed by views of its placed, unrouted database, with ideal clocks ($::env(BLOCK_DIR))"
+}
 foreach clock $clocks {
-  set worst [get_property [lindex [find_timing_paths -path_delay max -corner slow -to [get_clocks $clock]] 0] slack]
+  set worst [get_property [lindex [find_timing_paths -path_delay max -corner slow -to [get_clocks $clock] \
+    -sort_by_slack] 0] slack]
   set total 0.0
   set failing 0
   foreach path [find_timing_paths -path_delay max -corner slow -to [get_clocks $clock] \
@@ -52,3 +56,7 @@ sta::redirect_file_begin $reports/$::env(STAGE)_beam_input.txt
 report_checks -path_delay max -corner slow -from [get_ports {beam*_data[*] beam*_valid beam*_sof beam*_tag[*]}] \
   -group_path_count 3 -fields {slew cap fanout} -format full_clock_expanded -digits 3
 sta::redirect_file_end
+
+if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)_reports.tcl]} {
+  source $::env(FLOW_DIR)/$::env(LEVEL)_reports.tcl
+}

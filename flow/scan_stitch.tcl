@@ -2,12 +2,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# one chain per clock domain, from the north edge down through rows 40 um high, left to
+# one chain per clock domain (clk_cfg shifts on clk_core in test mode), from the north edge down through rows 40 um high, left to
 # right in one row and back in the next, so that it crosses each macro row only once
 set band [expr {40 * $dbu}]
-foreach {clock index} {clk_core 0 clk_smp 1} {
+set index 0
+foreach clocks $::env(SCAN_CHAINS) {
   set flops {}
-  foreach register [all_registers -clock [get_clocks $clock] -cells] {
+  foreach register [all_registers -clock [get_clocks $clocks] -cells] {
     set inst [sta::sta_to_db_inst $register]
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
     set location [$inst getLocation]
@@ -43,5 +44,6 @@ foreach {clock index} {clk_core 0 clk_smp 1} {
   [$buffer findITerm X] connect $net
   $buffer setLocation {*}[[lindex $flops end 2] getLocation]
   $buffer setPlacementStatus PLACED
-  puts "$clock chain: [llength $flops] flops, scan_in\[$index\] to scan_out\[$index\]"
+  puts "$clocks chain: [llength $flops] flops, scan_in\[$index\] to scan_out\[$index\]"
+  incr index
 }

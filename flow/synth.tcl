@@ -21,11 +21,28 @@ foreach block $::env(BLOCKS) {
 }
 read_slang --top $design {*}$blocks {*}$::env(RTL_FILES)
 hierarchy -check -top $design
+chformal -remove
+
+# a hardened block is built once from its own defaults, and a netlist reader can't take a
+# parameter on a black box, so any parameter on its instances is dropped here, with a line in the log
+foreach block $::env(BLOCKS) {
+  set text [tee -q -s result.string dump t:$block]
+  foreach {line name value} [regexp -all -inline {parameter \\(\S+) (\S+)} $text] {
+    log "dropping parameter $name = $value on the instances of hardened block $block"
+    setparam -unset $name t:$block
+  }
+}
+
+# registers that must stay one per instance: flat synthesis would merge copies with the same
+# inputs (such as the retiming registers of the coefficient broadcast), leaving one register
+# to drive every partition from one place
+foreach pattern $::env(KEEP_REGISTERS) {
+  setattr -set keep 1 w:$pattern %ci1 {t:$aldff} {t:$adff} {t:$dff} %u %u %i
+}
 
 # generic synthesis, flat
 synth -top $design -flatten -booth -noabc -run :fine
 synth -top $design -flatten -booth -noabc -run fine:check
-chformal -remove
 delete t:\$print
 opt -purge
 

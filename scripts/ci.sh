@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export jobs=${CI_JOBS:-8}
-export mutants=${CI_MUTANTS:-0}
+export mutants=${CI_MUTANTS:-1}
 step_limit=${CI_STEP_LIMIT:-2400}
 export out=build/ci
 export placed=build/beam/4_place.odb
