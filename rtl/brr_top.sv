@@ -153,8 +153,9 @@ module brr_top #(
   logic [3:0][2:0]       beam_tag;
   logic [3:0]            beam_ovf;
 
-  // scan chains are stitched after synthesis
-  assign scan_out = '0;
+  // the top's own chains are stitched after synthesis; the partitions bring theirs
+  assign scan_out[1:0] = '0;
+  assign scan_out[9:2] = beam_scan_out;
 
   assign beam_data = {beam3_data, beam2_data, beam1_data, beam0_data};
   assign beam_valid = {beam3_valid, beam2_valid, beam1_valid, beam0_valid};
