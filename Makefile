@@ -35,6 +35,7 @@ openroad = mkdir -p $(@D)/logs && $(2) openroad -no_init -no_splash -exit $(FLOW
 	|| { tail -20 $(@D)/logs/$(1).log; exit 1; }
 
 .PHONY: beam-synth beam-floorplan beam-pdn beam-place beam-route-estimate beam-image beam-abstract \
+	beam-cts beam-grt beam-route beam-gds beam-signoff \
 	top-synth top-floorplan top-pdn top-place top-route-estimate top-image clean-beam clean-top
 FORCE:
 
@@ -86,6 +87,53 @@ $(BEAM)/global_route.sha256: flow/global_route.tcl flow/reports.tcl FORCE
 
 $(BEAM)/5_global_route.odb: $(BEAM)/4_place.odb $(BEAM)/global_route.sha256
 	$(call openroad,global_route,$(beam_vars) STAGE=global_route)
+
+# clock tree settings
+export CTS_ROOT_BUFFER := sg13g2_buf_16
+export CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE := 8
+export CTS_CLUSTER_DIAMETER := 60
+export CTS_BUFFER_DISTANCE := 100
+export HOLD_MARGIN := 0.03
+
+beam-cts: $(BEAM)/5_cts.odb
+
+$(BEAM)/cts.sha256: flow/cts.tcl flow/timing_reports.tcl flow/libraries.tcl flow/constraints.tcl \
+		constraints/brr_beam_func.sdc FORCE
+	$(call stamp,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
+		$(CTS_BUFFER_DISTANCE) $(HOLD_MARGIN))
+
+$(BEAM)/5_cts.odb: $(BEAM)/4_place.odb $(BEAM)/cts.sha256
+	$(call openroad,cts,$(beam_vars) STAGE=cts)
+
+# routing settings
+export ANTENNA_CELL := sg13g2_antennanp
+export ANTENNA_MARGIN := 20
+export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
+
+beam-grt: $(BEAM)/6_grt.odb
+beam-route: $(BEAM)/6_final.odb
+
+$(BEAM)/grt.sha256: flow/route.tcl flow/timing_reports.tcl flow/libraries.tcl flow/constraints.tcl \
+		constraints/brr_beam_func.sdc FORCE
+	$(call stamp,$(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS))
+
+$(BEAM)/6_grt.odb: $(BEAM)/5_cts.odb $(BEAM)/grt.sha256
+	$(call openroad,route,$(beam_vars) STAGE=grt)
+	@mv $(@D)/logs/route.log $(@D)/logs/grt.log
+
+$(BEAM)/6_final.odb: $(BEAM)/6_grt.odb $(BEAM)/grt.sha256
+	$(call openroad,route,$(beam_vars) STAGE=route)
+
+# GDS from the kit's cell and memory layouts
+beam-gds: $(BEAM)/6_final.gds
+
+$(BEAM)/6_final.gds: $(BEAM)/6_final.odb flow/gds.py
+	klayout -zz -r $(FLOW_DIR)/gds.py -rd design=brr_beam -rd def_file=$(BEAM)/6_final.def -rd gds=$@ \
+		-rd macros="$(beam_macros)" > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
+
+beam-signoff: $(BEAM)/6_final.gds
+	signoff run signoff/brr_beam.toml --out $(BEAM)/signoff -j $(THREADS)
 
 $(BEAM)/image.sha256: flow/image.tcl flow/image.py FORCE
 	$(call stamp,)
@@ -187,7 +235,7 @@ clean-top:
 	rm -rf $(TOP)
 
 # checks
-.PHONY: ci test beam-check beam-early top-early
+.PHONY: ci test beam-check beam-early top-early check-fourstate check-reset-release
 
 ci test:
 	bash scripts/ci.sh
@@ -202,3 +250,9 @@ beam-early: $(BEAM)/4_place.odb
 
 top-early: $(TOP)/1_synth.v
 	signoff run signoff/brr_top.toml --early $(TOP)/1_synth.v --out $(TOP)/early
+
+check-fourstate:
+	scripts/check_fourstate.sh
+
+check-reset-release:
+	scripts/check_reset_release.sh

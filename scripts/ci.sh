@@ -134,11 +134,23 @@ bad_flow_setting() {
     "$out/bad/upper_flow_layer.txt" openroad_script scripts/check_floorplan.tcl
 }
 
+# a scratch copy of the RTL with one reset fault, which the check must fail
+bad_rtl() {
+  local fault=$1 check=$2 expected=$3
+  scripts/bad_reset_rtl.sh "$out/bad/rtl" > /dev/null || return 1
+  expect_failure "$expected" "$out/bad/$fault.txt" "$check" "$out/bad/rtl/$fault" "$out/bad/$fault-run"
+}
+
+export -f bad_rtl
 export -f needs openroad_script signoff_partial function_run early_run check_flow check_floorplan \
   expect_failure bad_database bad_constraints model_tests bad_flow_setting
 
 # reference model
 step model-pytest model_tests
+step fourstate scripts/check_fourstate.sh
+step reset-release scripts/check_reset_release.sh
+step bad-no-reset bad_rtl no_reset scripts/check_fourstate.sh "FAIL idle after reset: [1-9]"
+step bad-extra-stage bad_rtl extra_stage scripts/check_reset_release.sh "FAIL smp: .* to 4 clk_smp edges"
 
 # testbench against the model, on both configurations
 step top-function function_run signoff/brr_top.toml "$out/top-function"
