@@ -102,8 +102,9 @@ switch $fault {
     $plain setPlacementStatus PLACED
   }
   over_utilization {
-    # rows in the lowest 60 um go, so the core loses about 3% of its height
-    set floor [expr {[$core yMin] + 60 * $dbu}]
+    # rows in the lowest 180 um go, so the core loses about a tenth of its height,
+    # enough to lift any utilization above 49% over the limit
+    set floor [expr {[$core yMin] + 180 * $dbu}]
     foreach row [$block getRows] {
       if {[[$row getBBox] yMin] < $floor} {
         odb::dbRow_destroy $row
