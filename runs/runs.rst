@@ -1,0 +1,67 @@
+Runs
+====
+
+One row per flow run that decided something, slow corner with OCV and uncertainty,
+ideal clocks (no clock tree yet). Hold is before any repair. Area is the synthesized
+standard-cell area before scan. The records beside this table give the paths and the
+causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS clk_core
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - partition, TAPS = 4, run 1 (*Partition global-route congestion*)
+     - global route
+     - not kept
+     - not kept
+     - not kept
+     - 1,190
+     - not run
+     - 0.255 mm2
+   * - partition, TAPS = 4, run 2
+     - global route
+     - not kept
+     - not kept
+     - not kept
+     - 2,226
+     - not run
+     - 0.255 mm2
+   * - partition, TAPS = 4, run 3
+     - global route
+     - not kept
+     - not kept
+     - not kept
+     - 1,635
+     - not run
+     - 0.255 mm2
+   * - partition, TAPS = 4, run 4
+     - global route
+     - +0.240 ns
+     - 0
+     - -0.67 ns
+     - 0
+     - not run
+     - 0.255 mm2
+   * - partition, TAPS = 3, commit 426199f (*Partition placement and global route*)
+     - global route
+     - +0.604 ns
+     - 0
+     - -0.667 ns
+     - 0
+     - not run
+     - 0.219 mm2
+   * - top, commit 426199f (*Top placement and global route*), estimate
+     - global route
+     - +0.043 ns
+     - 0
+     - -0.664 ns
+     - 0
+     - not run
+     - 0.319 mm2

@@ -1,0 +1,72 @@
+Top placement and global route
+==============================
+
+``make top-route-estimate`` on commit 426199f, 6 threads, slow corner with 5% OCV
+derates and 3% setup uncertainty, ideal clocks. The four partitions are timed by views
+written from the placed, unrouted partition (LEF and one Liberty view per corner, each
+in its own session), so every figure here is an estimate. This run showed that the
+plan's top floorplan places and routes globally without overflow, and named the first
+path to fix.
+
+Floorplan and size
+------------------
+
+The top is 5,970 x 2,714 um with the partitions at x = 20, 1,510, 3,000 and 4,490 um
+along the south edge, 30 um apart. The strip above holds 19,761 cells of the top's own
+(3,065 flops), 52% over the 13,000 estimate, most of it the merge's eight 16 x 16
+weight products. Synthesis keeps each partition's own retiming registers (132 per
+partition); flat synthesis had first merged the four copies of the coefficient
+registers into one. The retiming registers are placed by script in rows above each
+partition's north pins, because placement regions made the global placer diverge.
+The scan chains are stitched by domain: 2,903 flops on clk_core with the clk_cfg flops,
+and 110 on clk_fmt.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - WNS, placement
+     - WNS, global route
+   * - clk_core
+     - -0.513 ns (2 endpoints, TNS -0.547 ns)
+     - +0.043 ns
+   * - clk_smp
+     - +0.036 ns
+     - +1.157 ns
+   * - clk_fmt
+     - +2.959 ns
+     - +2.843 ns
+   * - clk_cfg
+     - +3.408 ns
+     - +3.610 ns
+
+The worst path is the scheduler's descriptor arithmetic into a partition's retiming
+register, 19 cells and a long net across the strip::
+
+    0.647    0.647 ^ u_sched.entry_gap_lo[0]_reg/Q (sg13g2_sdfrbpq_1)
+    ...
+    0.711    4.379 ^ _28307_/X (sg13g2_xor2_1)
+    ...
+    0.386    7.943 v wire15/X (sg13g2_buf_8)
+    0.278    8.220 v wire14/X (sg13g2_buf_8)
+    0.193    8.777 ^ _28369_/Y (sg13g2_nor2_1)
+    0.000    8.777 ^ command_desc_off1[4]_reg/D (sg13g2_sdfrbpq_1)
+                     0.043   slack (MET)
+
+Descriptors are sent one event ahead, so a register stage between the arithmetic and
+the broadcast costs nothing at the ports; it is the first RTL change the clock tree
+will call for. The beam input path from the south pin into the partition has +3.100 ns
+and the coefficient broadcast +6.850 ns to the retiming registers.
+
+Global route used 6% of the resources, at most 14% on Metal3, with no overflow.
+
+Not run
+-------
+
+Clock trunks and tree, hold repair, detailed routing, IR drop. Placement ran without
+the timing- and routability-driven modes: the first stopped in trial buffering of the
+reset tree (RSZ-2008) and the second fell back to an unspread snapshot in the thin
+strip. brr_regs is not held at the strip's west end.
