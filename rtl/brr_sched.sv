@@ -82,10 +82,20 @@ module brr_sched #(
 
   // event pipeline
   logic [7:0]  sequence_index;
+  logic [7:0]  sequence_next;
   logic        stagger_read;
   logic        stagger_capture;
-  logic [2:0]  stagger_tag;
   logic [2:0]  capture_tag;
+  logic        fetch_valid;
+  logic [2:0]  fetch_tag;
+  logic [10:0] fetch_gap_lo;
+  logic [6:0]  fetch_gap_len;
+  logic [4:0]  fetch_phase;
+  logic        span_valid;
+  logic [2:0]  span_tag;
+  logic [10:0] span_gap_lo;
+  logic [6:0]  span_gap_len;
+  logic [4:0]  span_phase;
   logic        entry_valid;
   logic [2:0]  entry_tag;
   logic [10:0] entry_gap_lo;
@@ -205,10 +215,13 @@ module brr_sched #(
   logic [3:0] stale_release;
 
   // descriptors
-  logic [3:0][8:0] desc_off0;
-  logic [3:0][8:0] desc_off1;
-  logic [3:0][8:0] desc_end;
-  logic [3:0]      desc_two;
+  logic             span_empty;
+  logic [3:0][12:0] span_start;
+  logic [3:0][12:0] span_end;
+  logic [3:0][8:0]  desc_off0;
+  logic [3:0][8:0]  desc_off1;
+  logic [3:0][8:0]  desc_end;
+  logic [3:0]       desc_two;
 
   // counters
   logic [5:0] drop_new;
@@ -219,7 +232,7 @@ module brr_sched #(
   logic        axi_coef;
   logic [31:0] byte_mask;
 
-  assign event_busy = event_valid | stagger_read | stagger_capture | entry_valid;
+  assign event_busy = event_valid | stagger_capture | fetch_valid | span_valid | entry_valid;
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -234,13 +247,26 @@ module brr_sched #(
   end
 
   // sequence position of the next window, then its stagger entry
+  // the entry is read in the event's own cycle, which takes back one of the
+  // two cycles that the descriptor stages add
+  assign sequence_next = (event_first || sequence_index == seq_last) ? 8'd0 : sequence_index + 8'd1;
+  assign stagger_read = event_valid;
+
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
       sequence_index <= '0;
-      stagger_read <= 1'b0;
-      stagger_tag <= '0;
       stagger_capture <= 1'b0;
       capture_tag <= '0;
+      fetch_valid <= 1'b0;
+      fetch_tag <= '0;
+      fetch_gap_lo <= '0;
+      fetch_gap_len <= '0;
+      fetch_phase <= '0;
+      span_valid <= 1'b0;
+      span_tag <= '0;
+      span_gap_lo <= '0;
+      span_gap_len <= '0;
+      span_phase <= '0;
       entry_valid <= 1'b0;
       entry_tag <= '0;
       entry_gap_lo <= '0;
@@ -248,27 +274,55 @@ module brr_sched #(
       entry_phase <= '0;
     end else begin
       if (event_valid) begin
-        if (event_first || sequence_index == seq_last) begin
-          sequence_index <= '0;
-        end else begin
-          sequence_index <= sequence_index + 8'd1;
-        end
+        sequence_index <= sequence_next;
       end
-      stagger_read <= event_valid;
-      stagger_tag <= event_tag + 3'd1;
       stagger_capture <= stagger_read;
-      capture_tag <= stagger_tag;
-      entry_valid <= stagger_capture;
+      capture_tag <= event_tag + 3'd1;
+      fetch_valid <= stagger_capture;
       if (stagger_capture) begin
-        entry_tag <= capture_tag;
-        entry_gap_lo <= stagger_rdata[10:0];
-        entry_gap_len <= stagger_rdata[17:11];
-        entry_phase <= stagger_rdata[22:18];
+        fetch_tag <= capture_tag;
+        fetch_gap_lo <= stagger_rdata[10:0];
+        fetch_gap_len <= stagger_rdata[17:11];
+        fetch_phase <= stagger_rdata[22:18];
+      end
+
+      // two stages for the descriptor arithmetic
+      span_valid <= fetch_valid;
+      if (fetch_valid) begin
+        span_tag <= fetch_tag;
+        span_gap_lo <= fetch_gap_lo;
+        span_gap_len <= fetch_gap_len;
+        span_phase <= fetch_phase;
+      end
+      entry_valid <= span_valid;
+      if (span_valid) begin
+        entry_tag <= span_tag;
+        entry_gap_lo <= span_gap_lo;
+        entry_gap_len <= span_gap_len;
+        entry_phase <= span_phase;
       end
     end
   end
 
   // descriptor per partition
+  // gap bounds and then fields are registered, so the descriptor register is
+  // loaded straight from registers and its long wire to the partitions has the
+  // whole period. The event commits when the fields are ready, which keeps the
+  // restart, enable and stale release decisions on the descriptor's edge.
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      span_empty <= 1'b0;
+      span_start <= '0;
+      span_end <= '0;
+    end else if (fetch_valid) begin
+      span_empty <= (fetch_gap_len == 7'd0);
+      for (int b = 0; b < 4; b++) begin
+        span_start[b] <= {2'b00, fetch_gap_lo} - {2'b00, segment_start[11*b +: 11]};
+        span_end[b] <= {2'b00, fetch_gap_lo} + {6'd0, fetch_gap_len} - {2'b00, segment_start[11*b +: 11]};
+      end
+    end
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_desc
     logic signed [12:0] gap_start;
     logic signed [12:0] gap_end;
@@ -276,27 +330,34 @@ module brr_sched #(
     logic               gap_head;
     logic               gap_inside;
 
-    assign gap_start = $signed({2'b00, entry_gap_lo}) - $signed({2'b00, segment_start[11*b +: 11]});
-    assign gap_end = gap_start + $signed({6'd0, entry_gap_len});
-    assign gap_none = (entry_gap_len == 7'd0) || (gap_end <= 13'sd0) || (gap_start >= 13'sd512);
+    assign gap_start = $signed(span_start[b]);
+    assign gap_end = $signed(span_end[b]);
+    assign gap_none = span_empty || (gap_end <= 13'sd0) || (gap_start >= 13'sd512);
     assign gap_head = (gap_start <= 13'sd0);
     assign gap_inside = (gap_end < 13'sd512);
 
-    always_comb begin
-      desc_off0[b] = 9'd0;
-      desc_off1[b] = 9'd0;
-      desc_end[b] = 9'd511;
-      desc_two[b] = 1'b0;
-      if (gap_none) begin
-        desc_off0[b] = 9'd0;
-      end else if (gap_head) begin
-        // a gap over the whole range leaves only the last cell
-        desc_off0[b] = gap_inside ? gap_end[8:0] : 9'd511;
-      end else if (gap_inside) begin
-        desc_off1[b] = gap_end[8:0];
-        desc_two[b] = 1'b1;
-      end else begin
-        desc_end[b] = gap_start[8:0] - 9'd1;
+    always_ff @(posedge clk_core or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        desc_off0[b] <= '0;
+        desc_off1[b] <= '0;
+        desc_end[b] <= '0;
+        desc_two[b] <= 1'b0;
+      end else if (span_valid) begin
+        desc_off0[b] <= 9'd0;
+        desc_off1[b] <= 9'd0;
+        desc_end[b] <= 9'd511;
+        desc_two[b] <= 1'b0;
+        if (gap_none) begin
+          desc_off0[b] <= 9'd0;
+        end else if (gap_head) begin
+          // a gap over the whole range leaves only the last cell
+          desc_off0[b] <= gap_inside ? gap_end[8:0] : 9'd511;
+        end else if (gap_inside) begin
+          desc_off1[b] <= gap_end[8:0];
+          desc_two[b] <= 1'b1;
+        end else begin
+          desc_end[b] <= gap_start[8:0] - 9'd1;
+        end
       end
     end
   end
@@ -862,7 +923,7 @@ module brr_sched #(
     .clk       (clk_core),
     .enable    (stagger_read | axi_stagger),
     .write     (axi_stagger & mem_write),
-    .address   (stagger_read ? sequence_index : mem_index),
+    .address   (stagger_read ? sequence_next : mem_index),
     .write_data(mem_wdata),
     .write_mask(byte_mask),
     .read_data (stagger_rdata)
