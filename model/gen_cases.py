@@ -31,6 +31,7 @@ WAIT_VALID = 0x11
 WRITE_READ = 0x12
 NOTE = 0x13
 RELEASE = 0x14
+SOF_BURST = 0x15
 
 CORE = 1
 CFG = 2
@@ -389,6 +390,45 @@ def run_smp_stops(sc):
         sc.settle()
     sc.counters()
     extra_sofs(sc)
+    queued_descriptors(sc)
+
+
+def queued_descriptors(sc, events=7):
+    # The first event sends its descriptor into the mailbox and the others queue behind it.
+    # The two windows sent before the first queued descriptor's window are cut after three
+    # samples, so its sof comes 125 ns after the mailbox's descriptor is staged. The queue
+    # delivers one descriptor every 75 ns, so only the oldest can be there in time. The
+    # window of the last descriptor has tag 0 and ends at cell 469 in partition 1.
+    entries = [entry(0, 0, (3, 17, 30)[i % 3]) for i in range(events + 1)]
+    entries[events - 1] = entry(950, 90, 17)
+    sc.write(SEQ_LAST, len(entries) - 1)
+    for i, word in enumerate(entries):
+        sc.write(stagger_addr(i), word)
+    while (sc.number + 1 + events) % 8 != 0:
+        pulse(sc)
+    sc.note("clk_smp stopped over %d events, the descriptors wait behind the mailbox" % events)
+    sc.command(SMP_HOLD, b=3)
+    first = sc.number + 1
+    for i in range(events):
+        sc.event(first=i == 0, stop_ns=0)
+        sc.wait_ns(400)
+    sc.command(SMP_HOLD, b=2)
+    short = {b: 3 for b in range(4)}
+    sc.window(first, delay_ns=30, bubbles=0, cut=short)
+    sc.window(first + 1, delay_ns=0, bubbles=0, cut=short)
+    sc.window(first + 2, delay_ns=30, bubbles=0)
+    sc.settle()
+    sc.ovf_model()
+    for number in range(first + 3, first + events):
+        sc.window(number)
+        sc.settle()
+    # no wait for the tag 0 window's line, so that a window left incomplete is dropped
+    sc.event()
+    sc.window()
+    for _ in range(sc.taps):
+        pulse(sc)
+    sc.ovf_model()
+    sc.counters()
 
 
 def extra_sofs(sc):
@@ -566,7 +606,15 @@ def reset_each_smp(sc):
     sc.model.reset_smp()
     sc.settle()
     sc.ovf([0, 0, 0, 0])
+    # Partition 2's clock was gated through the smp reset, so its crossing clears only once
+    # the enable opens the gate. Eleven sofs from the clk_cfg edge before the enable write
+    # cover the sample side's first enabled cycles and end over a clk_smp cycle before the
+    # crossing can reopen, so every one of them is ignored.
+    sc.note("sofs on beam 2 while its enable is applied, before its crossing has reopened")
+    sc.command(SOF_BURST, 2, a=5, c=11)
     sc.enable(0xF)
+    sc.join()
+    sc.ovf([0, 0, 0, 0])
     for _ in range(sc.taps + 1):
         sc.event()
         sc.window(delay_ns=2500)

@@ -39,6 +39,7 @@ module brr_tb;
   localparam logic [7:0] OP_WRITE_READ = 8'h12;
   localparam logic [7:0] OP_NOTE = 8'h13;
   localparam logic [7:0] OP_RELEASE = 8'h14;
+  localparam logic [7:0] OP_SOF_BURST = 8'h15;
 
   localparam int ABANDON = 1;
   localparam int CONTINUE = 2;
@@ -517,6 +518,22 @@ module brr_tb;
     beam_data[b] = $urandom;
   endtask
 
+  // a sof with every sample, each one a new segment of one sample
+  task automatic sof_burst(input int b, input logic [2:0] tag, input int cycles);
+    for (int n = 0; n < cycles; n++) begin
+      @(posedge clk_smp);
+      #1;
+      beam_valid[b] = 1'b1;
+      beam_sof[b] = 1'b1;
+      beam_tag[b] = tag;
+      beam_data[b] = $urandom;
+    end
+    @(posedge clk_smp);
+    #1;
+    beam_valid[b] = 1'b0;
+    beam_sof[b] = 1'b0;
+  endtask
+
   task automatic window_go(input int bubbles, input int stops);
     for (int b = 0; b < 4; b++) begin
       if (armed[b]) begin
@@ -898,6 +915,22 @@ module brr_tb;
         if (value !== c) begin
           mismatch($sformatf("read at the same cycle as a write to %03h: %08h, expected the written %08h", a[11:0], value, c));
         end
+      end
+      OP_SOF_BURST: begin
+        automatic int beam = int'(sub);
+        automatic logic [2:0] tag = a[2:0];
+        automatic int lead_ns = int'(b);
+        automatic int cycles = int'(c);
+        // counted from a clk_cfg edge, so that a register write that follows keeps its distance
+        cfg_edge();
+        streams_active++;
+        fork
+          begin
+            #(lead_ns);
+            sof_burst(beam, tag, cycles);
+            streams_active--;
+          end
+        join_none
       end
       OP_NOTE: begin
         $display("step %0d at %0t", pc, $realtime);
