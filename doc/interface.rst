@@ -175,7 +175,10 @@ Top ports
      - 10
      - shift
      - west
-     - Chain outputs, 0 until the chains are stitched.
+     - Chain outputs: bits 2 to 9 carry the partitions' chains (2b + 2 on clk_core,
+       2b + 3 on clk_smp for partition b), bits 0 and 1 the top's. Defined only while
+       shifting (``test_mode`` and ``scan_en`` high); in functional mode they follow
+       the chains' last flops and carry no meaning.
 
 ``clk_cfg`` never leaves the block. The AXI master runs on ``clk_core`` and uses
 ``cfg_phase`` as its clock enable (see the integration notes). There are no AWPROT or
