@@ -78,6 +78,11 @@ never written. Writing each slot through a constant select removed it.
      - first run in CI
      - passed
      - 13
+   * - brr_beam
+     - with queued descriptors behind a stopped clk_smp and a sof burst while a gated
+       partition reopens
+     - 28
+     - 15
 
 Survivors at the top for which no port-visible test was found, none of them proved
 equivalent:
@@ -92,6 +97,13 @@ equivalent:
   same address and data.
 - 110: an old queued descriptor sent in a restart's own cycle, which the clear that the
   restart starts then wipes on both sides.
+
+Survivors in the partition judged invisible at the ports: the interpolator's and the
+reader's valid flags (96, 97, 102), since the merge weights a beam by its own command
+mask; a descriptor staged one clk_smp edge early (93), since the mailbox fields are
+held three stages before the capture; a restart arriving during an earlier clear (106),
+which only reopens the crossing one handshake sooner; st_good held one cycle after
+st_pend falls (10) and a spurious release of an already free slot (15).
 
 Coverage
 --------

@@ -65,3 +65,12 @@ causes.
      - 0
      - not run
      - 0.319 mm2
+   * - top, commit 7534319, estimate
+     - global route
+     - -0.087 ns
+     - -1.416 ns
+     - not kept
+     - 0
+     - not run
+     - 0.334 mm2
+

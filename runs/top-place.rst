@@ -57,9 +57,47 @@ register, 19 cells and a long net across the strip::
                      0.043   slack (MET)
 
 Descriptors are sent one event ahead, so a register stage between the arithmetic and
-the broadcast costs nothing at the ports; it is the first RTL change the clock tree
-will call for. The beam input path from the south pin into the partition has +3.100 ns
-and the coefficient broadcast +6.850 ns to the retiming registers.
+the broadcast costs nothing at the ports. Commit 4fcac13 added it, and the scan outputs
+of the partitions, brought to scan_out[9:2] by commit dea2d83, were then cut from
+functional-mode setup (commit 7534319: they cross the strip from the partitions' north
+ports to the west pins and carry meaning only while shifting). A second run, on commit
+7534319 in a fresh build folder, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - WNS at global route, run 1
+     - WNS at global route, run 2
+   * - clk_core
+     - +0.043 ns
+     - -0.087 ns (24 endpoints, TNS -1.416 ns)
+   * - clk_smp
+     - +1.157 ns
+     - +1.186 ns
+   * - clk_fmt
+     - +2.843 ns
+     - +2.860 ns
+   * - clk_cfg
+     - +3.610 ns
+     - +3.435 ns
+
+The descriptor path left the worst paths. The new worst endpoints are recovery checks
+of the merge's product registers, fed by the core reset synchronizer at the strip's
+west end through a chain of small buffers::
+
+    0.262    0.262 ^ u_clkrst.core_sync_n_reg/Q (sg13g2_dfrbpq_1)
+    0.439    0.701 ^ _33324_/X (sg13g2_mux2_2)
+    2.095    3.922 ^ fanout1426/X (sg13g2_buf_1)
+    1.464    5.386 ^ fanout1425/X (sg13g2_buf_1)
+    ...
+    0.008    8.973 ^ u_merge.product_high[70]_reg/RESET_B (sg13g2_sdfrbpq_1)
+                    -0.087   slack (VIOLATED)
+
+The reset net of the core domain is buffered by repair_design as an ordinary net, with
+size-1 buffers of 1.5 ns slew across the strip. It needs a designed tree like the
+clock's (strong buffers from the synchronizer to each region), which is the next
+change to the flow. Top cells in run 2: 20,161.
 
 Global route used 6% of the resources, at most 14% on Metal3, with no overflow.
 
