@@ -255,8 +255,11 @@ module brr_tb;
   logic [1:0] rresp_seen;
   logic cfg_reset_seen;
 
+  // checkers judge outputs only once the power-on reset has had time to act
+  bit reset_applied = 1'b0;
+
   always @(negedge clk_core) begin
-    if (!rst_cfg_n && cfg_reset_seen) begin
+    if (reset_applied && !rst_cfg_n && cfg_reset_seen) begin
       if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid) begin
         fail("AXI handshake offered while rst_cfg_n is low");
       end
@@ -566,7 +569,7 @@ module brr_tb;
 
   always @(negedge clk_smp) begin
     for (int b = 0; b < 4; b++) begin
-      if (beam_ovf[b] === 1'b1) begin
+      if (reset_applied && beam_ovf[b] === 1'b1) begin
         ovf_count[b]++;
         if (smp_cycle - sof_cycle[b] < 2 || smp_cycle - sof_cycle[b] > 4) begin
           mismatch($sformatf("beam%0d_ovf %0d clk_smp cycles after the last sof", b, smp_cycle - sof_cycle[b]));
@@ -1015,7 +1018,21 @@ module brr_tb;
     end
 
     // power-on reset, released one domain at a time
-    #200;
+    // the resets are released briefly and asserted again, so that every synchronized reset
+    // falls once even where its clock is stopped during reset
+    #10;
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    rst_smp_n = 1'b1;
+    rst_fmt_n = 1'b1;
+    #40;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_fmt_n = 1'b0;
+    #50;
+    reset_applied = 1'b1;
+    #100;
     rst_cfg_n = 1'b1;
     #13;
     rst_core_n = 1'b1;
