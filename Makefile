@@ -94,7 +94,9 @@ export CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_BUFFER_DISTANCE := 100
-export HOLD_MARGIN := 0.03
+# a margin of 0.03 ns left one macro data input 0.12 ns short of its hold time at slow
+# after extraction
+export HOLD_MARGIN := 0.1
 
 beam-cts: $(BEAM)/5_cts.odb
 
@@ -110,13 +112,18 @@ $(BEAM)/5_cts.odb: $(BEAM)/4_place.odb $(BEAM)/cts.sha256
 export ANTENNA_CELL := sg13g2_antennanp
 export ANTENNA_MARGIN := 20
 export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
+# at 20% two nor2_1 gates that drive north-band port registers through the column channel
+# came out at 2.76 ns of slew at slow after extraction, against 2.51
+export ROUTE_SLEW_MARGIN := 40
+export ROUTE_CAP_MARGIN := 20
 
 beam-grt: $(BEAM)/6_grt.odb
 beam-route: $(BEAM)/6_final.odb
 
 $(BEAM)/grt.sha256: flow/route.tcl flow/timing_reports.tcl flow/libraries.tcl flow/constraints.tcl \
 		constraints/brr_beam_func.sdc FORCE
-	$(call stamp,$(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS))
+	$(call stamp,$(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS) $(HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) \
+		$(ROUTE_CAP_MARGIN))
 
 $(BEAM)/6_grt.odb: $(BEAM)/5_cts.odb $(BEAM)/grt.sha256
 	$(call openroad,route,$(beam_vars) STAGE=grt)
@@ -171,7 +178,11 @@ top_rtl = $(call json_list,designs/brr_top.json,files)
 top_macros := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 top_vars = DESIGN=brr_top LEVEL=top LEVEL_DIR=$(TOP) MACROS="$(top_macros)" BLOCKS=brr_beam BLOCK_DIR=$(BEAM) \
 	SDC_FILE=constraints/brr_top_func.sdc DIE_AREA="0 0 5970 2714" TOP_LAYER=TopMetal1 \
-	SCAN_CHAINS="{clk_core clk_cfg} clk_fmt"
+	SCAN_CHAINS="{clk_core clk_cfg} clk_fmt" $(top_slew)
+
+# repair's own slew bound: at the library's 2.5 ns the core reset crossed the strip on
+# size-1 buffers and missed recovery at the merge by 0.087 ns; at 0.6 ns it is met
+top_slew := FLOW_MAX_SLEW=0.6
 
 # synthesis also reads the partition's memory, since its wrapper is among the top's sources;
 # each partition's retiming registers stay its own
@@ -212,7 +223,7 @@ top_place := PLACE_MODES="" PLACE_OPTIONS=""
 
 $(TOP)/place.sha256: flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl flow/top_reports.tcl flow/libraries.tcl \
 		flow/constraints.tcl constraints/brr_top_func.sdc FORCE
-	$(call stamp,$(PLACE_DENSITY) $(top_place))
+	$(call stamp,$(PLACE_DENSITY) $(top_place) $(top_slew))
 
 $(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(TOP)/place.sha256
 	$(call openroad,place,$(top_vars) $(top_place) STAGE=place)

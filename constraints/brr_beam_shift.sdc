@@ -31,8 +31,6 @@ set_input_delay {*}$smp -max 30.0 $smp_inputs
 set_input_delay {*}$smp -min 0.0 $smp_inputs
 set_output_delay {*}$smp -max 30.0 $smp_outputs
 set_output_delay {*}$smp -min 0.0 $smp_outputs
-set_input_delay {*}$smp -max 30.0 -add_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$smp -min 0.0 -add_delay [get_ports {scan_en test_mode}]
 
 # core side, north edge
 set core_inputs [get_ports {sch_* rst_core_n scan_en test_mode scan_in[0]}]
@@ -42,11 +40,19 @@ set_input_delay {*}$core -min 0.0 $core_inputs
 set_output_delay {*}$core -max 30.0 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
+# scan enable and test mode reach both domains; the sample side is added after the core
+# side, since a delay with a reference pin can only be added to, never replaced
+set_input_delay {*}$smp -max 30.0 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay {*}$smp -min 0.0 -add_delay [get_ports {scan_en test_mode}]
+
 # the tester drives clk_core and clk_smp from separate pins with no fixed phase, and no
 # chain crosses between them, so the functional crossings keep only their bound
 set_max_delay -ignore_clock_latency 9.523 -from [get_clocks clk_core] -to [get_clocks clk_smp]
 # hold across the asynchronous crossing has no meaning, see the bound above
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
+# sch_enable is a level from the top's clk_core into a synchronizer on clk_smp, and its
+# input delay here is a share of the shift period, so its bound is one shift period
+set_max_delay -ignore_clock_latency 50.0 -from [get_ports sch_enable] -to [get_clocks clk_smp]
 # same bound for the return direction
 set_max_delay -ignore_clock_latency 9.523 -from [get_clocks clk_smp] -to [get_clocks clk_core]
 # hold across the asynchronous crossing has no meaning, see the bound above

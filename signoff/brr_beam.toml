@@ -56,14 +56,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops at the floorplan and are stitched into one chain per clock after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's clock gates open on scan_en during shift, so test_mode is read only by the top's clock gates and reset bypasses; the port stays so that every partition shares the top's scan interface"
+
 [[crossing]]
 scheme = "synchroniser"
-from = ["done_toggle", "overrun", "mailbox_seen", "u_xclr.smp_request", "u_xclr.smp_acknowledge"]
+from = ["done_toggle", "overrun", "mailbox_seen", "u_xclr.smp_request_reg", "u_xclr.smp_acknowledge"]
 reason = "completion toggles, the overrun flag, the mailbox acknowledge and the clear handshake, from clk_smp into two-flop synchronizers on clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["mailbox_toggle", "release_toggle", "u_xclr.core_request", "u_xclr.core_acknowledge"]
+from = ["mailbox_toggle", "release_toggle", "u_xclr.core_request_reg", "u_xclr.core_acknowledge"]
 reason = "mailbox and release toggles and the clear handshake, from clk_core into two-flop synchronizers on clk_smp"
 
 [[crossing]]

@@ -1,0 +1,54 @@
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(LEVEL_DIR)/4_place.odb
+source $::env(FLOW_DIR)/constraints.tcl
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+
+# one tie cell per constant pin
+# Synthesis leaves one tie cell of each kind for the macros' unused and test pins and the
+# reset pins of registers without a reset, and those two nets break the fanout limit.
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+
+# port buffers, so that the top sees one buffer's load and drive at every switching port
+buffer_ports -inputs -outputs
+detailed_placement
+check_placement
+
+# clock trees
+# The liberty fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks
+# and the trunk from the north port down the column channel is buffered by distance.
+# The trunk runs without a non-default rule, since repair_timing after the tree can stop
+# on one (ODB-0445). Branch points are not kept off the macros: kept off, the tree joined
+# north-band and central-band clusters on branches 900 um long, and clk_core spread over
+# 0.54 ns at slow instead of 0.35.
+repair_clock_inverters
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+  -no_obstruction_aware -repair_clock_nets -apply_ndr none
+estimate_parasitics -placement
+detailed_placement
+check_placement
+
+# port budgets move to the mean arrival of the built tree
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/constraints.tcl
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/timing_reports.tcl
+report_stage cts_before_repair
+
+# setup, then hold at both corners
+# The macros' input hold times (about 1.0 ns at slow, 0.4 ns at fast) are met here with
+# delay cells from the register side, since their clock pins are balanced with the registers.
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 200
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+detailed_placement
+check_placement
+
+global_connect
+write_db $::env(LEVEL_DIR)/5_cts.odb
+
+estimate_parasitics -placement
+report_stage cts
