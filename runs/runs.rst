@@ -73,4 +73,20 @@ causes.
      - 0
      - not run
      - 0.334 mm2
+   * - top, third run with a 0.6 ns repair slew bound, estimate
+     - global route
+     - +0.914 ns
+     - 0
+     - not kept
+     - 0
+     - not run
+     - 0.334 mm2
+   * - partition, routed (*Partition clock tree, routing and first whole sign-off run*)
+     - GDS, whole sign-off run
+     - +0.476 ns (sign-off)
+     - 0
+     - +0.050 ns (fast)
+     - 0
+     - 0 router markers; KLayout deck incomplete
+     - 0.219 mm2
 

@@ -94,10 +94,33 @@ west end through a chain of small buffers::
     0.008    8.973 ^ u_merge.product_high[70]_reg/RESET_B (sg13g2_sdfrbpq_1)
                     -0.087   slack (VIOLATED)
 
-The reset net of the core domain is buffered by repair_design as an ordinary net, with
-size-1 buffers of 1.5 ns slew across the strip. It needs a designed tree like the
-clock's (strong buffers from the synchronizer to each region), which is the next
-change to the flow. Top cells in run 2: 20,161.
+The reset net of the core domain was buffered by repair_design as an ordinary net, with
+size-1 buffers of 1.5 ns slew across the strip, because the library's slew limit is
+2.5 ns. A third run, with the flow of commit 3b9a397, gave repair a slew bound of 0.6 ns (``FLOW_MAX_SLEW``,
+not in the sign-off SDC), which buffers such nets with strong cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - WNS, placement
+     - WNS, global route
+   * - clk_core
+     - +1.394 ns
+     - +0.914 ns
+   * - clk_smp
+     - +3.115 ns
+     - +3.114 ns
+   * - clk_fmt
+     - +2.982 ns
+     - +2.949 ns
+   * - clk_cfg
+     - +3.855 ns
+     - +3.882 ns
+
+The worst clk_core path is now inside the merge, from its input register to the
+weight products (+0.914 ns); overflow stayed 0. Top cells in runs 2 and 3: 20,161 at
+synthesis.
 
 Global route used 6% of the resources, at most 14% on Metal3, with no overflow.
 

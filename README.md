@@ -14,14 +14,15 @@ The placed partition: the four buffer macros face the central band, where the re
 and write registers line their pin edges and the interpolator sits in the centre
 (run record *Partition placement and global route, TAPS = 3*).
 
-The design is **not signed off**. The flow reaches placement and a global-route
-judgement at both levels; clock trees, routing, GDS and the whole `signoff run` are
-the next work.
+The design is **not signed off**. The partition is routed to GDS and has had a whole
+`signoff run`, with electrical (four slew pins), gatesim (since fixed in the bench,
+not yet re-run) and DRC (incomplete) open. The top reaches placement and a
+global-route judgement; its clock trunks, routing and sign-off are the next work.
 
 ## Targets and results
 
 Figures come from the runs named: the partition flow on commit 426199f, the top's
-second run on commit 7534319, the bench, coverage and mutants on the landed commit
+third run (record *Top placement and global route*), the bench, coverage and mutants on the landed commit
 (CI); the run records are in `runs/`. Top-level timing rests on views of the placed,
 unrouted partition with ideal clocks, so it is an estimate.
 
@@ -30,18 +31,19 @@ unrouted partition with ideal clocks, so it is an estimate.
 | line time, output always ready | at most 2,300 core cycles | 2,185 | bench run `workload` |
 | random-phase clk_smp stops | 20 in one run, nothing lost | about 30, no word wrong | bench run `smp_stops` |
 | partition cells (first synthesis) | estimate 16,000 | 15,332 (TAPS = 3; 19,005 at TAPS = 4) | `beam-place` |
-| top cells, partitions as blocks | estimate 13,000 | 20,161 | `top-place`, run 2 |
-| partition clk_core setup, slow corner | WNS >= 0 (>= -0.48 ns at placement) | +0.604 ns at global route | `beam-place` |
+| top cells, partitions as blocks | estimate 13,000 | 20,161 | `top-place`, run 3 |
+| partition clk_core setup, slow corner | WNS >= 0 (>= -0.48 ns at placement) | +0.604 ns at global route; +0.476 ns routed, sign-off | `beam-place`, `beam-route` |
 | partition clk_smp setup, slow corner | WNS >= 0 | +0.705 ns at global route | `beam-place` |
-| top setup, slow corner (estimate) | WNS >= 0 | clk_core -0.087 (reset recovery into the merge), clk_smp +1.186, clk_fmt +2.860, clk_cfg +3.435 ns | `top-place`, run 2 |
-| hold, fast corner | >= 0 | not repaired yet (-0.67 ns before the tree) | `beam-place` |
+| top setup, slow corner (estimate) | WNS >= 0 | clk_core +0.914, clk_smp +3.114, clk_fmt +2.949, clk_cfg +3.882 ns at global route | `top-place`, run 3 |
+| partition hold | >= 0 at every corner | +0.050 ns (fast), routed, sign-off | `beam-route` |
+| partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.42 to 1.78 ns (0.36), clk_smp 1.40 to 1.57 ns (0.17), one partition | `beam-route` |
 | partition utilization | 54% | 51.3% | `beam-place` |
 | global-route overflow | 0 | 0 at both levels | `beam-place`, `top-place` |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28, 17 | record *Testbench, coverage and mutant runs* |
 | mutants caught, partition | 26 of 30, 14 of 20 control | 28, 15 | record *Testbench, coverage and mutant runs* |
 | coverage, lines and branches | 90% | 99.1%, 96.2% | signoff `coverage` on the top |
-| insertion delay and skew, clk_core and clk_smp | 5.1 ns, 0.7 ns | not measured (no clock tree) | |
-| static IR drop | 2.0% partition, 1.0% top | not run | |
+| insertion delay and skew across partitions | 5.1 ns, 0.7 ns | not measured (no top clock tree) | |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.06%; top not run | `beam-route` |
 | reset release per domain | 3 own cycles | 2 to 3 edges, 300 deassertions per reset | `scripts/check_reset_release.sh` |
 | no unknown control output after reset | none | none, idle and under register traffic | `scripts/check_fourstate.sh` |
 
@@ -76,7 +78,8 @@ placement, the project's floorplan and flow checks with a bad input each, and
 `signoff run --early` on both levels. It ends with a line `N passed, N failed`.
 
 Flow stages: `make beam-synth beam-floorplan beam-pdn beam-place beam-route-estimate`,
-`make beam-abstract`, then the same `top-*` targets. A stage is redone when the content
+then `beam-cts beam-grt beam-route beam-gds beam-signoff`, `make beam-abstract`, and the
+`top-*` targets through `top-route-estimate`. A stage is redone when the content
 of its inputs changes. `THREADS` sets the thread count (default 4).
 
 ## Open items
@@ -84,12 +87,12 @@ of its inputs changes. `THREADS` sets the thread count (default 4).
 Every check that `signoff` has not passed stands in `signoff/pending` with its figure
 or reason. The main ones:
 
-- No clock tree at the top, no routing or GDS of the top, no abstracts of a routed
-  partition and no whole `signoff run` yet, and none of the project's own scripts
-  for flat timing, insertion delay and skew, the channels between partitions and the
-  scan shift simulation.
-- The top misses clk_core by 0.087 ns at global route on reset recovery: the core
-  reset net is buffered as an ordinary net across the strip and needs a designed tree.
+- No clock trunks or tree at the top, no routing or GDS of the top, no abstracts of
+  the routed partition and no whole `signoff run` of the top yet, and none of the
+  project's own scripts for flat timing, insertion delay and skew across partitions,
+  the channels between partitions and the scan shift simulation.
+- The routed partition misses the slow-corner slew limit on four pins (2.763 ns
+  against 2.507); the fix is in the flow but not yet routed.
 - The top's cell count is 55% over its estimate, most of it the merge's eight 16x16
   weight products, which four possibly overlapping beams need.
 - The partitions' chain outputs are timed at the top in shift mode only; the reason
