@@ -21,10 +21,11 @@ global-route judgement; its clock trunks, routing and sign-off are the next work
 
 ## Targets and results
 
-Figures come from the runs named: the partition flow on commit 426199f, the top's
-third run (record *Top placement and global route*), the bench, coverage and mutants on the landed commit
-(CI); the run records are in `runs/`. Top-level timing rests on views of the placed,
-unrouted partition with ideal clocks, so it is an estimate.
+Figures come from the runs named: the placed partition on commit 426199f, the routed
+partition and the top's third run on the flow of commit 3b9a397, and the bench,
+coverage and mutants in CI on commit 3b9a397. The run records are in `runs/`.
+Top-level timing rests on views of the placed, unrouted partition with ideal clocks,
+so it is an estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
