@@ -35,8 +35,9 @@ openroad = mkdir -p $(@D)/logs && $(2) openroad -no_init -no_splash -exit $(FLOW
 	|| { tail -20 $(@D)/logs/$(1).log; exit 1; }
 
 .PHONY: beam-synth beam-floorplan beam-pdn beam-place beam-route-estimate beam-image beam-abstract \
-	beam-cts beam-grt beam-route beam-gds beam-signoff \
-	top-synth top-floorplan top-pdn top-place top-route-estimate top-image clean-beam clean-top
+	beam-cts beam-grt beam-route beam-eco beam-gds beam-signoff \
+	top-synth top-floorplan top-pdn top-place top-route-estimate top-image top-cts top-grt top-route top-eco top-gds \
+	top-signoff clean-beam clean-top
 FORCE:
 
 # partition brr_beam
@@ -132,14 +133,32 @@ $(BEAM)/6_grt.odb: $(BEAM)/5_cts.odb $(BEAM)/grt.sha256
 $(BEAM)/6_final.odb: $(BEAM)/6_grt.odb $(BEAM)/grt.sha256
 	$(call openroad,route,$(beam_vars) STAGE=route)
 
-# GDS from the kit's cell and memory layouts
-beam-gds: $(BEAM)/6_final.gds
+$(BEAM)/6_final.spef: $(BEAM)/6_final.odb
 
-$(BEAM)/6_final.gds: $(BEAM)/6_final.odb flow/gds.py
-	klayout -zz -r $(FLOW_DIR)/gds.py -rd design=brr_beam -rd def_file=$(BEAM)/6_final.def -rd gds=$@ \
+# hold repair by ECO on the routed database, with the changed nets routed again
+# Sign-off's extraction read the macro address inputs about 20 ps worse at the fast corner
+# than the flow's, so the ECO repairs to a margin above that.
+export ECO_HOLD_MARGIN := 0.06
+
+beam-eco: $(BEAM)/7_eco.odb
+
+$(BEAM)/eco.sha256: flow/eco.tcl flow/timing_reports.tcl flow/libraries.tcl flow/constraints.tcl \
+		constraints/brr_beam_func.sdc FORCE
+	$(call stamp,$(ECO_HOLD_MARGIN) $(FILL_CELLS) $(DONT_USE_CELLS))
+
+$(BEAM)/7_eco.odb: $(BEAM)/6_final.odb $(BEAM)/eco.sha256
+	$(call openroad,eco,$(beam_vars) STAGE=eco ECO_INPUT=6_final)
+
+$(BEAM)/7_eco.v $(BEAM)/7_eco.spef $(BEAM)/7_eco.def: $(BEAM)/7_eco.odb
+
+# GDS from the kit's cell and memory layouts
+beam-gds: $(BEAM)/7_eco.gds
+
+$(BEAM)/7_eco.gds: $(BEAM)/7_eco.odb flow/gds.py
+	klayout -zz -r $(FLOW_DIR)/gds.py -rd design=brr_beam -rd def_file=$(BEAM)/7_eco.def -rd gds=$@ \
 		-rd macros="$(beam_macros)" > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
 
-beam-signoff: $(BEAM)/6_final.gds
+beam-signoff: $(BEAM)/7_eco.gds
 	signoff run signoff/brr_beam.toml --out $(BEAM)/signoff -j $(THREADS)
 
 $(BEAM)/image.sha256: flow/image.tcl flow/image.py FORCE
@@ -151,9 +170,9 @@ $(BEAM)/place.png: $(BEAM)/4_place.odb $(BEAM)/image.sha256
 		> $(@D)/logs/image_klayout.log 2>&1
 
 # abstract for the top: the LEF and one Liberty view per corner, each corner in a
-# session of its own; the partition is not routed yet, so the top's figures are estimates
+# session of its own, from the routed partition and its extracted wires
 beam_views := $(BEAM)/brr_beam.lef $(BEAM)/brr_beam_slow.lib $(BEAM)/brr_beam_typ.lib $(BEAM)/brr_beam_fast.lib
-ABSTRACT_DB := 4_place.odb
+ABSTRACT_DB := 7_eco.odb
 
 beam-abstract: $(beam_views)
 
@@ -234,6 +253,64 @@ $(TOP)/global_route.sha256: flow/global_route.tcl flow/reports.tcl flow/top_repo
 $(TOP)/5_global_route.odb: $(TOP)/4_place.odb $(TOP)/global_route.sha256
 	$(call openroad,global_route,$(top_vars) STAGE=global_route)
 
+# clock trunks by script, the top's own tree after them, then routing
+# The trunks cross millimetres of the strip, so the top's clocks keep to Metal4 and above,
+# and its tree places a buffer every 600 um rather than the partition's 100.
+top_cts := CTS_BUFFER_DISTANCE=600 CLOCK_LAYERS=Metal4-TopMetal1
+
+top-cts: $(TOP)/5_cts.odb
+top-grt: $(TOP)/6_grt.odb
+top-route: $(TOP)/6_final.odb
+top-gds: $(TOP)/7_eco.gds
+
+# clk_cfg is a generated clock, and with both corners in one session its latency mixes
+# them (slow data against a fast strobe), so the top repairs in sessions of one corner:
+# setup and slow hold with the tree and at global route, fast hold after the tree, and
+# both again by ECO on the routed database
+$(TOP)/cts.sha256: flow/cts.tcl flow/top_clock.tcl flow/hold.tcl flow/timing_reports.tcl flow/libraries.tcl \
+		flow/constraints.tcl constraints/brr_top_func.sdc $(beam_views) FORCE
+	$(call stamp,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
+		$(top_cts) $(HOLD_MARGIN) $(top_slew))
+
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(TOP)/cts.sha256
+	$(call openroad,cts,$(top_vars) $(top_cts) STAGE=cts CORNER=slow)
+	$(call openroad,hold,$(top_vars) $(top_cts) STAGE=cts_hold CORNER=fast HOLD_DB=5_cts.odb)
+
+$(TOP)/grt.sha256: flow/route.tcl flow/block_diodes.tcl flow/timing_reports.tcl flow/libraries.tcl \
+		flow/constraints.tcl constraints/brr_top_func.sdc FORCE
+	$(call stamp,$(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS) $(HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) \
+		$(ROUTE_CAP_MARGIN) $(top_cts) $(top_slew))
+
+$(TOP)/6_grt.odb: $(TOP)/5_cts.odb $(TOP)/grt.sha256
+	$(call openroad,route,$(top_vars) $(top_cts) STAGE=grt CORNER=slow)
+	@mv $(@D)/logs/route.log $(@D)/logs/grt.log
+
+$(TOP)/6_final.odb: $(TOP)/6_grt.odb $(TOP)/grt.sha256
+	$(call openroad,route,$(top_vars) $(top_cts) STAGE=route)
+
+top-eco: $(TOP)/7_eco.odb
+
+$(TOP)/eco.sha256: flow/eco.tcl flow/timing_reports.tcl flow/libraries.tcl flow/constraints.tcl \
+		constraints/brr_top_func.sdc FORCE
+	$(call stamp,$(ECO_HOLD_MARGIN) $(FILL_CELLS) $(DONT_USE_CELLS) $(top_cts) $(top_slew))
+
+$(TOP)/7_eco.odb: $(TOP)/6_final.odb $(TOP)/eco.sha256
+	$(call openroad,eco,$(top_vars) $(top_cts) STAGE=eco_slow CORNER=slow ECO_INPUT=6_final ECO_SETUP=1)
+	@mv $(@D)/logs/eco.log $(@D)/logs/eco_slow.log
+	$(call openroad,eco,$(top_vars) $(top_cts) STAGE=eco_fast CORNER=fast ECO_INPUT=7_eco)
+
+$(TOP)/7_eco.v $(TOP)/7_eco.spef $(TOP)/7_eco.def: $(TOP)/7_eco.odb
+
+# the partitions' layout comes from their own GDS
+$(TOP)/7_eco.gds: $(TOP)/7_eco.odb $(BEAM)/7_eco.gds flow/gds.py
+	klayout -zz -r $(FLOW_DIR)/gds.py -rd design=brr_top -rd def_file=$(TOP)/7_eco.def -rd gds=$@ \
+		-rd macros="$(top_macros) $(beam_macros)" -rd lefs=$(BEAM)/brr_beam.lef -rd blocks=$(BEAM)/7_eco.gds \
+		> $(@D)/logs/gds.log 2>&1 \
+		|| { tail -20 $(@D)/logs/gds.log; exit 1; }
+
+top-signoff: $(TOP)/7_eco.gds
+	signoff run signoff/brr_top.toml --out $(TOP)/signoff -j $(THREADS)
+
 $(TOP)/image.sha256: flow/image.tcl flow/image.py FORCE
 	$(call stamp,)
 
@@ -245,8 +322,66 @@ $(TOP)/place.png: $(TOP)/4_place.odb $(TOP)/image.sha256
 clean-top:
 	rm -rf $(TOP)
 
+# own checks on the final databases of both levels
+FLAT := $(BUILD)/flat
+
+# flat timing across the hierarchy, one sta session for each mode and corner
+flat_files := $(TOP)/7_eco.v $(TOP)/7_eco.spef $(BEAM)/7_eco.v $(BEAM)/7_eco.spef
+flat_inputs = TOP_NETLIST=$(TOP)/7_eco.v TOP_SPEF=$(TOP)/7_eco.spef \
+	PARTITION_NETLIST=$(BEAM)/7_eco.v PARTITION_SPEF=$(BEAM)/7_eco.spef THREADS=4
+flat_runs := func-slow func-fast shift-slow shift-fast
+sta_script = sta -no_init -no_splash -exit scripts/$(1).tcl
+
+flat-timing: $(foreach run,$(flat_runs),$(FLAT)/timing_$(run).txt)
+
+$(FLAT)/timing_%.txt: $(flat_files) scripts/flat_timing.tcl constraints/brr_top_func.sdc constraints/brr_top_shift.sdc
+	@mkdir -p $(@D)
+	$(flat_inputs) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+		$(call sta_script,flat_timing) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@mv $@.log $@
+
+clock-skew: $(FLAT)/clock_skew.txt
+
+$(FLAT)/clock_skew.txt: $(flat_files) scripts/clock_skew.tcl scripts/flat_timing.tcl constraints/brr_top_func.sdc
+	@mkdir -p $(@D)
+	$(flat_inputs) $(call sta_script,clock_skew) > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+	@mv $@.log $@
+
+check-channels: $(TOP)/7_eco.odb $(BEAM)/7_eco.odb
+	TOP_DATABASE=$(TOP)/7_eco.odb PARTITION_DATABASE=$(BEAM)/7_eco.odb \
+		openroad -no_init -no_splash -exit scripts/check_channels.tcl
+
+# each own check must stop with the expected exit status and line on a copy with one fault;
+# a changed top netlist no longer matches the top's SPEF, so those runs read none
+expect_failure = status=0; $(1) > $(2) 2>&1 || status=$$?; \
+	if [ $$status -ne $(4) ] || ! grep -Eq '^$(3)' $(2); then tail -20 $(2); echo "$(2): exit $$status, expected $(4) and '$(3)'"; exit 1; fi
+
+bad-own-checks: $(flat_files) $(TOP)/7_eco.odb $(BEAM)/7_eco.odb
+	@mkdir -p $(FLAT)/bad
+	tclsh scripts/bad_flat_timing.tcl tight_core_clock constraints/brr_top_func.sdc $(FLAT)/bad/tight_core_clock.sdc
+	$(call expect_failure,$(flat_inputs) SDC_FILE=$(FLAT)/bad/tight_core_clock.sdc $(call sta_script,flat_timing),$(FLAT)/bad/tight_core_clock.txt,FAIL setup: WNS -,1)
+	$(call expect_failure,$(flat_inputs) PARTITION_SPEF=$(FLAT)/bad/missing.spef $(call sta_script,flat_timing),$(FLAT)/bad/missing_spef.txt,FAIL inputs: .*missing.spef cannot be read,2)
+	tclsh scripts/bad_flat_timing.tcl unclocked_partition $(TOP)/7_eco.v $(FLAT)/bad/unclocked_partition.v
+	$(call expect_failure,$(flat_inputs) TOP_NETLIST=$(FLAT)/bad/unclocked_partition.v NO_TOP_SPEF=1 $(call sta_script,flat_timing),$(FLAT)/bad/unclocked_partition.txt,FAIL clocks: ,1)
+	$(call expect_failure,$(flat_inputs) TOP_NETLIST=$(FLAT)/bad/unclocked_partition.v NO_TOP_SPEF=1 $(call sta_script,clock_skew),$(FLAT)/bad/unclocked_partition_skew.txt,FAIL clock pins: .* without a clock,1)
+	tclsh scripts/bad_flat_timing.tcl slow_partition_clock $(TOP)/7_eco.v $(FLAT)/bad/slow_partition_clock.v
+	$(call expect_failure,$(flat_inputs) TOP_NETLIST=$(FLAT)/bad/slow_partition_clock.v NO_TOP_SPEF=1 $(call sta_script,clock_skew),$(FLAT)/bad/slow_partition_clock.txt,FAIL clk_smp skew: ,1)
+	DATABASE=$(TOP)/7_eco.odb BAD_DATABASE=$(FLAT)/bad/wide_channel.odb FAULT=wide_channel \
+		openroad -no_init -no_splash -exit scripts/bad_channels.tcl
+	$(call expect_failure,TOP_DATABASE=$(FLAT)/bad/wide_channel.odb PARTITION_DATABASE=$(BEAM)/7_eco.odb openroad -no_init -no_splash -exit scripts/check_channels.tcl,$(FLAT)/bad/wide_channel.txt,FAIL channels: u_beam2-u_beam3 is [0-9.]+ um wide,1)
+	DATABASE=$(BEAM)/7_eco.odb BAD_DATABASE=$(FLAT)/bad/over_utilization.odb FAULT=over_utilization \
+		openroad -no_init -no_splash -exit scripts/bad_floorplan.tcl
+	$(call expect_failure,TOP_DATABASE=$(TOP)/7_eco.odb PARTITION_DATABASE=$(FLAT)/bad/over_utilization.odb openroad -no_init -no_splash -exit scripts/check_channels.tcl,$(FLAT)/bad/over_utilization.txt,FAIL utilization: [0-9.]+% ,1)
+
+# everything that signs the design off: the command on both levels and the own checks;
+# run with -k, since each miss stops only its own target
+.PHONY: signoff handoff
+signoff: beam-signoff top-signoff check-scan-shift flat-timing clock-skew check-channels bad-own-checks \
+	check-fourstate check-reset-release beam-check
+
 # checks
-.PHONY: ci test beam-check beam-early top-early check-fourstate check-reset-release
+.PHONY: ci test beam-check beam-early top-early check-fourstate check-reset-release beam-scan-shift \
+	check-scan-shift flat-timing clock-skew check-channels bad-own-checks
 
 ci test:
 	bash scripts/ci.sh
@@ -264,6 +399,13 @@ top-early: $(TOP)/1_synth.v
 
 check-fourstate:
 	scripts/check_fourstate.sh
+
+beam-scan-shift: $(BEAM)/4_place.odb
+	SCAN_SHIFT_DIR=$(BEAM)/scan_shift_placed scripts/check_scan_shift.sh beam $(BEAM)/4_place.odb
+
+check-scan-shift: $(BEAM)/7_eco.odb $(TOP)/7_eco.odb
+	SCAN_SHIFT_DIR=$(BEAM)/scan_shift scripts/check_scan_shift.sh beam $(BEAM)/7_eco.odb
+	SCAN_SHIFT_DIR=$(TOP)/scan_shift scripts/check_scan_shift.sh top $(TOP)/7_eco.odb $(BEAM)/7_eco.odb
 
 check-reset-release:
 	scripts/check_reset_release.sh

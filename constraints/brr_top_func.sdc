@@ -94,10 +94,15 @@ set_input_delay {*}$smp -max 5.0 $smp_scan_in
 set_input_delay {*}$smp -min 0.0 $smp_scan_in
 set_output_delay {*}$smp -max 5.0 $smp_scan_out
 set_output_delay {*}$smp -min 0.0 $smp_scan_out
-# the partitions' chain outputs cross the strip from their north ports to the west pins,
-# a path whose value is sampled only while shifting, which the shift mode times at 50 ns;
-# the interface specification defines scan_out only with test_mode and scan_en high
-set_false_path -setup -to [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+# chain inputs and outputs run between the west pins and flops anywhere on the die, the
+# partitions' north ports among them; the interface specification defines scan_out only
+# with test_mode and scan_en high, and with scan_en held low here every scan flop takes its
+# functional input, so these values are sampled only while shifting, which the shift mode
+# times at 50 ns
+set_false_path -setup -to [get_ports scan_out*]
+# chain inputs, see above; the partitions' views keep their shift arcs, so without this the
+# paths would be timed into them at 105 MHz
+set_false_path -setup -from [get_ports scan_in*]
 set_input_delay {*}$smp -max 5.0 -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$smp -min 0.0 -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$fmt -max 4.0 -add_delay [get_ports {scan_en test_mode}]

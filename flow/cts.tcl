@@ -22,7 +22,12 @@ check_placement
 # north-band and central-band clusters on branches 900 um long, and clk_core spread over
 # 0.54 ns at slow instead of 0.35.
 repair_clock_inverters
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+set tree_options {}
+if {$::env(LEVEL) eq "top"} {
+  source $::env(FLOW_DIR)/top_clock.tcl
+  set tree_options [list -clk_nets $tree_nets]
+}
+clock_tree_synthesis {*}$tree_options -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
@@ -36,7 +41,11 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/timing_reports.tcl
+if {$::env(LEVEL) eq "top"} {
+  balance_top_clocks
+}
 report_stage cts_before_repair
+write_db $::env(LEVEL_DIR)/5_1_tree.odb
 
 # setup, then hold at both corners
 # The macros' input hold times (about 1.0 ns at slow, 0.4 ns at fast) are met here with

@@ -7,6 +7,8 @@ platform = os.environ["PLATFORM_DIR"]
 sram = os.environ["SRAM_DIR"]
 cells = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_stdcell")
 macro_names = macros.split()
+block_files = globals().get("blocks", "")
+block_lefs = globals().get("lefs", "").split()
 
 # The technology's LEF paths would count from the DEF's folder, and a DEF read that way
 # silently loses its vias, so every path is given absolute here.
@@ -18,7 +20,8 @@ lefdef.map_file = os.path.join(platform, "sg13g2.map")
 lefdef.read_lef_with_def = False
 lefdef.lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"),
                     os.path.join(platform, "lef", "sg13g2_stdcell.lef")] + \
-                   [os.path.join(sram, "lef", name + ".lef") for name in macro_names]
+                   [os.path.join(sram, "lef", name + ".lef") for name in macro_names] + \
+                   [os.path.abspath(path) for path in block_lefs]
 
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -31,6 +34,30 @@ for cell in layout.each_cell():
 layout.read(os.path.join(cells, "gds", "sg13g2_stdcell.gds"))
 for name in macro_names:
     layout.read(os.path.join(sram, "gds", name + ".gds"))
+
+# A hardened block comes from its own GDS. Its via cells are renamed first, since the
+# top's DEF makes vias of the same names with other shapes; cells that both share, such
+# as the kit's, are taken once.
+for path in block_files.split():
+    block = pya.Layout()
+    block.read(path)
+    name = block.top_cell().name
+    for cell in block.each_cell():
+        if cell.name.startswith("VIA"):
+            cell.name = name + "_" + cell.name
+    staged = os.path.join(os.path.dirname(gds), name + "_staged.gds")
+    block.write(staged)
+    placeholder = layout.cell(name)
+    placeholder.name = name + "_abstract"
+    skip = pya.LoadLayoutOptions()
+    skip.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+    layout.read(staged, skip)
+    os.remove(staged)
+    hardened = layout.cell(name)
+    for instance in list(top.each_inst()):
+        if instance.cell_index == placeholder.cell_index():
+            instance.cell_index = hardened.cell_index()
+    placeholder.delete()
 
 output = pya.Layout()
 output.dbu = layout.dbu

@@ -8,6 +8,10 @@ if {$::env(STAGE) eq "grt"} {
   source $::env(FLOW_DIR)/constraints.tcl
   set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 
+  if {$::env(BLOCKS) ne ""} {
+    source $::env(FLOW_DIR)/block_diodes.tcl
+  }
+
   # the adjustments that left the placed design without overflow
   set_global_routing_layer_adjustment Metal2 0.3
   set_global_routing_layer_adjustment Metal3 0.3
@@ -86,7 +90,7 @@ write_verilog $level/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $level/6_final.spef
-foreach corner {slow fast} {
+foreach corner $::corners {
   read_spef -corner $corner $level/6_final.spef
 }
 report_stage route

@@ -35,8 +35,13 @@ foreach clocks $::env(SCAN_CHAINS) {
   }
 
   # the chain's last flop drives scan_out through a buffer, in place of the RTL's tie
+  # the tie's net keeps the port's name, and a netlist would then join the tie to the port
   set port [$block findBTerm scan_out\[$index\]]
+  set tie [$port getNet]
   $port disconnect
+  if {$tie ne "NULL" && [$tie getName] eq [$port getName]} {
+    $tie rename scan_out_tie_$index
+  }
   set net [odb::dbNet_create $block scan_out_$index]
   $port connect $net
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] scan_out_buffer_$index]

@@ -29,14 +29,22 @@ proc latency_line {label pins clock corner} {
     $clock $corner $label [llength $values] $low $mean $high [expr {$high - $low}]]
 }
 
+proc clock_names {} {
+  set names {}
+  foreach clock [all_clocks] {
+    lappend names [get_name $clock]
+  }
+  return $names
+}
+
 proc report_stage {stage} {
   set reports $::env(LEVEL_DIR)/reports
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   set summary [open $reports/${stage}_summary.txt w]
 
   # setup and hold per clock and corner
-  foreach corner {slow fast} {
-    foreach clock {clk_core clk_smp} {
+  foreach corner $::corners {
+    foreach clock [clock_names] {
       foreach {check side} {setup max hold min} {
         set paths [find_timing_paths -path_delay $side -corner $corner -to [get_clocks $clock] \
           -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
@@ -59,25 +67,25 @@ proc report_stage {stage} {
     lappend registers [get_full_name $pin]
   }
   set macro_pins {}
-  foreach {clock pattern} {clk_core */B_CLK clk_smp */A_CLK} {
-    dict set macro_pins $clock {}
-    foreach pin [get_pins -hierarchical $pattern] {
-      dict lappend macro_pins $clock [get_full_name $pin]
+  foreach pattern {*/A_CLK */B_CLK */clk_core */clk_smp} {
+    foreach pin [get_pins -quiet -hierarchical $pattern] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] in [::clock_arrival::macros]} {
+        lappend macro_pins [get_full_name $pin]
+      }
     }
   }
-  foreach corner {slow fast} {
-    foreach clock {clk_core clk_smp} {
-      set macros [dict get $macro_pins $clock]
+  foreach corner $::corners {
+    foreach clock [clock_names] {
       puts $summary [latency_line registers $registers $clock $corner]
-      puts $summary [latency_line macros $macros $clock $corner]
-      puts $summary [latency_line all [concat $registers $macros] $clock $corner]
+      puts $summary [latency_line macros $macro_pins $clock $corner]
+      puts $summary [latency_line all [concat $registers $macro_pins] $clock $corner]
     }
   }
   close $summary
 
   sta::redirect_file_begin $reports/${stage}_paths.txt
-  foreach corner {slow fast} {
-    foreach clock {clk_core clk_smp} {
+  foreach corner $::corners {
+    foreach clock [clock_names] {
       report_checks -path_delay max -corner $corner -to [get_clocks $clock] -group_path_count 2 -sort_by_slack \
         -fields {slew cap fanout} -format full_clock_expanded -digits 3
       report_checks -path_delay min -corner $corner -to [get_clocks $clock] -group_path_count 2 -sort_by_slack \

@@ -65,7 +65,7 @@ signoff_partial() {
 
 function_run() {
   local config=$1 output=$2
-  local only=lock,design,bench
+  local only=lock,design,bench,coverage
   if [ "$mutants" = 1 ]; then
     only=$only,mutants
   fi
@@ -166,6 +166,8 @@ step beam-place make beam-place THREADS="$jobs"
 step check-flow-func check_flow constraints/brr_beam_func.sdc
 step check-flow-shift check_flow constraints/brr_beam_shift.sdc
 step check-floorplan check_floorplan
+step scan-shift env SCAN_SHIFT_DIR="$out/scan-shift" scripts/check_scan_shift.sh beam "$placed"
+step bad-scan-chain scripts/bad_scan_chain.sh "$placed" "$out/bad/scan"
 
 # each check must fail on a copy with one fault
 step bad-rotated-macro bad_database rotated_macro scripts/check_floorplan.tcl "FAIL macro orientation: u_buf1.u_ram is R0, planned R180"

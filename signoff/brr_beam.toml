@@ -3,8 +3,8 @@ design = "designs/brr_beam.json"
 
 [files]
 synth = "build/beam/1_synth.v"
-odb = "build/beam/6_final.odb"
-gds = "build/beam/6_final.gds"
+odb = "build/beam/7_eco.odb"
+gds = "build/beam/7_eco.gds"
 
 [[mode]]
 name = "func"

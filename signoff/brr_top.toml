@@ -3,8 +3,8 @@ design = "designs/brr_top.json"
 
 [files]
 synth = "build/top/1_synth.v"
-odb = "build/top/6_final.odb"
-gds = "build/top/6_final.gds"
+odb = "build/top/7_eco.odb"
+gds = "build/top/7_eco.gds"
 
 [[mode]]
 name = "func"
@@ -29,7 +29,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "brr_beam"
 lef = "build/beam/brr_beam.lef"
-gds = "build/beam/6_final.gds"
+gds = "build/beam/7_eco.gds"
 lib = { slow = "build/beam/brr_beam_slow.lib", typical = "build/beam/brr_beam_typ.lib", fast = "build/beam/brr_beam_fast.lib" }
 
 [[inserted]]
