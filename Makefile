@@ -37,7 +37,7 @@ openroad = mkdir -p $(@D)/logs && $(2) openroad -no_init -no_splash -exit $(FLOW
 .PHONY: beam-synth beam-floorplan beam-pdn beam-place beam-route-estimate beam-image beam-abstract \
 	beam-cts beam-grt beam-route beam-eco beam-gds beam-signoff \
 	top-synth top-floorplan top-pdn top-place top-route-estimate top-image top-cts top-grt top-route top-eco top-gds \
-	top-signoff clean-beam clean-top
+	top-signoff beam-layout-image top-layout-image clean-beam clean-top
 FORCE:
 
 # partition brr_beam
@@ -188,6 +188,12 @@ $(BEAM)/brr_beam_%.lib: $(BEAM)/$(ABSTRACT_DB) $(BEAM)/abstract.sha256
 	$(beam_vars) ABSTRACT_DB=$(ABSTRACT_DB) CORNER=$* openroad -no_init -no_splash -exit $(FLOW_DIR)/abstract.tcl \
 		> $(@D)/logs/abstract_$*.log 2>&1 || { tail -20 $(@D)/logs/abstract_$*.log; exit 1; }
 
+# routed layout pictures for the run records
+beam-layout-image: $(BEAM)/layout.png
+
+$(BEAM)/layout.png: $(BEAM)/7_eco.gds flow/layout_image.py
+	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd gds=$< -rd png=$@ -rd width=500 > $(@D)/logs/layout_image.log 2>&1
+
 clean-beam:
 	rm -rf $(BEAM)
 
@@ -319,6 +325,11 @@ $(TOP)/place.png: $(TOP)/4_place.odb $(TOP)/image.sha256
 	klayout -zz -r $(FLOW_DIR)/image.py -rd boxes=$(TOP)/image.txt -rd png=$@ -rd width=900 \
 		> $(@D)/logs/image_klayout.log 2>&1
 
+top-layout-image: $(TOP)/layout.png
+
+$(TOP)/layout.png: $(TOP)/7_eco.gds flow/layout_image.py
+	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd gds=$< -rd png=$@ -rd width=900 > $(@D)/logs/layout_image.log 2>&1
+
 clean-top:
 	rm -rf $(TOP)
 
@@ -372,6 +383,26 @@ bad-own-checks: $(flat_files) $(TOP)/7_eco.odb $(BEAM)/7_eco.odb
 	DATABASE=$(BEAM)/7_eco.odb BAD_DATABASE=$(FLAT)/bad/over_utilization.odb FAULT=over_utilization \
 		openroad -no_init -no_splash -exit scripts/bad_floorplan.tcl
 	$(call expect_failure,TOP_DATABASE=$(TOP)/7_eco.odb PARTITION_DATABASE=$(FLAT)/bad/over_utilization.odb openroad -no_init -no_splash -exit scripts/check_channels.tcl,$(FLAT)/bad/over_utilization.txt,FAIL utilization: [0-9.]+% ,1)
+
+# hand-off views of both levels from their final databases
+HANDOFF := $(BUILD)/handoff
+top_abstract = $(top_vars) ABSTRACT_DB=7_eco.odb HANDOFF_DIR=$(HANDOFF)
+
+handoff: $(TOP)/7_eco.gds $(beam_views) $(BEAM)/7_eco.spef $(TOP)/7_eco.spef
+	@mkdir -p $(HANDOFF) $(TOP)/logs
+	cp $(TOP)/7_eco.gds $(HANDOFF)/brr_top.gds
+	cp $(TOP)/7_eco.v $(HANDOFF)/brr_top.v
+	cp $(TOP)/7_eco.spef $(HANDOFF)/brr_top.spef
+	cp $(BEAM)/7_eco.v $(HANDOFF)/brr_beam.v
+	cp $(BEAM)/7_eco.spef $(HANDOFF)/brr_beam.spef
+	cp $(beam_views) constraints/brr_top_func.sdc constraints/brr_top_shift.sdc \
+		constraints/brr_beam_func.sdc constraints/brr_beam_shift.sdc $(HANDOFF)/
+	$(top_abstract) CORNER=slow openroad -no_init -no_splash -exit $(FLOW_DIR)/handoff_lef.tcl \
+		> $(TOP)/logs/handoff_lef.log 2>&1 || { tail -20 $(TOP)/logs/handoff_lef.log; exit 1; }
+	for corner in slow typ fast; do \
+	  $(top_abstract) LEVEL_DIR=$(TOP) CORNER=$$corner openroad -no_init -no_splash -exit $(FLOW_DIR)/abstract.tcl \
+		> $(TOP)/logs/handoff_$$corner.log 2>&1 || { tail -20 $(TOP)/logs/handoff_$$corner.log; exit 1; }; \
+	  mv $(TOP)/brr_top_$$corner.lib $(HANDOFF)/; done
 
 # everything that signs the design off: the command on both levels and the own checks;
 # run with -k, since each miss stops only its own target

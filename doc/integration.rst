@@ -182,7 +182,9 @@ the partition.
        specification, counted from the mean clock arrival at the port registers. Crossings
        between asynchronous clocks bounded by a maximum delay of one period of the faster
        clock, without clock latency and without a hold check. ``test_mode`` and
-       ``scan_en`` held at 0.
+       ``scan_en`` held at 0. Setup from ``scan_in`` and to ``scan_out`` is a false
+       path, because with ``scan_en`` low every scan flop takes its functional input and
+       ``scan_out`` is defined only while shifting.
    * - ``shift``
      - Every clock at 50 ns. ``test_mode`` and ``scan_en`` held at 1, so ``clk_cfg`` is
        ``clk_core`` and the partition clock gates are open. Setup uncertainty 1.5 ns, hold
@@ -196,7 +198,8 @@ and extracted parasitics. The chip must add its own constraints only for the AXI
 Hand-off views
 ==============
 
-The Makefile builds every view from the final databases of both levels.
+``make handoff`` builds every view from the final databases of both levels into
+``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +225,8 @@ The Makefile builds every view from the final databases of both levels.
      - Final Verilog after routing and ECO, with scan stitched.
    * - SPEF
      - ``brr_top``, ``brr_beam``
-     - One file per corner and level. For flat timing the partition's SPEF is read for
-       each instance ``u_beam0`` to ``u_beam3``.
+     - One file per level, extracted with the kit's nominal rules. For flat timing the
+       partition's SPEF is read for each instance ``u_beam0`` to ``u_beam3``.
    * - SDC
      - ``brr_top``, ``brr_beam``
      - ``func`` and ``shift``, as above.

@@ -624,6 +624,26 @@ macro pins), 0.1 ns of mismatch between the matched trunks, and 0.2 ns held in r
 Without the matched trunks, a gate driving its port directly gives 0.53 to 1.22 ns for
 that stage at slow, a spread of 0.7 ns on its own.
 
+As built
+--------
+
+``flow/top_clock.tcl`` builds the trunks after placement. Each clock leaves its west pin
+through ``sg13g2_buf_16`` repeaters 1.0 to 1.5 mm apart to the split point, which lies
+midway between the inner partitions' clock pins (x = 3,022 um), 50 um above the
+partitions. The four partition clock gates, the ``clk_cfg`` divider with its next-state
+logic and test-mode mux, and the cfg and smp reset synchronizers with their bypass muxes
+are moved there. Each gate, or for ``clk_smp`` a ``buf_16``, is followed by three
+``buf_16`` and four legs of half a partition pitch (745 um), 2.98 mm in all. The inner
+two trunks run out one pitch and back, so all four see the same wire and the same cells.
+The top's clocks route on Metal4 to TopMetal1.
+
+The top's own registers hang on trees that the tree builder makes below small taps at the
+split. After the tree a chain of ``sg13g2_buf_2`` is added ahead of each tap until the top's
+registers arrive at the partitions' mean arrival on that clock, which is the pin's
+arrival plus the insertion delay of the partition's view, and ``clk_cfg``'s registers
+arrive with the top's ``clk_core`` registers. The chains are measured on the placement's
+wire estimates, which put the trunks slower than routing does.
+
 
 Resets
 ======
@@ -775,8 +795,8 @@ The height follows from the bands. From south to north there are a 200 um band, 
 row (385.37 um), a 610 um central band, a macro row and a 200 um band, 1,780 um in all.
 The width is then at least 2.57 mm2 / 1.78 mm = 1,443 um, and two macro columns with a
 60 um channel between them and a 14 um margin each side need 1,460 um. The first-cut
-outline is 1,460 x 1,780 um (2.60 mm2), which gives 53.4%. The outline is set again from
-the measured cell area at RTL freeze.
+outline is 1,460 x 1,780 um (2.60 mm2), which gives 53.4%. It stands after RTL freeze,
+when the routed partition measured 53.1% (section Sizing).
 
 Partition floorplan
 -------------------
@@ -1027,13 +1047,19 @@ nor cut to reach a count.
      - Measured at first synthesis
    * - ``brr_beam`` (each)
      - 16,000
-     - *Not yet measured. Enter the count, TAPS and the run here.*
+     - 14,692 at ``TAPS`` = 3 (19,005 at ``TAPS`` = 4), 15,332 after the descriptor queue
+       (``make beam-synth``, run record *Partition placement and global route, TAPS = 3*)
    * - ``brr_top`` (own cells)
      - 13,000
-     - *Not yet measured. Enter the count and the run here.*
+     - 20,161 (``make top-synth``), most of the excess in the merge's eight 16 x 16
+       weight products
    * - Whole design
      - 77,000
-     - *Not yet measured.*
+     - 81,489 (4 x 15,332 + 20,161)
+
+The RTL is frozen at the commit that adds this table. After the freeze an RTL change needs
+a reason from a report, a review or a failing test. The figures below come from the routed
+partition after its ECO (``build/beam/7_eco.odb``, ``scripts/check_channels.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -1042,8 +1068,13 @@ nor cut to reach a count.
    * - RTL freeze
      - Measured value
    * - Partition cell area
-     - *Not yet measured.*
+     - 0.306 mm2 routed, filler cells left out (0.33 mm2 planned)
+   * - Partition macro area
+     - 1.057 mm2
    * - Partition outline at 54%
-     - *Not yet set. The first cut above stands until then.*
+     - (0.306 + 1.057) / 0.54 = 2.52 mm2 of core. The first-cut outline of
+       1,460 x 1,780 um has a core of 2.565 mm2 and gives 53.1%, so it stands.
    * - Top outline at about 2.2:1
-     - *Not yet set.*
+     - 5,970 x 2,714 um (2.20:1), the four partitions with 30 um channels and 20 um
+       margins, and a 914 um strip above them for the top's own cells, which stands with
+       the partition outline

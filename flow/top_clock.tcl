@@ -142,19 +142,23 @@ foreach cell $divider_cells {
   set offset [expr {$offset + 8.0}]
 }
 
-# the tie cells of the moved synchronizers' first stages follow them
-foreach cell $divider_cells {
-  foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == input"] {
-    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-      set tie [get_cells -of_objects $driver]
-      if {[get_property $tie ref_name] in {sg13g2_tiehi sg13g2_tielo}} {
-        set location [[[ord::get_db_block] findInst $cell] getLocation]
-        place_inst -name [get_full_name $tie] -location [list [expr {[lindex $location 0] / double($dbu)}] \
-          [expr {[lindex $location 1] / double($dbu) + 3.78}]] -status PLACED
+# the tie cells of moved synchronizers' first stages follow them
+proc follow_ties {cells} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == input"] {
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        set tie [get_cells -of_objects $driver]
+        if {[get_property $tie ref_name] in {sg13g2_tiehi sg13g2_tielo}} {
+          set location [[[ord::get_db_block] findInst $cell] getLocation]
+          place_inst -name [get_full_name $tie] -location [list [expr {[lindex $location 0] / double($dbu)}] \
+            [expr {[lindex $location 1] / double($dbu) + 3.78}]] -status PLACED
+        }
       }
     }
   }
 }
+follow_ties $divider_cells
 
 # the divider's output drives the clock alone; its chain and next-state loads get a buffer
 set divider_loads {}
@@ -189,6 +193,7 @@ set smp_split [west_trunk clk_smp 20.0 [concat [get_pins u_beam*/clk_smp] $smp_s
 foreach cell {u_clkrst.u_smp_sync.stage1_reg u_clkrst.smp_sync_n_reg} offset {60.0 75.0} {
   place_inst -name $cell -location [list [expr {$split_x + $offset}] [expr {$split_y + 30.0}]] -status PLACED
 }
+follow_ties {u_clkrst.u_smp_sync.stage1_reg u_clkrst.smp_sync_n_reg}
 repeater $smp_split clk_smp_balance [expr {$split_x + 30.0}] [expr {$split_y + 40.0}] $smp_sync sg13g2_buf_2
 set smp_balance [lindex $::trunk_cells end]
 foreach partition $partitions index {0 1 2 3} {

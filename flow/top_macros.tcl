@@ -48,7 +48,10 @@ set coef [memory_of u_sched.u_coef]
 set stagger [memory_of u_sched.u_stagger]
 set channel 40.0
 set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0 / $dbu}]
-set top [expr {$die_top - 8.0}]
+# a 40 um channel stays above the memories, because the out_* and tx_* pins on the north
+# edge above them were reached only across the memories' Metal4 supply pins and grid, and
+# detailed routing left about 60 shorts there
+set top [expr {$die_top - 48.0}]
 foreach memory {fifo coef stagger} {
   set inst [set $memory]
   set ${memory}_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
