@@ -30,8 +30,10 @@ not exist yet.
      - The central band is shared by both domains across its full width. Bit-slice
        registers of both ports stand along every pin edge, address and control at each
        macro's middle, and both clock trees reach every macro's middle and whole edge.
-     - Floorplan check in CI (orientations face the band), planned. Placed partition,
-       slow corner timing report of edges 0 to 1 and 1 to 2, run record, planned.
+     - Floorplan check in CI (``scripts/check_floorplan.tcl``, orientations face the
+       band). Placed and routed partition timing, run records *Partition placement and
+       global route, TAPS = 3* and *Partition clock tree, routing and first whole sign-off
+       run*.
    * - DR2
      - A second 32-bit AXI write to a 64-bit coefficient word overwrites the first half,
        and a partial-strobe write to a stagger word overwrites the whole word, when the
@@ -49,8 +51,9 @@ not exist yet.
      - The divider is held only by the cfg reset, synchronized on ``clk_core``, which also
        releases the cfg domain as a synchronous recovery path. ``clk_cfg`` runs through a
        core reset.
-     - ``reset_each`` (AXI accesses straight after a core reset alone). Routed top, reset
-       release script for all four domains, planned.
+     - ``reset_each`` (AXI accesses straight after a core reset alone).
+       ``scripts/check_reset_release.sh`` for all four domains, on the RTL
+       and not yet on the routed top.
    * - DR4
      - A reset announced to the other domain by a synchronized flag is never seen while
        ``clk_smp`` is stopped, so the writer drops every window. With both clocks running,
@@ -94,17 +97,18 @@ not exist yet.
        against the 0.7 ns skew cap.
      - serious
      - Each gate drives a ``sg13g2_buf_16`` and a scripted post-gate trunk. The four are
-       matched in length (about 2.3 mm) with the inner two padded. Top trunks have
-       ``buf_16`` repeaters every 1 to 1.5 mm.
-     - Routed top, flat insertion delay and skew script at the slow corner for
-       ``clk_core`` and ``clk_smp``, run record, planned.
+       matched in length (2.98 mm as built, four legs of half a partition pitch) with the
+       inner two running out and back. Top trunks have ``buf_16`` repeaters every 1 to
+       1.5 mm.
+     - ``scripts/clock_skew.tcl`` on the routed top, flat, slow corner, for ``clk_core``
+       and ``clk_smp``; run record *Top clock trunks and tree*.
    * - DR9
      - TopMetal2 is horizontal like the Metal1 rails, so a top grid on TopMetal2 alone
        reaches neither the strip's cells nor the top SRAMs' Metal4 supply pins.
      - minor
      - Vertical straps on Metal4 or TopMetal1 in the strip and Metal5 straps over the
        three top SRAMs, within the top's 1.0% drop.
-     - Routed top, ``signoff`` grid and IR checks, planned.
+     - Routed top, ``signoff`` grid and IR checks.
    * - DR10
      - The interpolated samples leave on the north edge and so go up the top-row channel,
        which also carries the ``sch_*`` signals down and both clocks. The plan had them
@@ -112,7 +116,8 @@ not exist yet.
      - minor
      - Channel contents corrected. The channel above the central band is sized for about
        170 signals and both clock trunks.
-     - Placed partition, global-route congestion map, run record, planned.
+     - Placed partition, global-route congestion map, run record *Partition
+       global-route congestion, TAPS = 4*.
    * - R1
      - Arrival time counted in ``clk_smp`` cycles stops during a transmit gap, so every
        sample after the gap lands as many cells early as the gap is long, and the tail

@@ -96,3 +96,15 @@ The balance chains took 12 buffers on clk_core (the top's registers from 3.437 t
 buffers and 12 more that split gated roots, and hold repair put in 1,081 delay cells. The
 repair's own slew bound of 0.6 ns is missed by the four partition clk_smp pins (0.642 to
 0.651 ns, estimated), which the library's limit does not bind.
+
+Global route
+------------
+
+The same database at global route (``make top-grt``, slow corner alone): setup +0.525 ns
+on clk_core, +0.420 on clk_smp, +2.437 on clk_fmt and +2.418 on clk_cfg, hold at least
++0.103 ns, no overflow. On routed wires the trunks are faster than the placement's
+estimate said: the partitions' clk_smp pins arrive at 1.517 to 1.661 ns (3.0 ns
+estimated), while the top's clk_core registers average 3.971 ns. The top's registers
+therefore run about 0.9 ns after the partitions' (pin plus the view's 1.48 ns), which
+costs the top-to-partition setup paths that margin and needs no hold repair. The chains
+are not measured again after global route; that is left open.

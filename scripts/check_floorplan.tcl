@@ -537,6 +537,26 @@ proc flow_variables {} {
   return $variables
 }
 
+# values that a script gives a plain Tcl variable; an assignment that reads an environment
+# variable which this level leaves unset counts only where the script tests for it first
+proc assigned_values {text name variables} {
+  set values {}
+  foreach {-> value} [regexp -all -line -inline "^\\s*set\\s+$name\\s+(\\S+)\\s*\$" $text] {
+    if {[catch {resolve $value $variables} resolved]} {
+      if {[regexp {\$(?:::)?env\((\w+)\)} $value -> env] && \
+          [string first "info exists ::env($env)" $text] >= 0} {
+        continue
+      }
+      error $resolved
+    }
+    lappend values $resolved
+  }
+  if {![llength $values]} {
+    error "\$$name is never set"
+  }
+  return $values
+}
+
 proc resolve {text variables} {
   foreach {reference name} [regexp -all -inline {\$(?:::)?env\((\w+)\)} $text] {
     if {[dict exists $variables $name]} {
@@ -585,6 +605,9 @@ proc check_layers {} {
   set settings 0
   foreach script [glob -nocomplain $::flow_dir/*.tcl] {
     set file [open $script]
+    set text [read $file]
+    close $file
+    set file [open $script]
     set number 0
     while {[gets $file line] >= 0} {
       incr number
@@ -596,7 +619,13 @@ proc check_layers {} {
       if {[regexp {set_routing_layers} $line]} {
         incr settings
         foreach {-> range} [regexp -all -inline -- {-(?:signal|clock)\s+(\S+)} $line] {
-          lappend layers {*}[split $range -]
+          if {[regexp {^\$(\w+)$} $range -> name]} {
+            foreach value [assigned_values $text $name $variables] {
+              lappend layers {*}[split $value -]
+            }
+          } else {
+            lappend layers {*}[split $range -]
+          }
         }
       }
       foreach {-> layer} [regexp -all -inline -- {-(?:top|bottom|max|min)_routing_layer\s+(\S+)} $line] {
