@@ -117,6 +117,7 @@ export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
 # came out at 2.76 ns of slew at slow after extraction, against 2.51
 export ROUTE_SLEW_MARGIN := 40
 export ROUTE_CAP_MARGIN := 20
+export ANTENNA_ROUNDS := 3
 
 beam-grt: $(BEAM)/6_grt.odb
 beam-route: $(BEAM)/6_final.odb
@@ -292,7 +293,7 @@ $(TOP)/6_grt.odb: $(TOP)/5_cts.odb $(TOP)/grt.sha256
 	@mv $(@D)/logs/route.log $(@D)/logs/grt.log
 
 $(TOP)/6_final.odb: $(TOP)/6_grt.odb $(TOP)/grt.sha256
-	$(call openroad,route,$(top_vars) $(top_cts) STAGE=route)
+	$(call openroad,route,$(top_vars) $(top_cts) STAGE=route ANTENNA_ROUNDS=0)
 
 top-eco: $(TOP)/7_eco.odb
 

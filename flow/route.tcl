@@ -68,8 +68,10 @@ detailed_route {*}$route_options
 
 # antennas left by detailed routing: the filler gives way to diodes, and the router then
 # mends only the nets that changed
+# At the top a round had written nothing after 45 minutes on one thread, so the top's
+# rounds are set to none there and what is left stays in the antenna report.
 set round 0
-while {[check_antennas] > 0 && $round < 3} {
+while {[check_antennas] > 0 && $round < $::env(ANTENNA_ROUNDS)} {
   remove_fillers
   repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_placement

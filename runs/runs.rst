@@ -90,3 +90,27 @@ causes.
      - 0 router markers; KLayout deck incomplete
      - 0.219 mm2
 
+   * - partition, routed with hold ECO, commit 75a988a (*Top routing, first attempts*)
+     - ECO, GDS, whole sign-off run
+     - +0.461 ns (sign-off)
+     - 0
+     - +0.016 ns (fast, sign-off)
+     - 0
+     - 0 router markers; KLayout deck not finished
+     - 0.219 mm2
+   * - top, scripted trunks, memories at the north edge (*Top clock trunks and tree*)
+     - detailed route, stopped
+     - +0.525 ns at global route, slow corner alone
+     - 0
+     - +0.103 ns (slow), after repair
+     - 0
+     - 58 router markers after 17 iterations, shorts at the out_* pins
+     - 0.334 mm2
+   * - top, memories 48 um below the edge (*Top routing, first attempts*)
+     - detailed route, antenna repair did not finish
+     - +0.974 ns at global route, slow corner alone
+     - 0
+     - +0.016 ns (slow), after repair
+     - 0
+     - 0 router markers; 12 antenna nets
+     - 0.334 mm2

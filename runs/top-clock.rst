@@ -108,3 +108,12 @@ estimated), while the top's clk_core registers average 3.971 ns. The top's regis
 therefore run about 0.9 ns after the partitions' (pin plus the view's 1.48 ns), which
 costs the top-to-partition setup paths that margin and needs no hold repair. The chains
 are not measured again after global route; that is left open.
+
+Flat insertion delay and skew
+-----------------------------
+
+``scripts/clock_skew.tcl`` on the routed top before its ECO, with the partition's ECO
+netlist and SPEF read for each instance, slow corner: clk_core reaches the partitions'
+register and macro clock pins at 3.036 to 3.414 ns (skew 0.378 ns, of which 0.333 ns lies
+inside each partition) and clk_smp at 2.706 to 2.993 ns (0.287 ns). Both meet 5.1 ns and
+0.7 ns, with the plan's 3.4 ns of insertion.

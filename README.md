@@ -8,49 +8,57 @@ coefficient set chosen by which pulse was blinded by a transmit gap. The top
 (`brr_top`) schedules the lines, merges the four beam segments into one 2,048-cell
 line, and sends it out through a FIFO, with AXI4-Lite registers on a divided clock.
 
-![placed partition](runs/beam_place.png)
+![routed partition](runs/beam_layout.png)
 
-The placed partition: the four buffer macros face the central band, where the read
-and write registers line their pin edges and the interpolator sits in the centre
-(run record *Partition placement and global route, TAPS = 3*).
+The routed partition (GDS, ``make beam-layout-image``): the four buffer macros face the
+central band, where the read and write registers line their pin edges and the
+interpolator sits in the centre, under the Metal5 and TopMetal1 grid.
 
-The design is **not signed off**. The partition is routed to GDS and has had a whole
-`signoff run`, with electrical (four slew pins), gatesim (since fixed in the bench,
-not yet re-run) and DRC (incomplete) open. The top reaches placement and a
-global-route judgement; its clock trunks, routing and sign-off are the next work.
+The design is **not signed off**. The partition is routed, repaired by a hold ECO and
+passes every check of a whole `signoff run` that has finished; its DRC run had not
+finished when this was written. The top is routed with scripted clock trunks, and its
+antenna repair after routing, ECO and sign-off are the next work (see *Open items* and
+`signoff/pending`).
 
 ## Targets and results
 
-Figures come from the runs named: the placed partition on commit 426199f, the routed
-partition and the top's third run on the flow of commit 3b9a397, and the bench,
-coverage and mutants in CI on commit 3b9a397. The run records are in `runs/`.
-Top-level timing rests on views of the placed, unrouted partition with ideal clocks,
-so it is an estimate.
+Figures come from the runs named in the last column; the run records are in `runs/`.
+The partition figures come from the flow of commit 75a988a and the sign-off run on its
+result; later commits change the partition's flow only by making the number of antenna
+rounds after routing a setting, which the partition leaves at 3, so `make` redoes its
+routing with the same commands. The bench, coverage and mutants come from CI, which
+passed 36 of 36 steps from a fresh clone of commit 4fdbe83 in about 27 minutes on a
+busy machine. Top-level figures rest on the partition's views
+and the flow's own extraction, so they are estimates until the top's own sign-off run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | line time, output always ready | at most 2,300 core cycles | 2,185 | bench run `workload` |
 | random-phase clk_smp stops | 20 in one run, nothing lost | about 30, no word wrong | bench run `smp_stops` |
 | partition cells (first synthesis) | estimate 16,000 | 15,332 (TAPS = 3; 19,005 at TAPS = 4) | `beam-place` |
-| top cells, partitions as blocks | estimate 13,000 | 20,161 | `top-place`, run 3 |
-| partition clk_core setup, slow corner | WNS >= 0 (>= -0.48 ns at placement) | +0.604 ns at global route; +0.476 ns routed, sign-off | `beam-place`, `beam-route` |
-| partition clk_smp setup, slow corner | WNS >= 0 | +0.705 ns at global route | `beam-place` |
-| top setup, slow corner (estimate) | WNS >= 0 | clk_core +0.914, clk_smp +3.114, clk_fmt +2.949, clk_cfg +3.882 ns at global route | `top-place`, run 3 |
-| partition hold | >= 0 at every corner | +0.050 ns (fast), routed, sign-off | `beam-route` |
-| partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.42 to 1.78 ns (0.36), clk_smp 1.40 to 1.57 ns (0.17), one partition | `beam-route` |
-| partition utilization | 54% | 51.3% | `beam-place` |
-| global-route overflow | 0 | 0 at both levels | `beam-place`, `top-place` |
+| top cells, partitions as blocks | estimate 13,000 | 20,161 | `top-synth` |
+| partition setup, slow corner | WNS >= 0 | +0.461 ns, routed, sign-off | `beam-signoff` |
+| partition hold | >= 0 at every corner | +0.016 ns (fast), routed, sign-off | `beam-signoff` |
+| partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.40 to 1.74 ns (0.33), clk_smp 1.38 to 1.56 ns (0.18), one partition, flow extraction | `beam-eco` |
+| partition utilization | 54% | 53.1% routed, filler left out | `scripts/check_channels.tcl` |
+| channels between partitions | at most 30 um | 30.0 um, routed top | `scripts/check_channels.tcl` |
+| top setup at global route, slow | WNS >= 0 | clk_core +0.974, clk_smp +0.373, clk_fmt +2.331, clk_cfg +3.190 ns | `top-grt` |
+| top hold at global route, slow | >= 0 | +0.016 ns (clk_cfg) | `top-grt` |
+| global-route overflow | 0 | 0 at both levels | `beam-grt`, `top-grt` |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28, 17 | record *Testbench, coverage and mutant runs* |
-| mutants caught, partition | 26 of 30, 14 of 20 control | 28, 15 | record *Testbench, coverage and mutant runs* |
-| coverage, lines and branches | 90% | 99.1%, 96.2% | signoff `coverage` on the top |
-| insertion delay and skew across partitions | 5.1 ns, 0.7 ns | not measured (no top clock tree) | |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.06%; top not run | `beam-route` |
-| reset release per domain | 3 own cycles | 2 to 3 edges, 300 deassertions per reset | `scripts/check_reset_release.sh` |
+| mutants caught, partition | 26 of 30, 14 of 20 control | 28, 15 | `beam-signoff` |
+| coverage, lines and branches | 90% | 99.1%, 96.2% | signoff `coverage`, in CI |
+| insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.036 to 3.414 ns (0.378), clk_smp 2.706 to 2.993 ns (0.287), flat, routed top before its ECO | `scripts/clock_skew.tcl` |
+| static IR drop | 2.0% partition, 1.0% top | partition passes; top not run | `beam-signoff` |
+| scan shift through every chain | every chain | top 10 of 10 chains, routed before its ECO; partition 2 of 2, routed and placed | `scripts/check_scan_shift.sh` |
+| flat timing across the hierarchy | slack >= 0, both modes and corners | fails, led by the partitions' inner crossings, which the script times with the top's SDC alone | `scripts/flat_timing.tcl` |
+| reset release per domain | 3 own cycles | 2 to 3 edges, 300 deassertions per reset (RTL) | `scripts/check_reset_release.sh` |
 | no unknown control output after reset | none | none, idle and under register traffic | `scripts/check_fourstate.sh` |
 
-The partition outline (1,460 x 1,780 um) and the top outline (5,970 x 2,714 um) are
-still the plan's first cut; they are set again from the measured cell area at RTL
-freeze.
+The RTL is frozen. The partition outline (1,460 x 1,780 um) and the top outline
+(5,970 x 2,714 um, 2.2:1) stand, since the routed partition measures 53.1% against 54%
+(specification, section Sizing). After the freeze an RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Layout
 
@@ -63,7 +71,7 @@ freeze.
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | yosys and OpenROAD Tcl, one script per stage |
 | `designs/`, `signoff/` | sign-off configurations, the specification's limits, open items |
-| `scripts/` | the project's own floorplan and flow checks, and the CI sequence |
+| `scripts/` | the project's own checks (floorplan, flow, scan shift, flat timing, clock skew, channels, four-state, reset release), their bad inputs and the CI sequence |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run records and pictures |
 
@@ -74,32 +82,40 @@ Tools: yosys (with read_slang), OpenROAD, Verilator, KLayout, Python 3 with pyte
 makes. The kit is IHP SG13G2 with its SRAMs (`$PDK_ROOT`, `$FLOW_HOME`).
 
 The test command is `bash .ci/run`. It runs `scripts/ci.sh`: the model's checks, the
-lock, design, bench and mutant checks of both levels, the partition's flow through
-placement, the project's floorplan and flow checks with a bad input each, and
-`signoff run --early` on both levels. It ends with a line `N passed, N failed`.
+lock, design, bench, coverage and mutant checks of both levels, the partition's flow
+through placement, the project's floorplan, flow and scan shift checks with a bad input
+each, and `signoff run --early` on both levels. It ends with a line `N passed, N failed`.
 
 Flow stages: `make beam-synth beam-floorplan beam-pdn beam-place beam-route-estimate`,
-then `beam-cts beam-grt beam-route beam-gds beam-signoff`, `make beam-abstract`, and the
-`top-*` targets through `top-route-estimate`. A stage is redone when the content
-of its inputs changes. `THREADS` sets the thread count (default 4).
+then `beam-cts beam-grt beam-route beam-eco beam-gds beam-signoff` and `beam-abstract`,
+and the same `top-*` targets through `top-eco top-gds top-signoff`. `make handoff`
+writes the hand-off views, and `make -k signoff` runs `signoff` on both levels and the
+project's own checks (scan shift, flat timing, insertion delay and skew across
+partitions, channels and utilization, their bad-input runs, four-state and reset
+release). A stage is redone when the content of its inputs changes. `THREADS` sets the
+thread count (default 6); runs repeat exactly only at the same count.
 
 ## Open items
 
 Every check that `signoff` has not passed stands in `signoff/pending` with its figure
 or reason. The main ones:
 
-- No clock trunks or tree at the top, no routing or GDS of the top, no abstracts of
-  the routed partition and no whole `signoff run` of the top yet, and none of the
-  project's own scripts for flat timing, insertion delay and skew across partitions,
-  the channels between partitions and the scan shift simulation.
-- The routed partition misses the slow-corner slew limit on four pins (2.763 ns
-  against 2.507); the fix is in the flow but not yet routed.
+- The top is detailed-routed with no router markers. Its antenna repair round after
+  routing had not finished after 45 minutes, so the top now routes without one and 12
+  nets stay over the antenna rule. Its ECO and GDS were running when this was written,
+  and it has no whole `signoff run` yet (record *Top routing, first attempts*);
+  `make -k signoff` is the next run.
+- Flat timing fails on the partitions' own clock-domain crossings, because
+  `scripts/flat_timing.tcl` applies the top's SDC alone; it needs the partition's
+  crossing exceptions for each instance before its figures mean anything.
+- The partition's DRC run (the deck's extra rule sets) had not finished.
+- The balance chains of the top's clocks are set on the placement's wire estimates. At
+  global route the top's clk_core registers arrive about 0.9 ns after the partitions'
+  registers, which the timing then meets, but the chains are not measured again.
+- The partition's IR drop is not fed into the top's analysis at its TopMetal1 pins.
 - The top's cell count is 55% over its estimate, most of it the merge's eight 16x16
   weight products, which four possibly overlapping beams need.
-- The partitions' chain outputs are timed at the top in shift mode only; the reason
-  is that the interface defines `scan_out` only while shifting, and no simulation
-  shows it yet (the scan shift simulation is still to be written).
-- Survivors of the top's mutant draw with no port-visible test: see the record
+- Survivors of both levels' mutant draws with no port-visible test: see the record
   *Testbench, coverage and mutant runs*.
 
 ## Known weaknesses
@@ -123,4 +139,18 @@ Found by probes, reviews of the RTL or reasoning, and not yet settled:
   since the partition's clk_core is gated while it is disabled.
 - The cases for TAPS = 4 are generated and kept, but the design is built with
   TAPS = 3, so they are not run by the bench.
+- At the top, functional-mode setup from `scan_in` and to `scan_out` is a false path.
+  The reason is structural (with `scan_en` held low every scan flop takes its
+  functional input) and the interface's definition of `scan_out`; the partitions'
+  views keep their shift arcs, which the top would otherwise time at 105 MHz.
+- With both corners loaded in one OpenROAD session, the latency of the generated clock
+  `clk_cfg` mixes the corners. The top's flow therefore repairs in sessions of one
+  corner, and the flow's final report, which loads both, misreads clk_cfg paths.
+- OpenSTA's `read_spef -path` keeps only the driver's side of a net that crosses a
+  partition edge, so `scripts/flat_timing.tcl` joins each partition's port nets onto
+  the top's nets before reading them; nets that run straight through a partition
+  would fail its boundary check.
+- The flow's SPEF is one extraction with the kit's nominal rules; sign-off extracts
+  each corner itself, and the flat timing script reads the flow's.
+- The reset-release and four-state checks run on the RTL, not on the routed netlists.
 
