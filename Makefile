@@ -297,14 +297,21 @@ $(TOP)/6_final.odb: $(TOP)/6_grt.odb $(TOP)/grt.sha256
 
 top-eco: $(TOP)/7_eco.odb
 
-$(TOP)/eco.sha256: flow/eco.tcl flow/timing_reports.tcl flow/libraries.tcl flow/constraints.tcl \
-		constraints/brr_top_func.sdc FORCE
+# The ECO sessions hold the clk_cfg mux on its functional input (see the file), then repair
+# setup and hold at the slow corner, hold at the fast, and put diodes on the nets that
+# detailed routing left over the antenna ratio.
+top_eco = SDC_FILE=flow/top_eco.sdc
+
+$(TOP)/eco.sha256: flow/eco.tcl flow/top_antenna.tcl flow/top_eco.sdc flow/timing_reports.tcl \
+		flow/libraries.tcl flow/constraints.tcl constraints/brr_top_func.sdc FORCE
 	$(call stamp,$(ECO_HOLD_MARGIN) $(FILL_CELLS) $(DONT_USE_CELLS) $(top_cts) $(top_slew))
 
 $(TOP)/7_eco.odb: $(TOP)/6_final.odb $(TOP)/eco.sha256
-	$(call openroad,eco,$(top_vars) $(top_cts) STAGE=eco_slow CORNER=slow ECO_INPUT=6_final ECO_SETUP=1)
+	$(call openroad,eco,$(top_vars) $(top_cts) $(top_eco) STAGE=eco_slow CORNER=slow ECO_INPUT=6_final ECO_SETUP=1)
 	@mv $(@D)/logs/eco.log $(@D)/logs/eco_slow.log
-	$(call openroad,eco,$(top_vars) $(top_cts) STAGE=eco_fast CORNER=fast ECO_INPUT=7_eco)
+	$(call openroad,eco,$(top_vars) $(top_cts) $(top_eco) STAGE=eco_fast CORNER=fast ECO_INPUT=7_eco)
+	@mv $(@D)/logs/eco.log $(@D)/logs/eco_fast.log
+	$(call openroad,top_antenna,$(top_vars) $(top_cts) $(top_eco) STAGE=eco_antenna CORNER=slow)
 
 $(TOP)/7_eco.v $(TOP)/7_eco.spef $(TOP)/7_eco.def: $(TOP)/7_eco.odb
 
@@ -346,7 +353,8 @@ sta_script = sta -no_init -no_splash -exit scripts/$(1).tcl
 
 flat-timing: $(foreach run,$(flat_runs),$(FLAT)/timing_$(run).txt)
 
-$(FLAT)/timing_%.txt: $(flat_files) scripts/flat_timing.tcl constraints/brr_top_func.sdc constraints/brr_top_shift.sdc
+$(FLAT)/timing_%.txt: $(flat_files) scripts/flat_timing.tcl constraints/brr_top_func.sdc constraints/brr_top_shift.sdc \
+		constraints/brr_beam_func.sdc constraints/brr_beam_shift.sdc
 	@mkdir -p $(@D)
 	$(flat_inputs) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 		$(call sta_script,flat_timing) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
@@ -373,6 +381,8 @@ bad-own-checks: $(flat_files) $(TOP)/7_eco.odb $(BEAM)/7_eco.odb
 	tclsh scripts/bad_flat_timing.tcl tight_core_clock constraints/brr_top_func.sdc $(FLAT)/bad/tight_core_clock.sdc
 	$(call expect_failure,$(flat_inputs) SDC_FILE=$(FLAT)/bad/tight_core_clock.sdc $(call sta_script,flat_timing),$(FLAT)/bad/tight_core_clock.txt,FAIL setup: WNS -,1)
 	$(call expect_failure,$(flat_inputs) PARTITION_SPEF=$(FLAT)/bad/missing.spef $(call sta_script,flat_timing),$(FLAT)/bad/missing_spef.txt,FAIL inputs: .*missing.spef cannot be read,2)
+	tclsh scripts/bad_flat_timing.tcl pin_exception constraints/brr_beam_func.sdc $(FLAT)/bad/pin_exception.sdc
+	$(call expect_failure,$(flat_inputs) PARTITION_SDC=$(FLAT)/bad/pin_exception.sdc $(call sta_script,flat_timing),$(FLAT)/bad/pin_exception.txt,FAIL partition exceptions: .*cannot carry,2)
 	tclsh scripts/bad_flat_timing.tcl unclocked_partition $(TOP)/7_eco.v $(FLAT)/bad/unclocked_partition.v
 	$(call expect_failure,$(flat_inputs) TOP_NETLIST=$(FLAT)/bad/unclocked_partition.v NO_TOP_SPEF=1 $(call sta_script,flat_timing),$(FLAT)/bad/unclocked_partition.txt,FAIL clocks: ,1)
 	$(call expect_failure,$(flat_inputs) TOP_NETLIST=$(FLAT)/bad/unclocked_partition.v NO_TOP_SPEF=1 $(call sta_script,clock_skew),$(FLAT)/bad/unclocked_partition_skew.txt,FAIL clock pins: .* without a clock,1)

@@ -39,6 +39,10 @@ switch $fault {
     set tail [string first endmodule $text $first]
     set text [string replace $text $tail $tail+8 "${cells}endmodule"]
   }
+  pin_exception {
+    # an exception on a leaf pin, which the flat check cannot carry into the instances
+    append text "set_false_path -hold -through \[get_pins u_xclr.smp_request_reg/Q\]\n"
+  }
   default {
     error "unknown fault $fault"
   }

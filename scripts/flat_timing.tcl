@@ -15,6 +15,7 @@ set top_spef [setting TOP_SPEF build/top/6_final.spef]
 set partition_netlist [setting PARTITION_NETLIST build/beam/6_final.v]
 set partition_spef [setting PARTITION_SPEF build/beam/6_final.spef]
 set sdc_file [setting SDC_FILE constraints/brr_top_$mode.sdc]
+set partition_sdc [setting PARTITION_SDC constraints/brr_beam_$mode.sdc]
 set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
 set sram_dir [setting SRAM_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram]
 set estimate [expr {[setting NO_TOP_SPEF 0] ne "0"}]
@@ -88,7 +89,7 @@ set corner_files {
 if {![dict exists $corner_files $corner]} {
   stop corner "unknown corner $corner, expected one of [join [dict keys $corner_files] {, }]"
 }
-set inputs [list $top_netlist $partition_netlist $partition_spef $sdc_file]
+set inputs [list $top_netlist $partition_netlist $partition_spef $sdc_file $partition_sdc]
 if {!$estimate} {
   lappend inputs $top_spef
 }
@@ -345,6 +346,81 @@ foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
 }
+
+# The partition's own exceptions hold inside each instance: its crossings between clk_core
+# and clk_smp are bounded and have no hold check there, and the top's SDC names only the
+# crossings of the top. Each exception of the partition's SDC is given again for every
+# instance, with a clock standing for the instance's registers on that clock and a port
+# for the instance's pin. A form that this cannot carry stops the check.
+proc partition_exceptions {file} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set exceptions {}
+  foreach line $lines {
+    if {![regexp {^\s*(set_max_delay|set_min_delay|set_false_path|set_multicycle_path)\M} $line]} continue
+    set words [regsub -all {\[get_(clocks|ports)\s+\{?([^\]\}]+)\}?\]} $line {{\1:\2}}]
+    if {[string first "\[" $words] >= 0 || [catch {llength $words}]} {
+      stop "partition exceptions" "$file: cannot carry '[string trim $line]' into the instances"
+    }
+    lappend exceptions $words
+  }
+  return $exceptions
+}
+
+proc instance_objects {partition option object} {
+  lassign [split $object :] kind names
+  set result {}
+  foreach name $names {
+    if {$kind eq "ports"} {
+      set pins [get_pins -quiet $partition/$name]
+      if {$pins eq ""} {
+        stop "partition exceptions" "$partition has no pin $name"
+      }
+      lappend result -through $pins
+    } else {
+      if {![dict exists $::registers_by_clock $name]} {
+        dict set ::registers_by_clock $name \
+          [lmap cell [all_registers -clock [get_clocks $name] -cells] {get_full_name $cell}]
+      }
+      set cells [lsearch -all -inline -glob [dict get $::registers_by_clock $name] $partition/*]
+      if {[llength $cells] == 0} {
+        stop "partition exceptions" "$partition has no register on $name"
+      }
+      lappend result $option [get_cells $cells]
+    }
+  }
+  return $result
+}
+
+set registers_by_clock {}
+set carried 0
+foreach exception [partition_exceptions $partition_sdc] {
+  foreach partition $partitions {
+    set command {}
+    set pending ""
+    foreach word $exception {
+      if {$pending ne ""} {
+        if {![regexp {^(clocks|ports):} $word]} {
+          stop "partition exceptions" "$partition_sdc: $pending takes '$word', which is no clock or port"
+        }
+        lappend command {*}[instance_objects $partition $pending $word]
+        set pending ""
+      } elseif {$word in {-from -to}} {
+        set pending $word
+      } elseif {$word eq "-through"} {
+        stop "partition exceptions" "$partition_sdc: -through is not carried into the instances"
+      } else {
+        lappend command $word
+      }
+    }
+    if {[catch {quietly $command} message]} {
+      stop "partition exceptions" "$partition: $message"
+    }
+    incr carried
+  }
+}
+puts "partition exceptions: $carried from $partition_sdc over [llength $partitions] instances ([elapsed])"
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1

@@ -6,6 +6,13 @@ synth = "build/top/1_synth.v"
 odb = "build/top/7_eco.odb"
 gds = "build/top/7_eco.gds"
 
+# The kit's extra rule sets are left out, as a release run leaves them out above 10,000
+# cells: on the partition, a sixth of this die, one of them (the latch-up rules LU.c and
+# LU.c1, run flat on one thread) had not finished after 180 minutes. The main rules (front
+# end, back end, wells) still run on every whole run.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/brr_top_func.sdc"]
