@@ -59,10 +59,40 @@ reason = "each reset asserts asynchronously and is released by a two-flop synchr
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ofifo.read_gray", "u_ofifo.write_gray"]
-reason = "output FIFO pointers in Gray code, two-flop synchronizers on the other side"
+from = ["u_ofifo.read_gray", "u_ofifo.u_write_sync.d[*]_reg"]
+reason = "output FIFO pointers in Gray code, two-flop synchronizers on the other side; synthesis keeps the write pointer's Gray register under the name of its synchronizer's input register, which it equals"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ofifo.core_request", "u_ofifo.core_ack", "u_ofifo.fmt_request", "u_ofifo.fmt_ack"]
+from = ["u_ofifo.core_request_reg", "u_ofifo.core_ack", "u_ofifo.fmt_request_reg", "u_ofifo.fmt_ack"]
 reason = "clear handshake of the output FIFO between clk_core and clk_fmt"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port*.sch_enable_reg"]
+to = ["u_beam*.sch_enable"]
+reason = "partition enable, a level from clk_core that each partition takes into its own two-flop synchronizer on clk_smp, checked in the partition's own crossings"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_beam*.scan_in"]
+modes = ["func"]
+reason = "scan chain inputs reach only the scan inputs of flip-flops, which functional mode never selects since it holds scan_en low"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "the register port answers every access with OKAY, as the interface specification's register section states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers and memory words are 32 bits wide at word addresses, so the two low byte-address bits select nothing"
+
+# u_clkrst.divider_reg divides clk_core into clk_cfg, so it is clocked from the split ahead
+# of the tree that it drives. In shift mode scan_en reaches it as it reaches every scan
+# flip-flop, which makes it a port register there.
+[[timing.offset]]
+name = ["u_clkrst.divider_reg"]
+reason = "the clk_cfg divider is clocked ahead of the registers, at the clock split, so that clk_cfg's tree starts early; its only port path is scan_en in shift mode"

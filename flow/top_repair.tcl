@@ -1,0 +1,202 @@
+# Last repairs of the top on its routed database, in two sessions of one corner each. At the
+# slow corner: delay cells ahead of the reset synchronizers, a buffer for registers on clock
+# branch nets, and design repair. At both corners: hold repair with the clk_cfg registers on
+# their shift-mode clock. At the fast corner: diodes on the nets over the antenna ratio.
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/timing_reports.tcl
+set level $::env(LEVEL_DIR)
+set corner $::env(CORNER)
+
+read_db $level/7_eco.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/constraints.tcl
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+foreach name $::corners {
+  read_spef -corner $name $level/7_eco.spef
+}
+set block [ord::get_db_block]
+
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_pins $net]
+}
+
+# antenna violations, read before any wire is taken up
+set targets {}
+if {$corner eq "fast"} {
+  check_antennas -report_file $level/reports/antenna_before.rpt
+  set net ""
+  set pin ""
+  set channel [open $level/reports/antenna_before.rpt]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$net eq "" || $pin eq ""} {
+        error "antenna report: a violation outside a net and pin: $line"
+      }
+      if {[lsearch -exact $targets [list $net $pin]] < 0} {
+        lappend targets [list $net $pin]
+      }
+    }
+  }
+  close $channel
+  puts "repair: [llength $targets] pins over the antenna ratio"
+}
+
+remove_fillers
+global_route -start_incremental
+set unchanged {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst [[$inst getMaster] getName]
+  }
+}
+
+if {$corner eq "slow"} {
+  # In shift mode each reset pin is timed as a clk_core or clk_smp input, and the
+  # synchronizers at the split are clocked about 0.9 ns after the mean arrival that its
+  # input delay counts from, so their removal check fails by up to 0.5 ns. Two delay cells
+  # in front of each synchronizer cover that; the functional bound on the pin is 9.5 ns.
+  foreach domain {core cfg smp fmt} {
+    set names [list u_clkrst.u_${domain}_sync.stage1_reg/RESET_B u_clkrst.${domain}_sync_n_reg/RESET_B]
+    foreach stage {1 2} {
+      set nets [lsort -unique [lmap pin $names {get_full_name [get_nets -of_objects [get_pins $pin]]}]]
+      if {[llength $nets] != 1} {
+        error "the $domain synchronizer's reset pins are on [llength $nets] nets"
+      }
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [lindex $nets 0] -load_pins $names \
+        -buffer_name reset_delay_${domain}_$stage -net_name reset_delay_${domain}_$stage
+    }
+  }
+
+  # A register on a branch net of a clock tree shares it with the input capacitance of the
+  # next buffers, and one such clock pin reached 163 ps of slew at the typical corner
+  # against 150. Each gets a buffer of its own beside it.
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set registers {}
+    set branch 0
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match clkbuf_* [$inst getName]] && [$term isInputSignal]} {
+        set branch 1
+      } elseif {[[$term getMTerm] getName] eq "CLK" && [string match sg13g2_*df* $master]} {
+        lappend registers "[$inst getName]/CLK"
+      }
+    }
+    if {!$branch} continue
+    foreach pin $registers {
+      set box [[$block findITerm $pin] getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name clock_pin_buffer_$count -net_name clock_pin_buffer_$count
+      incr count
+    }
+  }
+  puts "repair: $count registers moved off clock branch nets"
+
+  # capacitance at the top memories' outputs and the flow's slew bound
+  repair_design
+
+  # Sign-off's extraction reads the memories' output nets about 10 fF above the flow's, and
+  # resizing cannot help a macro pin. A buffer goes beside each output pin that comes within
+  # 12 fF of its limit (64 fF), so the macro drives only the stub to it.
+  set outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*"] -filter "direction == output"]
+  set_max_capacitance 0.052 [current_design]
+  set report [sta::redirect_string_begin; report_check_types -max_capacitance -violators; sta::redirect_string_end]
+  set_max_capacitance 1.0 [current_design]
+  set count 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [lsearch -exact [lmap item $outputs {get_full_name $item}] $name] < 0} continue
+    set net [get_nets -of_objects $pin]
+    set loads [lmap item [get_pins -of_objects $net -filter "direction == input"] {get_full_name $item}]
+    set box [[$block findITerm $name] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -load_pins $loads \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name memory_output_buffer_$count -net_name memory_output_buffer_$count
+    incr count
+  }
+  puts "repair: $count memory outputs buffered"
+}
+
+# The ECO's constraints hold the clk_cfg mux on the divider, which leaves shift mode's
+# clocking of the clk_cfg registers by clk_core unseen. Hold is repaired with that too.
+set_case_analysis 1 [get_pins u_clkrst.u_cfg_mux/S]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+set_case_analysis 0 [get_pins u_clkrst.u_cfg_mux/S]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+
+set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+set diodes 0
+foreach target $targets {
+  lassign $target net_name pin_name
+  set net [$block findNet $net_name]
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$net eq "NULL" || $inst eq "NULL"} {
+    error "antenna report names $net_name at $pin_name, which the database does not hold"
+  }
+  set box [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getBBox]
+  set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$diodes]
+  $diode setLocation [$box xMin] [$box yMin]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr diodes
+}
+puts "repair: $diodes diodes"
+
+# resized cells move as new ones do
+foreach {inst master} $unchanged {
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach {inst master} $unchanged {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+puts "repair: $changed nets changed"
+global_route -end_incremental
+detailed_route -output_drc $level/reports/repair_${corner}_drc.rpt -verbose 1
+check_antennas -report_file $level/reports/eco_antennas.rpt
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $level/7_eco.odb
+write_def $level/7_eco.def
+write_verilog $level/7_eco.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $level/7_eco.spef
+foreach name $::corners {
+  read_spef -corner $name $level/7_eco.spef
+}
+report_stage $::env(STAGE)
