@@ -114,3 +114,11 @@ causes.
      - 0
      - 0 router markers; 12 antenna nets
      - 0.334 mm2
+   * - top, ECO and repair sessions, commit 0ddc022 (*Top ECO, repairs and first sign-off runs*)
+     - GDS, sign-off run without DRC
+     - +0.116 ns (sign-off)
+     - 0
+     - +0.013 ns (shift, fast, sign-off)
+     - 0
+     - 0 router markers, 1 antenna net; main rules stopped for memory on the earlier GDS
+     - 0.334 mm2

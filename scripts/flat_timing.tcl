@@ -384,8 +384,10 @@ proc instance_objects {partition option object} {
           [lmap cell [all_registers -clock [get_clocks $name] -cells] {get_full_name $cell}]
       }
       set cells [lsearch -all -inline -glob [dict get $::registers_by_clock $name] $partition/*]
+      # an instance with no register on the clock has no path for the exception; the
+      # clock checks below report such an instance
       if {[llength $cells] == 0} {
-        stop "partition exceptions" "$partition has no register on $name"
+        return {}
       }
       lappend result $option [get_cells $cells]
     }
@@ -395,6 +397,7 @@ proc instance_objects {partition option object} {
 
 set registers_by_clock {}
 set carried 0
+set skipped {}
 foreach exception [partition_exceptions $partition_sdc] {
   foreach partition $partitions {
     set command {}
@@ -404,7 +407,12 @@ foreach exception [partition_exceptions $partition_sdc] {
         if {![regexp {^(clocks|ports):} $word]} {
           stop "partition exceptions" "$partition_sdc: $pending takes '$word', which is no clock or port"
         }
-        lappend command {*}[instance_objects $partition $pending $word]
+        set objects [instance_objects $partition $pending $word]
+        if {[llength $objects] == 0} {
+          set command {}
+          break
+        }
+        lappend command {*}$objects
         set pending ""
       } elseif {$word in {-from -to}} {
         set pending $word
@@ -414,6 +422,10 @@ foreach exception [partition_exceptions $partition_sdc] {
         lappend command $word
       }
     }
+    if {[llength $command] == 0} {
+      lappend skipped $partition
+      continue
+    }
     if {[catch {quietly $command} message]} {
       stop "partition exceptions" "$partition: $message"
     }
@@ -421,6 +433,9 @@ foreach exception [partition_exceptions $partition_sdc] {
   }
 }
 puts "partition exceptions: $carried from $partition_sdc over [llength $partitions] instances ([elapsed])"
+if {[llength $skipped]} {
+  puts "partition exceptions: [llength $skipped] left out for want of registers on their clock ([join [lsort -unique $skipped] {, }])"
+}
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1

@@ -14,22 +14,26 @@ The routed partition (GDS, ``make beam-layout-image``): the four buffer macros f
 central band, where the read and write registers line their pin edges and the
 interpolator sits in the centre, under the Metal5 and TopMetal1 grid.
 
-The design is **not signed off**. The partition is routed, repaired by a hold ECO and
-passes every check of a whole `signoff run` that has finished; its DRC run had not
-finished when this was written. The top is routed with scripted clock trunks, and its
-antenna repair after routing, ECO and sign-off are the next work (see *Open items* and
-`signoff/pending`).
+The design is **not signed off**. The partition passes a whole `signoff run` (SIGNOFF
+PASS). The top is routed with scripted clock trunks, repaired by scripted ECO sessions on
+its routed database and streamed to GDS; its sign-off runs leave a few misses, listed in
+*Open items* and `signoff/pending`, the largest a gate-level simulation failure that
+needs a change in the register block.
+
+![routed top](runs/top_layout.png)
+
+The routed top (GDS, ``make top-layout-image``): the four partitions in a row along the
+south edge, the scheduler, merge and output FIFO in the strip above them, and the top's
+memories near the north edge, under the TopMetal2 grid.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; the run records are in `runs/`.
-The partition figures come from the flow of commit 75a988a and the sign-off run on its
-result; later commits change the partition's flow only by making the number of antenna
-rounds after routing a setting, which the partition leaves at 3, so `make` redoes its
-routing with the same commands. The bench, coverage and mutants come from CI, which
-passed 36 of 36 steps from a fresh clone of commit 4fdbe83 in about 27 minutes on a
-busy machine. Top-level figures rest on the partition's views
-and the flow's own extraction, so they are estimates until the top's own sign-off run.
+The partition figures come from the flow of commit 75a988a and the whole sign-off run on
+its result with `signoff` 1.6d; later commits leave the partition's commands unchanged.
+The top's figures come from commit 0ddc022 (record *Top ECO, repairs and first sign-off
+runs*). The bench, coverage and mutants come from CI, which passed 36 of 36 steps from a
+fresh clone of commit 4fdbe83 in about 27 minutes on a busy machine.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -37,21 +41,26 @@ and the flow's own extraction, so they are estimates until the top's own sign-of
 | random-phase clk_smp stops | 20 in one run, nothing lost | about 30, no word wrong | bench run `smp_stops` |
 | partition cells (first synthesis) | estimate 16,000 | 15,332 (TAPS = 3; 19,005 at TAPS = 4) | `beam-place` |
 | top cells, partitions as blocks | estimate 13,000 | 20,161 | `top-synth` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, DRC main rules without the extra sets | `beam-signoff` |
 | partition setup, slow corner | WNS >= 0 | +0.461 ns, routed, sign-off | `beam-signoff` |
 | partition hold | >= 0 at every corner | +0.016 ns (fast), routed, sign-off | `beam-signoff` |
 | partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.40 to 1.74 ns (0.33), clk_smp 1.38 to 1.56 ns (0.18), one partition, flow extraction | `beam-eco` |
 | partition utilization | 54% | 53.1% routed, filler left out | `scripts/check_channels.tcl` |
-| channels between partitions | at most 30 um | 30.0 um, routed top | `scripts/check_channels.tcl` |
-| top setup at global route, slow | WNS >= 0 | clk_core +0.974, clk_smp +0.373, clk_fmt +2.331, clk_cfg +3.190 ns | `top-grt` |
-| top hold at global route, slow | >= 0 | +0.016 ns (clk_cfg) | `top-grt` |
+| channels between partitions | at most 30 um | 30.0 um, repaired top | `scripts/check_channels.tcl` |
+| top setup, sign-off | WNS >= 0 | +0.116 ns (slow, `beam2_data[16]` into `u_beam2`), repaired top | `signoff run --only`, record *Top ECO, repairs and first sign-off runs* |
+| top hold, sign-off | >= 0 at every corner and mode | +0.013 ns (shift, fast) | same run |
+| top clocks, electrical, crossings, structure | pass | pass, repaired top | same run |
+| gate-level simulation | every bench run on both netlists | partition passes; top fails `axi` and `reset_each` on both netlists | `beam-signoff`, same run |
+| antenna | no net over the rule | partition none; top one net at 206.89 against 200 | `beam-signoff`, same run |
+| DRC, kit's main rules | no marker | partition none; top not finished (stopped for memory) | `beam-signoff`, record *Top ECO, repairs and first sign-off runs* |
 | global-route overflow | 0 | 0 at both levels | `beam-grt`, `top-grt` |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28, 17 | record *Testbench, coverage and mutant runs* |
 | mutants caught, partition | 26 of 30, 14 of 20 control | 28, 15 | `beam-signoff` |
 | coverage, lines and branches | 90% | 99.1%, 96.2% | signoff `coverage`, in CI |
-| insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.036 to 3.414 ns (0.378), clk_smp 2.706 to 2.993 ns (0.287), flat, routed top before its ECO | `scripts/clock_skew.tcl` |
-| static IR drop | 2.0% partition, 1.0% top | partition passes; top not run | `beam-signoff` |
-| scan shift through every chain | every chain | top 10 of 10 chains, routed before its ECO; partition 2 of 2, routed and placed | `scripts/check_scan_shift.sh` |
-| flat timing across the hierarchy | slack >= 0, both modes and corners | fails, led by the partitions' inner crossings, which the script times with the top's SDC alone | `scripts/flat_timing.tcl` |
+| insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.036 to 3.410 ns (0.374), clk_smp 2.706 to 2.996 ns (0.291), flat, repaired top | `scripts/clock_skew.tcl` |
+| static IR drop | 2.0% partition, 1.0% top | both pass (top with the partitions' power from their own run) | `beam-signoff`, same run |
+| scan shift through every chain | every chain | top 10 of 10 chains and partition 2 of 2, repaired and routed | `scripts/check_scan_shift.sh` |
+| flat timing across the hierarchy | slack >= 0, both modes and corners | setup +1.040 ns (slow), hold +0.060 ns (fast), every mode and corner passes, repaired top | `scripts/flat_timing.tcl` |
 | reset release per domain | 3 own cycles | 2 to 3 edges, 300 deassertions per reset (RTL) | `scripts/check_reset_release.sh` |
 | no unknown control output after reset | none | none, idle and under register traffic | `scripts/check_fourstate.sh` |
 
@@ -100,18 +109,24 @@ thread count (default 6); runs repeat exactly only at the same count.
 Every check that `signoff` has not passed stands in `signoff/pending` with its figure
 or reason. The main ones:
 
-- The top is detailed-routed with no router markers. Its antenna repair round after
-  routing had not finished after 45 minutes, so the top now routes without one and 12
-  nets stay over the antenna rule. Its ECO and GDS were running when this was written,
-  and it has no whole `signoff run` yet (record *Top routing, first attempts*);
-  `make -k signoff` is the next run.
-- Flat timing fails on the partitions' own clock-domain crossings, because
-  `scripts/flat_timing.tcl` applies the top's SDC alone; it needs the partition's
-  crossing exceptions for each instance before its figures mean anything.
-- The partition's DRC run (the deck's extra rule sets) had not finished.
-- The balance chains of the top's clocks are set on the placement's wire estimates. At
-  global route the top's clk_core registers arrive about 0.9 ns after the partitions'
-  registers, which the timing then meets, but the chains are not measured again.
+- The top's gate-level simulation fails the `axi` and `reset_each` runs on both
+  netlists. Synthesis gives the 32 `s_axi_rdata` registers (clk_cfg) a clock gate whose
+  enable holds `mem_done`, a clk_core register, and at the edge that both clocks share
+  zero-delay simulation shuts the gate while `s_axi_rvalid` rises, so a memory read
+  returns the previous word. Balanced hardware takes both one clk_cfg cycle later and
+  reads correctly. The fix is in the register block (load `s_axi_rdata` through the
+  whole memory read, and let only `s_axi_rvalid` wait for `mem_done`), followed by a new
+  top synthesis and layout. A failing gate simulation is a reason for an RTL change
+  after the freeze.
+- The top has no DRC result. The deck's main rules ran 2.8 hours on the GDS before the
+  repair sessions and were then killed by the machine for memory (about 25 GB) while
+  other runs shared it; they need a run of their own.
+- One top net stays over the antenna rule (ratio 206.89 against 200), with a diode on it.
+- The top's last sign-off run left out DRC, bench, coverage and mutants (the last three
+  pass in its first whole run and do not depend on the layout), so the top has no whole
+  run on its repaired database.
+- The balance chains of the top's clocks are set on the placement's wire estimates; the
+  flat insertion delay and skew above meet their limits with them.
 - The partition's IR drop is not fed into the top's analysis at its TopMetal1 pins.
 - The top's cell count is 55% over its estimate, most of it the merge's eight 16x16
   weight products, which four possibly overlapping beams need.
@@ -125,7 +140,21 @@ Found by probes, reviews of the RTL or reasoning, and not yet settled:
 - In RTL and zero-delay simulation the clk_cfg flops see the new value of a clk_core
   register at a shared edge, because clk_cfg comes from a clk_core flop; balanced
   hardware captures the old one. The register handshakes are built to work either
-  way, but the bench only exercises the simulator's order.
+  way, but the bench only exercises the simulator's order, and a clock gate that
+  synthesis adds can break the either-way property in simulation (see *Open items*).
+- The top's ECO sessions read `flow/top_eco.sdc`, which holds the clk_cfg mux on the
+  divider. The repair sessions also repair hold with the mux on clk_core, as in shift
+  mode, but setup with the shift clocking is left to sign-off.
+- `flow/eco.tcl` keeps a cell that its repair resizes locked through legalisation, so a
+  larger cell could overlap its neighbours. Neither level's ECO resized a cell;
+  `flow/top_repair.tcl` unlocks resized cells.
+- `flow/top_repair.tcl` repeats the locking, changed-net and re-routing steps of
+  `flow/eco.tcl`; sharing them would change the partition's ECO script and so redo the
+  partition's routing. The duplicates tool also lists repeated port lists in the RTL and
+  benches, and small blocks among the own scripts.
+- `scripts/flat_timing.tcl` leaves out a partition exception for an instance that has no
+  register on the exception's clock, and says so in its log; the clock checks then fail
+  that instance.
 - A restart that arrives while an earlier clear is in flight opens the sample side
   briefly between the two clears. A sof in that gap would raise `beam_ovf` without a
   DROP_COUNT count (read from the RTL, not simulated).
