@@ -33,7 +33,7 @@ The partition figures come from the flow of commit 75a988a and the whole sign-of
 its result with `signoff` 1.6d; later commits leave the partition's commands unchanged.
 The top's figures come from commit 0ddc022 (record *Top ECO, repairs and first sign-off
 runs*). The bench, coverage and mutants come from CI, which passed 36 of 36 steps from a
-fresh clone of commit 4fdbe83 in about 27 minutes on a busy machine.
+fresh clone of commit 37c568d in about 29 minutes on a busy machine.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
