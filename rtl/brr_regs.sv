@@ -247,6 +247,10 @@ module brr_regs (
     end
   end
 
+  // the read data follows mem_rdata for the whole memory read and only rvalid
+  // waits for mem_done. mem_done comes from a clk_core register, and a clock
+  // gate on this bank enabled by it would open one clk_cfg edge later than
+  // rvalid in zero-delay gate simulation.
   always_ff @(posedge clk_cfg or negedge cfg_reset_n) begin
     if (!cfg_reset_n) begin
       s_axi_rvalid <= 1'b0;
@@ -258,8 +262,8 @@ module brr_regs (
     end else if (read_start && !read_memory) begin
       s_axi_rvalid <= 1'b1;
       s_axi_rdata <= register_rdata;
-    end else if (mem_busy && mem_done && !mem_write) begin
-      s_axi_rvalid <= 1'b1;
+    end else if (mem_busy && !mem_write) begin
+      s_axi_rvalid <= mem_done;
       s_axi_rdata <= mem_rdata;
     end
   end
