@@ -29,12 +29,12 @@ foreach net [$block getNets] {
 }
 
 # antenna violations, read before any wire is taken up
-set targets {}
-if {$corner eq "fast"} {
-  check_antennas -report_file $level/reports/antenna_before.rpt
+proc antenna_targets {report} {
+  check_antennas -report_file $report
+  set targets {}
   set net ""
   set pin ""
-  set channel [open $level/reports/antenna_before.rpt]
+  set channel [open $report]
   while {[gets $channel line] >= 0} {
     if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} {
       set pin ""
@@ -49,7 +49,73 @@ if {$corner eq "fast"} {
     }
   }
   close $channel
-  puts "repair: [llength $targets] pins over the antenna ratio"
+  puts "repair: [llength $targets] pins over the antenna ratio in [file tail $report]"
+  return $targets
+}
+
+# A diode beside every gate input of a net over the ratio: once the net is routed again
+# the worst ratio can move to another of its inputs, since the router may join a diode to
+# the net above the layer that collects the charge. An input still over the ratio in a
+# later round gets one more diode.
+set diodes 0
+set diode_pins {}
+proc add_diodes {targets} {
+  global block diodes diode_pins
+  set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+  set terms {}
+  foreach target $targets {
+    lassign $target net_name pin_name
+    set net [$block findNet $net_name]
+    set term [$block findITerm $pin_name]
+    if {$net eq "NULL" || $term eq "NULL"} {
+      error "antenna report names $net_name at $pin_name, which the database does not hold"
+    }
+    lappend terms $net $term
+    foreach other [$net getITerms] {
+      set master [[$other getInst] getMaster]
+      if {[$other isInputSignal] && [$master isCore] && [$master getName] ne $::env(ANTENNA_CELL)
+          && [lsearch -exact $diode_pins [$other getName]] < 0} {
+        lappend terms $net $other
+      }
+    }
+  }
+  set placed {}
+  foreach {net term} $terms {
+    if {[lsearch -exact $placed [$term getName]] >= 0} continue
+    lappend placed [$term getName]
+    lappend diode_pins [$term getName]
+    set box [$term getBBox]
+    while {[$block findInst eco_antenna_diode_$diodes] ne "NULL"} {
+      incr diodes
+    }
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$diodes]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+  }
+  puts "repair: [llength $placed] diodes for [llength $targets] pins over the ratio"
+}
+
+# the wires of nets whose pins changed are taken up, for the router to mend
+proc destroy_changed_wires {before} {
+  global block
+  set changed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  puts "repair: $changed nets changed"
+}
+
+set targets {}
+if {$corner eq "fast"} {
+  set targets [antenna_targets $level/reports/antenna_before.rpt]
 }
 
 remove_fillers
@@ -140,24 +206,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 set_case_analysis 0 [get_pins u_clkrst.u_cfg_mux/S]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 
-set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
-set diodes 0
-foreach target $targets {
-  lassign $target net_name pin_name
-  set net [$block findNet $net_name]
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$net eq "NULL" || $inst eq "NULL"} {
-    error "antenna report names $net_name at $pin_name, which the database does not hold"
-  }
-  set box [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getBBox]
-  set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$diodes]
-  $diode setLocation [$box xMin] [$box yMin]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  incr diodes
-}
-puts "repair: $diodes diodes"
+add_diodes $targets
 
 # resized cells move as new ones do
 foreach {inst master} $unchanged {
@@ -171,19 +220,37 @@ foreach {inst master} $unchanged {
     $inst setPlacementStatus PLACED
   }
 }
-set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-  }
-}
-puts "repair: $changed nets changed"
+destroy_changed_wires $before
 global_route -end_incremental
 detailed_route -output_drc $level/reports/repair_${corner}_drc.rpt -verbose 1
+
+# at most two more rounds for the inputs still over the antenna ratio
+set round 1
+while {$corner eq "fast" && $round <= 2} {
+  set targets [antenna_targets $level/reports/antenna_round$round.rpt]
+  if {[llength $targets] == 0} break
+  global_route -start_incremental
+  set before {}
+  foreach net [$block getNets] {
+    dict set before [$net getName] [net_pins $net]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  add_diodes $targets
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  destroy_changed_wires $before
+  global_route -end_incremental
+  detailed_route -output_drc $level/reports/repair_${corner}_drc$round.rpt -verbose 1
+  incr round
+}
 check_antennas -report_file $level/reports/eco_antennas.rpt
 
 filler_placement $::env(FILL_CELLS)
