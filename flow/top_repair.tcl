@@ -176,11 +176,11 @@ if {$corner eq "slow"} {
   # capacitance at the top memories' outputs and the flow's slew bound
   repair_design
 
-  # Sign-off's extraction reads the memories' output nets about 10 fF above the flow's, and
-  # resizing cannot help a macro pin. A buffer goes beside each output pin that comes within
-  # 12 fF of its limit (64 fF), so the macro drives only the stub to it.
+  # Sign-off's extraction reads the memories' output nets up to about 14 fF above the
+  # flow's, and resizing cannot help a macro pin. A buffer goes beside each output pin that
+  # comes within 20 fF of its limit (64 fF), so the macro drives only the stub to it.
   set outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*"] -filter "direction == output"]
-  set_max_capacitance 0.052 [current_design]
+  set_max_capacitance 0.044 [current_design]
   set report [sta::redirect_string_begin; report_check_types -max_capacitance -violators; sta::redirect_string_end]
   set_max_capacitance 1.0 [current_design]
   set count 0
@@ -200,11 +200,20 @@ if {$corner eq "slow"} {
 }
 
 # The ECO's constraints hold the clk_cfg mux on the divider, which leaves shift mode's
-# clocking of the clk_cfg registers by clk_core unseen. Hold is repaired with that too.
+# clocking of the clk_cfg registers by clk_core unseen, so hold is repaired with that too.
+# Shift mode also times the register interface's outputs against the mean clk_core arrival
+# (the shift constraints' core outputs), where the functional constraints time them against
+# clk_cfg. Through the mux the clk_cfg registers are clocked about 1 ns ahead of that mean,
+# and sign-off read -0.302 ns of output hold at s_axi_awready (shift, slow). Those bounds
+# are added for the pass with the mux on clk_core, and taken away after it.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 set_case_analysis 1 [get_pins u_clkrst.u_cfg_mux/S]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid
+  s_axi_bresp[*] s_axi_rresp[*] s_axi_rdata[*]}]
+set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 -add_delay $axi_outputs
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+unset_output_delay -min -clock clk_core $axi_outputs
 set_case_analysis 0 [get_pins u_clkrst.u_cfg_mux/S]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 
 add_diodes $targets
 
