@@ -3,11 +3,7 @@
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width 1.6 -spacing 2.4 -pitch 80.0 -offset 20.0
-# At an offset of 10 um the last pair ended below the top memories' upper edge, and the
-# channel repair filled the 40 um band above them with two short TopMetal2 straps of
-# different offsets that came 1.85 um apart (DRC rule TM2.b, 2.0 um). At 40 um the last
-# pair lies in that band and no channel is left to repair.
-add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -spacing 5.0 -pitch 60.0 -offset 40.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -spacing 5.0 -pitch 60.0 -offset 10.0
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 TopMetal2}
 
