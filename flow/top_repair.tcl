@@ -1,7 +1,8 @@
 # Last repairs of the top on its routed database, in two sessions of one corner each. At the
-# slow corner: delay cells ahead of the reset synchronizers, a buffer for registers on clock
-# branch nets, and design repair. At both corners: hold repair with the clk_cfg registers on
-# their shift-mode clock. At the fast corner: diodes on the nets over the antenna ratio.
+# slow corner: TopMetal2 straps joined across gaps under the spacing rule, delay cells ahead
+# of the reset synchronizers, a buffer for registers on clock branch nets, and design repair.
+# At both corners: hold repair with the clk_cfg registers on their shift-mode clock. At the
+# fast corner: diodes on the nets over the antenna ratio.
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/timing_reports.tcl
 set level $::env(LEVEL_DIR)
@@ -113,6 +114,51 @@ proc destroy_changed_wires {before} {
   puts "repair: $changed nets changed"
 }
 
+# The PDN's channel repair fills the band above the top memories with short TopMetal2
+# straps, and two of one supply net, at different offsets, came 1.85 um apart there (DRC
+# rule TM2.b, 2.0 um). Such straps are joined across the gap, over the height of both.
+# Only supply nets use TopMetal2, so no signal wire is moved.
+proc bridge_topmetal2 {block} {
+  set layer [[[ord::get_db] getTech] findLayer TopMetal2]
+  set limit [ord::microns_to_dbu 2.0]
+  set bridges 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    set boxes {}
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getTechLayer] eq $layer} {
+          lappend boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+      }
+    }
+    foreach a $boxes {
+      lassign $a ax0 ay0 ax1 ay1
+      foreach b $boxes {
+        lassign $b bx0 by0 bx1 by1
+        if {$bx0 <= $ax1 || $bx0 - $ax1 >= $limit || $ay0 >= $by1 || $by0 >= $ay1} continue
+        set y0 [expr {min($ay0, $by0)}]
+        set y1 [expr {max($ay1, $by1)}]
+        set covered 0
+        foreach c $boxes {
+          lassign $c cx0 cy0 cx1 cy1
+          if {$cx0 <= $ax1 && $cx1 >= $bx0 && $cy0 <= $y0 && $cy1 >= $y1} {
+            set covered 1
+          }
+        }
+        if {$covered} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        odb::dbSBox_create $swire $layer $ax1 $y0 $bx0 $y1 STRIPE
+        puts "repair: [$net getName] TopMetal2 joined across\
+          [ord::dbu_to_microns [expr {$bx0 - $ax1}]] um at ([ord::dbu_to_microns $ax1],\
+          [ord::dbu_to_microns $y0])"
+        incr bridges
+      }
+    }
+  }
+  return $bridges
+}
+
 set targets {}
 if {$corner eq "fast"} {
   set targets [antenna_targets $level/reports/antenna_before.rpt]
@@ -129,6 +175,8 @@ foreach inst [$block getInsts] {
 }
 
 if {$corner eq "slow"} {
+  bridge_topmetal2 $block
+
   # In shift mode each reset pin is timed as a clk_core or clk_smp input, and the
   # synchronizers at the split are clocked about 0.9 ns after the mean arrival that its
   # input delay counts from, so their removal check fails by up to 0.5 ns. Two delay cells
