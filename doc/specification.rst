@@ -1058,7 +1058,10 @@ nor cut to reach a count.
      - 81,489 (4 x 15,332 + 20,161)
 
 The RTL is frozen at the commit that adds this table. After the freeze an RTL change needs
-a reason from a report, a review or a failing test. The figures below come from the routed
+a reason from a report, a review or a failing test. One change has followed: the register
+block loads ``s_axi_rdata`` through the whole memory read and only ``s_axi_rvalid`` waits
+for ``mem_done``, since the top's gate-level simulation failed on a clock gate that
+synthesis put on the read data (run record *Top rebuilt with the register-block change*). The figures below come from the routed
 partition after its ECO (``build/beam/7_eco.odb``, ``scripts/check_channels.tcl``).
 
 .. list-table::

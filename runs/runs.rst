@@ -122,3 +122,11 @@ causes.
      - 0
      - 0 router markers, 1 antenna net; main rules stopped for memory on the earlier GDS
      - 0.334 mm2
+   * - top, rebuilt with the register-block change, commit 829c60a (*Top rebuilt with the register-block change*)
+     - GDS, whole sign-off run
+     - +0.074 ns (sign-off)
+     - 0
+     - +0.019 ns (output hold, slow, sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets; DRC main rules no marker
+     - 0.333 mm2

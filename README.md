@@ -14,11 +14,12 @@ The routed partition (GDS, ``make beam-layout-image``): the four buffer macros f
 central band, where the read and write registers line their pin edges and the
 interpolator sits in the centre, under the Metal5 and TopMetal1 grid.
 
-The design is **not signed off**. The partition passes a whole `signoff run` (SIGNOFF
-PASS). The top is routed with scripted clock trunks, repaired by scripted ECO sessions on
-its routed database and streamed to GDS; its sign-off runs leave a few misses, listed in
-*Open items* and `signoff/pending`, the largest a gate-level simulation failure that
-needs a change in the register block.
+Both levels pass a whole `signoff run` (SIGNOFF PASS, `signoff` 1.6d): the partition
+(28 checks) and the top with the four partitions as hardened blocks (30 checks), with the
+kit's DRC main rules and without its extra rule sets at both. The top is routed with
+scripted clock trunks, repaired by scripted ECO sessions on its routed database and
+streamed to GDS. No release run has been made, and the items under *Open items* stay
+open.
 
 ![routed top](runs/top_layout.png)
 
@@ -30,44 +31,47 @@ memories near the north edge, under the TopMetal2 grid.
 
 Figures come from the runs named in the last column; the run records are in `runs/`.
 The partition figures come from the flow of commit 75a988a and the whole sign-off run on
-its result with `signoff` 1.6d; later commits leave the partition's commands unchanged.
-The top's figures come from commit 0ddc022 (record *Top ECO, repairs and first sign-off
-runs*). The bench, coverage and mutants come from CI, which passed 36 of 36 steps from a
-fresh clone of commit 37c568d in about 29 minutes on a busy machine.
+its result with `signoff` 1.6d, repeated on the RTL of commit 829c60a; later commits leave
+the partition's commands unchanged. The top's figures and the own checks come from the
+flow of commit 829c60a (record *Top rebuilt with the register-block change*). CI passed
+36 of 36 steps from a fresh clone of commit 829c60a in about 32 minutes on a busy
+machine.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | line time, output always ready | at most 2,300 core cycles | 2,185 | bench run `workload` |
 | random-phase clk_smp stops | 20 in one run, nothing lost | about 30, no word wrong | bench run `smp_stops` |
 | partition cells (first synthesis) | estimate 16,000 | 15,332 (TAPS = 3; 19,005 at TAPS = 4) | `beam-place` |
-| top cells, partitions as blocks | estimate 13,000 | 20,161 | `top-synth` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, DRC main rules without the extra sets | `beam-signoff` |
+| top cells, partitions as blocks | estimate 13,000 | 20,161 at the freeze; 20,069 after the register-block change | `top-synth`, sign-off `size` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, DRC main rules without the extra sets, repeated on the changed RTL | `beam-signoff` |
 | partition setup, slow corner | WNS >= 0 | +0.461 ns, routed, sign-off | `beam-signoff` |
 | partition hold | >= 0 at every corner | +0.016 ns (fast), routed, sign-off | `beam-signoff` |
 | partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.40 to 1.74 ns (0.33), clk_smp 1.38 to 1.56 ns (0.18), one partition, flow extraction | `beam-eco` |
 | partition utilization | 54% | 53.1% routed, filler left out | `scripts/check_channels.tcl` |
-| channels between partitions | at most 30 um | 30.0 um, repaired top | `scripts/check_channels.tcl` |
-| top setup, sign-off | WNS >= 0 | +0.116 ns (slow, `beam2_data[16]` into `u_beam2`), repaired top | `signoff run --only`, record *Top ECO, repairs and first sign-off runs* |
-| top hold, sign-off | >= 0 at every corner and mode | +0.013 ns (shift, fast) | same run |
-| top clocks, electrical, crossings, structure | pass | pass, repaired top | same run |
-| gate-level simulation | every bench run on both netlists | partition passes; top fails `axi` and `reset_each` on both netlists | `beam-signoff`, same run |
-| antenna | no net over the rule | partition none; top one net at 206.89 against 200 | `beam-signoff`, same run |
-| DRC, kit's main rules | no marker | partition none; top not finished (stopped for memory) | `beam-signoff`, record *Top ECO, repairs and first sign-off runs* |
+| channels between partitions | at most 30 um | 30.0 um | `scripts/check_channels.tcl` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets | `top-signoff`, record *Top rebuilt with the register-block change* |
+| top setup, sign-off | WNS >= 0 | +0.074 ns (func, slow, `beam0_data[16]` into `u_beam0`) | same run |
+| top hold, sign-off | >= 0 at every corner and mode | +0.055 ns (shift, fast); output hold +0.019 ns at `beam0_ovf` (slow) | same run |
+| top clocks, electrical, crossings, structure, LVS | pass | pass | same run |
+| gate-level simulation | every bench run on both netlists | both levels pass | `beam-signoff`, same run |
+| antenna | no net over the rule | none at either level | `beam-signoff`, same run |
+| DRC, kit's main rules | no marker | none at either level | `beam-signoff`, same run |
 | global-route overflow | 0 | 0 at both levels | `beam-grt`, `top-grt` |
-| mutants caught, top | 26 of 30, 14 of 20 control | 28, 17 | record *Testbench, coverage and mutant runs* |
+| mutants caught, top | 26 of 30, 14 of 20 control | 28, 17 | `top-signoff` |
 | mutants caught, partition | 26 of 30, 14 of 20 control | 28, 15 | `beam-signoff` |
 | coverage, lines and branches | 90% | 99.1%, 96.2% | signoff `coverage`, in CI |
-| insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.036 to 3.410 ns (0.374), clk_smp 2.706 to 2.996 ns (0.291), flat, repaired top | `scripts/clock_skew.tcl` |
+| insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.010 to 3.394 ns (0.384), clk_smp 2.661 to 2.935 ns (0.274), flat | `scripts/clock_skew.tcl` |
 | static IR drop | 2.0% partition, 1.0% top | both pass (top with the partitions' power from their own run) | `beam-signoff`, same run |
-| scan shift through every chain | every chain | top 10 of 10 chains and partition 2 of 2, repaired and routed | `scripts/check_scan_shift.sh` |
-| flat timing across the hierarchy | slack >= 0, both modes and corners | setup +1.040 ns (slow), hold +0.060 ns (fast), every mode and corner passes, repaired top | `scripts/flat_timing.tcl` |
+| scan shift through every chain | every chain | top 10 of 10 chains and partition 2 of 2, routed | `scripts/check_scan_shift.sh` |
+| flat timing across the hierarchy | slack >= 0, both modes and corners | setup +1.040 ns (slow), hold +0.055 ns (fast), every mode and corner passes | `scripts/flat_timing.tcl` |
 | reset release per domain | 3 own cycles | 2 to 3 edges, 300 deassertions per reset (RTL) | `scripts/check_reset_release.sh` |
 | no unknown control output after reset | none | none, idle and under register traffic | `scripts/check_fourstate.sh` |
 
 The RTL is frozen. The partition outline (1,460 x 1,780 um) and the top outline
 (5,970 x 2,714 um, 2.2:1) stand, since the routed partition measures 53.1% against 54%
 (specification, section Sizing). After the freeze an RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. One has followed, in the register block's read data,
+for a failing gate-level simulation (record *Top rebuilt with the register-block change*).
 
 ## Layout
 
@@ -106,25 +110,10 @@ thread count (default 6); runs repeat exactly only at the same count.
 
 ## Open items
 
-Every check that `signoff` has not passed stands in `signoff/pending` with its figure
-or reason. The main ones:
+`signoff/pending` is empty: both levels pass every sign-off check. A check that misses
+later goes there with its figure or reason. Open beyond the sign-off checks:
 
-- The top's gate-level simulation fails the `axi` and `reset_each` runs on both
-  netlists. Synthesis gives the 32 `s_axi_rdata` registers (clk_cfg) a clock gate whose
-  enable holds `mem_done`, a clk_core register, and at the edge that both clocks share
-  zero-delay simulation shuts the gate while `s_axi_rvalid` rises, so a memory read
-  returns the previous word. Balanced hardware takes both one clk_cfg cycle later and
-  reads correctly. The fix is in the register block (load `s_axi_rdata` through the
-  whole memory read, and let only `s_axi_rvalid` wait for `mem_done`), followed by a new
-  top synthesis and layout. A failing gate simulation is a reason for an RTL change
-  after the freeze.
-- The top has no DRC result. The deck's main rules ran 2.8 hours on the GDS before the
-  repair sessions and were then killed by the machine for memory (about 25 GB) while
-  other runs shared it; they need a run of their own.
-- One top net stays over the antenna rule (ratio 206.89 against 200), with a diode on it.
-- The top's last sign-off run left out DRC, bench, coverage and mutants (the last three
-  pass in its first whole run and do not depend on the layout), so the top has no whole
-  run on its repaired database.
+- No release run (`signoff run --release`) has been made.
 - The balance chains of the top's clocks are set on the placement's wire estimates; the
   flat insertion delay and skew above meet their limits with them.
 - The partition's IR drop is not fed into the top's analysis at its TopMetal1 pins.
@@ -141,7 +130,22 @@ Found by probes, reviews of the RTL or reasoning, and not yet settled:
   register at a shared edge, because clk_cfg comes from a clk_core flop; balanced
   hardware captures the old one. The register handshakes are built to work either
   way, but the bench only exercises the simulator's order, and a clock gate that
-  synthesis adds can break the either-way property in simulation (see *Open items*).
+  synthesis adds can break the either-way property in simulation, as it did on the
+  read data before the register-block change (record *Top rebuilt with the
+  register-block change*).
+- The PDN's channel repair puts short TopMetal2 straps into the band above the top
+  memories at offsets of its own. `flow/top_repair.tcl` joins two straps of one net
+  that lie less than 2.0 um apart side by side; other near misses between such straps
+  would be left to DRC. Moving the core pattern to cover the band instead broke the
+  routing of the south channel.
+- `flow/top_repair.tcl` gives the register interface's outputs shift mode's bound
+  against clk_core for one hold pass, with a port list that repeats the shift
+  constraints' list.
+- The antenna repair at the top puts a diode beside every gate input of a net over the
+  ratio, not only the one that the report names, so some diodes are not needed.
+- The partition's configuration lists the register block among its bench's files, so
+  a change there makes the partition's whole run stale for the top's `levels` check
+  although the partition's layout is unchanged; its whole run was repeated.
 - The top's ECO sessions read `flow/top_eco.sdc`, which holds the clk_cfg mux on the
   divider. The repair sessions also repair hold with the mux on clk_core, as in shift
   mode, but setup with the shift clocking is left to sign-off.
