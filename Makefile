@@ -159,8 +159,13 @@ $(BEAM)/7_eco.gds: $(BEAM)/7_eco.odb flow/gds.py
 	klayout -zz -r $(FLOW_DIR)/gds.py -rd design=brr_beam -rd def_file=$(BEAM)/7_eco.def -rd gds=$@ \
 		-rd macros="$(beam_macros)" > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
 
+# the top's levels check reads the partition's whole run from its default folder, so under
+# make signoff the partition runs first
+SIGNOFF_DIR := $(BUILD)/signoff
+signoff_runs = $(if $(filter signoff,$(MAKECMDGOALS)),beam-signoff top-signoff)
+
 beam-signoff: $(BEAM)/7_eco.gds
-	signoff run signoff/brr_beam.toml --out $(BEAM)/signoff -j $(THREADS)
+	signoff run signoff/brr_beam.toml --out $(SIGNOFF_DIR)/brr_beam -j $(THREADS)
 
 $(BEAM)/image.sha256: flow/image.tcl flow/image.py FORCE
 	$(call stamp,)
@@ -325,8 +330,8 @@ $(TOP)/7_eco.gds: $(TOP)/7_eco.odb $(BEAM)/7_eco.gds flow/gds.py
 		> $(@D)/logs/gds.log 2>&1 \
 		|| { tail -20 $(@D)/logs/gds.log; exit 1; }
 
-top-signoff: $(TOP)/7_eco.gds
-	signoff run signoff/brr_top.toml --out $(TOP)/signoff -j $(THREADS)
+top-signoff: $(TOP)/7_eco.gds | $(filter beam-signoff,$(signoff_runs))
+	signoff run signoff/brr_top.toml --out $(SIGNOFF_DIR)/brr_top -j $(THREADS)
 
 $(TOP)/image.sha256: flow/image.tcl flow/image.py FORCE
 	$(call stamp,)
@@ -370,6 +375,13 @@ $(FLAT)/clock_skew.txt: $(flat_files) scripts/clock_skew.tcl scripts/flat_timing
 	$(flat_inputs) $(call sta_script,clock_skew) > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	@mv $@.log $@
 
+# static IR drop across the levels, from both whole sign-off runs on the current GDS
+ir_levels_inputs = --top-run $(SIGNOFF_DIR)/brr_top --top-gds $(TOP)/7_eco.gds --top-netlist $(TOP)/7_eco.v \
+	--partition-gds $(BEAM)/7_eco.gds --volts 1.2 --limit-pct 3.0
+
+ir-levels: $(TOP)/7_eco.gds $(TOP)/7_eco.v $(BEAM)/7_eco.gds | $(signoff_runs)
+	python3 scripts/ir_levels.py $(ir_levels_inputs) --partition-run $(SIGNOFF_DIR)/brr_beam
+
 check-channels: $(TOP)/7_eco.odb $(BEAM)/7_eco.odb
 	TOP_DATABASE=$(TOP)/7_eco.odb PARTITION_DATABASE=$(BEAM)/7_eco.odb \
 		openroad -no_init -no_splash -exit scripts/check_channels.tcl
@@ -379,8 +391,14 @@ check-channels: $(TOP)/7_eco.odb $(BEAM)/7_eco.odb
 expect_failure = status=0; $(1) > $(2) 2>&1 || status=$$?; \
 	if [ $$status -ne $(4) ] || ! grep -Eq '^$(3)' $(2); then tail -20 $(2); echo "$(2): exit $$status, expected $(4) and '$(3)'"; exit 1; fi
 
-bad-own-checks: $(flat_files) $(TOP)/7_eco.odb $(BEAM)/7_eco.odb
+bad-own-checks: $(flat_files) $(TOP)/7_eco.odb $(BEAM)/7_eco.odb | $(signoff_runs)
 	@mkdir -p $(FLAT)/bad
+	rm -rf $(FLAT)/bad/ir_partition && mkdir -p $(FLAT)/bad/ir_partition/ir
+	cp $(SIGNOFF_DIR)/brr_beam/report.json $(FLAT)/bad/ir_partition/
+	cp $(SIGNOFF_DIR)/brr_beam/ir/VSS.voltage.csv $(FLAT)/bad/ir_partition/ir/
+	awk -F, -v OFS=, 'NR == 2 { $$6 = "1.140000" } { print }' $(SIGNOFF_DIR)/brr_beam/ir/VDD.voltage.csv \
+		> $(FLAT)/bad/ir_partition/ir/VDD.voltage.csv
+	$(call expect_failure,python3 scripts/ir_levels.py $(ir_levels_inputs) --partition-run $(FLAT)/bad/ir_partition,$(FLAT)/bad/ir_partition.txt,FAIL VDD: u_beam0 drops,1)
 	tclsh scripts/bad_flat_timing.tcl tight_core_clock constraints/brr_top_func.sdc $(FLAT)/bad/tight_core_clock.sdc
 	$(call expect_failure,$(flat_inputs) SDC_FILE=$(FLAT)/bad/tight_core_clock.sdc $(call sta_script,flat_timing),$(FLAT)/bad/tight_core_clock.txt,FAIL setup: WNS -,1)
 	$(call expect_failure,$(flat_inputs) PARTITION_SPEF=$(FLAT)/bad/missing.spef $(call sta_script,flat_timing),$(FLAT)/bad/missing_spef.txt,FAIL inputs: .*missing.spef cannot be read,2)
@@ -421,12 +439,12 @@ handoff: $(TOP)/7_eco.gds $(beam_views) $(BEAM)/7_eco.spef $(TOP)/7_eco.spef
 # everything that signs the design off: the command on both levels and the own checks;
 # run with -k, since each miss stops only its own target
 .PHONY: signoff handoff
-signoff: beam-signoff top-signoff check-scan-shift flat-timing clock-skew check-channels bad-own-checks \
-	check-fourstate check-reset-release beam-check
+signoff: beam-signoff top-signoff check-scan-shift flat-timing clock-skew check-channels ir-levels \
+	bad-own-checks check-fourstate check-reset-release beam-check
 
 # checks
 .PHONY: ci test beam-check beam-early top-early check-fourstate check-reset-release beam-scan-shift \
-	check-scan-shift flat-timing clock-skew check-channels bad-own-checks
+	check-scan-shift flat-timing clock-skew check-channels ir-levels bad-own-checks
 
 ci test:
 	bash scripts/ci.sh

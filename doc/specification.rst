@@ -910,7 +910,9 @@ strip's cells nor the SRAMs' Metal4 supply pins. The vertical straps close that 
 The static IR-drop limit is 3% per rail, shared between the levels because their drops
 add: 2.0% inside a partition (24 mV of 1.2 V) and 1.0% in the top (12 mV). The
 partition's drop is measured from its TopMetal1 pins, and the top's from its TopMetal2
-pins to the partition pins and its own cells.
+pins to the partition pins and its own cells. The top's analysis draws each partition's
+current from its TopMetal1 pins, where the TopMetal2 grid crosses them, and the top's drop
+there plus the partition's own worst drop must stay within 3% (``make ir-levels``).
 
 
 Scan

@@ -61,7 +61,8 @@ machine.
 | mutants caught, partition | 26 of 30, 14 of 20 control | 28, 15 | `beam-signoff` |
 | coverage, lines and branches | 90% | 99.1%, 96.2% | signoff `coverage`, in CI |
 | insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.010 to 3.394 ns (0.384), clk_smp 2.661 to 2.935 ns (0.274), flat | `scripts/clock_skew.tcl` |
-| static IR drop | 2.0% partition, 1.0% top | both pass (top with the partitions' power from their own run) | `beam-signoff`, same run |
+| static IR drop | 2.0% partition, 1.0% top | 0.058% partition, 0.146% top (VDD; the top with the partitions' power from their own run) | `beam-signoff`, same run |
+| static IR drop across the levels | 3% per rail | 0.146% (VDD, top cells); 0.072% VDD and 0.063% VSS inside the partitions | `scripts/ir_levels.py`, record *Static IR drop across the levels* |
 | scan shift through every chain | every chain | top 10 of 10 chains and partition 2 of 2, routed | `scripts/check_scan_shift.sh` |
 | flat timing across the hierarchy | slack >= 0, both modes and corners | setup +1.040 ns (slow), hold +0.055 ns (fast), every mode and corner passes | `scripts/flat_timing.tcl` |
 | reset release per domain | 3 own cycles | 2 to 3 edges, 300 deassertions per reset (RTL) | `scripts/check_reset_release.sh` |
@@ -104,8 +105,9 @@ then `beam-cts beam-grt beam-route beam-eco beam-gds beam-signoff` and `beam-abs
 and the same `top-*` targets through `top-eco top-gds top-signoff`. `make handoff`
 writes the hand-off views, and `make -k signoff` runs `signoff` on both levels and the
 project's own checks (scan shift, flat timing, insertion delay and skew across
-partitions, channels and utilization, their bad-input runs, four-state and reset
-release). A stage is redone when the content of its inputs changes. `THREADS` sets the
+partitions, channels and utilization, static IR drop across the levels, their bad-input
+runs, four-state and reset release). The whole sign-off runs go to `build/signoff/NAME`,
+where the top's `levels` check and the IR-drop script read the partition's. A stage is redone when the content of its inputs changes. `THREADS` sets the
 thread count (default 6); runs repeat exactly only at the same count.
 
 ## Open items
@@ -116,7 +118,6 @@ later goes there with its figure or reason. Open beyond the sign-off checks:
 - No release run (`signoff run --release`) has been made.
 - The balance chains of the top's clocks are set on the placement's wire estimates; the
   flat insertion delay and skew above meet their limits with them.
-- The partition's IR drop is not fed into the top's analysis at its TopMetal1 pins.
 - The top's cell count is 55% over its estimate, most of it the merge's eight 16x16
   weight products, which four possibly overlapping beams need.
 - Survivors of both levels' mutant draws with no port-visible test: see the record
@@ -186,4 +187,7 @@ Found by probes, reviews of the RTL or reasoning, and not yet settled:
 - The flow's SPEF is one extraction with the kit's nominal rules; sign-off extracts
   each corner itself, and the flat timing script reads the flow's.
 - The reset-release and four-state checks run on the RTL, not on the routed netlists.
+- The top's static analysis draws each partition's whole current on one line across its
+  TopMetal1 pins, through its centre. `scripts/ir_levels.py` adds the top's drop there
+  to the partition's own, an upper bound rather than a joint solution of both grids.
 
