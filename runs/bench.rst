@@ -83,6 +83,11 @@ never written. Writing each slot through a constant select removed it.
        partition reopens
      - 28
      - 15
+   * - brr_beam
+     - whole run after the register-block change (record *Top rebuilt with the
+       register-block change*)
+     - 29
+     - 15
 
 Survivors at the top for which no port-visible test was found, none of them proved
 equivalent:
@@ -104,6 +109,14 @@ mask; a descriptor staged one clk_smp edge early (93), since the mailbox fields 
 held three stages before the capture; a restart arriving during an earlier clear (106),
 which only reopens the crossing one handshake sooner; st_good held one cycle after
 st_pend falls (10) and a spurious release of an already free slot (15).
+
+Checks at the partition ports inside the top were tried against 3, 109, 96, 97 and 102:
+the gated ``clk_core`` running while ``sch_enable`` is high and stopped from 34 cycles
+after it falls, ``ip_valid`` seven gated edges after ``sch_rd_valid``, and ``ip_data``
+held while ``ip_valid`` is low. They pass on the RTL bench, but the mutant check builds
+the design flat, where the bench's references to ``dut.u_beam0`` and the others do not
+resolve (Verilator: "Can't find definition of 'u_beam3' in dotted scope"), so they were
+not kept.
 
 Coverage
 --------

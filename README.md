@@ -58,7 +58,7 @@ machine.
 | DRC, kit's main rules | no marker | none at either level | `beam-signoff`, same run |
 | global-route overflow | 0 | 0 at both levels | `beam-grt`, `top-grt` |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28, 17 | `top-signoff` |
-| mutants caught, partition | 26 of 30, 14 of 20 control | 28, 15 | `beam-signoff` |
+| mutants caught, partition | 26 of 30, 14 of 20 control | 29, 15 | `beam-signoff` |
 | coverage, lines and branches | 90% | 99.1%, 96.2% | signoff `coverage`, in CI |
 | insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.010 to 3.394 ns (0.384), clk_smp 2.661 to 2.935 ns (0.274), flat | `scripts/clock_skew.tcl` |
 | static IR drop | 2.0% partition, 1.0% top | 0.058% partition, 0.146% top (VDD; the top with the partitions' power from their own run) | `beam-signoff`, same run |
