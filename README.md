@@ -107,8 +107,10 @@ writes the hand-off views, and `make -k signoff` runs `signoff` on both levels a
 project's own checks (scan shift, flat timing, insertion delay and skew across
 partitions, channels and utilization, static IR drop across the levels, their bad-input
 runs, four-state and reset release). The whole sign-off runs go to `build/signoff/NAME`,
-where the top's `levels` check and the IR-drop script read the partition's. A stage is redone when the content of its inputs changes. `THREADS` sets the
-thread count (default 6); runs repeat exactly only at the same count.
+where the top's `levels` check and the IR-drop script read the partition's. The SDCs set
+no slew limit on clock paths, so no clock-slew script of the project's own is needed.
+A stage is redone when the content of its inputs changes. `THREADS` sets the thread
+count (default 6); runs repeat exactly only at the same count.
 
 ## Open items
 
