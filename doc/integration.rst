@@ -211,7 +211,8 @@ Hand-off views
    * - GDS
      - ``brr_top``
      - Whole block with the four partitions and 19 SRAMs in place. The kit's SRAM and cell
-       layouts are referenced, not copied.
+       layouts are referenced, not copied. It carries filler cells but no metal or active
+       fill, so the kit's density rules are met by the chip's fill.
    * - LEF
      - ``brr_top``, ``brr_beam``
      - Abstracts with pins, obstructions and TopMetal2 (top) or TopMetal1 (partition)

@@ -130,3 +130,11 @@ causes.
      - 0
      - 0 router markers, 0 antenna nets; DRC main rules no marker
      - 0.333 mm2
+   * - both levels, release runs on the databases above (*Release runs*)
+     - release sign-off run
+     - +0.074 ns top, +0.461 ns partition (sign-off)
+     - 0
+     - +0.019 ns top, +0.016 ns partition (sign-off)
+     - 0
+     - DRC main rules no marker at either level
+     - 0.333 mm2 top

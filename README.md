@@ -18,8 +18,8 @@ Both levels pass a whole `signoff run` (SIGNOFF PASS, `signoff` 1.6d): the parti
 (28 checks) and the top with the four partitions as hardened blocks (30 checks), with the
 kit's DRC main rules and without its extra rule sets at both. The top is routed with
 scripted clock trunks, repaired by scripted ECO sessions on its routed database and
-streamed to GDS. No release run has been made, and the items under *Open items* stay
-open.
+streamed to GDS. Both levels also pass a release run (`signoff run --release`, record
+*Release runs*); the items under *Open items* stay open.
 
 ![routed top](runs/top_layout.png)
 
@@ -33,9 +33,10 @@ Figures come from the runs named in the last column; the run records are in `run
 The partition figures come from the flow of commit 75a988a and the whole sign-off run on
 its result with `signoff` 1.6d, repeated on the RTL of commit 829c60a; later commits leave
 the partition's commands unchanged. The top's figures and the own checks come from the
-flow of commit 829c60a (record *Top rebuilt with the register-block change*). CI passed
-36 of 36 steps from a fresh clone of commit 829c60a in about 32 minutes on a busy
-machine.
+flow of commit 829c60a (record *Top rebuilt with the register-block change*). The release
+runs and the IR-drop script across the levels ran later on the same databases and GDS.
+CI passed 36 of 36 steps from a fresh clone of commit 6117ffc in about 34 minutes on a
+busy machine.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -50,6 +51,7 @@ machine.
 | partition utilization | 54% | 53.1% routed, filler left out | `scripts/check_channels.tcl` |
 | channels between partitions | at most 30 um | 30.0 um | `scripts/check_channels.tcl` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets | `top-signoff`, record *Top rebuilt with the register-block change* |
+| release run, both levels | SIGNOFF PASS | SIGNOFF PASS, partition 29 checks, top 31 | `signoff run --release`, record *Release runs* |
 | top setup, sign-off | WNS >= 0 | +0.074 ns (func, slow, `beam0_data[16]` into `u_beam0`) | same run |
 | top hold, sign-off | >= 0 at every corner and mode | +0.055 ns (shift, fast); output hold +0.019 ns at `beam0_ovf` (slow) | same run |
 | top clocks, electrical, crossings, structure, LVS | pass | pass | same run |
@@ -57,8 +59,8 @@ machine.
 | antenna | no net over the rule | none at either level | `beam-signoff`, same run |
 | DRC, kit's main rules | no marker | none at either level | `beam-signoff`, same run |
 | global-route overflow | 0 | 0 at both levels | `beam-grt`, `top-grt` |
-| mutants caught, top | 26 of 30, 14 of 20 control | 28, 17 | `top-signoff` |
-| mutants caught, partition | 26 of 30, 14 of 20 control | 29, 15 | `beam-signoff` |
+| mutants caught, top | 26 of 30, 14 of 20 control | 28, 17 | `top-signoff`, release run |
+| mutants caught, partition | 26 of 30, 14 of 20 control | 29, 15; 28, 15 in the release run | `beam-signoff`, release run |
 | coverage, lines and branches | 90% | 99.1%, 96.2% | signoff `coverage`, in CI |
 | insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.010 to 3.394 ns (0.384), clk_smp 2.661 to 2.935 ns (0.274), flat | `scripts/clock_skew.tcl` |
 | static IR drop | 2.0% partition, 1.0% top | 0.058% partition, 0.146% top (VDD; the top with the partitions' power from their own run) | `beam-signoff`, same run |
@@ -117,13 +119,15 @@ count (default 6); runs repeat exactly only at the same count.
 `signoff/pending` is empty: both levels pass every sign-off check. A check that misses
 later goes there with its figure or reason. Open beyond the sign-off checks:
 
-- No release run (`signoff run --release`) has been made.
 - The balance chains of the top's clocks are set on the placement's wire estimates; the
   flat insertion delay and skew above meet their limits with them.
 - The top's cell count is 55% over its estimate, most of it the merge's eight 16x16
   weight products, which four possibly overlapping beams need.
 - Survivors of both levels' mutant draws with no port-visible test: see the record
   *Testbench, coverage and mutant runs*.
+- The kit's density rules are not run at either level, and its extra DRC rule sets are
+  left out as a release run of over 10,000 cells leaves them out. The GDS carries no
+  metal or active fill, which is left to the chip.
 
 ## Known weaknesses
 
