@@ -302,23 +302,21 @@ $(TOP)/6_final.odb: $(TOP)/6_grt.odb $(TOP)/grt.sha256
 
 top-eco: $(TOP)/7_eco.odb
 
-# The ECO sessions hold the clk_cfg mux on its functional input (see the file), then repair
-# setup and hold at the slow corner and hold at the fast. The last two sessions add the
-# top's own repairs (resets, clock pins, capacitance, shift-mode hold, antennas).
-top_eco = SDC_FILE=flow/top_eco.sdc
-
-$(TOP)/eco.sha256: flow/eco.tcl flow/top_repair.tcl flow/top_eco.sdc flow/timing_reports.tcl \
-		flow/libraries.tcl flow/constraints.tcl constraints/brr_top_func.sdc FORCE
+# The ECO sessions repair setup and hold at the slow corner and hold at the fast. The last
+# two sessions add the top's own repairs (resets, clock pins, capacitance, shift-mode hold,
+# antennas).
+$(TOP)/eco.sha256: flow/eco.tcl flow/top_repair.tcl flow/timing_reports.tcl \
+		flow/libraries.tcl flow/constraints.tcl constraints/brr_top_func.sdc constraints/brr_top_shift.sdc FORCE
 	$(call stamp,$(ECO_HOLD_MARGIN) $(FILL_CELLS) $(DONT_USE_CELLS) $(top_cts) $(top_slew))
 
 $(TOP)/7_eco.odb: $(TOP)/6_final.odb $(TOP)/eco.sha256
-	$(call openroad,eco,$(top_vars) $(top_cts) $(top_eco) STAGE=eco_slow CORNER=slow ECO_INPUT=6_final ECO_SETUP=1)
+	$(call openroad,eco,$(top_vars) $(top_cts) STAGE=eco_slow CORNER=slow ECO_INPUT=6_final ECO_SETUP=1)
 	@mv $(@D)/logs/eco.log $(@D)/logs/eco_slow.log
-	$(call openroad,eco,$(top_vars) $(top_cts) $(top_eco) STAGE=eco_fast CORNER=fast ECO_INPUT=7_eco)
+	$(call openroad,eco,$(top_vars) $(top_cts) STAGE=eco_fast CORNER=fast ECO_INPUT=7_eco)
 	@mv $(@D)/logs/eco.log $(@D)/logs/eco_fast.log
-	$(call openroad,top_repair,$(top_vars) $(top_cts) $(top_eco) STAGE=repair_slow CORNER=slow)
+	$(call openroad,top_repair,$(top_vars) $(top_cts) STAGE=repair_slow CORNER=slow)
 	@mv $(@D)/logs/top_repair.log $(@D)/logs/repair_slow.log
-	$(call openroad,top_repair,$(top_vars) $(top_cts) $(top_eco) STAGE=repair_fast CORNER=fast)
+	$(call openroad,top_repair,$(top_vars) $(top_cts) STAGE=repair_fast CORNER=fast)
 	@mv $(@D)/logs/top_repair.log $(@D)/logs/repair_fast.log
 
 $(TOP)/7_eco.v $(TOP)/7_eco.spef $(TOP)/7_eco.def: $(TOP)/7_eco.odb

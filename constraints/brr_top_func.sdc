@@ -3,9 +3,11 @@ create_clock -name clk_core -period 9.523 [get_ports clk_core]
 create_clock -name clk_smp -period 12.5 [get_ports clk_smp]
 create_clock -name clk_fmt -period 10.0 [get_ports clk_fmt]
 
-# clk_cfg is defined on the gate after the divider's register, because the tree builder
-# stops on a generated clock at a register's own output
-create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by 2 [get_pins u_clkrst.u_cfg_buf/X]
+# clk_cfg is clk_core behind a clock gate that opens on alternate cycles. Its source is the
+# gate's own clock pin, so that its latency follows the clock path alone and not the
+# enable's register.
+create_generated_clock -name clk_cfg -source [get_pins u_clkrst.u_cfg_gate.u_gate/CLK] -edges {1 2 5} \
+  [get_pins u_clkrst.u_cfg_gate.u_gate/GCLK]
 
 set_clock_uncertainty -setup 0.286 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.572 [get_clocks clk_cfg]
@@ -21,8 +23,8 @@ set_timing_derate -late -net_delay 1.05
 
 # functional mode holds the scan enable low
 set_case_analysis 0 [get_ports scan_en]
-# functional mode holds the test mode low: clk_cfg comes from the divider, the clock
-# gates follow their enables and the reset synchronizers are in use
+# functional mode holds the test mode low: the clock gates follow their enables and the
+# reset synchronizers are in use
 set_case_analysis 0 [get_ports test_mode]
 
 # boundary drive and load

@@ -1,4 +1,4 @@
-# clocks, every one at the 20 MHz shift rate; in test mode clk_core replaces clk_cfg at the mux
+# clocks, every one at the 20 MHz shift rate; in test mode the clk_cfg gate passes every clk_core edge
 create_clock -name clk_core -period 50.0 [get_ports clk_core]
 create_clock -name clk_smp -period 50.0 [get_ports clk_smp]
 create_clock -name clk_fmt -period 50.0 [get_ports clk_fmt]
@@ -14,7 +14,7 @@ set_timing_derate -late -net_delay 1.05
 
 # shift mode holds the scan enable high
 set_case_analysis 1 [get_ports scan_en]
-# test mode selects clk_core at the clk_cfg mux, opens the clock gates and passes the
+# test mode opens the clock gates, clk_cfg's among them, and passes the
 # reset pins straight through the synchronizers
 set_case_analysis 1 [get_ports test_mode]
 

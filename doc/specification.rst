@@ -77,8 +77,8 @@ Top ``brr_top``
      - Function
    * - ``brr_clkrst``
      - core
-     - ``clk_cfg`` divider with its test mux, four partition clock gates, one reset
-       synchronizer per domain, ``cfg_phase``.
+     - ``clk_cfg`` clock gate and the divider that enables it, four partition clock
+       gates, one reset synchronizer per domain, ``cfg_phase``.
    * - ``brr_regs``
      - cfg
      - AXI4-Lite slave, register file, access windows onto the two scheduler memories.
@@ -537,8 +537,8 @@ Clocks
    * - ``clk_cfg``
      - 52.5 MHz
      - 19.047
-     - ``clk_core`` divided by two in ``brr_clkrst``. Register file only. Never leaves
-       the block.
+     - ``clk_core`` through a clock gate in ``brr_clkrst`` that opens on alternate
+       cycles. Register file only. Never leaves the block.
    * - ``clk_smp``
      - 80 MHz
      - 12.5
@@ -553,12 +553,23 @@ Clocks
      - 50.0
      - Scan shift, every clock.
 
-``clk_cfg`` comes from a ``clk_core`` flop that toggles, a clock gate cell after it on
-which the generated clock is defined, and the test mux. In ``test_mode`` the mux selects
-``clk_core``. The divider flop is held only by the cfg reset, so ``clk_cfg`` keeps running
-through a core reset. ``cfg_phase`` is a ``clk_core`` register that is high in the
-``clk_core`` cycle that ends on a rising edge of ``clk_cfg``, and low while the divider is
-held.
+``clk_cfg`` is ``clk_core`` through a clock gate (``sg13g2_slgcp_1`` behind
+``brr_clkgate``, as for the partitions) whose enable is ``cfg_phase``. ``cfg_phase`` is a
+``clk_core`` register that is high in the ``clk_core`` cycle that ends on a rising edge of
+``clk_cfg``, and low while the divider is held. Each ``clk_cfg`` rising edge is therefore
+a ``clk_core`` rising edge, and ``clk_cfg`` is high for half a ``clk_core`` period and
+low for one and a half. The generated clock is defined on the gate's output with edges 1,
+2 and 5 of ``clk_core``, and its minimum pulse width is checked as for any clock. In
+``test_mode`` the gate's test enable opens it, so ``clk_cfg`` is ``clk_core``. The divider
+is held only by the cfg reset, so ``clk_cfg`` keeps running through a core reset.
+
+Because the clock is gated and not made by a register, a ``clk_cfg`` register and a
+``clk_core`` register that share an edge are ordered in every simulation as balanced
+hardware orders them: each captures the value from before the edge. An earlier build
+took ``clk_cfg`` from the divider's output, so RTL and zero-delay gate simulation showed
+every ``clk_cfg`` register the value that a ``clk_core`` register took at the same edge,
+an order that silicon never has. A register-interface handshake that depended on that
+order passed simulation there and fails now (see the run records).
 
 The crossings between asynchronous domains are the slot status, releases and
 descriptors of each partition (smp and core), the FIFO pointers (core and fmt), the
@@ -630,9 +641,9 @@ As built
 ``flow/top_clock.tcl`` builds the trunks after placement. Each clock leaves its west pin
 through ``sg13g2_buf_16`` repeaters 1.0 to 1.5 mm apart to the split point, which lies
 midway between the inner partitions' clock pins (x = 3,022 um), 50 um above the
-partitions. The four partition clock gates, the ``clk_cfg`` divider with its next-state
-logic and test-mode mux, and the cfg and smp reset synchronizers with their bypass muxes
-are moved there. Each gate, or for ``clk_smp`` a ``buf_16``, is followed by three
+partitions. The four partition clock gates, the ``clk_cfg`` gate with the divider that
+enables it, and the cfg and smp reset synchronizers with their bypass muxes are moved
+there. Each gate, or for ``clk_smp`` a ``buf_16``, is followed by three
 ``buf_16`` and four legs of half a partition pitch (745 um), 2.98 mm in all. The inner
 two trunks run out one pitch and back, so all four see the same wire and the same cells.
 The top's clocks route on Metal4 to TopMetal1.
@@ -640,8 +651,9 @@ The top's clocks route on Metal4 to TopMetal1.
 The top's own registers hang on trees that the tree builder makes below small taps at the
 split. After the tree a chain of ``sg13g2_buf_2`` is added ahead of each tap until the top's
 registers arrive at the partitions' mean arrival on that clock, which is the pin's
-arrival plus the insertion delay of the partition's view, and ``clk_cfg``'s registers
-arrive with the top's ``clk_core`` registers. The chains are measured on the placement's
+arrival plus the insertion delay of the partition's view. The ``clk_cfg`` gate has its
+own tap and chain, so that ``clk_cfg``'s registers arrive with the top's ``clk_core``
+registers. The chains are measured on the placement's
 wire estimates, which put the trunks slower than routing does.
 
 

@@ -99,11 +99,11 @@ proc fanin_cells {pin depth} {
 }
 
 # clk_core: the partition clock gates sit at the split, each followed by its own trunk
-# The divider that makes clk_cfg, its next-state logic, the test-mode mux and the cfg and
-# smp reset synchronizers with their bypass muxes move to the split too, so that the
-# divided clock starts where the top's tree does and the resets start among their loads.
+# The clk_cfg gate, the divider that enables it with its next-state logic, and the cfg and
+# smp reset synchronizers with their bypass muxes move to the split too, so that clk_cfg
+# starts where the top's tree does and the resets start among their loads.
 set core_split [west_trunk clk_core 0.0 [net_loads clk_core]]
-set early_pins {u_clkrst.u_cg?.u_gate/CLK u_clkrst.divider_reg/CLK u_clkrst.u_cfg_mux/A1}
+set early_pins {u_clkrst.u_cg?.u_gate/CLK u_clkrst.u_cfg_gate.u_gate/CLK}
 set top_loads {}
 foreach pin [net_loads $core_split] {
   set name [get_full_name $pin]
@@ -126,7 +126,7 @@ while {![string match *df* [get_property $phase_register ref_name]]} {
     [get_pins -of_objects $phase_register -filter "direction == input"]] -filter "direction == output"]]
 }
 set divider_cells [list u_clkrst.divider_reg u_clkrst.divider_run_reg [get_full_name $phase_register] \
-  u_clkrst.u_cfg_buf u_clkrst.u_cfg_mux u_clkrst.u_cfg_sync.stage1_reg u_clkrst.cfg_sync_n_reg]
+  u_clkrst.u_cfg_gate.u_gate u_clkrst.u_cfg_sync.stage1_reg u_clkrst.cfg_sync_n_reg]
 foreach register [lrange $divider_cells 0 2] {
   lappend divider_cells {*}[fanin_cells [get_pins $register/D] 2]
 }
@@ -160,23 +160,12 @@ proc follow_ties {cells} {
 }
 follow_ties $divider_cells
 
-# the divider's output drives the clock alone; its chain and next-state loads get a buffer
-set divider_loads {}
-foreach pin [net_loads [get_name [get_nets -of_objects [get_pins u_clkrst.divider_reg/Q]]]] {
-  if {[get_full_name $pin] ne "u_clkrst.u_cfg_buf/A"} {
-    lappend divider_loads $pin
-  }
-}
-set cell [insert_buffer -buffer_cell sg13g2_buf_4 -location [list [expr {$split_x + 60.0}] [expr {$split_y + 20.0}]] \
-  -buffer_name divider_fanout -net_name divider_fanout_net -load_pins $divider_loads]
-lappend divider_cells [get_full_name $cell]
-
 # each tap starts with a balance buffer, ahead of which the chain after the tree is added
 repeater $core_split clk_core_balance [expr {$split_x + 30.0}] [expr {$split_y + 20.0}] [get_pins $core_tap/A] \
   sg13g2_buf_2
 set core_balance [lindex $::trunk_cells end]
 repeater $core_split clk_cfg_balance [expr {$split_x + 50.0}] [expr {$split_y + 20.0}] \
-  [get_pins {u_clkrst.divider_reg/CLK u_clkrst.u_cfg_mux/A1}] sg13g2_buf_2
+  [get_pins u_clkrst.u_cfg_gate.u_gate/CLK] sg13g2_buf_2
 set cfg_balance [lindex $::trunk_cells end]
 
 foreach partition $partitions index {0 1 2 3} {
@@ -214,7 +203,7 @@ detailed_placement
 foreach name $::trunk_cells {
   [$block findInst $name] setPlacementStatus FIRM
 }
-# the tree builder moves the divider's mux to the middle of clk_cfg's registers unless held
+# the tree builder moves the clk_cfg gate to the middle of clk_cfg's registers unless held
 foreach index {0 1 2 3} {
   [$block findInst u_clkrst.u_cg$index.u_gate] setPlacementStatus FIRM
 }
@@ -222,9 +211,9 @@ foreach name [concat $divider_cells u_clkrst.u_smp_sync.stage1_reg u_clkrst.smp_
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# nets for the tree builder: the taps, the divided clock and every net behind a clock gate
-# on them; the trunks themselves are left as placed
-set tree_nets [list $core_top $fmt_top [get_name [get_nets -of_objects [get_pins u_clkrst.u_cfg_mux/X]]]]
+# nets for the tree builder: the taps and every net behind a clock gate on them, clk_cfg's
+# among them; the trunks themselves are left as placed
+set tree_nets [list $core_top $fmt_top]
 foreach inst [get_cells -hierarchical *] {
   set master [get_name [get_property $inst liberty_cell]]
   if {$master ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} continue

@@ -4,6 +4,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width 1.6 -spacing 2.4 -pitch 80.0 -offset 20.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -spacing 5.0 -pitch 60.0 -offset 10.0
+# the pattern's last pair ends 40 um below the core's north edge, so the band above the top
+# memories gets a pair of its own, half a pitch on; without it the channel repair fills the
+# band with short straps at offsets of their own, two of which came under TM2.b
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -spacing 5.0 -pitch 60.0 -offset 2680.0 \
+  -number_of_straps 1
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 TopMetal2}
 

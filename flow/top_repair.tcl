@@ -1,8 +1,7 @@
 # Last repairs of the top on its routed database, in two sessions of one corner each. At the
-# slow corner: TopMetal2 straps joined across gaps under the spacing rule, delay cells ahead
-# of the reset synchronizers, a buffer for registers on clock branch nets, and design repair.
-# At both corners: hold repair with the clk_cfg registers on their shift-mode clock. At the
-# fast corner: diodes on the nets over the antenna ratio.
+# slow corner: delay cells ahead of the reset synchronizers, a buffer for registers on clock
+# branch nets, and design repair. At both corners: hold repair in each mode. At the fast
+# corner: diodes on the nets over the antenna ratio.
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/timing_reports.tcl
 set level $::env(LEVEL_DIR)
@@ -114,49 +113,83 @@ proc destroy_changed_wires {before} {
   puts "repair: $changed nets changed"
 }
 
-# The PDN's channel repair fills the band above the top memories with short TopMetal2
-# straps, and two of one supply net, at different offsets, came 1.85 um apart there (DRC
-# rule TM2.b, 2.0 um). Such straps are joined across the gap, over the height of both.
-# Only supply nets use TopMetal2, so no signal wire is moved.
-proc bridge_topmetal2 {block} {
-  set layer [[[ord::get_db] getTech] findLayer TopMetal2]
-  set limit [ord::microns_to_dbu 2.0]
-  set bridges 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} continue
-    set boxes {}
-    foreach swire [$net getSWires] {
-      foreach wire [$swire getWires] {
-        if {![$wire isVia] && [$wire getTechLayer] eq $layer} {
-          lappend boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
-        }
-      }
+# every port delay of a mode's constraints, keyed by direction, range, clock and port: the
+# file is read in an interpreter of its own whose commands only record their arguments
+proc mode_port_delays {path} {
+  set reader [interp create]
+  $reader eval {
+    set delays {}
+    proc source {args} {}
+    proc at_mean_arrival {clock} {
+      return [list -clock $clock]
     }
-    foreach a $boxes {
-      lassign $a ax0 ay0 ax1 ay1
-      foreach b $boxes {
-        lassign $b bx0 by0 bx1 by1
-        if {$bx0 <= $ax1 || $bx0 - $ax1 >= $limit || $ay0 >= $by1 || $by0 >= $ay1} continue
-        set y0 [expr {min($ay0, $by0)}]
-        set y1 [expr {max($ay1, $by1)}]
-        set covered 0
-        foreach c $boxes {
-          lassign $c cx0 cy0 cx1 cy1
-          if {$cx0 <= $ax1 && $cx1 >= $bx0 && $cy0 <= $y0 && $cy1 >= $y1} {
-            set covered 1
+    proc get_ports {patterns} {
+      return [list ports $patterns]
+    }
+    proc get_clocks {patterns} {
+      return [list clocks $patterns]
+    }
+    proc get_pins {patterns} {
+      return [list pins $patterns]
+    }
+    proc record {direction arguments} {
+      set clock ""
+      set ranges {-min -max}
+      set value ""
+      set objects ""
+      for {set index 0} {$index < [llength $arguments]} {incr index} {
+        set argument [lindex $arguments $index]
+        switch -- $argument {
+          -clock {
+            incr index
+            set clock [lindex $arguments $index]
+          }
+          -min - -max {
+            set ranges [list $argument]
+          }
+          -add_delay {}
+          default {
+            if {[string is double -strict $argument]} {
+              set value $argument
+            } elseif {[lindex $argument 0] eq "ports"} {
+              set objects [lindex $argument 1]
+            } else {
+              error "port delay with an unread argument: $argument"
+            }
           }
         }
-        if {$covered} continue
-        set swire [odb::dbSWire_create $net ROUTED]
-        odb::dbSBox_create $swire $layer $ax1 $y0 $bx0 $y1 STRIPE
-        puts "repair: [$net getName] TopMetal2 joined across\
-          [ord::dbu_to_microns [expr {$bx0 - $ax1}]] um at ([ord::dbu_to_microns $ax1],\
-          [ord::dbu_to_microns $y0])"
-        incr bridges
+      }
+      if {$clock eq "" || $value eq "" || $objects eq ""} {
+        error "port delay without clock, value or ports: $arguments"
+      }
+      lappend ::delays [list $direction $ranges $clock $objects $value]
+    }
+    proc set_input_delay {args} {
+      record input $args
+    }
+    proc set_output_delay {args} {
+      record output $args
+    }
+    proc unknown {args} {}
+  }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  $reader eval $text
+  set delays {}
+  foreach entry [$reader eval {set delays}] {
+    lassign $entry direction ranges clock objects value
+    foreach port [get_ports $objects] {
+      foreach range $ranges {
+        dict set delays [list $direction $range $clock [get_full_name $port]] $value
       }
     }
   }
-  return $bridges
+  interp delete $reader
+  if {![dict size $delays]} {
+    error "no port delays read from $path"
+  }
+  return $delays
 }
 
 set targets {}
@@ -175,8 +208,6 @@ foreach inst [$block getInsts] {
 }
 
 if {$corner eq "slow"} {
-  bridge_topmetal2 $block
-
   # In shift mode each reset pin is timed as a clk_core or clk_smp input, and the
   # synchronizers at the split are clocked about 0.9 ns after the mean arrival that its
   # input delay counts from, so their removal check fails by up to 0.5 ns. Two delay cells
@@ -247,21 +278,27 @@ if {$corner eq "slow"} {
   puts "repair: $count memory outputs buffered"
 }
 
-# The ECO's constraints hold the clk_cfg mux on the divider, which leaves shift mode's
-# clocking of the clk_cfg registers by clk_core unseen, so hold is repaired with that too.
-# Shift mode also times the register interface's outputs against the mean clk_core arrival
-# (the shift constraints' core outputs), where the functional constraints time them against
-# clk_cfg. Through the mux the clk_cfg registers are clocked about 1 ns ahead of that mean,
-# and sign-off read -0.302 ns of output hold at s_axi_awready (shift, slow). Those bounds
-# are added for the pass with the mux on clk_core, and taken away after it.
+# Hold in both modes. The session reads the functional constraints with scan_en and
+# test_mode free, so shift paths through the scan muxes are seen too. Shift mode also times
+# some ports against another clock (the register interface's outputs against clk_core, not
+# clk_cfg), so a second pass adds each minimum port delay of the shift constraints whose
+# clock the functional constraints don't give that port, and takes them away after.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
-set_case_analysis 1 [get_pins u_clkrst.u_cfg_mux/S]
-set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid
-  s_axi_bresp[*] s_axi_rresp[*] s_axi_rdata[*]}]
-set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 -add_delay $axi_outputs
+set shift_delays [mode_port_delays constraints/brr_top_shift.sdc]
+set func_delays [mode_port_delays $::env(SDC_FILE)]
+set added {}
+foreach {key value} $shift_delays {
+  lassign $key direction range clock port
+  if {$range ne "-min" || [dict exists $func_delays $key]} continue
+  set_${direction}_delay {*}[at_mean_arrival $clock] -min $value -add_delay [get_ports $port]
+  lappend added [list $direction $clock $port]
+}
+puts "repair: [llength $added] shift-mode port delays added for the second hold pass"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
-unset_output_delay -min -clock clk_core $axi_outputs
-set_case_analysis 0 [get_pins u_clkrst.u_cfg_mux/S]
+foreach entry $added {
+  lassign $entry direction clock port
+  unset_${direction}_delay -min -clock $clock [get_ports $port]
+}
 
 add_diodes $targets
 

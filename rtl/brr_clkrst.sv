@@ -24,7 +24,6 @@ module brr_clkrst (
   logic divider_run;
   logic divider;
   logic divider_next;
-  logic clk_divided;
 
   // reset synchronizers, bypassed in test mode
   brr_sync2 u_core_sync (
@@ -61,8 +60,10 @@ module brr_clkrst (
   assign fmt_reset_n = test_mode ? rst_fmt_n : fmt_sync_n;
 
   // clk_cfg divider
-  // the divider waits one cycle after the cfg reset releases, so cfg_phase
-  // can already be high in the cycle before the first rising edge of clk_cfg.
+  // clk_cfg is clk_core through a clock gate opened on alternate cycles, so its registers
+  // share clk_core's rising edges and see the values from before them, as in hardware. The
+  // divider waits one cycle after the cfg reset releases, and cfg_phase, the gate's enable,
+  // is high in the clk_core cycle before each clk_cfg rising edge.
   assign divider_next = divider_run & ~divider;
 
   always_ff @(posedge clk_core or negedge cfg_reset_n) begin
@@ -77,16 +78,11 @@ module brr_clkrst (
     end
   end
 
-  sg13g2_buf_2 u_cfg_buf (
-    .A(divider),
-    .X(clk_divided)
-  );
-
-  sg13g2_mux2_2 u_cfg_mux (
-    .A0(clk_divided),
-    .A1(clk_core),
-    .S (test_mode),
-    .X (clk_cfg)
+  brr_clkgate u_cfg_gate (
+    .clk      (clk_core),
+    .enable   (cfg_phase),
+    .test_mode(test_mode),
+    .gclk     (clk_cfg)
   );
 
   // partition clock gates

@@ -34,3 +34,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0                   # 20 MHz
 uncertainty_ns = [0.05, 1.5]
+
+# outline at RTL freeze: 54% utilization (cells and macros over core) gives 1,460 x 1,780 um
+[[goal]]
+figure = "die_area_um2"
+max = 2598800

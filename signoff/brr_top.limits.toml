@@ -89,3 +89,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_line_cycles"       # FIGURE line_cycles from the workload run
 max = 2300
+
+# outline at RTL freeze: four partitions in a row with 30 um channels, about 2.2:1, 5,970 x 2,714 um
+[[goal]]
+figure = "die_area_um2"
+max = 16202580

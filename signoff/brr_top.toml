@@ -89,10 +89,3 @@ reason = "the register port answers every access with OKAY, as the interface spe
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "registers and memory words are 32 bits wide at word addresses, so the two low byte-address bits select nothing"
-
-# u_clkrst.divider_reg divides clk_core into clk_cfg, so it is clocked from the split ahead
-# of the tree that it drives. In shift mode scan_en reaches it as it reaches every scan
-# flip-flop, which makes it a port register there.
-[[timing.offset]]
-name = ["u_clkrst.divider_reg"]
-reason = "the clk_cfg divider is clocked ahead of the registers, at the clock split, so that clk_cfg's tree starts early; its only port path is scan_en in shift mode"
