@@ -389,7 +389,7 @@ check-channels: $(TOP)/7_eco.odb $(BEAM)/7_eco.odb
 expect_failure = status=0; $(1) > $(2) 2>&1 || status=$$?; \
 	if [ $$status -ne $(4) ] || ! grep -Eq '^$(3)' $(2); then tail -20 $(2); echo "$(2): exit $$status, expected $(4) and '$(3)'"; exit 1; fi
 
-bad-own-checks: $(flat_files) $(TOP)/7_eco.odb $(BEAM)/7_eco.odb | $(signoff_runs)
+bad-own-checks: $(flat_files) $(TOP)/7_eco.odb $(BEAM)/7_eco.odb bad-latency | $(signoff_runs)
 	@mkdir -p $(FLAT)/bad
 	rm -rf $(FLAT)/bad/ir_partition && mkdir -p $(FLAT)/bad/ir_partition/ir
 	cp $(SIGNOFF_DIR)/brr_beam/report.json $(FLAT)/bad/ir_partition/
@@ -413,6 +413,18 @@ bad-own-checks: $(flat_files) $(TOP)/7_eco.odb $(BEAM)/7_eco.odb | $(signoff_run
 	DATABASE=$(BEAM)/7_eco.odb BAD_DATABASE=$(FLAT)/bad/over_utilization.odb FAULT=over_utilization \
 		openroad -no_init -no_splash -exit scripts/bad_floorplan.tcl
 	$(call expect_failure,TOP_DATABASE=$(TOP)/7_eco.odb PARTITION_DATABASE=$(FLAT)/bad/over_utilization.odb openroad -no_init -no_splash -exit scripts/check_channels.tcl,$(FLAT)/bad/over_utilization.txt,FAIL utilization: [0-9.]+% ,1)
+
+# read-to-FIFO latency of every merged cell in the bench's runs, and a limit below the
+# measured 12 core cycles, which must fail
+LATENCY := $(BUILD)/latency
+.PHONY: check-latency bad-latency
+
+check-latency:
+	scripts/check_latency.sh rtl $(LATENCY)/rtl
+
+bad-latency:
+	@mkdir -p $(LATENCY)
+	$(call expect_failure,LATENCY_LIMIT=11 LATENCY_TESTS=workload scripts/check_latency.sh rtl $(LATENCY)/bad,$(LATENCY)/bad.txt,FAIL workload: [0-9]+ cells over 11 core cycles,1)
 
 # hand-off views of both levels from their final databases
 HANDOFF := $(BUILD)/handoff
@@ -438,7 +450,7 @@ handoff: $(TOP)/7_eco.gds $(beam_views) $(BEAM)/7_eco.spef $(TOP)/7_eco.spef
 # run with -k, since each miss stops only its own target
 .PHONY: signoff handoff
 signoff: beam-signoff top-signoff check-scan-shift flat-timing clock-skew check-channels ir-levels \
-	bad-own-checks check-fourstate check-reset-release beam-check
+	bad-own-checks check-fourstate check-reset-release beam-check check-latency
 
 # checks
 .PHONY: ci test beam-check beam-early top-early check-fourstate check-reset-release beam-scan-shift \

@@ -6,7 +6,7 @@ create_clock -name clk_fmt -period 10.0 [get_ports clk_fmt]
 # clk_cfg is clk_core behind a clock gate that opens on alternate cycles. Its source is the
 # gate's own clock pin, so that its latency follows the clock path alone and not the
 # enable's register.
-create_generated_clock -name clk_cfg -source [get_pins u_clkrst.u_cfg_gate.u_gate/CLK] -edges {1 2 5} \
+create_generated_clock -name clk_cfg -source [get_pins u_clkrst.u_cfg_gate.u_gate/CLK] -master_clock clk_core -edges {1 2 5} \
   [get_pins u_clkrst.u_cfg_gate.u_gate/GCLK]
 
 set_clock_uncertainty -setup 0.286 [get_clocks clk_core]

@@ -227,6 +227,10 @@ open. The outcomes at a window's first sof are:
    * - Partition disabled, smp domain in reset, or crossing closed
      - Samples ignored. No ``beam_ovf``, nothing counted. Disabling a partition abandons
        its window in progress without a completion.
+   * - Sof between two crossing clears (a restart or core reset that comes while an
+       earlier clear ends, while the sample side is already open)
+     - Dropped, one ``beam_ovf`` pulse, not counted in ``DROP_COUNT``, since the second
+       clear removes the completion before the core side sees it.
 
 ``beam<b>_ovf`` is high for one ``clk_smp`` cycle per dropped window, 2 to 4 cycles after
 the sof that caused it. When one sof drops two windows, ``beam<b>_ovf`` is high 2 and 4
@@ -256,8 +260,9 @@ After a core reset the block ignores every ``tx_event`` until one arrives with
 ``tx_first``. That event is the priming event. It takes its tag as the block's numbering,
 sends the descriptors for the next window (from stagger entry 0) and has no descriptor of
 its own. Its window is never stored. If it arrives it is either ignored, when its sof
-reaches a partition while that partition's crossing is still being cleared, or dropped
-with ``beam_ovf`` and counted. Either outcome is correct, and the order is free. The
+reaches a partition while that partition's crossing is still being cleared, dropped with
+``beam_ovf`` and counted, or, when its sof falls between two clears, dropped with
+``beam_ovf`` and not counted. Each outcome is correct, and the order is free. The
 first window stored is that of the event after the priming event, and the first line
 output is the one whose oldest pulse is that window.
 
@@ -455,8 +460,8 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The line finishes normally, and all enabled partitions restart at the next
        ``tx_event``.
    * - Enable of a partition and the window of the enabling event
-     - The window is lost, either ignored or dropped with ``beam_ovf``, as for the priming
-       event. The order is free.
+     - The window is lost, ignored or dropped with ``beam_ovf``, as for the priming event.
+       The order is free.
 
 
 Overrun

@@ -233,7 +233,10 @@ so the second segment of a dropped window raises no second ``beam_ovf``. The tag
 forgotten when a descriptor for it arrives or the partition is disabled. Samples that
 arrive with no window in progress are ignored. A partition
 that is disabled, in reset or whose crossing is closed ignores the beam bus completely and
-raises no ``beam_ovf``.
+raises no ``beam_ovf``. The sample side counts as closed only while it sees a clear
+request or acknowledge. Between two clears that follow each other closely it is open for
+a few cycles with an empty descriptor table, and a sof there is dropped with a
+``beam_ovf`` pulse that ``DROP_COUNT`` never counts (see Crossing-clear handshake).
 
 Each dropped window gives one ``beam_ovf`` pulse. When one sof drops two windows (the old
 one incomplete and the new one without a descriptor or with a busy slot), the pulses come
@@ -291,6 +294,8 @@ A descriptor with restart = 1 makes the partition clear its crossing state on bo
 (see Resets) before it stores the descriptor. A window in progress at that time is
 abandoned. Descriptors that reach the partition while its crossing is closed are kept by
 tag and passed to the sample side once it reopens. Releases that arrive then are discarded.
+A restart that arrives while the partition's previous clear is still in flight waits for
+that clear to finish and then clears the crossing again.
 
 Blind-set selection
 -------------------
@@ -560,12 +565,15 @@ Clocks
 a ``clk_core`` rising edge, and ``clk_cfg`` is high for half a ``clk_core`` period and
 low for one and a half. The generated clock is defined on the gate's output with edges 1,
 2 and 5 of ``clk_core``, and its minimum pulse width is checked as for any clock. In
-``test_mode`` the gate's test enable opens it, so ``clk_cfg`` is ``clk_core``. The divider
+``test_mode`` the gate's test enable opens it, so ``clk_cfg`` is ``clk_core``, and
+``cfg_phase`` goes on alternating without meaning for the tester. The divider
 is held only by the cfg reset, so ``clk_cfg`` keeps running through a core reset.
 
 Because the clock is gated and not made by a register, a ``clk_cfg`` register and a
-``clk_core`` register that share an edge are ordered in every simulation as balanced
-hardware orders them: each captures the value from before the edge. An earlier build
+``clk_core`` register that share an edge are ordered as balanced hardware orders them in
+zero-delay RTL and gate-level simulation and with back-annotated delays: each captures the
+value from before the edge. A simulation with unit or default cell delays does not have
+this property, since the two clock paths have different cell counts. An earlier build
 took ``clk_cfg`` from the divider's output, so RTL and zero-delay gate simulation showed
 every ``clk_cfg`` register the value that a ``clk_core`` register took at the same edge,
 an order that silicon never has. A register-interface handshake that depended on that
@@ -673,9 +681,16 @@ at any phase, so the first stage captures it within one cycle and the second sta
 cycle later. The third cycle covers a first stage that goes metastable and resolves late.
 For cfg the two stages run on ``clk_core``, so the cfg flops leave reset at most three
 ``clk_core`` cycles (1.5 ``clk_cfg`` cycles) after the pin. The divider is released on the
-same edge and gives the first ``clk_cfg`` rising edge one ``clk_core`` cycle later. The
-release of the cfg flops is a synchronous recovery path from ``clk_core`` to ``clk_cfg``
-with a whole ``clk_core`` period.
+same edge R. ``cfg_phase`` rises at R + 1 and the first ``clk_cfg`` rising edge comes at
+R + 2, so the cfg domain's first active edge is at most five ``clk_core`` cycles after the
+pin. The release of the cfg flops is a synchronous recovery path from ``clk_core`` to
+``clk_cfg`` with a whole ``clk_core`` period, which is pessimistic, since no ``clk_cfg``
+edge falls on R or R + 1.
+
+``cfg_phase`` and the divider are cleared asynchronously when the cfg reset asserts. A
+``clk_cfg`` pulse cut short then reaches only flops that are already in reset, but the
+``cfg_phase`` output can fall at any phase, so the AXI master must not start or complete a
+transfer on ``cfg_phase`` while it asserts ``rst_cfg_n``.
 
 A reset needs no other domain's clock to assert, and a reset applied while its own clock
 is stopped takes effect at once and is released two own cycles after the clock restarts.
@@ -697,6 +712,26 @@ Each crossing has a four-phase handshake with a two-flop synchronizer in each di
 
 A restart descriptor starts the same handshake from the partition's core side. A stopped
 clock only delays the handshake, and nothing is lost or duplicated once it reopens.
+
+A restart that reaches the core side while the previous core-side request of that crossing
+is still up, or before its acknowledge has been seen to drop, is held until the acknowledge
+has dropped, since a request raised earlier could be taken as acknowledged by the old
+acknowledge. By then the sample side has reopened, and it stays open until the new request
+has crossed, which takes up to three ``clk_core`` and two ``clk_smp`` cycles. The core side
+stays closed throughout. A core reset that asserts after the sample side has reopened and
+before the core side has done so leaves the same gap. In the gap the sample side decides
+sofs as usual with an empty descriptor table:
+
+* A sof there drops its window with one ``beam_ovf`` pulse, 2 to 4 ``clk_smp`` cycles
+  after it, and its tag becomes the last decided tag.
+* The second clear wipes the window's completion on both sides before the core side has
+  seen it, so ``DROP_COUNT`` does not count it and no slot is marked pending.
+
+The window concerned has always lost its descriptor to the restart or the reset, so only
+the ``beam_ovf`` pulse without a count distinguishes this outcome from a window that is
+ignored while the crossing is closed or dropped and counted after it reopens. The bench
+run ``beam_gate`` places a sof in this gap after two restarts of one partition, and
+``reset_sweep`` after two core resets.
 
 .. list-table::
    :header-rows: 1
@@ -730,7 +765,9 @@ side and the partition clock-gate state. The FIFO and the fmt word count are cle
 through the handshake, and ``out_valid`` stays low until the FIFO has data again. The
 first word written afterwards is cell 0 of a new line. The first ``tx_event`` after the
 reset must carry ``tx_first`` (the priming event). The status counters live in the
-scheduler and are cleared by this reset only.
+scheduler and are cleared by this reset only. A core reset that meets the end of an earlier
+clear can leave a sof dropped with ``beam_ovf`` and not counted (see Crossing-clear
+handshake).
 
 ``rst_fmt_n`` clears the FIFO, the fmt word count and the skid register. The core side
 abandons the line in progress. No more of its words are written, cells in flight are
@@ -810,6 +847,34 @@ The width is then at least 2.57 mm2 / 1.78 mm = 1,443 um, and two macro columns 
 outline is 1,460 x 1,780 um (2.60 mm2), which gives 53.4%. It stands after RTL freeze,
 when the routed partition measured 53.1% (section Sizing).
 
+Both outlines are now the specification's limits. The cells and macros of the routed
+partition leave 1.20 mm2 of its 2.565 mm2 core free, and the floorplan decides where that
+space lies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Free area
+     - mm2
+     - Reason
+   * - South and north bands
+     - 0.52
+     - Held for the port registers, and blocked to other logic, whose wires would cross
+       the macros (see Partition floorplan).
+   * - Row cuts
+     - 0.13
+     - Keep-outs around the macros and the column channel, which is left to wires.
+   * - Central band
+     - 0.56
+     - Rows filled to 34%. The band's height makes up the core that 54% needs, since the
+       macro columns fix the width.
+
+A lower partition would not make the top smaller. The top's width is set by the four
+partitions and their channels, its height by the 2.2:1 ratio, and the area saved would
+move into the top's strip. The figures come from the routed partition of the signed-off
+run (run record *Cell counts by unit*).
+
 Partition floorplan
 -------------------
 
@@ -856,6 +921,18 @@ scan signals. Metal2 and Metal4 give 125 vertical tracks each in 60 um (0.48 um 
 the 166 signals of TAPS = 4 use about two thirds of the 250 tracks, leaving room for the
 clock trunks' wider spacing.
 
+The south and north bands are covered by soft placement blockages, apart from a window
+50 um deep over each band's row of pins that reaches 40 um beyond its outermost pins
+(x = 654 to 805 um in the south band, 537 to 922 um in the north band). Without them the
+placer put logic in the north band above the top macro row, and its wires to the central
+band crossed the macros on Metal2 and Metal4 (run record *Partition global-route
+congestion, TAPS = 4*). The bands therefore hold the beam input registers and the port
+registers, and all other logic is placed in the central band. In the routed partition 558
+of the 585 cells in the bands stand in the windows. A soft blockage binds only the global
+placer, and the other 27 are clock-tree cells, hold delay cells and antenna diodes that
+later steps put in, and one port register. Rows are also cut 8 um above and below each
+macro and 31 um at its sides, which empties the column channel of cells and rail vias.
+
 Top floorplan
 -------------
 
@@ -894,6 +971,20 @@ beam pins, so the top's part of a beam path is a straight wire across the 20 um 
    * - clocks, resets, ``test_mode``, ``scan_*``
      - west
      - Next to ``brr_clkrst``.
+
+Rows are cut 6 um around every partition and memory, and the top sets no other placement
+blockage, so its bands are open to the placer. The 20 um margin below the partitions holds
+the beam inputs' buffers, hold delay cells and partition antenna diodes (503 cells in the
+routed top). The memories stand 48 um below the north edge and leave a 40 um channel
+above them, because with the memories 8 um from the edge the ``out_*`` and ``tx_*`` pins
+could be reached only across their Metal4 supply pins and grid, and detailed routing
+stalled at 58 markers (run record *Top routing, first attempts*). Most of the output and
+skid registers stand in that channel, below their pins.
+
+The strip's rows cover 5.09 mm2 and hold the top's 0.53 mm2 of routed cells, about 10%.
+The strip is what the 2.2:1 ratio leaves above a partition row whose width the four
+partitions and their 30 um channels fix, so it cannot shrink while the ratio and the
+partition outline stand.
 
 
 Layer plan and power grid
@@ -1052,31 +1143,146 @@ Four taps are planned and three are accepted. ``TAPS`` is set at the first synth
 the value whose partition cell count comes nearest 16,000. Function is neither padded
 nor cut to reach a count.
 
+The first synthesis gave 14,692 cells at ``TAPS`` = 3 and 19,005 at ``TAPS`` = 4 (run
+record *Partition placement and global route, TAPS = 3*), so three taps were taken. The
+first plan gave only the three level figures below. The plan is now set per unit from the
+standard cells of the flow's synthesized netlists, macros and partitions aside. The
+layouts were built from these netlists (run record *Cell counts by unit*).
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 24 46
+   :widths: 22 14 14 50
 
    * - Level
-     - Estimate (cells)
-     - Measured at first synthesis
+     - First plan
+     - Plan
+     - Measured (standard cells)
    * - ``brr_beam`` (each)
      - 16,000
-     - 14,692 at ``TAPS`` = 3 (19,005 at ``TAPS`` = 4), 15,332 after the descriptor queue
-       (``make beam-synth``, run record *Partition placement and global route, TAPS = 3*)
+     - 15,340
+     - 15,328 (``make beam-synth`` on commit 75a988a, the signed-off partition's netlist)
    * - ``brr_top`` (own cells)
      - 13,000
-     - 20,161 (``make top-synth``), most of the excess in the merge's eight 16 x 16
-       weight products
+     - 20,075
+     - 20,069 (``make top-synth`` on commit 829c60a, the signed-off top's netlist).
+       The clock-gated ``clk_cfg`` of commit a21a30b gives 20,168.
    * - Whole design
      - 77,000
-     - 81,489 (4 x 15,332 + 20,161)
+     - 81,435
+     - 81,381 (4 x 15,328 + 20,069)
 
-The RTL is frozen at the commit that adds this table. After the freeze an RTL change needs
-a reason from a report, a review or a failing test. One change has followed: the register
-block loads ``s_axi_rdata`` through the whole memory read and only ``s_axi_rvalid`` waits
-for ``mem_done``, since the top's gate-level simulation failed on a clock gate that
-synthesis put on the read data (run record *Top rebuilt with the register-block change*). The figures below come from the routed
-partition after its ECO (``build/beam/7_eco.odb``, ``scripts/check_channels.tcl``).
+The unit plans are the measured counts rounded to tens, and the level plans are their
+sums. A cell of the flat netlist is counted in the unit whose registers, memory pins or
+partition inputs it drives, and a clock gate in the unit whose registers it clocks. Logic
+that feeds the registers of several units, or only resets, clocks and top outputs, is
+listed as shared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 50
+
+   * - Unit
+     - Plan
+     - Measured
+     - Registers
+     - Reason for the size
+   * - ``beam_interp``
+     - 12,250
+     - 12,251
+     - 562
+     - Six 16 x 16 multipliers (2 x ``TAPS``) and the tap sums, 80% of the partition.
+       The first plan's 16,000 lay between three and four taps.
+   * - ``beam_rd``
+     - 1,680
+     - 1,674
+     - 675
+     - Read commands, word rotation, the descriptor queue by tag, slot status and the
+       counts across the crossing.
+   * - ``beam_wr``
+     - 830
+     - 834
+     - 381
+     - Descriptor table (8 entries), segment and cell counting, slot status, overrun
+       detection.
+   * - ``beam_buf``
+     - 320
+     - 317
+     - 300
+     - Write registers beside each macro (4 x 43) and the 128 read data registers.
+   * - ``beam_in``
+     - 40
+     - 38
+     - 38
+     - Input registers and ``beam_ovf``.
+   * - ``beam_xclr``
+     - 20
+     - 18
+     - 13
+     - Crossing-clear handshake.
+   * - Partition, shared
+     - 200
+     - 196
+     -
+     - Write-side logic that also reaches the macro pins, and reset logic.
+   * - ``brr_merge``
+     - 12,720
+     - 12,722
+     - 793
+     - Eight 16 x 16 weight products (I and Q of four beams, since up to four segments can
+       overlap at one cell), each split at sample bit 8 into two, and two eight-term
+       34-bit sums. The merge alone nearly fills the first plan's 13,000.
+   * - ``brr_sched``
+     - 5,100
+     - 5,097
+     - 1,505
+     - Register copies: the 8-entry stagger table (184 bits) and its hold registers (78),
+       which let the stagger memory be read once per event, and the line's stagger
+       entries (54), coefficient sets (192) and segment starts (44), which keep both
+       memories idle during a line. Then the descriptor arithmetic and registers (208),
+       the command registers ahead of the four port sets (201) and the slot bitmaps (96).
+   * - ``brr_port`` (4)
+     - 560
+     - 561
+     - 552
+     - Retiming registers at edges -2 and 7, one set per partition (140 cells each). The
+       first plan did not count them.
+   * - ``brr_regs``
+     - 830
+     - 826
+     - 280
+     - AXI4-Lite slave, weights, segment starts, memory access registers.
+   * - ``brr_ofifo``
+     - 560
+     - 564
+     - 183
+     - Gray pointers and their synchronizers, fmt word count, skid and output registers.
+   * - ``brr_clkrst``
+     - 25
+     - 25
+     - 15
+     - Divider, reset synchronizers and clock gates.
+   * - Top, shared
+     - 280
+     - 274
+     -
+     - Reset tree logic and logic that feeds both the scheduler and the port registers.
+
+The flow adds buffers, tie cells, hold delay cells and antenna diodes after synthesis.
+The routed partition (``build/beam/7_eco.odb`` of the signed-off run) holds 19,730 cells
+(2,310 buffers, 1,288 tie cells, 608 delay cells, 91 diodes) and the routed top
+(``build/top/7_eco.odb`` of the signed-off run) 29,638 (6,783 buffers, 1,318 delay cells,
+822 diodes, 485 tie cells), filler and decoupling cells aside, 108,558 in the whole
+design. The partition outline was sized from the first plan's 0.33 mm2 of cells, and the
+top outline follows from the partition row and the 2.2:1 ratio, so no outline depends on
+the measured counts.
+
+The RTL is frozen at the commit that first added the measured counts. After the freeze an
+RTL change needs a reason from a report, a review or a failing test. One change has
+followed: the register block loads ``s_axi_rdata`` through the whole memory read and only
+``s_axi_rvalid`` waits for ``mem_done``, since the top's gate-level simulation failed on
+a clock gate that synthesis put on the read data (run record *Top rebuilt with the
+register-block change*). The figures below come from the routed partition after its ECO
+(``build/beam/7_eco.odb``, ``scripts/check_channels.tcl``).
 
 .. list-table::
    :header-rows: 1

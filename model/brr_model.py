@@ -303,6 +303,16 @@ class Receiver:
             part.writing = False
             self.complete(b, number, True)
 
+    def gap_sof(self, b, number):
+        """A sof decided while the sample side is open between two crossing clears."""
+        # the table is empty there, so the window is dropped with a beam_ovf pulse, and the
+        # second clear wipes its completion before the core side sees it
+        part = self.parts[b]
+        part.decided = number % 8
+        part.window = None
+        part.writing = False
+        self.ovf[b] += 1
+
     def finish_truncated(self, b):
         part = self.parts[b]
         if part.window is not None:

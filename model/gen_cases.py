@@ -32,6 +32,8 @@ WRITE_READ = 0x12
 NOTE = 0x13
 RELEASE = 0x14
 SOF_BURST = 0x15
+SOF_AT = 0x16
+WAIT_PS = 0x17
 
 CORE = 1
 CFG = 2
@@ -333,6 +335,19 @@ def random_entries(rng, count, phases):
     return entries
 
 
+# clk_smp rising edges from its exact restart to the one before the sof is driven, which
+# puts the sof between the two clears of a restart that waited for an earlier one
+GAP_EDGE = 6
+
+# clk_smp rising edge, from its exact restart after a core reset, at which partition 3's
+# acknowledge falls, a delay in ps added to that restart, and offsets in ps (2 ns more with
+# the reset command's own delay) of the next core reset from the edge after it. These
+# edge counts follow the clear handshake's synchronizer depths, so a change there moves
+# the cases out of their gaps.
+ACK_EDGE = 7
+CLEAR_PHASE = 4000
+CLEAR_OFFSETS = [0, 1000, 2000, 3000]
+
 STARTS = [0, 480, 1000, 1536]
 WEIGHTS = [9000, 7400, 8200, 8800]
 STARTS_APART = [0, 512, 1024, 1536]
@@ -490,6 +505,37 @@ def run_beam_gate(sc):
         sc.settle()
         sc.ovf_model()
     sc.counters(overruns=False)
+    restart_during_clear(sc)
+
+
+def restart_during_clear(sc, edge=GAP_EDGE):
+    # Partition 0 alone is enabled twice while clk_smp is stopped, so its second restart
+    # waits for the first one's acknowledge to drop. The sample side is open from that drop
+    # until the second request arrives, and the sof is placed there by clk_smp edges
+    # counted from the exact restart of clk_smp.
+    sc.note("partition 0 restarted twice while clk_smp is stopped, a sof between the two clears")
+    sc.enable(0x0)
+    sc.command(SMP_HOLD, b=3)
+    sc.enable(0x1)
+    sc.event(stop_ns=0)
+    sc.enable(0x0)
+    sc.enable(0x1)
+    number = sc.event(stop_ns=0)
+    sc.wait_ns(300)
+    sc.command(SMP_HOLD, b=2)
+    sc.command(SOF_AT, 0, a=number % 8, b=edge)
+    sc.model.gap_sof(0, number)
+    sc.join()
+    sc.wait_ns(1000)
+    sc.ovf_model()
+    sc.counters(overruns=False)
+    for _ in range(sc.taps + 1):
+        sc.event()
+        sc.window(delay_ns=2500)
+        sc.settle()
+    sc.ovf_model()
+    sc.counters(overruns=False)
+    sc.enable(0xF)
 
 
 def rewrite_registers(sc, starts):
@@ -720,6 +766,45 @@ def run_reset_sweep(sc):
     sc.settle()
     for _ in range(sc.taps):
         pulse(sc)
+    core_reset_after_clear(sc)
+
+
+def core_reset_after_clear(sc, offsets=CLEAR_OFFSETS):
+    # The first core reset is made with clk_smp stopped, so that its handshake runs from an
+    # exact restart of clk_smp at a fixed phase. Partition 3's sample side reopens at clk_smp
+    # edge ACK_EDGE, the sof is decided one edge later, and the second core reset follows
+    # at a swept offset, before clk_smp stops again at its next falling edge. The second
+    # clear completes once clk_smp runs and wipes the dropped window's completion.
+    sc.note("core reset as partition 3's sample side reopens after the clear of the one before")
+    for offset in offsets:
+        sc.command(SMP_HOLD, b=3)
+        sc.reset(CORE)
+        sc.model.reset_core()
+        sc.wait_ns(300)
+        sc.command(SMP_HOLD, b=2, d=CLEAR_PHASE)
+        tag = sc.rng.randrange(8)
+        sc.command(SOF_AT, 3, a=tag, b=ACK_EDGE - 2)
+        sc.command(WAIT_CYCLES, 1, b=ACK_EDGE + 1)
+        sc.command(WAIT_PS, b=offset)
+        sc.reset(CORE, length=0)
+        sc.command(SMP_HOLD, b=7)
+        sc.wait_ns(50)
+        sc.release(CORE)
+        sc.model.reset_core()
+        sc.model.gap_sof(3, tag)
+        sc.wait_ns(300)
+        sc.command(SMP_HOLD, b=2)
+        sc.join()
+        sc.wait_ns(500)
+        sc.ovf_model()
+        sc.read(DROP_COUNT, 0, 0xFFFF)
+    sc.poll(STATUS, 0xF, 0xF)
+    sc.event(first=True)
+    sc.wait_ns(2000)
+    for _ in range(sc.taps + 1):
+        pulse(sc)
+    sc.ovf_model()
+    sc.counters()
 
 
 def run_reset_all(sc):
@@ -1097,8 +1182,8 @@ def restart_sweep(sc, delays=range(0, 16)):
         sc.ovf_model()
         sc.command(SMP_HOLD, b=3)
         sc.event(stop_ns=0)
-        sc.read(OVERRUN_COUNT, sc.model.overrun_count, 0xFFFF)
         sc.wait_ns(300)
+        sc.read(OVERRUN_COUNT, sc.model.overrun_count, 0xFFFF)
         sc.command(SMP_HOLD, b=2)
         if delay is None:
             break

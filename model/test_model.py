@@ -50,6 +50,21 @@ def segment_past_count(seg_list):
     return part.pending[3], part.good[3], model.ovf[0], part.buffer[3][0] == bm.sample_stream(5, 1)[0]
 
 
+def sof_between_clears(in_gap):
+    """Beam 0 restarted at event 12, window 12 sent: (beam_ovf, DROP_COUNT, slot pending)."""
+    model = one_beam()
+    model.write_ctrl(True, 0x0)
+    model.write_ctrl(True, 0x1)
+    model.event(12, False)
+    if in_gap:
+        model.gap_sof(0, 12)
+    else:
+        model.stream(12, 0, [(0, 512)], seed=5)
+    # the rest of the window carries the decided tag and stays ignored
+    model.stream(12, 0, [(0, 512)], seed=7)
+    return model.ovf[0], model.drop_count, model.parts[0].pending[4]
+
+
 def decided_tag_again(events_between):
     """Window 11 stored, then sent again after more events: (beam_ovf, overrun)."""
     model = one_beam()
@@ -133,6 +148,8 @@ CASES = [
     # leaves the window open
     ("segment past the count", segment_past_count, ([(0, 512), (0, 40)],), (True, True, 0, True),
      ([(0, 300), (300, 212)],)),
+    # a sof between two clears is dropped with beam_ovf, and its completion never counts
+    ("sof between two clears", sof_between_clears, (True,), (1, 0, False), (False,)),
     # the tag is forgotten once its next descriptor arrives (event 18 for window 19)
     ("decided tag ignored", decided_tag_again, (6,), (0, False), (7,)),
     # the first line is 13 (window 11 oldest), and it starts once the reset frees it of window 13

@@ -40,6 +40,8 @@ module brr_tb;
   localparam logic [7:0] OP_NOTE = 8'h13;
   localparam logic [7:0] OP_RELEASE = 8'h14;
   localparam logic [7:0] OP_SOF_BURST = 8'h15;
+  localparam logic [7:0] OP_SOF_AT = 8'h16;
+  localparam logic [7:0] OP_WAIT_PS = 8'h17;
 
   localparam int ABANDON = 1;
   localparam int CONTINUE = 2;
@@ -890,7 +892,9 @@ module brr_tb;
       OP_SMP_HOLD: begin
         smp_exact = b[1];
         if (b[0]) begin
-          #($urandom_range(0, 12500) * 1.0e-3);
+          if (!b[2]) begin
+            #($urandom_range(0, 12500) * 1.0e-3);
+          end
           smp_hold_level = smp_exact ? 1'b0 : 1'($urandom_range(0, 1));
           smp_hold = 1'b1;
           wait (smp_held);
@@ -898,6 +902,7 @@ module brr_tb;
           if (smp_exact) begin
             @(posedge clk_core);
             #1;
+            #(d * 1.0e-3);
           end
           smp_hold = 1'b0;
           wait (!smp_held);
@@ -934,6 +939,22 @@ module brr_tb;
             streams_active--;
           end
         join_none
+      end
+      OP_SOF_AT: begin
+        automatic int beam = int'(sub);
+        automatic logic [2:0] tag = a[2:0];
+        automatic int edges = int'(b);
+        streams_active++;
+        fork
+          begin
+            repeat (edges) @(posedge clk_smp);
+            sof_burst(beam, tag, 1);
+            streams_active--;
+          end
+        join_none
+      end
+      OP_WAIT_PS: begin
+        #(b * 1.0e-3);
       end
       OP_NOTE: begin
         $display("step %0d at %0t", pc, $realtime);
