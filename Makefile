@@ -353,9 +353,18 @@ FLAT := $(BUILD)/flat
 # flat timing across the hierarchy, one sta session for each mode and corner
 flat_files := $(TOP)/7_eco.v $(TOP)/7_eco.spef $(BEAM)/7_eco.v $(BEAM)/7_eco.spef
 flat_inputs = TOP_NETLIST=$(TOP)/7_eco.v TOP_SPEF=$(TOP)/7_eco.spef \
-	PARTITION_NETLIST=$(BEAM)/7_eco.v PARTITION_SPEF=$(BEAM)/7_eco.spef THREADS=4
+	PARTITION_NETLIST=$(BEAM)/7_eco.v PARTITION_SPEF=$(BEAM)/7_eco.spef \
+	TOP_PARASITICS=$(SIGNOFF_DIR)/brr_top/parasitics PARTITION_PARASITICS=$(SIGNOFF_DIR)/brr_beam/parasitics THREADS=4
 flat_runs := func-slow func-fast shift-slow shift-fast
 sta_script = sta -no_init -no_splash -exit scripts/$(1).tcl
+
+# Each corner reads sign-off's own extraction of both levels, so the whole runs come first.
+# A missing file is left to the script, which fails on it.
+corner_spef = $(SIGNOFF_DIR)/brr_top/parasitics/$(1).spef $(SIGNOFF_DIR)/brr_beam/parasitics/$(1).spef
+$(FLAT)/timing_func-slow.txt $(FLAT)/timing_shift-slow.txt $(FLAT)/clock_skew.txt: $(call corner_spef,slow_1p08V_125C)
+$(FLAT)/timing_func-fast.txt $(FLAT)/timing_shift-fast.txt: $(call corner_spef,fast_1p32V_m40C)
+$(SIGNOFF_DIR)/brr_top/parasitics/%.spef: | $(filter top-signoff,$(signoff_runs)) ;
+$(SIGNOFF_DIR)/brr_beam/parasitics/%.spef: | $(filter beam-signoff,$(signoff_runs)) ;
 
 flat-timing: $(foreach run,$(flat_runs),$(FLAT)/timing_$(run).txt)
 
@@ -428,23 +437,59 @@ bad-latency:
 
 # hand-off views of both levels from their final databases
 HANDOFF := $(BUILD)/handoff
-top_abstract = $(top_vars) ABSTRACT_DB=7_eco.odb HANDOFF_DIR=$(HANDOFF)
+top_abstract = $(top_vars) ABSTRACT_DB=7_eco.odb HANDOFF_DIR=$(HANDOFF) SDC_FILE=$(top_func_sdc)
+# a top built before a change of its functional constraints is handed off with a copy of
+# the constraints it was built with, named here
+top_func_sdc := constraints/brr_top_func.sdc
+handoff_corners := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+handoff_sdc = $(1) CORNER=slow DATABASE=$(2)/7_eco.odb SPEF=$(SIGNOFF_DIR)/$(3)/parasitics/slow_1p08V_125C.spef \
+	SDC_FILE=$(4) MODE=$(5) OUTPUT=$(HANDOFF)/$(3)_$(5).sdc openroad -no_init -no_splash -exit scripts/handoff_sdc.tcl \
+	> $(HANDOFF)/logs/sdc_$(3)_$(5).log 2>&1 || { tail -20 $(HANDOFF)/logs/sdc_$(3)_$(5).log; exit 1; }
 
-handoff: $(TOP)/7_eco.gds $(beam_views) $(BEAM)/7_eco.spef $(TOP)/7_eco.spef
-	@mkdir -p $(HANDOFF) $(TOP)/logs
+# The SPEF is sign-off's own extraction at each corner, so the whole sign-off runs must
+# have judged these databases; the check fails on a run of other files.
+handoff: $(TOP)/7_eco.gds $(TOP)/7_eco.odb $(TOP)/7_eco.v $(BEAM)/7_eco.gds $(BEAM)/7_eco.odb $(BEAM)/7_eco.v \
+		$(beam_views) scripts/handoff_sdc.tcl scripts/handoff_timing.tcl scripts/check_handoff.py \
+		scripts/handoff_manifest.py | $(signoff_runs)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
 	cp $(TOP)/7_eco.gds $(HANDOFF)/brr_top.gds
 	cp $(TOP)/7_eco.v $(HANDOFF)/brr_top.v
-	cp $(TOP)/7_eco.spef $(HANDOFF)/brr_top.spef
+	cp $(BEAM)/7_eco.gds $(HANDOFF)/brr_beam.gds
 	cp $(BEAM)/7_eco.v $(HANDOFF)/brr_beam.v
-	cp $(BEAM)/7_eco.spef $(HANDOFF)/brr_beam.spef
-	cp $(beam_views) constraints/brr_top_func.sdc constraints/brr_top_shift.sdc \
-		constraints/brr_beam_func.sdc constraints/brr_beam_shift.sdc $(HANDOFF)/
+	cp $(beam_views) $(HANDOFF)/
+	for pair in $(handoff_corners); do \
+	  cp $(SIGNOFF_DIR)/brr_top/parasitics/$${pair#*:}.spef $(HANDOFF)/brr_top_$${pair%%:*}.spef || exit 1; \
+	  cp $(SIGNOFF_DIR)/brr_beam/parasitics/$${pair#*:}.spef $(HANDOFF)/brr_beam_$${pair%%:*}.spef || exit 1; done
 	$(top_abstract) CORNER=slow openroad -no_init -no_splash -exit $(FLOW_DIR)/handoff_lef.tcl \
-		> $(TOP)/logs/handoff_lef.log 2>&1 || { tail -20 $(TOP)/logs/handoff_lef.log; exit 1; }
+		> $(HANDOFF)/logs/handoff_lef.log 2>&1 || { tail -20 $(HANDOFF)/logs/handoff_lef.log; exit 1; }
 	for corner in slow typ fast; do \
 	  $(top_abstract) LEVEL_DIR=$(TOP) CORNER=$$corner openroad -no_init -no_splash -exit $(FLOW_DIR)/abstract.tcl \
-		> $(TOP)/logs/handoff_$$corner.log 2>&1 || { tail -20 $(TOP)/logs/handoff_$$corner.log; exit 1; }; \
+		> $(HANDOFF)/logs/abstract_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/logs/abstract_$$corner.log; exit 1; }; \
 	  mv $(TOP)/brr_top_$$corner.lib $(HANDOFF)/; done
+	$(call handoff_sdc,$(top_vars),$(TOP),brr_top,$(top_func_sdc),func)
+	$(call handoff_sdc,$(top_vars),$(TOP),brr_top,constraints/brr_top_shift.sdc,shift)
+	$(call handoff_sdc,$(beam_vars),$(BEAM),brr_beam,constraints/brr_beam_func.sdc,func)
+	$(call handoff_sdc,$(beam_vars),$(BEAM),brr_beam,constraints/brr_beam_shift.sdc,shift)
+	python3 scripts/check_handoff.py $(HANDOFF) --signoff $(SIGNOFF_DIR) --logs $(HANDOFF)/logs --jobs 4 \
+		> $(HANDOFF)/check.txt 2>&1 || { cat $(HANDOFF)/check.txt; exit 1; }
+	tail -1 $(HANDOFF)/check.txt
+	python3 scripts/handoff_manifest.py $(HANDOFF) --top $(TOP) --partition $(BEAM) --signoff $(SIGNOFF_DIR)
+
+# the check must stop on a partition netlist whose beam_tag has lost a bit, and on a
+# partition SDC whose late derate has grown; run after make handoff
+HANDOFF_BAD := $(HANDOFF)-bad
+
+.PHONY: handoff-bad
+handoff-bad:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	for file in $(HANDOFF)/*.*; do ln -s $$(realpath $$file) $(HANDOFF_BAD)/; done
+	rm $(HANDOFF_BAD)/brr_beam.v
+	sed 's/^ input \[2:0\] beam_tag;/ input [1:0] beam_tag;/' $(HANDOFF)/brr_beam.v > $(HANDOFF_BAD)/brr_beam.v
+	$(call expect_failure,python3 scripts/check_handoff.py $(HANDOFF_BAD) --signoff $(SIGNOFF_DIR) --only ports,$(HANDOFF_BAD)/ports.txt,FAIL ports: brr_beam netlist and LEF: beam_tag netlist input \[1:0\],1)
+	rm $(HANDOFF_BAD)/brr_beam.v $(HANDOFF_BAD)/brr_beam_func.sdc
+	ln -s $$(realpath $(HANDOFF)/brr_beam.v) $(HANDOFF_BAD)/
+	sed 's/^set_timing_derate -late 1.050000/set_timing_derate -late 1.100000/' $(HANDOFF)/brr_beam_func.sdc > $(HANDOFF_BAD)/brr_beam_func.sdc
+	$(call expect_failure,python3 scripts/check_handoff.py $(HANDOFF_BAD) --signoff $(SIGNOFF_DIR) --only timing --levels brr_beam --modes func --corners slow --logs $(HANDOFF_BAD)/logs,$(HANDOFF_BAD)/timing.txt,FAIL timing: brr_beam func slow setup,1)
 
 # everything that signs the design off: the command on both levels and the own checks;
 # run with -k, since each miss stops only its own target

@@ -171,3 +171,108 @@ not exist yet.
      - Whenever the FIFO is cleared, the word count is cleared with it and the core side
        abandons the line in progress. The first word afterwards is cell 0 of a line.
      - ``reset_each`` (fmt and core reset mid-line), ``reset_sweep``.
+
+Closure review
+--------------
+
+A read of the signed-off design against the requirements found nine more cases (C1 to
+C9). Each has the run or test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 29 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``clk_cfg`` came from the divider's register, so in RTL and zero-delay gate
+       simulation it rose one delta after ``clk_core``, and every ``clk_cfg`` register
+       took the value that a ``clk_core`` register took at the same edge. Balanced
+       hardware takes the old value, so the register block's handshakes were simulated
+       only in an order that silicon never has.
+     - serious
+     - ``clk_cfg`` is ``clk_core`` through the clock-gate wrapper, enabled by
+       ``cfg_phase`` on alternate cycles, with a generated clock on the gate's output
+       (edges 1, 2 and 5 of ``clk_core``, master named). This RTL change after the
+       freeze has this case as its reason. A review of the changed plan against the
+       requirements alone accepted it with changes: the release timing is now stated
+       exactly (first ``clk_cfg`` edge two ``clk_core`` edges after the release), the
+       simulation modes that have the hardware order are named, the controller must not
+       use ``cfg_phase`` while it asserts ``rst_cfg_n`` (``cfg_phase`` clears
+       asynchronously), and ``cfg_phase`` has no meaning in test mode. Its other
+       points (the enable's tap, the ``cfg_phase`` budget, skew between ``clk_core`` and
+       ``clk_cfg``) are met by the routed top's timing.
+     - A copy of the register block whose memory request lasts one ``clk_cfg`` cycle
+       passes the bench with the old clocking and fails it with the new (record
+       *Read-to-FIFO latency*, section *Register handshake in the old edge order*). The
+       bench's ``overrun`` run read ``OVERRUN_COUNT`` on the counter's own edge and now
+       reads it 300 ns later. Both levels' whole sign-off runs.
+   * - C2
+     - No run measured the read-to-FIFO latency, which the requirements hold to 14 core
+       cycles and the specification plans at 12.
+     - minor
+     - An own simulation pairs every issued cell's reads with its FIFO write.
+     - ``scripts/check_latency.sh`` (12 cycles for every cell of the 11 bench runs), with
+       a lowered limit that must fail, in ``make signoff`` and CI.
+   * - C3
+     - Flat timing and the skew script read the flow's single nominal extraction at both
+       corners, while sign-off extracts each corner.
+     - minor
+     - Both read sign-off's extraction of each corner and fail when it is missing or
+       belongs to another layout.
+     - ``scripts/flat_timing.tcl``, ``scripts/clock_skew.tcl`` (record *Flat timing with
+       each corner's extraction*).
+   * - C4
+     - The top's sign-off reads +0.074 ns of setup at ``beam0_data[16]``, flat timing
+       +1.03 ns on the same path.
+     - minor
+     - None to the views. The top's ``at_mean_arrival clk_smp`` sees only its own two
+       ``clk_smp`` flops, 1.02 ns later than the partitions' mean, so the hierarchical
+       setup check is that much pessimistic and its hold check at the beam inputs that
+       much optimistic. The partition's view is about 70 ps optimistic (written at zero
+       input transition and without the derates). Flat timing covers both.
+     - Record *Beam inputs, hierarchical against flat*; flat timing at both corners.
+   * - C5
+     - The PDN's channel repair filled the band above the top memories with short
+       TopMetal2 straps at offsets of their own, and the routed-database repair bridged
+       two that broke TM2.b.
+     - minor
+     - The top's grid places a full-width TopMetal2 pair in that band, half a pitch on
+       from the core pattern. The bridging is removed.
+     - Top PDN stage (no channel strap in the band), top DRC in the whole sign-off run.
+   * - C6
+     - The top's repair copied the shift constraints' list of register-interface outputs
+       for its shift-mode hold pass.
+     - minor
+     - The pass reads every minimum port delay of ``constraints/brr_top_shift.sdc`` and
+       adds those on a clock that the functional constraints don't give the port.
+     - Top repair logs (``repair: N shift-mode port delays added``), shift-mode hold in
+       the top's whole sign-off run.
+   * - C7
+     - A restart that reaches a partition while an earlier clear ends leaves the sample
+       side open between the two clears, and a sof there gave a ``beam_ovf`` pulse that
+       no count showed.
+     - minor
+     - The specification and the model settle it: such a sof is dropped with one
+       ``beam_ovf`` pulse and is not counted in ``DROP_COUNT``. The RTL already does so.
+     - ``beam_gate`` (restart during a clear) and ``reset_sweep`` (core reset after a
+       clear), record *Testbench, coverage and mutant runs*.
+   * - C8
+     - Mutant survivors with a port-visible case had no test: an acknowledge
+       synchronizer stage without reset at the top, and partition survivors.
+     - minor
+     - Bench cases at the ports. The acknowledge stage and the partition's enable
+       mutant are now caught. The partition survivors 93 and 10 have no port-visible
+       case, and the reasoning is recorded.
+     - ``reset_sweep``, ``beam_gate``; mutant runs of both whole sign-off runs.
+   * - C9
+     - The specification planned 13,000 top cells and 77,000 in all, against about
+       20,000 and 81,400 measured.
+     - minor
+     - The plan is corrected unit by unit (the merge's eight weight products, the
+       scheduler's register copies, the port retiming registers), and the floorplan
+       sections say which bands are blocked and why the whitespace stands.
+     - Specification, sections Sizing and Floorplan; record *Cell counts by unit*.

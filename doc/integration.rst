@@ -3,231 +3,521 @@ Integration notes
 =================
 
 Petoskey-BRR is delivered as one hard block, ``brr_top``, with its four ``brr_beam``
-partitions inside. The receiver uses four copies, one per quarter of the swath. Each copy
-needs three clocks, four resets, one transmit-event source on ``clk_core``, four beam buses
-from the beamformer, one output stream to the downlink formatter and an AXI4-Lite master on
-``clk_core``. The ports and their rules are given in the interface specification. These
-notes give the sequences and the timing that the chip and the payload controller must
-provide.
+partitions and 19 SRAMs inside. The receiver uses four copies, one per quarter of the
+swath. Each copy takes three clocks, four resets, one transmit-event source on
+``clk_core``, four beam buses from the beamformer, one output stream to the downlink
+formatter and an AXI4-Lite master on ``clk_core``. The rules at each port are given in
+the interface specification. These notes give what the chip must provide around the
+block, its timing and power at the boundary, and the sequences that the payload
+controller runs.
 
-
-What the integrator provides
-============================
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - Item
-     - Requirement
-   * - ``clk_core``
-     - 105 MHz, running continuously in functional mode. The block divides it by two
-       for its register port.
-   * - ``clk_smp``
-     - 80 MHz from the beamformer, asynchronous to ``clk_core``. It may stop at any phase
-       for any time. Every high and low phase, including the first after a restart, at
-       least 5.0 ns.
-   * - ``clk_fmt``
-     - 100 MHz from the downlink formatter, asynchronous. It may stop under the same rule.
-   * - Resets
-     - One active-low reset per domain, asserted at any time, held for at least its
-       minimum length (interface specification, section Resets).
-   * - Transmit events
-     - ``tx_event`` with consecutive ``tx_tag`` values, at least 32 ``clk_core`` cycles
-       apart, and a mean pulse interval of at least about 21 us.
-   * - AXI4-Lite master
-     - On ``clk_core``, clock-enabled by ``cfg_phase`` (below).
-   * - Test controls
-     - ``test_mode`` and ``scan_en`` low in functional mode.
-   * - Supply
-     - Connection to the block's TopMetal2 supply pins with a drop outside the block that
-       the chip budget allows. The block's own 3% (2.0% in the partitions, 1.0% in the top)
-       is counted from those pins.
-
-AXI master on ``clk_core``
---------------------------
-
-``clk_cfg`` never leaves the block. The AXI master runs on ``clk_core`` and uses
-``cfg_phase`` as the clock enable of every register that drives or samples ``s_axi_*``.
-``cfg_phase`` is high in the ``clk_core`` cycle that ends on a rising edge of ``clk_cfg``,
-so the enabled registers change and sample exactly at ``clk_cfg`` edges and the AXI
-signals behave as if clocked by ``clk_cfg``. The master must not depend on ``cfg_phase``
-while ``rst_cfg_n`` is low, since it is then held low.
-
-The chip SDC times the paths between the master and ``s_axi_*`` on ``clk_core`` as
-multicycle paths of two cycles for setup and one for hold, which the ``cfg_phase`` enable
-makes true. The block allows 7.6 ns outside its ``s_axi_*`` ports of the 19.047 ns
-``clk_cfg`` period, and 40% of the ``clk_core`` period (3.81 ns) outside ``cfg_phase``.
-
-
-Power-up
-========
-
-#. Hold ``test_mode`` and ``scan_en`` low, and hold all four resets low.
-#. Start ``clk_core``, ``clk_smp`` and ``clk_fmt``.
-#. Keep each reset low for at least its minimum length with its clock running
-   (``rst_core_n`` 38.1 ns, ``rst_cfg_n`` 76.2 ns, ``rst_smp_n`` 50.0 ns, ``rst_fmt_n``
-   40.0 ns).
-#. Release the resets in any order. Each domain is out of reset within three of its own
-   cycles. ``cfg_phase`` starts toggling once the cfg domain is released.
-#. Over AXI, write ``SEQ_LAST``, the stagger entries 0 to ``SEQ_LAST``, the coefficient
-   words in use (two 32-bit halves each), ``SEG_START<b>`` and ``WEIGHT<b>``. The memories
-   hold no defined value until written.
-#. Write ``CTRL`` with ``RUN`` = 1 and the wanted ``BEAM_EN`` bits. ``STATUS[3:0]`` shows
-   the partitions enabled. The beam buses are still ignored.
-#. Send the priming event, the first ``tx_event``, with ``tx_first`` and the current
-   ``tx_tag``. Its window is not stored. It may raise one ``beam_ovf`` pulse per partition
-   and one count in ``DROP_COUNT`` each.
-#. Send every later event with consecutive tags. The windows from the event after the
-   priming event on are stored, and the first line leaves once TAPS of them have completed.
-
-Windows that arrive before the priming event are ignored without ``beam_ovf``.
-
-
-Running
-=======
-
-``tx_first`` goes with the event before the first event of a new stagger sequence, at any
-position. Without it the sequence wraps from ``SEQ_LAST`` to 0 by itself.
-
-``beam<b>_ovf`` pulses mark dropped windows. ``DROP_COUNT`` counts those that completed as
-dropped, and ``ZERO_COUNT`` counts cells output as zero because two pulses were blind.
-
-Stopping and restarting ``clk_smp``
------------------------------------
-
-The beamformer stops ``clk_smp`` for each transmit event, at any phase and for any time,
-and restarts it when it has samples again. No register access or other action is needed.
-A window split by a transmit gap is sent as two segments, each starting with
-``beam<b>_sof`` and the window's tag, with the stop between them.
-
-Disabling and enabling a partition
-----------------------------------
-
-#. To disable partition b, clear ``BEAM_EN[b]``. At the next line boundary the partition
-   leaves the lines, its writer abandons its window in progress and stops storing and
-   flagging, and its ``clk_core`` is stopped 32 cycles later. Poll ``STATUS[b]`` until it
-   reads 0, within one line time (about 21 us) while lines run.
-#. To enable it, set ``BEAM_EN[b]``. ``STATUS[b]`` rises at the next line boundary, or at
-   once when no line is active. The window of the next event is not stored, and may raise
-   one ``beam_ovf`` pulse. The partition joins the first line whose oldest pulse is the
-   window of the event after that, TAPS lines later.
-#. To stop the lines, write ``RUN`` = 0. The line in progress finishes and no new line
-   starts. The partitions keep their enables and go on storing windows, so to stop
-   everything write ``BEAM_EN`` = 0 as well, after which ``STATUS`` reads 0. Writing
-   ``RUN`` = 1 and the wanted ``BEAM_EN`` bits enables the partitions as in the step above.
-   Change ``SEG_START<b>`` only while ``RUN`` = 0.
-
-Recovering from overrun
------------------------
-
-An output stall longer than the stored headroom (four windows with TAPS = 4, five with
-TAPS = 3) makes a window find its slot still in use. The block recovers by itself. It
-raises ``beam_ovf``, finishes the current line, and restarts every enabled partition at the
-next ``tx_event``. ``OVERRUN_COUNT`` increments. The window of that event is not stored,
-the lines whose pulses span the stall are skipped, and output resumes TAPS lines after the
-restart. No ``tx_first`` and no register write is needed. An overrun is avoided by
-keeping every stall of ``out_ready`` or ``clk_fmt`` shorter than that headroom.
-
-
-Each reset alone
-================
-
-A reset can be applied to any domain alone, at any time, including while its own clock or
-another clock is stopped. A reset applied while its own clock is stopped takes effect at
-once and is released two cycles after the clock restarts.
-
-``rst_core_n``
-   Hold for at least 38.1 ns. The lines, the partitions' read sides, the counters and the
-   output FIFO are cleared. ``out_valid`` can fall in mid-line. The formatter must
-   discard a line that ends without ``out_last``, since the next word is cell 0 of a new
-   line. The registers keep their values and AXI keeps working. After release, send a
-   priming event (``tx_first`` with the first ``tx_event``). Output resumes TAPS lines
-   after it.
-
-``rst_cfg_n``
-   Hold for at least 76.2 ns with ``clk_core`` running. All registers return to 0, so
-   after the line in progress every partition is disabled. The memories and the counters
-   keep their contents. After release, write the registers again and then ``CTRL``. No
-   priming event is needed.
-
-``rst_smp_n``
-   Hold for at least 50.0 ns with ``clk_smp`` running. Every partition's stored windows
-   and descriptors are cleared, the line in progress goes on without them, and windows are
-   stored again from the second event after the crossing reopens. The lines before the one
-   whose oldest pulse is that window are output as zero lines. No ``tx_first`` is needed.
-
-``rst_fmt_n``
-   Hold for at least 40.0 ns with ``clk_fmt`` running. The FIFO is emptied and the line in
-   progress is abandoned. The formatter discards the partial line. The next line starts at
-   cell 0 once the crossing reopens.
-
-
-Clocks and constraints
-======================
-
-Each mode has its own SDC, arranged by clock and then by interface, for the top and for
-the partition.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - Mode
-     - Content
-   * - ``func``
-     - ``clk_core`` 9.523 ns, ``clk_smp`` 12.5 ns and ``clk_fmt`` 10.0 ns on their ports,
-       ``clk_cfg`` generated by division by two on the divider's gate output. Setup
-       uncertainty 3% of each period, hold 50 ps. Port delays from the budgets of the
-       specification, counted from the mean clock arrival at the port registers. Crossings
-       between asynchronous clocks bounded by a maximum delay of one period of the faster
-       clock, without clock latency and without a hold check. ``test_mode`` and
-       ``scan_en`` held at 0. Setup from ``scan_in`` and to ``scan_out`` is a false
-       path, because with ``scan_en`` low every scan flop takes its functional input and
-       ``scan_out`` is defined only while shifting.
-   * - ``shift``
-     - Every clock at 50 ns. ``test_mode`` and ``scan_en`` held at 1, so ``clk_cfg`` is
-       ``clk_core`` and the partition clock gates are open. Setup uncertainty 1.5 ns, hold
-       50 ps.
-
-Timing is signed off at slow (1.08 V, 125 C) and fast (1.32 V, -40 C) with 5% OCV derates
-and extracted parasitics. The chip must add its own constraints only for the AXI master
-(above) and for the delays outside the block's port budgets.
+Every figure below names the run that made it. Block-level figures come from the whole
+sign-off run of each level (``signoff`` 1.6d, SIGNOFF PASS at both levels, record
+*Release runs*) and from ``make handoff`` on the same databases.
 
 
 Hand-off views
 ==============
 
-``make handoff`` builds every view from the final databases of both levels into
-``build/handoff``.
+``make handoff`` writes every view into one folder, ``build/handoff``, from the final
+(ECO) database of each level. The folder holds:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 56
+   :widths: 30 70
 
-   * - View
-     - Level
-     - Notes
-   * - GDS
-     - ``brr_top``
-     - Whole block with the four partitions and 19 SRAMs in place. The kit's SRAM and cell
-       layouts are referenced, not copied. It carries filler cells but no metal or active
-       fill, so the kit's density rules are met by the chip's fill.
-   * - LEF
-     - ``brr_top``, ``brr_beam``
-     - Abstracts with pins, obstructions and TopMetal2 (top) or TopMetal1 (partition)
-       supply pins.
-   * - Liberty
-     - ``brr_top``, ``brr_beam``
-     - Timing models at slow, typical and fast, each written in a session with one
-       corner. ``s_axi_*`` arcs refer to ``clk_core``.
-   * - Netlist
-     - ``brr_top``, ``brr_beam``
-     - Final Verilog after routing and ECO, with scan stitched.
-   * - SPEF
-     - ``brr_top``, ``brr_beam``
-     - One file per level, extracted with the kit's nominal rules. For flat timing the
-       partition's SPEF is read for each instance ``u_beam0`` to ``u_beam3``.
-   * - SDC
-     - ``brr_top``, ``brr_beam``
-     - ``func`` and ``shift``, as above.
+   * - File
+     - Content
+   * - ``brr_top.gds``, ``brr_beam.gds``
+     - Layout. ``brr_top.gds`` holds the four partitions (cell ``brr_beam``, from the
+       partition's own GDS) and the 19 SRAMs from the kit's layouts.
+   * - ``brr_top.v``, ``brr_beam.v``
+     - Final netlists after routing and ECO, with the scan chains stitched. The top
+       instantiates ``brr_beam`` four times.
+   * - ``brr_top_<c>.spef``, ``brr_beam_<c>.spef``
+     - Parasitics for c = ``slow`` (max RC, 1.08 V, 125 C), ``typ`` (typical RC,
+       1.20 V, 25 C) and ``fast`` (min RC, 1.32 V, -40 C), exactly as sign-off extracted
+       them for its timing.
+   * - ``brr_top.lef``, ``brr_beam.lef``
+     - Abstracts with pins, supply pins and obstructions.
+   * - ``brr_top_<c>.lib``, ``brr_beam_<c>.lib``
+     - Timing models at slow, typical and fast, each written in a session that loads
+       only that corner.
+   * - ``brr_top_<m>.sdc``, ``brr_beam_<m>.sdc``
+     - Constraints for m = ``func`` and ``shift``, written by ``write_sdc`` from the
+       project's constraints on the routed database. They stand alone: no sourced file,
+       no project procedure, every budget a number.
+   * - ``check.txt``
+     - The folder's own consistency check (below).
+   * - ``manifest.tsv``
+     - Every file with its size, SHA-256, the commit and the run that made it.
+
+For flat timing of the top, read ``brr_beam.v`` with ``brr_beam_<c>.spef`` for each
+instance ``u_beam0`` to ``u_beam3``. For timing with the partitions as blocks, read
+``brr_beam_<c>.lib`` instead, as sign-off does.
+
+Each SDC starts with a header that names the level, the mode and the commit, and sets
+``set_units -time ns -capacitance pF``. It ends with ``set_operating_conditions
+-analysis_type on_chip_variation``, which ``write_sdc`` leaves out. The clocks are
+propagated. Sign-off also times recovery, removal and clock-gating checks, which a
+timer may need to be told to time.
+
+Consistency check
+-----------------
+
+``scripts/check_handoff.py``, run by ``make handoff``, checks the folder as the chip
+receives it:
+
+- Each level's ports, with direction and width, are the same in the netlist, the LEF,
+  the three Liberty views and the GDS pin labels, every label lies on a pin shape, and
+  both supply pins are in the LEF and labelled in the GDS.
+- ``brr_top.gds`` holds four ``brr_beam`` cells and every SRAM of both netlists (19).
+- Each sign-off run judged exactly these GDS files (and, for the top, these partition
+  views), and each SPEF is that run's file for its corner.
+- OpenSTA reads each level's netlist, SPEF, the kit's Liberty and the stand-alone SDC,
+  and gives the worst setup and hold slack of sign-off's report, within 1%, in both
+  modes at all three corners.
+
+On the final databases of the release the check passed all 57 items (``make handoff``,
+``check.txt``). Of the 24 slacks, 22 agree to 1 fs and two of the partition's to 1.2 ps.
+``make handoff-bad`` shows it failing on a partition netlist with one bit of ``beam_tag``
+removed and on a partition SDC with a 10% late derate.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Frequency
+     - Period (ns)
+     - Source
+   * - ``clk_core``
+     - 105 MHz
+     - 9.523
+     - West pin. Continuous in functional mode.
+   * - ``clk_cfg``
+     - 52.5 MHz
+     - 19.047
+     - Made inside from ``clk_core``. Never leaves the block.
+   * - ``clk_smp``
+     - 80 MHz
+     - 12.5
+     - West pin, from the beamformer. Asynchronous. Stops at any phase for each transmit
+       event.
+   * - ``clk_fmt``
+     - 100 MHz
+     - 10.0
+     - West pin, from the downlink formatter. Asynchronous.
+
+``clk_smp`` and ``clk_fmt`` are asynchronous to ``clk_core`` and to each other. Every
+path between them ends in a two-flop synchronizer or a Gray-coded pointer, and is only
+bounded to one ``clk_core`` period, so the chip need not relate their phases. In shift
+mode every clock runs at 20 MHz (50 ns), and the tester may drive them with no fixed
+phase.
+
+``clk_cfg`` is ``clk_core`` through a clock gate (``u_clkrst.u_cfg_gate.u_gate``, an
+``sg13g2_slgcp_1``) whose enable is ``cfg_phase``, a ``clk_core`` register that is high
+on alternate cycles. The gate passes every second ``clk_core`` pulse. ``clk_cfg``
+therefore rises with a ``clk_core`` rising edge, is high for half a ``clk_core`` period
+(4.76 ns) and low for one and a half (14.29 ns), and is defined as a generated clock on
+the gate's output with edges 1, 2 and 5 of ``clk_core``. It is synchronous to
+``clk_core`` and its paths are timed normally. While the cfg reset holds the divider,
+``cfg_phase`` is low and ``clk_cfg`` does not pulse. In test mode the gate is open and
+``clk_cfg`` is ``clk_core``.
+
+Insertion delay
+---------------
+
+Insertion delay from each clock pin, as the mean of early and late arrival with the 5%
+derates, with the smallest and largest register in brackets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Clock, sinks
+     - Run
+     - Slow (ns)
+     - Fast (ns)
+   * - ``clk_core``, top registers (2,928)
+     - top sign-off
+     - 4.083 (1.476 to 4.828)
+     - 1.786 (0.687 to 2.143)
+   * - ``clk_cfg``, top registers (264)
+     - top sign-off
+     - 3.663 (3.462 to 3.843)
+     - 1.617 (1.541 to 1.705)
+   * - ``clk_smp``, top registers (2)
+     - top sign-off
+     - 3.868
+     - 1.641
+   * - ``clk_fmt``, top registers (134)
+     - top sign-off
+     - 1.562 (1.301 to 1.690)
+     - 0.677 (0.559 to 0.737)
+   * - ``clk_core``, at the partitions' clock pins
+     - ``make handoff``
+     - 1.822 to 1.875
+     - 0.916 to 0.954
+   * - ``clk_smp``, at the partitions' clock pins
+     - ``make handoff``
+     - 1.535 to 1.616
+     - 0.787 to 0.848
+   * - ``clk_core``, inside a partition from its pin (1,372)
+     - partition sign-off
+     - 1.622 (1.439 to 1.795)
+     - 0.697 (0.613 to 0.799)
+   * - ``clk_smp``, inside a partition from its pin (597)
+     - partition sign-off
+     - 1.526 (1.425 to 1.589)
+     - 0.647 (0.606 to 0.678)
+
+The top's figures are sign-off's clock arrivals over the top's own register clock pins,
+the memories left out, in functional mode. The pin arrivals come from the check's timing
+of the top at each corner (``make handoff``, logs ``brr_top_func_slow.log`` and
+``brr_top_func_fast.log``). Flat over all four partitions, with the flow's extraction at
+slow, ``clk_core`` reaches its partition registers in 3.010 to 3.394 ns and ``clk_smp``
+in 2.661 to 2.935 ns (``scripts/clock_skew.tcl``), within the specification's 5.1 ns and
+0.7 ns.
+
+The chip must balance each clock pin as a sink with the insertion delay above, so that
+the registers outside that launch into and capture from the block see each edge when the
+block's port registers do. The port budgets below count from the block's own arrival,
+not from the pin. In particular, the beamformer's ``beam<b>_*`` registers must be
+balanced to the block's ``clk_smp`` arrival, since the beam buses keep 4.4 ns of their
+12.5 ns inside the block, and the AXI master and transmit-event source to the block's
+``clk_core`` arrival. No skew is required between the four clocks.
+
+
+Port timing
+===========
+
+Each budget is the time outside the block, as an input or output delay on the named
+clock. In the hand-off SDC it counts from the clock's arrival at a named reference
+register of the block (``-reference_pin``), the register nearest the mean arrival of that
+clock at the slow corner, as sign-off counts it. The minimum delay is 0 throughout, so
+the outside must hold each input until the block's edge. Inputs are driven by an
+``sg13g2_buf_4`` and outputs see 20 fF in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 14 28
+
+   * - Ports
+     - Dir
+     - Clock
+     - Outside (ns)
+     - Period (ns)
+   * - ``beam<b>_data``, ``beam<b>_valid``, ``beam<b>_sof``, ``beam<b>_tag``
+     - in
+     - ``clk_smp``
+     - 8.1
+     - 12.5
+   * - ``beam<b>_ovf``
+     - out
+     - ``clk_smp``
+     - 8.1
+     - 12.5
+   * - ``out_ready``
+     - in
+     - ``clk_fmt``
+     - 4.5
+     - 10.0
+   * - ``out_data``, ``out_valid``, ``out_last``
+     - out
+     - ``clk_fmt``
+     - 4.5
+     - 10.0
+   * - ``tx_event``, ``tx_first``, ``tx_tag``
+     - in
+     - ``clk_core``
+     - 3.8
+     - 9.523
+   * - ``s_axi_*`` inputs and outputs
+     - in, out
+     - ``clk_cfg``
+     - 7.6
+     - 19.047
+   * - ``cfg_phase``
+     - out
+     - ``clk_core``
+     - 3.81
+     - 9.523
+   * - ``scan_in``, ``scan_out``, shift mode
+     - in, out
+     - own chain's clock
+     - 30.0
+     - 50.0
+
+The budgets are the specification's (specification, section Budgets). Each reset pin is
+bounded to one period of the clock of its synchronizer (9.523 ns for ``rst_core_n`` and
+``rst_cfg_n``, 12.5 ns for ``rst_smp_n``, 10.0 ns for ``rst_fmt_n``) from the pin,
+without clock latency, and has no hold check, since it asserts and releases with no
+relation to any clock. ``test_mode`` and ``scan_en`` are constant in each mode. In
+functional mode setup from ``scan_in`` and to ``scan_out`` is a false path, because with
+``scan_en`` low every scan flop takes its functional input.
+
+The ``s_axi_*`` budget applies to an AXI master on ``clk_core`` as follows. ``clk_cfg``
+never leaves the block, so the master uses ``cfg_phase`` as the clock enable of every
+register that drives or samples ``s_axi_*``. ``cfg_phase`` is high in the ``clk_core``
+cycle that ends on a rising edge of ``clk_cfg``, so the enabled registers change and
+sample exactly at ``clk_cfg`` edges. The chip SDC times the paths between the master and
+``s_axi_*`` on ``clk_core`` as multicycle paths of two cycles for setup and one for hold,
+which the enable makes true. The master must not start or complete a transfer on
+``cfg_phase`` while it asserts ``rst_cfg_n``, since ``cfg_phase`` can then fall at any
+phase (specification, section Resets).
+
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` (1.2 V) and ``VSS``, on horizontal TopMetal2
+straps 5 um wide at a pitch of 60 um, 47 shapes for each net. Of these, 46 ``VDD`` and 45
+``VSS`` straps run the whole width, from x = 4.8 to 5,964.96 um, and the rest are short
+straps above the top memories, joined to the grid inside. The partitions take their
+supply from the top's grid through their own TopMetal1 straps and have no pins that the
+chip reaches.
+
+The specification allows a static IR drop of 3% per rail, counted from the block's
+TopMetal2 pins: 2.0% inside a partition and 1.0% in the top. On the released databases
+the worst drop is 0.146% on ``VDD`` in the top's strip, and the two levels together drop
+0.072% (``VDD``) and 0.063% (``VSS``) inside the partitions (``make ir-levels``, record
+*Static IR drop across the levels*). The top's analysis held the whole of every strap at the
+supply, so the drop along the straps themselves belongs to the chip. The chip must feed
+every full-width strap at both ends, at the west and east edges, and keep its own drop,
+along the straps included, within its budget. The block's 3% starts at its pins.
+
+The block draws 81.2 mW at typical (1.20 V, 25 C) in the bench's sustained workload
+(top sign-off run, ``power``), about 68 mA. Each partition counts with the 14.78 mW of its
+own run. The activity comes from a run without cell delays, so glitch power is left out.
+
+
+Layout
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Value
+   * - Outline
+     - ``brr_top`` 5,970 x 2,714 um. Each ``brr_beam`` 1,460 x 1,780 um, placed at
+       x = 20, 1,510, 3,000 and 4,490 um, y = 20 um.
+   * - South edge
+     - ``beam<b>_*`` on Metal2, below each partition's own beam pins.
+   * - North edge
+     - ``out_*`` and ``tx_*`` on Metal2.
+   * - West edge
+     - ``s_axi_*``, ``cfg_phase``, clocks, resets, ``test_mode`` and ``scan_*`` on
+       Metal3.
+   * - East edge
+     - No pins.
+   * - Obstructions
+     - Every layer from Metal1 to TopMetal2 over the whole block (to x = 5,964.96 um).
+   * - Supply
+     - TopMetal2 straps, as in Power.
+
+The block uses every routing layer of the kit, so the chip may route nothing over it.
+Wires from outside must reach the pins at the edges on the pins' own layers.
+
+
+Operation
+=========
+
+The times below use the nominal periods (``clk_core`` 9.523 ns, ``clk_cfg`` 19.047 ns,
+``clk_smp`` 12.5 ns, ``clk_fmt`` 10.0 ns). With TAPS = 3 in the released design, a line
+takes 2,185 ``clk_core`` cycles (20.8 us) with the output always ready (bench run
+``workload``).
+
+Power-up
+--------
+
+#. Hold ``test_mode`` and ``scan_en`` low and all four resets low.
+#. Start ``clk_core``, ``clk_smp`` and ``clk_fmt``.
+#. Keep each reset low for at least its minimum length with its clock running:
+   ``rst_core_n`` 4 cycles (38.1 ns), ``rst_cfg_n`` 4 ``clk_cfg`` cycles (76.2 ns) with
+   ``clk_core`` running, ``rst_smp_n`` 4 cycles (50.0 ns), ``rst_fmt_n`` 4 cycles
+   (40.0 ns). Holding all four for 76.2 ns covers every one.
+#. Release the resets in any order. Each domain leaves reset within three of its own
+   cycles. The cfg flops and the divider leave reset within three ``clk_core`` cycles
+   (28.6 ns), ``cfg_phase`` rises one ``clk_core`` cycle later, and the first ``clk_cfg``
+   edge follows one cycle after that, at most five ``clk_core`` cycles (47.6 ns) after
+   the pin.
+#. Wait until ``cfg_phase`` toggles, then write over AXI: ``SEQ_LAST``, the stagger
+   entries 0 to ``SEQ_LAST``, the coefficient words in use (two 32-bit halves each),
+   ``SEG_START<b>`` and ``WEIGHT<b>``. The memories hold no defined value until written.
+   Every access completes within 16 ``clk_cfg`` cycles (305 ns).
+#. Write ``CTRL`` with ``RUN`` = 1 and the wanted ``BEAM_EN`` bits. ``STATUS[3:0]`` shows
+   the enabled partitions at once, since no line is active.
+#. Send the priming event, the first ``tx_event``, with ``tx_first`` and the current
+   ``tx_tag``. Its window is not stored. It may raise one ``beam_ovf`` pulse per partition
+   and one count each in ``DROP_COUNT``.
+#. Send every later event with consecutive tags, at least 32 ``clk_core`` cycles
+   (305 ns) apart and at a mean interval of at least one line time. The windows from the
+   event after the priming event on are stored, and the first line leaves once three of
+   them have completed.
+
+Windows that arrive before the priming event are ignored without ``beam_ovf``.
+
+Stopping ``clk_smp`` for a transmit event
+-----------------------------------------
+
+The beamformer stops ``clk_smp`` for each transmit event, at any phase, high or low, and
+for any time, and restarts it when it has samples again. No register access or other
+action is needed, and no sample is lost, repeated or corrupted. Every high and low phase,
+including the first after a restart, must last at least 5.0 ns. A window split by a
+transmit gap is sent as two segments, each starting with ``beam<b>_sof`` and the
+window's tag. A stop inside a segment is equally safe, since only valid samples advance
+the cell.
+
+``clk_fmt`` may stop under the same rule. This acts as ``out_ready`` held low.
+``clk_core`` must run throughout.
+
+Disabling and enabling a partition
+----------------------------------
+
+A partition's ``clk_core`` is stopped and restarted by the block under register control.
+The chip does nothing at the clock pins.
+
+#. To disable partition b, clear ``BEAM_EN[b]`` in ``CTRL``. At the next line boundary
+   the partition leaves the lines, ``STATUS[b]`` falls, and its writer abandons its
+   window in progress and stops storing and flagging. The block closes the partition's
+   clock gate 32 ``clk_core`` cycles (305 ns) later. Poll ``STATUS[b]`` until it reads 0,
+   within one line time (about 21 us) while lines run, or at once when no line is
+   active.
+#. To enable partition b, set ``BEAM_EN[b]``. The gate opens and ``STATUS[b]`` rises at
+   the next line boundary, or at once when no line is active. The window of the next
+   event is not stored and may raise one ``beam_ovf`` pulse. The partition joins the first
+   line whose oldest pulse is the window of the event after that, three lines later.
+#. To stop the lines, write ``RUN`` = 0. The line in progress finishes and no new line
+   starts. The partitions keep their enables and go on storing windows, so to stop
+   everything write ``BEAM_EN`` = 0 as well and wait for ``STATUS`` to read 0. Writing
+   ``RUN`` = 1 and the wanted ``BEAM_EN`` bits then enables the partitions as in step 2.
+
+Changing the stagger sequence
+-----------------------------
+
+``tx_first`` goes with the event before the first event of a new sequence, at any
+position. Without it the sequence wraps from ``SEQ_LAST`` to 0 by itself. The scheduler
+reads stagger entry i at the event before the one that uses it, that is, at the event of
+index i - 1, and at the event of index ``SEQ_LAST`` for entry 0. A new sequence can be
+loaded without stopping:
+
+#. During the last pass of the old sequence, write each new entry i of 1 to the old
+   ``SEQ_LAST`` after the event of index i - 1 of that pass, and the new entry 0 at any
+   time in that pass before its last event. Entries above the old ``SEQ_LAST`` can be
+   written at any time before. One 32-bit write takes at most 16 ``clk_cfg`` cycles
+   (305 ns), against a pulse interval of about 21 us.
+#. Send ``tx_first`` with the last event of the old sequence. That event reads the new
+   entry 0.
+#. Write the new ``SEQ_LAST`` after that event and before the first event of the new
+   sequence. ``SEQ_LAST`` applies from the next event.
+
+The simpler alternative is to write ``RUN`` = 0 and ``BEAM_EN`` = 0, wait for ``STATUS``
+to read 0, write the entries and ``SEQ_LAST``, enable again and send ``tx_first`` with
+the next event. The partitions then rejoin three lines later. Change ``SEG_START<b>`` only
+while ``RUN`` = 0, since a change while running gives up to three lines read with a
+start that differs from their windows' placement.
+
+Recovering from overrun
+-----------------------
+
+An output stall longer than the stored headroom, five windows with TAPS = 3, makes a
+window find its slot still in use. The block recovers by itself. It raises ``beam_ovf``,
+finishes the current line and restarts every enabled partition at the next ``tx_event``.
+``OVERRUN_COUNT`` increments. The window of that event is not stored, the lines whose
+pulses span the stall are skipped, and output resumes three lines after the restart. No
+``tx_first`` and no register write is needed. The controller may read
+``OVERRUN_COUNT`` to log the event. An overrun is avoided by keeping every stall of
+``out_ready`` or ``clk_fmt`` shorter than five pulse intervals (about 105 us).
+
+Each reset alone
+----------------
+
+A reset can be applied to any domain alone, at any time, also while its own clock or
+another clock is stopped. It asserts at once. Applied while its own clock is stopped, it
+is released two cycles after the clock restarts. No port accepts a transfer while the
+logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 17 13 57
+
+   * - Reset
+     - Minimum length
+     - Out of reset
+     - Cleared, and what the controller does after
+   * - ``rst_core_n``
+     - 4 cycles, 38.1 ns
+     - 3 cycles, 28.6 ns
+     - The scheduler, the merge, every partition's read side, the FIFO, the partition
+       clock gates and the counters. ``out_valid`` can fall in mid-line, and the
+       formatter discards a line that ends without ``out_last``. The registers keep
+       their values, AXI keeps working and ``cfg_phase`` keeps running. The partitions
+       that ``CTRL`` enables are enabled again when the domain leaves reset. After
+       release, send a priming event (``tx_first`` with the first ``tx_event``). Output
+       resumes three lines after it.
+   * - ``rst_cfg_n``
+     - 4 ``clk_cfg`` cycles, 76.2 ns, with ``clk_core`` running
+     - 5 ``clk_core`` cycles to the first ``clk_cfg`` edge, 47.6 ns
+     - Every register returns to 0, so after the line in progress every partition is
+       disabled. The memories and counters keep their contents. AXI ready and valid
+       outputs and ``cfg_phase`` are low. After release, write the registers again and
+       then ``CTRL``. No priming event is needed.
+   * - ``rst_smp_n``
+     - 4 cycles, 50.0 ns, with ``clk_smp`` running
+     - 3 cycles, 37.5 ns
+     - Every partition's writer, stored windows and descriptors, and their core side
+       through the crossing's clear. Beam samples are ignored until the crossing
+       reopens, at most 16 ``clk_smp`` cycles (200 ns) after the domain leaves reset
+       while ``clk_core`` runs. The line in progress goes on without the partitions.
+       Windows are stored again from the second event after the reopening, and the
+       lines before the one whose oldest pulse is that window are output as zero lines.
+       No action is needed.
+   * - ``rst_fmt_n``
+     - 4 cycles, 40.0 ns, with ``clk_fmt`` running
+     - 3 cycles, 30.0 ns
+     - The FIFO, the word count and the skid register. ``out_valid`` and ``out_last``
+       are low, and the line in progress is abandoned. The formatter discards the
+       partial line. The next line starts at cell 0 once the crossing reopens. No action
+       is needed.
+
+The detailed behaviour is in the interface specification, sections Resets and Overrun.
+
+All resets together
+-------------------
+
+Several resets together act as the union of the above. With all four asserted for at
+least 76.2 ns with every clock running, the block starts as from power-up: run the
+power-up sequence from step 4. The memories keep their contents through any reset, so
+unless the supply was removed only the registers need writing again.
+
+
+Not in the views, not checked
+=============================
+
+- The GDS carries filler cells but no metal or active fill. The kit's density rules were
+  not run at either level (sign-off note ``density was not checked``), so the chip's fill
+  must meet them over the block.
+- The kit's extra DRC rule sets were not run. A release of over 10,000 cells leaves them
+  out, and on the partition one of them (the latch-up rules LU.c and LU.c1, run flat on
+  one thread) had not finished after 180 minutes. The main rules (front end, back end,
+  wells) pass at both levels with no marker (record *Release runs*).
+- DRC and LVS take the kit's SRAMs as black boxes, and the top's runs take the partition
+  as a black box that passed its own run.
+- Neither LEF carries antenna information, so the top's antenna check could not check
+  the partition inputs, and a chip-level check cannot check the block's inputs.
+- The Liberty views list ``VDD`` and ``VSS`` as plain input pins, not as supply pins.
+- The top's Liberty views come from the flow's own extraction with the kit's nominal
+  rules, not from sign-off's corner extraction. The partition's views, which the top's
+  sign-off read, come from the same kind of extraction of the partition.
+- The SDCs' reference registers are chosen at the slow corner. Sign-off chooses one per
+  corner, so at typical and fast a port budget counts from a register a few picoseconds
+  from the mean (up to 1.2 ps of worst slack on the partition, none on the top).
+- Power leaves out glitches, and the IR-drop figure adds the two levels' drops rather
+  than solving them together (record *Static IR drop across the levels*).

@@ -141,7 +141,12 @@ bad_rtl() {
   expect_failure "$expected" "$out/bad/$fault.txt" "$check" "$out/bad/rtl/$fault" "$out/bad/$fault-run"
 }
 
-export -f bad_rtl
+bad_latency() {
+  LATENCY_LIMIT=11 LATENCY_TESTS=workload expect_failure "FAIL workload: [0-9]+ cells over 11 core cycles" \
+    "$out/bad/latency.txt" scripts/check_latency.sh rtl "$out/bad/latency-run"
+}
+
+export -f bad_rtl bad_latency
 export -f needs openroad_script signoff_partial function_run early_run check_flow check_floorplan \
   expect_failure bad_database bad_constraints model_tests bad_flow_setting
 
@@ -151,6 +156,10 @@ step fourstate scripts/check_fourstate.sh
 step reset-release scripts/check_reset_release.sh
 step bad-no-reset bad_rtl no_reset scripts/check_fourstate.sh "FAIL idle after reset: [1-9]"
 step bad-extra-stage bad_rtl extra_stage scripts/check_reset_release.sh "FAIL smp: .* to 4 clk_smp edges"
+
+# read-to-FIFO latency in the bench's runs, and a limit below it that must fail
+step latency scripts/check_latency.sh rtl "$out/latency"
+step bad-latency bad_latency
 
 # testbench against the model, on both configurations
 step top-function function_run signoff/brr_top.toml "$out/top-function"

@@ -14,6 +14,8 @@ set top_netlist [setting TOP_NETLIST build/top/6_final.v]
 set top_spef [setting TOP_SPEF build/top/6_final.spef]
 set partition_netlist [setting PARTITION_NETLIST build/beam/6_final.v]
 set partition_spef [setting PARTITION_SPEF build/beam/6_final.spef]
+set top_extractions [setting TOP_PARASITICS build/signoff/brr_top/parasitics]
+set partition_extractions [setting PARTITION_PARASITICS build/signoff/brr_beam/parasitics]
 set sdc_file [setting SDC_FILE constraints/brr_top_$mode.sdc]
 set partition_sdc [setting PARTITION_SDC constraints/brr_beam_$mode.sdc]
 set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
@@ -80,25 +82,27 @@ if {$estimate} {
 }
 puts "corner $corner, mode $mode, constraints $sdc_file"
 
-# libraries of one corner
+# libraries and sign-off extraction of one corner
 set corner_files {
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
-  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C}
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_m40C}
 }
 if {![dict exists $corner_files $corner]} {
   stop corner "unknown corner $corner, expected one of [join [dict keys $corner_files] {, }]"
 }
-set inputs [list $top_netlist $partition_netlist $partition_spef $sdc_file $partition_sdc]
+lassign [dict get $corner_files $corner] cell_library macro_suffix extraction_corner
+set partition_corner_spef $partition_extractions/$extraction_corner.spef
+set top_corner_spef $top_extractions/$extraction_corner.spef
+set inputs [list $top_netlist $partition_netlist $partition_spef $partition_corner_spef $sdc_file $partition_sdc]
 if {!$estimate} {
-  lappend inputs $top_spef
+  lappend inputs $top_spef $top_corner_spef
 }
 foreach file $inputs {
   if {![file readable $file]} {
     stop inputs "$file cannot be read"
   }
 }
-lassign [dict get $corner_files $corner] cell_library macro_suffix
 set libraries [list $platform_dir/lib/$cell_library.lib]
 
 # memories named in either netlist
@@ -167,13 +171,45 @@ proc read_parasitics {file {path ""}} {
   }
 }
 
+# Sign-off extracts each corner again from its own copy of the layout. The flow's nominal
+# extraction is written with the netlist, so a corner's file must name the same design, hold
+# exactly as many nets, and be no older than the netlist; otherwise it is of another layout.
+proc spef_summary {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\*DESIGN\s+"?([^"\s]+)"?} $text -> design]} {
+    stop parasitics "$file has no *DESIGN"
+  }
+  return [list $design [regexp -all -line {^\*D_NET\s} $text]]
+}
+
+proc check_extraction {file nominal netlist design} {
+  lassign [spef_summary $file] found nets
+  lassign [spef_summary $nominal] -> nominal_nets
+  if {$found ne $design} {
+    stop parasitics "$file is of $found, expected $design"
+  }
+  if {$nets != $nominal_nets} {
+    stop parasitics "$file has $nets nets and $nominal $nominal_nets, so they come from different layouts"
+  }
+  if {[file mtime $file] < [file mtime $netlist]} {
+    stop parasitics "$file is older than $netlist, so sign-off has not extracted this layout"
+  }
+}
+
+check_extraction $partition_corner_spef $partition_spef $partition_netlist brr_beam
+if {!$estimate} {
+  check_extraction $top_corner_spef $top_spef $top_netlist brr_top
+}
+
 foreach partition $partitions {
-  read_parasitics $partition_spef $partition
+  read_parasitics $partition_corner_spef $partition
 }
 if {!$estimate} {
-  read_parasitics $top_spef
+  read_parasitics $top_corner_spef
 }
-puts "parasitics: $partition_spef on [llength $partitions] partitions, [expr {$estimate ? "no top SPEF" : $top_spef}] ([elapsed])"
+puts "parasitics: $partition_corner_spef on [llength $partitions] partitions, [expr {$estimate ? "no top SPEF" : $top_corner_spef}] ([elapsed])"
 
 # header, name map and D_NET blocks of a SPEF file
 proc spef_parts {file} {
@@ -222,8 +258,8 @@ proc words {line} {
 # Coupling capacitance on the partition's side is grounded, as read_spef does by default.
 # A port with no net inside is left alone, and a load missed so fails the boundary check.
 proc join_boundary_nets {} {
-  lassign [spef_parts $::partition_spef] -> inner_names inner_units inner_blocks
-  lassign [spef_parts $::top_spef] top_header top_names top_units top_blocks
+  lassign [spef_parts $::partition_corner_spef] -> inner_names inner_units inner_blocks
+  lassign [spef_parts $::top_corner_spef] top_header top_names top_units top_blocks
   set capacitance [expr {[lindex $inner_units 0] / [lindex $top_units 0]}]
   set resistance [expr {[lindex $inner_units 1] / [lindex $top_units 1]}]
   set port_nets {}
@@ -442,7 +478,7 @@ sta::set_gated_clk_checks_enabled 1
 
 # a load set by the SDC reaches the top's nets only once their SPEF is read again
 if {!$estimate} {
-  read_parasitics $top_spef
+  read_parasitics $top_corner_spef
   read_parasitics $boundary_spef
   file delete $boundary_spef
 }

@@ -133,29 +133,36 @@ later goes there with its figure or reason. Open beyond the sign-off checks:
 
 Found by probes, reviews of the RTL or reasoning, and not yet settled:
 
-- In RTL and zero-delay simulation the clk_cfg flops see the new value of a clk_core
-  register at a shared edge, because clk_cfg comes from a clk_core flop; balanced
-  hardware captures the old one. The register handshakes are built to work either
-  way, but the bench only exercises the simulator's order, and a clock gate that
-  synthesis adds can break the either-way property in simulation, as it did on the
-  read data before the register-block change (record *Top rebuilt with the
-  register-block change*).
-- The PDN's channel repair puts short TopMetal2 straps into the band above the top
-  memories at offsets of its own. `flow/top_repair.tcl` joins two straps of one net
-  that lie less than 2.0 um apart side by side; other near misses between such straps
-  would be left to DRC. Moving the core pattern to cover the band instead broke the
-  routing of the south channel.
-- `flow/top_repair.tcl` gives the register interface's outputs shift mode's bound
-  against clk_core for one hold pass, with a port list that repeats the shift
-  constraints' list.
+- clk_cfg and clk_core share edges in the hardware order only in zero-delay and
+  back-annotated simulation. With unit or default cell delays the two clock paths, of
+  different cell counts, order them arbitrarily.
+- `cfg_phase` clears asynchronously when the cfg reset asserts, so the AXI master must
+  not use it while it asserts `rst_cfg_n` (interface specification and integration
+  notes).
+- The top's repair adds shift mode's minimum port delays, read from the shift
+  constraints, to the functional constraints for one hold pass. Shift mode's removal
+  checks from the reset pins stay under the functional constraints' hold false path
+  there; the delay cells ahead of the reset synchronizers cover them, and sign-off
+  times them in shift mode.
+- The top's sign-off times the beam inputs from the mean arrival of the top's own two
+  clk_smp flops, about 1.0 ns after the partitions' registers, so its setup check there
+  is that much pessimistic and its hold check that much optimistic. The partition's
+  views are written at zero input transition and without the derates, about 70 ps
+  optimistic at the beam inputs. Flat timing covers both (record *Beam inputs,
+  hierarchical against flat*).
+- Sign-off's corner extractions, which flat timing and the hand-off read, scale the
+  nominal extraction's capacitance by 1.12 (slow) and 0.88 (fast) and leave resistance
+  as it is. The flat check ties each file to its layout by design name, net count and
+  date only.
+- The top's timing views in the hand-off are written from the flow's nominal
+  extraction, and its LEF obstructs every layer, so the chip routes nothing over it.
+- The unit-by-unit cell counts in the specification come from a one-off attribution
+  of the flat netlists (record *Cell counts by unit*) whose script is not kept.
 - The antenna repair at the top puts a diode beside every gate input of a net over the
   ratio, not only the one that the report names, so some diodes are not needed.
 - The partition's configuration lists the register block among its bench's files, so
   a change there makes the partition's whole run stale for the top's `levels` check
   although the partition's layout is unchanged; its whole run was repeated.
-- The top's ECO sessions read `flow/top_eco.sdc`, which holds the clk_cfg mux on the
-  divider. The repair sessions also repair hold with the mux on clk_core, as in shift
-  mode, but setup with the shift clocking is left to sign-off.
 - `flow/eco.tcl` keeps a cell that its repair resizes locked through legalisation, so a
   larger cell could overlap its neighbours. Neither level's ECO resized a cell;
   `flow/top_repair.tcl` unlocks resized cells.
@@ -166,9 +173,11 @@ Found by probes, reviews of the RTL or reasoning, and not yet settled:
 - `scripts/flat_timing.tcl` leaves out a partition exception for an instance that has no
   register on the exception's clock, and says so in its log; the clock checks then fail
   that instance.
-- A restart that arrives while an earlier clear is in flight opens the sample side
-  briefly between the two clears. A sof in that gap would raise `beam_ovf` without a
-  DROP_COUNT count (read from the RTL, not simulated).
+- A restart or core reset that reaches a partition while an earlier clear ends opens
+  its sample side for up to three clk_core and two clk_smp cycles between the two
+  clears. A sof there is dropped with one `beam_ovf` pulse and not counted in
+  DROP_COUNT, as the specification now says; the bench places those sofs by fixed
+  clk_smp edge counts, which a change of the handshake's synchronizer depth would move.
 - Events may run at most seven ahead of the next line; beyond that the stagger table
   is overwritten (only with RUN = 0 or with no partition joined).
 - The first stage of the descriptor arithmetic is about 24 cells deep (ripple adders),
@@ -190,8 +199,6 @@ Found by probes, reviews of the RTL or reasoning, and not yet settled:
   partition edge, so `scripts/flat_timing.tcl` joins each partition's port nets onto
   the top's nets before reading them; nets that run straight through a partition
   would fail its boundary check.
-- The flow's SPEF is one extraction with the kit's nominal rules; sign-off extracts
-  each corner itself, and the flat timing script reads the flow's.
 - The reset-release and four-state checks run on the RTL, not on the routed netlists.
 - The top's static analysis draws each partition's whole current on one line across its
   TopMetal1 pins, through its centre. `scripts/ir_levels.py` adds the top's drop there
