@@ -282,23 +282,21 @@ if {$corner eq "slow"} {
 # test_mode free, so shift paths through the scan muxes are seen too. Shift mode also times
 # some ports against another clock (the register interface's outputs against clk_core, not
 # clk_cfg), so a second pass adds each minimum port delay of the shift constraints whose
-# clock the functional constraints don't give that port, and takes them away after.
+# clock the functional constraints don't give that port. They stay for the rest of the
+# session, which only places diodes, routes and reports, because OpenSTA can't take away an
+# input delay with a reference pin.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 set shift_delays [mode_port_delays constraints/brr_top_shift.sdc]
 set func_delays [mode_port_delays $::env(SDC_FILE)]
-set added {}
+set added 0
 foreach {key value} $shift_delays {
   lassign $key direction range clock port
   if {$range ne "-min" || [dict exists $func_delays $key]} continue
   set_${direction}_delay {*}[at_mean_arrival $clock] -min $value -add_delay [get_ports $port]
-  lappend added [list $direction $clock $port]
+  incr added
 }
-puts "repair: [llength $added] shift-mode port delays added for the second hold pass"
+puts "repair: $added shift-mode port delays added for the second hold pass"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
-foreach entry $added {
-  lassign $entry direction clock port
-  unset_${direction}_delay -min -clock $clock [get_ports $port]
-}
 
 add_diodes $targets
 
