@@ -303,8 +303,8 @@ $(TOP)/6_final.odb: $(TOP)/6_grt.odb $(TOP)/grt.sha256
 top-eco: $(TOP)/7_eco.odb
 
 # The ECO sessions repair setup and hold at the slow corner and hold at the fast. The last
-# two sessions add the top's own repairs (resets, clock pins, capacitance, shift-mode hold,
-# antennas).
+# three sessions add the top's own repairs (resets, clock pins, capacitance, shift-mode hold,
+# antennas, clock-pin slew at typical).
 $(TOP)/eco.sha256: flow/eco.tcl flow/top_repair.tcl flow/timing_reports.tcl \
 		flow/libraries.tcl flow/constraints.tcl constraints/brr_top_func.sdc constraints/brr_top_shift.sdc FORCE
 	$(call stamp,$(ECO_HOLD_MARGIN) $(FILL_CELLS) $(DONT_USE_CELLS) $(top_cts) $(top_slew))
@@ -318,6 +318,8 @@ $(TOP)/7_eco.odb: $(TOP)/6_final.odb $(TOP)/eco.sha256
 	@mv $(@D)/logs/top_repair.log $(@D)/logs/repair_slow.log
 	$(call openroad,top_repair,$(top_vars) $(top_cts) STAGE=repair_fast CORNER=fast)
 	@mv $(@D)/logs/top_repair.log $(@D)/logs/repair_fast.log
+	$(call openroad,top_repair,$(top_vars) $(top_cts) STAGE=repair_typ CORNER=typ)
+	@mv $(@D)/logs/top_repair.log $(@D)/logs/repair_typ.log
 
 $(TOP)/7_eco.v $(TOP)/7_eco.spef $(TOP)/7_eco.def: $(TOP)/7_eco.odb
 

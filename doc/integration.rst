@@ -145,20 +145,20 @@ derates, with the smallest and largest register in brackets:
      - Fast (ns)
    * - ``clk_core``, top registers (2,928)
      - top sign-off
-     - 4.083 (1.476 to 4.828)
-     - 1.786 (0.687 to 2.143)
+     - 3.990 (3.722 to 4.603)
+     - 1.750 (1.617 to 2.059)
    * - ``clk_cfg``, top registers (264)
      - top sign-off
-     - 3.663 (3.462 to 3.843)
-     - 1.617 (1.541 to 1.705)
+     - 3.807 (3.701 to 3.955)
+     - 1.661 (1.616 to 1.730)
    * - ``clk_smp``, top registers (2)
      - top sign-off
-     - 3.868
-     - 1.641
+     - 4.049
+     - 1.708
    * - ``clk_fmt``, top registers (134)
      - top sign-off
-     - 1.562 (1.301 to 1.690)
-     - 0.677 (0.559 to 0.737)
+     - 1.563 (1.291 to 1.685)
+     - 0.679 (0.552 to 0.734)
    * - ``clk_core``, at the partitions' clock pins
      - ``make handoff``
      - 1.822 to 1.875
@@ -276,9 +276,10 @@ Power
 =====
 
 The block has one supply pair, ``VDD`` (1.2 V) and ``VSS``, on horizontal TopMetal2
-straps 5 um wide at a pitch of 60 um, 47 shapes for each net. Of these, 46 ``VDD`` and 45
-``VSS`` straps run the whole width, from x = 4.8 to 5,964.96 um, and the rest are short
-straps above the top memories, joined to the grid inside. The partitions take their
+straps 5 um wide at a pitch of 60 um: 47 ``VDD`` and 46 ``VSS`` straps, each across the
+whole width from x = 4.8 to 5,964.96 um (the southmost ``VDD`` strap, at the core's edge,
+is 2.5 um wide). The pair nearest the north edge (y = 2,681.28 and
+2,691.28 um) lies half a pitch off the pattern, over the band above the top memories. The partitions take their
 supply from the top's grid through their own TopMetal1 straps and have no pins that the
 chip reaches.
 

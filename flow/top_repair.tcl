@@ -1,7 +1,8 @@
-# Last repairs of the top on its routed database, in two sessions of one corner each. At the
+# Last repairs of the top on its routed database, in three sessions of one corner each. At the
 # slow corner: delay cells ahead of the reset synchronizers, a buffer for registers on clock
-# branch nets, and design repair. At both corners: hold repair in each mode. At the fast
-# corner: diodes on the nets over the antenna ratio.
+# branch nets, and design repair. At every corner: hold repair in each mode. At the fast
+# corner: diodes on the nets over the antenna ratio. At the typical corner, last: a buffer
+# for register clock pins over the slew limit.
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/timing_reports.tcl
 set level $::env(LEVEL_DIR)
@@ -276,6 +277,23 @@ if {$corner eq "slow"} {
     incr count
   }
   puts "repair: $count memory outputs buffered"
+}
+
+# Sign-off holds every register clock pin to 150 ps of slew at the typical corner, and
+# after the other sessions three registers at the far ends of leaf nets read up to 168 ps.
+# Each register clock pin over 135 ps at typical gets a buffer of its own beside it.
+if {$corner eq "typ"} {
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {![string match sg13g2_* [[[$pin instance] cell] name]]} continue
+    if {[get_property $pin slew_max] <= 0.135} continue
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name clock_slew_buffer_$count -net_name clock_slew_buffer_$count
+    incr count
+  }
+  puts "repair: $count register clock pins over 135 ps given a buffer"
 }
 
 # Hold in both modes. The session reads the functional constraints with scan_en and
