@@ -202,9 +202,11 @@ C9). Each has the run or test that shows it.
        exactly (first ``clk_cfg`` edge two ``clk_core`` edges after the release), the
        simulation modes that have the hardware order are named, the controller must not
        use ``cfg_phase`` while it asserts ``rst_cfg_n`` (``cfg_phase`` clears
-       asynchronously), and ``cfg_phase`` has no meaning in test mode. Its other
-       points (the enable's tap, the ``cfg_phase`` budget, skew between ``clk_core`` and
-       ``clk_cfg``) are met by the routed top's timing.
+       asynchronously), and ``cfg_phase`` has no meaning in test mode. On its other
+       points, the routed top's sign-off gives the gate's enable +6.20 ns of setup and
+       +2.44 ns of hold, the ``cfg_phase`` output +3.30 ns of setup (func, slow), and
+       the ``clk_cfg`` registers a mean arrival 0.18 ns ahead of the top's ``clk_core``
+       registers.
      - A copy of the register block whose memory request lasts one ``clk_cfg`` cycle
        passes the bench with the old clocking and fails it with the new (record
        *Read-to-FIFO latency*, section *Register handshake in the old edge order*). The
@@ -224,7 +226,9 @@ C9). Each has the run or test that shows it.
      - Both read sign-off's extraction of each corner and fail when it is missing or
        belongs to another layout.
      - ``scripts/flat_timing.tcl``, ``scripts/clock_skew.tcl`` (record *Flat timing with
-       each corner's extraction*).
+       each corner's extraction*). On the rebuilt top, flat shift-mode hold misses at
+       port inputs into the top's registers (record *Top rebuilt with the gated
+       clk_cfg*), a listed miss.
    * - C4
      - The top's sign-off reads +0.074 ns of setup at ``beam0_data[16]``, flat timing
        +1.03 ns on the same path.

@@ -12,8 +12,9 @@ block, its timing and power at the boundary, and the sequences that the payload
 controller runs.
 
 Every figure below names the run that made it. Block-level figures come from the whole
-sign-off run of each level (``signoff`` 1.6d, SIGNOFF PASS at both levels, record
-*Release runs*) and from ``make handoff`` on the same databases.
+sign-off run of each level (``signoff`` 1.6d; the partition SIGNOFF PASS, the top every
+check but ``record``, record *Top rebuilt with the gated clk_cfg*) and from
+``make handoff`` on the same databases.
 
 
 Hand-off views
@@ -78,8 +79,8 @@ receives it:
   and gives the worst setup and hold slack of sign-off's report, within 1%, in both
   modes at all three corners.
 
-On the final databases of the release the check passed all 57 items (``make handoff``,
-``check.txt``). Of the 24 slacks, 22 agree to 1 fs and two of the partition's to 1.2 ps.
+On the rebuilt top and the partition the check passed all 57 items (``make handoff``,
+``check.txt``). Every one of the 24 slacks lies within 1% of sign-off's.
 ``make handoff-bad`` shows it failing on a partition netlist with one bit of ``beam_tag``
 removed and on a partition SDC with a 10% late derate.
 
@@ -145,12 +146,12 @@ derates, with the smallest and largest register in brackets:
      - Fast (ns)
    * - ``clk_core``, top registers (2,928)
      - top sign-off
-     - 3.990 (3.722 to 4.603)
-     - 1.750 (1.617 to 2.059)
+     - 3.990 (3.721 to 4.762)
+     - 1.750 (1.617 to 2.140)
    * - ``clk_cfg``, top registers (264)
      - top sign-off
-     - 3.807 (3.701 to 3.955)
-     - 1.661 (1.616 to 1.730)
+     - 3.807 (3.701 to 3.954)
+     - 1.660 (1.616 to 1.730)
    * - ``clk_smp``, top registers (2)
      - top sign-off
      - 4.049
@@ -160,11 +161,11 @@ derates, with the smallest and largest register in brackets:
      - 1.563 (1.291 to 1.685)
      - 0.679 (0.552 to 0.734)
    * - ``clk_core``, at the partitions' clock pins
-     - ``make handoff``
+     - ``make handoff`` on the previous top
      - 1.822 to 1.875
      - 0.916 to 0.954
    * - ``clk_smp``, at the partitions' clock pins
-     - ``make handoff``
+     - ``make handoff`` on the previous top
      - 1.535 to 1.616
      - 0.787 to 0.848
    * - ``clk_core``, inside a partition from its pin (1,372)
@@ -179,10 +180,12 @@ derates, with the smallest and largest register in brackets:
 The top's figures are sign-off's clock arrivals over the top's own register clock pins,
 the memories left out, in functional mode. The pin arrivals come from the check's timing
 of the top at each corner (``make handoff``, logs ``brr_top_func_slow.log`` and
-``brr_top_func_fast.log``). Flat over all four partitions, with the flow's extraction at
-slow, ``clk_core`` reaches its partition registers in 3.010 to 3.394 ns and ``clk_smp``
-in 2.661 to 2.935 ns (``scripts/clock_skew.tcl``), within the specification's 5.1 ns and
-0.7 ns.
+``brr_top_func_fast.log``), and were not read again on the rebuilt top. Flat over all
+four partitions, with sign-off's slow extraction, ``clk_core`` reaches its partition
+registers in 3.138 to 3.546 ns and ``clk_smp`` in 2.796 to 3.091 ns
+(``scripts/clock_skew.tcl``), within the specification's 5.1 ns and 0.7 ns. The top's own
+registers arrive 0.6 to 1.4 ns later than the partitions' at slow, which flat shift-mode
+hold shows at port inputs (README, open items).
 
 The chip must balance each clock pin as a sink with the insertion delay above, so that
 the registers outside that launch into and capture from the block see each edge when the
@@ -285,7 +288,7 @@ chip reaches.
 
 The specification allows a static IR drop of 3% per rail, counted from the block's
 TopMetal2 pins: 2.0% inside a partition and 1.0% in the top. On the released databases
-the worst drop is 0.146% on ``VDD`` in the top's strip, and the two levels together drop
+the worst drop is 0.136% on ``VDD`` in the top's strip, and the two levels together drop
 0.072% (``VDD``) and 0.063% (``VSS``) inside the partitions (``make ir-levels``, record
 *Static IR drop across the levels*). The top's analysis held the whole of every strap at the
 supply, so the drop along the straps themselves belongs to the chip. The chip must feed

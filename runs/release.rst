@@ -6,6 +6,10 @@ own, on the databases and GDS of the whole runs named in the README: the partiti
 the flow of commit 75a988a, the top from the flow of commit 829c60a. The release bars
 allow no open item, and ``signoff/pending`` is empty.
 
+These runs judged the top of commit 829c60a. The top has since been rebuilt with the gated
+``clk_cfg`` (record *Top rebuilt with the gated clk_cfg*), and no release run has been
+made on the rebuilt top yet.
+
 .. list-table::
    :header-rows: 1
 

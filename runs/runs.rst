@@ -138,3 +138,11 @@ causes.
      - 0
      - DRC main rules no marker at either level
      - 0.333 mm2 top
+   * - top, rebuilt with the gated clk_cfg, commits a21a30b to 2ce48b0 (*Top rebuilt with the gated clk_cfg*)
+     - GDS, whole sign-off run
+     - +0.174 ns (sign-off)
+     - 0
+     - +0.064 ns (fast, sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets; DRC main rules no marker; ``record`` stale
+     - 0.333 mm2

@@ -80,3 +80,81 @@ slow, ``beam2_data[23]`` into ``u_beam2``) and a hold slack of +0.064 ns (fast).
 
 Global route ended with no overflow. Setup at global route was +0.633 ns (``clk_smp``,
 slow) and after the repair +0.277 ns by the flow's extraction.
+
+Final sign-off
+--------------
+
+Run 2 is the whole ``signoff run`` (``make -k signoff``) on the GDS after the typical
+repair session, with the partition's whole run of the same RTL and bench beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup (ns)
+     - Worst hold (ns)
+     - Worst output hold (ns)
+     - Worst removal (ns)
+   * - func, slow
+     - +0.174 (``beam2_data[23]`` into ``u_beam2``)
+     - +0.126
+     - +0.449
+     - +0.627
+   * - func, typical
+     - +1.786
+     - +0.132
+     - +0.265
+     - +0.366
+   * - func, fast
+     - +2.646
+     - +0.064
+     - +0.163
+     - +0.204
+   * - shift, slow
+     - +8.261
+     - +0.126
+     - +0.449
+     - +0.324
+   * - shift, typical
+     - +9.040
+     - +0.132
+     - +0.264
+     - +0.148
+   * - shift, fast
+     - +9.213
+     - +0.064
+     - +0.154
+     - +0.067
+
+The worst setup path is a beam input, whose hierarchical check is about 1 ns pessimistic
+(record *Beam inputs, hierarchical against flat*). Output hold at ``beam0_ovf``, +0.019 ns
+on the previous top, no longer comes near the limit. The register interface's outputs in
+shift mode (worst ``s_axi_arready``, +0.154 ns at fast) are clocked through the same gate
+as in functional mode.
+
+Run 2 passed 30 checks, DRC (5,008 s, no marker of the main rules) and LVS (4,263 s)
+among them, and failed ``record``: ``excepted_endpoints`` read 160 against the 154 of
+``runs/signoff.csv``. The figure was renewed with ``--record`` on the exceptions check
+alone; the whole run was not repeated, so the top stays in ``signoff/pending``.
+
+Own checks
+----------
+
+``make -k signoff``'s own checks ran after run 2 on the same files. Scan shift, four-state,
+reset release, channels and utilization, read-to-FIFO latency, clock skew (``clk_core``
+3.138 to 3.546 ns, ``clk_smp`` 2.796 to 3.091 ns), IR drop across the levels (0.136%) and
+the bad-input runs pass. Flat timing passes in functional mode (setup +1.015 ns at slow,
+hold +0.064 ns at fast) and misses hold in shift mode:
+
+.. code-block:: text
+
+   shift, slow: FAIL hold: WNS -0.124 ns, TNS -1.782 ns, 24 failing endpoints
+   shift, fast: FAIL hold: WNS -0.012 ns, TNS -0.022 ns, 3 failing endpoints
+
+The worst are port inputs into the top's registers: ``s_axi_wdata[5]`` into
+``u_regs.w_data[5]_reg`` (clock at 4.145 ns) and the removal of ``rst_core_n`` at
+``u_sched.desc_end[5]_reg`` (4.734 ns), both counted from a flat mean ``clk_core`` arrival
+of 3.369 ns. The top's sign-off averages only the top's registers (3.990 ns) and passes
+them. The partitions' registers arrive 0.6 to 1.4 ns ahead of the top's, because the
+balance chains were set on placement estimates, which put the trunks slower than routing
+does. Balancing on the routed database is the fix, and it has not been made yet.

@@ -14,12 +14,14 @@ The routed partition (GDS, ``make beam-layout-image``): the four buffer macros f
 central band, where the read and write registers line their pin edges and the
 interpolator sits in the centre, under the Metal5 and TopMetal1 grid.
 
-Both levels pass a whole `signoff run` (SIGNOFF PASS, `signoff` 1.6d): the partition
-(28 checks) and the top with the four partitions as hardened blocks (30 checks), with the
-kit's DRC main rules and without its extra rule sets at both. The top is routed with
-scripted clock trunks, repaired by scripted ECO sessions on its routed database and
-streamed to GDS. Both levels also pass a release run (`signoff run --release`, record
-*Release runs*); the items under *Open items* stay open.
+The partition passes a whole `signoff run` (SIGNOFF PASS, `signoff` 1.6d, 30 checks). The
+top, rebuilt with `clk_cfg` gated from `clk_core` (record *Top rebuilt with the gated
+clk_cfg*), passes every check of its whole run but `record`: one recorded figure
+(excepted endpoints, 160 against 154) was stale, and has been renewed since, but the whole
+run has not been repeated, so the top stands open in `signoff/pending`. Both levels run
+the kit's DRC main rules without its extra rule sets. The top is routed with scripted
+clock trunks, repaired by scripted ECO sessions on its routed database and streamed to
+GDS. The release runs of record *Release runs* judged the previous top.
 
 ![routed top](runs/top_layout.png)
 
@@ -30,43 +32,45 @@ memories near the north edge, under the TopMetal2 grid.
 ## Targets and results
 
 Figures come from the runs named in the last column; the run records are in `runs/`.
-The partition figures come from the flow of commit 75a988a and the whole sign-off run on
-its result with `signoff` 1.6d, repeated on the RTL of commit 829c60a; later commits leave
-the partition's commands unchanged. The top's figures and the own checks come from the
-flow of commit 829c60a (record *Top rebuilt with the register-block change*). The release
-runs and the IR-drop script across the levels ran later on the same databases and GDS.
-CI passed 36 of 36 steps from a fresh clone of commit 6117ffc in about 34 minutes on a
-busy machine.
+The partition's layout comes from the flow of commit 75a988a; its whole sign-off run
+(`signoff` 1.6d) was repeated on the RTL and bench of commit 87f7d8d. The top's figures
+and the own checks come from the flow of commits a21a30b to 2ce48b0 (record *Top rebuilt
+with the gated clk_cfg*) and `make -k signoff` on its result. CI passed 38 of 38 steps
+from a fresh clone of commit 912fed0 in 1,884 s; later commits change only the top's
+repair sessions, which CI does not run, and documents and records.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | line time, output always ready | at most 2,300 core cycles | 2,185 | bench run `workload` |
 | random-phase clk_smp stops | 20 in one run, nothing lost | about 30, no word wrong | bench run `smp_stops` |
-| partition cells (first synthesis) | estimate 16,000 | 15,332 (TAPS = 3; 19,005 at TAPS = 4) | `beam-place` |
-| top cells, partitions as blocks | estimate 13,000 | 20,161 at the freeze; 20,069 after the register-block change | `top-synth`, sign-off `size` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, DRC main rules without the extra sets, repeated on the changed RTL | `beam-signoff` |
+| read-to-FIFO latency | at most 14 core cycles | 12 for every cell, 189,427 cells in the 11 bench runs (RTL) | `scripts/check_latency.sh`, record *Read-to-FIFO latency* |
+| partition cells by unit, synthesis | plan 15,340 (first plan 16,000) | 15,328: interpolator 12,251, read side 1,674, write side 834, macro-side registers 317, input 38, crossing clear 18, shared 196 | record *Cell counts by unit* |
+| top cells by unit, synthesis | plan 20,075 (first plan 13,000) | 20,069 at commit 829c60a: merge 12,722, scheduler 5,097, registers 826, FIFO 564, four port sets 561, clkrst 25, shared 274; 20,168 with the gated clk_cfg | record *Cell counts by unit*, sign-off `size` |
+| whole design cells | plan 81,435 (first plan 77,000) | 81,381 at synthesis; 108,558 routed, filler aside | record *Cell counts by unit* |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets, on the RTL and bench of commit 87f7d8d | `beam-signoff` |
 | partition setup, slow corner | WNS >= 0 | +0.461 ns, routed, sign-off | `beam-signoff` |
 | partition hold | >= 0 at every corner | +0.016 ns (fast), routed, sign-off | `beam-signoff` |
 | partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.40 to 1.74 ns (0.33), clk_smp 1.38 to 1.56 ns (0.18), one partition, flow extraction | `beam-eco` |
 | partition utilization | 54% | 53.1% routed, filler left out | `scripts/check_channels.tcl` |
 | channels between partitions | at most 30 um | 30.0 um | `scripts/check_channels.tcl` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets | `top-signoff`, record *Top rebuilt with the register-block change* |
-| release run, both levels | SIGNOFF PASS | SIGNOFF PASS, partition 29 checks, top 31 | `signoff run --release`, record *Release runs* |
-| top setup, sign-off | WNS >= 0 | +0.074 ns (func, slow, `beam0_data[16]` into `u_beam0`) | same run |
-| top hold, sign-off | >= 0 at every corner and mode | +0.055 ns (shift, fast); output hold +0.019 ns at `beam0_ovf` (slow) | same run |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on `record` alone (excepted endpoints 160 against the recorded 154, since renewed); 30 checks pass, DRC main rules without the extra sets | `top-signoff`, record *Top rebuilt with the gated clk_cfg*, run 2 |
+| release run, both levels | SIGNOFF PASS | SIGNOFF PASS on the previous top (commit 829c60a); not run on the rebuilt top | `signoff run --release`, record *Release runs* |
+| top setup, sign-off | WNS >= 0 | +0.174 ns (func, slow, `beam2_data[23]` into `u_beam2`) | same run |
+| top hold, sign-off | >= 0 at every corner and mode | +0.064 ns (fast, both modes); output hold +0.154 ns (shift, fast, `s_axi_arready`) | same run |
 | top clocks, electrical, crossings, structure, LVS | pass | pass | same run |
 | gate-level simulation | every bench run on both netlists | both levels pass | `beam-signoff`, same run |
 | antenna | no net over the rule | none at either level | `beam-signoff`, same run |
 | DRC, kit's main rules | no marker | none at either level | `beam-signoff`, same run |
 | global-route overflow | 0 | 0 at both levels | `beam-grt`, `top-grt` |
-| mutants caught, top | 26 of 30, 14 of 20 control | 28, 17 | `top-signoff`, release run |
-| mutants caught, partition | 26 of 30, 14 of 20 control | 29, 15; 28, 15 in the release run | `beam-signoff`, release run |
+| mutants caught, top | 26 of 30, 14 of 20 control | 29, 17 | `top-signoff` |
+| mutants caught, partition | 26 of 30, 14 of 20 control | 29, 16 | `beam-signoff` |
 | coverage, lines and branches | 90% | 99.1%, 96.2% | signoff `coverage`, in CI |
-| insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.010 to 3.394 ns (0.384), clk_smp 2.661 to 2.935 ns (0.274), flat | `scripts/clock_skew.tcl` |
-| static IR drop | 2.0% partition, 1.0% top | 0.058% partition, 0.146% top (VDD; the top with the partitions' power from their own run) | `beam-signoff`, same run |
-| static IR drop across the levels | 3% per rail | 0.146% (VDD, top cells); 0.072% VDD and 0.063% VSS inside the partitions | `scripts/ir_levels.py`, record *Static IR drop across the levels* |
+| insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.138 to 3.546 ns (0.408), clk_smp 2.796 to 3.091 ns (0.296), flat, sign-off's slow extraction | `scripts/clock_skew.tcl` |
+| static IR drop | 2.0% partition, 1.0% top | 0.057% partition, 0.136% top (VDD; the top with the partitions' power from their own run) | `beam-signoff`, `top-signoff` |
+| static IR drop across the levels | 3% per rail | 0.136% (VDD, top cells); 0.072% VDD and 0.063% VSS inside the partitions | `scripts/ir_levels.py`, record *Static IR drop across the levels* |
+| hand-off views agree | ports and worst slacks within 1% | 57 of 57 items; slacks of both levels, both modes, three corners | `make handoff`, record *Hand-off views and their check* |
 | scan shift through every chain | every chain | top 10 of 10 chains and partition 2 of 2, routed | `scripts/check_scan_shift.sh` |
-| flat timing across the hierarchy | slack >= 0, both modes and corners | setup +1.040 ns (slow), hold +0.055 ns (fast), every mode and corner passes | `scripts/flat_timing.tcl` |
+| flat timing across the hierarchy | slack >= 0, both modes and corners | func passes (setup +1.015 ns slow, hold +0.064 ns fast); shift hold misses: -0.124 ns (slow, 24 endpoints), -0.012 ns (fast, 3), port inputs into the top's registers | `scripts/flat_timing.tcl`, sign-off's corner extractions; listed in `signoff/pending` |
 | reset release per domain | 3 own cycles | 2 to 3 edges, 300 deassertions per reset (RTL) | `scripts/check_reset_release.sh` |
 | no unknown control output after reset | none | none, idle and under register traffic | `scripts/check_fourstate.sh` |
 
@@ -87,7 +91,7 @@ for a failing gate-level simulation (record *Top rebuilt with the register-block
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | yosys and OpenROAD Tcl, one script per stage |
 | `designs/`, `signoff/` | sign-off configurations, the specification's limits, open items |
-| `scripts/` | the project's own checks (floorplan, flow, scan shift, flat timing, clock skew, channels, four-state, reset release), their bad inputs and the CI sequence |
+| `scripts/` | the project's own checks (floorplan, flow, scan shift, flat timing, clock skew, channels, four-state, reset release, read-to-FIFO latency, hand-off views), their bad inputs and the CI sequence |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run records and pictures |
 
@@ -98,17 +102,21 @@ Tools: yosys (with read_slang), OpenROAD, Verilator, KLayout, Python 3 with pyte
 makes. The kit is IHP SG13G2 with its SRAMs (`$PDK_ROOT`, `$FLOW_HOME`).
 
 The test command is `bash .ci/run`. It runs `scripts/ci.sh`: the model's checks, the
-lock, design, bench, coverage and mutant checks of both levels, the partition's flow
+read-to-FIFO latency check with its bad input, the lock, design, bench, coverage and
+mutant checks of both levels, the partition's flow
 through placement, the project's floorplan, flow and scan shift checks with a bad input
 each, and `signoff run --early` on both levels. It ends with a line `N passed, N failed`.
 
 Flow stages: `make beam-synth beam-floorplan beam-pdn beam-place beam-route-estimate`,
 then `beam-cts beam-grt beam-route beam-eco beam-gds beam-signoff` and `beam-abstract`,
-and the same `top-*` targets through `top-eco top-gds top-signoff`. `make handoff`
-writes the hand-off views, and `make -k signoff` runs `signoff` on both levels and the
-project's own checks (scan shift, flat timing, insertion delay and skew across
-partitions, channels and utilization, static IR drop across the levels, their bad-input
-runs, four-state and reset release). The whole sign-off runs go to `build/signoff/NAME`,
+and the same `top-*` targets through `top-eco top-gds top-signoff`. `make -k signoff`
+runs `signoff` on both levels and the project's own checks (scan shift, flat timing and
+insertion delay and skew across partitions on each corner's sign-off extraction,
+channels and utilization, static IR drop across the levels, read-to-FIFO latency, their
+bad-input runs, four-state and reset release). `make handoff`, after it, writes the
+hand-off views to `build/handoff` with a manifest and checks them against each other and
+against sign-off's slacks; `make handoff-bad` shows that check failing on two bad
+inputs. The whole sign-off runs go to `build/signoff/NAME`,
 where the top's `levels` check and the IR-drop script read the partition's. The SDCs set
 no slew limit on clock paths, so no clock-slew script of the project's own is needed.
 A stage is redone when the content of its inputs changes. `THREADS` sets the thread
@@ -116,13 +124,22 @@ count (default 6); runs repeat exactly only at the same count.
 
 ## Open items
 
-`signoff/pending` is empty: both levels pass every sign-off check. A check that misses
-later goes there with its figure or reason. Open beyond the sign-off checks:
+`signoff/pending` lists what misses, with its figure:
+
+- The top's whole run failed `record` alone (excepted endpoints 160 against the recorded
+  154); the figure is renewed, and the whole run must be repeated.
+- Flat timing in shift mode misses hold at port inputs into the top's registers: -0.124 ns
+  (slow, 24 endpoints, worst `s_axi_wdata[5]` into `u_regs.w_data[5]_reg`) and -0.012 ns
+  (fast, 3). Flat, the shift constraints count these inputs from the mean clk_core
+  arrival over the partitions' registers as well (3.37 ns at slow), and the top's
+  registers arrive 0.6 to 1.4 ns later, since the balance chains were set on placement
+  estimates; the top's own sign-off, which averages only the top's registers, passes
+  them. The functional mode passes flat.
+
+Open beyond the sign-off checks:
 
 - The balance chains of the top's clocks are set on the placement's wire estimates; the
   flat insertion delay and skew above meet their limits with them.
-- The top's cell count is 55% over its estimate, most of it the merge's eight 16x16
-  weight products, which four possibly overlapping beams need.
 - Survivors of both levels' mutant draws with no port-visible test: see the record
   *Testbench, coverage and mutant runs*.
 - The kit's density rules are not run at either level, and its extra DRC rule sets are
