@@ -19,7 +19,7 @@ brr_top,bench_line_cycles,2185
 brr_top,cell_area_um2,532802
 brr_top,core_area_um2,1.61085e+07
 brr_top,die_area_um2,1.62026e+07
-brr_top,excepted_endpoints,154
+brr_top,excepted_endpoints,160
 brr_top,exceptions,24
 brr_top,hold_slack_ns,0.019294
 brr_top,max_delays_ns,32.023
