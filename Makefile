@@ -302,15 +302,18 @@ $(TOP)/6_final.odb: $(TOP)/6_grt.odb $(TOP)/grt.sha256
 
 top-eco: $(TOP)/7_eco.odb
 
-# The ECO sessions repair setup and hold at the slow corner and hold at the fast. The last
-# three sessions add the top's own repairs (resets, clock pins, capacitance, shift-mode hold,
-# antennas, clock-pin slew at typical).
+# The first session sets the balance chains ahead of the top's clock taps on the extracted
+# wires of the routed top. The ECO sessions repair setup and hold at the slow corner and
+# hold at the fast. The last three sessions add the top's own repairs (resets, clock pins,
+# capacitance, shift-mode hold, antennas, clock-pin slew at typical).
 $(TOP)/eco.sha256: flow/eco.tcl flow/top_repair.tcl flow/timing_reports.tcl \
 		flow/libraries.tcl flow/constraints.tcl constraints/brr_top_func.sdc constraints/brr_top_shift.sdc FORCE
 	$(call stamp,$(ECO_HOLD_MARGIN) $(FILL_CELLS) $(DONT_USE_CELLS) $(top_cts) $(top_slew))
 
 $(TOP)/7_eco.odb: $(TOP)/6_final.odb $(TOP)/eco.sha256
-	$(call openroad,eco,$(top_vars) $(top_cts) STAGE=eco_slow CORNER=slow ECO_INPUT=6_final ECO_SETUP=1)
+	$(call openroad,top_repair,$(top_vars) $(top_cts) STAGE=balance CORNER=slow ECO_INPUT=6_final)
+	@mv $(@D)/logs/top_repair.log $(@D)/logs/balance.log
+	$(call openroad,eco,$(top_vars) $(top_cts) STAGE=eco_slow CORNER=slow ECO_INPUT=7_eco ECO_SETUP=1)
 	@mv $(@D)/logs/eco.log $(@D)/logs/eco_slow.log
 	$(call openroad,eco,$(top_vars) $(top_cts) STAGE=eco_fast CORNER=fast ECO_INPUT=7_eco)
 	@mv $(@D)/logs/eco.log $(@D)/logs/eco_fast.log

@@ -280,3 +280,18 @@ C9). Each has the run or test that shows it.
        scheduler's register copies, the port retiming registers), and the floorplan
        sections say which bands are blocked and why the whitespace stands.
      - Specification, sections Sizing and Floorplan; record *Cell counts by unit*.
+   * - C10
+     - The balance chains ahead of the top's clock taps were set after the tree on the
+       placement's wire estimates, which put the partitions' clock pins 1.1 ns late at
+       slow. Routed and extracted, the top's ``clk_core`` registers arrived 0.62 ns and
+       its ``clk_smp`` flops 1.15 ns after the partitions' registers, and flat shift-mode
+       hold missed at port inputs into the top's registers (-0.124 ns at slow).
+     - serious
+     - A first session on the routed top, ahead of the ECO sessions, takes cells off the
+       end of each chain (or adds them) until the top's registers arrive at the
+       partitions' mean arrival on the extracted wires: the mean on the partitions' clock
+       pins plus the insertion delay of the partition's slow view. ``clk_cfg`` follows
+       the new ``clk_core`` mean through its gate's clock pin.
+     - The session's log (``balance.log``), the flat clock-arrival table of
+       ``scripts/clock_skew.tcl`` and flat timing in both modes at both corners (record
+       *Balance chains set on the routed top*).

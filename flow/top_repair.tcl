@@ -1,19 +1,29 @@
-# Last repairs of the top on its routed database, in three sessions of one corner each. At the
-# slow corner: delay cells ahead of the reset synchronizers, a buffer for registers on clock
-# branch nets, and design repair. At every corner: hold repair in each mode. At the fast
-# corner: diodes on the nets over the antenna ratio. At the typical corner, last: a buffer
-# for register clock pins over the slew limit.
+# Repairs of the top on its routed database, in sessions of one corner each. First, at the
+# slow corner (STAGE=balance, on the routed database before the ECO sessions): the balance
+# chains ahead of the top's clock taps, set on placement estimates, are shortened or
+# lengthened until the top's registers arrive with the partitions' registers on the
+# extracted wires. The last three sessions: at the slow corner, delay cells ahead of the
+# reset synchronizers, a buffer for registers on clock branch nets, and design repair; at
+# every corner, hold repair in each mode; at the fast corner, diodes on the nets over the
+# antenna ratio; at the typical corner, last, a buffer for register clock pins over the
+# slew limit.
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/timing_reports.tcl
 set level $::env(LEVEL_DIR)
 set corner $::env(CORNER)
 
-read_db $level/7_eco.odb
+set stage $::env(STAGE)
+set input 7_eco
+if {[info exists ::env(ECO_INPUT)]} {
+  set input $::env(ECO_INPUT)
+}
+
+read_db $level/$input.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 foreach name $::corners {
-  read_spef -corner $name $level/7_eco.spef
+  read_spef -corner $name $level/$input.spef
 }
 set block [ord::get_db_block]
 
@@ -208,7 +218,133 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {$corner eq "slow"} {
+# The partitions' registers on one clock arrive at the mean arrival on their clock pins
+# plus the clock tree inside, which their slow timing view gives as its insertion delay.
+proc partition_insertion {clock} {
+  set channel [open $::env(BLOCK_DIR)/brr_beam_slow.lib]
+  set text [read $channel]
+  close $channel
+  set pin [string first "pin(\"$clock\")" $text]
+  if {$pin < 0 || ![regexp -start $pin {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
+      $text -> value]} {
+    error "balance: the partition's slow view gives no insertion delay for $clock"
+  }
+  return $value
+}
+
+proc mean_arrival {pins clock} {
+  sta::worst_slack_cmd max
+  set values {}
+  foreach pin $pins {
+    set value [pin_latency $pin $clock slow]
+    if {$value ne ""} {
+      lappend values $value
+    }
+  }
+  if {![llength $values]} {
+    error "balance: no arrival of $clock at [llength $pins] pins"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# The chain's cells stand one after another ahead of the balance buffer, the last one
+# driving it. Cells are taken off the end of the chain while the mean arrival lies more than
+# half a cell after the target, and added there while it lies more than half a cell before.
+# A cell taken off hands its loads to its input net; its wires and those of the nets that
+# changed are routed again.
+proc balance_chain {name target measure} {
+  global block
+  set balance [lsearch -all -inline -regexp [lmap cell [get_cells ${name}*] {get_full_name $cell}] "^${name}\[0-9\]+\$"]
+  if {[llength $balance] != 1} {
+    error "balance: [llength $balance] cells named ${name} and a number, expected one"
+  }
+  set mean [{*}$measure]
+  set step 0.1
+  set removed 0
+  set added 0
+  puts [format "balance %s: %.3f ns against %.3f ns" $name $mean $target]
+  while {$mean - $target > $step / 2.0} {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $balance/A]] \
+      -filter "direction == output"]]
+    set driver_name [get_full_name $driver]
+    if {![string match ${name}_delay* $driver_name]} {
+      puts "balance $name: no chain cell left ahead of $balance"
+      break
+    }
+    set inst [$block findInst $driver_name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach term [$output_net getITerms] {
+      if {[$term getInst] ne $inst} {
+        lappend loads $term
+      }
+    }
+    # the trunk's cells are held against repair, and odb refuses to rewire them while held
+    foreach term $loads {
+      set held [[$term getInst] isDoNotTouch]
+      [$term getInst] setDoNotTouch 0
+      $term disconnect
+      $term connect $input_net
+      [$term getInst] setDoNotTouch $held
+    }
+    $inst setDoNotTouch 0
+    lappend ::balance_removed $inst
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr removed
+    set previous $mean
+    set mean [{*}$measure]
+    set step [expr {max(0.05, $previous - $mean)}]
+  }
+  set location [[$block findInst $balance] getLocation]
+  set location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+  while {$target - $mean > $step / 2.0 && $added < 20} {
+    [$block findInst $balance] setDoNotTouch 0
+    set cell [insert_buffer -buffer_cell sg13g2_buf_2 -location $location -buffer_name ${name}_delay \
+      -net_name ${name}_delay_net -load_pins [get_pins $balance/A]]
+    [$block findInst $balance] setDoNotTouch 1
+    [$block findInst [get_full_name $cell]] setDoNotTouch 1
+    incr added
+    set previous $mean
+    set mean [{*}$measure]
+    set step [expr {max(0.05, $mean - $previous)}]
+  }
+  puts [format "balance %s: %d chain cells taken off, %d added, %.3f ns against %.3f ns" \
+    $name $removed $added $mean $target]
+  return $mean
+}
+
+set ::balance_removed {}
+if {$stage eq "balance"} {
+  set registers {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] ni [::clock_arrival::macros]} {
+      lappend registers [get_full_name $pin]
+    }
+  }
+  foreach clock {clk_core clk_smp} {
+    set pins [lmap pin [get_pins u_beam*/$clock] {get_full_name $pin}]
+    dict set balance_targets $clock [expr {[mean_arrival $pins $clock] + [partition_insertion $clock]}]
+  }
+  # OpenSTA keeps a generated clock's source latency from before the edits, so clk_cfg's
+  # registers are measured once, and then by clk_core at the gate's clock pin ahead of them
+  set gate_pin u_clkrst.u_cfg_gate.u_gate/CLK
+  set cfg_offset [expr {[mean_arrival $registers clk_cfg] - [mean_arrival [list $gate_pin] clk_core]}]
+  set core [balance_chain clk_core_balance [dict get $balance_targets clk_core] \
+    [list mean_arrival $registers clk_core]]
+  balance_chain clk_cfg_balance [expr {$core - $cfg_offset}] [list mean_arrival [list $gate_pin] clk_core]
+  balance_chain clk_smp_balance [dict get $balance_targets clk_smp] [list mean_arrival $registers clk_smp]
+  set kept {}
+  foreach {inst master} $unchanged {
+    if {$inst ni $::balance_removed} {
+      lappend kept $inst $master
+    }
+  }
+  set unchanged $kept
+}
+
+if {$corner eq "slow" && $stage ne "balance"} {
   # In shift mode each reset pin is timed as a clk_core or clk_smp input, and the
   # synchronizers at the split are clocked about 0.9 ns after the mean arrival that its
   # input delay counts from, so their removal check fails by up to 0.5 ns. Two delay cells
@@ -302,19 +438,22 @@ if {$corner eq "typ"} {
 # clk_cfg), so a second pass adds each minimum port delay of the shift constraints whose
 # clock the functional constraints don't give that port. They stay for the rest of the
 # session, which only places diodes, routes and reports, because OpenSTA can't take away an
-# input delay with a reference pin.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
-set shift_delays [mode_port_delays constraints/brr_top_shift.sdc]
-set func_delays [mode_port_delays $::env(SDC_FILE)]
-set added 0
-foreach {key value} $shift_delays {
-  lassign $key direction range clock port
-  if {$range ne "-min" || [dict exists $func_delays $key]} continue
-  set_${direction}_delay {*}[at_mean_arrival $clock] -min $value -add_delay [get_ports $port]
-  incr added
+# input delay with a reference pin. The balance session changes the clock alone and leaves
+# hold to the sessions after it.
+if {$stage ne "balance"} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+  set shift_delays [mode_port_delays constraints/brr_top_shift.sdc]
+  set func_delays [mode_port_delays $::env(SDC_FILE)]
+  set added 0
+  foreach {key value} $shift_delays {
+    lassign $key direction range clock port
+    if {$range ne "-min" || [dict exists $func_delays $key]} continue
+    set_${direction}_delay {*}[at_mean_arrival $clock] -min $value -add_delay [get_ports $port]
+    incr added
+  }
+  puts "repair: $added shift-mode port delays added for the second hold pass"
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 }
-puts "repair: $added shift-mode port delays added for the second hold pass"
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 
 add_diodes $targets
 
@@ -332,7 +471,7 @@ foreach {inst master} $unchanged {
 }
 destroy_changed_wires $before
 global_route -end_incremental
-detailed_route -output_drc $level/reports/repair_${corner}_drc.rpt -verbose 1
+detailed_route -output_drc $level/reports/${stage}_drc.rpt -verbose 1
 
 # at most two more rounds for the inputs still over the antenna ratio
 set round 1
@@ -358,7 +497,7 @@ while {$corner eq "fast" && $round <= 2} {
   }
   destroy_changed_wires $before
   global_route -end_incremental
-  detailed_route -output_drc $level/reports/repair_${corner}_drc$round.rpt -verbose 1
+  detailed_route -output_drc $level/reports/${stage}_drc$round.rpt -verbose 1
   incr round
 }
 check_antennas -report_file $level/reports/eco_antennas.rpt
