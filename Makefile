@@ -447,9 +447,12 @@ top_abstract = $(top_vars) ABSTRACT_DB=7_eco.odb HANDOFF_DIR=$(HANDOFF) SDC_FILE
 # the constraints it was built with, named here
 top_func_sdc := constraints/brr_top_func.sdc
 handoff_corners := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-handoff_sdc = $(1) CORNER=slow DATABASE=$(2)/7_eco.odb SPEF=$(SIGNOFF_DIR)/$(3)/parasitics/slow_1p08V_125C.spef \
-	SDC_FILE=$(4) MODE=$(5) OUTPUT=$(HANDOFF)/$(3)_$(5).sdc openroad -no_init -no_splash -exit scripts/handoff_sdc.tcl \
-	> $(HANDOFF)/logs/sdc_$(3)_$(5).log 2>&1 || { tail -20 $(HANDOFF)/logs/sdc_$(3)_$(5).log; exit 1; }
+# One SDC for each mode and corner: the constraints count port budgets from the register
+# nearest each clock's mean arrival, which is not the same register at every corner.
+handoff_sdc = for pair in $(handoff_corners); do corner=$${pair%%:*}; \
+	$(1) CORNER=$$corner DATABASE=$(2)/7_eco.odb SPEF=$(SIGNOFF_DIR)/$(3)/parasitics/$${pair\#*:}.spef \
+	SDC_FILE=$(4) MODE=$(5) OUTPUT=$(HANDOFF)/$(3)_$(5)_$$corner.sdc openroad -no_init -no_splash -exit scripts/handoff_sdc.tcl \
+	> $(HANDOFF)/logs/sdc_$(3)_$(5)_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/logs/sdc_$(3)_$(5)_$$corner.log; exit 1; }; done
 
 # The SPEF is sign-off's own extraction at each corner, so the whole sign-off runs must
 # have judged these databases; the check fails on a run of other files.
@@ -491,9 +494,9 @@ handoff-bad:
 	rm $(HANDOFF_BAD)/brr_beam.v
 	sed 's/^ input \[2:0\] beam_tag;/ input [1:0] beam_tag;/' $(HANDOFF)/brr_beam.v > $(HANDOFF_BAD)/brr_beam.v
 	$(call expect_failure,python3 scripts/check_handoff.py $(HANDOFF_BAD) --signoff $(SIGNOFF_DIR) --only ports,$(HANDOFF_BAD)/ports.txt,FAIL ports: brr_beam netlist and LEF: beam_tag netlist input \[1:0\],1)
-	rm $(HANDOFF_BAD)/brr_beam.v $(HANDOFF_BAD)/brr_beam_func.sdc
+	rm $(HANDOFF_BAD)/brr_beam.v $(HANDOFF_BAD)/brr_beam_func_slow.sdc
 	ln -s $$(realpath $(HANDOFF)/brr_beam.v) $(HANDOFF_BAD)/
-	sed 's/^set_timing_derate -late 1.050000/set_timing_derate -late 1.100000/' $(HANDOFF)/brr_beam_func.sdc > $(HANDOFF_BAD)/brr_beam_func.sdc
+	sed 's/^set_timing_derate -late 1.050000/set_timing_derate -late 1.100000/' $(HANDOFF)/brr_beam_func_slow.sdc > $(HANDOFF_BAD)/brr_beam_func_slow.sdc
 	$(call expect_failure,python3 scripts/check_handoff.py $(HANDOFF_BAD) --signoff $(SIGNOFF_DIR) --only timing --levels brr_beam --modes func --corners slow --logs $(HANDOFF_BAD)/logs,$(HANDOFF_BAD)/timing.txt,FAIL timing: brr_beam func slow setup,1)
 
 # everything that signs the design off: the command on both levels and the own checks;

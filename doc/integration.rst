@@ -44,10 +44,13 @@ Hand-off views
    * - ``brr_top_<c>.lib``, ``brr_beam_<c>.lib``
      - Timing models at slow, typical and fast, each written in a session that loads
        only that corner.
-   * - ``brr_top_<m>.sdc``, ``brr_beam_<m>.sdc``
-     - Constraints for m = ``func`` and ``shift``, written by ``write_sdc`` from the
-       project's constraints on the routed database. They stand alone: no sourced file,
-       no project procedure, every budget a number.
+   * - ``brr_top_<m>_<c>.sdc``, ``brr_beam_<m>_<c>.sdc``
+     - Constraints for m = ``func`` and ``shift`` at each corner c, written by
+       ``write_sdc`` from the project's constraints on the routed database. They stand
+       alone: no sourced file, no project procedure, every budget a number. A mode has
+       one file for each corner because its port budgets count from the register nearest
+       each clock's mean arrival, which is not the same register at every corner; the
+       files of one mode differ only in those reference pins.
    * - ``check.txt``
      - The folder's own consistency check (below).
    * - ``manifest.tsv``
@@ -57,7 +60,7 @@ For flat timing of the top, read ``brr_beam.v`` with ``brr_beam_<c>.spef`` for e
 instance ``u_beam0`` to ``u_beam3``. For timing with the partitions as blocks, read
 ``brr_beam_<c>.lib`` instead, as sign-off does.
 
-Each SDC starts with a header that names the level, the mode and the commit, and sets
+Each SDC starts with a header that names the level, the mode, the corner and the commit, and sets
 ``set_units -time ns -capacitance pF``. It ends with ``set_operating_conditions
 -analysis_type on_chip_variation``, which ``write_sdc`` leaves out. The clocks are
 propagated. Sign-off also times recovery, removal and clock-gating checks, which a
@@ -146,16 +149,16 @@ derates, with the smallest and largest register in brackets:
      - Fast (ns)
    * - ``clk_core``, top registers (2,928)
      - top sign-off
-     - 3.990 (3.721 to 4.762)
-     - 1.750 (1.617 to 2.140)
+     - 3.357 (3.089 to 4.120)
+     - 1.499 (1.366 to 1.885)
    * - ``clk_cfg``, top registers (264)
      - top sign-off
-     - 3.807 (3.701 to 3.954)
-     - 1.660 (1.616 to 1.730)
+     - 3.475 (3.369 to 3.622)
+     - 1.524 (1.479 to 1.593)
    * - ``clk_smp``, top registers (2)
      - top sign-off
-     - 4.049
-     - 1.708
+     - 2.838
+     - 1.236
    * - ``clk_fmt``, top registers (134)
      - top sign-off
      - 1.563 (1.291 to 1.685)
@@ -202,7 +205,7 @@ Port timing
 Each budget is the time outside the block, as an input or output delay on the named
 clock. In the hand-off SDC it counts from the clock's arrival at a named reference
 register of the block (``-reference_pin``), the register nearest the mean arrival of that
-clock at the slow corner, as sign-off counts it. The minimum delay is 0 throughout, so
+clock at the file's corner, as sign-off counts it. The minimum delay is 0 throughout, so
 the outside must hold each input until the block's edge. Inputs are driven by an
 ``sg13g2_buf_4`` and outputs see 20 fF in both modes.
 
@@ -520,8 +523,9 @@ Not in the views, not checked
 - The top's Liberty views come from the flow's own extraction with the kit's nominal
   rules, not from sign-off's corner extraction. The partition's views, which the top's
   sign-off read, come from the same kind of extraction of the partition.
-- The SDCs' reference registers are chosen at the slow corner. Sign-off chooses one per
-  corner, so at typical and fast a port budget counts from a register a few picoseconds
-  from the mean (up to 1.2 ps of worst slack on the partition, none on the top).
+- A port budget counts from one register of the block, the one nearest the clock's mean
+  arrival at that corner. The top's ``clk_core`` tree spreads about 1 ns at slow, so a
+  chip team that balances its own registers to another register of the block's sees
+  other budgets.
 - Power leaves out glitches, and the IR-drop figure adds the two levels' drops rather
   than solving them together (record *Static IR drop across the levels*).

@@ -93,3 +93,10 @@ Not covered
   as input pins.
 - The check compares ports, cell counts and worst slacks. It does not compare the
   Liberty views' arcs with the netlist's timing.
+
+Since the record *Balance chains set on the routed top*, the hand-off holds one SDC for
+each mode and corner (``brr_top_func_typ.sdc`` and so on), since a mode's files written
+at the slow corner alone gave the rebuilt top's shift-mode hold at typical as +0.1227 ns
+against sign-off's +0.1057 ns: sign-off counts port budgets from the register nearest
+each clock's mean arrival at each corner, and at typical that is another ``clk_core``
+register (``u_merge.input_sample[51]_reg`` in place of ``u_merge.input_weight[54]_reg``).

@@ -250,7 +250,8 @@ def timing_run(folder, level, mode, corner, masters, log):
                   if master.startswith("RM_IHPSG13")]
     libraries += [str(folder / f"brr_beam_{corner}.lib") for master in masters if master == "brr_beam"]
     environment = dict(os.environ, LIBERTY=" ".join(libraries), NETLIST=str(folder / f"{level}.v"), DESIGN=level,
-                       SPEF=str(folder / f"{level}_{corner}.spef"), SDC_FILE=str(folder / f"{level}_{mode}.sdc"))
+                       SPEF=str(folder / f"{level}_{corner}.spef"),
+                       SDC_FILE=str(folder / f"{level}_{mode}_{corner}.sdc"))
     script = Path(__file__).with_name("handoff_timing.tcl")
     with open(log, "w") as stream:
         status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)], env=environment,
@@ -265,10 +266,11 @@ def check_timing(folder, signoff, memories, levels, modes, corners, logs, jobs):
     with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
         for level in levels:
             for mode in modes:
-                header = (folder / f"{level}_{mode}.sdc").read_text().splitlines()[0]
-                report(re.match(rf"# {level}, mode {mode}, commit [0-9a-f]{{40}}", header) is not None, "sdc",
-                       f"{level}_{mode}.sdc header '{header}'")
                 for corner in corners:
+                    name = f"{level}_{mode}_{corner}.sdc"
+                    header = (folder / name).read_text().splitlines()[0]
+                    report(re.match(rf"# {level}, mode {mode}, corner {corner}, commit [0-9a-f]{{40}}", header)
+                           is not None, "sdc", f"{name} header '{header}'")
                     log = logs / f"{level}_{mode}_{corner}.log"
                     runs[level, mode, corner] = pool.submit(timing_run, folder, level, mode, corner,
                                                             memories[level], log)
@@ -302,7 +304,8 @@ def main():
 
     missing = [f"{level}{suffix}" for level in LEVELS
                for suffix in [".gds", ".v", ".lef"] + [f"_{corner}.lib" for corner in CORNERS]
-               + [f"_{corner}.spef" for corner in CORNERS] + [f"_{mode}.sdc" for mode in MODES]
+               + [f"_{corner}.spef" for corner in CORNERS]
+               + [f"_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
                if not (folder / f"{level}{suffix}").exists()]
     if missing:
         print(f"FAIL files: {folder} lacks {' '.join(missing)}")

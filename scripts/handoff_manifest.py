@@ -41,7 +41,8 @@ def main():
         for corner, name in CORNERS.items():
             runs[f"{level}_{corner}.spef"] = f"{signoff_run(arguments.signoff / level)}, parasitics/{name}.spef"
         for mode in ("func", "shift"):
-            runs[f"{level}_{mode}.sdc"] = f"make handoff, scripts/handoff_sdc.tcl on {folder}/7_eco.odb"
+            for corner in CORNERS:
+                runs[f"{level}_{mode}_{corner}.sdc"] = f"make handoff, scripts/handoff_sdc.tcl on {folder}/7_eco.odb"
     runs["brr_top.lef"] = f"make handoff, flow/handoff_lef.tcl on {arguments.top}/7_eco.odb"
     runs["brr_beam.lef"] = f"make beam-abstract, {arguments.partition}/brr_beam.lef"
     for corner in CORNERS:

@@ -54,9 +54,10 @@ if {[exec git status --porcelain] ne ""} {
   append commit " with uncommitted changes"
 }
 set stream [open $::env(OUTPUT) w]
-puts $stream "# $::env(DESIGN), mode $::env(MODE), commit $commit"
+puts $stream "# $::env(DESIGN), mode $::env(MODE), corner $::env(CORNER), commit $commit"
 puts $stream "# written by write_sdc from $::env(SDC_FILE) on the routed database, with every clock"
-puts $stream "# propagated; port budgets count from the clock arrival at the named reference pins"
+puts $stream "# propagated; port budgets count from the clock arrival at the named reference pins,"
+puts $stream "# the register nearest the clock's mean arrival at this corner, as sign-off counts them"
 puts $stream "set_units -time ns -capacitance pF"
 puts $stream $body
 
