@@ -226,9 +226,9 @@ C9). Each has the run or test that shows it.
      - Both read sign-off's extraction of each corner and fail when it is missing or
        belongs to another layout.
      - ``scripts/flat_timing.tcl``, ``scripts/clock_skew.tcl`` (record *Flat timing with
-       each corner's extraction*). On the rebuilt top, flat shift-mode hold misses at
+       each corner's extraction*). On the rebuilt top, flat shift-mode hold missed at
        port inputs into the top's registers (record *Top rebuilt with the gated
-       clk_cfg*), a listed miss.
+       clk_cfg*); with C10 it passes in both modes at both corners.
    * - C4
      - The top's sign-off reads +0.074 ns of setup at ``beam0_data[16]``, flat timing
        +1.03 ns on the same path.
@@ -237,7 +237,9 @@ C9). Each has the run or test that shows it.
        ``clk_smp`` flops, 1.02 ns later than the partitions' mean, so the hierarchical
        setup check is that much pessimistic and its hold check at the beam inputs that
        much optimistic. The partition's view is about 70 ps optimistic (written at zero
-       input transition and without the derates). Flat timing covers both.
+       input transition and without the derates). Flat timing covers both. Since C10 the
+       two flops arrive with the partitions' registers (2.838 ns at slow), and the top's
+       sign-off reads +1.446 ns on the same path.
      - Record *Beam inputs, hierarchical against flat*; flat timing at both corners.
    * - C5
      - The PDN's channel repair filled the band above the top memories with short

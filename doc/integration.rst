@@ -82,8 +82,9 @@ receives it:
   and gives the worst setup and hold slack of sign-off's report, within 1%, in both
   modes at all three corners.
 
-On the rebuilt top and the partition the check passed all 57 items (``make handoff``,
-``check.txt``). Every one of the 24 slacks lies within 1% of sign-off's.
+On the final top and the partition the check passed all 65 items (``make handoff``,
+``check.txt``, record *Balance chains set on the routed top*). Every one of the 24
+slacks lies within 1% of sign-off's.
 ``make handoff-bad`` shows it failing on a partition netlist with one bit of ``beam_tag``
 removed and on a partition SDC with a 10% late derate.
 
@@ -164,13 +165,13 @@ derates, with the smallest and largest register in brackets:
      - 1.563 (1.291 to 1.685)
      - 0.679 (0.552 to 0.734)
    * - ``clk_core``, at the partitions' clock pins
-     - ``make handoff`` on the previous top
-     - 1.822 to 1.875
-     - 0.916 to 0.954
+     - ``make handoff``
+     - 1.853 to 1.895
+     - 0.932 to 0.964
    * - ``clk_smp``, at the partitions' clock pins
-     - ``make handoff`` on the previous top
-     - 1.535 to 1.616
-     - 0.787 to 0.848
+     - ``make handoff``
+     - 1.562 to 1.662
+     - 0.804 to 0.864
    * - ``clk_core``, inside a partition from its pin (1,372)
      - partition sign-off
      - 1.622 (1.439 to 1.795)
@@ -183,12 +184,12 @@ derates, with the smallest and largest register in brackets:
 The top's figures are sign-off's clock arrivals over the top's own register clock pins,
 the memories left out, in functional mode. The pin arrivals come from the check's timing
 of the top at each corner (``make handoff``, logs ``brr_top_func_slow.log`` and
-``brr_top_func_fast.log``), and were not read again on the rebuilt top. Flat over all
+``brr_top_func_fast.log``). Flat over all
 four partitions, with sign-off's slow extraction, ``clk_core`` reaches its partition
 registers in 3.138 to 3.546 ns and ``clk_smp`` in 2.796 to 3.091 ns
 (``scripts/clock_skew.tcl``), within the specification's 5.1 ns and 0.7 ns. The top's own
-registers arrive 0.6 to 1.4 ns later than the partitions' at slow, which flat shift-mode
-hold shows at port inputs (README, open items).
+registers are brought to the partitions' mean arrival on the routed top: ``clk_core`` at
+3.357 ns and ``clk_smp`` at 2.838 ns at slow.
 
 The chip must balance each clock pin as a sink with the insertion delay above, so that
 the registers outside that launch into and capture from the block see each edge when the
@@ -298,7 +299,7 @@ supply, so the drop along the straps themselves belongs to the chip. The chip mu
 every full-width strap at both ends, at the west and east edges, and keep its own drop,
 along the straps included, within its budget. The block's 3% starts at its pins.
 
-The block draws 81.2 mW at typical (1.20 V, 25 C) in the bench's sustained workload
+The block draws 81.1 mW at typical (1.20 V, 25 C) in the bench's sustained workload
 (top sign-off run, ``power``), about 68 mA. Each partition counts with the 14.78 mW of its
 own run. The activity comes from a run without cell delays, so glitch power is left out.
 

@@ -146,3 +146,11 @@ causes.
      - 0
      - 0 router markers, 0 antenna nets; DRC main rules no marker; ``record`` stale
      - 0.333 mm2
+   * - top, balance chains set on the routed top, commit f126e89 (*Balance chains set on the routed top*)
+     - GDS, whole sign-off run
+     - +1.446 ns (sign-off)
+     - 0
+     - +0.060 ns (fast, sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets; DRC main rules no marker
+     - 0.333 mm2

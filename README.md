@@ -14,14 +14,14 @@ The routed partition (GDS, ``make beam-layout-image``): the four buffer macros f
 central band, where the read and write registers line their pin edges and the
 interpolator sits in the centre, under the Metal5 and TopMetal1 grid.
 
-The partition passes a whole `signoff run` (SIGNOFF PASS, `signoff` 1.6d, 30 checks). The
-top, rebuilt with `clk_cfg` gated from `clk_core` (record *Top rebuilt with the gated
-clk_cfg*), passes every check of its whole run but `record`: one recorded figure
-(excepted endpoints, 160 against 154) was stale, and has been renewed since, but the whole
-run has not been repeated, so the top stands open in `signoff/pending`. Both levels run
-the kit's DRC main rules without its extra rule sets. The top is routed with scripted
-clock trunks, repaired by scripted ECO sessions on its routed database and streamed to
-GDS. The release runs of record *Release runs* judged the previous top.
+Both levels pass a whole `signoff run` (SIGNOFF PASS, `signoff` 1.6d, 30 checks each).
+The top's run is on its layout with the clock balance chains set on the routed and
+extracted top (record *Balance chains set on the routed top*), and it renewed the top's
+recorded figures. Both levels run the kit's DRC main rules without its extra rule sets.
+The top is routed with scripted clock trunks, repaired by scripted ECO sessions on its
+routed database and streamed to GDS. Both levels also pass a release run on these
+databases (record *Release runs*); release 1.0, from a clean checkout, is not yet built
+(see Open items).
 
 ![routed top](runs/top_layout.png)
 
@@ -34,10 +34,12 @@ memories near the north edge, under the TopMetal2 grid.
 Figures come from the runs named in the last column; the run records are in `runs/`.
 The partition's layout comes from the flow of commit 75a988a; its whole sign-off run
 (`signoff` 1.6d) was repeated on the RTL and bench of commit 87f7d8d. The top's figures
-and the own checks come from the flow of commits a21a30b to 2ce48b0 (record *Top rebuilt
-with the gated clk_cfg*) and `make -k signoff` on its result. CI passed 38 of 38 steps
-from a fresh clone of commit 912fed0 in 1,884 s; later commits change only the top's
-repair sessions, which CI does not run, and documents and records.
+and the own checks come from the flow of commit f126e89 (record *Balance chains set on
+the routed top*: the routed top of record *Top rebuilt with the gated clk_cfg*, with its
+balance chains set again and its repair sessions run again) and `make -k signoff` on its
+result. CI passed 38 of 38 steps from a fresh clone of commit f126e89 in 2,102 s (three
+jobs, beside other runs); later commits change the hand-off scripts, which CI does not
+run, and documents and records.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -53,24 +55,24 @@ repair sessions, which CI does not run, and documents and records.
 | partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.40 to 1.74 ns (0.33), clk_smp 1.38 to 1.56 ns (0.18), one partition, flow extraction | `beam-eco` |
 | partition utilization | 54% | 53.1% routed, filler left out | `scripts/check_channels.tcl` |
 | channels between partitions | at most 30 um | 30.0 um | `scripts/check_channels.tcl` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on `record` alone (excepted endpoints 160 against the recorded 154, since renewed); 30 checks pass, DRC main rules without the extra sets | `top-signoff`, record *Top rebuilt with the gated clk_cfg*, run 2 |
-| release run, both levels | SIGNOFF PASS | SIGNOFF PASS on the previous top (commit 829c60a); not run on the rebuilt top | `signoff run --release`, record *Release runs* |
-| top setup, sign-off | WNS >= 0 | +0.174 ns (func, slow, `beam2_data[23]` into `u_beam2`) | same run |
-| top hold, sign-off | >= 0 at every corner and mode | +0.064 ns (fast, both modes); output hold +0.154 ns (shift, fast, `s_axi_arready`) | same run |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets; figures recorded by the run (`--record`) | `top-signoff`, record *Balance chains set on the routed top* |
+| release run, both levels | SIGNOFF PASS | SIGNOFF PASS at both levels, on these databases at commit f126e89 (partition 30 checks, 25.0 min; top 31 checks, 84.1 min); not yet from a clean checkout | `signoff run --release`, record *Release runs* |
+| top setup, sign-off | WNS >= 0 | +1.446 ns (func, slow, `beam2_data[23]` into `u_beam2`) | same run |
+| top hold, sign-off | >= 0 at every corner and mode | +0.060 ns (fast, both modes, `mem_rdata[22]_reg` into `s_axi_rdata[22]_reg`); output hold +0.163 ns (fast, `out_data[16]`) | same run |
 | top clocks, electrical, crossings, structure, LVS | pass | pass | same run |
 | gate-level simulation | every bench run on both netlists | both levels pass | `beam-signoff`, same run |
 | antenna | no net over the rule | none at either level | `beam-signoff`, same run |
 | DRC, kit's main rules | no marker | none at either level | `beam-signoff`, same run |
 | global-route overflow | 0 | 0 at both levels | `beam-grt`, `top-grt` |
-| mutants caught, top | 26 of 30, 14 of 20 control | 29, 17 | `top-signoff` |
+| mutants caught, top | 26 of 30, 14 of 20 control | 29, 17 | `top-signoff`, same run |
 | mutants caught, partition | 26 of 30, 14 of 20 control | 29, 16 | `beam-signoff` |
 | coverage, lines and branches | 90% | 99.1%, 96.2% | signoff `coverage`, in CI |
 | insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.138 to 3.546 ns (0.408), clk_smp 2.796 to 3.091 ns (0.296), flat, sign-off's slow extraction | `scripts/clock_skew.tcl` |
 | static IR drop | 2.0% partition, 1.0% top | 0.057% partition, 0.136% top (VDD; the top with the partitions' power from their own run) | `beam-signoff`, `top-signoff` |
 | static IR drop across the levels | 3% per rail | 0.136% (VDD, top cells); 0.072% VDD and 0.063% VSS inside the partitions | `scripts/ir_levels.py`, record *Static IR drop across the levels* |
-| hand-off views agree | ports and worst slacks within 1% | 57 of 57 items; slacks of both levels, both modes, three corners | `make handoff`, record *Hand-off views and their check* |
+| hand-off views agree | ports and worst slacks within 1% | 65 of 65 items; slacks of both levels, both modes, three corners, one SDC for each mode and corner | `make handoff`, records *Hand-off views and their check* and *Balance chains set on the routed top* |
 | scan shift through every chain | every chain | top 10 of 10 chains and partition 2 of 2, routed | `scripts/check_scan_shift.sh` |
-| flat timing across the hierarchy | slack >= 0, both modes and corners | func passes (setup +1.015 ns slow, hold +0.064 ns fast); shift hold misses: -0.124 ns (slow, 24 endpoints), -0.012 ns (fast, 3), port inputs into the top's registers | `scripts/flat_timing.tcl`, sign-off's corner extractions; listed in `signoff/pending` |
+| flat timing across the hierarchy | slack >= 0, both modes and corners | passes: setup +1.015 ns (slow, both modes), hold +0.197 ns (func, slow), +0.168 ns (shift, slow), +0.060 ns (fast, both modes) | `scripts/flat_timing.tcl`, sign-off's corner extractions of the same run |
 | reset release per domain | 3 own cycles | 2 to 3 edges, 300 deassertions per reset (RTL) | `scripts/check_reset_release.sh` |
 | no unknown control output after reset | none | none, idle and under register traffic | `scripts/check_fourstate.sh` |
 
@@ -124,22 +126,23 @@ count (default 6); runs repeat exactly only at the same count.
 
 ## Open items
 
-`signoff/pending` lists what misses, with its figure:
-
-- The top's whole run failed `record` alone (excepted endpoints 160 against the recorded
-  154); the figure is renewed, and the whole run must be repeated.
-- Flat timing in shift mode misses hold at port inputs into the top's registers: -0.124 ns
-  (slow, 24 endpoints, worst `s_axi_wdata[5]` into `u_regs.w_data[5]_reg`) and -0.012 ns
-  (fast, 3). Flat, the shift constraints count these inputs from the mean clk_core
-  arrival over the partitions' registers as well (3.37 ns at slow), and the top's
-  registers arrive 0.6 to 1.4 ns later, since the balance chains were set on placement
-  estimates; the top's own sign-off, which averages only the top's registers, passes
-  them. The functional mode passes flat.
+`signoff/pending` is empty: both levels pass their whole runs with nothing open.
 
 Open beyond the sign-off checks:
 
-- The balance chains of the top's clocks are set on the placement's wire estimates; the
-  flat insertion delay and skew above meet their limits with them.
+- Release 1.0 is not built. Both levels pass `signoff run --release` on these databases
+  (record *Release runs*), but `make -k signoff` and `make handoff` from a clean checkout
+  with an empty build folder, and the release runs on that commit, have not been run.
+- The kit's antenna deck with the credit for a driver that only a higher metal joins
+  taken out (the stricter copy that `signoff help closing` gives) flags two input gates
+  of the partition's memory `u_buf0.u_ram`, behind its B-port pins near x = 328.6 and
+  342.4 um: a cumulative ratio of 244 and 246 against 200, so in all four partitions of
+  the top. The memory's own GDS gives none, and sign-off's antenna check and the kit's
+  deck pass both. The gates are not yet traced to their nets (a trial diode on the two
+  nearest nets changed nothing), and not repaired: a repair in the partition changes its
+  views and so rebuilds the top (record *Balance chains set on the routed top*, section
+  Antennas, stricter deck). The same deck gives the top's own `hold7362` on
+  `s_axi_wdata[10]` a ratio of 203, within the 220 that may stand.
 - Survivors of both levels' mutant draws with no port-visible test: see the record
   *Testbench, coverage and mutant runs*.
 - The kit's density rules are not run at either level, and its extra DRC rule sets are
@@ -162,11 +165,18 @@ Found by probes, reviews of the RTL or reasoning, and not yet settled:
   there; the delay cells ahead of the reset synchronizers cover them, and sign-off
   times them in shift mode.
 - The top's sign-off times the beam inputs from the mean arrival of the top's own two
-  clk_smp flops, about 1.0 ns after the partitions' registers, so its setup check there
-  is that much pessimistic and its hold check that much optimistic. The partition's
-  views are written at zero input transition and without the derates, about 70 ps
-  optimistic at the beam inputs. Flat timing covers both (record *Beam inputs,
-  hierarchical against flat*).
+  clk_smp flops. Set on the routed top, they arrive at 2.838 ns at slow, inside the
+  partitions' 2.796 to 3.091 ns, where they stood 1.0 ns later before (record *Beam
+  inputs, hierarchical against flat*). The partition's views are written at zero input
+  transition and without the derates, about 70 ps optimistic at the beam inputs. Flat
+  timing covers both.
+- The top's own clk_core tree spreads 1.03 ns at slow in sign-off (3.089 to 4.120 ns over
+  2,928 registers, mean 3.357 ns); flat, the divider's registers at the split start at
+  2.705 ns. The specification limits skew across partitions only; setup and hold pass
+  flat and in sign-off.
+- The balance session measures on the flow's nominal extraction at slow. Sign-off's
+  slow extraction then reads the top's clk_core registers at 3.357 ns against the
+  partitions' 3.356 ns (pins plus view) measured before the session.
 - Sign-off's corner extractions, which flat timing and the hand-off read, scale the
   nominal extraction's capacitance by 1.12 (slow) and 0.88 (fast) and leave resistance
   as it is. The flat check ties each file to its layout by design name, net count and
