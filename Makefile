@@ -122,7 +122,7 @@ export ANTENNA_ROUNDS := 3
 beam-grt: $(BEAM)/6_grt.odb
 beam-route: $(BEAM)/6_final.odb
 
-$(BEAM)/grt.sha256: flow/route.tcl flow/timing_reports.tcl flow/libraries.tcl flow/constraints.tcl \
+$(BEAM)/grt.sha256: flow/route.tcl flow/macro_antenna.tcl flow/timing_reports.tcl flow/libraries.tcl flow/constraints.tcl \
 		constraints/brr_beam_func.sdc FORCE
 	$(call stamp,$(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS) $(HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) \
 		$(ROUTE_CAP_MARGIN))
@@ -288,7 +288,7 @@ $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(TOP)/cts.sha256
 	$(call openroad,cts,$(top_vars) $(top_cts) STAGE=cts CORNER=slow)
 	$(call openroad,hold,$(top_vars) $(top_cts) STAGE=cts_hold CORNER=fast HOLD_DB=5_cts.odb)
 
-$(TOP)/grt.sha256: flow/route.tcl flow/block_diodes.tcl flow/timing_reports.tcl flow/libraries.tcl \
+$(TOP)/grt.sha256: flow/route.tcl flow/macro_antenna.tcl flow/block_diodes.tcl flow/timing_reports.tcl flow/libraries.tcl \
 		flow/constraints.tcl constraints/brr_top_func.sdc FORCE
 	$(call stamp,$(ANTENNA_CELL) $(ANTENNA_MARGIN) $(FILL_CELLS) $(HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) \
 		$(ROUTE_CAP_MARGIN) $(top_cts) $(top_slew))

@@ -8,6 +8,10 @@ if {$::env(STAGE) eq "grt"} {
   source $::env(FLOW_DIR)/constraints.tcl
   set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 
+  # memory input pins count their memory's own metal from here on, in this and every
+  # later stage, which read this database
+  source $::env(FLOW_DIR)/macro_antenna.tcl
+
   if {$::env(BLOCKS) ne ""} {
     source $::env(FLOW_DIR)/block_diodes.tcl
   }
