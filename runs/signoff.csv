@@ -1,19 +1,19 @@
 name,figure,value
 brr_beam,bench_cycles,2185
 brr_beam,bench_line_cycles,2185
-brr_beam,cell_area_um2,306178
+brr_beam,cell_area_um2,306189
 brr_beam,core_area_um2,2.56525e+06
 brr_beam,die_area_um2,2.5988e+06
 brr_beam,excepted_endpoints,253
 brr_beam,exceptions,13
-brr_beam,hold_slack_ns,0.016431
+brr_beam,hold_slack_ns,0.008427
 brr_beam,max_delays_ns,59.523
 brr_beam,period_ns,9.523
-brr_beam,power_mw,14.7754
-brr_beam,setup_slack_ns,0.460989
+brr_beam,power_mw,14.7407
+brr_beam,setup_slack_ns,0.460869
 brr_beam,synth_cells,15328
 brr_beam,timed_endpoints,11812
-brr_beam,wire_length_um,976892
+brr_beam,wire_length_um,976878
 brr_top,bench_cycles,2185
 brr_top,bench_line_cycles,2185
 brr_top,cell_area_um2,522868
