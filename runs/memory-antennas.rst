@@ -99,5 +99,6 @@ applicable; record wrote its 15 figures).
 
 Hold at fast is 8 ps lower than before (+0.016 ns): the worst path is again a memory
 address input, ``B_ADDR[8]`` of ``u_buf3``, which now carries a jumper or diode from the
-antenna repair. The ECO repairs hold to 0.06 ns on the flow's extraction; sign-off's fast
-extraction reads it 52 ps lower, as it read the address inputs before.
+antenna repair. The ECO repairs hold to a margin of 0.06 ns on the flow's extraction, and
+the flow's report after it reads +0.037 ns at fast over all paths (both corners loaded);
+sign-off, on its own fast extraction with one corner loaded, reads 0.008 ns.
