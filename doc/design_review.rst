@@ -176,7 +176,7 @@ Closure review
 --------------
 
 A read of the signed-off design against the requirements found nine more cases (C1 to
-C9). Each has the run or test that shows it.
+C9), and the closure runs two more (C10, C11). Each has the run or test that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +238,9 @@ C9). Each has the run or test that shows it.
        setup check is that much pessimistic and its hold check at the beam inputs that
        much optimistic. The partition's view is about 70 ps optimistic (written at zero
        input transition and without the derates). Flat timing covers both. Since C10 the
-       two flops arrive with the partitions' registers (2.838 ns at slow), and the top's
-       sign-off reads +1.446 ns on the same path.
+       two flops arrive with the partitions' registers (2.851 ns at slow on the layout of
+       record *Memory pins in the antenna check*), and the top's sign-off reads +1.455 ns
+       on the same path.
      - Record *Beam inputs, hierarchical against flat*; flat timing at both corners.
    * - C5
      - The PDN's channel repair filled the band above the top memories with short
@@ -297,3 +298,16 @@ C9). Each has the run or test that shows it.
      - The session's log (``balance.log``), the flat clock-arrival table of
        ``scripts/clock_skew.tcl`` and flat timing in both modes at both corners (record
        *Balance chains set on the routed top*).
+   * - C11
+     - OpenROAD's antenna check counts only the wire that the router adds to a memory
+       input pin, and leaves out the metal that the memory joins to its gate inside its
+       own layout (the LEF's ``ANTENNAMAXAREACAR``, up to 82 of the 200 allowed). Two
+       address nets into each partition's ``u_buf0.u_ram`` read 172 and 187 in the flow
+       and 245 and 243 in the layout; sign-off's antenna check and the kit's deck passed
+       them, and the stricter deck of ``signoff help closing`` flagged them.
+     - serious
+     - ``flow/macro_antenna.tcl``, at global route on both levels, lowers each memory
+       input pin's gate area in the database by the share that the memory already
+       uses, so that the flow's repair counts the whole net.
+     - The stricter deck on the partition's GDS, and on the top's (record *Memory pins in
+       the antenna check*).

@@ -12,9 +12,8 @@ block, its timing and power at the boundary, and the sequences that the payload
 controller runs.
 
 Every figure below names the run that made it. Block-level figures come from the whole
-sign-off run of each level (``signoff`` 1.6d; the partition SIGNOFF PASS, the top every
-check but ``record``, record *Top rebuilt with the gated clk_cfg*) and from
-``make handoff`` on the same databases.
+sign-off run of each level (``signoff`` 1.6d; SIGNOFF PASS at both levels, record
+*Memory pins in the antenna check*) and from ``make handoff`` on the same databases.
 
 
 Hand-off views
@@ -83,7 +82,7 @@ receives it:
   modes at all three corners.
 
 On the final top and the partition the check passed all 65 items (``make handoff``,
-``check.txt``, record *Balance chains set on the routed top*). Every one of the 24
+``check.txt``, record *Memory pins in the antenna check*). Every one of the 24
 slacks lies within 1% of sign-off's.
 ``make handoff-bad`` shows it failing on a partition netlist with one bit of ``beam_tag``
 removed and on a partition SDC with a 10% late derate.
@@ -150,35 +149,35 @@ derates, with the smallest and largest register in brackets:
      - Fast (ns)
    * - ``clk_core``, top registers (2,928)
      - top sign-off
-     - 3.357 (3.089 to 4.120)
-     - 1.499 (1.366 to 1.885)
+     - 3.386 (3.116 to 4.156)
+     - 1.508 (1.373 to 1.902)
    * - ``clk_cfg``, top registers (264)
      - top sign-off
-     - 3.475 (3.369 to 3.622)
-     - 1.524 (1.479 to 1.593)
+     - 3.484 (3.377 to 3.630)
+     - 1.519 (1.474 to 1.588)
    * - ``clk_smp``, top registers (2)
      - top sign-off
-     - 2.838
-     - 1.236
+     - 2.851
+     - 1.239
    * - ``clk_fmt``, top registers (134)
      - top sign-off
-     - 1.563 (1.291 to 1.685)
-     - 0.679 (0.552 to 0.734)
+     - 1.553 (1.287 to 1.671)
+     - 0.675 (0.551 to 0.730)
    * - ``clk_core``, at the partitions' clock pins
      - ``make handoff``
-     - 1.853 to 1.895
-     - 0.932 to 0.964
+     - 1.785 to 1.869
+     - 0.896 to 0.947
    * - ``clk_smp``, at the partitions' clock pins
      - ``make handoff``
-     - 1.562 to 1.662
-     - 0.804 to 0.864
+     - 1.586 to 1.633
+     - 0.824 to 0.842
    * - ``clk_core``, inside a partition from its pin (1,372)
      - partition sign-off
-     - 1.622 (1.439 to 1.795)
-     - 0.697 (0.613 to 0.799)
+     - 1.621 (1.439 to 1.795)
+     - 0.696 (0.613 to 0.799)
    * - ``clk_smp``, inside a partition from its pin (597)
      - partition sign-off
-     - 1.526 (1.425 to 1.589)
+     - 1.525 (1.425 to 1.589)
      - 0.647 (0.606 to 0.678)
 
 The top's figures are sign-off's clock arrivals over the top's own register clock pins,
@@ -186,10 +185,10 @@ the memories left out, in functional mode. The pin arrivals come from the check'
 of the top at each corner (``make handoff``, logs ``brr_top_func_slow.log`` and
 ``brr_top_func_fast.log``). Flat over all
 four partitions, with sign-off's slow extraction, ``clk_core`` reaches its partition
-registers in 3.138 to 3.546 ns and ``clk_smp`` in 2.796 to 3.091 ns
+registers in 3.066 to 3.519 ns and ``clk_smp`` in 2.823 to 3.054 ns
 (``scripts/clock_skew.tcl``), within the specification's 5.1 ns and 0.7 ns. The top's own
 registers are brought to the partitions' mean arrival on the routed top: ``clk_core`` at
-3.357 ns and ``clk_smp`` at 2.838 ns at slow.
+3.386 ns and ``clk_smp`` at 2.851 ns at slow.
 
 The chip must balance each clock pin as a sink with the insertion delay above, so that
 the registers outside that launch into and capture from the block see each edge when the
@@ -292,15 +291,15 @@ chip reaches.
 
 The specification allows a static IR drop of 3% per rail, counted from the block's
 TopMetal2 pins: 2.0% inside a partition and 1.0% in the top. On the released databases
-the worst drop is 0.136% on ``VDD`` in the top's strip, and the two levels together drop
+the worst drop is 0.135% on ``VDD`` in the top's strip, and the two levels together drop
 0.072% (``VDD``) and 0.063% (``VSS``) inside the partitions (``make ir-levels``, record
 *Static IR drop across the levels*). The top's analysis held the whole of every strap at the
 supply, so the drop along the straps themselves belongs to the chip. The chip must feed
 every full-width strap at both ends, at the west and east edges, and keep its own drop,
 along the straps included, within its budget. The block's 3% starts at its pins.
 
-The block draws 81.1 mW at typical (1.20 V, 25 C) in the bench's sustained workload
-(top sign-off run, ``power``), about 68 mA. Each partition counts with the 14.78 mW of its
+The block draws 81.1 mW (81.08) at typical (1.20 V, 25 C) in the bench's sustained workload
+(top sign-off run, ``power``), about 68 mA. Each partition counts with the 14.74 mW of its
 own run. The activity comes from a run without cell delays, so glitch power is left out.
 
 
@@ -515,11 +514,14 @@ Not in the views, not checked
 - The kit's extra DRC rule sets were not run. A release of over 10,000 cells leaves them
   out, and on the partition one of them (the latch-up rules LU.c and LU.c1, run flat on
   one thread) had not finished after 180 minutes. The main rules (front end, back end,
-  wells) pass at both levels with no marker (record *Release runs*).
+  wells) pass at both levels with no marker (record *Memory pins in the antenna check*).
 - DRC and LVS take the kit's SRAMs as black boxes, and the top's runs take the partition
   as a black box that passed its own run.
 - Neither LEF carries antenna information, so the top's antenna check could not check
-  the partition inputs, and a chip-level check cannot check the block's inputs.
+  the partition inputs, and a chip-level check cannot check the block's inputs. The
+  kit's antenna deck, with the credit for a driver that only a higher metal joins taken
+  out, was run by hand on both GDS files and found no marker (record *Memory pins in
+  the antenna check*); it is not part of sign-off.
 - The Liberty views list ``VDD`` and ``VSS`` as plain input pins, not as supply pins.
 - The top's Liberty views come from the flow's own extraction with the kit's nominal
   rules, not from sign-off's corner extraction. The partition's views, which the top's

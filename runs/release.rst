@@ -101,3 +101,7 @@ top's figures equal those that its whole run recorded. Both printed the same two
 above (the kit's extra rules and density not run). The partition's draw caught 28 of 30
 again (its whole run of the same RTL and bench caught 29).
 
+
+Both levels were then routed again (record *Memory pins in the antenna check*), so these
+release runs stand for the earlier layout only; the release runs have not been repeated on
+the new one.

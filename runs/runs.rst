@@ -154,3 +154,11 @@ causes.
      - 0
      - 0 router markers, 0 antenna nets; DRC main rules no marker
      - 0.333 mm2
+   * - both levels, memory pins counted in the antenna check, commit 01c03ec (*Memory pins in the antenna check*)
+     - GDS, whole sign-off runs
+     - +1.455 ns top, +0.461 ns partition (sign-off)
+     - 0
+     - +0.062 ns top, +0.008 ns partition (fast, sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets; DRC main rules no marker; stricter antenna deck no marker
+     - 0.333 mm2

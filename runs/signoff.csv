@@ -16,16 +16,16 @@ brr_beam,timed_endpoints,11812
 brr_beam,wire_length_um,976878
 brr_top,bench_cycles,2185
 brr_top,bench_line_cycles,2185
-brr_top,cell_area_um2,522868
+brr_top,cell_area_um2,522642
 brr_top,core_area_um2,1.61085e+07
 brr_top,die_area_um2,1.62026e+07
-brr_top,excepted_endpoints,162
+brr_top,excepted_endpoints,152
 brr_top,exceptions,24
-brr_top,hold_slack_ns,0.059776
+brr_top,hold_slack_ns,0.062184
 brr_top,max_delays_ns,32.023
 brr_top,period_ns,9.523
-brr_top,power_mw,81.1271
-brr_top,setup_slack_ns,1.44578
+brr_top,power_mw,81.0819
+brr_top,setup_slack_ns,1.45512
 brr_top,synth_cells,20168
-brr_top,timed_endpoints,21801
-brr_top,wire_length_um,2.56212e+06
+brr_top,timed_endpoints,21796
+brr_top,wire_length_um,2.5616e+06

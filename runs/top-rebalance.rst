@@ -289,4 +289,4 @@ Not covered
 - The session was run once, on this routed top; it has not been run on a top built from
   a clean checkout.
 - The stricter antenna markers in the partition are not traced to their nets nor
-  repaired.
+  repaired here; record *Memory pins in the antenna check* traces and repairs them.

@@ -14,14 +14,16 @@ The routed partition (GDS, ``make beam-layout-image``): the four buffer macros f
 central band, where the read and write registers line their pin edges and the
 interpolator sits in the centre, under the Metal5 and TopMetal1 grid.
 
-Both levels pass a whole `signoff run` (SIGNOFF PASS, `signoff` 1.6d, 30 checks each).
-The top's run is on its layout with the clock balance chains set on the routed and
-extracted top (record *Balance chains set on the routed top*), and it renewed the top's
-recorded figures. Both levels run the kit's DRC main rules without its extra rule sets.
-The top is routed with scripted clock trunks, repaired by scripted ECO sessions on its
-routed database and streamed to GDS. Both levels also pass a release run on these
-databases (record *Release runs*); release 1.0, from a clean checkout, is not yet built
-(see Open items).
+Both levels pass a whole `signoff run` (SIGNOFF PASS, `signoff` 1.6d, 29 checks for the
+partition and 30 for the top), on layouts whose routing counts each memory input pin's
+own metal in the antenna repair (record *Memory pins in the antenna check*); both runs
+renewed their recorded figures. Both levels run the kit's DRC main rules without its
+extra rule sets, and the stricter antenna deck of `signoff help closing` finds no marker
+in either GDS. The top is routed with scripted clock trunks, its clock balance chains
+are set on the routed and extracted top, and it is repaired by scripted ECO sessions on
+its routed database and streamed to GDS. Release 1.0, from a clean checkout, is not yet
+built (see Open items); the release runs of record *Release runs* were on the earlier
+layout.
 
 ![routed top](runs/top_layout.png)
 
@@ -32,14 +34,12 @@ memories near the north edge, under the TopMetal2 grid.
 ## Targets and results
 
 Figures come from the runs named in the last column; the run records are in `runs/`.
-The partition's layout comes from the flow of commit 75a988a; its whole sign-off run
-(`signoff` 1.6d) was repeated on the RTL and bench of commit 87f7d8d. The top's figures
-and the own checks come from the flow of commit f126e89 (record *Balance chains set on
-the routed top*: the routed top of record *Top rebuilt with the gated clk_cfg*, with its
-balance chains set again and its repair sessions run again) and `make -k signoff` on its
-result. CI passed 38 of 38 steps from a fresh clone of commit f126e89 in 2,102 s (three
-jobs, beside other runs); later commits change the hand-off scripts, which CI does not
-run, and documents and records.
+Both levels' layouts, their whole sign-off runs, the own checks and the hand-off come
+from the flow of commit 01c03ec (record *Memory pins in the antenna check*): the
+partition from its global route on, and the top from its floorplan on, with the
+partition's new views. CI passed 38 of 38 steps from a fresh clone of commit 2b85988 in
+1,524 s (three jobs, beside the top's build); later commits change documents and
+records.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -48,31 +48,31 @@ run, and documents and records.
 | read-to-FIFO latency | at most 14 core cycles | 12 for every cell, 189,427 cells in the 11 bench runs (RTL) | `scripts/check_latency.sh`, record *Read-to-FIFO latency* |
 | partition cells by unit, synthesis | plan 15,340 (first plan 16,000) | 15,328: interpolator 12,251, read side 1,674, write side 834, macro-side registers 317, input 38, crossing clear 18, shared 196 | record *Cell counts by unit* |
 | top cells by unit, synthesis | plan 20,075 (first plan 13,000) | 20,069 at commit 829c60a: merge 12,722, scheduler 5,097, registers 826, FIFO 564, four port sets 561, clkrst 25, shared 274; 20,168 with the gated clk_cfg | record *Cell counts by unit*, sign-off `size` |
-| whole design cells | plan 81,435 (first plan 77,000) | 81,381 at synthesis; 108,558 routed, filler aside | record *Cell counts by unit* |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets, on the RTL and bench of commit 87f7d8d | `beam-signoff` |
+| whole design cells | plan 81,435 (first plan 77,000) | 81,381 at synthesis; 108,558 routed on the layout of that record, filler aside | record *Cell counts by unit* |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, DRC main rules without the extra sets; figures recorded by the run (`--record`) | `beam-signoff`, record *Memory pins in the antenna check* |
 | partition setup, slow corner | WNS >= 0 | +0.461 ns, routed, sign-off | `beam-signoff` |
-| partition hold | >= 0 at every corner | +0.016 ns (fast), routed, sign-off | `beam-signoff` |
+| partition hold | >= 0 at every corner | +0.008 ns (fast, `B_ADDR[8]` of `u_buf3.u_ram`), routed, sign-off | `beam-signoff` |
 | partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.40 to 1.74 ns (0.33), clk_smp 1.38 to 1.56 ns (0.18), one partition, flow extraction | `beam-eco` |
 | partition utilization | 54% | 53.1% routed, filler left out | `scripts/check_channels.tcl` |
 | channels between partitions | at most 30 um | 30.0 um | `scripts/check_channels.tcl` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets; figures recorded by the run (`--record`) | `top-signoff`, record *Balance chains set on the routed top* |
-| release run, both levels | SIGNOFF PASS | SIGNOFF PASS at both levels, on these databases at commit f126e89 (partition 30 checks, 25.0 min; top 31 checks, 84.1 min); not yet from a clean checkout | `signoff run --release`, record *Release runs* |
-| top setup, sign-off | WNS >= 0 | +1.446 ns (func, slow, `beam2_data[23]` into `u_beam2`) | same run |
-| top hold, sign-off | >= 0 at every corner and mode | +0.060 ns (fast, both modes, `mem_rdata[22]_reg` into `s_axi_rdata[22]_reg`); output hold +0.163 ns (fast, `out_data[16]`) | same run |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets; figures recorded by the run (`--record`) | `top-signoff`, record *Memory pins in the antenna check* |
+| release run, both levels | SIGNOFF PASS | SIGNOFF PASS at both levels on the earlier layout, at commit f126e89 (partition 30 checks, 25.0 min; top 31 checks, 84.1 min); not run on this layout, nor from a clean checkout | `signoff run --release`, record *Release runs* |
+| top setup, sign-off | WNS >= 0 | +1.455 ns (func, slow, `beam2_data[23]` into `u_beam2`) | same run |
+| top hold, sign-off | >= 0 at every corner and mode | +0.062 ns (fast, shift, `s_axi_wdata[29]` into `u_regs.w_data[29]_reg`; func +0.063 ns, `mem_rdata[31]_reg` into `s_axi_rdata[31]_reg`); output hold +0.164 ns (fast, `out_data[16]`) | same run |
 | top clocks, electrical, crossings, structure, LVS | pass | pass | same run |
 | gate-level simulation | every bench run on both netlists | both levels pass | `beam-signoff`, same run |
-| antenna | no net over the rule | none at either level | `beam-signoff`, same run |
+| antenna | no net over the rule | none at either level; the stricter deck of `signoff help closing` finds no marker in either GDS | `beam-signoff`, same run; record *Memory pins in the antenna check* |
 | DRC, kit's main rules | no marker | none at either level | `beam-signoff`, same run |
 | global-route overflow | 0 | 0 at both levels | `beam-grt`, `top-grt` |
 | mutants caught, top | 26 of 30, 14 of 20 control | 29, 17 | `top-signoff`, same run |
 | mutants caught, partition | 26 of 30, 14 of 20 control | 29, 16 | `beam-signoff` |
 | coverage, lines and branches | 90% | 99.1%, 96.2% | signoff `coverage`, in CI |
-| insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.138 to 3.546 ns (0.408), clk_smp 2.796 to 3.091 ns (0.296), flat, sign-off's slow extraction | `scripts/clock_skew.tcl` |
-| static IR drop | 2.0% partition, 1.0% top | 0.057% partition, 0.136% top (VDD; the top with the partitions' power from their own run) | `beam-signoff`, `top-signoff` |
-| static IR drop across the levels | 3% per rail | 0.136% (VDD, top cells); 0.072% VDD and 0.063% VSS inside the partitions | `scripts/ir_levels.py`, record *Static IR drop across the levels* |
-| hand-off views agree | ports and worst slacks within 1% | 65 of 65 items; slacks of both levels, both modes, three corners, one SDC for each mode and corner | `make handoff`, records *Hand-off views and their check* and *Balance chains set on the routed top* |
+| insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.066 to 3.519 ns (0.453), clk_smp 2.823 to 3.054 ns (0.231), flat, sign-off's slow extraction | `scripts/clock_skew.tcl` |
+| static IR drop | 2.0% partition, 1.0% top | 0.057% partition, 0.135% top (VDD; the top with the partitions' power from their own run) | `beam-signoff`, `top-signoff` |
+| static IR drop across the levels | 3% per rail | 0.135% (VDD, top cells); 0.072% VDD and 0.063% VSS inside the partitions | `scripts/ir_levels.py`, record *Static IR drop across the levels* |
+| hand-off views agree | ports and worst slacks within 1% | 65 of 65 items; slacks of both levels, both modes, three corners, one SDC for each mode and corner | `make handoff`, records *Hand-off views and their check* and *Memory pins in the antenna check* |
 | scan shift through every chain | every chain | top 10 of 10 chains and partition 2 of 2, routed | `scripts/check_scan_shift.sh` |
-| flat timing across the hierarchy | slack >= 0, both modes and corners | passes: setup +1.015 ns (slow, both modes), hold +0.197 ns (func, slow), +0.168 ns (shift, slow), +0.060 ns (fast, both modes) | `scripts/flat_timing.tcl`, sign-off's corner extractions of the same run |
+| flat timing across the hierarchy | slack >= 0, both modes and corners | passes: setup +1.015 ns (slow, both modes), hold +0.215 ns (func, slow), +0.098 ns (shift, slow), +0.063 ns (fast, both modes) | `scripts/flat_timing.tcl`, sign-off's corner extractions of the same run |
 | reset release per domain | 3 own cycles | 2 to 3 edges, 300 deassertions per reset (RTL) | `scripts/check_reset_release.sh` |
 | no unknown control output after reset | none | none, idle and under register traffic | `scripts/check_fourstate.sh` |
 
@@ -130,19 +130,10 @@ count (default 6); runs repeat exactly only at the same count.
 
 Open beyond the sign-off checks:
 
-- Release 1.0 is not built. Both levels pass `signoff run --release` on these databases
-  (record *Release runs*), but `make -k signoff` and `make handoff` from a clean checkout
-  with an empty build folder, and the release runs on that commit, have not been run.
-- The kit's antenna deck with the credit for a driver that only a higher metal joins
-  taken out (the stricter copy that `signoff help closing` gives) flags two input gates
-  of the partition's memory `u_buf0.u_ram`, behind its B-port pins near x = 328.6 and
-  342.4 um: a cumulative ratio of 244 and 246 against 200, so in all four partitions of
-  the top. The memory's own GDS gives none, and sign-off's antenna check and the kit's
-  deck pass both. The gates are not yet traced to their nets (a trial diode on the two
-  nearest nets changed nothing), and not repaired: a repair in the partition changes its
-  views and so rebuilds the top (record *Balance chains set on the routed top*, section
-  Antennas, stricter deck). The same deck gives the top's own `hold7362` on
-  `s_axi_wdata[10]` a ratio of 203, within the 220 that may stand.
+- Release 1.0 is not built. `make -k signoff` and `make handoff` from a clean checkout
+  with an empty build folder, and `signoff run --release` of both levels on that commit,
+  have not been run on this layout. The release runs of record *Release runs* passed on
+  the earlier layout, before the antenna change.
 - Survivors of both levels' mutant draws with no port-visible test: see the record
   *Testbench, coverage and mutant runs*.
 - The kit's density rules are not run at either level, and its extra DRC rule sets are
@@ -165,18 +156,19 @@ Found by probes, reviews of the RTL or reasoning, and not yet settled:
   there; the delay cells ahead of the reset synchronizers cover them, and sign-off
   times them in shift mode.
 - The top's sign-off times the beam inputs from the mean arrival of the top's own two
-  clk_smp flops. Set on the routed top, they arrive at 2.838 ns at slow, inside the
-  partitions' 2.796 to 3.091 ns, where they stood 1.0 ns later before (record *Beam
+  clk_smp flops. Set on the routed top, they arrive at 2.851 ns at slow, inside the
+  partitions' 2.823 to 3.054 ns (flat), where they stood 1.0 ns later before (record *Beam
   inputs, hierarchical against flat*). The partition's views are written at zero input
   transition and without the derates, about 70 ps optimistic at the beam inputs. Flat
   timing covers both.
-- The top's own clk_core tree spreads 1.03 ns at slow in sign-off (3.089 to 4.120 ns over
-  2,928 registers, mean 3.357 ns); flat, the divider's registers at the split start at
-  2.705 ns. The specification limits skew across partitions only; setup and hold pass
+- The top's own clk_core tree spreads 1.04 ns at slow in sign-off (3.116 to 4.156 ns over
+  2,928 registers, mean 3.386 ns); flat, the divider's registers at the split start at
+  2.732 ns. The specification limits skew across partitions only; setup and hold pass
   flat and in sign-off.
-- The balance session measures on the flow's nominal extraction at slow. Sign-off's
-  slow extraction then reads the top's clk_core registers at 3.357 ns against the
-  partitions' 3.356 ns (pins plus view) measured before the session.
+- The balance session measures on the flow's nominal extraction at slow (target 3.239 ns
+  for clk_core, reached at 3.283 ns). Sign-off's slow extraction then reads the top's
+  clk_core registers at a mean of 3.386 ns, and flat timing the partitions' registers at
+  3.066 to 3.519 ns.
 - Sign-off's corner extractions, which flat timing and the hand-off read, scale the
   nominal extraction's capacitance by 1.12 (slow) and 0.88 (fast) and leave resistance
   as it is. The flat check ties each file to its layout by design name, net count and
@@ -185,6 +177,14 @@ Found by probes, reviews of the RTL or reasoning, and not yet settled:
   extraction, and its LEF obstructs every layer, so the chip routes nothing over it.
 - The unit-by-unit cell counts in the specification come from a one-off attribution
   of the flat netlists (record *Cell counts by unit*) whose script is not kept.
+- The flow counts a memory input pin's own metal in its antenna repair by lowering the
+  pin's gate area in the database (`flow/macro_antenna.tcl`); the memories' cut-layer
+  figures are carried over but not counted. The stricter antenna deck that shows such
+  gates is run by hand on the GDS (record *Memory pins in the antenna check*), not by
+  `make` or CI.
+- The partition's worst hold at fast in sign-off is +0.008 ns, at a memory address
+  input (`B_ADDR[8]` of `u_buf3.u_ram`), against the ECO's margin of 0.06 ns on the
+  flow's extraction.
 - The antenna repair at the top puts a diode beside every gate input of a net over the
   ratio, not only the one that the report names, so some diodes are not needed.
 - The partition's configuration lists the register block among its bench's files, so
