@@ -1,5 +1,5 @@
 BUILD := build
-THREADS ?= 6
+THREADS ?= 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export PLATFORM_DIR SRAM_DIR THREADS

@@ -122,7 +122,8 @@ inputs. The whole sign-off runs go to `build/signoff/NAME`,
 where the top's `levels` check and the IR-drop script read the partition's. The SDCs set
 no slew limit on clock paths, so no clock-slew script of the project's own is needed.
 A stage is redone when the content of its inputs changes. `THREADS` sets the thread
-count (default 6); runs repeat exactly only at the same count.
+count (default 8, the count at which the recorded layouts were built); runs repeat
+exactly only at the same count.
 
 ## Open items
 
