@@ -11,9 +11,12 @@ the interface specification. These notes give what the chip must provide around 
 block, its timing and power at the boundary, and the sequences that the payload
 controller runs.
 
-Every figure below names the run that made it. Block-level figures come from the whole
-sign-off run of each level (``signoff`` 1.6d; SIGNOFF PASS at both levels, record
-*Memory pins in the antenna check*) and from ``make handoff`` on the same databases.
+These notes describe release 1.0 (commit 811fd74). Every figure below names the run that
+made it. Block-level figures come from the whole sign-off run of each level (``signoff``
+1.6d; SIGNOFF PASS at both levels) and from ``make handoff`` on the same databases, all
+from the release's clean build (record *Release 1.0*), which repeated the layouts of the
+record *Memory pins in the antenna check* exactly (its GDS and SPEF files apart from their
+dates).
 
 
 Hand-off views
@@ -81,8 +84,8 @@ receives it:
   and gives the worst setup and hold slack of sign-off's report, within 1%, in both
   modes at all three corners.
 
-On the final top and the partition the check passed all 65 items (``make handoff``,
-``check.txt``, record *Memory pins in the antenna check*). Every one of the 24
+On the released top and partition the check passed all 65 items (``make handoff``,
+``check.txt``, record *Release 1.0*). Every one of the 24
 slacks lies within 1% of sign-off's.
 ``make handoff-bad`` shows it failing on a partition netlist with one bit of ``beam_tag``
 removed and on a partition SDC with a 10% late derate.
@@ -514,14 +517,15 @@ Not in the views, not checked
 - The kit's extra DRC rule sets were not run. A release of over 10,000 cells leaves them
   out, and on the partition one of them (the latch-up rules LU.c and LU.c1, run flat on
   one thread) had not finished after 180 minutes. The main rules (front end, back end,
-  wells) pass at both levels with no marker (record *Memory pins in the antenna check*).
+  wells) pass at both levels with no marker (whole and release runs, record *Release 1.0*).
 - DRC and LVS take the kit's SRAMs as black boxes, and the top's runs take the partition
   as a black box that passed its own run.
 - Neither LEF carries antenna information, so the top's antenna check could not check
   the partition inputs, and a chip-level check cannot check the block's inputs. The
   kit's antenna deck, with the credit for a driver that only a higher metal joins taken
-  out, was run by hand on both GDS files and found no marker (record *Memory pins in
-  the antenna check*); it is not part of sign-off.
+  out, was run by hand on both GDS files of the record *Memory pins in the antenna check*
+  and found no marker; the released GDS files equal them except for their dates. It is
+  not part of sign-off.
 - The Liberty views list ``VDD`` and ``VSS`` as plain input pins, not as supply pins.
 - The top's Liberty views come from the flow's own extraction with the kit's nominal
   rules, not from sign-off's corner extraction. The partition's views, which the top's

@@ -1,6 +1,143 @@
 Release runs
 ============
 
+Release 1.0
+-----------
+
+Release 1.0 is commit 811fd74. It was built from a clean checkout: a fresh clone of the
+commit whose ``build`` link pointed at an empty folder, with the installed tools alone
+and the default of 8 threads, on 2026-12-25 from 17:24 to 20:51 UTC. In that checkout,
+in this order and in part side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Wall time
+   * - ``make -k -j3 signoff``: both levels from synthesis to GDS, both whole
+       ``signoff run`` calls (``-j 8``), the own checks and their bad inputs
+     - no failure; both whole runs SIGNOFF PASS
+     - 11,745 s (3 h 16 min): the partition to its views and GDS in 31 min, the top from its floorplan to GDS in 92 min, its whole run 61.5 min, and the own checks that read both whole runs 11 min after that
+   * - ``make handoff``, after it
+     - 65 of 65 items
+     - 420 s (7.0 min)
+   * - ``signoff run signoff/brr_beam.toml --release -j 4``, from the partition's GDS on
+     - SIGNOFF PASS, 30 checks
+     - 1,142 s (19.0 min)
+   * - ``signoff run signoff/brr_top.toml --release -j 6``, from the top's GDS on
+     - SIGNOFF PASS, 31 checks
+     - 3,690 s (61.5 min)
+   * - CI, ``bash .ci/run`` with three jobs, from a fresh clone of the commit and an
+       empty HOME
+     - 38 passed, 0 failed
+     - 1,612 s
+
+The release runs started as soon as each level's GDS was written, beside the rest of
+``make -k signoff``: the partition's beside the top's flow, the top's beside the top's
+whole run. CI ran beside the partition's flow.
+
+Same layouts as before
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clean build repeated the layouts of the record *Memory pins in the antenna check*
+(built at 8 threads in a build folder that earlier commits filled). Compared file by
+file with those: both levels' synthesis netlists, databases up to the tree, routed
+netlists (``7_eco.v``), DEF files and the partition's LEF and three Liberty views are the
+same files. The SPEF files differ only in their ``*DATE`` line, and the GDS files only in
+the dates of their library and cell records (compared by a one-off script, not kept, that
+skips those records). The global-route databases of both levels differ in
+their bytes (the partition's in 647) while their logs read the same apart from times,
+and every routed and ECO database (``6_route.odb``, ``6_final.odb``, ``7_eco.odb``) is the
+same file at both levels. Every slack, power, IR-drop and mutant figure of the whole and
+release runs below equals that record's; the whole runs count one check more (30 and 31),
+since ``record``, not applicable in a run that writes the figures, now compared them.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, run
+     - Verdict
+     - Checks
+     - Setup
+     - Hold
+     - Mutants (all, control)
+     - DRC, LVS
+     - Time
+   * - ``brr_beam``, whole
+     - SIGNOFF PASS
+     - 30 passed, N/A frozen, rebuilt, levels, faults
+     - +0.461 ns
+     - +0.008 ns
+     - 29 of 30, 16 of 20
+     - no marker, pass
+     - 736 s, 8 jobs
+   * - ``brr_beam``, release
+     - SIGNOFF PASS
+     - 30 passed, N/A frozen, rebuilt, levels, faults
+     - +0.461 ns
+     - +0.008 ns
+     - 29 of 30, 16 of 20
+     - no marker (956 s), pass (941 s)
+     - 1,142 s, 4 jobs
+   * - ``brr_top``, whole
+     - SIGNOFF PASS
+     - 31 passed, N/A frozen, rebuilt, faults
+     - +1.455 ns
+     - +0.062 ns
+     - 29 of 30, 17 of 20
+     - no marker, pass
+     - 3,688 s, 8 jobs
+   * - ``brr_top``, release
+     - SIGNOFF PASS
+     - 31 passed, N/A frozen, rebuilt, faults
+     - +1.455 ns
+     - +0.062 ns
+     - 29 of 30, 17 of 20
+     - no marker (3,672 s), pass (2,998 s)
+     - 3,690 s (61.5 min), 6 jobs
+
+The partition's hold figure is at fast, at ``B_ADDR[8]`` of ``u_buf3.u_ram``; its
+release run reads the same. ``record`` passed 17 of 17 items in every run. Both release
+runs printed the notes that earlier release runs printed (the kit's extra rules and
+density not run); the partition's draw left survivors 10 (all) and 93, 96, 97 and 102
+(control), as its whole run did.
+
+Own checks under ``make -k signoff``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every own check passed, and each bad-input run stopped with the status and line that it
+must (``make`` ended with status 0):
+
+- flat timing across the hierarchy, on sign-off's corner extractions of both whole
+  runs: setup +1.015 ns at slow in both modes, +2.948 ns (func) and +6.402 ns (shift) at
+  fast; hold +0.215 ns (func, slow), +0.098 ns (shift, slow), +0.063 ns (fast, both
+  modes);
+- insertion delay and skew across the four partitions, slow: ``clk_core`` 3.066 to
+  3.519 ns (0.453 ns), ``clk_smp`` 2.823 to 3.054 ns (0.231 ns), limits 5.1 ns and
+  0.7 ns;
+- channels 30.00 um between neighbours (limit 30), partition utilization 53.13% routed
+  with filler left out (limit 54%);
+- static IR drop across the levels: worst 0.1353% on ``VDD`` at the top's cells,
+  0.0718% (``VDD``) and 0.0633% (``VSS``) inside the partitions, against 3% per rail;
+- scan shift on the routed netlists: both partition chains (1,348 and 573 flops) and all
+  ten chains of the top, each shifting at its traced length;
+- the partition's floorplan and flow checks in both modes;
+- four-state reset simulation: 13 control outputs known after reset, idle and under
+  register traffic; reset release 2 to 3 own edges in all four domains, 300 deassertions
+  each;
+- read-to-FIFO latency: 12 core cycles for each of 194,483 cells in the 11 bench runs,
+  and the bad-input run at a limit of 11 fails as it must.
+
+The whole run figures, the flat slacks, the skew and the IR drop equal those of the
+record *Memory pins in the antenna check*.
+
+Earlier release runs
+--------------------
+
 ``signoff run --release`` (``signoff`` 1.6d) on both levels, each into a folder of its
 own, on the databases and GDS of the whole runs named in the README: the partition from
 the flow of commit 75a988a, the top from the flow of commit 829c60a. The release bars
@@ -103,5 +240,5 @@ again (its whole run of the same RTL and bench caught 29).
 
 
 Both levels were then routed again (record *Memory pins in the antenna check*), so these
-release runs stand for the earlier layout only; the release runs have not been repeated on
+release runs stand for the earlier layout only; section *Release 1.0* above repeats them on
 the new one.

@@ -162,3 +162,11 @@ causes.
      - 0
      - 0 router markers, 0 antenna nets; DRC main rules no marker; stricter antenna deck no marker
      - 0.333 mm2
+   * - release 1.0, commit 811fd74, from a clean checkout (*Release 1.0*)
+     - GDS, whole and release sign-off runs
+     - +1.455 ns top, +0.461 ns partition (sign-off)
+     - 0
+     - +0.062 ns top, +0.008 ns partition (fast, sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets; DRC main rules no marker
+     - 0.333 mm2

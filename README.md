@@ -1,4 +1,4 @@
-# Petoskey-BRR
+# Petoskey-BRR, release 1.0
 
 Petoskey-BRR is the blind-range resampler of a staggered-SAR digital beamforming
 receiver, in IHP SG13G2 at 105 MHz. Four beam partitions (`brr_beam`) each place one
@@ -8,22 +8,34 @@ coefficient set chosen by which pulse was blinded by a transmit gap. The top
 (`brr_top`) schedules the lines, merges the four beam segments into one 2,048-cell
 line, and sends it out through a FIFO, with AXI4-Lite registers on a divided clock.
 
+Release 1.0 is commit 811fd74. The figures in this README come from that commit, built
+from a clean checkout with an empty build folder (record *Release 1.0*), except where a
+row of the table names an earlier record:
+
+- `make -k signoff` rebuilt both levels from synthesis to GDS and ran both whole
+  sign-off runs and the project's own checks, with no failure, in 3 h 16 min (11,745 s).
+- `make handoff` then wrote and checked the hand-off views, 65 of 65 items, in
+  420 s (7.0 min).
+- `signoff run --release` gave SIGNOFF PASS at both levels: the partition with 30
+  checks in 19.0 min, the top with 31 checks in 61.5 min.
+- CI passed 38 of 38 steps from a fresh clone of the commit in 1,612 s.
+
+The clean build repeated the layouts of the record *Memory pins in the antenna check*
+exactly: the netlists, DEF files and timing views are the same files, and the GDS files
+and SPEF files differ only in their dates. Later commits change only documents and run
+records.
+
 ![routed partition](runs/beam_layout.png)
 
 The routed partition (GDS, ``make beam-layout-image``): the four buffer macros face the
 central band, where the read and write registers line their pin edges and the
 interpolator sits in the centre, under the Metal5 and TopMetal1 grid.
 
-Both levels pass a whole `signoff run` (SIGNOFF PASS, `signoff` 1.6d, 29 checks for the
-partition and 30 for the top), on layouts whose routing counts each memory input pin's
-own metal in the antenna repair (record *Memory pins in the antenna check*); both runs
-renewed their recorded figures. Both levels run the kit's DRC main rules without its
-extra rule sets, and the stricter antenna deck of `signoff help closing` finds no marker
-in either GDS. The top is routed with scripted clock trunks, its clock balance chains
-are set on the routed and extracted top, and it is repaired by scripted ECO sessions on
-its routed database and streamed to GDS. Release 1.0, from a clean checkout, is not yet
-built (see Open items); the release runs of record *Release runs* were on the earlier
-layout.
+Both levels run the kit's DRC main rules without its extra rule sets, and the stricter
+antenna deck of `signoff help closing` finds no marker in either GDS (run by hand on the
+same layouts, record *Memory pins in the antenna check*). The top is routed with
+scripted clock trunks, its clock balance chains are set on the routed and extracted top,
+and it is repaired by scripted ECO sessions on its routed database and streamed to GDS.
 
 ![routed top](runs/top_layout.png)
 
@@ -33,46 +45,45 @@ memories near the north edge, under the TopMetal2 grid.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; the run records are in `runs/`.
-Both levels' layouts, their whole sign-off runs, the own checks and the hand-off come
-from the flow of commit 01c03ec (record *Memory pins in the antenna check*): the
-partition from its global route on, and the top from its floorplan on, with the
-partition's new views. CI passed 38 of 38 steps from a fresh clone of commit 2b85988 in
-1,524 s (three jobs, beside the top's build); later commits change documents and
-records.
+Figures come from the runs named in the last column, all on release commit 811fd74 built
+from a clean checkout (record *Release 1.0*), unless the row names an earlier record; the
+run records are in `runs/`. The whole sign-off runs and the own checks are those of
+`make -k signoff`, the hand-off that of `make handoff`, and the release runs those of
+`signoff run --release`. The layouts are the same as those of the record *Memory pins in
+the antenna check*, whose runs gave the same figures.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | line time, output always ready | at most 2,300 core cycles | 2,185 | bench run `workload` |
 | random-phase clk_smp stops | 20 in one run, nothing lost | about 30, no word wrong | bench run `smp_stops` |
-| read-to-FIFO latency | at most 14 core cycles | 12 for every cell, 189,427 cells in the 11 bench runs (RTL) | `scripts/check_latency.sh`, record *Read-to-FIFO latency* |
+| read-to-FIFO latency | at most 14 core cycles | 12 for every cell, 194,483 cells in the 11 bench runs (RTL) | `scripts/check_latency.sh`; record *Read-to-FIFO latency* for the method |
 | partition cells by unit, synthesis | plan 15,340 (first plan 16,000) | 15,328: interpolator 12,251, read side 1,674, write side 834, macro-side registers 317, input 38, crossing clear 18, shared 196 | record *Cell counts by unit* |
 | top cells by unit, synthesis | plan 20,075 (first plan 13,000) | 20,069 at commit 829c60a: merge 12,722, scheduler 5,097, registers 826, FIFO 564, four port sets 561, clkrst 25, shared 274; 20,168 with the gated clk_cfg | record *Cell counts by unit*, sign-off `size` |
 | whole design cells | plan 81,435 (first plan 77,000) | 81,381 at synthesis; 108,558 routed on the layout of that record, filler aside | record *Cell counts by unit* |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, DRC main rules without the extra sets; figures recorded by the run (`--record`) | `beam-signoff`, record *Memory pins in the antenna check* |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets; release run the same | `beam-signoff` (12.4 min, 8 jobs), `signoff run --release` |
 | partition setup, slow corner | WNS >= 0 | +0.461 ns, routed, sign-off | `beam-signoff` |
 | partition hold | >= 0 at every corner | +0.008 ns (fast, `B_ADDR[8]` of `u_buf3.u_ram`), routed, sign-off | `beam-signoff` |
 | partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.40 to 1.74 ns (0.33), clk_smp 1.38 to 1.56 ns (0.18), one partition, flow extraction | `beam-eco` |
 | partition utilization | 54% | 53.1% routed, filler left out | `scripts/check_channels.tcl` |
 | channels between partitions | at most 30 um | 30.0 um | `scripts/check_channels.tcl` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets; figures recorded by the run (`--record`) | `top-signoff`, record *Memory pins in the antenna check* |
-| release run, both levels | SIGNOFF PASS | SIGNOFF PASS at both levels on the earlier layout, at commit f126e89 (partition 30 checks, 25.0 min; top 31 checks, 84.1 min); not run on this layout, nor from a clean checkout | `signoff run --release`, record *Release runs* |
-| top setup, sign-off | WNS >= 0 | +1.455 ns (func, slow, `beam2_data[23]` into `u_beam2`) | same run |
-| top hold, sign-off | >= 0 at every corner and mode | +0.062 ns (fast, shift, `s_axi_wdata[29]` into `u_regs.w_data[29]_reg`; func +0.063 ns, `mem_rdata[31]_reg` into `s_axi_rdata[31]_reg`); output hold +0.164 ns (fast, `out_data[16]`) | same run |
-| top clocks, electrical, crossings, structure, LVS | pass | pass | same run |
-| gate-level simulation | every bench run on both netlists | both levels pass | `beam-signoff`, same run |
-| antenna | no net over the rule | none at either level; the stricter deck of `signoff help closing` finds no marker in either GDS | `beam-signoff`, same run; record *Memory pins in the antenna check* |
-| DRC, kit's main rules | no marker | none at either level | `beam-signoff`, same run |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, DRC main rules without the extra sets; release run the same | `top-signoff` (61.5 min, 8 jobs), `signoff run --release` |
+| release run, both levels | SIGNOFF PASS | SIGNOFF PASS at both levels (partition 30 checks, 19.0 min, 4 jobs; top 31 checks, 61.5 min, 6 jobs); figures equal the whole runs' | `signoff run --release`, record *Release 1.0* |
+| top setup, sign-off | WNS >= 0 | +1.455 ns (func, slow, `beam2_data[23]` into `u_beam2`) | `top-signoff`, release run |
+| top hold, sign-off | >= 0 at every corner and mode | +0.062 ns (fast, shift, `s_axi_wdata[29]` into `u_regs.w_data[29]_reg`; func +0.063 ns, `mem_rdata[31]_reg` into `s_axi_rdata[31]_reg`); output hold +0.164 ns (fast, `out_data[16]`) | `top-signoff`, release run |
+| top clocks, electrical, crossings, structure, LVS | pass | pass | `top-signoff`, release run |
+| gate-level simulation | every bench run on both netlists | both levels pass | `beam-signoff`, `top-signoff`, release runs |
+| antenna | no net over the rule | none at either level; the stricter deck of `signoff help closing` finds no marker in either GDS | `beam-signoff`, `top-signoff`; record *Memory pins in the antenna check* |
+| DRC, kit's main rules | no marker | none at either level | `beam-signoff`, `top-signoff`, release runs |
 | global-route overflow | 0 | 0 at both levels | `beam-grt`, `top-grt` |
-| mutants caught, top | 26 of 30, 14 of 20 control | 29, 17 | `top-signoff`, same run |
-| mutants caught, partition | 26 of 30, 14 of 20 control | 29, 16 | `beam-signoff` |
-| coverage, lines and branches | 90% | 99.1%, 96.2% | signoff `coverage`, in CI |
+| mutants caught, top | 26 of 30, 14 of 20 control | 29, 17 | `top-signoff`, release run |
+| mutants caught, partition | 26 of 30, 14 of 20 control | 29, 16 | `beam-signoff`, release run |
+| coverage, lines and branches | 90% | top 99.1%, 96.4%; partition 100%, 98.3% | signoff `coverage` in the whole and release runs and in CI |
 | insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.066 to 3.519 ns (0.453), clk_smp 2.823 to 3.054 ns (0.231), flat, sign-off's slow extraction | `scripts/clock_skew.tcl` |
 | static IR drop | 2.0% partition, 1.0% top | 0.057% partition, 0.135% top (VDD; the top with the partitions' power from their own run) | `beam-signoff`, `top-signoff` |
 | static IR drop across the levels | 3% per rail | 0.135% (VDD, top cells); 0.072% VDD and 0.063% VSS inside the partitions | `scripts/ir_levels.py`, record *Static IR drop across the levels* |
-| hand-off views agree | ports and worst slacks within 1% | 65 of 65 items; slacks of both levels, both modes, three corners, one SDC for each mode and corner | `make handoff`, records *Hand-off views and their check* and *Memory pins in the antenna check* |
+| hand-off views agree | ports and worst slacks within 1% | 65 of 65 items; slacks of both levels, both modes, three corners, one SDC for each mode and corner | `make handoff` (7.0 min); record *Hand-off views and their check* for the method |
 | scan shift through every chain | every chain | top 10 of 10 chains and partition 2 of 2, routed | `scripts/check_scan_shift.sh` |
-| flat timing across the hierarchy | slack >= 0, both modes and corners | passes: setup +1.015 ns (slow, both modes), hold +0.215 ns (func, slow), +0.098 ns (shift, slow), +0.063 ns (fast, both modes) | `scripts/flat_timing.tcl`, sign-off's corner extractions of the same run |
+| flat timing across the hierarchy | slack >= 0, both modes and corners | passes: setup +1.015 ns (slow, both modes), hold +0.215 ns (func, slow), +0.098 ns (shift, slow), +0.063 ns (fast, both modes) | `scripts/flat_timing.tcl`, sign-off's corner extractions of the whole runs |
 | reset release per domain | 3 own cycles | 2 to 3 edges, 300 deassertions per reset (RTL) | `scripts/check_reset_release.sh` |
 | no unknown control output after reset | none | none, idle and under register traffic | `scripts/check_fourstate.sh` |
 
@@ -127,14 +138,14 @@ exactly only at the same count.
 
 ## Open items
 
-`signoff/pending` is empty: both levels pass their whole runs with nothing open.
+`signoff/pending` is empty: both levels pass their whole runs and their release runs
+with nothing open.
+
+Closed in release 1.0: both levels' layouts and sign-off, the project's own checks, the
+hand-off views with their check, and the integration notes.
 
 Open beyond the sign-off checks:
 
-- Release 1.0 is not built. `make -k signoff` and `make handoff` from a clean checkout
-  with an empty build folder, and `signoff run --release` of both levels on that commit,
-  have not been run on this layout. The release runs of record *Release runs* passed on
-  the earlier layout, before the antenna change.
 - Survivors of both levels' mutant draws with no port-visible test: see the record
   *Testbench, coverage and mutant runs*.
 - The kit's density rules are not run at either level, and its extra DRC rule sets are
@@ -145,6 +156,9 @@ Open beyond the sign-off checks:
 
 Found by probes, reviews of the RTL or reasoning, and not yet settled:
 
+- The released layouts are known to repeat only at 8 threads, the default. A build at
+  another thread count may place and route differently, and no such layout has been
+  through sign-off; the partition's hold margin at fast (+0.008 ns) leaves little room for it.
 - clk_cfg and clk_core share edges in the hardware order only in zero-delay and
   back-annotated simulation. With unit or default cell delays the two clock paths, of
   different cell counts, order them arbitrarily.
@@ -182,7 +196,8 @@ Found by probes, reviews of the RTL or reasoning, and not yet settled:
   pin's gate area in the database (`flow/macro_antenna.tcl`); the memories' cut-layer
   figures are carried over but not counted. The stricter antenna deck that shows such
   gates is run by hand on the GDS (record *Memory pins in the antenna check*), not by
-  `make` or CI.
+  `make` or CI; it was not run again on the release build, whose GDS files equal those
+  that it read except for their dates.
 - The partition's worst hold at fast in sign-off is +0.008 ns, at a memory address
   input (`B_ADDR[8]` of `u_buf3.u_ram`), against the ECO's margin of 0.06 ns on the
   flow's extraction.
