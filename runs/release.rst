@@ -73,7 +73,7 @@ Figures
      - +0.461 ns
      - +0.008 ns
      - 29 of 30, 16 of 20
-     - no marker, pass
+     - no marker (736 s), pass (621 s)
      - 736 s, 8 jobs
    * - ``brr_beam``, release
      - SIGNOFF PASS
@@ -89,8 +89,8 @@ Figures
      - +1.455 ns
      - +0.062 ns
      - 29 of 30, 17 of 20
-     - no marker, pass
-     - 3,688 s, 8 jobs
+     - no marker (3,683 s), pass (2,997 s)
+     - about 3,690 s (61.5 min), 8 jobs
    * - ``brr_top``, release
      - SIGNOFF PASS
      - 31 passed, N/A frozen, rebuilt, faults
@@ -104,7 +104,26 @@ The partition's hold figure is at fast, at ``B_ADDR[8]`` of ``u_buf3.u_ram``; it
 release run reads the same. ``record`` passed 17 of 17 items in every run. Both release
 runs printed the notes that earlier release runs printed (the kit's extra rules and
 density not run); the partition's draw left survivors 10 (all) and 93, 96, 97 and 102
-(control), as its whole run did.
+(control), as its whole run did, and the top's survivors 3 (all) and 107, 109 and 110
+(control), as its whole run did. The time of each run is its own clock's; that of the
+top's whole run is taken from the dates of its GDS and its report.
+
+The last lines of the two release runs (the figures lines wrapped here):
+
+.. code-block:: text
+
+   figures: bench_line_cycles=2185 bench_cycles=2185 synth_cells=15328
+     die_area_um2=2.5988e+06 core_area_um2=2.5652e+06 cell_area_um2=3.0619e+05
+     wire_length_um=9.7688e+05 power_mw=14.741 period_ns=9.523 setup_slack_ns=0.46087
+     hold_slack_ns=0.008427 timed_endpoints=11812 exceptions=13 excepted_endpoints=253
+     max_delays_ns=59.523
+   SIGNOFF PASS brr_beam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: bench_line_cycles=2185 bench_cycles=2185 synth_cells=20168
+     die_area_um2=1.6203e+07 core_area_um2=1.6109e+07 cell_area_um2=5.2264e+05
+     wire_length_um=2.5616e+06 power_mw=81.082 period_ns=9.523 setup_slack_ns=1.4551
+     hold_slack_ns=0.062184 timed_endpoints=21796 exceptions=24 excepted_endpoints=152
+     max_delays_ns=32.023
+   SIGNOFF PASS brr_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 Own checks under ``make -k signoff``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
