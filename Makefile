@@ -31,6 +31,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# sign-off's own extraction of a database, which the repair rounds and the timing views
+# read; its verdict is PARTIAL, and a failed extraction stops the stage
+signoff_parasitics = signoff run signoff/$(1).toml -D database=$(2) --only parasitics --out $(3) \
+	-j $(THREADS) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+signoff_corner_names := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+signoff_corner = $(word 2,$(subst :, ,$(filter $(1):%,$(signoff_corner_names))))
+
 openroad = mkdir -p $(@D)/logs && $(2) openroad -no_init -no_splash -exit $(FLOW_DIR)/$(1).tcl > $(@D)/logs/$(1).log 2>&1 \
 	|| { tail -20 $(@D)/logs/$(1).log; exit 1; }
 
@@ -136,19 +143,20 @@ $(BEAM)/6_final.odb: $(BEAM)/6_grt.odb $(BEAM)/grt.sha256
 
 $(BEAM)/6_final.spef: $(BEAM)/6_final.odb
 
-# hold repair by ECO on the routed database, with the changed nets routed again
-# Sign-off's extraction read the macro address inputs about 20 ps worse at the fast corner
-# than the flow's, so the ECO repairs to a margin above that.
+# hold repair by ECO on the routed database, timed on sign-off's extraction of it, with the
+# changed nets routed again
 export ECO_HOLD_MARGIN := 0.06
 
 beam-eco: $(BEAM)/7_eco.odb
 
-$(BEAM)/eco.sha256: flow/eco.tcl flow/timing_reports.tcl flow/libraries.tcl flow/constraints.tcl \
+$(BEAM)/eco.sha256: flow/eco.tcl flow/eco_round.tcl flow/timing_reports.tcl flow/libraries.tcl flow/constraints.tcl \
 		constraints/brr_beam_func.sdc FORCE
 	$(call stamp,$(ECO_HOLD_MARGIN) $(FILL_CELLS) $(DONT_USE_CELLS))
 
 $(BEAM)/7_eco.odb: $(BEAM)/6_final.odb $(BEAM)/eco.sha256
-	$(call openroad,eco,$(beam_vars) STAGE=eco ECO_INPUT=6_final)
+	@mkdir -p $(@D)/logs
+	$(call signoff_parasitics,brr_beam,6_final,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics.log)
+	$(call openroad,eco,$(beam_vars) STAGE=eco ECO_INPUT=6_final ECO_PARASITICS=$(@D)/eco_parasitics)
 
 $(BEAM)/7_eco.v $(BEAM)/7_eco.spef $(BEAM)/7_eco.def: $(BEAM)/7_eco.odb
 
@@ -175,24 +183,34 @@ $(BEAM)/place.png: $(BEAM)/4_place.odb $(BEAM)/image.sha256
 	klayout -zz -r $(FLOW_DIR)/image.py -rd boxes=$(BEAM)/image.txt -rd png=$@ -rd width=500 \
 		> $(@D)/logs/image_klayout.log 2>&1
 
-# abstract for the top: the LEF and one Liberty view per corner, each corner in a
-# session of its own, from the routed partition and its extracted wires
+# abstract for the top: the LEF and one Liberty view per corner, each corner in a session
+# of its own, from the routed partition and sign-off's extraction of it at that corner
 beam_views := $(BEAM)/brr_beam.lef $(BEAM)/brr_beam_slow.lib $(BEAM)/brr_beam_typ.lib $(BEAM)/brr_beam_fast.lib
 ABSTRACT_DB := 7_eco.odb
 
 beam-abstract: $(beam_views)
 
-$(BEAM)/abstract.sha256: flow/abstract.tcl flow/abstract_lef.tcl flow/libraries.tcl flow/constraints.tcl \
-		constraints/brr_beam_func.sdc FORCE
+$(BEAM)/abstract.sha256: flow/abstract.tcl flow/port_slews.tcl flow/abstract_lef.tcl flow/libraries.tcl \
+		flow/constraints.tcl constraints/brr_beam_func.sdc FORCE
 	$(call stamp,$(ABSTRACT_DB))
 
 $(BEAM)/brr_beam.lef: $(BEAM)/$(ABSTRACT_DB) $(BEAM)/abstract.sha256
 	$(call openroad,abstract_lef,$(beam_vars) ABSTRACT_DB=$(ABSTRACT_DB))
 
-$(BEAM)/brr_beam_%.lib: $(BEAM)/$(ABSTRACT_DB) $(BEAM)/abstract.sha256
+$(BEAM)/abstract_parasitics/report.json: $(BEAM)/$(ABSTRACT_DB)
+	@mkdir -p $(BEAM)/logs
+	$(call signoff_parasitics,brr_beam,$(basename $(ABSTRACT_DB)),$(@D),$(BEAM)/logs/abstract_parasitics.log)
+
+# The session before each view finds the transition that the constraints' driving cell
+# gives at each input port, which the view's session sets in its place.
+view_vars = ABSTRACT_SPEF=$(2)/parasitics/$(call signoff_corner,$(1)).spef SLEW_FILE=$(3)_port_slews_$(1).tcl CORNER=$(1)
+view_session = $(1) $(call view_vars,$(2),$(3),$(4)) openroad -no_init -no_splash -exit $(FLOW_DIR)/$(5).tcl \
+	> $(6) 2>&1 || { tail -20 $(6); exit 1; }
+
+$(BEAM)/brr_beam_%.lib: $(BEAM)/$(ABSTRACT_DB) $(BEAM)/abstract.sha256 $(BEAM)/abstract_parasitics/report.json
 	@mkdir -p $(@D)/logs
-	$(beam_vars) ABSTRACT_DB=$(ABSTRACT_DB) CORNER=$* openroad -no_init -no_splash -exit $(FLOW_DIR)/abstract.tcl \
-		> $(@D)/logs/abstract_$*.log 2>&1 || { tail -20 $(@D)/logs/abstract_$*.log; exit 1; }
+	$(call view_session,$(beam_vars) ABSTRACT_DB=$(ABSTRACT_DB) VIEW_DIR=$(BEAM),$*,$(BEAM)/abstract_parasitics,$(BEAM)/brr_beam,port_slews,$(@D)/logs/port_slews_$*.log)
+	$(call view_session,$(beam_vars) ABSTRACT_DB=$(ABSTRACT_DB) VIEW_DIR=$(BEAM),$*,$(BEAM)/abstract_parasitics,$(BEAM)/brr_beam,abstract,$(@D)/logs/abstract_$*.log)
 
 # routed layout pictures for the run records
 beam-layout-image: $(BEAM)/layout.png
@@ -306,22 +324,31 @@ top-eco: $(TOP)/7_eco.odb
 # wires of the routed top. The ECO sessions repair setup and hold at the slow corner and
 # hold at the fast. The last three sessions add the top's own repairs (resets, clock pins,
 # capacitance, shift-mode hold, antennas, clock-pin slew at typical).
-$(TOP)/eco.sha256: flow/eco.tcl flow/top_repair.tcl flow/timing_reports.tcl \
+$(TOP)/eco.sha256: flow/eco.tcl flow/eco_round.tcl flow/top_repair.tcl flow/timing_reports.tcl \
 		flow/libraries.tcl flow/constraints.tcl constraints/brr_top_func.sdc constraints/brr_top_shift.sdc FORCE
 	$(call stamp,$(ECO_HOLD_MARGIN) $(FILL_CELLS) $(DONT_USE_CELLS) $(top_cts) $(top_slew))
 
+top_eco_vars = $(top_vars) $(top_cts) ECO_PARASITICS=$(@D)/eco_parasitics
+
 $(TOP)/7_eco.odb: $(TOP)/6_final.odb $(TOP)/eco.sha256
-	$(call openroad,top_repair,$(top_vars) $(top_cts) STAGE=balance CORNER=slow ECO_INPUT=6_final)
+	@mkdir -p $(@D)/logs
+	$(call signoff_parasitics,brr_top,6_final,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics_balance.log)
+	$(call openroad,top_repair,$(top_eco_vars) STAGE=balance CORNER=slow ECO_INPUT=6_final)
 	@mv $(@D)/logs/top_repair.log $(@D)/logs/balance.log
-	$(call openroad,eco,$(top_vars) $(top_cts) STAGE=eco_slow CORNER=slow ECO_INPUT=7_eco ECO_SETUP=1)
+	$(call signoff_parasitics,brr_top,7_eco,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics_eco_slow.log)
+	$(call openroad,eco,$(top_eco_vars) STAGE=eco_slow CORNER=slow ECO_INPUT=7_eco ECO_SETUP=1)
 	@mv $(@D)/logs/eco.log $(@D)/logs/eco_slow.log
-	$(call openroad,eco,$(top_vars) $(top_cts) STAGE=eco_fast CORNER=fast ECO_INPUT=7_eco)
+	$(call signoff_parasitics,brr_top,7_eco,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics_eco_fast.log)
+	$(call openroad,eco,$(top_eco_vars) STAGE=eco_fast CORNER=fast ECO_INPUT=7_eco)
 	@mv $(@D)/logs/eco.log $(@D)/logs/eco_fast.log
-	$(call openroad,top_repair,$(top_vars) $(top_cts) STAGE=repair_slow CORNER=slow)
+	$(call signoff_parasitics,brr_top,7_eco,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics_repair_slow.log)
+	$(call openroad,top_repair,$(top_eco_vars) STAGE=repair_slow CORNER=slow)
 	@mv $(@D)/logs/top_repair.log $(@D)/logs/repair_slow.log
-	$(call openroad,top_repair,$(top_vars) $(top_cts) STAGE=repair_fast CORNER=fast)
+	$(call signoff_parasitics,brr_top,7_eco,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics_repair_fast.log)
+	$(call openroad,top_repair,$(top_eco_vars) STAGE=repair_fast CORNER=fast)
 	@mv $(@D)/logs/top_repair.log $(@D)/logs/repair_fast.log
-	$(call openroad,top_repair,$(top_vars) $(top_cts) STAGE=repair_typ CORNER=typ)
+	$(call signoff_parasitics,brr_top,7_eco,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics_repair_typ.log)
+	$(call openroad,top_repair,$(top_eco_vars) STAGE=repair_typ CORNER=typ)
 	@mv $(@D)/logs/top_repair.log $(@D)/logs/repair_typ.log
 
 $(TOP)/7_eco.v $(TOP)/7_eco.spef $(TOP)/7_eco.def: $(TOP)/7_eco.odb
@@ -446,7 +473,7 @@ top_abstract = $(top_vars) ABSTRACT_DB=7_eco.odb HANDOFF_DIR=$(HANDOFF) SDC_FILE
 # a top built before a change of its functional constraints is handed off with a copy of
 # the constraints it was built with, named here
 top_func_sdc := constraints/brr_top_func.sdc
-handoff_corners := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+handoff_corners := $(signoff_corner_names)
 # One SDC for each mode and corner: the constraints count port budgets from the register
 # nearest each clock's mean arrival, which is not the same register at every corner.
 handoff_sdc = for pair in $(handoff_corners); do corner=$${pair%%:*}; \
@@ -464,16 +491,15 @@ handoff: $(TOP)/7_eco.gds $(TOP)/7_eco.odb $(TOP)/7_eco.v $(BEAM)/7_eco.gds $(BE
 	cp $(TOP)/7_eco.v $(HANDOFF)/brr_top.v
 	cp $(BEAM)/7_eco.gds $(HANDOFF)/brr_beam.gds
 	cp $(BEAM)/7_eco.v $(HANDOFF)/brr_beam.v
-	cp $(beam_views) $(HANDOFF)/
+	cp $(beam_views) $(foreach corner,slow typ fast,$(BEAM)/brr_beam_port_slews_$(corner).tcl) $(HANDOFF)/
 	for pair in $(handoff_corners); do \
 	  cp $(SIGNOFF_DIR)/brr_top/parasitics/$${pair#*:}.spef $(HANDOFF)/brr_top_$${pair%%:*}.spef || exit 1; \
 	  cp $(SIGNOFF_DIR)/brr_beam/parasitics/$${pair#*:}.spef $(HANDOFF)/brr_beam_$${pair%%:*}.spef || exit 1; done
 	$(top_abstract) CORNER=slow openroad -no_init -no_splash -exit $(FLOW_DIR)/handoff_lef.tcl \
 		> $(HANDOFF)/logs/handoff_lef.log 2>&1 || { tail -20 $(HANDOFF)/logs/handoff_lef.log; exit 1; }
-	for corner in slow typ fast; do \
-	  $(top_abstract) LEVEL_DIR=$(TOP) CORNER=$$corner openroad -no_init -no_splash -exit $(FLOW_DIR)/abstract.tcl \
-		> $(HANDOFF)/logs/abstract_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/logs/abstract_$$corner.log; exit 1; }; \
-	  mv $(TOP)/brr_top_$$corner.lib $(HANDOFF)/; done
+	$(foreach corner,slow typ fast,\
+	  $(call view_session,$(top_abstract) LEVEL_DIR=$(TOP) VIEW_DIR=$(HANDOFF),$(corner),$(SIGNOFF_DIR)/brr_top,$(HANDOFF)/brr_top,port_slews,$(HANDOFF)/logs/port_slews_$(corner).log) && \
+	  $(call view_session,$(top_abstract) LEVEL_DIR=$(TOP) VIEW_DIR=$(HANDOFF),$(corner),$(SIGNOFF_DIR)/brr_top,$(HANDOFF)/brr_top,abstract,$(HANDOFF)/logs/abstract_$(corner).log) &&) true
 	$(call handoff_sdc,$(top_vars),$(TOP),brr_top,$(top_func_sdc),func)
 	$(call handoff_sdc,$(top_vars),$(TOP),brr_top,constraints/brr_top_shift.sdc,shift)
 	$(call handoff_sdc,$(beam_vars),$(BEAM),brr_beam,constraints/brr_beam_func.sdc,func)
@@ -483,8 +509,9 @@ handoff: $(TOP)/7_eco.gds $(TOP)/7_eco.odb $(TOP)/7_eco.v $(BEAM)/7_eco.gds $(BE
 	tail -1 $(HANDOFF)/check.txt
 	python3 scripts/handoff_manifest.py $(HANDOFF) --top $(TOP) --partition $(BEAM) --signoff $(SIGNOFF_DIR)
 
-# the check must stop on a partition netlist whose beam_tag has lost a bit, and on a
-# partition SDC whose late derate has grown; run after make handoff
+# the check must stop on a partition netlist whose beam_tag has lost a bit, on a partition
+# SDC whose late derate has grown, and on a partition view with optimistic checks at
+# beam_valid; run after make handoff
 HANDOFF_BAD := $(HANDOFF)-bad
 
 .PHONY: handoff-bad
@@ -498,12 +525,140 @@ handoff-bad:
 	ln -s $$(realpath $(HANDOFF)/brr_beam.v) $(HANDOFF_BAD)/
 	sed 's/^set_timing_derate -late 1.050000/set_timing_derate -late 1.100000/' $(HANDOFF)/brr_beam_func_slow.sdc > $(HANDOFF_BAD)/brr_beam_func_slow.sdc
 	$(call expect_failure,python3 scripts/check_handoff.py $(HANDOFF_BAD) --signoff $(SIGNOFF_DIR) --only timing --levels brr_beam --modes func --corners slow --logs $(HANDOFF_BAD)/logs,$(HANDOFF_BAD)/timing.txt,FAIL timing: brr_beam func slow setup,1)
+	rm $(HANDOFF_BAD)/brr_beam_func_slow.sdc $(HANDOFF_BAD)/brr_beam_slow.lib
+	ln -s $$(realpath $(HANDOFF)/brr_beam_func_slow.sdc) $(HANDOFF_BAD)/
+	sed '/pin("beam_valid")/,/^    }/ s/values("[-0-9.]*")/values("-1.0")/' $(HANDOFF)/brr_beam_slow.lib > $(HANDOFF_BAD)/brr_beam_slow.lib
+	$(call expect_failure,python3 scripts/check_handoff.py $(HANDOFF_BAD) --signoff $(SIGNOFF_DIR) --only views --levels brr_beam --corners slow --logs $(HANDOFF_BAD)/logs,$(HANDOFF_BAD)/views.txt,FAIL views: brr_beam slow beam_valid input setup,1)
+
+# cells by unit in both levels' synthesized netlists, and by kind and band in their routed
+# databases, as the record of cell counts by unit gives them
+SIZES := $(BUILD)/sizes
+unit_cells = python3 scripts/unit_cells.py --rtl rtl --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(1),--macro $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) --stat $(2)/synth_stat.txt
+layout_cells = DATABASE=$(1)/7_eco.odb BANDS="$(2)" openroad -no_init -no_splash -exit scripts/layout_cells.tcl
+
+.PHONY: unit-cells bad-unit-cells compare-gds bad-compare-gds
+unit-cells: $(BEAM)/1_synth.v $(TOP)/1_synth.v $(BEAM)/7_eco.odb $(TOP)/7_eco.odb
+	@mkdir -p $(SIZES)
+	$(call unit_cells,$(beam_macros),$(BEAM)) $(BEAM)/1_synth.v > $(SIZES)/beam_units.txt || { cat $(SIZES)/beam_units.txt; exit 1; }
+	$(call unit_cells,$(top_macros),$(TOP)) --groups brr_sched $(TOP)/1_synth.v > $(SIZES)/top_units.txt \
+		|| { cat $(SIZES)/top_units.txt; exit 1; }
+	$(call layout_cells,$(BEAM),south 0 200 central 585 1195 north 1580 1780) > $(SIZES)/beam_layout.txt 2>&1 \
+		|| { cat $(SIZES)/beam_layout.txt; exit 1; }
+	$(call layout_cells,$(TOP),margin 0 1800 strip 1800 2720) > $(SIZES)/top_layout.txt 2>&1 \
+		|| { cat $(SIZES)/top_layout.txt; exit 1; }
+	tail -n 1 $(SIZES)/beam_units.txt $(SIZES)/top_units.txt $(SIZES)/beam_layout.txt $(SIZES)/top_layout.txt
+
+# the attribution must stop on a cell whose output drives nothing and on a netlist that has
+# lost a cell against its synthesis statistics, the layout count on a cut-off database
+bad-unit-cells: $(BEAM)/1_synth.v $(BEAM)/7_eco.odb
+	@mkdir -p $(SIZES)/bad
+	sed '0,/^    \.Y(_/s//    .Y(unloaded_/' $(BEAM)/1_synth.v > $(SIZES)/bad/unloaded_output.v
+	$(call expect_failure,$(call unit_cells,$(beam_macros),$(BEAM)) $(SIZES)/bad/unloaded_output.v,$(SIZES)/bad/unloaded_output.txt,FAIL unattributed: 1 cell,1)
+	awk '/^  sg13g2_inv_1 .*\($$/ && !done { skip = 1; done = 1 } !skip { print } skip && /^  \);$$/ { skip = 0 }' \
+		$(BEAM)/1_synth.v > $(SIZES)/bad/missing_cell.v
+	$(call expect_failure,$(call unit_cells,$(beam_macros),$(BEAM)) $(SIZES)/bad/missing_cell.v,$(SIZES)/bad/missing_cell.txt,FAIL totals: [0-9]+ sg13g2_inv_1 in the netlist,1)
+	head -c 1000000 $(BEAM)/7_eco.odb > $(SIZES)/bad/cut.odb
+	$(call expect_failure,DATABASE=$(SIZES)/bad/cut.odb openroad -no_init -no_splash -exit scripts/layout_cells.tcl,$(SIZES)/bad/cut_odb.txt,FAIL inputs: .*cut.odb,2)
+
+# two GDS streams, record by record, apart from the dates in BGNLIB and BGNSTR
+GDS_FIRST ?= $(BEAM)/7_eco.gds
+GDS_SECOND ?= $(HANDOFF)/brr_beam.gds
+GDS_BAD := $(BUILD)/compare_gds/bad
+
+compare-gds:
+	python3 scripts/compare_gds.py $(GDS_FIRST) $(GDS_SECOND)
+
+# Byte 38 is the first letter of the library name in every stream, since HEADER and BGNLIB
+# before it have fixed lengths. The cut copy ends on an odd byte, so inside a record.
+bad-compare-gds: $(GDS_FIRST)
+	@mkdir -p $(GDS_BAD)
+	python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[38] ^= 1; open(sys.argv[2], "wb").write(data)' \
+		$(GDS_FIRST) $(GDS_BAD)/library_name.gds
+	$(call expect_failure,python3 scripts/compare_gds.py $(GDS_FIRST) $(GDS_BAD)/library_name.gds,$(GDS_BAD)/library_name.txt,DIFFERENT at byte 34: LIBNAME record,1)
+	head -c 1001 $(GDS_FIRST) > $(GDS_BAD)/cut.gds
+	$(call expect_failure,python3 scripts/compare_gds.py $(GDS_FIRST) $(GDS_BAD)/cut.gds,$(GDS_BAD)/cut.txt,FAIL inputs: .*/cut.gds,2)
+
+# worst paths and power split of both levels from their whole sign-off runs, as fragments
+# for the run records
+RECORDS := $(BUILD)/records
+excerpt_corners = --slow-corner $(call signoff_corner,slow) --fast-corner $(call signoff_corner,fast)
+.PHONY: path-excerpts power-split bad-path-excerpts bad-power-split
+
+path-excerpts: | $(signoff_runs)
+	python3 scripts/path_excerpts.py $(SIGNOFF_DIR)/brr_beam --output $(RECORDS)/paths_brr_beam.rst $(excerpt_corners)
+	python3 scripts/path_excerpts.py $(SIGNOFF_DIR)/brr_top --output $(RECORDS)/paths_brr_top.rst $(excerpt_corners)
+
+power-split: | $(signoff_runs)
+	python3 scripts/power_split.py --partition-run $(SIGNOFF_DIR)/brr_beam --top-run $(SIGNOFF_DIR)/brr_top \
+		--output $(RECORDS)/power_split.rst
+
+# copies of the partition's run, one with the first slack line cut from its slow setup report
+# and one whose report.json puts that report's worst slack 1 ps higher
+bad_excerpts := $(RECORDS)/bad
+bad_slack_key := setup_slack_func_$(call signoff_corner,slow)_ns
+
+bad-path-excerpts: | $(signoff_runs)
+	rm -rf $(bad_excerpts) && mkdir -p $(bad_excerpts)/slack_cut $(bad_excerpts)/slack_figure
+	cd $(SIGNOFF_DIR)/brr_beam && cp --parents report.json timing/*/*/setup.rpt timing/*/*/hold.rpt $(abspath $(bad_excerpts))/slack_cut/
+	cp -r $(bad_excerpts)/slack_cut/. $(bad_excerpts)/slack_figure/
+	sed -i '0,/ slack (/{/ slack (/d}' $(bad_excerpts)/slack_cut/timing/func/$(call signoff_corner,slow)/setup.rpt
+	$(call expect_failure,python3 scripts/path_excerpts.py $(bad_excerpts)/slack_cut --output $(bad_excerpts)/slack_cut.rst $(excerpt_corners),$(bad_excerpts)/slack_cut.txt,FAIL brr_beam func setup: .*path 1: .*no slack line,1)
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"][sys.argv[2]] += 0.001; json.dump(report, open(sys.argv[1], "w"))' \
+		$(bad_excerpts)/slack_figure/report.json $(bad_slack_key)
+	$(call expect_failure,python3 scripts/path_excerpts.py $(bad_excerpts)/slack_figure --output $(bad_excerpts)/slack_figure.rst $(excerpt_corners),$(bad_excerpts)/slack_figure.txt,FAIL brr_beam func setup: worst slack [-0-9.]+ ns in .* differs from report.json,1)
+
+# a copy of the top's run whose clock power is raised by 1% of its total
+bad_power := $(RECORDS)/bad_power
+
+bad-power-split: | $(signoff_runs)
+	rm -rf $(bad_power) && mkdir -p $(bad_power)/brr_top/power
+	ln -s $(abspath $(SIGNOFF_DIR))/brr_top/power/instances.tsv $(bad_power)/brr_top/power/
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); figures = report["figures"]; figures["clock_power_mw"] += 0.01 * figures["power_mw"]; json.dump(report, open(sys.argv[2], "w"))' \
+		$(SIGNOFF_DIR)/brr_top/report.json $(bad_power)/brr_top/report.json
+	$(call expect_failure,python3 scripts/power_split.py --partition-run $(SIGNOFF_DIR)/brr_beam --top-run $(bad_power)/brr_top --output $(bad_power)/power_split.rst,$(bad_power)/power_split.txt,FAIL brr_top: clock.* add up to [0-9.]+ mW,1)
+
+# reset release and four-state simulation on the routed netlists of both levels
+RESET_NETLIST := $(BUILD)/resetcheck/netlist
+
+.PHONY: beam-reset-release top-reset-release beam-fourstate top-fourstate bad-netlist-resets
+
+beam-reset-release: $(BEAM)/7_eco.v
+	scripts/check_reset_release.sh --netlist beam $(BEAM)/7_eco.v $(RESET_NETLIST)/release-beam
+
+top-reset-release: $(TOP)/7_eco.v $(BEAM)/7_eco.v
+	scripts/check_reset_release.sh --netlist top $(TOP)/7_eco.v $(BEAM)/7_eco.v $(RESET_NETLIST)/release-top
+
+beam-fourstate: $(BEAM)/7_eco.v
+	scripts/check_fourstate.sh --netlist beam $(BEAM)/7_eco.v $(RESET_NETLIST)/fourstate-beam
+
+top-fourstate: $(TOP)/7_eco.v $(BEAM)/7_eco.v
+	scripts/check_fourstate.sh --netlist top $(TOP)/7_eco.v $(BEAM)/7_eco.v $(RESET_NETLIST)/fourstate-top
+
+# each netlist form must fail on a copy with one fault: a register stage added to the smp
+# reset, the reset pin of the smp synchronizer's second stage tied high, a port register
+# without reset (st_open in the partition, s_axi_bvalid at the top)
+RESET_BAD := $(RESET_NETLIST)/bad
+
+bad-netlist-resets: $(TOP)/7_eco.v $(BEAM)/7_eco.v
+	rm -rf $(RESET_BAD) && mkdir -p $(RESET_BAD)
+	python3 scripts/bad_reset_netlist.py extra_stage rst_smp_n $(BEAM)/7_eco.v $(RESET_BAD)/beam_extra_stage.v --clock clk_smp
+	$(call expect_failure,scripts/check_reset_release.sh --netlist beam $(RESET_BAD)/beam_extra_stage.v $(RESET_BAD)/release-beam-extra-stage,$(RESET_BAD)/release_beam_extra_stage.txt,FAIL smp: .* to 2 clk_smp edges,1)
+	python3 scripts/bad_reset_netlist.py extra_stage u_clkrst.smp_sync_n $(TOP)/7_eco.v $(RESET_BAD)/top_extra_stage.v
+	$(call expect_failure,scripts/check_reset_release.sh --netlist top $(RESET_BAD)/top_extra_stage.v $(BEAM)/7_eco.v $(RESET_BAD)/release-top-extra-stage,$(RESET_BAD)/release_top_extra_stage.txt,FAIL smp: .* to 4 clk_smp edges,1)
+	python3 scripts/bad_reset_netlist.py tie_reset u_clkrst.smp_sync_n_reg $(TOP)/7_eco.v $(RESET_BAD)/top_tied_sync.v
+	$(call expect_failure,scripts/check_reset_release.sh --netlist top $(RESET_BAD)/top_tied_sync.v $(BEAM)/7_eco.v $(RESET_BAD)/release-top-tied-sync,$(RESET_BAD)/release_top_tied_sync.txt,FAIL smp: .* [1-9][0-9]* errors,1)
+	python3 scripts/bad_reset_netlist.py unreset_output st_open $(BEAM)/7_eco.v $(RESET_BAD)/beam_unreset.v
+	$(call expect_failure,scripts/check_fourstate.sh --netlist beam $(RESET_BAD)/beam_unreset.v $(RESET_BAD)/fourstate-beam-unreset,$(RESET_BAD)/fourstate_beam_unreset.txt,FAIL idle after reset. disabled: [1-9],1)
+	python3 scripts/bad_reset_netlist.py unreset_output s_axi_bvalid $(TOP)/7_eco.v $(RESET_BAD)/top_unreset.v
+	$(call expect_failure,scripts/check_fourstate.sh --netlist top $(RESET_BAD)/top_unreset.v $(BEAM)/7_eco.v $(RESET_BAD)/fourstate-top-unreset,$(RESET_BAD)/fourstate_top_unreset.txt,FAIL idle after reset: [1-9],1)
 
 # everything that signs the design off: the command on both levels and the own checks;
 # run with -k, since each miss stops only its own target
 .PHONY: signoff handoff
 signoff: beam-signoff top-signoff check-scan-shift flat-timing clock-skew check-channels ir-levels \
-	bad-own-checks check-fourstate check-reset-release beam-check check-latency
+	bad-own-checks check-fourstate check-reset-release beam-check check-latency \
+	beam-reset-release top-reset-release beam-fourstate top-fourstate bad-netlist-resets
 
 # checks
 .PHONY: ci test beam-check beam-early top-early check-fourstate check-reset-release beam-scan-shift \

@@ -9,6 +9,7 @@
 # slew limit.
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/timing_reports.tcl
+source $::env(FLOW_DIR)/eco_round.tcl
 set level $::env(LEVEL_DIR)
 set corner $::env(CORNER)
 
@@ -22,107 +23,9 @@ read_db $level/$input.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
-foreach name $::corners {
-  read_spef -corner $name $level/$input.spef
-}
+read_signoff_parasitics $level/$input.odb
 set block [ord::get_db_block]
-
-proc net_pins {net} {
-  set pins {}
-  foreach term [$net getITerms] {
-    lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-set before {}
-foreach net [$block getNets] {
-  dict set before [$net getName] [net_pins $net]
-}
-
-# antenna violations, read before any wire is taken up
-proc antenna_targets {report} {
-  check_antennas -report_file $report
-  set targets {}
-  set net ""
-  set pin ""
-  set channel [open $report]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} {
-      set pin ""
-    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
-    } elseif {[string match *VIOLATED* $line]} {
-      if {$net eq "" || $pin eq ""} {
-        error "antenna report: a violation outside a net and pin: $line"
-      }
-      if {[lsearch -exact $targets [list $net $pin]] < 0} {
-        lappend targets [list $net $pin]
-      }
-    }
-  }
-  close $channel
-  puts "repair: [llength $targets] pins over the antenna ratio in [file tail $report]"
-  return $targets
-}
-
-# A diode beside every gate input of a net over the ratio: once the net is routed again
-# the worst ratio can move to another of its inputs, since the router may join a diode to
-# the net above the layer that collects the charge. An input still over the ratio in a
-# later round gets one more diode.
-set diodes 0
-set diode_pins {}
-proc add_diodes {targets} {
-  global block diodes diode_pins
-  set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
-  set terms {}
-  foreach target $targets {
-    lassign $target net_name pin_name
-    set net [$block findNet $net_name]
-    set term [$block findITerm $pin_name]
-    if {$net eq "NULL" || $term eq "NULL"} {
-      error "antenna report names $net_name at $pin_name, which the database does not hold"
-    }
-    lappend terms $net $term
-    foreach other [$net getITerms] {
-      set master [[$other getInst] getMaster]
-      if {[$other isInputSignal] && [$master isCore] && [$master getName] ne $::env(ANTENNA_CELL)
-          && [lsearch -exact $diode_pins [$other getName]] < 0} {
-        lappend terms $net $other
-      }
-    }
-  }
-  set placed {}
-  foreach {net term} $terms {
-    if {[lsearch -exact $placed [$term getName]] >= 0} continue
-    lappend placed [$term getName]
-    lappend diode_pins [$term getName]
-    set box [$term getBBox]
-    while {[$block findInst eco_antenna_diode_$diodes] ne "NULL"} {
-      incr diodes
-    }
-    set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$diodes]
-    $diode setLocation [$box xMin] [$box yMin]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    incr diodes
-  }
-  puts "repair: [llength $placed] diodes for [llength $targets] pins over the ratio"
-}
-
-# the wires of nets whose pins changed are taken up, for the router to mend
-proc destroy_changed_wires {before} {
-  global block
-  set changed 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr changed
-    }
-  }
-  puts "repair: $changed nets changed"
-}
+set before [net_snapshot]
 
 # every port delay of a mode's constraints, keyed by direction, range, clock and port: the
 # file is read in an interpreter of its own whose commands only record their arguments
@@ -210,13 +113,7 @@ if {$corner eq "fast"} {
 
 remove_fillers
 global_route -start_incremental
-set unchanged {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst [[$inst getMaster] getName]
-  }
-}
+set unchanged [lock_placed]
 
 # The partitions' registers on one clock arrive at the mean arrival on their clock pins
 # plus the clock tree inside, which their slow timing view gives as its insertion delay.
@@ -456,63 +353,13 @@ if {$stage ne "balance"} {
 }
 
 add_diodes $targets
-
-# resized cells move as new ones do
-foreach {inst master} $unchanged {
-  if {[[$inst getMaster] getName] ne $master} {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-foreach {inst master} $unchanged {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-destroy_changed_wires $before
-global_route -end_incremental
-detailed_route -output_drc $level/reports/${stage}_drc.rpt -verbose 1
+legalize_changed $unchanged
+route_changed $before $level/reports/${stage}_drc.rpt
 
 # at most two more rounds for the inputs still over the antenna ratio
-set round 1
-while {$corner eq "fast" && $round <= 2} {
-  set targets [antenna_targets $level/reports/antenna_round$round.rpt]
-  if {[llength $targets] == 0} break
-  global_route -start_incremental
-  set before {}
-  foreach net [$block getNets] {
-    dict set before [$net getName] [net_pins $net]
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  add_diodes $targets
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  destroy_changed_wires $before
-  global_route -end_incremental
-  detailed_route -output_drc $level/reports/${stage}_drc$round.rpt -verbose 1
-  incr round
+if {$corner eq "fast"} {
+  antenna_rounds $level $stage 2
 }
 check_antennas -report_file $level/reports/eco_antennas.rpt
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $level/7_eco.odb
-write_def $level/7_eco.def
-write_verilog $level/7_eco.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $level/7_eco.spef
-foreach name $::corners {
-  read_spef -corner $name $level/7_eco.spef
-}
+write_eco $level
 report_stage $::env(STAGE)

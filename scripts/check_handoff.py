@@ -243,19 +243,27 @@ def check_inputs(folder, signoff):
             report(same, "inputs", f"{copy.name} is sign-off's {source}")
 
 
-def timing_run(folder, level, mode, corner, masters, log):
+def corner_libraries(folder, corner, masters):
     cells, memories = CORNERS[corner]
     libraries = [f"{os.environ['PLATFORM_DIR']}/lib/sg13g2_stdcell_{cells}.lib"]
     libraries += [f"{os.environ['SRAM_DIR']}/lib/{master}_{memories}.lib" for master in masters
                   if master.startswith("RM_IHPSG13")]
     libraries += [str(folder / f"brr_beam_{corner}.lib") for master in masters if master == "brr_beam"]
+    return libraries
+
+
+def run_sta(script, environment, log):
+    with open(log, "w") as stream:
+        return subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(Path(__file__).with_name(script))],
+                              env=environment, stdout=stream, stderr=subprocess.STDOUT).returncode
+
+
+def timing_run(folder, level, mode, corner, masters, log):
+    libraries = corner_libraries(folder, corner, masters)
     environment = dict(os.environ, LIBERTY=" ".join(libraries), NETLIST=str(folder / f"{level}.v"), DESIGN=level,
                        SPEF=str(folder / f"{level}_{corner}.spef"),
                        SDC_FILE=str(folder / f"{level}_{mode}_{corner}.sdc"))
-    script = Path(__file__).with_name("handoff_timing.tcl")
-    with open(log, "w") as stream:
-        status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)], env=environment,
-                                stdout=stream, stderr=subprocess.STDOUT).returncode
+    status = run_sta("handoff_timing.tcl", environment, log)
     worst = dict(re.findall(r"^worst (max|min) (\S+)$", Path(log).read_text(), re.M))
     return status, worst
 
@@ -289,11 +297,80 @@ def check_timing(folder, signoff, memories, levels, modes, corners, logs, jobs):
                    f"{level} {mode} {corner} {word} {own:+.6f} ns, sign-off {reference:+.6f} ns")
 
 
+# A Liberty arc carries one delay per edge, written from the late path with the late
+# transition of the driver at the clock port, while the netlist's early path sees the early
+# transition. The early arrival at an output, and at the reset inputs' removal check, is so
+# up to 16 ps later in a view than in its netlist at the slow corner (run record *Timing
+# views against their netlists*), and that much optimism is allowed.
+VIEW_TOLERANCE_NS = 0.020
+
+
+def view_run(folder, level, corner, masters, form, log):
+    libraries = corner_libraries(folder, corner, masters)
+    if form == "view":
+        libraries.append(str(folder / f"{level}_{corner}.lib"))
+    environment = dict(os.environ, LIBERTY=" ".join(libraries), NETLIST=str(folder / f"{level}.v"), DESIGN=level,
+                       SPEF=str(folder / f"{level}_{corner}.spef"), FORM=form,
+                       PORT_SLEWS=str(folder / f"{level}_port_slews_{corner}.tcl"),
+                       SDC_FILE=str(folder / f"{level}_func_{corner}.sdc"))
+    status = run_sta("view_timing.tcl", environment, log)
+    text = Path(log).read_text()
+    slacks = {}
+    for kind, port, direction, side, value in re.findall(r"^(slack|bounded) (\S+) (input|output) (max|min) (\S+)$",
+                                                         text, re.M):
+        slacks[kind, port, direction, side] = float(value)
+    complete = status == 0 and re.search(r"^done$", text, re.M) and not re.search(r"^FAIL", text, re.M)
+    return complete, slacks
+
+
+def port_group(port):
+    name = re.sub(r"\[\d+\]$", "", port)
+    return re.sub(r"^(sch|ip|st)_.*", r"\1_*", name)
+
+
+def check_views(folder, memories, levels, corners, logs, jobs):
+    logs.mkdir(parents=True, exist_ok=True)
+    runs = {}
+    with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
+        for level in levels:
+            for corner in corners:
+                for form in ("netlist", "view"):
+                    log = logs / f"view_{level}_{corner}_{form}.log"
+                    runs[level, corner, form] = pool.submit(view_run, folder, level, corner, memories[level], form, log)
+    for level in levels:
+        for corner in corners:
+            netlist_ok, netlist = runs[level, corner, "netlist"].result()
+            view_ok, view = runs[level, corner, "view"].result()
+            if not netlist_ok or not view_ok or not netlist:
+                report(False, "views", f"{level} {corner}: a timing session did not finish, see "
+                       f"{logs}/view_{level}_{corner}_*.log")
+                continue
+            lacking = [key for key in netlist if key[0] == "slack" and key not in view]
+            report(not lacking, "views", f"{level} {corner}: {len(lacking)} port checks of the netlist "
+                   f"missing from the view{': ' + ' '.join(map(str, lacking[:3])) if lacking else ''}")
+            groups = {}
+            for key, own in netlist.items():
+                if key[0] != "slack" or key not in view:
+                    continue
+                difference = view[key] - own
+                group = (port_group(key[1]), key[2], key[3])
+                if group not in groups or difference > groups[group][0]:
+                    groups[group] = (difference, key[1], own, view[key])
+            for (group, direction, side), (difference, port, own, seen) in sorted(groups.items()):
+                check = "setup" if side == "max" else "hold"
+                report(difference <= VIEW_TOLERANCE_NS, "views",
+                       f"{level} {corner} {group} {direction} {check}: view {seen:+.4f} ns, netlist {own:+.4f} ns, "
+                       f"view less netlist {difference:+.4f} ns at {port}")
+            bounded = sorted({key[1] for key in netlist if key[0] == "bounded"})
+            print(f"  {level} {corner}: {len(bounded)} ports on crossings bounded by set_max_delay, "
+                  f"not compared ({' '.join(bounded[:4])}{' ...' if len(bounded) > 4 else ''})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path)
     parser.add_argument("--signoff", type=Path, required=True)
-    parser.add_argument("--only", choices=["ports", "inputs", "timing"])
+    parser.add_argument("--only", choices=["ports", "inputs", "timing", "views"])
     parser.add_argument("--levels", nargs="+", default=LEVELS)
     parser.add_argument("--modes", nargs="+", default=MODES)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
@@ -306,6 +383,7 @@ def main():
                for suffix in [".gds", ".v", ".lef"] + [f"_{corner}.lib" for corner in CORNERS]
                + [f"_{corner}.spef" for corner in CORNERS]
                + [f"_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+               + [f"_port_slews_{corner}.tcl" for corner in CORNERS]
                if not (folder / f"{level}{suffix}").exists()]
     if missing:
         print(f"FAIL files: {folder} lacks {' '.join(missing)}")
@@ -319,6 +397,9 @@ def main():
     if arguments.only in (None, "timing"):
         check_timing(folder, arguments.signoff, memories, arguments.levels, arguments.modes, arguments.corners,
                      arguments.logs or folder / "check", arguments.jobs)
+    if arguments.only in (None, "views"):
+        check_views(folder, memories, arguments.levels, arguments.corners, arguments.logs or folder / "check",
+                    arguments.jobs)
     failed = results.count(False)
     print(f"handoff check: {len(results) - failed} passed, {failed} failed")
     return 1 if failed or not results else 0

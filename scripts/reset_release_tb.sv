@@ -7,7 +7,6 @@ module reset_release_tb;
   localparam real FMT_PERIOD = 10.0;
   localparam real CFG_PERIOD = 2.0 * CORE_PERIOD;
   localparam int TRIALS = 300;
-  localparam int LIMIT = 3;
 
   localparam int CORE = 0;
   localparam int CFG = 1;
@@ -18,6 +17,15 @@ module reset_release_tb;
   logic clk_smp = 1'b0;
   logic clk_fmt = 1'b0;
   logic [3:0] reset_n = '0;
+
+  logic [3:0] released;
+  logic [3:0] any_released;
+
+`ifdef NETLIST
+  `include "reset_release_dut.svh"
+`else
+  localparam int LIMIT = 3;
+  localparam bit [3:0] DOMAINS = 4'b1111;
 
   logic [31:0] out_data;
   logic        out_valid;
@@ -93,13 +101,7 @@ module reset_release_tb;
     .cfg_phase    (cfg_phase)
   );
 
-  always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
-  always #(SMP_PERIOD / 2.0) clk_smp = ~clk_smp;
-  always #(FMT_PERIOD / 2.0) clk_fmt = ~clk_fmt;
-
   // reset nets at the flops of each domain, from the synchronizer through the hierarchy
-  logic [3:0] released;
-  logic [3:0] any_released;
   logic [11:0] core_nets;
   logic [2:0] cfg_nets;
   logic [4:0] smp_nets;
@@ -115,6 +117,13 @@ module reset_release_tb;
   assign smp_nets = {dut.u_clkrst.smp_reset_n, dut.u_beam0.rst_smp_n, dut.u_beam1.rst_smp_n,
                      dut.u_beam2.rst_smp_n, dut.u_beam3.rst_smp_n};
   assign fmt_nets = {dut.u_clkrst.fmt_reset_n, dut.u_ofifo.fmt_reset_n};
+
+  wire cfg_clock = dut.clk_cfg;
+`endif
+
+  always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+  always #(SMP_PERIOD / 2.0) clk_smp = ~clk_smp;
+  always #(FMT_PERIOD / 2.0) clk_fmt = ~clk_fmt;
 
   assign released = {&fmt_nets, &smp_nets, &cfg_nets, &core_nets};
   assign any_released = {|fmt_nets, |smp_nets, |cfg_nets, |core_nets};
@@ -134,7 +143,7 @@ module reset_release_tb;
   always @(posedge clk_core) core_edges.push_back($realtime);
   always @(posedge clk_smp) smp_edges.push_back($realtime);
   always @(posedge clk_fmt) fmt_edges.push_back($realtime);
-  always @(posedge dut.clk_cfg) cfg_edges.push_back($realtime);
+  always @(posedge cfg_clock) cfg_edges.push_back($realtime);
 
   function automatic real period(input int domain);
     case (domain)
@@ -288,10 +297,8 @@ module reset_release_tb;
     #100;
     reset_n = '1;
     #500;
-    run_domain(CORE);
-    run_domain(CFG);
-    run_domain(SMP);
-    run_domain(FMT);
+    for (int domain = CORE; domain <= FMT; domain++)
+      if (DOMAINS[domain]) run_domain(domain);
     $display("reset release done, %0d failed", failures);
     $finish;
   end

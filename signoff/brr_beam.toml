@@ -1,10 +1,14 @@
 include = "signoff/brr_beam.limits.toml"
 design = "designs/brr_beam.json"
 
+# a repair round reads sign-off's extraction of the database that it repairs (-D database=6_final)
+[vars]
+database = "7_eco"
+
 [files]
 synth = "build/beam/1_synth.v"
-odb = "build/beam/7_eco.odb"
-gds = "build/beam/7_eco.gds"
+odb = "build/beam/$database.odb"
+gds = "build/beam/$database.gds"
 
 # The kit's extra rule sets are left out, as a release run leaves them out above 10,000
 # cells: on this partition one of them (the latch-up rules LU.c and LU.c1, run flat on one

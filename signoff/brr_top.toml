@@ -1,10 +1,14 @@
 include = "signoff/brr_top.limits.toml"
 design = "designs/brr_top.json"
 
+# a repair round reads sign-off's extraction of the database that it repairs (-D database=6_final)
+[vars]
+database = "7_eco"
+
 [files]
 synth = "build/top/1_synth.v"
-odb = "build/top/7_eco.odb"
-gds = "build/top/7_eco.gds"
+odb = "build/top/$database.odb"
+gds = "build/top/$database.gds"
 
 # The kit's extra rule sets are left out, as a release run leaves them out above 10,000
 # cells: on the partition, a sixth of this die, one of them (the latch-up rules LU.c and
