@@ -319,6 +319,8 @@ def view_run(folder, level, corner, masters, form, log):
     for kind, port, direction, side, value in re.findall(r"^(slack|bounded) (\S+) (input|output) (max|min) (\S+)$",
                                                          text, re.M):
         slacks[kind, port, direction, side] = float(value)
+    for port, direction, clock in re.findall(r"^port (\S+) (input|output) clock (\S+) absent$", text, re.M):
+        slacks["absent", port, direction, clock] = 0.0
     complete = status == 0 and re.search(r"^done$", text, re.M) and not re.search(r"^FAIL", text, re.M)
     return complete, slacks
 
@@ -345,12 +347,22 @@ def check_views(folder, memories, levels, corners, logs, jobs):
                 report(False, "views", f"{level} {corner}: a timing session did not finish, see "
                        f"{logs}/view_{level}_{corner}_*.log")
                 continue
-            lacking = [key for key in netlist if key[0] == "slack" and key not in view]
+            # a clock generated inside the block has no source in the wrapper, so its ports
+            # can't be timed against the view; they are listed, not compared
+            inner = {}
+            for key in view:
+                if key[0] == "absent":
+                    inner.setdefault(key[3], set()).add(key[1])
+            apart = set().union(*inner.values()) if inner else set()
+            lacking = [key for key in netlist if key[0] == "slack" and key not in view and key[1] not in apart]
             report(not lacking, "views", f"{level} {corner}: {len(lacking)} port checks of the netlist "
                    f"missing from the view{': ' + ' '.join(map(str, lacking[:3])) if lacking else ''}")
+            for clock, ports in sorted(inner.items()):
+                print(f"  {level} {corner}: {len(ports)} ports timed on {clock}, a clock generated inside the "
+                      f"block, have no arc in the view and are not compared ({' '.join(sorted(ports)[:3])} ...)")
             groups = {}
             for key, own in netlist.items():
-                if key[0] != "slack" or key not in view:
+                if key[0] != "slack" or key not in view or key[1] in apart:
                     continue
                 difference = view[key] - own
                 group = (port_group(key[1]), key[2], key[3])

@@ -68,33 +68,11 @@ if {$form eq "netlist"} {
   stop "setup: FORM is $form, expected netlist or view"
 }
 
-# The port delays of the constraints are only read for their clocks. Each line is given to
-# the timer on its own: in the wrapper, a line that names the block's inner pins (a
+# The port delays of the constraints are only read for their clocks, from the text, since
+# a clock generated inside the block has no object in the wrapper. Each other line is given
+# to the timer on its own: in the wrapper, a line that names the block's inner pins (a
 # generated clock, an exception through the inside) fails and is counted.
 set port_clocks {}
-proc record_delay {direction arguments} {
-  set clock ""
-  for {set index 0} {$index < [llength $arguments]} {incr index} {
-    if {[lindex $arguments $index] eq "-clock"} {
-      set clock [get_name [lindex $arguments [incr index]]]
-    }
-  }
-  set ports [lindex $arguments end]
-  if {$clock eq ""} {
-    return
-  }
-  foreach port $ports {
-    dict set ::port_clocks [get_full_name $port] $direction $clock 1
-  }
-}
-rename set_input_delay sdc_set_input_delay
-rename set_output_delay sdc_set_output_delay
-proc set_input_delay {args} {
-  record_delay input $args
-}
-proc set_output_delay {args} {
-  record_delay output $args
-}
 
 # A driving cell at a clock port would be timed into the view's lumped pin capacitance and
 # into the netlist's wires, which differ by some 20 ps at the slow corner. Clock ports take
@@ -116,6 +94,16 @@ while {[gets $channel line] >= 0} {
   set text [string trim [string map {"\\\n" " "} $command]]
   set command ""
   if {$text eq "" || [string index $text 0] eq "#"} continue
+  if {[regexp {^set_(input|output)_delay\M} $text -> direction]} {
+    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $text -> clock]
+        || ![regexp {\[get_ports \{([^\}]+)\}\]$} $text -> ports]} {
+      stop "constraints: port delay not read: '$text'"
+    }
+    foreach port $ports {
+      dict set port_clocks $port $direction $clock 1
+    }
+    continue
+  }
   if {[catch {uplevel #0 $text} message]} {
     if {$form eq "netlist"} {
       stop "constraints: '$text': $message"
@@ -175,7 +163,7 @@ dict for {port entry} $port_clocks {
         puts "port $port $direction clock $clock absent"
         continue
       }
-      sdc_set_${direction}_delay 0.0 -clock [get_clocks $clock] {*}$add [get_ports $port]
+      set_${direction}_delay 0.0 -clock [get_clocks $clock] {*}$add [get_ports $port]
       set add -add_delay
     }
   }
