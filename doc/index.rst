@@ -9,3 +9,4 @@ Petoskey-BRR
    interface
    integration
    design_review
+   weaknesses
