@@ -1164,18 +1164,23 @@ layouts were built from these netlists (run record *Cell counts by unit*).
    * - ``brr_top`` (own cells)
      - 13,000
      - 20,075
-     - 20,069 (``make top-synth`` on commit 829c60a, the signed-off top's netlist).
-       The clock-gated ``clk_cfg`` of commit a21a30b gives 20,168.
+     - 20,168 (``make top-synth`` on commit a21a30b, the release top's netlist).
+       Commit 829c60a, before ``clk_cfg`` was gated, gave 20,069.
    * - Whole design
      - 77,000
      - 81,435
-     - 81,381 (4 x 15,328 + 20,069)
+     - 81,480 (4 x 15,328 + 20,168)
 
-The unit plans are the measured counts rounded to tens, and the level plans are their
-sums. A cell of the flat netlist is counted in the unit whose registers, memory pins or
-partition inputs it drives, and a clock gate in the unit whose registers it clocks. Logic
-that feeds the registers of several units, or only resets, clocks and top outputs, is
-listed as shared.
+The unit plans were set from an earlier attribution of the partition's netlist and the
+top's of commit 829c60a, rounded to tens, and the level plans are their sums. The
+measured figures come from ``scripts/unit_cells.py`` (``make unit-cells``) on the release
+netlists. A cell of the flat netlist is counted in the unit whose registers, memory pins
+or partition inputs it drives, and a clock gate with its enable logic in the unit whose
+registers it clocks. A register named after a port that it feeds counts for the unit that
+drives the port. Logic that feeds the registers of several units, or only resets, clocks,
+outputs and tied-off memory pins, is listed as shared. These rules moved about 330 cells
+into the scheduler against its plan, mostly from the shared row (run record *Cell counts
+by unit*).
 
 .. list-table::
    :header-rows: 1
@@ -1194,19 +1199,19 @@ listed as shared.
        The first plan's 16,000 lay between three and four taps.
    * - ``beam_rd``
      - 1,680
-     - 1,674
+     - 1,685
      - 675
      - Read commands, word rotation, the descriptor queue by tag, slot status and the
        counts across the crossing.
    * - ``beam_wr``
      - 830
-     - 834
+     - 837
      - 381
      - Descriptor table (8 entries), segment and cell counting, slot status, overrun
        detection.
    * - ``beam_buf``
      - 320
-     - 317
+     - 308
      - 300
      - Write registers beside each macro (4 x 43) and the 128 read data registers.
    * - ``beam_in``
@@ -1221,57 +1226,58 @@ listed as shared.
      - Crossing-clear handshake.
    * - Partition, shared
      - 200
-     - 196
+     - 191
      -
      - Write-side logic that also reaches the macro pins, and reset logic.
    * - ``brr_merge``
      - 12,720
-     - 12,722
+     - 12,806
      - 793
      - Eight 16 x 16 weight products (I and Q of four beams, since up to four segments can
        overlap at one cell), each split at sample bit 8 into two, and two eight-term
        34-bit sums. The merge alone nearly fills the first plan's 13,000.
    * - ``brr_sched``
      - 5,100
-     - 5,097
-     - 1,505
+     - 5,437
+     - 1,549
      - Register copies: the 8-entry stagger table (184 bits) and its hold registers (78),
        which let the stagger memory be read once per event, and the line's stagger
        entries (54), coefficient sets (192) and segment starts (44), which keep both
        memories idle during a line. Then the descriptor arithmetic and registers (208),
-       the command registers ahead of the four port sets (201) and the slot bitmaps (96).
+       the command registers ahead of the four port sets (225) and the slot bitmaps (96).
    * - ``brr_port`` (4)
      - 560
-     - 561
-     - 552
-     - Retiming registers at edges -2 and 7, one set per partition (140 cells each). The
+     - 528
+     - 528
+     - Retiming registers at edges -2 and 7, one set per partition (132 cells each). The
        first plan did not count them.
    * - ``brr_regs``
      - 830
-     - 826
-     - 280
+     - 792
+     - 264
      - AXI4-Lite slave, weights, segment starts, memory access registers.
    * - ``brr_ofifo``
      - 560
-     - 564
+     - 567
      - 183
      - Gray pointers and their synchronizers, fmt word count, skid and output registers.
    * - ``brr_clkrst``
      - 25
-     - 25
-     - 15
+     - 18
+     - 11
      - Divider, reset synchronizers and clock gates.
    * - Top, shared
      - 280
-     - 274
+     - 20
      -
-     - Reset tree logic and logic that feeds both the scheduler and the port registers.
+     - Reset tree and output logic, and logic that feeds both the scheduler and the
+       register block.
 
 The flow adds buffers, tie cells, hold delay cells and antenna diodes after synthesis.
-The routed partition (``build/beam/7_eco.odb`` of the signed-off run) holds 19,730 cells
-(2,310 buffers, 1,288 tie cells, 608 delay cells, 91 diodes) and the routed top
-(``build/top/7_eco.odb`` of the signed-off run) 29,638 (6,783 buffers, 1,318 delay cells,
-822 diodes, 485 tie cells), filler and decoupling cells aside, 108,558 in the whole
+The routed partition (``build/beam/7_eco.odb`` of release 1.0) holds 19,732 cells
+(2,310 buffers, 1,288 tie cells, 608 delay cells, 93 diodes) and the routed top
+(``build/top/7_eco.odb`` of release 1.0) 29,302 (6,721 buffers, 917 delay cells,
+843 diodes, 485 tie cells), filler and decoupling cells aside, 108,230 in the whole
 design. The partition outline was sized from the first plan's 0.33 mm2 of cells, and the
 top outline follows from the partition row and the 2.2:1 ratio, so no outline depends on
 the measured counts.
