@@ -653,12 +653,42 @@ bad-netlist-resets: $(TOP)/7_eco.v $(BEAM)/7_eco.v
 	python3 scripts/bad_reset_netlist.py unreset_output s_axi_bvalid $(TOP)/7_eco.v $(RESET_BAD)/top_unreset.v
 	$(call expect_failure,scripts/check_fourstate.sh --netlist top $(RESET_BAD)/top_unreset.v $(BEAM)/7_eco.v $(RESET_BAD)/fourstate-top-unreset,$(RESET_BAD)/fourstate_top_unreset.txt,FAIL idle after reset: [1-9],1)
 
+# stricter antenna deck on both GDS files, one thread each (the top takes over an hour);
+# at the top a ratio up to 220 may stand, in the partition none
+ANTENNA := $(BUILD)/antenna
+.PHONY: check-antenna-strict bad-antenna-strict
+
+check-antenna-strict: $(ANTENNA)/brr_beam.txt $(ANTENNA)/brr_top.txt
+
+$(ANTENNA)/brr_beam.txt: $(BEAM)/7_eco.gds scripts/check_antenna_strict.sh
+	@mkdir -p $(@D)
+	scripts/check_antenna_strict.sh $< brr_beam 0 $(ANTENNA)/brr_beam > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@mv $@.log $@
+
+$(ANTENNA)/brr_top.txt: $(TOP)/7_eco.gds scripts/check_antenna_strict.sh
+	@mkdir -p $(@D)
+	scripts/check_antenna_strict.sh $< brr_top 220 $(ANTENNA)/brr_top > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@mv $@.log $@
+
+# a gate on a 150 um Metal2 wire, bare and with a driver that only Metal3 joins, must fail;
+# the same driver joined on Metal2 must pass
+bad-antenna-strict: tests/cases/antenna_gds.py scripts/check_antenna_strict.sh
+	@mkdir -p $(ANTENNA)/bad
+	for variant in bare metal3 metal2; do \
+		klayout -b -r tests/cases/antenna_gds.py -rd variant=$$variant -rd output=$(ANTENNA)/bad/$$variant.gds || exit 1; \
+	done
+	$(call expect_failure,scripts/check_antenna_strict.sh $(ANTENNA)/bad/bare.gds antenna_case 220 $(ANTENNA)/bad/bare,$(ANTENNA)/bad/bare.txt,FAIL net: Ant.b ratio 461.85 at Metal2,1)
+	$(call expect_failure,scripts/check_antenna_strict.sh $(ANTENNA)/bad/metal3.gds antenna_case 220 $(ANTENNA)/bad/metal3,$(ANTENNA)/bad/metal3.txt,FAIL net: Ant.b ratio 461.85 at Metal2,1)
+	scripts/check_antenna_strict.sh $(ANTENNA)/bad/metal2.gds antenna_case 0 $(ANTENNA)/bad/metal2 > $(ANTENNA)/bad/metal2.txt 2>&1 \
+		|| { tail -20 $(ANTENNA)/bad/metal2.txt; exit 1; }
+
 # everything that signs the design off: the command on both levels and the own checks;
 # run with -k, since each miss stops only its own target
 .PHONY: signoff handoff
 signoff: beam-signoff top-signoff check-scan-shift flat-timing clock-skew check-channels ir-levels \
 	bad-own-checks check-fourstate check-reset-release beam-check check-latency \
-	beam-reset-release top-reset-release beam-fourstate top-fourstate bad-netlist-resets
+	beam-reset-release top-reset-release beam-fourstate top-fourstate bad-netlist-resets \
+	check-antenna-strict bad-antenna-strict
 
 # checks
 .PHONY: ci test beam-check beam-early top-early check-fourstate check-reset-release beam-scan-shift \
