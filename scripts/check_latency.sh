@@ -2,6 +2,7 @@
 # usage: scripts/check_latency.sh [RTL_DIR] [OUT_DIR]
 # LATENCY_LIMIT (core cycles, default 14) and LATENCY_TESTS (bench runs, default all) may be set
 set -uo pipefail
+source "$(dirname "$0")/check_common.sh" || { echo "FAIL setup: scripts/check_common.sh not read"; echo FAIL; exit 1; }
 cd "$(dirname "$0")/.."
 
 rtl=${1:-rtl}
@@ -9,21 +10,11 @@ out=${2:-build/latency/$(basename "$rtl")}
 limit=${LATENCY_LIMIT:-14}
 mkdir -p "$out"
 
-fail() {
-  echo "FAIL $1"
-  echo FAIL
-  exit 1
-}
-
-command -v verilator > /dev/null || fail "tools: verilator not found"
+require_tools verilator
 
 [ -n "${PDK_ROOT:-}" ] || fail "setup: PDK_ROOT not set"
 
-files=$(python3 -c '
-import json, sys
-for name in json.load(open("designs/brr_top.json"))["files"]:
-    print(name.replace("rtl/", sys.argv[1].rstrip("/") + "/", 1))
-' "$rtl") || fail "sources: designs/brr_top.json not read"
+read_rtl_files "$rtl"
 tests=${LATENCY_TESTS:-$(python3 -c '
 import json
 for arg in json.load(open("designs/brr_top.json"))["bench"]["plusargs"]:
@@ -32,16 +23,11 @@ for arg in json.load(open("designs/brr_top.json"))["bench"]["plusargs"]:
 ')} || fail "sources: bench runs not read from designs/brr_top.json"
 [ -n "$tests" ] || fail "sources: no bench runs"
 
-for file in $files tb/brr_tb.sv scripts/latency_probe.sv; do
+for file in tb/brr_tb.sv scripts/latency_probe.sv; do
   [ -f "$file" ] || fail "sources: $file missing"
 done
 
-srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-sram_models="$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v $srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-for macro in RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
-    RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
-  sram_models="$sram_models $srams/$macro.v"
-done
+sram_verilog
 
 # the bench with the probe bound into it, built with the sign-off command's options
 rm -rf "$out/obj"

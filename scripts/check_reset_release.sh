@@ -3,12 +3,7 @@
 #        scripts/check_reset_release.sh --netlist beam NETLIST OUT_DIR
 #        scripts/check_reset_release.sh --netlist top NETLIST PARTITION_NETLIST OUT_DIR
 set -uo pipefail
-
-fail() {
-  echo "FAIL $1"
-  echo FAIL
-  exit 1
-}
+source "$(dirname "$0")/check_common.sh" || { echo "FAIL setup: scripts/check_common.sh not read"; echo FAIL; exit 1; }
 
 if [ "${1:-}" = --netlist ]; then
   level=${2:-}
@@ -21,56 +16,21 @@ if [ "${1:-}" = --netlist ]; then
     top) top=brr_top; modules=(brr_top brr_beam); limit=3; domains=4 ;;
     *) fail "$usage" ;;
   esac
-  [ $# -eq $((3 + ${#modules[@]})) ] || fail "$usage"
-  inputs=()
-  for input in "${@:3:${#modules[@]}}"; do
-    inputs+=("$(realpath -m "$input")")
-  done
-  out=$(realpath -m "${@: -1}")
+  netlist_arguments "$@"
   cd "$(dirname "$0")/.."
   export TMPDIR=/tmp
 
-  for tool in verilator yosys python3; do
-    command -v $tool > /dev/null || fail "tools: $tool not found"
-  done
+  require_tools verilator yosys python3
   [ -n "${PDK_ROOT:-}" ] || fail "setup: PDK_ROOT not set"
-  cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-  macros=""
-  for macro in RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
-      RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
-    macros="$macros $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib"
-  done
-  for file in "${inputs[@]}" $cells $macros; do
-    [ -f "$file" ] || fail "inputs: $file missing"
-  done
+  liberty_files
+  require_inputs "${inputs[@]}" $cells $macros
 
   mkdir -p "$out"
   rm -rf "$out/obj" "$out"/{brr_beam,brr_top,cells,macros,ports}.v "$out"/reset_release_dut.svh \
     "$out"/{cells,trace,verilator,reset_release}.log
 
-  # filler, decap and antenna cells have no logic and are left out of the copies
-  netlists=()
-  for index in "${!inputs[@]}"; do
-    netlist=$out/${modules[$index]}.v
-    [ "${inputs[$index]}" -ef "$netlist" ] && fail "inputs: ${inputs[$index]} lies where its copy goes"
-    grep -v -E '^ sg13g2_(fill_[0-9]+|decap_[0-9]+) [^ ]+ \(\);$|^ sg13g2_antennanp [^ ]+ \(\.A\([^()]*\)\);$' \
-      "${inputs[$index]}" > "$netlist" || fail "netlist: ${inputs[$index]} not copied"
-    grep -q "^module ${modules[$index]} " "$netlist" || fail "netlist: no module ${modules[$index]} in ${inputs[$index]}"
-    removed=$(( $(grep -c '' "${inputs[$index]}") - $(grep -c '' "$netlist") ))
-    echo "PASS netlist: ${modules[$index]} from ${inputs[$index]}, $removed filler, decap and antenna cells left out"
-    netlists+=("$netlist")
-  done
-
-  yosys -q -l "$out/cells.log" -p "
-    read_liberty -ignore_miss_func $cells
-    write_verilog -noattr $out/cells.v
-    design -reset
-    read_liberty -lib $macros
-    write_verilog -noattr -blackboxes $out/macros.v
-    design -reset
-    read_liberty -lib $cells $macros
-    write_verilog -noattr -blackboxes $out/ports.v" > /dev/null 2>&1 \
-    || fail "cells: yosys failed, see $out/cells.log"
+  copy_netlists
+  liberty_models
 
   # every flop reset pin, grouped by the reset port that it is traced back to
   python3 scripts/reset_release_nets.py --top $top --ports "$out/ports.v" --liberty $cells $macros \
@@ -110,25 +70,12 @@ rtl=${1:-rtl}
 out=${2:-build/resetcheck/release-$(basename "$rtl")}
 mkdir -p "$out"
 
-command -v verilator > /dev/null || fail "tools: verilator not found"
+require_tools verilator
 
 [ -n "${PDK_ROOT:-}" ] || fail "setup: PDK_ROOT not set"
 
-files=$(python3 -c '
-import json, sys
-for name in json.load(open("designs/brr_top.json"))["files"]:
-    print(name.replace("rtl/", sys.argv[1].rstrip("/") + "/", 1))
-' "$rtl") || fail "sources: designs/brr_top.json not read"
-for file in $files; do
-  [ -f "$file" ] || fail "sources: $file missing"
-done
-
-srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-sram_models="$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v $srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-for macro in RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
-    RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
-  sram_models="$sram_models $srams/$macro.v"
-done
+read_rtl_files "$rtl"
+sram_verilog
 
 rm -rf "$out/obj"
 timeout 300 verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \

@@ -4,12 +4,7 @@
 # a database (.odb) is written out as a netlist first; results go to SCAN_SHIFT_DIR,
 # by default build/scanshift/LEVEL
 set -uo pipefail
-
-fail() {
-  echo "FAIL $1"
-  echo FAIL
-  exit 1
-}
+source "$(dirname "$0")/check_common.sh" || { echo "FAIL setup: scripts/check_common.sh not read"; echo FAIL; exit 1; }
 
 level=${1:-}
 inputs=()
@@ -39,19 +34,10 @@ case $level in
 esac
 [ "${#inputs[@]}" -eq "${#modules[@]}" ] || fail "usage: level $level takes ${#modules[@]} databases or netlists"
 
-for tool in openroad yosys verilator python3; do
-  command -v $tool > /dev/null || fail "tools: $tool not found"
-done
+require_tools openroad yosys verilator python3
 [ -n "${PDK_ROOT:-}" ] || fail "setup: PDK_ROOT not set"
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-macros=""
-for macro in RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
-    RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
-  macros="$macros $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib"
-done
-for file in "${inputs[@]}" $cells $macros; do
-  [ -f "$file" ] || fail "inputs: $file missing"
-done
+liberty_files
+require_inputs "${inputs[@]}" $cells $macros
 
 mkdir -p "$out"
 rm -rf "$out/obj" "$out"/*.svh "$out"/*.log "$out"/{cells,macros,ports}.v "$out/scan_chains.txt"
@@ -107,18 +93,8 @@ for index in "${!inputs[@]}"; do
   netlists+=("$netlist")
 done
 
-# cell models from the Liberty, macros as empty modules with their ports; the clock gates
-# come from scripts/scan_shift_cells.sv
-yosys -q -l "$out/cells.log" -p "
-  read_liberty -ignore_miss_func $cells
-  write_verilog -noattr $out/cells.v
-  design -reset
-  read_liberty -lib $macros
-  write_verilog -noattr -blackboxes $out/macros.v
-  design -reset
-  read_liberty -lib $cells $macros
-  write_verilog -noattr -blackboxes $out/ports.v" > /dev/null 2>&1 \
-  || fail "cells: yosys failed, see $out/cells.log"
+# the clock gates come from scripts/scan_shift_cells.sv
+liberty_models
 
 # chains traced through the netlist, which also writes the testbench's chain table
 python3 scripts/scan_shift_tb.py --top $top --ports "$out/ports.v" --liberty $cells $macros \

@@ -87,42 +87,22 @@ module fourstate_beam_tb;
   always #(SMP_PERIOD / 2.0) clk_smp = ~clk_smp;
   assign clk_core = core_source & core_running;
 
-  // control outputs, checked at every clock edge
+  // control outputs
   string       names [CONTROLS] = '{"beam_ovf", "ip_valid", "st_overrun", "st_open",
                                     "st_pend[0]", "st_pend[1]", "st_pend[2]", "st_pend[3]",
                                     "st_pend[4]", "st_pend[5]", "st_pend[6]", "st_pend[7]",
                                     "st_good[0]", "st_good[1]", "st_good[2]", "st_good[3]",
                                     "st_good[4]", "st_good[5]", "st_good[6]", "st_good[7]"};
-  logic [CONTROLS-1:0] controls;
-  string       phase_name = "";
-  int          edges = 0;
-  int          unknowns = 0;
-  int          data_unknowns = 0;
-  int          reported = 0;
+
+  function automatic string unknown_data();
+    if (ip_valid === 1'b1 && $isunknown(ip_data))
+      return "ip_data unknown with ip_valid high";
+    return "";
+  endfunction
+
+  `include "fourstate_checks.svh"
 
   assign controls = {st_good, st_pend, st_open, st_overrun, ip_valid, beam_ovf};
-
-  task automatic check_edge(input string clock);
-    if (phase_name == "")
-      return;
-    edges++;
-    for (int i = 0; i < CONTROLS; i++) begin
-      if (controls[i] !== 1'b0 && controls[i] !== 1'b1) begin
-        unknowns++;
-        if (reported < 8)
-          $display("  %s is %b at %0.3f ns (%s edge, %s)", names[i], controls[i], $realtime,
-                   clock, phase_name);
-        reported++;
-      end
-    end
-    if (ip_valid === 1'b1 && $isunknown(ip_data)) begin
-      data_unknowns++;
-      if (reported < 8)
-        $display("  ip_data unknown with ip_valid high at %0.3f ns (%s edge, %s)", $realtime,
-                 clock, phase_name);
-      reported++;
-    end
-  endtask
 
   always @(core_source) check_edge(core_source ? "clk_core rising" : "clk_core falling");
   always @(clk_smp) check_edge(clk_smp ? "clk_smp rising" : "clk_smp falling");
@@ -179,9 +159,6 @@ module fourstate_beam_tb;
                name, unknowns, data_unknowns, edges, start, $realtime);
   endfunction
 
-  real start;
-  int  failures = 0;
-
   initial begin
     // idle inputs
     beam_data = '0;
@@ -203,18 +180,7 @@ module fourstate_beam_tb;
     rst_core_n = 1'b1;
     rst_smp_n = 1'b1;
     #(START_NS);
-    begin
-      int unknown_at_start = 0;
-      for (int i = 0; i < CONTROLS; i++)
-        if (controls[i] !== 1'b0 && controls[i] !== 1'b1) unknown_at_start++;
-      if (unknown_at_start > 0)
-        $display("PASS start: %0d of %0d control outputs unknown at %0.1f ns", unknown_at_start,
-                 CONTROLS, $realtime);
-      else begin
-        $display("FAIL start: no control output unknown at %0.1f ns", $realtime);
-        failures++;
-      end
-    end
+    check_start();
 
     // both resets together, with clk_core stopped as after a reset of the top
     rst_core_n = 1'b0;
@@ -224,8 +190,7 @@ module fourstate_beam_tb;
       #(SMP_RESET_NS) rst_smp_n = 1'b1;
     join_none
     #(CORE_RESET_NS);
-    start = $realtime;
-    phase_name = "idle, disabled";
+    begin_phase("idle, disabled");
     repeat (IDLE_CYCLES) @(posedge core_source);
     summary("idle after reset, disabled", start);
     if (unknowns || data_unknowns) failures++;
@@ -233,12 +198,7 @@ module fourstate_beam_tb;
     // enabled, with three windows, two descriptors and a release
     // The third window has no descriptor and is dropped. No read command is issued, because
     // unwritten buffer words are unknown.
-    start = $realtime;
-    edges = 0;
-    unknowns = 0;
-    data_unknowns = 0;
-    reported = 0;
-    phase_name = "enabled";
+    begin_phase("enabled");
     @(negedge core_source);
     core_running = 1'b1;
     @(posedge clk_core);

@@ -124,44 +124,24 @@ module fourstate_tb;
   always #(SMP_PERIOD / 2.0) clk_smp = ~clk_smp;
   always #(FMT_PERIOD / 2.0) clk_fmt = ~clk_fmt;
 
-  // control outputs, checked at every clock edge
+  // control outputs
   string       names [CONTROLS] = '{"out_valid", "out_last", "beam0_ovf", "beam1_ovf",
                                     "beam2_ovf", "beam3_ovf", "s_axi_awready", "s_axi_wready",
                                     "s_axi_bvalid", "s_axi_arready", "s_axi_rvalid",
                                     "cfg_phase", "s_axi_bresp/rresp"};
-  logic [CONTROLS-1:0] controls;
-  string       phase_name = "";
-  int          edges = 0;
-  int          unknowns = 0;
-  int          data_unknowns = 0;
-  int          reported = 0;
   int          read_errors = 0;
+
+  function automatic string unknown_data();
+    if ((out_valid === 1'b1 && $isunknown({out_data, out_last}))
+        || (rvalid === 1'b1 && $isunknown(rdata)))
+      return "data unknown with its valid high";
+    return "";
+  endfunction
+
+  `include "fourstate_checks.svh"
 
   assign controls = {^{bresp, rresp}, cfg_phase, rvalid, arready, bvalid, wready, awready,
                      beam_ovf[3], beam_ovf[2], beam_ovf[1], beam_ovf[0], out_last, out_valid};
-
-  task automatic check_edge(input string clock);
-    if (phase_name == "")
-      return;
-    edges++;
-    for (int i = 0; i < CONTROLS; i++) begin
-      if (controls[i] !== 1'b0 && controls[i] !== 1'b1) begin
-        unknowns++;
-        if (reported < 8)
-          $display("  %s is %b at %0.3f ns (%s edge, %s)", names[i], controls[i], $realtime,
-                   clock, phase_name);
-        reported++;
-      end
-    end
-    if ((out_valid === 1'b1 && $isunknown({out_data, out_last}))
-        || (rvalid === 1'b1 && $isunknown(rdata))) begin
-      data_unknowns++;
-      if (reported < 8)
-        $display("  data unknown with its valid high at %0.3f ns (%s edge, %s)", $realtime,
-                 clock, phase_name);
-      reported++;
-    end
-  endtask
 
   always @(clk_core) check_edge(clk_core ? "clk_core rising" : "clk_core falling");
   always @(clk_smp) check_edge(clk_smp ? "clk_smp rising" : "clk_smp falling");
@@ -263,9 +243,6 @@ module fourstate_tb;
                name, unknowns, data_unknowns, read_errors, edges, start, $realtime);
   endfunction
 
-  real start;
-  int  failures = 0;
-
   initial begin
     // idle inputs
     beam_valid = '0;
@@ -295,18 +272,7 @@ module fourstate_tb;
     rst_smp_n = 1'b1;
     rst_fmt_n = 1'b1;
     #(START_NS);
-    begin
-      int unknown_at_start = 0;
-      for (int i = 0; i < CONTROLS; i++)
-        if (controls[i] !== 1'b0 && controls[i] !== 1'b1) unknown_at_start++;
-      if (unknown_at_start > 0)
-        $display("PASS start: %0d of %0d control outputs unknown at %0.1f ns", unknown_at_start,
-                 CONTROLS, $realtime);
-      else begin
-        $display("FAIL start: no control output unknown at %0.1f ns", $realtime);
-        failures++;
-      end
-    end
+    check_start();
 
     // all four resets together, each released after its minimum length
     rst_core_n = 1'b0;
@@ -322,8 +288,7 @@ module fourstate_tb;
 
     // checks start at the first release, every domain then having seen four own cycles of reset
     #(CORE_RESET_NS);
-    start = $realtime;
-    phase_name = "idle";
+    begin_phase("idle");
     repeat (IDLE_CYCLES) @(posedge clk_core);
     summary("idle after reset", start);
     if (unknowns || data_unknowns || read_errors) failures++;
@@ -332,12 +297,7 @@ module fourstate_tb;
     // the memory windows are left out: clk_cfg is made from a clk_core flop with no delay,
     // so at a shared edge the clk_cfg flops see the new mem_done in some processes and the
     // old one in others, and the write hangs in this simulator
-    start = $realtime;
-    edges = 0;
-    unknowns = 0;
-    data_unknowns = 0;
-    reported = 0;
-    phase_name = "traffic";
+    begin_phase("traffic");
     expect_read(12'h000, 32'h0);
     expect_read(12'h040, 32'h0);
     expect_read(12'h044, 32'h0);

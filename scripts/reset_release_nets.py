@@ -4,7 +4,7 @@ import re
 import sys
 from collections import defaultdict
 
-from scan_shift_tb import NetlistError, Design, bit_names, constant_bits, liberty_functions, parse, show
+from scan_shift_tb import NetlistError, bit_names, constant_bits, design_arguments, read_design, show
 
 DOMAINS = ("core", "cfg", "smp", "fmt")
 CLOCKS = {"core": "clk_core", "cfg": "clk_core", "smp": "clk_smp", "fmt": "clk_fmt"}
@@ -78,27 +78,16 @@ def reference(path, net):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--ports", required=True, help="port list of the cells and macros")
-    parser.add_argument("--liberty", required=True, nargs="+")
+    design_arguments(parser)
     parser.add_argument("--limit", required=True, type=int, help="own edges from the pin to release")
     parser.add_argument("--out", required=True)
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
     try:
-        modules = {}
-        for path in arguments.netlists:
-            for name, module in parse(path).items():
-                if name in modules:
-                    raise NetlistError(f"module {name} defined twice")
-                modules[name] = module
-        cells = parse(arguments.ports)
-        if arguments.top not in modules:
-            raise NetlistError(f"no module {arguments.top} in {' '.join(arguments.netlists)}")
-        design = Design(modules, cells, liberty_functions(arguments.liberty))
+        design = read_design(arguments)
         tracer = ResetTrace(design)
-        top = modules[arguments.top]
+        top = design.modules[arguments.top]
         domains = [d for d in DOMAINS if f"rst_{d}_n" in top.ports]
         if not domains:
             raise NetlistError(f"{arguments.top} has no reset port")

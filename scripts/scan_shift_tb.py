@@ -476,38 +476,46 @@ class Design:
         return self.chains[key]
 
 
+def design_arguments(parser):
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--ports", required=True, help="port list of the cells and macros")
+    parser.add_argument("--liberty", required=True, nargs="+")
+
+
+def read_design(arguments):
+    modules = {}
+    for path in arguments.netlists:
+        for name, module in parse(path).items():
+            if name in modules:
+                raise NetlistError(f"module {name} defined twice")
+            modules[name] = module
+    cells = parse(arguments.ports)
+    if arguments.top not in modules:
+        raise NetlistError(f"no module {arguments.top} in {' '.join(arguments.netlists)}")
+    return Design(modules, cells, liberty_functions(arguments.liberty))
+
+
 def sv_string(text):
     return '"' + text.replace("\\", "\\\\").replace('"', '\\"') + '"'
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--ports", required=True, help="port list of the cells and macros")
-    parser.add_argument("--liberty", required=True, nargs="+")
+    design_arguments(parser)
     parser.add_argument("--chain-clocks", required=True, help="planned clock of each chain, in order")
     parser.add_argument("--out", required=True)
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
     try:
-        modules = {}
-        for path in arguments.netlists:
-            for name, module in parse(path).items():
-                if name in modules:
-                    raise NetlistError(f"module {name} defined twice")
-                modules[name] = module
-        cells = parse(arguments.ports)
-        if arguments.top not in modules:
-            raise NetlistError(f"no module {arguments.top} in {' '.join(arguments.netlists)}")
-        design = Design(modules, cells, liberty_functions(arguments.liberty))
-        for module in modules.values():
-            design.view(module.name)
+        design = read_design(arguments)
+        for name in design.modules:
+            design.view(name)
     except (NetlistError, ValueError, OSError) as error:
         print(f"FAIL netlist: {error}")
         return 2
 
-    top = modules[arguments.top]
+    top = design.modules[arguments.top]
     planned = arguments.chain_clocks.split()
     clocks = list(dict.fromkeys(planned))
     if "scan_in" not in top.ranges or len(bit_names(top, "scan_in")) != len(planned):
