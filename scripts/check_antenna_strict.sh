@@ -22,6 +22,10 @@ time_limit=${ANTENNA_TIMEOUT:-10800}
 [[ $threads =~ ^[1-9][0-9]*$ ]] || fail "usage: ANTENNA_THREADS '$threads' is not a count"
 [ -r "$gds" ] || fail "input: $gds cannot be read"
 mkdir -p "$out" || fail "output: $out cannot be made"
+
+# klayout reads a relative report path from the input's folder
+gds=$(realpath "$gds")
+out=$(realpath "$out")
 for tool in klayout python3 timeout; do
   command -v $tool > /dev/null || fail "tools: $tool not found"
 done

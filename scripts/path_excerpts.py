@@ -315,6 +315,8 @@ def main():
                 failures.append(f"FAIL {level} {folder.name}: timing folder without a slack in report.json")
 
     lines = [
+        f".. written by scripts/path_excerpts.py (make path-excerpts) from {run}",
+        "",
         f"Worst paths of ``{level}`` in the {'release' if report.get('release') else 'whole'} sign-off run "
         f"``{run}`` (signoff {report.get('version', 'unknown')}, verdict {report.get('verdict', 'none')}). "
         f"Setup is read at {arguments.slow_corner} and hold at {arguments.fast_corner}, "

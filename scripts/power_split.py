@@ -205,6 +205,8 @@ def main():
         lines += row(key.split("_")[0].capitalize(), [f"{level['figures'][key]:.3f}" for level in levels])
     lines += [""]
 
+    lines = [f".. written by scripts/power_split.py (make power-split) from {arguments.partition_run} "
+             f"and {arguments.top_run}", ""] + lines
     arguments.output.parent.mkdir(parents=True, exist_ok=True)
     arguments.output.write_text("\n".join(lines))
     print(f"PASS power split: {top.get('name')} {top['figures']['power_mw']:.3f} mW and {partition_name} "
