@@ -1,31 +1,31 @@
 name,figure,value
 brr_beam,bench_cycles,2185
 brr_beam,bench_line_cycles,2185
-brr_beam,cell_area_um2,306189
+brr_beam,cell_area_um2,306233
 brr_beam,core_area_um2,2.56525e+06
 brr_beam,die_area_um2,2.5988e+06
 brr_beam,excepted_endpoints,253
 brr_beam,exceptions,13
-brr_beam,hold_slack_ns,0.008427
+brr_beam,hold_slack_ns,0.076645
 brr_beam,max_delays_ns,59.523
 brr_beam,period_ns,9.523
-brr_beam,power_mw,14.7407
-brr_beam,setup_slack_ns,0.460869
+brr_beam,power_mw,14.7412
+brr_beam,setup_slack_ns,0.46647
 brr_beam,synth_cells,15328
 brr_beam,timed_endpoints,11812
-brr_beam,wire_length_um,976878
+brr_beam,wire_length_um,976269
 brr_top,bench_cycles,2185
 brr_top,bench_line_cycles,2185
-brr_top,cell_area_um2,522642
+brr_top,cell_area_um2,522480
 brr_top,core_area_um2,1.61085e+07
 brr_top,die_area_um2,1.62026e+07
-brr_top,excepted_endpoints,152
+brr_top,excepted_endpoints,148
 brr_top,exceptions,24
-brr_top,hold_slack_ns,0.062184
+brr_top,hold_slack_ns,0.051068
 brr_top,max_delays_ns,32.023
 brr_top,period_ns,9.523
-brr_top,power_mw,81.0819
-brr_top,setup_slack_ns,1.45512
+brr_top,power_mw,81.1529
+brr_top,setup_slack_ns,1.21401
 brr_top,synth_cells,20168
-brr_top,timed_endpoints,21796
-brr_top,wire_length_um,2.5616e+06
+brr_top,timed_endpoints,21794
+brr_top,wire_length_um,2.56226e+06

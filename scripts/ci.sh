@@ -161,6 +161,9 @@ step bad-extra-stage bad_rtl extra_stage scripts/check_reset_release.sh "FAIL sm
 step latency scripts/check_latency.sh rtl "$out/latency"
 step bad-latency bad_latency
 
+# stricter antenna deck on generated gates: bare and Metal3-joined fail, Metal2-joined passes
+step bad-antenna-strict make bad-antenna-strict BUILD=build
+
 # testbench against the model, on both configurations
 step top-function function_run signoff/brr_top.toml "$out/top-function"
 step beam-function function_run signoff/brr_beam.toml "$out/beam-function"
