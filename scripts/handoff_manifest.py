@@ -48,6 +48,9 @@ def main():
     for corner in CORNERS:
         runs[f"brr_top_{corner}.lib"] = f"make handoff, flow/abstract.tcl on {arguments.top}/7_eco.odb"
         runs[f"brr_beam_{corner}.lib"] = f"make beam-abstract, {arguments.partition}/brr_beam_{corner}.lib"
+        runs[f"brr_top_port_slews_{corner}.tcl"] = f"make handoff, flow/port_slews.tcl on {arguments.top}/7_eco.odb"
+        runs[f"brr_beam_port_slews_{corner}.tcl"] = (f"make beam-abstract, "
+                                                     f"{arguments.partition}/brr_beam_port_slews_{corner}.tcl")
     runs["check.txt"] = "make handoff, scripts/check_handoff.py"
 
     present = sorted(path.name for path in arguments.folder.iterdir() if path.is_file() and path.name != "manifest.tsv")
