@@ -311,3 +311,103 @@ C9), and the closure runs two more (C10, C11). Each has the run or test that sho
        uses, so that the flow's repair counts the whole net.
      - The stricter deck on the partition's GDS, and on the top's (record *Memory pins in
        the antenna check*).
+
+Hand-off review for release 1.1
+-------------------------------
+
+A read of release 1.0 as a chip team's block reviewer reads a hand-off found ten more
+cases (H1 to H10). None eases a requirement. Each has the run or test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 29 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The partition's timing views were written from the flow's single nominal
+       extraction, at zero input transition and without the derates, so each check arc
+       was up to about 70 ps short of the partition's own sign-off (record *Beam inputs,
+       hierarchical against flat*). The top's sign-off and a chip team both time with
+       these views.
+     - serious
+     - ``flow/abstract.tcl`` writes each corner's view in a session of its own from that
+       corner's sign-off extraction (``signoff run --only parasitics`` on the routed
+       partition), sets at every input the transition that the constraints' driving cell
+       gives there (``flow/port_slews.tcl``), and adds to each check arc the share of the
+       derates that the timer finds in the port's worst path, with and without them.
+     - The hand-off check's ``views`` group: every input within 0.3 ps of the netlist;
+       outputs' early arrival up to 16 ps late, which one Liberty arc per edge cannot
+       avoid and the check allows to 20 ps. The side-by-side of hierarchical and flat
+       slack by port group (record *Timing views against their netlists*).
+   * - H2
+     - The top's timing views were also written from the flow's nominal extraction.
+     - minor
+     - ``make handoff`` writes the top's views as the partition's, from the top's
+       sign-off extraction of each corner, and the hand-off check compares every view of
+       both levels with its netlist at its own corner.
+     - ``make handoff``, group ``views`` (record *Timing views against their netlists*).
+   * - H3
+     - The flow's repairs timed the routed database on its own nominal extraction. The
+       partition's ECO set a hold margin of 0.06 ns and sign-off read +0.008 ns at fast;
+       the top's balance session aimed at 3.239 ns and sign-off read 3.386 ns.
+     - serious
+     - Every repair round on a routed database (the partition's ECO, the top's balance,
+       ECO and repair sessions) first runs ``signoff run --only parasitics`` on the
+       database that it repairs and reads that corner's SPEF.
+     - The partition's whole sign-off run: hold +0.077 ns at fast against the 0.06 ns
+       margin. The top's balance aims at 3.521 ns, and sign-off reads its ``clk_core``
+       registers at 3.519 ns (record *Repairs on sign-off's extraction*).
+   * - H4
+     - Power was given as one figure per level.
+     - minor
+     - The integration notes and a record give each level's split by clock network,
+       registers, combinational logic, memories and partitions, from the whole runs.
+     - ``scripts/power_split.py`` (``make power-split``), record *Power by kind*.
+   * - H5
+     - ``flow/eco.tcl`` kept a resized cell locked through legalisation, so a larger cell
+       could overlap its neighbours.
+     - minor
+     - ``flow/eco_round.tcl`` holds the steps that the partition's ECO and the top's
+       repair sessions share: locking, freeing every cell whose master changed before
+       legalisation, the changed-net list, antenna rounds and rerouting.
+     - ``placement`` and ``routing`` in both whole sign-off runs; the ECO logs
+       (``eco: N resized cells legalised``).
+   * - H6
+     - The stricter antenna deck of ``signoff help closing`` was run by hand, and not on
+       the release build's GDS.
+     - minor
+     - ``scripts/check_antenna_strict.sh`` derives the deck from the kit's at run time
+       and fails on a marker over the ratio that may stand (220 at the top, none in the
+       partition).
+     - ``make check-antenna-strict`` and its bad input (record *Stricter antenna check*).
+   * - H7
+     - The unit cell counts and the GDS comparison of the clean build came from scripts
+       that were not kept.
+     - minor
+     - ``scripts/unit_cells.py``, ``scripts/layout_cells.tcl`` and
+       ``scripts/compare_gds.py``, each with a bad input.
+     - ``make unit-cells``, ``make compare-gds`` (records *Cell counts by unit* and
+       *Release runs*).
+   * - H8
+     - The reset-release and four-state checks ran on the RTL alone.
+     - minor
+     - Both run also on each level's routed netlist, in ``make signoff``.
+     - ``make beam-reset-release top-reset-release beam-fourstate top-fourstate`` and
+       ``bad-netlist-resets`` (record *Reset checks on the routed netlists*).
+   * - H9
+     - The worst paths of the final layouts were in no record, and the partition's
+       binding setup path was named nowhere.
+     - minor
+     - ``scripts/path_excerpts.py`` writes each level's worst setup path at slow and
+       hold path at fast, per mode, from the whole runs.
+     - ``make path-excerpts``, record *Worst paths*.
+   * - H10
+     - The README was not the short README of a deliverable.
+     - minor
+     - It opens with the design, one picture and the table of targets, and the known
+       weaknesses moved to their own document.
+     - README, *Known weaknesses*.

@@ -45,7 +45,14 @@ Hand-off views
      - Abstracts with pins, supply pins and obstructions.
    * - ``brr_top_<c>.lib``, ``brr_beam_<c>.lib``
      - Timing models at slow, typical and fast, each written in a session that loads
-       only that corner.
+       only that corner, from sign-off's extraction of that corner. Each input was
+       driven at the transition that the constraints' driving cell (``sg13g2_buf_4``)
+       gives there, and each check arc carries the constraints' 5% derates. Delay arcs
+       are written without derates, since the reading timer applies its own to them as
+       to any cell.
+   * - ``brr_top_port_slews_<c>.tcl``, ``brr_beam_port_slews_<c>.tcl``
+     - The input transitions that each view was written with, as
+       ``set_input_transition`` commands.
    * - ``brr_top_<m>_<c>.sdc``, ``brr_beam_<m>_<c>.sdc``
      - Constraints for m = ``func`` and ``shift`` at each corner c, written by
        ``write_sdc`` from the project's constraints on the routed database. They stand
@@ -83,12 +90,21 @@ receives it:
 - OpenSTA reads each level's netlist, SPEF, the kit's Liberty and the stand-alone SDC,
   and gives the worst setup and hold slack of sign-off's report, within 1%, in both
   modes at all three corners.
+- Each Liberty view, as the one cell of a wrapper, gives at every port no better setup
+  or hold slack than its netlist with that corner's SPEF (``scripts/view_timing.tcl``),
+  under the functional constraints with every port delay at zero against the port's
+  clock and the clock ports at the transitions above. A view may read up to 20 ps
+  better at hold than its netlist (see *Not in the views, not checked*). Ports on a
+  crossing bounded by ``set_max_delay`` (the partition's ``sch_enable``) and ports timed
+  on ``clk_cfg`` (the top's register interface) are listed and not compared.
 
-On the released top and partition the check passed all 65 items (``make handoff``,
-``check.txt``, record *Release 1.0*). Every one of the 24
-slacks lies within 1% of sign-off's.
-``make handoff-bad`` shows it failing on a partition netlist with one bit of ``beam_tag``
-removed and on a partition SDC with a 10% late derate.
+On the layouts of record *Repairs on sign-off's extraction* the check passed all 317
+items (``make handoff``, ``check.txt``): every one of the 24 slacks lies within 1% of
+sign-off's, and every view within 0.3 ps of its netlist at the partition's inputs, 3.1 ps
+at the top's, apart from the residue below (record *Timing views against their
+netlists*). ``make handoff-bad`` shows it failing on a partition netlist with one bit of
+``beam_tag`` removed, on a partition SDC with a 10% late derate, and on a partition view
+whose checks at ``beam_valid`` are optimistic.
 
 
 Clocks
@@ -150,22 +166,22 @@ derates, with the smallest and largest register in brackets:
      - Run
      - Slow (ns)
      - Fast (ns)
-   * - ``clk_core``, top registers (2,928)
+   * - ``clk_core``, top registers (2,931)
      - top sign-off
-     - 3.386 (3.116 to 4.156)
-     - 1.508 (1.373 to 1.902)
+     - 3.519 (2.867 to 4.261 flat)
+     - 1.560
    * - ``clk_cfg``, top registers (264)
      - top sign-off
-     - 3.484 (3.377 to 3.630)
-     - 1.519 (1.474 to 1.588)
+     - 3.589 (3.485 to 3.735 flat)
+     - 1.562
    * - ``clk_smp``, top registers (2)
      - top sign-off
-     - 2.851
-     - 1.239
-   * - ``clk_fmt``, top registers (134)
+     - 3.035
+     - 1.304
+   * - ``clk_fmt``, top registers (135)
      - top sign-off
-     - 1.553 (1.287 to 1.671)
-     - 0.675 (0.551 to 0.730)
+     - 1.555 (1.141 to 1.673 flat)
+     - 0.676
    * - ``clk_core``, at the partitions' clock pins
      - ``make handoff``
      - 1.785 to 1.869
@@ -183,15 +199,16 @@ derates, with the smallest and largest register in brackets:
      - 1.525 (1.425 to 1.589)
      - 0.647 (0.606 to 0.678)
 
-The top's figures are sign-off's clock arrivals over the top's own register clock pins,
-the memories left out, in functional mode. The pin arrivals come from the check's timing
+The top's figures are sign-off's mean clock arrivals over the top's own register clock
+pins, the memories left out, in functional mode, with the range of the flat clock table
+of ``scripts/clock_skew.tcl`` at slow. The pin arrivals come from the check's timing
 of the top at each corner (``make handoff``, logs ``brr_top_func_slow.log`` and
 ``brr_top_func_fast.log``). Flat over all
 four partitions, with sign-off's slow extraction, ``clk_core`` reaches its partition
-registers in 3.066 to 3.519 ns and ``clk_smp`` in 2.823 to 3.054 ns
+registers in 3.163 to 3.568 ns and ``clk_smp`` in 2.847 to 3.115 ns
 (``scripts/clock_skew.tcl``), within the specification's 5.1 ns and 0.7 ns. The top's own
-registers are brought to the partitions' mean arrival on the routed top: ``clk_core`` at
-3.386 ns and ``clk_smp`` at 2.851 ns at slow.
+registers are brought to the partitions' mean arrival on the routed top, timed on
+sign-off's extraction: ``clk_core`` at 3.519 ns and ``clk_smp`` at 3.035 ns at slow.
 
 The chip must balance each clock pin as a sink with the insertion delay above, so that
 the registers outside that launch into and capture from the block see each edge when the
@@ -301,9 +318,40 @@ supply, so the drop along the straps themselves belongs to the chip. The chip mu
 every full-width strap at both ends, at the west and east edges, and keep its own drop,
 along the straps included, within its budget. The block's 3% starts at its pins.
 
-The block draws 81.1 mW (81.08) at typical (1.20 V, 25 C) in the bench's sustained workload
+The block draws 81.2 mW (81.15) at typical (1.20 V, 25 C) in the bench's sustained workload
 (top sign-off run, ``power``), about 68 mA. Each partition counts with the 14.74 mW of its
 own run. The activity comes from a run without cell delays, so glitch power is left out.
+By kind, from both whole runs (``make power-split``, record *Power by kind*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (mW)
+     - ``brr_beam``, each
+     - ``brr_top``, own cells
+     - Block
+   * - Clock network
+     - 8.32
+     - 10.53
+     - 43.82
+   * - Registers
+     - 5.15
+     - 7.83
+     - 28.42
+   * - Combinational logic
+     - 0.93
+     - 1.66
+     - 5.36
+   * - Memories
+     - 0.35 (4 SRAMs)
+     - 2.17 (3 SRAMs)
+     - 3.55
+   * - Total
+     - 14.74
+     - 22.19
+     - 81.15
+
+The clock networks take more than half of the block's power.
 
 
 Layout
@@ -523,13 +571,18 @@ Not in the views, not checked
 - Neither LEF carries antenna information, so the top's antenna check could not check
   the partition inputs, and a chip-level check cannot check the block's inputs. The
   kit's antenna deck, with the credit for a driver that only a higher metal joins taken
-  out, was run by hand on both GDS files of the record *Memory pins in the antenna check*
-  and found no marker; the released GDS files equal them except for their dates. It is
-  not part of sign-off.
+  out (``scripts/check_antenna_strict.sh``, in ``make signoff``), finds no marker in
+  either GDS (record *Stricter antenna check*). It is not part of sign-off.
 - The Liberty views list ``VDD`` and ``VSS`` as plain input pins, not as supply pins.
-- The top's Liberty views come from the flow's own extraction with the kit's nominal
-  rules, not from sign-off's corner extraction. The partition's views, which the top's
-  sign-off read, come from the same kind of extraction of the partition.
+- A Liberty arc carries one delay for each edge, written from the late path. The early
+  arrival at a view's output is up to 16 ps later than its netlist's at slow (5 ps at
+  fast), and the removal check at the partition's ``rst_smp_n`` up to 10 ps easier, so a
+  hold analysis through those pins with the views is that much optimistic (record *Timing
+  views against their netlists*). Flat timing with the netlists and SPEF files is exact.
+- The top's views carry no arc for the register interface (``s_axi_*``), which is timed
+  on ``clk_cfg``, a clock generated inside the block, since ``write_timing_model``
+  writes none for such a clock. Time that interface from ``brr_top.v``, its SPEF and the
+  SDC.
 - A port budget counts from one register of the block, the one nearest the clock's mean
   arrival at that corner. The top's ``clk_core`` tree spreads about 1 ns at slow, so a
   chip team that balances its own registers to another register of the block's sees

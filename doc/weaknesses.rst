@@ -2,8 +2,8 @@
 Known weaknesses
 ================
 
-Release 1.0 of Petoskey-BRR passes sign-off at both levels. The points below were found
-by probes, reviews of the RTL or reasoning, and are not yet settled.
+Petoskey-BRR passes sign-off at both levels. The points below were found by probes,
+reviews of the RTL or reasoning, and are not yet settled.
 
 
 Design and testbench
@@ -33,23 +33,31 @@ Design and testbench
 Timing and clocks
 =================
 
-- The partition's worst hold at fast in sign-off is +0.008 ns, at a memory address
-  input (``B_ADDR[8]`` of ``u_buf3.u_ram``), against the ECO's margin of 0.06 ns on the
-  flow's extraction.
 - The top's sign-off times the beam inputs from the mean arrival of the top's own two
-  clk_smp flops. Set on the routed top, they arrive at 2.851 ns at slow, inside the
-  partitions' 2.823 to 3.054 ns (flat), where they stood 1.0 ns later before (record
-  *Beam inputs, hierarchical against flat*). The partition's views are written at zero
-  input transition and without the derates, about 70 ps optimistic at the beam inputs.
-  Flat timing covers both.
-- The top's own clk_core tree spreads 1.04 ns at slow in sign-off (3.116 to 4.156 ns
-  over 2,928 registers, mean 3.386 ns). Flat, the divider's registers at the split start
-  at 2.732 ns. The specification limits skew across partitions only, and setup and hold
+  clk_smp flops. Set on the routed top, they arrive at 3.035 ns at slow, inside the
+  partitions' 2.847 to 3.115 ns (flat), where they stood 1.0 ns later before the balance
+  session (record *Beam inputs, hierarchical against flat*). Flat timing covers it.
+- A Liberty arc carries one delay for each edge, written from the late path. The views'
+  early arrival at an output is up to 16 ps later than the netlist's at slow (5 ps at
+  fast), and the removal check at ``rst_smp_n`` up to 10 ps easier, so the top's hold
+  analysis through those pins is that much optimistic (record *Timing views against their
+  netlists*). The hand-off check allows 20 ps of it. Flat timing is exact.
+- In the top, hierarchical timing through the partition pins reads up to 47 ps more
+  setup slack (slow) and 27 ps more hold slack (fast) than flat timing, although the
+  views agree with their netlist alone. The lumped pin load and the views' scalar arcs
+  are the likely cause, not measured (record *Timing views against their netlists*).
+  Flat timing passes in both modes at both corners.
+- The top's views carry no arc for the register interface (``s_axi_*``), which is timed
+  on ``clk_cfg``, a clock generated inside the block: ``write_timing_model`` writes no
+  arc for it. The hand-off check lists those ports and does not compare them.
+- The top's own clk_core tree spreads 1.39 ns at slow, flat (2.867 to 4.261 ns over
+  2,931 registers), the divider's registers at the split first. The specification limits skew across partitions only, and setup and hold
   pass flat and in sign-off.
-- The balance session measures on the flow's nominal extraction at slow (target
-  3.239 ns for clk_core, reached at 3.283 ns). Sign-off's slow extraction then reads the
-  top's clk_core registers at a mean of 3.386 ns, and flat timing the partitions'
-  registers at 3.066 to 3.519 ns.
+- The balance session sets the top's clk_core registers on sign-off's slow extraction
+  (target 3.521 ns, reached 3.550 ns, read 3.519 ns by sign-off), and the later repair
+  sessions move them a little. The top's worst hold, +0.051 ns at slow into the output
+  FIFO's memory, lies 9 ps under the ECO's margin after those sessions routed their
+  changed nets again (record *Repairs on sign-off's extraction*).
 - At the top, functional-mode setup from ``scan_in`` and to ``scan_out`` is a false
   path. The reason is structural (with ``scan_en`` held low every scan flop takes its
   functional input) and the interface's definition of ``scan_out``. The partitions'
@@ -67,31 +75,29 @@ Timing and clocks
 Layout and flow
 ===============
 
-- The released layouts are known to repeat only at 8 threads, the default. A build at
-  another thread count may place and route differently, and no such layout has been
-  through sign-off. The partition's hold margin at fast (+0.008 ns) leaves little room
-  for it.
+- The layouts are known to repeat only at 8 threads, the default. A build at another
+  thread count may place and route differently, and no such layout has been through
+  sign-off.
 - The flow counts a memory input pin's own metal in its antenna repair by lowering the
   pin's gate area in the database (``flow/macro_antenna.tcl``). The memories' cut-layer
   figures are carried over but not counted. The stricter antenna deck that shows such
-  gates is run by hand on the GDS (record *Memory pins in the antenna check*), not by
-  ``make`` or CI. It was not run again on the release build, whose GDS files equal
-  those that it read except for their dates.
+  gates (``scripts/check_antenna_strict.sh``) runs in ``make signoff`` on one thread,
+  about an hour at the top. It reports a marker inside a partition once, in the
+  partition's coordinates, and groups gates into nets by equal ratios rather than by
+  their connections.
 - The antenna repair at the top puts a diode beside every gate input of a net over the
   ratio, not only the one that the report names, so some diodes are not needed.
-- ``flow/eco.tcl`` keeps a cell that its repair resizes locked through legalisation,
-  so a larger cell could overlap its neighbours. Neither level's ECO resized a cell, and
-  ``flow/top_repair.tcl`` unlocks resized cells.
-- ``flow/top_repair.tcl`` repeats the locking, changed-net and re-routing steps of
-  ``flow/eco.tcl``. Sharing them would change the partition's ECO script and so redo the
-  partition's routing. The duplicates tool also lists repeated port lists in the RTL and
-  benches, and small blocks among the own scripts.
+- The duplicates tool lists repeated port lists in the RTL and benches, and small
+  blocks of the same shape among the own scripts.
 
 
 Checks and hand-off
 ===================
 
-- The reset-release and four-state checks run on the RTL, not on the routed netlists.
+- The reset-release check passes a synchronizer whose first stage has its reset tied
+  off, on the RTL and on the netlists alike, since it bounds the release from above only.
+  The netlist forms run without cell delays, so recovery and removal on the reset tree
+  stay with the timing checks.
 - The four-state check simulates a yosys-elaborated copy of the RTL, because Icarus
   crashes on two casts in the RTL.
 - Sign-off's corner extractions, which flat timing and the hand-off read, scale the
@@ -112,7 +118,10 @@ Checks and hand-off
 - The partition's configuration lists the register block among its bench's files, so
   a change there makes the partition's whole run stale for the top's ``levels`` check
   although the partition's layout is unchanged. Its whole run was repeated.
-- The top's timing views in the hand-off are written from the flow's nominal
-  extraction, and its LEF obstructs every layer, so the chip routes nothing over it.
-- The unit-by-unit cell counts in the specification come from a one-off attribution
-  of the flat netlists (record *Cell counts by unit*) whose script is not kept.
+- The top's LEF obstructs every layer, so the chip routes nothing over it.
+- The specification's unit plans were set from an earlier attribution, which
+  ``scripts/unit_cells.py`` corrects by about 330 cells into the scheduler. The script
+  classes partition pins by name and does not follow register names through generate
+  blocks.
+- The worst-path excerpts of a crossing bounded by ``set_max_delay`` have no capture
+  clock pin, and the top counts every partition at the power of the partition's own run.

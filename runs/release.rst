@@ -45,8 +45,11 @@ The clean build repeated the layouts of the record *Memory pins in the antenna c
 file with those: both levels' synthesis netlists, databases up to the tree, routed
 netlists (``7_eco.v``), DEF files and the partition's LEF and three Liberty views are the
 same files. The SPEF files differ only in their ``*DATE`` line, and the GDS files only in
-the dates of their library and cell records (compared by a one-off script, not kept, that
-skips those records). The global-route databases of both levels differ in
+the dates of their library and cell records. That comparison was first made by a one-off
+script. It was repeated with ``scripts/compare_gds.py`` (``make compare-gds``), which
+compares the streams record by record and skips only the dates of the library and cell
+records, on copies of the same two pairs of files: SAME at both levels (7 s for the
+partition, 29 s for the top). The global-route databases of both levels differ in
 their bytes (the partition's in 647) while their logs read the same apart from times,
 and every routed and ECO database (``6_route.odb``, ``6_final.odb``, ``7_eco.odb``) is the
 same file at both levels. Every slack, power, IR-drop and mutant figure of the whole and

@@ -170,3 +170,11 @@ causes.
      - 0
      - 0 router markers, 0 antenna nets; DRC main rules no marker
      - 0.333 mm2
+   * - both levels, views and repairs on sign-off's extraction, flow of commit 9e07a15 (*Repairs on sign-off's extraction*)
+     - GDS, whole sign-off runs
+     - +1.214 ns top, +0.466 ns partition (sign-off)
+     - 0
+     - +0.051 ns top (slow), +0.077 ns partition (fast, sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets; DRC main rules no marker; stricter antenna deck: none in the partition, three top nets within 220
+     - 0.333 mm2

@@ -227,6 +227,10 @@ partition gained two diodes when the memory input pins entered the antenna repai
 balance chains were set afterwards (records *Top rebuilt with the gated clk_cfg* and
 *Balance chains set on the routed top*), which left 401 fewer hold delay cells.
 
+On the layouts of record *Repairs on sign-off's extraction*, ``make unit-cells`` counts
+19,738 cells in the partition (its ECO placed three hold buffers, one more than before,
+and five diodes) and 29,290 in the top, 4 x 19,738 + 29,290 = 108,242 in all.
+
 Floorplan space in the routed partition: core 2.565 mm2, macros 1.057 mm2, cells
 0.306 mm2, rows 1.381 mm2. The rows of the south and north bands cover 0.269 and
 0.263 mm2 and hold 0.016 mm2 of cells. The central band's rows cover 0.850 mm2 and hold
