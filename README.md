@@ -1,4 +1,4 @@
-# Petoskey-BRR, release 1.0
+# Petoskey-BRR
 
 Petoskey-BRR is the blind-range resampler of a staggered-SAR digital beamforming
 receiver, in IHP SG13G2 at 105 MHz. Four beam partitions (`brr_beam`) under a top
@@ -19,55 +19,72 @@ and it is repaired by scripted ECO sessions on its routed database and streamed 
 
 ## Targets and results
 
-Figures come from the runs named in the last column, all on the release build described
-under Release 1.0 below, unless the row names an earlier record. The run records are in
-`runs/`. The whole sign-off runs and the own checks are those of `make -k signoff`, the
-hand-off that of `make handoff`, and the release runs those of `signoff run --release`.
-The layouts are the same as those of the record *Memory pins in the antenna check*, whose
-runs gave the same figures.
+Figures come from the runs named in the last column, on the layouts built with the flow
+of commit 9e07a15, which writes the timing views and repairs the layouts on sign-off's
+own extraction (record *Repairs on sign-off's extraction*), unless the row names another
+record. These runs were made in a build folder that earlier commits filled, not yet from a
+clean checkout, so the layouts are not released. The run records are in `runs/`. The
+whole sign-off runs are those of `make beam-signoff` and `make top-signoff`, the own
+checks those of the targets that `make signoff` runs, and the hand-off that of
+`make handoff`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | line time, output always ready | at most 2,300 core cycles | 2,185 | bench run `workload` |
 | random-phase clk_smp stops | 20 in one run, nothing lost | about 30, no word wrong | bench run `smp_stops` |
 | read-to-FIFO latency | at most 14 core cycles | 12 for every cell, 194,483 cells in the 11 bench runs (RTL) | `scripts/check_latency.sh`; record *Read-to-FIFO latency* for the method |
-| partition cells by unit, synthesis | plan 15,340 (first plan 16,000) | 15,328: interpolator 12,251, read side 1,674, write side 834, macro-side registers 317, input 38, crossing clear 18, shared 196 | record *Cell counts by unit* |
-| top cells by unit, synthesis | plan 20,075 (first plan 13,000) | 20,069 at commit 829c60a: merge 12,722, scheduler 5,097, registers 826, FIFO 564, four port sets 561, clkrst 25, shared 274; 20,168 with the gated clk_cfg | record *Cell counts by unit*, sign-off `size` |
-| whole design cells | plan 81,435 (first plan 77,000) | 81,381 at synthesis; 108,558 routed on the layout of that record, filler aside | record *Cell counts by unit* |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets; release run the same | `beam-signoff` (12.4 min, 8 jobs), `signoff run --release` |
-| partition setup, slow corner | WNS >= 0 | +0.461 ns, routed, sign-off | `beam-signoff` |
-| partition hold | >= 0 at every corner | +0.008 ns (fast, `B_ADDR[8]` of `u_buf3.u_ram`), routed, sign-off | `beam-signoff` |
+| partition cells by unit, synthesis | plan 15,340 (first plan 16,000) | 15,328: interpolator 12,251, read side 1,685, write side 837, macro-side registers 308, input 38, crossing clear 18, shared 191 | `make unit-cells`, record *Cell counts by unit* |
+| top cells by unit, synthesis | plan 20,075 (first plan 13,000) | 20,168: merge 12,806, scheduler 5,437, registers 792, FIFO 567, four port sets 528, clkrst 18, shared 20 | `make unit-cells`, record *Cell counts by unit*, sign-off `size` |
+| whole design cells | plan 81,435 (first plan 77,000) | 81,480 at synthesis; 108,242 routed (partition 19,738, top 29,290), filler aside | `make unit-cells` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets | `beam-signoff` (18.1 min, 4 jobs) |
+| partition setup, slow corner | WNS >= 0 | +0.466 ns (`u_buf2.u_ram` read data into `read_data[64]_reg`, the memory's 7.84 ns read), routed, sign-off | `beam-signoff`, record *Worst paths* |
+| partition hold | >= 0 at every corner | +0.077 ns (fast, `macro_read_address[3]_reg` into `B_ADDR[3]` of `u_buf3.u_ram`), above the ECO's 0.06 ns margin | `beam-signoff`, record *Repairs on sign-off's extraction* |
 | partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.40 to 1.74 ns (0.33), clk_smp 1.38 to 1.56 ns (0.18), one partition, flow extraction | `beam-eco` |
 | partition utilization | 54% | 53.1% routed, filler left out | `scripts/check_channels.tcl` |
 | channels between partitions | at most 30 um | 30.0 um | `scripts/check_channels.tcl` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, DRC main rules without the extra sets; release run the same | `top-signoff` (61.5 min, 8 jobs), `signoff run --release` |
-| release run, both levels | SIGNOFF PASS | SIGNOFF PASS at both levels (partition 30 checks, 19.0 min, 4 jobs; top 31 checks, 61.5 min, 6 jobs); figures equal the whole runs' | `signoff run --release`, record *Release 1.0* |
-| top setup, sign-off | WNS >= 0 | +1.455 ns (func, slow, `beam2_data[23]` into `u_beam2`) | `top-signoff`, release run |
-| top hold, sign-off | >= 0 at every corner and mode | +0.062 ns (fast, shift, `s_axi_wdata[29]` into `u_regs.w_data[29]_reg`; func +0.063 ns, `mem_rdata[31]_reg` into `s_axi_rdata[31]_reg`); output hold +0.164 ns (fast, `out_data[16]`) | `top-signoff`, release run |
-| top clocks, electrical, crossings, structure, LVS | pass | pass | `top-signoff`, release run |
-| gate-level simulation | every bench run on both netlists | both levels pass | `beam-signoff`, `top-signoff`, release runs |
-| antenna | no net over the rule | none at either level; the stricter deck of `signoff help closing` finds no marker in either GDS | `beam-signoff`, `top-signoff`; record *Memory pins in the antenna check* |
-| DRC, kit's main rules | no marker | none at either level | `beam-signoff`, `top-signoff`, release runs |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, DRC main rules without the extra sets, in a second whole run after `runs/signoff.csv` took this layout's figures; the first (`top-signoff`, 60.4 min, 8 jobs) failed only `record`, which compared them with release 1.0's | `signoff run signoff/brr_top.toml` (59.7 min, 6 jobs) |
+| release run, both levels | SIGNOFF PASS | not run on these layouts; release 1.0 passed at both levels (record *Release 1.0*) | `signoff run --release` |
+| top setup, sign-off | WNS >= 0 | +1.214 ns (func, slow, `beam2_valid` into `u_beam2`) | `top-signoff` |
+| top hold, sign-off | >= 0 at every corner and mode | +0.051 ns (func, slow, `u_merge.write_data[2]_reg` into `u_ofifo.u_ram`); +0.053 ns at fast | `top-signoff` |
+| top clocks, electrical, crossings, structure, LVS | pass | pass | `top-signoff` |
+| gate-level simulation | every bench run on both netlists | both levels pass | `beam-signoff`, `top-signoff` |
+| antenna | no net over the rule | none at either level in sign-off; the stricter deck finds none in the partition and three nets within the 220 that may stand at the top (worst 203.4) | `beam-signoff`, `top-signoff`, `make check-antenna-strict` |
+| DRC, kit's main rules | no marker | none at either level | `beam-signoff`, `top-signoff` |
 | global-route overflow | 0 | 0 at both levels | `beam-grt`, `top-grt` |
-| mutants caught, top | 26 of 30, 14 of 20 control | 29, 17 | `top-signoff`, release run |
-| mutants caught, partition | 26 of 30, 14 of 20 control | 29, 16 | `beam-signoff`, release run |
-| coverage, lines and branches | 90% | top 99.1%, 96.4%; partition 100%, 98.3% | signoff `coverage` in the whole and release runs and in CI |
-| insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.066 to 3.519 ns (0.453), clk_smp 2.823 to 3.054 ns (0.231), flat, sign-off's slow extraction | `scripts/clock_skew.tcl` |
+| mutants caught, top | 26 of 30, 14 of 20 control | 29, 17 | `top-signoff` |
+| mutants caught, partition | 26 of 30, 14 of 20 control | 29, 16 | `beam-signoff` |
+| coverage, lines and branches | 90% | top 99.1%, 96.4%; partition 100%, 98.3% | signoff `coverage` in the whole runs and in CI |
+| insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.163 to 3.568 ns (0.405), clk_smp 2.847 to 3.115 ns (0.268), flat, sign-off's slow extraction | `scripts/clock_skew.tcl` |
 | static IR drop | 2.0% partition, 1.0% top | 0.057% partition, 0.135% top (VDD; the top with the partitions' power from their own run) | `beam-signoff`, `top-signoff` |
 | static IR drop across the levels | 3% per rail | 0.135% (VDD, top cells); 0.072% VDD and 0.063% VSS inside the partitions | `scripts/ir_levels.py`, record *Static IR drop across the levels* |
-| hand-off views agree | ports and worst slacks within 1% | 65 of 65 items; slacks of both levels, both modes, three corners, one SDC for each mode and corner | `make handoff` (7.0 min); record *Hand-off views and their check* for the method |
+| power, typical, workload | none | 81.15 mW: clock networks 43.82 (partitions 4 x 8.32, top 10.53), registers 28.42, combinational 5.36, memories 3.55 | `make power-split`, record *Power by kind* |
+| hand-off views agree | ports, worst slacks within 1%, each view no better than its netlist | 317 of 317 items: ports, the worst slacks of both levels in both modes at three corners within 1%, and each view against its netlist at its own corner (inputs within 3.1 ps, outputs' early arrival up to 16 ps late, 20 ps allowed); the top's 106 register-interface ports, on `clk_cfg`, have no arc in its views and are not compared | `make handoff`; records *Hand-off views and their check*, *Timing views against their netlists* |
 | scan shift through every chain | every chain | top 10 of 10 chains and partition 2 of 2, routed | `scripts/check_scan_shift.sh` |
-| flat timing across the hierarchy | slack >= 0, both modes and corners | passes: setup +1.015 ns (slow, both modes), hold +0.215 ns (func, slow), +0.098 ns (shift, slow), +0.063 ns (fast, both modes) | `scripts/flat_timing.tcl`, sign-off's corner extractions of the whole runs |
-| reset release per domain | 3 own cycles | 2 to 3 edges, 300 deassertions per reset (RTL) | `scripts/check_reset_release.sh` |
-| no unknown control output after reset | none | none, idle and under register traffic | `scripts/check_fourstate.sh` |
+| flat timing across the hierarchy | slack >= 0, both modes and corners | passes: setup +1.015 ns (slow, both modes), hold +0.051 ns (func, slow), +0.098 ns (shift, slow), +0.053 ns (func, fast), +0.063 ns (shift, fast) | `scripts/flat_timing.tcl`, sign-off's corner extractions of the whole runs |
+| reset release per domain | 3 own cycles | 2 to 3 edges at the top, 300 deassertions per reset, on the RTL and the routed netlist; the partition's netlist alone 1 edge from its pins | `scripts/check_reset_release.sh`, record *Reset checks on the routed netlists* |
+| no unknown control output after reset | none | none, idle and under register traffic, on the RTL and both routed netlists | `scripts/check_fourstate.sh`, record *Reset checks on the routed netlists* |
 
 ## Status
 
-Both levels are signed off. `signoff/pending` is empty: both levels pass their whole
-runs and their release runs with nothing open.
+The current layouts pass both whole sign-off runs (SIGNOFF PASS, 30 and 31 checks) and
+every own check. `signoff/pending` is empty. Release 1.0 (below) remains the latest release.
 
-Closed in release 1.0: both levels' layouts and sign-off, the project's own checks, the
-hand-off views with their check, and the integration notes.
+Done for release 1.1, not yet released:
+
+- Timing views of both levels from each corner's sign-off extraction, with the derates
+  and the driver's transition in their check arcs, and a hand-off check of every view
+  against its netlist.
+- Every repair round on sign-off's extraction. The partition's hold at fast is +0.077 ns
+  against the ECO's 0.06 ns margin, where release 1.0 read +0.008 ns.
+- One shared script for the ECO rounds, which frees resized cells before legalisation.
+- The stricter antenna deck, the reset-release and four-state checks on the routed
+  netlists, the unit cell counts, the GDS comparison, the worst-path excerpts and the
+  power split as make targets.
+- This short README, with the known weaknesses in their own document.
+
+Open for release 1.1: `make -k signoff` and `make handoff` from a clean checkout of the
+release commit, `signoff run --release` on both levels, and CI from a fresh clone of it,
+with their times in the record *Release runs*.
 
 The RTL is frozen. The partition outline (1,460 x 1,780 um) and the top outline
 (5,970 x 2,714 um, 2.2:1) stand, since the routed partition measures 53.1% against 54%
@@ -88,9 +105,8 @@ are listed in [Known weaknesses](doc/weaknesses.rst).
 
 ## Release 1.0
 
-Release 1.0 is commit 811fd74. The figures in this README come from that commit, built
-from a clean checkout with an empty build folder (record *Release 1.0*), except where a
-row of the table names an earlier record:
+Release 1.0 is commit 811fd74. Its figures (record *Release 1.0*) come from that commit,
+built from a clean checkout with an empty build folder:
 
 - `make -k signoff` rebuilt both levels from synthesis to GDS and ran both whole
   sign-off runs and the project's own checks, with no failure, in 3 h 16 min (11,745 s).
@@ -102,11 +118,13 @@ row of the table names an earlier record:
 
 The clean build repeated the layouts of the record *Memory pins in the antenna check*
 exactly: the netlists, DEF files and timing views are the same files, and the GDS files
-and SPEF files differ only in their dates. Later commits change only documents and run
-records.
+and SPEF files differ only in their dates (compared by `scripts/compare_gds.py`, which
+skips the date records, on the same two files again: SAME at both levels).
 
-Release 1.0 stays buildable from commit 811fd74 by checking it out, linking `build/` to
-an empty folder and running the same `make -k signoff` and `make handoff`.
+Release 1.0 stays buildable from commit 811fd74 by checking it out (`git checkout
+811fd74`), linking `build/` to an empty folder and running the same `make -k signoff`
+and `make handoff`. Its figures are those of the record *Release 1.0*, not the table
+above.
 
 ## Building and testing
 
@@ -127,10 +145,12 @@ and the same `top-*` targets through `top-eco top-gds top-signoff`. `make -k sig
 runs `signoff` on both levels and the project's own checks (scan shift, flat timing and
 insertion delay and skew across partitions on each corner's sign-off extraction,
 channels and utilization, static IR drop across the levels, read-to-FIFO latency, their
-bad-input runs, four-state and reset release). `make handoff`, after it, writes the
-hand-off views to `build/handoff` with a manifest and checks them against each other and
-against sign-off's slacks; `make handoff-bad` shows that check failing on two bad
-inputs. The whole sign-off runs go to `build/signoff/NAME`, where the top's `levels`
+bad-input runs, four-state and reset release on the RTL and both routed netlists, and
+the stricter antenna deck). `make handoff`, after it, writes the hand-off views to
+`build/handoff` with a manifest and checks them against each other, against sign-off's
+slacks and each view against its netlist. `make handoff-bad` shows that check failing
+on three bad inputs. `make path-excerpts power-split unit-cells` write the records' worst
+paths, power split and cell counts. The whole sign-off runs go to `build/signoff/NAME`, where the top's `levels`
 check and the IR-drop script read the partition's. The SDCs set no slew limit on clock
 paths, so no clock-slew script of the project's own is needed. A stage is redone when
 the content of its inputs changes. `THREADS` sets the thread count (default 8, the count
