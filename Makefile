@@ -579,6 +579,17 @@ bad-compare-gds: $(GDS_FIRST)
 	head -c 1001 $(GDS_FIRST) > $(GDS_BAD)/cut.gds
 	$(call expect_failure,python3 scripts/compare_gds.py $(GDS_FIRST) $(GDS_BAD)/cut.gds,$(GDS_BAD)/cut.txt,FAIL inputs: .*/cut.gds,2)
 
+# each view against its netlist with every input driven by its transition, as the views
+# were written, which parts the driving cell's share of a difference from the arcs' own,
+# with the whole paths from the top's longest input net both ways; run after make handoff
+.PHONY: handoff-transitions
+handoff-transitions:
+	mkdir -p $(RECORDS)
+	REPORT_PORTS='scan_in[1]' python3 scripts/check_handoff.py $(HANDOFF) --signoff $(SIGNOFF_DIR) --only views \
+		--port-drive transition --logs $(RECORDS)/views_transition --jobs 4 > $(RECORDS)/views_transition.txt
+	REPORT_PORTS='scan_in[1]' python3 scripts/check_handoff.py $(HANDOFF) --signoff $(SIGNOFF_DIR) --only views \
+		--levels brr_top --corners slow --logs $(RECORDS)/views_cell --jobs 2 > $(RECORDS)/views_cell.txt
+
 # worst paths and power split of both levels from their whole sign-off runs, as fragments
 # for the run records
 RECORDS := $(BUILD)/records

@@ -576,9 +576,15 @@ Not in the views, not checked
 - The Liberty views list ``VDD`` and ``VSS`` as plain input pins, not as supply pins.
 - A Liberty arc carries one delay for each edge, written from the late path. The early
   arrival at a view's output is up to 16 ps later than its netlist's at slow (5 ps at
-  fast), and the removal check at the partition's ``rst_smp_n`` up to 10 ps easier, so a
-  hold analysis through those pins with the views is that much optimistic (record *Timing
-  views against their netlists*). Flat timing with the netlists and SPEF files is exact.
+  fast), so a hold analysis through those pins with the views is that much optimistic
+  (record *Timing views against their netlists*). Flat timing with the netlists and SPEF
+  files is exact.
+- The views' check arcs are scalars, and their input pins carry a lumped capacitance. A
+  driver outside works into that capacitance, where in the netlist it would work into
+  the port's extracted wire. With the hand-off constraints' driving cell, the top's
+  ``scan_in[1]`` hold reads 14 ps better in the view than in its netlist at slow, and the
+  partition's ``rst_smp_n`` removal 10 ps better; driven by a transition, every input
+  agrees within 0.1 ps.
 - The top's views carry no arc for the register interface (``s_axi_*``), which is timed
   on ``clk_cfg``, a clock generated inside the block, since ``write_timing_model``
   writes none for such a clock. Time that interface from ``brr_top.v``, its SPEF and the

@@ -39,14 +39,21 @@ Timing and clocks
   session (record *Beam inputs, hierarchical against flat*). Flat timing covers it.
 - A Liberty arc carries one delay for each edge, written from the late path. The views'
   early arrival at an output is up to 16 ps later than the netlist's at slow (5 ps at
-  fast), and the removal check at ``rst_smp_n`` up to 10 ps easier, so the top's hold
-  analysis through those pins is that much optimistic (record *Timing views against their
-  netlists*). The hand-off check allows 20 ps of it. Flat timing is exact.
+  fast), so the top's hold analysis through those pins is that much optimistic (record
+  *Timing views against their netlists*). The hand-off check allows 20 ps of it. Flat
+  timing is exact.
+- A driving cell at an input works into the view's lumped pin capacitance but into the
+  netlist's extracted wire, and the views' check arcs are scalars. With the hand-off
+  constraints' driving cell, the top's ``scan_in[1]`` hold reads 14 ps better in the view
+  than in its netlist at slow, and the partition's ``rst_smp_n`` removal 10 ps better.
+  Driven by the transition that the views were written with, every input of both levels
+  agrees within 0.1 ps (``make handoff-transitions``, same record).
 - In the top, hierarchical timing through the partition pins reads up to 47 ps more
   setup slack (slow) and 27 ps more hold slack (fast) than flat timing, although the
-  views agree with their netlist alone. The lumped pin load and the views' scalar arcs
-  are the likely cause, not measured (record *Timing views against their netlists*).
-  Flat timing passes in both modes at both corners.
+  views agree with their netlist alone. The lumped pin load, shown above to move a view's
+  inputs by up to 14 ps, and the views' scalar arcs are the likely cause; the share of
+  each was not measured in the top (record *Timing views against their netlists*). Flat
+  timing passes in both modes at both corners.
 - The top's views carry no arc for the register interface (``s_axi_*``), which is timed
   on ``clk_cfg``, a clock generated inside the block: ``write_timing_model`` writes no
   arc for it. The hand-off check lists those ports and does not compare them.

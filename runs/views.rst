@@ -194,19 +194,69 @@ inside the block, and have no arc in the top's views.
 Where the residue comes from
 ----------------------------
 
-At every input of the partition the view and its netlist agree within 0.3 ps at both
-corners, in setup and in hold, and at the top's inputs within 3.1 ps. The derate step is
-exact there, because it measures the same paths with the same timer. The top's
-``scan_in`` hold is the exception, 14 ps better in the view at slow. Its paths enter the
-partitions' own views, and the cause was not examined.
+At the partition's data inputs the view and its netlist agree within 0.3 ps at both
+corners, in setup and in hold, and at the top's inputs other than ``scan_in`` within
+3.1 ps. The derate step is exact there, because it measures the same paths with the same
+timer. The top's ``scan_in`` hold is 14 ps better in the view at slow, and the
+partition's ``rst_smp_n`` reads up to 25 ps worse in recovery and 10 ps better in
+removal.
+
+These input differences come from the driving cell, not from the arcs. ``make
+handoff-transitions`` repeats the comparison with every input driven by the transition
+that the views were written with, in place of the constraints' driving cell
+(``PORT_DRIVE=transition`` in ``scripts/view_timing.tcl``). Run on the hand-off of the
+table above, every input of both levels then agrees within 0.1 ps at all three corners,
+and every output reads as before (252 of 252 items, ``build/records/views_transition.txt``).
+With a driving cell, the netlist's driver works into the extracted wire of the port's net
+and the view's driver into the pin's lumped capacitance, which gives another delay and
+another transition at the first cell, while the view's check arcs are scalars written at
+the port's transition. The top's ``scan_in[1]`` is the longest such net (0.084 pF, across
+the die through the repeaters ``wire4262`` to ``wire4260`` into
+``u_ofifo.skid_data[8]_reg``):
+
+.. list-table:: ``brr_top`` at slow, ``scan_in[1]`` falling, hold (ns)
+   :header-rows: 1
+
+   * - Form
+     - Driver's delay
+     - Transition at ``wire4262/A``
+     - Port to ``wire4262/X``
+     - Slack
+   * - netlist, driving cell
+     - 0.0964
+     - 0.1344
+     - 0.2892
+     - -0.8555
+   * - netlist, transition
+     - 0
+     - 0.1547
+     - 0.2130
+     - -0.9314
+   * - view, driving cell
+     - 0.0898
+     - inside the arc
+     - 0.0898 and the arc
+     - -0.8417
+   * - view, transition
+     - 0
+     - inside the arc
+     - the arc
+     - -0.9315
+
+The driving cell adds 76 ps to the netlist's path, since its sharper edge speeds up the
+first repeater, and 90 ps to the view's. The chip's own driver and wire take the place of
+the constraints' driving cell, so this part of the residue lies in the hand-off
+constraints' model of the outside, not in the views. The figures are from the whole
+paths that ``make handoff-transitions`` writes for that port in both ways of driving it
+(``build/records/views_cell`` and ``build/records/views_transition``).
 
 At the outputs, the early (hold) arrival in the view is later than in the netlist. A
 Liberty arc carries one delay for each edge, and ``write_timing_model`` writes it from the
 late path, at the late transition that the driving cell gives at the clock port (0.333 ns
 at slow for ``clk_smp``). The netlist's early path sees the early transition (0.275 ns),
-so its clock insertion, and with it the output's early arrival, is shorter. The reset
-inputs' removal checks differ by up to 10 ps for the same reason. A single table cannot be
-right for both analyses, so this residue stands, and the hand-off check allows 20 ps of it.
+so its clock insertion, and with it the output's early arrival, is shorter. A single
+table cannot be right for both analyses, so this residue stands, and the hand-off check
+allows 20 ps of it.
 
 A driving cell at a clock port is timed into the view's lumped pin capacitance but into
 the netlist's extracted wires, which gave the view's clock some 20 ps more insertion at

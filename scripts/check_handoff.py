@@ -299,20 +299,21 @@ def check_timing(folder, signoff, memories, levels, modes, corners, logs, jobs):
 
 # A Liberty arc carries one delay per edge, written from the late path with the late
 # transition of the driver at the clock port, while the netlist's early path sees the early
-# transition. The early arrival at an output, and at the reset inputs' removal check, is so
-# up to 16 ps later in a view than in its netlist at the slow corner (run record *Timing
-# views against their netlists*), and that much optimism is allowed.
+# transition. The early arrival at an output is so up to 16 ps later in a view than in its
+# netlist at the slow corner. At an input, the driving cell works into the view's lumped pin
+# capacitance but into the netlist's wire, up to 14 ps (run record *Timing views against
+# their netlists*). That much optimism is allowed.
 VIEW_TOLERANCE_NS = 0.020
 
 
-def view_run(folder, level, corner, masters, form, log):
+def view_run(folder, level, corner, masters, form, drive, log):
     libraries = corner_libraries(folder, corner, masters)
     if form == "view":
         libraries.append(str(folder / f"{level}_{corner}.lib"))
     environment = dict(os.environ, LIBERTY=" ".join(libraries), NETLIST=str(folder / f"{level}.v"), DESIGN=level,
                        SPEF=str(folder / f"{level}_{corner}.spef"), FORM=form,
                        PORT_SLEWS=str(folder / f"{level}_port_slews_{corner}.tcl"),
-                       SDC_FILE=str(folder / f"{level}_func_{corner}.sdc"))
+                       SDC_FILE=str(folder / f"{level}_func_{corner}.sdc"), PORT_DRIVE=drive)
     status = run_sta("view_timing.tcl", environment, log)
     text = Path(log).read_text()
     slacks = {}
@@ -330,7 +331,7 @@ def port_group(port):
     return re.sub(r"^(sch|ip|st)_.*", r"\1_*", name)
 
 
-def check_views(folder, memories, levels, corners, logs, jobs):
+def check_views(folder, memories, levels, corners, logs, jobs, drive):
     logs.mkdir(parents=True, exist_ok=True)
     runs = {}
     with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
@@ -338,7 +339,8 @@ def check_views(folder, memories, levels, corners, logs, jobs):
             for corner in corners:
                 for form in ("netlist", "view"):
                     log = logs / f"view_{level}_{corner}_{form}.log"
-                    runs[level, corner, form] = pool.submit(view_run, folder, level, corner, memories[level], form, log)
+                    runs[level, corner, form] = pool.submit(view_run, folder, level, corner, memories[level], form,
+                                                            drive, log)
     for level in levels:
         for corner in corners:
             netlist_ok, netlist = runs[level, corner, "netlist"].result()
@@ -388,6 +390,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     parser.add_argument("--logs", type=Path)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--port-drive", choices=["cell", "transition"], default="cell")
     arguments = parser.parse_args()
     folder = arguments.folder
 
@@ -411,7 +414,7 @@ def main():
                      arguments.logs or folder / "check", arguments.jobs)
     if arguments.only in (None, "views"):
         check_views(folder, memories, arguments.levels, arguments.corners, arguments.logs or folder / "check",
-                    arguments.jobs)
+                    arguments.jobs, arguments.port_drive)
     failed = results.count(False)
     print(f"handoff check: {len(results) - failed} passed, {failed} failed")
     return 1 if failed or not results else 0

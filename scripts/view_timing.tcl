@@ -124,15 +124,27 @@ foreach clock [all_clocks] {
     }
   }
 }
-foreach arguments $drivers {
-  set ports {}
-  foreach port [lindex $arguments end] {
-    if {![dict exists $clock_ports [get_full_name $port]]} {
-      lappend ports $port
+
+# PORT_DRIVE=transition drives every input by its transition, as the views were written,
+# to tell the driving cell's share of a difference from the arcs' own
+set drive cell
+if {[info exists ::env(PORT_DRIVE)]} {
+  set drive $::env(PORT_DRIVE)
+}
+if {$drive ni {cell transition}} {
+  stop "setup: PORT_DRIVE is $drive, expected cell or transition"
+}
+if {$drive eq "cell"} {
+  foreach arguments $drivers {
+    set ports {}
+    foreach port [lindex $arguments end] {
+      if {![dict exists $clock_ports [get_full_name $port]]} {
+        lappend ports $port
+      }
     }
-  }
-  if {[llength $ports]} {
-    sdc_set_driving_cell {*}[lrange $arguments 0 end-1] $ports
+    if {[llength $ports]} {
+      sdc_set_driving_cell {*}[lrange $arguments 0 end-1] $ports
+    }
   }
 }
 set channel [open $::env(PORT_SLEWS)]
@@ -144,12 +156,15 @@ while {[gets $channel line] >= 0} {
   if {[dict exists $clock_ports $port]} {
     set_input_transition -$side $value [get_ports $port]
     incr transitions
+  } elseif {$drive eq "transition"} {
+    set_input_transition -$side $value [get_ports $port]
   }
 }
 close $channel
 if {$transitions != 2 * [dict size $clock_ports]} {
   stop "port transitions: $transitions for [dict size $clock_ports] clock ports in $::env(PORT_SLEWS)"
 }
+puts "ports driven by $drive"
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::suppress_msg 1010
@@ -186,6 +201,15 @@ foreach port [lsort [dict keys $port_clocks]] {
       dict for {kind slack} $worst {
         puts [format "%s %s %s %s %.4f" $kind $port $direction $side $slack]
       }
+    }
+  }
+}
+# whole paths from the ports named in REPORT_PORTS, for the run records
+if {[info exists ::env(REPORT_PORTS)]} {
+  foreach port [get_ports -quiet $::env(REPORT_PORTS)] {
+    foreach side {max min} {
+      report_checks -from $port -path_delay $side -format full_clock_expanded -fields {slew cap input_pin} \
+        -digits 4
     }
   }
 }
