@@ -581,14 +581,27 @@ bad-compare-gds: $(GDS_FIRST)
 
 # each view against its netlist with every input driven by its transition, as the views
 # were written, which parts the driving cell's share of a difference from the arcs' own,
-# with the whole paths from the top's longest input net both ways; run after make handoff
+# with the whole paths from two ports both ways; run after make handoff
 .PHONY: handoff-transitions
 handoff-transitions:
 	mkdir -p $(RECORDS)
 	REPORT_PORTS='scan_in[1]' python3 scripts/check_handoff.py $(HANDOFF) --signoff $(SIGNOFF_DIR) --only views \
 		--port-drive transition --logs $(RECORDS)/views_transition --jobs 4 > $(RECORDS)/views_transition.txt
-	REPORT_PORTS='scan_in[1]' python3 scripts/check_handoff.py $(HANDOFF) --signoff $(SIGNOFF_DIR) --only views \
-		--levels brr_top --corners slow --logs $(RECORDS)/views_cell --jobs 2 > $(RECORDS)/views_cell.txt
+	REPORT_PORTS='scan_in[1] rst_core_n' python3 scripts/check_handoff.py $(HANDOFF) --signoff $(SIGNOFF_DIR) \
+		--only views --corners slow --logs $(RECORDS)/views_cell --jobs 4 > $(RECORDS)/views_cell.txt
+
+# worst slack through each group of partition pins in the top, with the partitions' views
+# and flat, in both modes at both corners, and one group's worst path in full; run after
+# make handoff, whose constraints name the port budgets' reference pins
+PORT_GROUP_REPORT ?= resets setup
+.PHONY: port-groups
+port-groups: | $(signoff_runs)
+	mkdir -p $(RECORDS)
+	for views in hier flat; do for run in $(flat_runs); do \
+	  $(flat_inputs) VIEWS=$$views MODE=$${run%-*} CORNER=$${run#*-} REPORT_GROUP='$(PORT_GROUP_REPORT)' \
+	    SDC_FILE=$(HANDOFF)/brr_top_$${run%-*}_$${run#*-}.sdc PARTITION_VIEW=$(BEAM)/brr_beam_$${run#*-}.lib \
+	    $(call sta_script,port_groups) > $(RECORDS)/port_groups_$${views}_$$run.txt 2>&1 || exit 1; \
+	done; done
 
 # worst paths and power split of both levels from their whole sign-off runs, as fragments
 # for the run records

@@ -584,7 +584,11 @@ Not in the views, not checked
   the port's extracted wire. With the hand-off constraints' driving cell, the top's
   ``scan_in[1]`` hold reads 14 ps better in the view than in its netlist at slow, and the
   partition's ``rst_smp_n`` removal 10 ps better; driven by a transition, every input
-  agrees within 0.1 ps.
+  agrees within 0.1 ps. The arcs were written at the transition that ``sg13g2_buf_4``
+  gives at the lone pin. A slower edge at the pin slows the block's first cells behind
+  it, which the view does not show: in the top, the reset tree's 0.218 ns at the
+  partition's ``rst_core_n`` (against 0.039 ns written) makes the partition's recovery
+  check 47 ps worse flat than with the views. Time such pins flat, or keep that margin.
 - The top's views carry no arc for the register interface (``s_axi_*``), which is timed
   on ``clk_cfg``, a clock generated inside the block, since ``write_timing_model``
   writes none for such a clock. Time that interface from ``brr_top.v``, its SPEF and the

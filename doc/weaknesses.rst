@@ -50,10 +50,12 @@ Timing and clocks
   agrees within 0.1 ps (``make handoff-transitions``, same record).
 - In the top, hierarchical timing through the partition pins reads up to 47 ps more
   setup slack (slow) and 27 ps more hold slack (fast) than flat timing, although the
-  views agree with their netlist alone. The lumped pin load, shown above to move a view's
-  inputs by up to 14 ps, and the views' scalar arcs are the likely cause; the share of
-  each was not measured in the top (record *Timing views against their netlists*). Flat
-  timing passes in both modes at both corners.
+  views agree with their netlist alone. The views' check arcs are scalars written at the
+  transition that the constraints' ``sg13g2_buf_4`` gives at a lone pin (0.039 ns at
+  ``rst_core_n``), and the top's reset tree gives 0.218 ns there, which slows the
+  partition's first buffer by 77 ps (record *Timing views against their netlists*). Flat
+  timing passes in both modes at both corners. Views written at the transitions that the
+  top gives, or at the largest transition allowed, would not be optimistic in the top.
 - The top's views carry no arc for the register interface (``s_axi_*``), which is timed
   on ``clk_cfg``, a clock generated inside the block: ``write_timing_model`` writes no
   arc for it. The hand-off check lists those ports and does not compare them.

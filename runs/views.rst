@@ -453,11 +453,43 @@ hierarchical figure is the better one by up to 47 ps in setup at slow (the reset
 north inputs and the beam inputs, all capture checks inside the partitions) and by up to
 27 ps in hold at fast (resets, beam inputs, north inputs), and the worse one elsewhere.
 Stand-alone, the same views agree with their netlist within 0.3 ps at these inputs, so the
-difference comes from the top around the partitions. The likely cause, not measured
-further, is the pins' load: in hierarchical timing the top's last clock buffer and each
-input's driver see a partition pin as one lumped capacitance (0.2 pF at ``clk_smp``),
-and the views' scalar arcs ignore the transition that the top gives at the pin, while
-flat timing sees the partition's extracted nets behind it. In shift mode the partition
+difference comes from the top around the partitions.
+
+The largest case was traced path by path (``make port-groups``, which writes each group's
+figures in ``build/records/port_groups_*.txt`` and the worst reset setup path in full, and
+``make handoff-transitions`` for the partition alone). It is the recovery check from
+``u_clkrst.core_sync_n_reg`` through ``u_beam2/rst_core_n`` to
+``u_rd.command_coef[20]_reg``, +1.929 ns hierarchical and +1.882 ns flat at slow. Up to
+the partition pin both analyses agree within 0.5 ps. Behind it, the view's check arc was
+written at the transition that the constraints' driving cell gives at the lone pin, while
+the top's reset tree drives the pin much more slowly:
+
+.. list-table:: ``rst_core_n`` of ``u_beam2`` to ``u_rd.command_coef[20]_reg``, slow (ns)
+   :header-rows: 1
+
+   * - Quantity
+     - Partition alone (view written so)
+     - Flat in the top
+   * - transition at ``rst_core_n``
+     - 0.039 (``sg13g2_buf_4``, 7 fF)
+     - 0.218 (``fanout2822``, ``sg13g2_buf_2``, 66 fF)
+   * - delay of the first buffer ``fanout1733``
+     - 0.142
+     - 0.219
+   * - pin to ``RESET_B``
+     - 2.296
+     - 2.376
+   * - transition at ``clkbuf_regs_0_clk_core/A``, capture
+     - 0.272
+     - 0.368
+   * - delay of ``clkbuf_regs_0_clk_core``, capture
+     - 0.189
+     - 0.215
+
+The data reach the register 80 ps later flat, and the capture clock 30 ps later, so flat
+timing reads 47 ps less. The views are scalars, so no view written at one transition can
+follow the top's. They are accurate for the partition's own constraints, and optimistic
+wherever the top drives a partition pin more slowly than ``sg13g2_buf_4`` does. In shift mode the partition
 views carry their functional arcs, so the hierarchical setup at the north inputs (8.76 ns)
 is far below the flat one (45.7 ns), a pessimism that stands.
 

@@ -89,6 +89,10 @@ foreach {name patterns direction} $groups {
       puts [format "%-14s %-5s no path" $name $check]
     } else {
       puts [format "%-14s %-5s %s" $name $check [path_line $worst]]
+      if {[info exists ::env(REPORT_GROUP)] && $::env(REPORT_GROUP) eq "$name $check"} {
+        report_checks -path_delay $side -from [get_property $worst startpoint] -to [get_property $worst endpoint] \
+          -format full_clock_expanded -fields {slew cap input_pin} -digits 4
+      }
     }
   }
 }
