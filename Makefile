@@ -603,6 +603,24 @@ port-groups: | $(signoff_runs)
 	    $(call sta_script,port_groups) > $(RECORDS)/port_groups_$${views}_$$run.txt 2>&1 || exit 1; \
 	done; done
 
+# trial, for the run records: the partition's views written at the transitions that the top
+# gives at its pins, timed flat, and the port groups timed with them; run after make handoff
+TRIAL_VIEWS = $(RECORDS)/trial_views
+trial_view = $(flat_inputs) CORNER=$(1) SDC_FILE=$(HANDOFF)/brr_top_func_$(1).sdc \
+	  PORT_SLEWS=$(BEAM)/brr_beam_port_slews_$(1).tcl OUTPUT=$(TRIAL_VIEWS)/brr_beam_port_slews_$(1).tcl \
+	  $(call sta_script,pin_transitions) > $(TRIAL_VIEWS)/logs/pin_transitions_$(1).log 2>&1 && \
+	$(beam_vars) THREADS=4 ABSTRACT_DB=$(ABSTRACT_DB) VIEW_DIR=$(TRIAL_VIEWS) \
+	  $(call view_vars,$(1),$(BEAM)/abstract_parasitics,$(TRIAL_VIEWS)/brr_beam) \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/abstract.tcl > $(TRIAL_VIEWS)/logs/abstract_$(1).log 2>&1 && \
+	$(flat_inputs) VIEWS=hier MODE=func CORNER=$(1) SDC_FILE=$(HANDOFF)/brr_top_func_$(1).sdc \
+	  PARTITION_VIEW=$(TRIAL_VIEWS)/brr_beam_$(1).lib $(call sta_script,port_groups) \
+	  > $(TRIAL_VIEWS)/port_groups_hier_func-$(1).txt 2>&1
+.PHONY: trial-views
+trial-views: | $(signoff_runs)
+	mkdir -p $(TRIAL_VIEWS)/logs
+	$(call trial_view,slow)
+	$(call trial_view,fast)
+
 # worst paths and power split of both levels from their whole sign-off runs, as fragments
 # for the run records
 RECORDS := $(BUILD)/records

@@ -54,8 +54,10 @@ Timing and clocks
   transition that the constraints' ``sg13g2_buf_4`` gives at a lone pin (0.039 ns at
   ``rst_core_n``), and the top's reset tree gives 0.218 ns there, which slows the
   partition's first buffer by 77 ps (record *Timing views against their netlists*). Flat
-  timing passes in both modes at both corners. Views written at the transitions that the
-  top gives, or at the largest transition allowed, would not be optimistic in the top.
+  timing passes in both modes at both corners. Trial views written at the transitions
+  that the routed top gives left at most 5 ps of optimism at the inputs (``make
+  trial-views``, same record). The flow does not write them so, since they depend on the
+  top that is built on them.
 - The top's views carry no arc for the register interface (``s_axi_*``), which is timed
   on ``clk_cfg``, a clock generated inside the block: ``write_timing_model`` writes no
   arc for it. The hand-off check lists those ports and does not compare them.

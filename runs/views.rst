@@ -489,14 +489,92 @@ the top's reset tree drives the pin much more slowly:
 The data reach the register 80 ps later flat, and the capture clock 30 ps later, so flat
 timing reads 47 ps less. The views are scalars, so no view written at one transition can
 follow the top's. They are accurate for the partition's own constraints, and optimistic
-wherever the top drives a partition pin more slowly than ``sg13g2_buf_4`` does. In shift mode the partition
-views carry their functional arcs, so the hierarchical setup at the north inputs (8.76 ns)
+wherever the top drives a partition pin more slowly than ``sg13g2_buf_4`` does.
+
+In shift mode the partition views carry their functional arcs, so the hierarchical setup at the north inputs (8.76 ns)
 is far below the flat one (45.7 ns), a pessimism that stands.
 
 Every hierarchical and flat figure here is positive, and the smallest margins, +0.146 ns
 flat hold at the beam inputs at fast and +0.167 ns hierarchical, leave the 27 ps many
 times over. Flat timing, which ``make signoff`` runs in both modes at both corners, is
 the exact figure for the whole block.
+
+Trial: views at the top's pin transitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make trial-views`` writes the partition's slow and fast views once more, from the same
+database and extraction, with each input port at the transition that the top gives at
+that pin instead of the driving cell's (``scripts/pin_transitions.tcl``: timed flat, read
+at the antenna diode beside each pin, the slowest of the four partitions for the late
+transition and the fastest for the early one), and times the port groups with them. In
+the top, 142 of the 144 input pins see a slower edge at slow than the views were written
+with: about 0.24 ns at the north inputs against 0.04 ns, 0.219 ns at ``rst_core_n`` and
+0.317 ns at ``clk_core`` against 0.262 ns. ``clk_smp`` and ``rst_smp_n`` are faster.
+
+.. list-table:: Func mode, hierarchical less flat (ns; positive: hierarchical optimistic)
+   :header-rows: 1
+
+   * - Pins
+     - Check
+     - Views as released, slow
+     - Trial views, slow
+     - Views as released, fast
+     - Trial views, fast
+   * - beam inputs
+     - setup
+     - +0.036
+     - -0.011
+     - -0.016
+     - -0.005
+   * - beam inputs
+     - hold
+     - -0.037
+     - +0.004
+     - +0.021
+     - +0.003
+   * - north inputs
+     - setup
+     - +0.042
+     - -0.042
+     - -0.011
+     - -0.021
+   * - north inputs
+     - hold
+     - -0.063
+     - -0.017
+     - +0.012
+     - -0.001
+   * - resets
+     - setup
+     - +0.047
+     - -0.022
+     - -0.002
+     - -0.009
+   * - resets
+     - hold
+     - +0.019
+     - +0.005
+     - +0.027
+     - +0.000
+   * - beam_ovf
+     - hold
+     - +0.015
+     - +0.007
+     - -0.016
+     - +0.003
+   * - north outputs
+     - hold
+     - -0.001
+     - +0.017
+     - -0.019
+     - +0.007
+
+At the inputs the trial views leave at most 5 ps of optimism, against 47 ps. At the
+outputs, the slower clock edge that they were written with moves the early arrival, and
+``north outputs`` hold reads 17 ps optimistic at slow, the size of the one-arc residue
+above. Views written at the transitions of the routed top depend on the top, which is
+built on them, so a flow that adopts this needs a bound set before the top is built, or a
+second pass. Release 1.1 keeps the views as described above.
 
 Not covered
 -----------
