@@ -339,10 +339,14 @@ cases (H1 to H10). None eases a requirement. Each has the run or test that shows
        partition), sets at every input the transition that the constraints' driving cell
        gives there (``flow/port_slews.tcl``), and adds to each check arc the share of the
        derates that the timer finds in the port's worst path, with and without them.
-     - The hand-off check's ``views`` group: every input within 0.3 ps of the netlist;
-       outputs' early arrival up to 16 ps late, which one Liberty arc per edge cannot
-       avoid and the check allows to 20 ps. The side-by-side of hierarchical and flat
-       slack by port group (record *Timing views against their netlists*).
+     - The hand-off check's ``views`` group: every input within 0.1 ps of the netlist
+       when driven by the transition that the view was written with (``make
+       handoff-transitions``), and up to 14 ps (the top's ``scan_in[1]``) with the
+       constraints' driving cell; outputs' early arrival up to 16 ps late, which one
+       Liberty arc per edge cannot avoid and the check allows to 20 ps. The side-by-side
+       of hierarchical and flat slack by port group, whose 47 ps comes from the slower
+       edges that the top gives at the partition pins (``make port-groups``,
+       ``make trial-views``; record *Timing views against their netlists*).
    * - H2
      - The top's timing views were also written from the flow's nominal extraction.
      - minor

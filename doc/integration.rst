@@ -11,12 +11,11 @@ the interface specification. These notes give what the chip must provide around 
 block, its timing and power at the boundary, and the sequences that the payload
 controller runs.
 
-These notes describe release 1.0 (commit 811fd74). Every figure below names the run that
+These notes describe release 1.1 (commit 00f851f). Every figure below names the run that
 made it. Block-level figures come from the whole sign-off run of each level (``signoff``
-1.6d; SIGNOFF PASS at both levels) and from ``make handoff`` on the same databases, all
-from the release's clean build (record *Release 1.0*), which repeated the layouts of the
-record *Memory pins in the antenna check* exactly (its GDS and SPEF files apart from their
-dates).
+1.6d; SIGNOFF PASS at both levels) and from ``make handoff`` on the same databases, on the
+layouts of the record *Repairs on sign-off's extraction*, which the release's clean build
+(record *Release 1.1*) repeated exactly (its GDS and SPEF files apart from their dates).
 
 
 Hand-off views
@@ -565,7 +564,7 @@ Not in the views, not checked
 - The kit's extra DRC rule sets were not run. A release of over 10,000 cells leaves them
   out, and on the partition one of them (the latch-up rules LU.c and LU.c1, run flat on
   one thread) had not finished after 180 minutes. The main rules (front end, back end,
-  wells) pass at both levels with no marker (whole and release runs, record *Release 1.0*).
+  wells) pass at both levels with no marker (whole and release runs, record *Release 1.1*).
 - DRC and LVS take the kit's SRAMs as black boxes, and the top's runs take the partition
   as a black box that passed its own run.
 - Neither LEF carries antenna information, so the top's antenna check could not check

@@ -1,6 +1,169 @@
 Release runs
 ============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 00f851f. It was built from a clean checkout: a fresh clone of the
+commit whose ``build`` link pointed at an empty folder, with the installed tools alone
+and the default of 8 threads, on 2026-12-26 from 05:19 to 10:03 UTC. In that checkout,
+in this order and in part side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Wall time
+   * - ``make -k -j3 signoff``: both levels from synthesis to GDS, both whole
+       ``signoff run`` calls (``-j 8``), the own checks and their bad inputs
+     - no failure; both whole runs SIGNOFF PASS
+     - 15,661 s (4 h 21 min): the partition to its views and GDS in 36 min, the top from
+       its floorplan to GDS in 138 min, its whole run 4,096 s (68 min), and the own
+       checks that read both whole runs 14 min after that
+   * - ``make handoff``, after it
+     - 317 of 317 items
+     - 1,161 s (19.4 min)
+   * - ``signoff run signoff/brr_beam.toml --release -j 4``, from the start of the
+       partition's whole run
+     - SIGNOFF PASS, 30 checks
+     - 1,115 s (18.6 min)
+   * - ``signoff run signoff/brr_top.toml --release -j 6``, from the start of the top's
+       whole run
+     - SIGNOFF PASS, 31 checks
+     - 4,131 s (68.9 min)
+   * - CI, ``bash .ci/run`` with three jobs, from a fresh clone of the commit and an
+       empty HOME, beside the partition's flow
+     - 39 passed, 0 failed
+     - 1,430 s
+
+The build took 1 h 5 min longer than release 1.0's. The partition's ECO and views now
+start with sign-off's extraction of the database (two ``signoff run --only parasitics``
+calls), the top's repair sessions with six more, and ``make signoff`` now also runs the
+stricter antenna deck (4,067 s on one thread at the top, 812 s in the partition, beside
+the whole runs) and the reset checks of both routed netlists.
+
+Same layouts as before
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clean build repeated the layouts of the record *Repairs on sign-off's extraction*,
+which were built at 8 threads in a build folder that earlier commits filled. Compared
+file by file with those: the synthesis netlists, every database from the floorplan to
+the ECO but the global-route ones, the routed netlists (``7_eco.v``), the DEF files and
+the partition's LEF and three Liberty views are the same files (30 files). The SPEF files
+differ only in their ``*DATE`` line, and ``scripts/compare_gds.py`` reads both levels'
+GDS files as SAME, apart from the dates of their library and cell records. The
+global-route databases (``6_grt.odb``) differ in their bytes at both levels, as they did
+for release 1.0, while every later database is the same file. In the hand-off, the views,
+netlists, LEF files and port transition files of both levels are the same files as that
+record's hand-off (16 files), the twelve SDC files differ only in their first line, which
+names the commit, and the check's ``views`` group reads the same figures.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, run
+     - Verdict
+     - Checks
+     - Setup
+     - Hold
+     - Mutants (all, control)
+     - DRC, LVS
+     - Time
+   * - ``brr_beam``, whole
+     - SIGNOFF PASS
+     - 30 passed, N/A frozen, rebuilt, levels, faults
+     - +0.466 ns
+     - +0.077 ns
+     - 29 of 30, 16 of 20
+     - no marker, pass
+     - 721 s, 8 jobs
+   * - ``brr_beam``, release
+     - SIGNOFF PASS
+     - 30 passed, N/A frozen, rebuilt, levels, faults
+     - +0.466 ns
+     - +0.077 ns
+     - 29 of 30, 16 of 20
+     - no marker, pass
+     - 1,115 s, 4 jobs
+   * - ``brr_top``, whole
+     - SIGNOFF PASS
+     - 31 passed, N/A frozen, rebuilt, faults
+     - +1.214 ns
+     - +0.051 ns
+     - 29 of 30, 17 of 20
+     - no marker, pass
+     - 4,096 s, 8 jobs
+   * - ``brr_top``, release
+     - SIGNOFF PASS
+     - 31 passed, N/A frozen, rebuilt, faults
+     - +1.214 ns
+     - +0.051 ns
+     - 29 of 30, 17 of 20
+     - no marker, pass
+     - 4,131 s, 6 jobs
+
+The partition's hold is at fast, at ``B_ADDR[3]`` of ``u_buf3.u_ram``, and the top's at
+slow, into ``u_ofifo.u_ram``. ``record`` passed 17 of 17 items in every run, against the
+figures of the record *Repairs on sign-off's extraction*. Both release runs printed the
+notes that earlier release runs printed (the kit's extra rules and density not run). The
+partition's draw left survivors 10 (all) and 93, 96, 97 and 102 (control), and the top's
+survivors 3 (all) and 107, 109 and 110 (control), in the whole and the release runs
+alike.
+
+The last lines of the two release runs (the figures lines wrapped here):
+
+.. code-block:: text
+
+   figures: bench_line_cycles=2185 bench_cycles=2185 synth_cells=15328
+     die_area_um2=2.5988e+06 core_area_um2=2.5652e+06 cell_area_um2=3.0623e+05
+     wire_length_um=9.7627e+05 power_mw=14.741 period_ns=9.523 setup_slack_ns=0.46647
+     hold_slack_ns=0.076645 timed_endpoints=11812 exceptions=13 excepted_endpoints=253
+     max_delays_ns=59.523
+   SIGNOFF PASS brr_beam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: bench_line_cycles=2185 bench_cycles=2185 synth_cells=20168
+     die_area_um2=1.6203e+07 core_area_um2=1.6109e+07 cell_area_um2=5.2248e+05
+     wire_length_um=2.5623e+06 power_mw=81.153 period_ns=9.523 setup_slack_ns=1.214
+     hold_slack_ns=0.051068 timed_endpoints=21794 exceptions=24 excepted_endpoints=148
+     max_delays_ns=32.023
+   SIGNOFF PASS brr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Own checks under ``make -k signoff``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every own check passed, and each bad-input run stopped with the status and line that it
+must (``make`` ended with status 0):
+
+- flat timing across the hierarchy, on sign-off's corner extractions of both whole
+  runs: setup +1.015 ns at slow in both modes, +2.961 ns (func) and +6.402 ns (shift) at
+  fast; hold +0.051 ns at slow and +0.053 ns at fast, in both modes;
+- insertion delay and skew across the four partitions, slow: ``clk_core`` 3.163 to
+  3.568 ns (0.405 ns), ``clk_smp`` 2.847 to 3.115 ns (0.268 ns), limits 5.1 ns and
+  0.7 ns;
+- channels 30.00 um between neighbours (limit 30), partition utilization 53.13% routed
+  with filler left out (limit 54%);
+- static IR drop across the levels: worst 0.1349% on ``VDD`` at the top's cells,
+  0.0718% (``VDD``) and 0.0633% (``VSS``) inside the partitions, against 3% per rail;
+- scan shift on the routed netlists: both partition chains (1,348 and 573 flops) and all
+  ten chains of the top, each shifting at its traced length;
+- the partition's floorplan and flow checks in both modes;
+- four-state reset simulation on the RTL and both routed netlists (13 control outputs
+  of the top and 20 of the partition known after reset, idle and under traffic); reset
+  release 2 to 3 own edges in all four domains on the RTL and the top's netlist, and
+  1 edge from the partition's own pins on its netlist, 300 deassertions each;
+- read-to-FIFO latency: 12 core cycles for each of 194,483 cells in the 11 bench runs,
+  and the bad-input run at a limit of 11 fails as it must;
+- the stricter antenna deck: no marker in the partition, and at the top three nets
+  within the 220 that may stand (203.38, 200.38 and 200.22).
+
+The README of commit 00f851f gave the flat shift-mode hold as +0.098 ns at slow and
++0.063 ns at fast. Those were release 1.0's figures. The flat runs on these layouts, in
+the cached build of the earlier record as in this one, read +0.051 ns and +0.053 ns, the
+same paths as in func mode. The README now gives these.
+
 Release 1.0
 -----------
 

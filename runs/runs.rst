@@ -178,3 +178,11 @@ causes.
      - 0
      - 0 router markers, 0 antenna nets; DRC main rules no marker; stricter antenna deck: none in the partition, three top nets within 220
      - 0.333 mm2
+   * - release 1.1, commit 00f851f, from a clean checkout (*Release 1.1*)
+     - GDS, whole and release sign-off runs
+     - +1.214 ns top, +0.466 ns partition (sign-off)
+     - 0
+     - +0.051 ns top (slow), +0.077 ns partition (fast, sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets; DRC main rules no marker; stricter antenna deck: none in the partition, three top nets within 220
+     - 0.333 mm2

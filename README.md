@@ -9,6 +9,9 @@ top schedules the lines, merges the four beam segments into one 2,048-cell line,
 sends it out through a FIFO, with AXI4-Lite registers on a divided clock. The flow is
 Yosys and OpenROAD Tcl, one script per stage, driven by make.
 
+This is release 1.1, commit 00f851f. Every figure in the table below comes from that
+commit, built from a clean checkout with an empty build folder (record *Release 1.1*).
+
 ![routed top](runs/top_layout.png)
 
 The routed top (GDS, ``make top-layout-image``) has the four partitions in a row along
@@ -19,14 +22,13 @@ and it is repaired by scripted ECO sessions on its routed database and streamed 
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the layouts built with the flow
-of commit 9e07a15, which writes the timing views and repairs the layouts on sign-off's
-own extraction (record *Repairs on sign-off's extraction*), unless the row names another
-record. These runs were made in a build folder that earlier commits filled, not yet from a
-clean checkout, so the layouts are not released. The run records are in `runs/`. The
-whole sign-off runs are those of `make beam-signoff` and `make top-signoff`, the own
-checks those of the targets that `make signoff` runs, and the hand-off that of
-`make handoff`.
+Figures come from the runs named in the last column, in the build of release 1.1 from a
+clean checkout, unless the row names a record. The whole sign-off runs are those of
+`make beam-signoff` and `make top-signoff` within its `make -k signoff`, the own checks
+those of the targets that `make signoff` runs, and the hand-off that of `make handoff`.
+That build repeated the layouts of the record *Repairs on sign-off's extraction* file for
+file, so that record's figures and those of the records written on the same layouts hold
+for the release. The run records are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -36,14 +38,14 @@ checks those of the targets that `make signoff` runs, and the hand-off that of
 | partition cells by unit, synthesis | plan 15,340 (first plan 16,000) | 15,328: interpolator 12,251, read side 1,685, write side 837, macro-side registers 308, input 38, crossing clear 18, shared 191 | `make unit-cells`, record *Cell counts by unit* |
 | top cells by unit, synthesis | plan 20,075 (first plan 13,000) | 20,168: merge 12,806, scheduler 5,437, registers 792, FIFO 567, four port sets 528, clkrst 18, shared 20 | `make unit-cells`, record *Cell counts by unit*, sign-off `size` |
 | whole design cells | plan 81,435 (first plan 77,000) | 81,480 at synthesis; 108,242 routed (partition 19,738, top 29,290), filler aside | `make unit-cells` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets | `beam-signoff` (18.1 min, 4 jobs) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets | `beam-signoff` (721 s, 8 jobs) |
 | partition setup, slow corner | WNS >= 0 | +0.466 ns (`u_buf2.u_ram` read data into `read_data[64]_reg`, the memory's 7.84 ns read), routed, sign-off | `beam-signoff`, record *Worst paths* |
-| partition hold | >= 0 at every corner | +0.077 ns (fast, `macro_read_address[3]_reg` into `B_ADDR[3]` of `u_buf3.u_ram`), above the ECO's 0.06 ns margin | `beam-signoff`, record *Repairs on sign-off's extraction* |
+| partition hold | >= 0 at every corner | +0.077 ns (fast, `macro_read_address[3]_reg` into `B_ADDR[3]` of `u_buf3.u_ram`), above the ECO's 0.06 ns margin | `beam-signoff`; record *Repairs on sign-off's extraction* for the path |
 | partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.40 to 1.74 ns (0.33), clk_smp 1.38 to 1.56 ns (0.18), one partition, flow extraction | `beam-eco` |
 | partition utilization | 54% | 53.1% routed, filler left out | `scripts/check_channels.tcl` |
 | channels between partitions | at most 30 um | 30.0 um | `scripts/check_channels.tcl` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, DRC main rules without the extra sets, in a second whole run after `runs/signoff.csv` took this layout's figures; the first (`top-signoff`, 60.4 min, 8 jobs) failed only `record`, which compared them with release 1.0's | `signoff run signoff/brr_top.toml` (59.7 min, 6 jobs) |
-| release run, both levels | SIGNOFF PASS | not run on these layouts; release 1.0 passed at both levels (record *Release 1.0*) | `signoff run --release` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, DRC main rules without the extra sets | `top-signoff` (4,096 s, 8 jobs) |
+| release run, both levels | SIGNOFF PASS | SIGNOFF PASS: partition 30 checks, top 31 checks, `record` 17 of 17 items at both | `signoff run --release` (partition 1,115 s at 4 jobs, top 4,131 s at 6 jobs) |
 | top setup, sign-off | WNS >= 0 | +1.214 ns (func, slow, `beam2_valid` into `u_beam2`) | `top-signoff` |
 | top hold, sign-off | >= 0 at every corner and mode | +0.051 ns (func, slow, `u_merge.write_data[2]_reg` into `u_ofifo.u_ram`); +0.053 ns at fast | `top-signoff` |
 | top clocks, electrical, crossings, structure, LVS | pass | pass | `top-signoff` |
@@ -58,33 +60,37 @@ checks those of the targets that `make signoff` runs, and the hand-off that of
 | static IR drop | 2.0% partition, 1.0% top | 0.057% partition, 0.135% top (VDD; the top with the partitions' power from their own run) | `beam-signoff`, `top-signoff` |
 | static IR drop across the levels | 3% per rail | 0.135% (VDD, top cells); 0.072% VDD and 0.063% VSS inside the partitions | `scripts/ir_levels.py`, record *Static IR drop across the levels* |
 | power, typical, workload | none | 81.15 mW: clock networks 43.82 (partitions 4 x 8.32, top 10.53), registers 28.42, combinational 5.36, memories 3.55 | `make power-split`, record *Power by kind* |
-| hand-off views agree | ports, worst slacks within 1%, each view no better than its netlist | 317 of 317 items: ports, the worst slacks of both levels in both modes at three corners within 1%, and each view against its netlist at its own corner (inputs within 3.1 ps, outputs' early arrival up to 16 ps late, 20 ps allowed); the top's 106 register-interface ports, on `clk_cfg`, have no arc in its views and are not compared | `make handoff`; records *Hand-off views and their check*, *Timing views against their netlists* |
+| hand-off views agree | ports, worst slacks within 1%, each view no better than its netlist | 317 of 317 items: ports, the worst slacks of both levels in both modes at three corners within 1%, and each view against its netlist at its own corner (inputs within 3.1 ps but the top's `scan_in` hold, 14 ps, and the partition's `rst_smp_n` removal, 10 ps, both from the driving cell and within 0.1 ps when driven by a transition; outputs' early arrival up to 16 ps late; 20 ps allowed); the top's 106 register-interface ports, on `clk_cfg`, have no arc in its views and are not compared | `make handoff` (1,161 s), `make handoff-transitions`; records *Hand-off views and their check*, *Timing views against their netlists* |
 | scan shift through every chain | every chain | top 10 of 10 chains and partition 2 of 2, routed | `scripts/check_scan_shift.sh` |
-| flat timing across the hierarchy | slack >= 0, both modes and corners | passes: setup +1.015 ns (slow, both modes), hold +0.051 ns (func, slow), +0.098 ns (shift, slow), +0.053 ns (func, fast), +0.063 ns (shift, fast) | `scripts/flat_timing.tcl`, sign-off's corner extractions of the whole runs |
+| flat timing across the hierarchy | slack >= 0, both modes and corners | passes: setup +1.015 ns (slow, both modes), hold +0.051 ns (slow, both modes, `u_merge.write_data[2]_reg` into `u_ofifo.u_ram`) and +0.053 ns (fast, both modes) | `scripts/flat_timing.tcl`, sign-off's corner extractions of the whole runs |
 | reset release per domain | 3 own cycles | 2 to 3 edges at the top, 300 deassertions per reset, on the RTL and the routed netlist; the partition's netlist alone 1 edge from its pins | `scripts/check_reset_release.sh`, record *Reset checks on the routed netlists* |
 | no unknown control output after reset | none | none, idle and under register traffic, on the RTL and both routed netlists | `scripts/check_fourstate.sh`, record *Reset checks on the routed netlists* |
 
 ## Status
 
-The current layouts pass both whole sign-off runs (SIGNOFF PASS, 30 and 31 checks) and
-every own check. `signoff/pending` is empty. Release 1.0 (below) remains the latest release.
+Release 1.1 passes both whole sign-off runs and both release runs (SIGNOFF PASS, 30 and
+31 checks), every own check of `make -k signoff` and the hand-off check. `signoff/pending`
+is empty: no item is open against sign-off, and no limit of the specification was found
+to misstate the requirements.
 
-Done for release 1.1, not yet released:
+Changed since release 1.0:
 
-- Timing views of both levels from each corner's sign-off extraction, with the derates
-  and the driver's transition in their check arcs, and a hand-off check of every view
-  against its netlist.
-- Every repair round on sign-off's extraction. The partition's hold at fast is +0.077 ns
-  against the ECO's 0.06 ns margin, where release 1.0 read +0.008 ns.
-- One shared script for the ECO rounds, which frees resized cells before legalisation.
-- The stricter antenna deck, the reset-release and four-state checks on the routed
-  netlists, the unit cell counts, the GDS comparison, the worst-path excerpts and the
-  power split as make targets.
+- The timing views of both levels are written one corner a session from that corner's
+  sign-off extraction, with the derates in their check arcs and each input at the
+  transition that the constraints' driving cell gives there. The hand-off check compares
+  every view with its netlist at its own corner.
+- Every repair round reads sign-off's extraction of the database it repairs. The
+  partition's hold at fast is +0.077 ns against the ECO's 0.06 ns margin (release 1.0:
+  +0.008 ns), and the top's clock balance reads 3.519 ns in sign-off against its 3.521 ns
+  target.
+- The ECO rounds share one script, which frees resized cells before legalisation, and
+  the partition's ECO repairs antennas as well.
+- The stricter antenna deck, reset release and four-state simulation of both routed
+  netlists run in `make signoff`. Unit cell counts, the GDS comparison, the worst-path
+  excerpts and the power split are make targets.
+- Top setup is +1.214 ns (release 1.0: +1.455 ns) and top hold +0.051 ns (+0.062 ns),
+  since the top was built again on the new views. Power is 81.15 mW (81.08 mW).
 - This short README, with the known weaknesses in their own document.
-
-Open for release 1.1: `make -k signoff` and `make handoff` from a clean checkout of the
-release commit, `signoff run --release` on both levels, and CI from a fresh clone of it,
-with their times in the record *Release runs*.
 
 The RTL is frozen. The partition outline (1,460 x 1,780 um) and the top outline
 (5,970 x 2,714 um, 2.2:1) stand, since the routed partition measures 53.1% against 54%
@@ -99,32 +105,42 @@ Open beyond the sign-off checks:
 - The kit's density rules are not run at either level, and its extra DRC rule sets are
   left out as a release run of over 10,000 cells leaves them out. The GDS carries no
   metal or active fill, which is left to the chip.
+- The partition's views are scalar arcs written at the transition of the constraints'
+  driving cell, and at slow the top drives 142 of their 144 inputs more slowly. Hierarchical
+  timing in the top reads up to 47 ps more slack than flat timing, which passes. A trial
+  with views written at the top's transitions left at most 5 ps (record *Timing views
+  against their netlists*).
 
 The weaknesses found by probes, reviews of the RTL or reasoning, and not yet settled,
-are listed in [Known weaknesses](doc/weaknesses.rst).
+are listed in [Known weaknesses](doc/weaknesses.rst). The commits after 00f851f change
+records, documents and the scripts of `make handoff-transitions`, `make port-groups` and
+`make trial-views`, which trace the views' residue and try the views above. They change
+no layout, and the checks they touch work as before unless asked otherwise.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 811fd74. Its figures (record *Release 1.0*) come from that commit,
-built from a clean checkout with an empty build folder:
+Release 1.1 is commit 00f851f, built from a fresh clone whose `build/` link pointed at an
+empty folder, with the installed tools and the default of 8 threads (record *Release
+1.1*):
 
-- `make -k signoff` rebuilt both levels from synthesis to GDS and ran both whole
-  sign-off runs and the project's own checks, with no failure, in 3 h 16 min (11,745 s).
-- `make handoff` then wrote and checked the hand-off views, 65 of 65 items, in
-  420 s (7.0 min).
-- `signoff run --release` gave SIGNOFF PASS at both levels: the partition with 30
-  checks in 19.0 min, the top with 31 checks in 61.5 min.
-- CI passed 38 of 38 steps from a fresh clone of the commit in 1,612 s.
+- `make -k -j3 signoff` rebuilt both levels from synthesis to GDS and ran both whole
+  sign-off runs and the project's own checks, with no failure, in 15,661 s (4 h 21 min).
+- `make handoff` then wrote and checked the hand-off, 317 of 317 items, in 1,161 s.
+- `signoff run --release` gave SIGNOFF PASS at both levels: the partition with 30 checks
+  in 1,115 s (4 jobs), the top with 31 checks in 4,131 s (6 jobs), each started as soon
+  as its level's whole run began.
+- CI passed 39 of 39 steps from a fresh clone of the commit in 1,430 s.
 
-The clean build repeated the layouts of the record *Memory pins in the antenna check*
-exactly: the netlists, DEF files and timing views are the same files, and the GDS files
-and SPEF files differ only in their dates (compared by `scripts/compare_gds.py`, which
-skips the date records, on the same two files again: SAME at both levels).
+The clean build repeated the layouts of the record *Repairs on sign-off's extraction*:
+every netlist, DEF file, timing view, LEF and routed or ECO database of both levels is
+the same file, the SPEF files differ only in their date line, and
+`scripts/compare_gds.py` reads both GDS files as the same apart from their dates. Only
+the global-route databases differ in their bytes, as for release 1.0.
 
-Release 1.0 stays buildable from commit 811fd74 by checking it out (`git checkout
-811fd74`), linking `build/` to an empty folder and running the same `make -k signoff`
-and `make handoff`. Its figures are those of the record *Release 1.0*, not the table
-above.
+To build a release, check out its commit (`git checkout 00f851f` for release 1.1, or
+`811fd74` for release 1.0), link `build/` to an empty folder and run `make -k signoff`
+and then `make handoff`. The figures of release 1.0 are those of the record *Release
+1.0*, not the table above.
 
 ## Building and testing
 
@@ -150,7 +166,8 @@ the stricter antenna deck). `make handoff`, after it, writes the hand-off views 
 `build/handoff` with a manifest and checks them against each other, against sign-off's
 slacks and each view against its netlist. `make handoff-bad` shows that check failing
 on three bad inputs. `make path-excerpts power-split unit-cells` write the records' worst
-paths, power split and cell counts. The whole sign-off runs go to `build/signoff/NAME`, where the top's `levels`
+paths, power split and cell counts, and `make handoff-transitions port-groups
+trial-views`, after `make handoff`, the records' view comparisons. The whole sign-off runs go to `build/signoff/NAME`, where the top's `levels`
 check and the IR-drop script read the partition's. The SDCs set no slew limit on clock
 paths, so no clock-slew script of the project's own is needed. A stage is redone when
 the content of its inputs changes. `THREADS` sets the thread count (default 8, the count
