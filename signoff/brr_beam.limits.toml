@@ -39,3 +39,13 @@ uncertainty_ns = [0.05, 1.5]
 [[goal]]
 figure = "die_area_um2"
 max = 2598800
+
+# clock-power recovery (release 1.2), from release 1.1's whole run on the workload at the
+# typical corner: 14.74 mW in all, 8.32 mW in the clock network
+[[goal]]
+figure = "power_mw"
+max = 11.0                         # a quarter below 14.74 mW
+
+[[goal]]
+figure = "clock_power_mw"
+max = 5.8                          # 30% below 8.32 mW

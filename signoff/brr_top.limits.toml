@@ -94,3 +94,14 @@ max = 2300
 [[goal]]
 figure = "die_area_um2"
 max = 16202580
+
+# clock-power recovery (release 1.2), from release 1.1's whole run on the workload at the
+# typical corner: 81.15 mW for the whole block (each partition at its own run's power),
+# 10.53 mW in the top's own clock network
+[[goal]]
+figure = "power_mw"
+max = 64.0                         # about a fifth below 81.15 mW
+
+[[goal]]
+figure = "clock_power_mw"
+max = 9.0                          # about 15% below 10.53 mW
