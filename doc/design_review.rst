@@ -415,3 +415,108 @@ cases (H1 to H10). None eases a requirement. Each has the run or test that shows
      - It opens with the design, one picture and the table of targets, and the known
        weaknesses moved to their own document.
      - README, *Known weaknesses*.
+
+Clock-power review for release 1.2
+----------------------------------
+
+The plan for clock-power recovery (specification, *Clock power*) was read against the
+requirements before the RTL changed, working stops, resets, gate closing and opening, the
+enables' timing, scan, the trees and the mutant draw step by step. It found six cases (G1
+to G6). The review of release 1.1 added five more (P1 to P5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The partition's command input registers were to be gated by ``sch_rd_valid``, a
+       register on the top's free ``clk_core``, while the gate stands behind the partition
+       gate. In a simulation without delays the gated clock comes a step later, so the
+       gate could take the enable's new low on the edge that loads the last cell of a
+       line, and every line's cell 511 would read the previous cell's address. The top's
+       retiming of the partitions' samples, gated by ``ip_valid``, crosses the same way.
+     - serious
+     - A gate takes its enable only from a register on its own clock level. The
+       partition's command and descriptor input registers and the top's sample retiming
+       load every cycle.
+     - Gate-level runs of every bench test on both netlists (sign-off ``gatesim``).
+   * - G2
+     - The plan said that a mutant which keeps a clock running is set aside as
+       equivalent. A mutant of a valid bit held high also changes ``ip_valid`` at the
+       partition's port, where the merge ignores it, so neither the bench nor the proof
+       settles it (release 1.1's survivors 97 and 102 are of this kind).
+     - serious
+     - The plan now says which mutants the proof replaces (an enable held high) and
+       which it cannot (a valid bit held high). The locked testbench cannot be changed,
+       so such survivors stay listed as a known weakness.
+     - ``mutants`` in both whole sign-off runs.
+   * - G3
+     - One gate per enable hung 178 registers along the four macro pin edges below
+       ``read_valid`` on a tree five levels deep, so gated registers arrived up to 0.5 ns
+       after free ones, against the 0.4 ns planned inside a partition.
+     - serious
+     - ``flow/clone_gates.tcl`` copies each gate once for every 16 of its registers, each
+       copy at its cluster, and the roots and branches are ``sg13g2_buf_8``. At the
+       tree stage the partition's ``clk_core`` spread fell from 0.533 to 0.239 ns.
+     - The skew script, flat and on the partition alone (``make clock-skew
+       partition-insertion``).
+   * - G4
+     - The target of 0.7 ns for the top's own registers named no sinks and no check, and
+       release 1.1 had 1.395 ns.
+     - serious
+     - The specification names the sinks (the top's own register clock pins per clock,
+       without memories and partitions). The skew script fails above the limit, with a
+       bad netlist that delays one register of the merge.
+     - ``make clock-skew`` and ``bad-own-checks``.
+   * - G5
+     - The plan cited a clock slew limit without a figure.
+     - minor
+     - It gives sign-off's limit, 150 ps at the registers' clock pins at the typical
+       corner, and the buffer's slew at slow.
+     - ``clock_slew`` in both whole sign-off runs.
+   * - G6
+     - The flop counts of the gated groups were for four taps and counted valid bits.
+     - minor
+     - The counts come from the synthesized netlists at ``TAPS`` = 3.
+     - Specification, *Clock gates*.
+   * - P1
+     - The top's worst-path excerpts were written from a whole run whose verdict was
+       FAIL.
+     - minor
+     - ``scripts/path_excerpts.py`` refuses a run that is not SIGNOFF PASS or that left
+       checks out, and removes any old output.
+     - ``make bad-path-excerpts`` (a failed and a partial run).
+   * - P2
+     - The top's worst hold was +0.051 ns, 9 ps under the ECO's margin of 0.06 ns,
+       because the later repair sessions rerouted nets after the hold repair.
+     - minor
+     - A final round after the last routing change times hold on sign-off's extraction
+       at slow and fast in both modes and repairs until the margin holds.
+     - The top's whole sign-off run and ``build/top/reports/hold_final.txt``.
+   * - P3
+     - The partition's views were written at the transition that a lone driving cell
+       gives, and the top drives 142 of 144 inputs more slowly, so hierarchical timing
+       read up to 47 ps of setup slack that flat timing does not have.
+     - minor
+     - The top keeps every net into a partition input within a bound (0.30 ns at slow,
+       0.20 ns at typical, 0.15 ns at fast), the views are written at that bound on the
+       late side, and each view's input pins carry it as their limit, which the top's
+       repairs and sign-off's slew check hold.
+     - ``make port-groups`` (hierarchical against flat by port group), ``slew`` in the
+       top's whole sign-off run.
+   * - P4
+     - The README's partition insertion delay came from the flow's own extraction.
+     - minor
+     - It comes from sign-off's slow extraction of the partition alone.
+     - ``make partition-insertion``.
+   * - P5
+     - The layout picture was mostly supply grid.
+     - minor
+     - The README's picture shows the partitions, memories and the top's units, and a
+       record holds pictures of both levels' clock trees.
+     - ``make top-unit-image clock-tree-images``.

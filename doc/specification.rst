@@ -832,6 +832,184 @@ TAPS lines later. Until then the merge treats its beam as disabled.
 ``RUN`` gates only the start of lines and leaves the partition enables as they are.
 
 
+Clock power
+===========
+
+Power is given at the typical corner (1.20 V, 25 C) on the testbench's sustained workload,
+with each partition counted at the power of its own sign-off run. Release 1.1 spent
+81.15 mW in all and 43.8 mW of it in the clock networks (run record *Power by kind*).
+This release sets the following targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18 20
+
+   * - Figure
+     - Target (mW)
+     - Release 1.1 (mW)
+     - Level
+   * - Power, one partition
+     - 11.0
+     - 14.74
+     - ``brr_beam``
+   * - Clock network, one partition
+     - 5.8
+     - 8.32
+     - ``brr_beam``
+   * - Power, whole block
+     - 64.0
+     - 81.15
+     - ``brr_top``
+   * - Clock network, the top's own cells
+     - 9.0
+     - 10.53
+     - ``brr_top``
+
+The clock network is every cell whose output carries a clock (root, trunk, gates and tree
+buffers) with the wires and clock pins that it drives. A register's own clock-pin power
+counts with the registers. Power is recovered by the tree's cells and by gating idle
+registers, never by slowing a clock, changing the workload or narrowing a margin.
+
+Where the power goes
+--------------------
+
+The profile of release 1.1 (run record *Clock power profile*) gives two causes:
+
+* The tree builder took ``sg13g2_buf_16`` for 541 of the partition's 690 clock cells and
+  for 760 of the top's 914, leaves included. A leaf cluster of at most eight flops and
+  60 um of wire is about 35 fF, which ``sg13g2_buf_4`` drives within the clock slew
+  limit. ``buf_16`` has 4.6 times its input capacitance and about four times its internal
+  energy per edge, so these cells alone burn 8.1 of the partition's 8.32 mW.
+* About 900 of the partition's 1,376 ``clk_core`` flops (the read pipeline, the read
+  data registers and the interpolator) load every cycle, but hold a cell of their own
+  segment in only 14.5% of the cycles on the workload (the valid bits' duty). The merge's
+  data registers load every cycle and hold a cell in 57%, and the top's retiming
+  registers of commands and descriptors to each partition in 14% or less.
+
+Clock gates
+-----------
+
+Synthesis turns every register enable that covers at least four flops into one
+``sg13g2_slgcp_1`` (Yosys ``clockgate``), whose latch holds the enable while the clock
+is low, so the gated clock never glitches. The gate's test enable is ``scan_en``, so every
+such gate is open while the chains shift. The RTL gives an enable to each group below,
+always a valid bit that travels with the data, so the registers hold their last word
+between cells instead of loading words that nothing reads. Flop counts are those of the
+synthesized netlists (``TAPS`` = 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 14 34
+
+   * - Unit
+     - Registers
+     - Flops
+     - Enable
+   * - ``beam_rd``
+     - Read and data stages of tag and coefficients
+     - 100
+     - ``command_valid``, ``read_valid``
+   * - ``beam_buf``
+     - Read data registers beside the macro pins
+     - 128
+     - ``read_valid``
+   * - ``beam_rd``
+     - Tap data and coefficients
+     - 144
+     - ``data_valid``
+   * - ``beam_interp``
+     - Product halves, products, tap sum
+     - 526
+     - ``tap_valid``, ``high_valid``, ``product_valid``
+   * - ``brr_port``
+     - Retiming of read commands and descriptors to each partition
+     - 4 x 92
+     - ``rd_valid``, ``desc_valid``
+   * - ``brr_merge``
+     - Input, product, sum and write registers
+     - 684
+     - ``command_valid``, ``input_valid``, ``product_valid``, ``sum_valid``
+
+Valid bits, counters, pointers, handshakes, synchronizers and status stay ungated or keep
+the enables that they already had. The write side (descriptor table, write address and
+data registers) already had its enables, and its gates are unchanged.
+
+A gate takes its enable only from a register on its own clock, behind the same partition
+gate, one whole cycle ahead of the edge that it gates. A register behind a partition gate
+and one on the top's free ``clk_core`` share an edge in silicon, but in a simulation
+without delays the gated clock comes a step later, so a gate could see its enable change
+on the edge that it should still pass. That rule leaves three groups ungated although they
+idle as much: the partition's input registers of commands and descriptors (their valid
+bits come from the top), and the top's retiming registers of each partition's samples
+(their valid bit comes from the partition). The enable paths are timed as clock-gating
+setup and hold checks in every mode at both corners with the derates of any other path.
+
+Gates and the tree
+------------------
+
+Synthesis makes one gate for each enable, however far its registers spread, and the tree
+builder then hangs them below the gate on a tree of their own. A gate of 178 registers
+along the four macro pin edges (``read_valid``) got five levels there, and its registers
+arrived up to 0.5 ns after the free ones. Ahead of the tree, therefore, each gate is
+copied once for every cluster of at most 16 of its registers that spans at most 100 um
+each way, and each copy is placed at its cluster (``flow/clone_gates.tcl``). A copy drives
+its cluster through one leaf buffer, like a free cluster, so a gated register is later
+than a free one only by the gate itself.
+
+The tree builder treats each gate's clock pin as a sink of the parent tree and builds the
+tree below the gate's output, in clusters of at most eight sinks within 60 um. Leaf
+buffers are ``sg13g2_buf_4``, the roots (the clock port and each gate) and the trunk and
+branch buffers ``sg13g2_buf_8``. A leaf cluster of eight flops and 60 um of wire is about
+35 fF, which ``sg13g2_buf_4`` drives with a slew of about 0.1 ns at the slow corner,
+within sign-off's limit of 150 ps at the registers' clock pins at the typical corner.
+The partition's spread is checked after the tree and on the routed layout as before.
+
+Stops, resets and gates
+-----------------------
+
+A gated group holds data only, never a pointer, count or handshake, and every consumer
+reads it under the valid bit that travelled with it. Holding a word instead of loading an
+unread one is therefore invisible at the ports, and the following cases lose or repeat
+nothing:
+
+* ``clk_smp`` stopped at any phase: no new gate is on ``clk_smp``.
+* A partition clock gate closing: the scheduler closes it 32 cycles after the partition's
+  last command, when every valid bit of the read pipeline is low and every gated group is
+  already closed. On opening, the first command reloads each group in turn.
+* A reset asserting while a gate is closed: the gated flops with a reset clear at once,
+  since their reset is asynchronous and needs no clock. The valid bits clear too, so every
+  enable falls, and each gate closes at the next low phase of its clock. The read data
+  registers have no reset and are qualified by ``read_valid`` as before.
+* A reset releasing while a gate is closed: the enable stays low until the first valid
+  word after the release, so each gate opens on the edge that loads that word.
+* A reset asserting while the partition's clock is stopped: as above, at once. The
+  gated groups reload on the first commands after the clock restarts.
+
+A change to an enable that stops a clock while a word is due corrupts that word at the
+merge, which the testbench compares. A change that holds an enable high only loads words
+that nothing reads, so no output changes in any cycle, and sign-off's proof replaces it
+as equivalent. A change to a valid bit itself is not of that kind: a valid bit stuck high
+drives ``ip_valid`` at the partition's port in cycles where the merge ignores it, so only
+a test of ``ip_valid`` at the port can catch it (see the known weaknesses).
+
+The top's clock plan
+--------------------
+
+The trunks, the partition gates at the split and the balance chains stay as the clock tree
+plan places them. Below the ``clk_core``, ``clk_cfg`` and ``clk_fmt`` taps the tree builder
+makes the top's own trees in the same buffers as the partition's. The top's own gates
+reach registers across the strip (the scheduler's descriptor gate clocks registers at all
+four partitions' ports), so a gate's copies there take clusters that also span at most
+100 um, and each copy stands among its registers.
+
+The top's own registers of each clock are held to a spread of 0.7 ns at the slow corner,
+the figure that the requirements set across partitions. The spread is counted over the
+register clock pins of the top's own cells, one clock at a time (``clk_core``, ``clk_cfg``
+and ``clk_fmt``), without the memories' clock pins, whose hold times are met on the
+launching side, and without the partitions' pins. It is measured flat on sign-off's slow
+extraction in the func mode by the skew script, which fails above the limit.
+
+
 Floorplan
 =========
 
@@ -1095,6 +1273,19 @@ trees end across a shared channel. The partition's input register therefore sits
 south edge, and the top pin directly below it. Every partition port is registered at its
 edge, so the inside of a north port is a clock-to-output and a short wire, well inside
 its 40%.
+
+Partition input transitions
+---------------------------
+
+The top drives each partition input (clocks aside) with a transition of at most 0.30 ns at
+the slow corner, 0.20 ns at typical and 0.15 ns at fast. A routed top of release 1.1 gave
+at most 0.26 ns at slow and 0.12 ns at fast, and a single driving cell at a bare pin about
+0.04 ns. The partition's timing views are written with that bound on the late side, so a
+setup check at a partition input is never easier in the view than in the flat design,
+and with the driving cell's own transition on the early side, which is never slower than
+the top's. Each view carries the bound as the input pins' ``max_transition``, so the top's
+repairs hold its nets within it and sign-off's slew check at the top fails where one is
+over.
 
 
 Timing margins

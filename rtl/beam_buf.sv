@@ -2,6 +2,7 @@ module beam_buf (
   input  logic            clk_smp,
   input  logic            rst_smp_n,
   input  logic            clk_core,
+  input  logic            read_valid,
   input  logic            write_enable,
   input  logic [1:0]      write_macro,
   input  logic [9:0]      write_address,
@@ -39,9 +40,12 @@ module beam_buf (
   end
 
   // Read data registers sit at the macro pins with no logic in front, and need no reset
-  // because every word they pass is qualified by the valid pipeline.
+  // because every word they pass is qualified by the valid pipeline. They load on the edge
+  // after a read, while read_valid is high, and hold between reads.
   always_ff @(posedge clk_core) begin
-    read_data <= macro_read_data;
+    if (read_valid) begin
+      read_data <= macro_read_data;
+    end
   end
 
 endmodule

@@ -21,14 +21,25 @@ module beam_interp #(
   logic [1:0][33:0]                    sum_next;
   logic [1:0][15:0]                    saturated;
 
-  // first product stage, the sample split into a signed high byte and an unsigned low byte
+  // valid pipeline
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       high_valid <= 1'b0;
-      high_part <= '0;
-      low_part <= '0;
+      product_valid <= 1'b0;
+      sum_valid <= 1'b0;
     end else begin
       high_valid <= tap_valid;
+      product_valid <= high_valid;
+      sum_valid <= product_valid;
+    end
+  end
+
+  // first product stage, the sample split into a signed high byte and an unsigned low byte
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      high_part <= '0;
+      low_part <= '0;
+    end else if (tap_valid) begin
       for (int tap = 0; tap < TAPS; tap++) begin
         for (int channel = 0; channel < 2; channel++) begin
           high_part[tap][channel] <= $signed(tap_coef[tap]) * $signed(tap_data[tap][16*channel+8 +: 8]);
@@ -41,10 +52,8 @@ module beam_interp #(
   // second product stage
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      product_valid <= 1'b0;
       product <= '0;
-    end else begin
-      product_valid <= high_valid;
+    end else if (high_valid) begin
       for (int tap = 0; tap < TAPS; tap++) begin
         for (int channel = 0; channel < 2; channel++) begin
           product[tap][channel] <= (32'($signed(high_part[tap][channel])) <<< 8) + 32'($signed(low_part[tap][channel]));
@@ -65,10 +74,8 @@ module beam_interp #(
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      sum_valid <= 1'b0;
       sum <= '0;
-    end else begin
-      sum_valid <= product_valid;
+    end else if (product_valid) begin
       sum <= sum_next;
     end
   end

@@ -22,6 +22,7 @@ module beam_rd #(
   output logic                   core_restart,
   output logic [3:0]             macro_read,
   output logic [3:0][9:0]        macro_read_address,
+  output logic                   read_valid,
   input  logic [3:0][31:0]       read_data,
   output logic                   tap_valid,
   output logic [TAPS-1:0][31:0]  tap_data,
@@ -57,7 +58,6 @@ module beam_rd #(
   logic                  release_valid;
   logic [2:0]            release_tag;
 
-  logic                  read_valid;
   logic [1:0]            read_tag;
   logic [TAPS-1:0][15:0] read_coef;
   logic                  data_valid;
@@ -88,6 +88,8 @@ module beam_rd #(
   logic [2:0]            send_tag;
 
   // partition input registers
+  // These load every cycle: their valid bits come from the top's ungated clock, and a clock
+  // gate on the partition's clock must take its enable from a register on that clock.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       command_valid <= 1'b0;
@@ -129,26 +131,44 @@ module beam_rd #(
     end
   end
 
-  // command pipeline to the read data and the rotation
+  // command pipeline to the read data and the rotation, each stage loaded with its valid bit
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_valid <= 1'b0;
-      read_tag <= '0;
-      read_coef <= '0;
       data_valid <= 1'b0;
-      data_tag <= '0;
-      data_coef <= '0;
       tap_valid <= 1'b0;
-      tap_coef <= '0;
-      tap_data <= '0;
     end else begin
       read_valid <= command_valid;
+      data_valid <= read_valid;
+      tap_valid <= data_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_tag <= '0;
+      read_coef <= '0;
+    end else if (command_valid) begin
       read_tag <= command_tag[1:0];
       read_coef <= command_coef;
-      data_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      data_tag <= '0;
+      data_coef <= '0;
+    end else if (read_valid) begin
       data_tag <= read_tag;
       data_coef <= read_coef;
-      tap_valid <= data_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      tap_coef <= '0;
+      tap_data <= '0;
+    end else if (data_valid) begin
       tap_coef <= data_coef;
       for (int tap = 0; tap < TAPS; tap++) begin
         tap_data[tap] <= read_data[tap_macro[tap]];

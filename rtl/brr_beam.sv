@@ -59,6 +59,7 @@ module brr_beam #(
   logic [3:0][9:0]       macro_read_address;
   logic [3:0][31:0]      macro_read_data;
   logic [3:0][31:0]      read_data;
+  logic                  read_valid;
 
   logic [7:0]            done_toggle;
   logic [7:0]            slot_good;
@@ -137,6 +138,7 @@ module brr_beam #(
     .clk_smp            (clk_smp),
     .rst_smp_n          (rst_smp_n),
     .clk_core           (clk_core),
+    .read_valid         (read_valid),
     .write_enable       (write_enable),
     .write_macro        (write_macro),
     .write_address      (write_address),
@@ -217,6 +219,7 @@ module brr_beam #(
     .core_restart      (core_restart),
     .macro_read        (macro_read),
     .macro_read_address(macro_read_address),
+    .read_valid        (read_valid),
     .read_data         (read_data),
     .tap_valid         (tap_valid),
     .tap_data          (tap_data),

@@ -81,10 +81,16 @@ module brr_merge (
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
       input_valid <= 1'b0;
-      input_weight <= '0;
-      input_sample <= '0;
     end else begin
       input_valid <= command_valid & fifo_open;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      input_weight <= '0;
+      input_sample <= '0;
+    end else if (command_valid) begin
       for (int b = 0; b < 4; b++) begin
         if (!command_mask[b] || !ip_valid[b]) begin
           input_weight[b] <= '0;
@@ -102,10 +108,16 @@ module brr_merge (
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
       product_valid <= 1'b0;
-      product_high <= '0;
-      product_low <= '0;
     end else begin
       product_valid <= input_valid & fifo_open;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      product_high <= '0;
+      product_low <= '0;
+    end else if (input_valid) begin
       for (int b = 0; b < 4; b++) begin
         for (int h = 0; h < 2; h++) begin
           product_high[b][h] <= 24'($signed(input_weight[b]) * $signed(input_sample[b][16*h+8 +: 8]));
@@ -128,9 +140,15 @@ module brr_merge (
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
       sum_valid <= 1'b0;
-      sum <= '0;
     end else begin
       sum_valid <= product_valid & fifo_open;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      sum <= '0;
+    end else if (product_valid) begin
       sum <= sum_next;
     end
   end
@@ -155,9 +173,15 @@ module brr_merge (
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
       write_valid <= 1'b0;
-      write_data <= '0;
     end else begin
       write_valid <= sum_valid & fifo_open;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      write_data <= '0;
+    end else if (sum_valid) begin
       write_data <= {rounded[1], rounded[0]};
     end
   end

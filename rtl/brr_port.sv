@@ -41,37 +41,52 @@ module brr_port #(
 );
 
   // retiming register for commands to the partition
+  // Words are taken only with their valid bit, which the partition reads them under.
+  // The samples from the partition load every cycle, since their valid bit comes from the
+  // partition's gated clock.
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
       sch_enable <= 1'b0;
       sch_rd_valid <= 1'b0;
+      sch_desc_valid <= 1'b0;
+      sch_rel_valid <= 1'b0;
+      sch_rel_tag <= '0;
+    end else begin
+      sch_enable <= enable;
+      sch_rd_valid <= rd_valid;
+      sch_desc_valid <= desc_valid;
+      sch_rel_valid <= rel_valid;
+      sch_rel_tag <= rel_tag;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       sch_rd_cell <= '0;
       sch_rd_tag <= '0;
       sch_coef <= '0;
-      sch_desc_valid <= 1'b0;
+    end else if (rd_valid) begin
+      sch_rd_cell <= rd_cell;
+      sch_rd_tag <= rd_tag;
+      sch_coef <= coef;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       sch_desc_tag <= '0;
       sch_desc_off0 <= '0;
       sch_desc_off1 <= '0;
       sch_desc_end <= '0;
       sch_desc_two <= 1'b0;
       sch_desc_restart <= 1'b0;
-      sch_rel_valid <= 1'b0;
-      sch_rel_tag <= '0;
-    end else begin
-      sch_enable <= enable;
-      sch_rd_valid <= rd_valid;
-      sch_rd_cell <= rd_cell;
-      sch_rd_tag <= rd_tag;
-      sch_coef <= coef;
-      sch_desc_valid <= desc_valid;
+    end else if (desc_valid) begin
       sch_desc_tag <= desc_tag;
       sch_desc_off0 <= desc_off0;
       sch_desc_off1 <= desc_off1;
       sch_desc_end <= desc_end;
       sch_desc_two <= desc_two;
       sch_desc_restart <= desc_restart;
-      sch_rel_valid <= rel_valid;
-      sch_rel_tag <= rel_tag;
     end
   end
 
