@@ -97,8 +97,20 @@ $(BEAM)/5_global_route.odb: $(BEAM)/4_place.odb $(BEAM)/global_route.sha256
 	$(call openroad,global_route,$(beam_vars) STAGE=global_route)
 
 # clock tree settings
-export CTS_ROOT_BUFFER := sg13g2_buf_16
-export CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Leaf clusters of at most eight flops are about 35 fF, which buf_4 drives within the clock
+# slew limit; left to choose, the tree builder took buf_16 everywhere, which burnt most of
+# the clock network's power in the cells themselves.
+# The roots include every clock gate, so they are buf_8 too.
+export CTS_ROOT_BUFFER := sg13g2_buf_8
+export CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8
+export CTS_TREE_BUFFER := sg13g2_buf_8
+export CTS_SINK_BUFFER := sg13g2_buf_4
+# a copy of each clock gate for every 16 of its registers; at the top, whose gates reach
+# across the strip, a cluster also spans at most 100 um
+export GATE_CLUSTER_SIZE := 16
+export GATE_CLUSTER_EXTENT := 1000
+# gates and memories, which the tree builder clusters apart from registers
+export CTS_MACRO_CLUSTER_SIZE := 4
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_BUFFER_DISTANCE := 100
@@ -108,10 +120,11 @@ export HOLD_MARGIN := 0.1
 
 beam-cts: $(BEAM)/5_cts.odb
 
-$(BEAM)/cts.sha256: flow/cts.tcl flow/timing_reports.tcl flow/libraries.tcl flow/constraints.tcl \
+$(BEAM)/cts.sha256: flow/cts.tcl flow/clone_gates.tcl flow/timing_reports.tcl flow/libraries.tcl flow/constraints.tcl \
 		constraints/brr_beam_func.sdc FORCE
-	$(call stamp,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
-		$(CTS_BUFFER_DISTANCE) $(HOLD_MARGIN))
+	$(call stamp,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_TREE_BUFFER) $(CTS_SINK_BUFFER) $(CTS_CLUSTER_SIZE) \
+		$(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(HOLD_MARGIN) $(GATE_CLUSTER_SIZE) $(GATE_CLUSTER_EXTENT) \
+		$(CTS_MACRO_CLUSTER_SIZE))
 
 $(BEAM)/5_cts.odb: $(BEAM)/4_place.odb $(BEAM)/cts.sha256
 	$(call openroad,cts,$(beam_vars) STAGE=cts)
@@ -192,7 +205,7 @@ beam-abstract: $(beam_views)
 
 $(BEAM)/abstract.sha256: flow/abstract.tcl flow/port_slews.tcl flow/abstract_lef.tcl flow/libraries.tcl \
 		flow/constraints.tcl constraints/brr_beam_func.sdc FORCE
-	$(call stamp,$(ABSTRACT_DB))
+	$(call stamp,$(ABSTRACT_DB) $(input_transition_bounds))
 
 $(BEAM)/brr_beam.lef: $(BEAM)/$(ABSTRACT_DB) $(BEAM)/abstract.sha256
 	$(call openroad,abstract_lef,$(beam_vars) ABSTRACT_DB=$(ABSTRACT_DB))
@@ -202,15 +215,20 @@ $(BEAM)/abstract_parasitics/report.json: $(BEAM)/$(ABSTRACT_DB)
 	$(call signoff_parasitics,brr_beam,$(basename $(ABSTRACT_DB)),$(@D),$(BEAM)/logs/abstract_parasitics.log)
 
 # The session before each view finds the transition that the constraints' driving cell
-# gives at each input port, which the view's session sets in its place.
+# gives at each input port, which the view's session sets in its place. On the late side
+# the partition's inputs take the bound that the top keeps its nets into them within.
+input_transition_bounds := slow:0.30 typ:0.20 fast:0.15
+input_transition_bound = $(word 2,$(subst :, ,$(filter $(1):%,$(input_transition_bounds))))
 view_vars = ABSTRACT_SPEF=$(2)/parasitics/$(call signoff_corner,$(1)).spef SLEW_FILE=$(3)_port_slews_$(1).tcl CORNER=$(1)
 view_session = $(1) $(call view_vars,$(2),$(3),$(4)) openroad -no_init -no_splash -exit $(FLOW_DIR)/$(5).tcl \
 	> $(6) 2>&1 || { tail -20 $(6); exit 1; }
 
+beam_bound = ABSTRACT_DB=$(ABSTRACT_DB) VIEW_DIR=$(BEAM) INPUT_TRANSITION_BOUND=$(call input_transition_bound,$*)
+
 $(BEAM)/brr_beam_%.lib: $(BEAM)/$(ABSTRACT_DB) $(BEAM)/abstract.sha256 $(BEAM)/abstract_parasitics/report.json
 	@mkdir -p $(@D)/logs
-	$(call view_session,$(beam_vars) ABSTRACT_DB=$(ABSTRACT_DB) VIEW_DIR=$(BEAM),$*,$(BEAM)/abstract_parasitics,$(BEAM)/brr_beam,port_slews,$(@D)/logs/port_slews_$*.log)
-	$(call view_session,$(beam_vars) ABSTRACT_DB=$(ABSTRACT_DB) VIEW_DIR=$(BEAM),$*,$(BEAM)/abstract_parasitics,$(BEAM)/brr_beam,abstract,$(@D)/logs/abstract_$*.log)
+	$(call view_session,$(beam_vars) $(beam_bound),$*,$(BEAM)/abstract_parasitics,$(BEAM)/brr_beam,port_slews,$(@D)/logs/port_slews_$*.log)
+	$(call view_session,$(beam_vars) $(beam_bound),$*,$(BEAM)/abstract_parasitics,$(BEAM)/brr_beam,abstract,$(@D)/logs/abstract_$*.log)
 
 # routed layout pictures for the run records
 beam-layout-image: $(BEAM)/layout.png
@@ -286,7 +304,7 @@ $(TOP)/5_global_route.odb: $(TOP)/4_place.odb $(TOP)/global_route.sha256
 # clock trunks by script, the top's own tree after them, then routing
 # The trunks cross millimetres of the strip, so the top's clocks keep to Metal4 and above,
 # and its tree places a buffer every 600 um rather than the partition's 100.
-top_cts := CTS_BUFFER_DISTANCE=600 CLOCK_LAYERS=Metal4-TopMetal1
+top_cts := CTS_BUFFER_DISTANCE=600 CLOCK_LAYERS=Metal4-TopMetal1 GATE_CLUSTER_EXTENT=100
 
 top-cts: $(TOP)/5_cts.odb
 top-grt: $(TOP)/6_grt.odb
@@ -297,10 +315,10 @@ top-gds: $(TOP)/7_eco.gds
 # them (slow data against a fast strobe), so the top repairs in sessions of one corner:
 # setup and slow hold with the tree and at global route, fast hold after the tree, and
 # both again by ECO on the routed database
-$(TOP)/cts.sha256: flow/cts.tcl flow/top_clock.tcl flow/hold.tcl flow/timing_reports.tcl flow/libraries.tcl \
+$(TOP)/cts.sha256: flow/cts.tcl flow/clone_gates.tcl flow/top_clock.tcl flow/hold.tcl flow/timing_reports.tcl flow/libraries.tcl \
 		flow/constraints.tcl constraints/brr_top_func.sdc $(beam_views) FORCE
-	$(call stamp,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
-		$(top_cts) $(HOLD_MARGIN) $(top_slew))
+	$(call stamp,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_TREE_BUFFER) $(CTS_SINK_BUFFER) $(CTS_CLUSTER_SIZE) \
+		$(CTS_CLUSTER_DIAMETER) $(top_cts) $(HOLD_MARGIN) $(top_slew) $(GATE_CLUSTER_SIZE) $(CTS_MACRO_CLUSTER_SIZE))
 
 $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(TOP)/cts.sha256
 	$(call openroad,cts,$(top_vars) $(top_cts) STAGE=cts CORNER=slow)
@@ -448,6 +466,8 @@ bad-own-checks: $(flat_files) $(TOP)/7_eco.odb $(BEAM)/7_eco.odb bad-latency | $
 	$(call expect_failure,$(flat_inputs) TOP_NETLIST=$(FLAT)/bad/unclocked_partition.v NO_TOP_SPEF=1 $(call sta_script,clock_skew),$(FLAT)/bad/unclocked_partition_skew.txt,FAIL clock pins: .* without a clock,1)
 	tclsh scripts/bad_flat_timing.tcl slow_partition_clock $(TOP)/7_eco.v $(FLAT)/bad/slow_partition_clock.v
 	$(call expect_failure,$(flat_inputs) TOP_NETLIST=$(FLAT)/bad/slow_partition_clock.v NO_TOP_SPEF=1 $(call sta_script,clock_skew),$(FLAT)/bad/slow_partition_clock.txt,FAIL clk_smp skew: ,1)
+	tclsh scripts/bad_flat_timing.tcl slow_top_register $(TOP)/7_eco.v $(FLAT)/bad/slow_top_register.v
+	$(call expect_failure,$(flat_inputs) TOP_NETLIST=$(FLAT)/bad/slow_top_register.v NO_TOP_SPEF=1 $(call sta_script,clock_skew),$(FLAT)/bad/slow_top_register.txt,FAIL clk_core top spread: ,1)
 	DATABASE=$(TOP)/7_eco.odb BAD_DATABASE=$(FLAT)/bad/wide_channel.odb FAULT=wide_channel \
 		openroad -no_init -no_splash -exit scripts/bad_channels.tcl
 	$(call expect_failure,TOP_DATABASE=$(FLAT)/bad/wide_channel.odb PARTITION_DATABASE=$(BEAM)/7_eco.odb openroad -no_init -no_splash -exit scripts/check_channels.tcl,$(FLAT)/bad/wide_channel.txt,FAIL channels: u_beam2-u_beam3 is [0-9.]+ um wide,1)
@@ -649,6 +669,11 @@ bad-path-excerpts: | $(signoff_runs)
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"][sys.argv[2]] += 0.001; json.dump(report, open(sys.argv[1], "w"))' \
 		$(bad_excerpts)/slack_figure/report.json $(bad_slack_key)
 	$(call expect_failure,python3 scripts/path_excerpts.py $(bad_excerpts)/slack_figure --output $(bad_excerpts)/slack_figure.rst $(excerpt_corners),$(bad_excerpts)/slack_figure.txt,FAIL brr_beam func setup: worst slack [-0-9.]+ ns in .* differs from report.json,1)
+	python3 scripts/bad_signoff_run.py failed_verdict $(SIGNOFF_DIR)/brr_beam $(bad_excerpts)/failed_verdict
+	$(call expect_failure,python3 scripts/path_excerpts.py $(bad_excerpts)/failed_verdict --output $(bad_excerpts)/failed_verdict.rst $(excerpt_corners),$(bad_excerpts)/failed_verdict.txt,FAIL run: .* verdict SIGNOFF FAIL,1)
+	python3 scripts/bad_signoff_run.py partial_run $(SIGNOFF_DIR)/brr_beam $(bad_excerpts)/partial_run
+	$(call expect_failure,python3 scripts/path_excerpts.py $(bad_excerpts)/partial_run --output $(bad_excerpts)/partial_run.rst $(excerpt_corners),$(bad_excerpts)/partial_run.txt,FAIL run: .* a partial run,1)
+	test ! -e $(bad_excerpts)/failed_verdict.rst && test ! -e $(bad_excerpts)/partial_run.rst
 
 # a copy of the top's run whose clock power is raised by 1% of its total
 bad_power := $(RECORDS)/bad_power
@@ -659,6 +684,82 @@ bad-power-split: | $(signoff_runs)
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); figures = report["figures"]; figures["clock_power_mw"] += 0.01 * figures["power_mw"]; json.dump(report, open(sys.argv[2], "w"))' \
 		$(SIGNOFF_DIR)/brr_top/report.json $(bad_power)/brr_top/report.json
 	$(call expect_failure,python3 scripts/power_split.py --partition-run $(SIGNOFF_DIR)/brr_beam --top-run $(bad_power)/brr_top --output $(bad_power)/power_split.rst,$(bad_power)/power_split.txt,FAIL brr_top: clock.* add up to [0-9.]+ mW,1)
+
+# how often each register takes new data on the workload, on the RTL
+DUTY := $(RECORDS)/duty
+.PHONY: register-duty bad-register-duty
+
+register-duty:
+	scripts/register_duty.sh rtl $(DUTY)
+
+bad-register-duty:
+	@mkdir -p $(DUTY)-bad
+	printf 'level\tunit\tinstance\tmodule\tregister\tbits\twidth\tregistered\tclock\tdomain\tenable\ntop\tbrr_merge\tbrr_top.u_merge\tbrr_merge\tweighted_total\t32\t32\t31:0\tclk_core\tclk_core\tno\n' > $(DUTY)-bad/registers.tsv
+	$(call expect_failure,DUTY_REGISTERS=$(DUTY)-bad/registers.tsv scripts/register_duty.sh rtl $(DUTY)-bad/run,$(DUTY)-bad.txt,FAIL probe: 1 registers of .* not found in the bench,1)
+
+# clock trees of both routed levels, and the clock and register power by stage and unit
+CLOCK_PROFILE := $(RECORDS)/clock-profile
+.PHONY: clock-trees clock-profile
+
+clock-trees: $(CLOCK_PROFILE)/beam_tree.tsv $(CLOCK_PROFILE)/top_tree.tsv
+
+$(CLOCK_PROFILE)/beam_tree.tsv: $(BEAM)/7_eco.odb scripts/clock_tree.tcl
+	@mkdir -p $(@D)
+	DATABASE=$(BEAM)/7_eco.odb OUTPUT=$@ CLOCK_PORTS="clk_core clk_smp" \
+		openroad -no_init -no_splash -exit scripts/clock_tree.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(CLOCK_PROFILE)/top_tree.tsv: $(TOP)/7_eco.odb scripts/clock_tree.tcl
+	@mkdir -p $(@D)
+	DATABASE=$(TOP)/7_eco.odb OUTPUT=$@ CLOCK_PORTS="clk_core clk_smp clk_fmt" \
+		openroad -no_init -no_splash -exit scripts/clock_tree.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+clock-profile: clock-trees register-duty | $(signoff_runs)
+	python3 scripts/clock_power.py brr_beam $(SIGNOFF_DIR)/brr_beam/report.json $(SIGNOFF_DIR)/brr_beam/power/instances.tsv \
+		$(SIGNOFF_DIR)/brr_beam/power/clocks.log $(CLOCK_PROFILE)/beam_tree.tsv $(DUTY)/duty.tsv \
+		--output $(CLOCK_PROFILE)/brr_beam.rst
+	python3 scripts/clock_power.py brr_top $(SIGNOFF_DIR)/brr_top/report.json $(SIGNOFF_DIR)/brr_top/power/instances.tsv \
+		$(SIGNOFF_DIR)/brr_top/power/clocks.log $(CLOCK_PROFILE)/top_tree.tsv $(DUTY)/duty.tsv \
+		--output $(CLOCK_PROFILE)/brr_top.rst
+
+# the partition alone from its clock pins, on its whole run's slow extraction
+.PHONY: partition-insertion
+partition-insertion: $(FLAT)/partition_insertion.txt
+
+$(FLAT)/partition_insertion.txt: $(BEAM)/7_eco.odb scripts/clock_skew.tcl constraints/brr_beam_func.sdc | $(signoff_runs)
+	@mkdir -p $(@D)/bad
+	PARTITION_RUN=$(SIGNOFF_DIR)/brr_beam PARTITION_DATABASE=$(BEAM)/7_eco.odb \
+		openroad -no_init -no_splash -exit scripts/clock_skew.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+	@mv $@.log $@
+	$(call expect_failure,PARTITION_RUN=$(SIGNOFF_DIR)/brr_beam PARTITION_DATABASE=$(BEAM)/6_final.odb openroad -no_init -no_splash -exit scripts/clock_skew.tcl,$(FLAT)/bad/partition_insertion.txt,FAIL inputs: .*6_final.odb is not among the inputs,2)
+
+# pictures of the routed top by unit and of both levels' clock trees, the databases only read
+IMAGES := $(BUILD)/images
+.PHONY: top-unit-image clock-tree-images
+
+top-unit-image: $(IMAGES)/top_units.png
+
+$(IMAGES)/top_units.png: $(TOP)/7_eco.odb $(BEAM)/7_eco.odb $(TOP)/1_synth.v $(TOP)/7_eco.v flow/image.tcl flow/image.py
+	@mkdir -p $(@D)
+	LEVEL_DIR=$(TOP) IMAGE_DB=7_eco.odb IMAGE_NAMES=1 IMAGE_BOXES=$(@D)/top_units.txt IMAGE_PARTITION_DB=$(BEAM)/7_eco.odb \
+		openroad -no_init -no_splash -exit $(FLOW_DIR)/image.tcl > $(@D)/top_units_boxes.log 2>&1 || { tail -20 $(@D)/top_units_boxes.log; exit 1; }
+	klayout -zz -r $(FLOW_DIR)/image.py -rd boxes=$(@D)/top_units.txt -rd png=$@ -rd width=1000 -rd synth=$(TOP)/1_synth.v \
+		-rd routed_netlist=$(TOP)/7_eco.v -rd rtl=rtl -rd liberty=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		-rd macro_libraries="$(foreach macro,$(top_macros),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
+		> $(@D)/top_units.log 2>&1 || { tail -20 $(@D)/top_units.log; exit 1; }
+
+clock-tree-images: $(IMAGES)/beam_clock_tree.png $(IMAGES)/top_clock_tree.png
+
+$(IMAGES)/beam_clock_tree.png: $(CLOCK_PROFILE)/beam_tree.tsv $(BEAM)/7_eco.def scripts/clock_tree_image.py
+	@mkdir -p $(@D)
+	python3 scripts/clock_tree_image.py $< --def $(BEAM)/7_eco.def \
+		$(foreach macro,$(beam_macros),--lef $(SRAM_DIR)/lef/$(macro).lef) --output $@ --width 600 \
+		--title "brr_beam clock trees, $(BEAM)/7_eco.odb"
+
+$(IMAGES)/top_clock_tree.png: $(CLOCK_PROFILE)/top_tree.tsv $(TOP)/7_eco.def $(BEAM)/brr_beam.lef scripts/clock_tree_image.py
+	@mkdir -p $(@D)
+	python3 scripts/clock_tree_image.py $< --def $(TOP)/7_eco.def \
+		$(foreach macro,$(top_macros),--lef $(SRAM_DIR)/lef/$(macro).lef) --lef $(BEAM)/brr_beam.lef --output $@ --width 1000 \
+		--title "brr_top clock trees, $(TOP)/7_eco.odb"
 
 # reset release and four-state simulation on the routed netlists of both levels
 RESET_NETLIST := $(BUILD)/resetcheck/netlist
@@ -730,7 +831,7 @@ bad-antenna-strict: tests/cases/antenna_gds.py scripts/check_antenna_strict.sh
 signoff: beam-signoff top-signoff check-scan-shift flat-timing clock-skew check-channels ir-levels \
 	bad-own-checks check-fourstate check-reset-release beam-check check-latency \
 	beam-reset-release top-reset-release beam-fourstate top-fourstate bad-netlist-resets \
-	check-antenna-strict bad-antenna-strict
+	check-antenna-strict bad-antenna-strict partition-insertion
 
 # checks
 .PHONY: ci test beam-check beam-early top-early check-fourstate check-reset-release beam-scan-shift \

@@ -28,6 +28,19 @@ Design and testbench
 - clk_cfg and clk_core share edges in the hardware order only in zero-delay and
   back-annotated simulation. With unit or default cell delays the two clock paths, of
   different cell counts, order them arbitrarily.
+- A clock gate takes its enable only from a register behind the same partition gate, so
+  three groups that idle as much as the gated ones load every cycle: the partition's
+  input registers of commands and descriptors (about 90 flops each) and the top's
+  retiming registers of each partition's samples (4 x 32 flops).
+- A valid bit of the partition's read pipeline held high drives ``ip_valid`` at the
+  partition's port in cycles where the merge ignores it, so the locked testbench, which
+  judges the merged output, cannot catch that mutant, and sign-off's proof cannot set it
+  aside. Release 1.1's survivors 97 (``sum_valid``) and 102 (``read_valid``) are of this
+  kind. A bench of the partition alone that checks ``ip_valid`` against ``sch_rd_valid``
+  would, but sign-off counts extra benches only outside a release run.
+- Every copy of a clock gate made for the tree (``flow/clone_gates.tcl``) takes the clock
+  at its latch on every edge, whether its enable is set or not, so the copies cost clock
+  power of their own.
 
 
 Timing and clocks

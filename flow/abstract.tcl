@@ -176,7 +176,24 @@ foreach line $lines {
 if {[dict size $corrections]} {
   error "abstract: [dict size $corrections] check arcs not found again in $view: [dict keys $corrections]"
 }
+# every input but the clocks carries the bound as its limit, which the top's repairs and
+# sign-off's slew check then hold the top's nets to
+set bounded 0
+set limited {}
+set pin ""
+foreach line $output {
+  lappend limited $line
+  if {[regexp {^(\s*)pin\("([^"]+)"\)} $line -> indent pin]} {
+  } elseif {[info exists ::env(INPUT_TRANSITION_BOUND)] && [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent]
+      && ![llength [get_property [sta::get_port_pin [get_ports $pin]] clocks]]} {
+    lappend limited [format "%smax_transition : %.4f;" $indent $::env(INPUT_TRANSITION_BOUND)]
+    incr bounded
+  }
+}
 set channel [open $view w]
-puts -nonewline $channel [join $output \n]
+puts -nonewline $channel [join $limited \n]
 close $channel
 puts "abstract: derates added to $patched check arcs of $view"
+if {[info exists ::env(INPUT_TRANSITION_BOUND)]} {
+  puts "abstract: $bounded inputs limited to $::env(INPUT_TRANSITION_BOUND) ns"
+}

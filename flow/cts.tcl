@@ -14,6 +14,11 @@ buffer_ports -inputs -outputs
 detailed_placement
 check_placement
 
+# one copy of each clock gate for every cluster of its registers
+source $::env(FLOW_DIR)/clone_gates.tcl
+detailed_placement
+check_placement
+
 # clock trees
 # The liberty fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks
 # and the trunk from the north port down the column channel is buffered by distance.
@@ -27,7 +32,15 @@ if {$::env(LEVEL) eq "top"} {
   source $::env(FLOW_DIR)/top_clock.tcl
   set tree_options [list -clk_nets $tree_nets]
 }
+
+# The tree builder hangs clock gates and memories on a tree of their own, and with its
+# default clusters a leaf at the top drove gate copies 700 um away. Within the registers'
+# diameter the top's own registers spread over 0.63 ns instead of 0.85 after the tree, and
+# the partition's clk_smp over 0.32 ns instead of 0.41.
+lappend tree_options -macro_clustering_size $::env(CTS_MACRO_CLUSTER_SIZE) \
+  -macro_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 clock_tree_synthesis {*}$tree_options -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -tree_buf $::env(CTS_TREE_BUFFER) -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \

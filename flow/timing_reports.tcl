@@ -99,5 +99,10 @@ proc report_stage {stage} {
   report_design_area
   sta::redirect_file_end
 
+  # power by group at the first corner, with the SDC's default activity, to compare trees
+  sta::redirect_file_begin $reports/${stage}_power.txt
+  report_power -corner [lindex $::corners 0] -digits 4
+  sta::redirect_file_end
+
   unset_case_analysis [get_ports {scan_en test_mode}]
 }

@@ -6,7 +6,8 @@
 # reset synchronizers, a buffer for registers on clock branch nets, and design repair; at
 # every corner, hold repair in each mode; at the fast corner, diodes on the nets over the
 # antenna ratio; at the typical corner, last, a buffer for register clock pins over the
-# slew limit.
+# slew limit. STAGE=hold_final, after all of them, checks hold once more at its corner on
+# sign-off's extraction and repairs only a mode that is under the margin.
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/timing_reports.tcl
 source $::env(FLOW_DIR)/eco_round.tcl
@@ -107,13 +108,20 @@ proc mode_port_delays {path} {
 }
 
 set targets {}
-if {$corner eq "fast"} {
+if {$corner eq "fast" && $stage ne "hold_final"} {
   set targets [antenna_targets $level/reports/antenna_before.rpt]
 }
 
-remove_fillers
-global_route -start_incremental
-set unchanged [lock_placed]
+# the final hold stage opens the database for edits only once a mode needs repair
+proc begin_edits {} {
+  if {[info exists ::unchanged]} return
+  remove_fillers
+  global_route -start_incremental
+  set ::unchanged [lock_placed]
+}
+if {$stage ne "hold_final"} {
+  begin_edits
+}
 
 # The partitions' registers on one clock arrive at the mean arrival on their clock pins
 # plus the clock tree inside, which their slow timing view gives as its insertion delay.
@@ -241,7 +249,7 @@ if {$stage eq "balance"} {
   set unchanged $kept
 }
 
-if {$corner eq "slow" && $stage ne "balance"} {
+if {$corner eq "slow" && $stage ni {balance hold_final}} {
   # In shift mode each reset pin is timed as a clk_core or clk_smp input, and the
   # synchronizers at the split are clocked about 0.9 ns after the mean arrival that its
   # input delay counts from, so their removal check fails by up to 0.5 ns. Two delay cells
@@ -337,8 +345,7 @@ if {$corner eq "typ"} {
 # session, which only places diodes, routes and reports, because OpenSTA can't take away an
 # input delay with a reference pin. The balance session changes the clock alone and leaves
 # hold to the sessions after it.
-if {$stage ne "balance"} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+proc add_shift_port_delays {} {
   set shift_delays [mode_port_delays constraints/brr_top_shift.sdc]
   set func_delays [mode_port_delays $::env(SDC_FILE)]
   set added 0
@@ -349,7 +356,150 @@ if {$stage ne "balance"} {
     incr added
   }
   puts "repair: $added shift-mode port delays added for the second hold pass"
+}
+
+if {$stage ni {balance hold_final}} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+  add_shift_port_delays
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+}
+
+proc worst_hold {} {
+  return [expr {[sta::worst_slack_cmd min] * 1e9}]
+}
+
+# endpoint and startpoint names, taken before any edit, since an edit frees the paths
+proc short_ends {margin} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    if {[get_property $end slack] < $margin} {
+      set pin [get_property $end endpoint]
+      lappend ends [list [get_full_name $pin] [get_full_name [get_property $end startpoint]] [$pin is_top_level_port] \
+        [get_property $end slack]]
+    }
+  }
+  return $ends
+}
+
+proc pin_slack {pin side} {
+  set value [get_property $pin slack_$side]
+  if {![string is double -strict $value]} {
+    return 1e30
+  }
+  return $value
+}
+
+# an inserted cell is taken out again by handing its loads back to its input net
+proc take_out {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach term [$output_net getITerms] {
+    if {[$term getInst] ne $inst} {
+      $term disconnect
+      $term connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+# A cell goes in front of the endpoint pin alone, the smallest first. It is taken out again
+# where it would leave the endpoint's setup slack at this corner negative, and the reason
+# is returned; an empty reason means the margin is met.
+proc delay_endpoint {name margin} {
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  if {$net eq ""} {
+    return "endpoint pin on no net"
+  }
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  set setup_before [pin_slack $pin max]
+  set hold_before [pin_slack $pin min]
+  set masters {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+  foreach master $masters {
+    set cell [insert_buffer -buffer_cell $master -net [get_full_name $net] -load_pins [list $pin] \
+      -location $location -buffer_name hold_final_delay -net_name hold_final_delay]
+    set cell_name [get_full_name $cell]
+    set hold [pin_slack $pin min]
+    set setup [pin_slack $pin max]
+    if {$setup < 0} {
+      take_out $cell_name
+      return [format "setup: %s would take the setup slack from %.3f to %.3f ns (hold %.3f to %.3f ns)" \
+        $master $setup_before $setup $hold_before $hold]
+    }
+    if {$hold >= $margin} {
+      puts [format "hold_final: %s ahead of %s, hold %.3f to %.3f ns, setup %.3f to %.3f ns" \
+        $master $name $hold_before $hold $setup_before $setup]
+      incr ::delay_cells
+      return ""
+    }
+    if {$master ne [lindex $masters end]} {
+      take_out $cell_name
+    }
+  }
+  incr ::delay_cells
+  return [format "short: %s leaves %.3f ns of hold slack" [lindex $masters end] $hold]
+}
+
+proc instance_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(FILL_CELLS)} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Hold after every other session's routing, on sign-off's extraction at this corner, with
+# each mode's case analysis: the functional constraints as they stand, then scan enable and
+# test mode high with the shift-mode port delays added. A mode under the margin gets
+# repair_timing and then a delay cell at each endpoint still short. Each endpoint left
+# under the margin goes into the record with its reason, and the database is written only
+# when something was added. The shift-mode figures follow the functional pass's repairs.
+if {$stage eq "hold_final"} {
+  set margin $::env(ECO_HOLD_MARGIN)
+  set ::delay_cells 0
+  set count_before [instance_count]
+  set record [open $level/reports/hold_final_$corner.txt w]
+  foreach mode {func shift} {
+    set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en test_mode}]
+    if {$mode eq "shift"} {
+      add_shift_port_delays
+    }
+    set worst [worst_hold]
+    puts $record [format "worst %s found %.4f" $mode $worst]
+    puts [format "hold_final %s %s: worst hold %.4f ns against %.3f ns" $corner $mode $worst $margin]
+    if {$worst >= $margin} continue
+
+    begin_edits
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 5
+    foreach end [short_ends $margin] {
+      lassign $end name start port slack
+      if {$port} {
+        set reason "output port, whose net is left to repair_timing"
+      } else {
+        set reason [delay_endpoint $name $margin]
+        set slack [pin_slack [get_pins $name] min]
+      }
+      if {$reason eq ""} continue
+      puts $record [format "left %s %s %s %.4f %s" $mode $name $start $slack $reason]
+      puts "hold_final $corner $mode: $name left, $reason"
+    }
+    set worst [worst_hold]
+    puts $record [format "worst %s repaired %.4f" $mode $worst]
+    puts [format "hold_final %s %s: worst hold %.4f ns after repair, before routing" $corner $mode $worst]
+  }
+  set added [expr {[instance_count] - $count_before}]
+  puts $record "delay_cells $::delay_cells"
+  puts $record "cells $added"
+  close $record
+  puts "hold_final $corner: $added cells added, $::delay_cells of them delay cells ahead of endpoints"
+  if {!$added} {
+    exit
+  }
 }
 
 add_diodes $targets
@@ -357,7 +507,7 @@ legalize_changed $unchanged
 route_changed $before $level/reports/${stage}_drc.rpt
 
 # at most two more rounds for the inputs still over the antenna ratio
-if {$corner eq "fast"} {
+if {$corner eq "fast" || $stage eq "hold_final"} {
   antenna_rounds $level $stage 2
 }
 check_antennas -report_file $level/reports/eco_antennas.rpt

@@ -1,6 +1,6 @@
 .. written by scripts/path_excerpts.py (make path-excerpts) from build/signoff/brr_beam
 
-Worst paths of ``brr_beam`` in the whole sign-off run ``build/signoff/brr_beam`` (signoff 1.6d, verdict PASS). Setup is read at slow_1p08V_125C and hold at fast_1p32V_m40C, the smallest slack over every path group. A clock arrival is the report's Time column at the clock pin, also counted from the clock edge where that edge is not at zero.
+Worst paths of ``brr_beam`` in the whole sign-off run ``build/signoff/brr_beam`` (signoff 1.6d, SIGNOFF PASS, 30 checks passed). Setup is read at slow_1p08V_125C and hold at fast_1p32V_m40C, the smallest slack over every path group. A clock arrival is the report's Time column at the clock pin, also counted from the clock edge where that edge is not at zero.
 
 .. list-table:: brr_beam, func, setup at slow_1p08V_125C
    :widths: 25 75

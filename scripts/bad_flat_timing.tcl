@@ -18,6 +18,19 @@ proc partition_clock {text} {
   return [list [expr {$start + [lindex $net 0]}] [expr {$start + [lindex $net 1]}]]
 }
 
+# four delay cells between the net at first..last and the pin that it drove there
+proc delay_chain {text first last prefix} {
+  set input [string range $text $first $last]
+  set text [string replace $text $first $last ${prefix}_delay_4]
+  set cells " wire ${prefix}_delay_1, ${prefix}_delay_2, ${prefix}_delay_3, ${prefix}_delay_4;\n"
+  append cells " sg13g2_dlygate4sd3_1 ${prefix}_gate_1 (.A($input), .X(${prefix}_delay_1));\n"
+  foreach stage {2 3 4} {
+    append cells " sg13g2_dlygate4sd3_1 ${prefix}_gate_$stage (.A(${prefix}_delay_[expr {$stage - 1}]), .X(${prefix}_delay_$stage));\n"
+  }
+  set tail [string first endmodule $text $first]
+  return [string replace $text $tail $tail+8 "${cells}endmodule"]
+}
+
 switch $fault {
   tight_core_clock {
     set text [string map {"-name clk_core -period 9.523" "-name clk_core -period 6.0"} $text]
@@ -28,16 +41,19 @@ switch $fault {
   }
   slow_partition_clock {
     # four delay cells between the top's clk_smp net and the port of u_beam3
-    lassign [partition_clock $text] first last
-    set input [string range $text $first $last]
-    set text [string replace $text $first $last skew_delay_4]
-    set cells " wire skew_delay_1, skew_delay_2, skew_delay_3, skew_delay_4;\n"
-    append cells " sg13g2_dlygate4sd3_1 skew_gate_1 (.A($input), .X(skew_delay_1));\n"
-    foreach stage {2 3 4} {
-      append cells " sg13g2_dlygate4sd3_1 skew_gate_$stage (.A(skew_delay_[expr {$stage - 1}]), .X(skew_delay_$stage));\n"
+    set text [delay_chain $text {*}[partition_clock $text] skew]
+  }
+  slow_top_register {
+    # four delay cells between the tree and the clock pin of one of the merge's registers
+    if {![regexp -indices {\msg13g2_s?dfrbpq_\d\s+\\u_merge\.[^\s(]+\s*\(} $text instance]} {
+      error "no register of u_merge in the netlist"
     }
-    set tail [string first endmodule $text $first]
-    set text [string replace $text $tail $tail+8 "${cells}endmodule"]
+    set start [lindex $instance 0]
+    set connections [string range $text $start [string first ";" $text $start]]
+    if {![regexp -indices {\.CLK\(\s*([^\s)]+)\s*\)} $connections -> net]} {
+      error "the first register of u_merge has no CLK connection"
+    }
+    set text [delay_chain $text [expr {$start + [lindex $net 0]}] [expr {$start + [lindex $net 1]}] top]
   }
   pin_exception {
     # an exception on a leaf pin, which the flat check cannot carry into the instances

@@ -160,6 +160,8 @@ step bad-extra-stage bad_rtl extra_stage scripts/check_reset_release.sh "FAIL sm
 # read-to-FIFO latency in the bench's runs, and a limit below it that must fail
 step latency scripts/check_latency.sh rtl "$out/latency"
 step bad-latency bad_latency
+step register-duty make register-duty BUILD=build
+step bad-register-duty make bad-register-duty BUILD=build
 
 # stricter antenna deck on generated gates: bare and Metal3-joined fail, Metal2-joined passes
 step bad-antenna-strict make bad-antenna-strict BUILD=build

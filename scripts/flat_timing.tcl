@@ -1,9 +1,4 @@
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join [file dirname [info script]] check_procs.tcl]
 
 if {![info exists check_name]} {
   set check_name "FLAT TIMING"
@@ -23,41 +18,6 @@ set sram_dir [setting SRAM_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram]
 set estimate [expr {[setting NO_TOP_SPEF 0] ne "0"}]
 set failures 0
 set started [clock seconds]
-
-proc report {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failures
-  }
-}
-
-# a check that cannot run stops here, and never counts as passed
-proc stop {name detail} {
-  if {[info exists ::boundary_spef]} {
-    file delete $::boundary_spef
-  }
-  puts "FAIL $name: $detail"
-  puts "$::check_name FAIL (cannot run)"
-  exit 2
-}
-
-proc ns {seconds} {
-  return [format %.3f [expr {$seconds * 1e9}]]
-}
-
-proc some {items} {
-  set shown [lrange $items 0 2]
-  if {[llength $items] > 3} {
-    lappend shown "and [expr {[llength $items] - 3}] more"
-  }
-  return [join $shown ", "]
-}
-
-proc elapsed {} {
-  return "[expr {[clock seconds] - $::started}] s"
-}
 
 # the tool's messages of a command as its result; an error stops the command
 proc quietly {command} {

@@ -298,10 +298,26 @@ def main():
         report = json.loads((run / "report.json").read_text())
         figures = report["figures"]
         level = report.get("name") or run.name
+        verdict = report["verdict"]
+        left_out = report["not_run"]
+        checks = report["checks"]
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL inputs: {run}/report.json cannot be read: {error}")
         arguments.output.unlink(missing_ok=True)
         return 1
+
+    # Only a whole run that signed off is quoted. A run with --only or --early ends SIGNOFF
+    # PARTIAL and lists the checks it left out, any of which may fail on the same layout.
+    refusals = []
+    if verdict != "PASS":
+        refusals.append(f"verdict SIGNOFF {verdict}, not SIGNOFF PASS")
+    if left_out or "early" in report:
+        refusals.append(f"a partial run, {len(left_out)} checks not run ({', '.join(left_out[:3])})")
+    if refusals:
+        print(f"FAIL run: {run} is no passing whole run: {'; '.join(refusals)}")
+        arguments.output.unlink(missing_ok=True)
+        return 1
+    passed = sum(check.get("status") == "pass" for check in checks.values())
 
     suffix = f"_{arguments.slow_corner}_ns"
     modes = [key[len("setup_slack_"):-len(suffix)] for key in figures
@@ -318,7 +334,7 @@ def main():
         f".. written by scripts/path_excerpts.py (make path-excerpts) from {run}",
         "",
         f"Worst paths of ``{level}`` in the {'release' if report.get('release') else 'whole'} sign-off run "
-        f"``{run}`` (signoff {report.get('version', 'unknown')}, verdict {report.get('verdict', 'none')}). "
+        f"``{run}`` (signoff {report.get('version', 'unknown')}, SIGNOFF {verdict}, {passed} checks passed). "
         f"Setup is read at {arguments.slow_corner} and hold at {arguments.fast_corner}, "
         f"the smallest slack over every path group. A clock arrival is the report's Time column at the "
         f"clock pin, also counted from the clock edge where that edge is not at zero.",
