@@ -341,8 +341,10 @@ top-eco: $(TOP)/7_eco.odb
 # The first session sets the balance chains ahead of the top's clock taps on the extracted
 # wires of the routed top. The ECO sessions repair setup and hold at the slow corner and
 # hold at the fast. The last three sessions add the top's own repairs (resets, clock pins,
-# capacitance, shift-mode hold, antennas, clock-pin slew at typical).
-$(TOP)/eco.sha256: flow/eco.tcl flow/eco_round.tcl flow/top_repair.tcl flow/timing_reports.tcl \
+# capacitance, shift-mode hold, antennas, clock-pin slew at typical). Then, after the last
+# routing change, rounds at slow and fast check hold in both modes on sign-off's extraction
+# and repair until the margin holds; the last line fails where it does not.
+$(TOP)/eco.sha256: flow/eco.tcl flow/eco_round.tcl flow/top_repair.tcl flow/hold_final.tcl flow/timing_reports.tcl \
 		flow/libraries.tcl flow/constraints.tcl constraints/brr_top_func.sdc constraints/brr_top_shift.sdc FORCE
 	$(call stamp,$(ECO_HOLD_MARGIN) $(FILL_CELLS) $(DONT_USE_CELLS) $(top_cts) $(top_slew))
 
@@ -368,6 +370,18 @@ $(TOP)/7_eco.odb: $(TOP)/6_final.odb $(TOP)/eco.sha256
 	$(call signoff_parasitics,brr_top,7_eco,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics_repair_typ.log)
 	$(call openroad,top_repair,$(top_eco_vars) STAGE=repair_typ CORNER=typ)
 	@mv $(@D)/logs/top_repair.log $(@D)/logs/repair_typ.log
+	@for round in 1 2 3; do \
+	  for corner in slow fast; do \
+	    if [ $(@D)/7_eco.odb -nt $(@D)/eco_parasitics/report.json ]; then \
+	      $(call signoff_parasitics,brr_top,7_eco,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics_hold_$${corner}_$$round.log); fi; \
+	    $(call openroad,top_repair,$(top_eco_vars) STAGE=hold_final CORNER=$$corner); \
+	    mv $(@D)/logs/top_repair.log $(@D)/logs/hold_final_$${corner}_$$round.log; \
+	  done; \
+	  if grep -qx 'cells 0' $(@D)/reports/hold_final_slow.txt && grep -qx 'cells 0' $(@D)/reports/hold_final_fast.txt; then break; fi; \
+	done
+	@if [ $(@D)/7_eco.odb -nt $(@D)/eco_parasitics/report.json ]; then \
+	  $(call signoff_parasitics,brr_top,7_eco,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics_hold_check.log); fi
+	LEVEL_DIR=$(TOP) ECO_PARASITICS=$(@D)/eco_parasitics tclsh $(FLOW_DIR)/hold_final.tcl
 
 $(TOP)/7_eco.v $(TOP)/7_eco.spef $(TOP)/7_eco.def: $(TOP)/7_eco.odb
 
@@ -466,6 +480,7 @@ bad-own-checks: $(flat_files) $(TOP)/7_eco.odb $(BEAM)/7_eco.odb bad-latency | $
 	$(call expect_failure,$(flat_inputs) TOP_NETLIST=$(FLAT)/bad/unclocked_partition.v NO_TOP_SPEF=1 $(call sta_script,clock_skew),$(FLAT)/bad/unclocked_partition_skew.txt,FAIL clock pins: .* without a clock,1)
 	tclsh scripts/bad_flat_timing.tcl slow_partition_clock $(TOP)/7_eco.v $(FLAT)/bad/slow_partition_clock.v
 	$(call expect_failure,$(flat_inputs) TOP_NETLIST=$(FLAT)/bad/slow_partition_clock.v NO_TOP_SPEF=1 $(call sta_script,clock_skew),$(FLAT)/bad/slow_partition_clock.txt,FAIL clk_smp skew: ,1)
+	$(call expect_failure,LEVEL_DIR=$(TOP) ECO_PARASITICS=$(TOP)/eco_parasitics ECO_HOLD_MARGIN=0.5 HOLD_TABLE=$(FLAT)/bad/hold_final_table.txt tclsh $(FLOW_DIR)/hold_final.tcl,$(FLAT)/bad/hold_final.txt,FAIL hold_final: [0-9]+ endpoints under 0.5 ns,1)
 	tclsh scripts/bad_flat_timing.tcl slow_top_register $(TOP)/7_eco.v $(FLAT)/bad/slow_top_register.v
 	$(call expect_failure,$(flat_inputs) TOP_NETLIST=$(FLAT)/bad/slow_top_register.v NO_TOP_SPEF=1 $(call sta_script,clock_skew),$(FLAT)/bad/slow_top_register.txt,FAIL clk_core top spread: ,1)
 	DATABASE=$(TOP)/7_eco.odb BAD_DATABASE=$(FLAT)/bad/wide_channel.odb FAULT=wide_channel \

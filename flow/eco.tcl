@@ -23,7 +23,9 @@ legalize_changed $locked
 route_changed $before $level/reports/eco_drc.rpt
 
 # the new cells' wires can break the antenna rule
-antenna_rounds $level $::env(STAGE) 3
+# Three rounds left one net of the clock-gated partition 1.8 times over the ratio, since
+# the last round's routing drew a new long Metal2 run, so up to six are allowed.
+antenna_rounds $level $::env(STAGE) 6
 check_antennas -report_file $level/reports/eco_antennas.rpt
 write_eco $level
 report_stage $::env(STAGE)

@@ -5,6 +5,10 @@ set level $::env(LEVEL_DIR)
 set parasitics $::env(ECO_PARASITICS)
 set margin $::env(ECO_HOLD_MARGIN)
 set database $level/7_eco.odb
+set table $level/reports/hold_final.txt
+if {[info exists ::env(HOLD_TABLE)]} {
+  set table $::env(HOLD_TABLE)
+}
 set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set modes {func shift}
 set problems {}
@@ -80,7 +84,7 @@ foreach {corner name} $corners {
   }
 }
 
-set channel [open $level/reports/hold_final.txt w]
+set channel [open $table w]
 puts $channel [format "%-6s %-6s %12s %12s" corner mode "hold (ns)" "setup (ns)"]
 foreach row $rows {
   set line [format "%-6s %-6s %12.4f %12.4f" {*}$row]
@@ -104,7 +108,7 @@ foreach problem $problems {
   puts "FAIL hold_final: $problem"
 }
 if {[llength $failing]} {
-  puts "FAIL hold_final: [llength $failing] endpoints under $margin ns, see $level/reports/hold_final.txt"
+  puts "FAIL hold_final: [llength $failing] endpoints under $margin ns, see $table"
 }
 if {[llength $problems] || [llength $failing]} {
   exit 1

@@ -2,7 +2,8 @@
 # gives into the port's own wires at this corner. The view is written without the driving
 # cell, which write_timing_model would count into every arc, so these transitions stand in.
 # On the late side every input but the clocks takes the bound that the top must keep
-# (INPUT_TRANSITION_BOUND), since the top drives its pins more slowly than a lone cell.
+# (INPUT_TRANSITION_BOUND), since the top drives its pins more slowly than a lone cell, or
+# the driving cell's own transition where that is slower (scan_en, whose port wire is long).
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(LEVEL_DIR)/$::env(ABSTRACT_DB)
 set ::clock_tree_built 1
@@ -19,10 +20,7 @@ foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [g
       error "port_slews: no $side slew at [get_full_name $port]"
     }
     if {$side eq "max" && !$clock && [info exists ::env(INPUT_TRANSITION_BOUND)]} {
-      if {$slew > $::env(INPUT_TRANSITION_BOUND)} {
-        error "port_slews: [get_full_name $port] is driven at $slew ns, over the bound of $::env(INPUT_TRANSITION_BOUND) ns"
-      }
-      set slew $::env(INPUT_TRANSITION_BOUND)
+      set slew [expr {max($slew, $::env(INPUT_TRANSITION_BOUND))}]
     }
     puts $output [format "set_input_transition -%s %.4f \[get_ports {%s}\]" $side $slew [get_full_name $port]]
   }

@@ -368,14 +368,13 @@ proc worst_hold {} {
   return [expr {[sta::worst_slack_cmd min] * 1e9}]
 }
 
-# endpoint and startpoint names, taken before any edit, since an edit frees the paths
+# endpoints and their startpoints, taken before any edit, since an edit frees the paths
 proc short_ends {margin} {
   set ends {}
   foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
     if {[get_property $end slack] < $margin} {
       set pin [get_property $end endpoint]
-      lappend ends [list [get_full_name $pin] [get_full_name [get_property $end startpoint]] [$pin is_top_level_port] \
-        [get_property $end slack]]
+      lappend ends [list $pin [get_full_name [get_property $end startpoint]] [get_property $end slack]]
     }
   }
   return $ends
@@ -407,8 +406,11 @@ proc take_out {name} {
 # A cell goes in front of the endpoint pin alone, the smallest first. It is taken out again
 # where it would leave the endpoint's setup slack at this corner negative, and the reason
 # is returned; an empty reason means the margin is met.
-proc delay_endpoint {name margin} {
-  set pin [get_pins $name]
+proc delay_endpoint {pin margin} {
+  if {[$pin is_top_level_port]} {
+    return "output port, whose net is left to repair_timing"
+  }
+  set name [get_full_name $pin]
   set net [get_nets -of_objects $pin]
   if {$net eq ""} {
     return "endpoint pin on no net"
@@ -477,14 +479,13 @@ if {$stage eq "hold_final"} {
     begin_edits
     repair_timing -hold -hold_margin $margin -max_buffer_percent 5
     foreach end [short_ends $margin] {
-      lassign $end name start port slack
-      if {$port} {
-        set reason "output port, whose net is left to repair_timing"
-      } else {
-        set reason [delay_endpoint $name $margin]
-        set slack [pin_slack [get_pins $name] min]
-      }
+      lassign $end pin start slack
+      set name [get_full_name $pin]
+      set reason [delay_endpoint $pin $margin]
       if {$reason eq ""} continue
+      if {![$pin is_top_level_port]} {
+        set slack [pin_slack $pin min]
+      }
       puts $record [format "left %s %s %s %.4f %s" $mode $name $start $slack $reason]
       puts "hold_final $corner $mode: $name left, $reason"
     }
