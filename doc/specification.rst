@@ -957,12 +957,16 @@ its cluster through one leaf buffer, like a free cluster, so a gated register is
 than a free one only by the gate itself.
 
 The tree builder treats each gate's clock pin as a sink of the parent tree and builds the
-tree below the gate's output, in clusters of at most eight sinks within 60 um. Leaf
-buffers are ``sg13g2_buf_4``, the roots (the clock port and each gate) and the trunk and
-branch buffers ``sg13g2_buf_8``. A leaf cluster of eight flops and 60 um of wire is about
-35 fF, which ``sg13g2_buf_4`` drives with a slew of about 0.1 ns at the slow corner,
-within sign-off's limit of 150 ps at the registers' clock pins at the typical corner.
-The partition's spread is checked after the tree and on the routed layout as before.
+tree below the gate's output, in clusters of at most eight sinks within 60 um. Gates and
+memories, which it clusters apart from registers, take clusters of at most four within
+the same 60 um, since with its defaults a leaf at the top drove gate copies 700 um away.
+It is offered only ``sg13g2_buf_4`` and ``sg13g2_buf_8``, with ``sg13g2_buf_8`` at the
+roots (the clock port and each gate) and on the trunk and branches. A leaf cluster of
+eight flops and 60 um of wire is about 35 fF, which ``sg13g2_buf_4`` drives with a slew
+of about 0.1 ns at the slow corner. The tree builder still sized every leaf of the
+partition at ``sg13g2_buf_8``, and the worst slew at a register's clock pin is 111 ps,
+within sign-off's limit of 150 ps at the typical corner. The partition's spread is
+checked after the tree and on the routed layout as before.
 
 Stops, resets and gates
 -----------------------

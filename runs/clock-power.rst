@@ -918,4 +918,77 @@ Top
 After
 -----
 
-The figures of the rebuilt layouts follow.
+The partition was rebuilt with the gated RTL and the trees of the specification's *Clock
+power* (commit 5bc7c94, 8 threads) and passed its whole sign-off run, ``signoff run
+signoff/brr_beam.toml --record``, with SIGNOFF PASS (29 checks, 15 min at 6 jobs). The
+goals check passed. The power figures come from that run, the tree from
+``scripts/clock_tree.tcl`` on its ``7_eco.odb`` (``make clock-trees``), and the tables
+from ``scripts/clock_power.py`` on the new duty (``make register-duty``).
+
+.. list-table:: Partition power, typical corner, workload (mW)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Rebuilt
+     - Goal
+   * - Power
+     - 14.741
+     - 7.708
+     - 11.0
+   * - Clock network
+     - 8.322
+     - 4.099
+     - 5.8
+   * - Registers (with the memories' own power)
+     - 5.493
+     - 2.711
+     -
+   * - Combinational
+     - 0.926
+     - 0.898
+     -
+
+The clock network now holds 1,118 cells against 690: 156 clock gates (31 from
+synthesis and 125 copies), 797 ``sg13g2_buf_8``, 41 ``sg13g2_buf_4`` and the tree
+builder's dummy loads. The tree builder was offered ``sg13g2_buf_4`` for the leaves but
+sized every leaf at ``sg13g2_buf_8``. Branch buffers now take 1.82 mW, leaf buffers
+1.21 mW, single-child chains 0.70 mW and the gates 0.27 mW. Of the 1,376 ``clk_core``
+flops 83% sit under a gate, and the read pipeline, read data registers and interpolator
+run at the valid duty of 14.5%.
+
+.. list-table:: Partition timing and clocks, whole sign-off run
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Rebuilt
+   * - Setup, slow
+     - +0.466 ns (memory read)
+     - +0.078 ns (``rst_core_n`` recovery at ``u_rd.descriptor_offset0[8]_reg``)
+   * - Hold, fast
+     - +0.077 ns
+     - +0.063 ns
+   * - ``clk_core`` from the pin, slow, sign-off extraction
+     - 1.439 to 1.801 ns (0.361)
+     - 1.736 to 1.999 ns (0.263)
+   * - ``clk_smp`` from the pin, slow, sign-off extraction
+     - 1.426 to 1.616 ns (0.191)
+     - 1.552 to 2.024 ns (0.472)
+   * - Mutants, control mutants
+     - 29 of 30, 16 of 20
+     - 29 of 30, 16 of 20
+   * - Static IR drop
+     - 0.057%
+     - 0.044%
+
+The insertion-delay rows come from ``make partition-insertion``. ``clk_smp`` spreads
+wider than before because its 15 synthesis gates of the write side now have copies, each
+a leaf of the tree apart from the free registers.
+
+The first ECO of this build left one net 1.8 times over the antenna ratio after its third
+round, which the partition's first whole run failed on. The ECO now allows six rounds,
+and the sixth found no net over the ratio.
+
+The top was rebuilt on these views but had not reached its whole run when this record
+was written, so its figures and the block's power are not given here.

@@ -1,19 +1,19 @@
 name,figure,value
 brr_beam,bench_cycles,2185
 brr_beam,bench_line_cycles,2185
-brr_beam,cell_area_um2,306233
+brr_beam,cell_area_um2,304783
 brr_beam,core_area_um2,2.56525e+06
 brr_beam,die_area_um2,2.5988e+06
 brr_beam,excepted_endpoints,253
 brr_beam,exceptions,13
-brr_beam,hold_slack_ns,0.076645
+brr_beam,hold_slack_ns,0.062631
 brr_beam,max_delays_ns,59.523
 brr_beam,period_ns,9.523
-brr_beam,power_mw,14.7412
-brr_beam,setup_slack_ns,0.46647
-brr_beam,synth_cells,15328
-brr_beam,timed_endpoints,11812
-brr_beam,wire_length_um,976269
+brr_beam,power_mw,7.70773
+brr_beam,setup_slack_ns,0.078478
+brr_beam,synth_cells,15376
+brr_beam,timed_endpoints,12074
+brr_beam,wire_length_um,1.02871e+06
 brr_top,bench_cycles,2185
 brr_top,bench_line_cycles,2185
 brr_top,cell_area_um2,522480
