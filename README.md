@@ -41,7 +41,7 @@ for the release. The run records are in `runs/`.
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets | `beam-signoff` (721 s, 8 jobs) |
 | partition setup, slow corner | WNS >= 0 | +0.466 ns (`u_buf2.u_ram` read data into `read_data[64]_reg`, the memory's 7.84 ns read), routed, sign-off | `beam-signoff`, record *Worst paths* |
 | partition hold | >= 0 at every corner | +0.077 ns (fast, `macro_read_address[3]_reg` into `B_ADDR[3]` of `u_buf3.u_ram`), above the ECO's 0.06 ns margin | `beam-signoff`; record *Repairs on sign-off's extraction* for the path |
-| partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.40 to 1.74 ns (0.33), clk_smp 1.38 to 1.56 ns (0.18), one partition, flow extraction | `beam-eco` |
+| partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.439 to 1.801 ns (0.361, mean 1.621; memory clock pins 1.609 to 1.722), clk_smp 1.426 to 1.616 ns (0.191, mean 1.526), one partition from its clock pins, sign-off's slow extraction | `make partition-insertion` on the partition's whole run |
 | partition utilization | 54% | 53.1% routed, filler left out | `scripts/check_channels.tcl` |
 | channels between partitions | at most 30 um | 30.0 um | `scripts/check_channels.tcl` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, DRC main rules without the extra sets | `top-signoff` (4,096 s, 8 jobs) |
@@ -105,17 +105,44 @@ Open beyond the sign-off checks:
 - The kit's density rules are not run at either level, and its extra DRC rule sets are
   left out as a release run of over 10,000 cells leaves them out. The GDS carries no
   metal or active fill, which is left to the chip.
-- The partition's views are scalar arcs written at the transition of the constraints'
-  driving cell, and at slow the top drives 142 of their 144 inputs more slowly. Hierarchical
-  timing in the top reads up to 47 ps more slack than flat timing, which passes. A trial
-  with views written at the top's transitions left at most 5 ps (record *Timing views
-  against their netlists*).
+- Release 1.1's partition views are scalar arcs written at the transition of the
+  constraints' driving cell, and at slow the top drives 142 of their 144 inputs more
+  slowly. Hierarchical timing in the top reads up to 47 ps more slack than flat timing,
+  which passes (record *Timing views against their netlists*). The views of the work
+  toward release 1.2 are written at a bound that the top must keep (specification,
+  *Partition input transitions*); the comparison by port group on the rebuilt top is
+  still to run.
+
+Work toward release 1.2, which recovers clock power at both levels against the power
+goals that the specification now sets (partition at most 11.0 mW with its clock network
+at most 5.8 mW, whole block at most 64.0 mW, the top's own clock network at most
+9.0 mW), is under way on later commits:
+
+- The profile of release 1.1 (record *Clock power profile*, `make clock-profile`) found
+  8.1 of the partition's 8.32 mW of clock network in `sg13g2_buf_16` tree buffers, and
+  about 900 of its 1,376 `clk_core` flops loading every cycle while holding a cell in
+  14.5% of them.
+- The RTL gives the read pipeline, read data registers, interpolator, the top's retiming
+  of commands and descriptors and the merge's data registers an enable from their valid
+  bits, and the plan and its review are in the specification (*Clock power*) and the
+  design review (G1 to G6, P1 to P5). The bench passes all 16 runs on the RTL.
+- The trees use `sg13g2_buf_8` and `sg13g2_buf_4` only, each clock gate is copied for
+  every 16 of its registers, the partition's views are written at an input transition
+  bound that the top must keep, and the top's ECO ends with hold rounds on sign-off's
+  extraction.
+- The partition, rebuilt on this, passes its whole sign-off run (SIGNOFF PASS, 29
+  checks): power 7.71 mW and clock network 4.10 mW at the typical corner on the
+  workload, setup +0.078 ns, hold +0.063 ns, mutants 29 of 30 and 16 of 20, `clk_core`
+  1.736 to 1.999 ns and `clk_smp` 1.552 to 2.024 ns from its pins (record *Clock power
+  profile*, section After).
+- Open: the top's rebuild and whole run, the block's power against its goal, the top's
+  own register spread against the specification's 0.7 ns, flat timing and skew across
+  partitions, the hand-off, and the release runs from a clean checkout. Until then the
+  table above stays release 1.1's, and `make` at the current commit builds the new
+  layouts, not release 1.1's.
 
 The weaknesses found by probes, reviews of the RTL or reasoning, and not yet settled,
-are listed in [Known weaknesses](doc/weaknesses.rst). The commits after 00f851f change
-records, documents and the scripts of `make handoff-transitions`, `make port-groups` and
-`make trial-views`, which trace the views' residue and try the views above. They change
-no layout, and the checks they touch work as before unless asked otherwise.
+are listed in [Known weaknesses](doc/weaknesses.rst).
 
 ## Release 1.1
 
