@@ -186,3 +186,11 @@ causes.
      - 0
      - 0 router markers, 0 antenna nets; DRC main rules no marker; stricter antenna deck: none in the partition, three top nets within 220
      - 0.333 mm2
+   * - partition with gated read side and power trees, commit 5bc7c94 (*Clock power profile*, After)
+     - GDS, whole sign-off run
+     - +0.078 ns (sign-off, ``rst_core_n`` recovery)
+     - 0
+     - +0.063 ns (fast, sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets after six antenna rounds; DRC main rules no marker
+     - 0.305 mm2 placed cells

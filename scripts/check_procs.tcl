@@ -26,6 +26,20 @@ proc stop {name detail} {
   exit 2
 }
 
+# constraints as sign-off reads them, with the tree built and clocks propagated
+proc read_constraints {sdc_file} {
+  uplevel #0 [list source /opt/signoff/sdc.tcl]
+  set ::clock_tree_built 1
+  if {[catch {uplevel #0 [list source $sdc_file]} message]} {
+    stop constraints "$sdc_file: $message"
+  }
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+}
+
 proc ns {seconds} {
   return [format %.3f [expr {$seconds * 1e9}]]
 }

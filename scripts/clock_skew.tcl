@@ -82,16 +82,7 @@ if {$alone} {
   sta::set_path_divider /
   puts "parasitics: $spef ([elapsed])"
 
-  source /opt/signoff/sdc.tcl
-  set ::clock_tree_built 1
-  if {[catch {uplevel #0 [list source $sdc_file]} message]} {
-    stop constraints "$sdc_file: $message"
-  }
-  foreach clock [all_clocks] {
-    if {![$clock is_virtual]} {
-      set_propagated_clock $clock
-    }
-  }
+  read_constraints $sdc_file
 }
 
 foreach clock $checked_clocks {

@@ -330,18 +330,8 @@ if {!$estimate} {
   puts "boundary nets: $joined partition pins joined to the top's nets ([elapsed])"
 }
 
-# constraints as sign-off reads them, with the tree built, clocks propagated, and recovery,
-# removal and clock gating checked
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-if {[catch {uplevel #0 [list source $sdc_file]} message]} {
-  stop constraints "$sdc_file: $message"
-}
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} {
-    set_propagated_clock $clock
-  }
-}
+# constraints as sign-off reads them, with recovery, removal and clock gating checked
+read_constraints $sdc_file
 
 # The partition's own exceptions hold inside each instance: its crossings between clk_core
 # and clk_smp are bounded and have no hold check there, and the top's SDC names only the
