@@ -74,9 +74,10 @@ Timing and clocks
 - The top's views carry no arc for the register interface (``s_axi_*``), which is timed
   on ``clk_cfg``, a clock generated inside the block: ``write_timing_model`` writes no
   arc for it. The hand-off check lists those ports and does not compare them.
-- The top's own clk_core tree spreads 1.39 ns at slow, flat (2.867 to 4.261 ns over
-  2,931 registers), the divider's registers at the split first. The specification limits skew across partitions only, and setup and hold
-  pass flat and in sign-off.
+- Release 1.1's top spreads its own clk_core registers over 1.012 ns at slow, flat
+  (3.249 to 4.261 ns over 2,928 registers, its three memories' clock pins apart at 2.867
+  to 2.892 ns). The specification now holds each clock's own registers of the top to
+  0.7 ns, and the skew script fails above it, so release 1.1 fails that check.
 - The balance session sets the top's clk_core registers on sign-off's slow extraction
   (target 3.521 ns, reached 3.550 ns, read 3.519 ns by sign-off), and the later repair
   sessions move them a little. The top's worst hold, +0.051 ns at slow into the output
