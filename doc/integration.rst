@@ -46,7 +46,9 @@ Hand-off views
      - Timing models at slow, typical and fast, each written in a session that loads
        only that corner, from sign-off's extraction of that corner. Each input was
        driven at the transition that the constraints' driving cell (``sg13g2_buf_4``)
-       gives there, and each check arc carries the constraints' 5% derates. Delay arcs
+       gives there, but the partition's inputs on the late side at the bound that the top
+       keeps (0.30, 0.20 and 0.15 ns at slow, typical and fast), which its input pins
+       carry as ``max_transition``. Each check arc carries the constraints' 5% derates. Delay arcs
        are written without derates, since the reading timer applies its own to them as
        to any cell.
    * - ``brr_top_port_slews_<c>.tcl``, ``brr_beam_port_slews_<c>.tcl``
@@ -583,11 +585,14 @@ Not in the views, not checked
   the port's extracted wire. With the hand-off constraints' driving cell, the top's
   ``scan_in[1]`` hold reads 14 ps better in the view than in its netlist at slow, and the
   partition's ``rst_smp_n`` removal 10 ps better; driven by a transition, every input
-  agrees within 0.1 ps. The arcs were written at the transition that ``sg13g2_buf_4``
-  gives at the lone pin. A slower edge at the pin slows the block's first cells behind
-  it, which the view does not show: in the top, the reset tree's 0.218 ns at the
-  partition's ``rst_core_n`` (against 0.039 ns written) makes the partition's recovery
-  check 47 ps worse flat than with the views. Time such pins flat, or keep that margin.
+  agrees within 0.1 ps. Release 1.1's arcs were written at the transition that
+  ``sg13g2_buf_4`` gives at the lone pin, and a slower edge at the pin slows the block's
+  first cells behind it, which the view did not show: in that top, the reset tree's
+  0.218 ns at the partition's ``rst_core_n`` (against 0.039 ns written) made the
+  partition's recovery check 47 ps worse flat than with the views. The partition's views
+  of the work toward release 1.2 are written at the bound above on the late side; the
+  top's own views still take the driving cell's transition, so time such pins of the top
+  flat, or keep that margin.
 - The top's views carry no arc for the register interface (``s_axi_*``), which is timed
   on ``clk_cfg``, a clock generated inside the block, since ``write_timing_model``
   writes none for such a clock. Time that interface from ``brr_top.v``, its SPEF and the
