@@ -990,5 +990,95 @@ The first ECO of this build left one net 1.8 times over the antenna ratio after 
 round, which the partition's first whole run failed on. The ECO now allows six rounds,
 and the sixth found no net over the ratio.
 
-The top was rebuilt on these views but had not reached its whole run when this record
-was written, so its figures and the block's power are not given here.
+The top
+~~~~~~~
+
+The top was rebuilt on these views with the same flow (8 threads). Synthesis gave it 75
+clock gates, and the tree stage 295 copies of them. Its whole sign-off run had not been
+made when this record was written. The figures below come from a copy of its database
+taken after the balance session and the two ECO sessions, before the three repair
+sessions and the final hold rounds (``build/top/7_eco_interim.odb``), through ``signoff
+run signoff/brr_top.toml -D database=7_eco_interim --only parasitics,power,goals``
+(verdict FAIL only because the goals on the bench's line time and the die area had no
+figure in a run of three checks) and the skew script on that run's slow extraction.
+They are interim figures of an unfinished layout.
+
+.. list-table:: Whole block, typical corner, workload (mW)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Interim top
+     - Goal
+   * - Whole block (each partition at its own run's power)
+     - 81.153
+     - 48.388
+     - 64.0
+   * - Top's own clock network
+     - 10.531
+     - 8.403
+     - 9.0
+   * - Top's own registers
+     - 7.833
+     - 5.301
+     -
+   * - Four partitions
+     - 58.965
+     - 30.831
+     -
+
+.. list-table:: Clock arrival, slow corner, flat, sign-off's extraction (ns)
+   :header-rows: 1
+
+   * - Sinks
+     - Release 1.1
+     - Interim top
+     - Limit
+   * - ``clk_core``, every partition pin
+     - 3.163 to 3.568 (0.405)
+     - 3.405 to 3.756 (0.351)
+     - 5.1, 0.7
+   * - ``clk_smp``, every partition pin
+     - 2.847 to 3.115 (0.268)
+     - 2.877 to 3.449 (0.573)
+     - 5.1, 0.7
+   * - The top's own ``clk_core`` registers
+     - 3.249 to 4.261 (1.012)
+     - 3.178 to 3.913 (0.735)
+     - 0.7
+   * - The top's own ``clk_cfg`` registers
+     - 3.485 to 3.735 (0.250)
+     - 3.608 to 3.838 (0.229)
+     - 0.7
+   * - The top's own ``clk_fmt`` registers
+     - 1.290 to 1.673 (0.383)
+     - 1.288 to 1.835 (0.547)
+     - 0.7
+
+Both power goals of the top are met on the interim database, by 15.6 mW and 0.6 mW. The
+top's own ``clk_core`` registers miss the specification's 0.7 ns by 35 ps. The three
+earliest are lone registers near the split (``u_port1.rd_valid``,
+``u_sched.capture_set[0]``, ``u_sched.stagger_capture``, about 3.18 ns), and the latest
+are the scheduler's descriptor registers behind their gate copies (``command_desc_end``,
+about 3.91 ns). On the database after the first ECO session the middle 98% of them lay
+within 0.55 ns (3.347 to 3.899 ns, the flow's own latency on sign-off's slow extraction).
+The partitions' wider
+``clk_smp`` spread (0.472 ns inside each) carries through to 0.573 ns across them, within
+the 0.7 ns cap.
+
+.. image:: beam_clock_tree.png
+
+The partition's clock trees (``make clock-tree-images``): ``clk_core`` in blue and
+``clk_smp`` in green, from the north pins down the column channel to the bit slices
+along the four macro pin edges and the interpolator in the central band.
+
+.. image:: top_clock_tree.png
+
+The top's clock trees on the interim database: the scripted trunks from the west pins to
+the split, the partition gates and legs along the strip above the partitions, and the
+top's own ``clk_core`` tree over the scheduler and merge at the centre, with ``clk_fmt``
+to the FIFO at the north edge.
+
+.. image:: top_units.png
+
+The interim top by unit (``make top-unit-image``).

@@ -12,13 +12,16 @@ Yosys and OpenROAD Tcl, one script per stage, driven by make.
 This is release 1.1, commit 00f851f. Every figure in the table below comes from that
 commit, built from a clean checkout with an empty build folder (record *Release 1.1*).
 
-![routed top](runs/top_layout.png)
+![routed top by unit](runs/top_units_release11.png)
 
-The routed top (GDS, ``make top-layout-image``) has the four partitions in a row along
-the south edge, the scheduler, merge and output FIFO in the strip above them, and the
-top's memories near the north edge, under the TopMetal2 grid. The top is routed with
-scripted clock trunks, its clock balance chains are set on the routed and extracted top,
-and it is repaired by scripted ECO sessions on its routed database and streamed to GDS.
+The routed top of release 1.1 (`make top-unit-image`, supply grid left out) has the four
+partitions, each with its four buffer memories, in a row along the south edge. The
+scheduler (blue), merge (orange) and output FIFO (purple) sit in the strip above them,
+with the retiming registers at each partition's north pins (green), the register block
+and clock and reset logic at the west end, and the top's three memories near the north
+edge. The top is routed with scripted clock trunks, its clock balance chains are set on
+the routed and extracted top, and it is repaired by scripted ECO sessions on its routed
+database and streamed to GDS.
 
 ## Targets and results
 
@@ -135,11 +138,19 @@ at most 5.8 mW, whole block at most 64.0 mW, the top's own clock network at most
   workload, setup +0.078 ns, hold +0.063 ns, mutants 29 of 30 and 16 of 20, `clk_core`
   1.736 to 1.999 ns and `clk_smp` 1.552 to 2.024 ns from its pins (record *Clock power
   profile*, section After).
-- Open: the top's rebuild and whole run, the block's power against its goal, the top's
-  own register spread against the specification's 0.7 ns, flat timing and skew across
-  partitions, the hand-off, and the release runs from a clean checkout. Until then the
-  table above stays release 1.1's, and `make` at the current commit builds the new
-  layouts, not release 1.1's.
+- The top, rebuilt on the new partition views, has no whole sign-off run yet. On a copy
+  of its database after the ECO sessions, before the repair sessions and final hold
+  rounds, sign-off's power check gives 48.39 mW for the whole block (goal 64.0) and
+  8.40 mW for the top's own clock network (goal 9.0), and the skew script on that run's
+  slow extraction gives `clk_core` 3.405 to 3.756 ns (0.351) and `clk_smp` 2.877 to
+  3.449 ns (0.573) across partitions. The top's own `clk_core` registers spread over
+  0.735 ns against the specification's 0.7 ns, and stand open in `signoff/pending`
+  (record *Clock power profile*, section After).
+- Open: the top's layout to GDS with its final hold rounds, both whole runs on the final
+  layouts, the own checks and the hand-off on them, the comparison by port group for
+  the views' bound, and the release runs from a clean checkout. Until then the table
+  above stays release 1.1's, and `make` at the current commit builds the new layouts,
+  not release 1.1's.
 
 The weaknesses found by probes, reviews of the RTL or reasoning, and not yet settled,
 are listed in [Known weaknesses](doc/weaknesses.rst).
