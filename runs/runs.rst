@@ -194,3 +194,11 @@ causes.
      - 0
      - 0 router markers, 0 antenna nets after six antenna rounds; DRC main rules no marker
      - 0.305 mm2 placed cells
+   * - top on the rebuilt partition, copy after its ECO sessions (*Clock power profile*, After)
+     - ECO sessions; sign-off parasitics, power and goals only
+     - +1.744 ns (slow, first ECO session on sign-off's extraction)
+     - 0
+     - +0.053 ns (fast, second ECO session), before the final hold rounds
+     - 0
+     - not run
+     - not measured

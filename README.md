@@ -205,7 +205,10 @@ the stricter antenna deck). `make handoff`, after it, writes the hand-off views 
 slacks and each view against its netlist. `make handoff-bad` shows that check failing
 on three bad inputs. `make path-excerpts power-split unit-cells` write the records' worst
 paths, power split and cell counts, and `make handoff-transitions port-groups
-trial-views`, after `make handoff`, the records' view comparisons. The whole sign-off runs go to `build/signoff/NAME`, where the top's `levels`
+trial-views`, after `make handoff`, the records' view comparisons. `make register-duty clock-profile` write the register duty on the workload and the
+clock and register power by stage and unit, `make partition-insertion` the partition's
+insertion delay on sign-off's extraction, and `make top-unit-image clock-tree-images`
+the pictures of the top by unit and of both levels' clock trees. The whole sign-off runs go to `build/signoff/NAME`, where the top's `levels`
 check and the IR-drop script read the partition's. The SDCs set no slew limit on clock
 paths, so no clock-slew script of the project's own is needed. A stage is redone when
 the content of its inputs changes. `THREADS` sets the thread count (default 8, the count
