@@ -6,8 +6,10 @@
 # reset synchronizers, a buffer for registers on clock branch nets, and design repair; at
 # every corner, hold repair in each mode; at the fast corner, diodes on the nets over the
 # antenna ratio; at the typical corner, last, a buffer for register clock pins over the
-# slew limit. STAGE=hold_final, after all of them, checks hold once more at its corner on
-# sign-off's extraction and repairs only a mode that is under the margin.
+# slew limit. STAGE=spread, at slow, then delays the top's own registers that arrive early
+# against the specification's spread target. STAGE=hold_final, after all of them, checks
+# hold once more at its corner on sign-off's extraction and repairs only a mode that is
+# under the margin.
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/timing_reports.tcl
 source $::env(FLOW_DIR)/eco_round.tcl
@@ -249,7 +251,136 @@ if {$stage eq "balance"} {
   set unchanged $kept
 }
 
-if {$corner eq "slow" && $stage ni {balance hold_final}} {
+proc pin_slack {pin side} {
+  set value [get_property $pin slack_$side]
+  if {![string is double -strict $value]} {
+    return 1e30
+  }
+  return $value
+}
+
+# an inserted cell is taken out again by handing its loads back to its input net
+proc take_out {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach term [$output_net getITerms] {
+    if {[$term getInst] ne $inst} {
+      $term disconnect
+      $term connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+# The specification's *Clock power* sets 0.7 ns as the spread of the top's own registers on
+# each clock, read on sign-off's slow extraction as the skew script reads it: at the active
+# edge, midway between early and late. The tree leaves a few lone registers early, so
+# STAGE=spread, at the slow corner after the other repairs and before the final hold
+# rounds, gives each register that arrives more than TOP_SPREAD_TARGET ahead of its clock's
+# latest top register a cell of its own in front of its clock pin: the first of buf_4,
+# buf_2, buf_1 and the shortest delay cell (by rising delay) that brings it within the
+# target and not past the latest. A buffer that would leave setup
+# slack at the register's outputs negative is taken out again, and the register is named.
+# Hold into these registers is left to the final hold rounds.
+proc top_register_arrival {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} {
+    return {}
+  }
+  set found [::clock_arrival::at_vertex $vertex $edge]
+  if {![dict exists $found $clock]} {
+    return {}
+  }
+  return [expr {1e9 * [lindex [dict values [dict get $found $clock]] 0]}]
+}
+
+proc top_register_pins {} {
+  set pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set master [[[$pin instance] cell] name]
+    if {$master in [::clock_arrival::macros] || ![string match sg13g2_* $master]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc output_setup_slack {pin} {
+  set worst 1e30
+  foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+    set worst [expr {min($worst, [pin_slack $output max])}]
+  }
+  return $worst
+}
+
+if {$stage eq "spread"} {
+  set target $::env(TOP_SPREAD_TARGET)
+  set masters {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+  set count 0
+  set record [open $level/reports/spread.txt w]
+  sta::worst_slack_cmd max
+  set pins [top_register_pins]
+  foreach clock [lsort [lmap item [sta::all_clocks] {get_name $item}]] {
+    set arrivals {}
+    foreach pin $pins {
+      set value [top_register_arrival $pin $clock]
+      if {$value ne ""} {
+        lappend arrivals $pin $value
+      }
+    }
+    if {![llength $arrivals]} continue
+    set values [dict values $arrivals]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts $record [format "%s before: %d registers, %.3f to %.3f ns, spread %.3f ns, target %.3f ns" \
+      $clock [llength $values] $low $high [expr {$high - $low}] $target]
+    set floor [expr {$high - $target}]
+    foreach {pin arrival} $arrivals {
+      if {$arrival >= $floor} continue
+      set name [get_full_name $pin]
+      set setup_before [output_setup_slack $pin]
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+      set kept ""
+      foreach master $masters {
+        set cell [insert_buffer -buffer_cell $master -net [get_full_name [get_nets -of_objects $pin]] \
+          -load_pins [list $pin] -location $location -buffer_name spread_buffer -net_name spread_buffer]
+        set cell_name [get_full_name $cell]
+        sta::worst_slack_cmd max
+        set after [top_register_arrival $pin $clock]
+        set setup [output_setup_slack $pin]
+        if {$after ne "" && $after >= $floor && $after <= $high && $setup >= 0} {
+          set kept $cell_name
+          break
+        }
+        take_out $cell_name
+      }
+      if {$kept eq ""} {
+        puts $record [format "left %s %s %.3f: no buffer brings it within %.3f to %.3f ns with setup slack kept (%.3f ns before)" \
+          $clock $name $arrival $floor $high $setup_before]
+        continue
+      }
+      incr count
+      puts $record [format "buffer %s %s %s %.3f to %.3f ns, output setup %.3f to %.3f ns" \
+        $clock $name $master $arrival $after $setup_before $setup]
+    }
+    sta::worst_slack_cmd max
+    set values [lmap {pin arrival} $arrivals {top_register_arrival $pin $clock}]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts $record [format "%s after: %.3f to %.3f ns, spread %.3f ns" $clock $low $high [expr {$high - $low}]]
+  }
+  puts $record "cells $count"
+  close $record
+  puts "spread: $count register clock pins given a buffer"
+  if {!$count} {
+    exit
+  }
+}
+
+if {$corner eq "slow" && $stage ni {balance spread hold_final}} {
   # In shift mode each reset pin is timed as a clk_core or clk_smp input, and the
   # synchronizers at the split are clocked about 0.9 ns after the mean arrival that its
   # input delay counts from, so their removal check fails by up to 0.5 ns. Two delay cells
@@ -358,7 +489,7 @@ proc add_shift_port_delays {} {
   puts "repair: $added shift-mode port delays added for the second hold pass"
 }
 
-if {$stage ni {balance hold_final}} {
+if {$stage ni {balance spread hold_final}} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
   add_shift_port_delays
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
@@ -378,29 +509,6 @@ proc short_ends {margin} {
     }
   }
   return $ends
-}
-
-proc pin_slack {pin side} {
-  set value [get_property $pin slack_$side]
-  if {![string is double -strict $value]} {
-    return 1e30
-  }
-  return $value
-}
-
-# an inserted cell is taken out again by handing its loads back to its input net
-proc take_out {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm X] getNet]
-  foreach term [$output_net getITerms] {
-    if {[$term getInst] ne $inst} {
-      $term disconnect
-      $term connect $input_net
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
 }
 
 # A cell goes in front of the endpoint pin alone, the smallest first. It is taken out again
@@ -508,7 +616,7 @@ legalize_changed $unchanged
 route_changed $before $level/reports/${stage}_drc.rpt
 
 # at most two more rounds for the inputs still over the antenna ratio
-if {$corner eq "fast" || $stage eq "hold_final"} {
+if {$corner eq "fast" || $stage in {spread hold_final}} {
   antenna_rounds $level $stage 2
 }
 check_antennas -report_file $level/reports/eco_antennas.rpt
