@@ -342,8 +342,9 @@ top-eco: $(TOP)/7_eco.odb
 # wires of the routed top. The ECO sessions repair setup and hold at the slow corner and
 # hold at the fast. The last three sessions add the top's own repairs (resets, clock pins,
 # capacitance, shift-mode hold, antennas, clock-pin slew at typical). A session at slow then
-# gives each of the top's own registers that arrives more than TOP_SPREAD_TARGET ahead of
-# its clock's latest top register a buffer at its clock pin. Then, after the last
+# puts a buffer beside each data input port, and gives each of the top's own registers that
+# arrives more than TOP_SPREAD_TARGET ahead of its clock's latest top register a buffer at
+# its clock pin. Then, after the last
 # routing change, rounds at slow and fast check hold in both modes on sign-off's extraction
 # and repair until the margin holds; the last line fails where it does not.
 $(TOP)/eco.sha256: flow/eco.tcl flow/eco_round.tcl flow/top_repair.tcl flow/hold_final.tcl flow/timing_reports.tcl \
@@ -374,9 +375,9 @@ $(TOP)/7_eco.odb: $(TOP)/6_final.odb $(TOP)/eco.sha256
 	$(call signoff_parasitics,brr_top,7_eco,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics_repair_typ.log)
 	$(call openroad,top_repair,$(top_eco_vars) STAGE=repair_typ CORNER=typ)
 	@mv $(@D)/logs/top_repair.log $(@D)/logs/repair_typ.log
-	$(call signoff_parasitics,brr_top,7_eco,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics_spread.log)
-	$(call openroad,top_repair,$(top_eco_vars) STAGE=spread CORNER=slow TOP_SPREAD_TARGET=$(TOP_SPREAD_TARGET))
-	@mv $(@D)/logs/top_repair.log $(@D)/logs/spread.log
+	$(call signoff_parasitics,brr_top,7_eco,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics_finish.log)
+	$(call openroad,top_repair,$(top_eco_vars) STAGE=finish CORNER=slow TOP_SPREAD_TARGET=$(TOP_SPREAD_TARGET))
+	@mv $(@D)/logs/top_repair.log $(@D)/logs/finish.log
 	@for round in 1 2 3; do \
 	  for corner in slow fast; do \
 	    if [ $(@D)/7_eco.odb -nt $(@D)/eco_parasitics/report.json ]; then \

@@ -1013,6 +1013,17 @@ and ``clk_fmt``), without the memories' clock pins, whose hold times are met on 
 launching side, and without the partitions' pins. It is measured flat on sign-off's slow
 extraction in the func mode by the skew script, which fails above the limit.
 
+The tree builder balances the gated and free branches only coarsely, and after the
+top's repair sessions a few lone registers arrive early. The last session at the slow corner,
+on sign-off's extraction and before the final hold rounds, therefore gives each of the
+top's own registers that arrives more than 0.65 ns ahead of its clock's latest top
+register a buffer at its clock pin. It uses the first of ``sg13g2_buf_4``, ``buf_2`` and
+``buf_1`` and the shortest delay cell that brings the register within 0.65 ns without
+passing the latest. The 50 ps left under the limit covers the routing after it. A buffer
+that would leave the register's launch paths short of setup is taken out again, and the
+register is listed. Hold into the delayed registers is left to the final hold rounds. The
+session changes nothing where no register is early.
+
 
 Floorplan
 =========
@@ -1290,6 +1301,17 @@ and with the driving cell's own transition on the early side, which is never slo
 the top's. Each view carries the bound as the input pins' ``max_transition``, so the top's
 repairs hold its nets within it and sign-off's slew check at the top fails where one is
 over.
+
+The top's input ports
+---------------------
+
+A timing view gives each input a lumped pin capacitance, which the chip's driving cell
+drives in one step, while in the netlist the same cell drives the port's routed wire. The
+longer that wire, the more the two differ, and the hand-off check allows the view 20 ps
+of optimism. The top therefore puts a ``sg13g2_buf_4`` beside each input port other than
+the clocks, in its last repair session at the slow corner, so that every port wire is a
+stub in the view and the netlist alike. A buffer that would leave the port's paths short
+of setup is taken out again and listed.
 
 
 Timing margins

@@ -6,8 +6,9 @@
 # reset synchronizers, a buffer for registers on clock branch nets, and design repair; at
 # every corner, hold repair in each mode; at the fast corner, diodes on the nets over the
 # antenna ratio; at the typical corner, last, a buffer for register clock pins over the
-# slew limit. STAGE=spread, at slow, then delays the top's own registers that arrive early
-# against the specification's spread target. STAGE=hold_final, after all of them, checks
+# slew limit. STAGE=finish, at slow, then puts a buffer at each data input port and delays
+# the top's own registers that arrive early against the specification's spread target.
+# STAGE=hold_final, after all of them, checks
 # hold once more at its corner on sign-off's extraction and repairs only a mode that is
 # under the margin.
 source $::env(FLOW_DIR)/libraries.tcl
@@ -277,7 +278,7 @@ proc take_out {name} {
 # The specification's *Clock power* sets 0.7 ns as the spread of the top's own registers on
 # each clock, read on sign-off's slow extraction as the skew script reads it: at the active
 # edge, midway between early and late. The tree leaves a few lone registers early, so
-# STAGE=spread, at the slow corner after the other repairs and before the final hold
+# STAGE=finish, at the slow corner after the other repairs and before the final hold
 # rounds, gives each register that arrives more than TOP_SPREAD_TARGET ahead of its clock's
 # latest top register a cell of its own in front of its clock pin: the first of buf_4,
 # buf_2, buf_1 and the shortest delay cell (by rising delay) that brings it within the
@@ -315,7 +316,65 @@ proc output_setup_slack {pin} {
   return $worst
 }
 
-if {$stage eq "spread"} {
+# The hand-off's timing views give each input a lumped pin capacitance, which the chip's
+# driving cell drives in one step, while in the netlist it drives the port's routed wire.
+# Where that wire is long the two differ: the view of scan_in[8], whose port wire ran to
+# a repeater with 0.153 pF, read hold 34 ps later than its netlist at slow. STAGE=finish
+# therefore puts a buffer beside each input port other than the clocks, driving all that
+# the port drove, so that the port's own wire is a stub in the view and the netlist alike.
+# A buffer that would leave the port's paths short of setup at slow is taken out again and
+# the port is named.
+proc port_setup_slack {port} {
+  set worst 1e30
+  foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+if {$stage eq "finish"} {
+  set clock_ports {}
+  foreach clock [sta::all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set record [open $level/reports/port_buffers.txt w]
+  set count 0
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    set bterm [$block findBTerm $name]
+    if {[$bterm getNet] eq "NULL"} continue
+    set net [get_nets -quiet [[$bterm getNet] getName]]
+    if {$net eq ""} continue
+    set loads [get_pins -quiet -of_objects $net]
+    if {![llength $loads]} continue
+    set box [$bterm getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set slack_before [port_setup_slack $port]
+    set cell [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -load_pins $loads \
+      -location $location -buffer_name port_buffer -net_name port_buffer]
+    set slack_after [port_setup_slack $port]
+    if {$slack_after < 0} {
+      take_out [get_full_name $cell]
+      puts $record [format "left %s: setup from the port %.3f to %.3f ns with a buffer" $name $slack_before $slack_after]
+      continue
+    }
+    incr count
+    if {$slack_before >= 1e29} {
+      puts $record [format "buffer %s %s, %d loads, no setup path from the port in this mode" \
+        $name [get_full_name $cell] [llength $loads]]
+    } else {
+      puts $record [format "buffer %s %s, %d loads, setup from the port %.3f to %.3f ns" \
+        $name [get_full_name $cell] [llength $loads] $slack_before $slack_after]
+    }
+  }
+  puts $record "cells $count"
+  close $record
+  puts "finish: $count input ports given a buffer"
+
   set target $::env(TOP_SPREAD_TARGET)
   set masters {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
   set count 0
@@ -374,13 +433,10 @@ if {$stage eq "spread"} {
   }
   puts $record "cells $count"
   close $record
-  puts "spread: $count register clock pins given a buffer"
-  if {!$count} {
-    exit
-  }
+  puts "finish: $count register clock pins given a buffer"
 }
 
-if {$corner eq "slow" && $stage ni {balance spread hold_final}} {
+if {$corner eq "slow" && $stage ni {balance finish hold_final}} {
   # In shift mode each reset pin is timed as a clk_core or clk_smp input, and the
   # synchronizers at the split are clocked about 0.9 ns after the mean arrival that its
   # input delay counts from, so their removal check fails by up to 0.5 ns. Two delay cells
@@ -489,7 +545,7 @@ proc add_shift_port_delays {} {
   puts "repair: $added shift-mode port delays added for the second hold pass"
 }
 
-if {$stage ni {balance spread hold_final}} {
+if {$stage ni {balance finish hold_final}} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
   add_shift_port_delays
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
@@ -616,7 +672,7 @@ legalize_changed $unchanged
 route_changed $before $level/reports/${stage}_drc.rpt
 
 # at most two more rounds for the inputs still over the antenna ratio
-if {$corner eq "fast" || $stage in {spread hold_final}} {
+if {$corner eq "fast" || $stage in {finish hold_final}} {
   antenna_rounds $level $stage 2
 }
 check_antennas -report_file $level/reports/eco_antennas.rpt

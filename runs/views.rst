@@ -576,6 +576,37 @@ above. Views written at the transitions of the routed top depend on the top, whi
 built on them, so a flow that adopts this needs a bound set before the top is built, or a
 second pass. Release 1.1 keeps the views as described above.
 
+Port wires of the rebuilt top
+-----------------------------
+
+The top rebuilt for the clock-power work (record *Clock power profile*, After), as it stood
+after its final hold rounds and before its input ports had buffers, failed the hand-off
+check on 2 of 317 items: ``scan_in`` hold read 34 ps better in the view than in its
+netlist at slow and 27 ps better at typical, against the 20 ps allowed (19 ps at fast).
+The worst port was ``scan_in[8]``, whose routed wire ran 0.153 pF from the port to its
+first repeater, ``wire4294``; the view's pin carries the same capacitance, lumped.
+``scripts/view_timing.tcl`` on that hand-off, at slow with ``REPORT_PORTS=scan_in[8]``:
+
+.. list-table:: ``brr_top`` at slow, ``scan_in[8]``, hold slack (ns), before the port buffers
+   :header-rows: 1
+
+   * - Form
+     - Driving cell
+     - Transition
+   * - netlist
+     - -0.7987
+     - -0.9170
+   * - view
+     - -0.7651
+     - -0.9170
+
+Driven by the transition the two forms agree to the picosecond, so the 34 ps lie in the
+driving cell working into a lumped 0.153 pF in the view and into the routed wire in the
+netlist. The heavier the port's own wire, the larger this part, and release 1.1's
+heaviest was 0.084 pF. The top's last repair session at slow now puts a ``sg13g2_buf_4``
+beside each input port other than the clocks (specification, *The top's input ports*),
+so that each port's own wire is a stub.
+
 Not covered
 -----------
 
