@@ -323,7 +323,9 @@ proc output_setup_slack {pin} {
 # therefore puts a buffer beside each input port other than the clocks, driving all that
 # the port drove, so that the port's own wire is a stub in the view and the netlist alike.
 # A buffer that would leave the port's paths short of setup at slow is taken out again and
-# the port is named.
+# the port is named. New nets take a name base of their own: insert_buffer numbers cells
+# and nets from one counter, so with one base for both, a net and a cell can share a name,
+# and sign-off's extraction then counts that net as without parasitics.
 proc port_setup_slack {port} {
   set worst 1e30
   foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1] {
@@ -355,7 +357,7 @@ if {$stage eq "finish"} {
       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
     set slack_before [port_setup_slack $port]
     set cell [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -load_pins $loads \
-      -location $location -buffer_name port_buffer -net_name port_buffer]
+      -location $location -buffer_name port_buffer -net_name port_buffer_net]
     set slack_after [port_setup_slack $port]
     if {$slack_after < 0} {
       take_out [get_full_name $cell]
@@ -405,7 +407,7 @@ if {$stage eq "finish"} {
       set kept ""
       foreach master $masters {
         set cell [insert_buffer -buffer_cell $master -net [get_full_name [get_nets -of_objects $pin]] \
-          -load_pins [list $pin] -location $location -buffer_name spread_buffer -net_name spread_buffer]
+          -load_pins [list $pin] -location $location -buffer_name spread_buffer -net_name spread_buffer_net]
         set cell_name [get_full_name $cell]
         sta::worst_slack_cmd max
         set after [top_register_arrival $pin $clock]
@@ -586,7 +588,7 @@ proc delay_endpoint {pin margin} {
   set masters {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
   foreach master $masters {
     set cell [insert_buffer -buffer_cell $master -net [get_full_name $net] -load_pins [list $pin] \
-      -location $location -buffer_name hold_final_delay -net_name hold_final_delay]
+      -location $location -buffer_name hold_final_delay -net_name hold_final_delay_net]
     set cell_name [get_full_name $cell]
     set hold [pin_slack $pin min]
     set setup [pin_slack $pin max]
