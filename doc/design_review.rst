@@ -497,7 +497,8 @@ to G6). The review of release 1.1 added five more (P1 to P5).
      - minor
      - A final round after the last routing change times hold on sign-off's extraction
        at slow and fast in both modes and repairs until the margin holds.
-     - The top's whole sign-off run and ``build/top/reports/hold_final.txt``.
+     - The top's whole sign-off run and ``build/top/reports/hold_final_slow.txt`` and
+       ``hold_final_fast.txt``.
    * - P3
      - The partition's views were written at the transition that a lone driving cell
        gives, and the top drives 142 of 144 inputs more slowly, so hierarchical timing

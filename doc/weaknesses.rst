@@ -77,12 +77,15 @@ Timing and clocks
 - Release 1.1's top spreads its own clk_core registers over 1.012 ns at slow, flat
   (3.249 to 4.261 ns over 2,928 registers, its three memories' clock pins apart at 2.867
   to 2.892 ns). The specification now holds each clock's own registers of the top to
-  0.7 ns, and the skew script fails above it, so release 1.1 fails that check.
-- The balance session sets the top's clk_core registers on sign-off's slow extraction
-  (target 3.521 ns, reached 3.550 ns, read 3.519 ns by sign-off), and the later repair
-  sessions move them a little. The top's worst hold, +0.051 ns at slow into the output
-  FIFO's memory, lies 9 ps under the ECO's margin after those sessions routed their
-  changed nets again (record *Repairs on sign-off's extraction*).
+  0.7 ns, and the skew script fails above it, so release 1.1 fails that check. The
+  rebuilt top reads 0.606 ns (3.308 to 3.914 ns), 0.670 ns before its last session
+  delayed the one register that arrived early; the 94 ps left rest on that session's
+  measure, which the tree builder's next run may not repeat.
+- The top's final hold rounds come after its last routing change and read hold on
+  sign-off's extraction at slow and fast in both modes. On the rebuilt top they found
+  +0.061 ns at fast and +0.216 ns at slow and added no cell, so the margin of 0.06 ns
+  holds by 1 ps at fast: a later change that reroutes a net there needs the rounds again,
+  which ``make top-eco`` runs.
 - At the top, functional-mode setup from ``scan_in`` and to ``scan_out`` is a false
   path. The reason is structural (with ``scan_en`` held low every scan flop takes its
   functional input) and the interface's definition of ``scan_out``. The partitions'
