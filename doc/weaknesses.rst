@@ -56,11 +56,12 @@ Timing and clocks
   *Timing views against their netlists*). The hand-off check allows 20 ps of it. Flat
   timing is exact.
 - A driving cell at an input works into the view's lumped pin capacitance but into the
-  netlist's extracted wire, and the views' check arcs are scalars. With the hand-off
-  constraints' driving cell, the top's ``scan_in[1]`` hold reads 14 ps better in the view
-  than in its netlist at slow, and the partition's ``rst_smp_n`` removal 10 ps better.
-  Driven by the transition that the views were written with, every input of both levels
-  agrees within 0.1 ps (``make handoff-transitions``, same record).
+  netlist's extracted wire, and the views' check arcs are scalars. The top now puts a
+  buffer beside each data input port, so its inputs agree within 3.7 ps; the partition's
+  inputs have no such buffer, and its ``rst_core_n`` hold reads 14.8 ps better in the
+  view than in its netlist at slow, within the 20 ps that the hand-off check allows.
+  Driven by the transition that the views were written with, release 1.1's inputs of
+  both levels agreed within 0.1 ps (``make handoff-transitions``, same record).
 - In the top, hierarchical timing through the partition pins reads up to 47 ps more
   setup slack (slow) and 27 ps more hold slack (fast) than flat timing, although the
   views agree with their netlist alone. The views' check arcs are scalars written at the

@@ -202,3 +202,11 @@ causes.
      - 0
      - not run
      - not measured
+   * - top on the rebuilt partition, with port buffers and final hold rounds, commit 0ccde99 (*Clock power profile*, After)
+     - GDS, whole sign-off run
+     - +1.121 ns top (sign-off, ``beam2_data[25]`` into ``u_beam2``); +0.892 ns flat
+     - 0
+     - +0.061 ns top (fast, sign-off), +0.216 ns (slow); flat the same
+     - 0
+     - 0 router markers, 0 antenna nets; DRC main rules no marker; stricter antenna deck: no marker at either level
+     - 0.534 mm2 top cells

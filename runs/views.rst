@@ -607,6 +607,13 @@ heaviest was 0.084 pF. The top's last repair session at slow now puts a ``sg13g2
 beside each input port other than the clocks (specification, *The top's input ports*),
 so that each port's own wire is a stub.
 
+On the top rebuilt with those buffers (commit 0ccde99), ``make handoff`` passed 317 of
+317 items (1,070 s). ``scan_in`` hold then reads at most 0.6 ps better in the view than
+in its netlist at slow (``scan_in[7]``), and every input of the top agrees within 3.7 ps
+at every corner (``beam1_data`` hold at slow). The partition's ``rst_core_n`` hold, at
+14.8 ps, is now its largest input residue, and the outputs' early arrival is up to
+17.7 ps late (``beam_ovf`` at slow), both within the 20 ps allowed.
+
 Not covered
 -----------
 

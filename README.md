@@ -138,19 +138,32 @@ at most 5.8 mW, whole block at most 64.0 mW, the top's own clock network at most
   workload, setup +0.078 ns, hold +0.063 ns, mutants 29 of 30 and 16 of 20, `clk_core`
   1.736 to 1.999 ns and `clk_smp` 1.552 to 2.024 ns from its pins (record *Clock power
   profile*, section After).
-- The top, rebuilt on the new partition views, has no whole sign-off run yet. On a copy
-  of its database after the ECO sessions, before the repair sessions and final hold
-  rounds, sign-off's power check gives 48.39 mW for the whole block (goal 64.0) and
-  8.40 mW for the top's own clock network (goal 9.0), and the skew script on that run's
-  slow extraction gives `clk_core` 3.405 to 3.756 ns (0.351) and `clk_smp` 2.877 to
-  3.449 ns (0.573) across partitions. The top's own `clk_core` registers spread over
-  0.735 ns against the specification's 0.7 ns, and stand open in `signoff/pending`
-  (record *Clock power profile*, section After).
-- Open: the top's layout to GDS with its final hold rounds, both whole runs on the final
-  layouts, the own checks and the hand-off on them, the comparison by port group for
-  the views' bound, and the release runs from a clean checkout. Until then the table
-  above stays release 1.1's, and `make` at the current commit builds the new layouts,
-  not release 1.1's.
+- The top, rebuilt on the new partition views at commit 0ccde99, passes its whole
+  sign-off run (SIGNOFF PASS, 30 checks, 3,425 s at 8 jobs) with the goals met: 48.45 mW
+  for the whole block (goal 64.0, release 1.1 81.15) and 8.41 mW for the top's own clock
+  network (goal 9.0, release 1.1 10.53); setup +1.121 ns, hold +0.061 ns at fast and
+  +0.216 ns at slow, mutants 29 of 30 and 17 of 20, IR drop 0.098%. The skew script on
+  that run's slow extraction gives `clk_core` 3.405 to 3.756 ns (0.351) and `clk_smp`
+  2.880 to 3.453 ns (0.573) across partitions, and the top's own `clk_core` registers
+  3.308 to 3.914 ns (0.606, specification 0.7) after a last session at slow delayed the
+  one that arrived early (record *Clock power profile*, section After).
+- That last session also puts a buffer beside each of the top's 231 data input ports:
+  before it, the hand-off check failed 2 of 317 items, since `scan_in[8]` ran 0.153 pF of
+  port wire to its first repeater and its view read hold 34 ps better than its netlist
+  (record *Timing views against their netlists*, section *Port wires of the rebuilt
+  top*).
+- Every own check of `make -k signoff` passes on these layouts: flat timing in both
+  modes at both corners (setup +0.892 ns, hold +0.216 ns at slow and +0.061 ns at fast),
+  clock skew, channels and utilization, IR drop across the levels (0.098%), scan shift
+  through every chain, reset release and four-state simulation on the RTL and both
+  routed netlists, the stricter antenna deck (no marker at either level), latency, and
+  every bad-input run. `make handoff` passes 317 of 317 items (1,070 s); each
+  view of the top now agrees with its netlist within 3.7 ps at every input, and the
+  partition's within 14.8 ps (`rst_core_n` hold, from the driving cell).
+- Open: the release runs from a clean checkout (`make -k signoff`, `make handoff`,
+  `signoff run --release` at both levels, CI) on the commit that carries these layouts.
+  Until then the table above stays release 1.1's, and `make` at the current commit
+  builds the new layouts, not release 1.1's.
 
 The weaknesses found by probes, reviews of the RTL or reasoning, and not yet settled,
 are listed in [Known weaknesses](doc/weaknesses.rst).
