@@ -582,10 +582,10 @@ Not in the views, not checked
   files is exact.
 - The views' check arcs are scalars, and their input pins carry a lumped capacitance. A
   driver outside works into that capacitance, where in the netlist it would work into
-  the port's extracted wire. With the hand-off constraints' driving cell, the top's
-  ``scan_in[1]`` hold reads 14 ps better in the view than in its netlist at slow, and the
-  partition's ``rst_smp_n`` removal 10 ps better; driven by a transition, every input
-  agrees within 0.1 ps. Release 1.1's arcs were written at the transition that
+  the port's extracted wire. The top puts a buffer beside each data input port, so that
+  its port wires are stubs, and its inputs agree with its netlist within 3.7 ps; the
+  partition's ``rst_core_n`` hold reads 14.8 ps better in the view than in its netlist at
+  slow with the hand-off constraints' driving cell. Release 1.1's arcs were written at the transition that
   ``sg13g2_buf_4`` gives at the lone pin, and a slower edge at the pin slows the block's
   first cells behind it, which the view did not show: in that top, the reset tree's
   0.218 ns at the partition's ``rst_core_n`` (against 0.039 ns written) made the
@@ -598,8 +598,8 @@ Not in the views, not checked
   writes none for such a clock. Time that interface from ``brr_top.v``, its SPEF and the
   SDC.
 - A port budget counts from one register of the block, the one nearest the clock's mean
-  arrival at that corner. The top's ``clk_core`` tree spreads about 1 ns at slow, so a
-  chip team that balances its own registers to another register of the block's sees
-  other budgets.
+  arrival at that corner. The top's own ``clk_core`` registers spread over 0.61 ns at
+  slow, so a chip team that balances its own registers to another register of the
+  block's sees other budgets.
 - Power leaves out glitches, and the IR-drop figure adds the two levels' drops rather
   than solving them together (record *Static IR drop across the levels*).

@@ -62,9 +62,13 @@ Timing and clocks
   view than in its netlist at slow, within the 20 ps that the hand-off check allows.
   Driven by the transition that the views were written with, release 1.1's inputs of
   both levels agreed within 0.1 ps (``make handoff-transitions``, same record).
-- In the top, hierarchical timing through the partition pins reads up to 47 ps more
-  setup slack (slow) and 27 ps more hold slack (fast) than flat timing, although the
-  views agree with their netlist alone. The views' check arcs are scalars written at the
+- On the rebuilt top, with views written at the partition's input transition bound,
+  hierarchical setup at the partition's inputs is never better than flat, but hold
+  reads up to 35 ps better (``resets``) and 16 ps at the data inputs at fast, cause not
+  examined (record *Timing views against their netlists*, *Port groups on the rebuilt
+  top*). Flat timing passes. In release 1.1's top, hierarchical timing through the
+  partition pins read up to 47 ps more setup slack (slow) and 27 ps more hold slack
+  (fast) than flat timing, although the views agree with their netlist alone. The views' check arcs are scalars written at the
   transition that the constraints' ``sg13g2_buf_4`` gives at a lone pin (0.039 ns at
   ``rst_core_n``), and the top's reset tree gives 0.218 ns there, which slows the
   partition's first buffer by 77 ps (record *Timing views against their netlists*). Flat

@@ -993,34 +993,38 @@ and the sixth found no net over the ratio.
 The top
 ~~~~~~~
 
-The top was rebuilt on these views with the same flow (8 threads). Synthesis gave it 75
-clock gates, and the tree stage 295 copies of them. Its whole sign-off run had not been
-made when this record was written. The figures below come from a copy of its database
-taken after the balance session and the two ECO sessions, before the three repair
-sessions and the final hold rounds (``build/top/7_eco_interim.odb``), through ``signoff
-run signoff/brr_top.toml -D database=7_eco_interim --only parasitics,power,goals``
-(verdict FAIL only because the goals on the bench's line time and the die area had no
-figure in a run of three checks) and the skew script on that run's slow extraction.
-They are interim figures of an unfinished layout.
+The top was rebuilt on these views with the same flow (8 threads): synthesis gave it 75
+clock gates, and the tree stage 295 copies of them. Its ECO then ran the balance session,
+the two ECO sessions and the three repair sessions, a last session at slow and the final
+hold rounds (``make top-eco``, commit 0ccde99). The last session put a ``sg13g2_buf_4`` at
+the clock pin of the one register that arrived more than 0.65 ns ahead of the latest
+(``command_desc_end[18]_reg``, 3.244 to 3.367 ns) and a buffer beside each of the 231
+data input ports (record *Timing views against their netlists*, section *Port wires of the
+rebuilt top*). The final hold rounds read +0.061 ns at fast and +0.216 ns at slow in both
+modes and added no cell. The whole run on the final layout, ``signoff run
+signoff/brr_top.toml --record``, gave SIGNOFF PASS (30 checks, 3,425 s at 8 jobs), and the
+goals check passed. The power figures come from that run, the split by kind from ``make
+power-split`` on it, and the clock arrivals from the skew script on its slow extraction
+(``make clock-skew``).
 
 .. list-table:: Whole block, typical corner, workload (mW)
    :header-rows: 1
 
    * - Figure
      - Release 1.1
-     - Interim top
+     - Rebuilt
      - Goal
    * - Whole block (each partition at its own run's power)
      - 81.153
-     - 48.388
+     - 48.448
      - 64.0
    * - Top's own clock network
      - 10.531
-     - 8.403
+     - 8.414
      - 9.0
    * - Top's own registers
      - 7.833
-     - 5.301
+     - 5.302
      -
    * - Four partitions
      - 58.965
@@ -1032,7 +1036,7 @@ They are interim figures of an unfinished layout.
 
    * - Sinks
      - Release 1.1
-     - Interim top
+     - Rebuilt
      - Limit
    * - ``clk_core``, every partition pin
      - 3.163 to 3.568 (0.405)
@@ -1040,31 +1044,31 @@ They are interim figures of an unfinished layout.
      - 5.1, 0.7
    * - ``clk_smp``, every partition pin
      - 2.847 to 3.115 (0.268)
-     - 2.877 to 3.449 (0.573)
+     - 2.880 to 3.453 (0.573)
      - 5.1, 0.7
    * - The top's own ``clk_core`` registers
      - 3.249 to 4.261 (1.012)
-     - 3.178 to 3.913 (0.735)
+     - 3.308 to 3.914 (0.606)
      - 0.7
    * - The top's own ``clk_cfg`` registers
      - 3.485 to 3.735 (0.250)
-     - 3.608 to 3.838 (0.229)
+     - 3.601 to 3.830 (0.229)
      - 0.7
    * - The top's own ``clk_fmt`` registers
      - 1.290 to 1.673 (0.383)
-     - 1.288 to 1.835 (0.547)
+     - 1.302 to 1.849 (0.547)
      - 0.7
 
-Both power goals of the top are met on the interim database, by 15.6 mW and 0.6 mW. The
-top's own ``clk_core`` registers miss the specification's 0.7 ns by 35 ps. The three
-earliest are lone registers near the split (``u_port1.rd_valid``,
-``u_sched.capture_set[0]``, ``u_sched.stagger_capture``, about 3.18 ns), and the latest
-are the scheduler's descriptor registers behind their gate copies (``command_desc_end``,
-about 3.91 ns). On the database after the first ECO session the middle 98% of them lay
-within 0.55 ns (3.347 to 3.899 ns, the flow's own latency on sign-off's slow extraction).
-The partitions' wider
-``clk_smp`` spread (0.472 ns inside each) carries through to 0.573 ns across them, within
-the 0.7 ns cap.
+Both power goals of the top are met, by 15.6 mW and 0.59 mW. Of the four power goals
+the top's own clock network has the least to spare. The top's own ``clk_core`` registers
+spread over 0.606 ns against the specification's 0.7 ns. Before the last session they
+spread over 0.670 ns, and on a copy taken after the two ECO sessions over 0.735 ns: the
+three repair sessions' clock-pin buffers moved the three earliest lone registers
+(``u_port1.rd_valid``, ``u_sched.capture_set[0]``, ``u_sched.stagger_capture``, about
+3.18 ns there) later, and the last session the one that was still early. The latest
+registers are the scheduler's descriptor registers behind their gate copies
+(``command_desc_end``, 3.914 ns). The partitions' wider ``clk_smp`` spread (0.472 ns inside
+each) carries through to 0.573 ns across them, within the 0.7 ns cap.
 
 .. image:: beam_clock_tree.png
 
@@ -1074,11 +1078,11 @@ along the four macro pin edges and the interpolator in the central band.
 
 .. image:: top_clock_tree.png
 
-The top's clock trees on the interim database: the scripted trunks from the west pins to
+The top's clock trees on the final database: the scripted trunks from the west pins to
 the split, the partition gates and legs along the strip above the partitions, and the
 top's own ``clk_core`` tree over the scheduler and merge at the centre, with ``clk_fmt``
 to the FIFO at the north edge.
 
 .. image:: top_units.png
 
-The interim top by unit (``make top-unit-image``).
+The final top by unit (``make top-unit-image``).

@@ -614,6 +614,73 @@ at every corner (``beam1_data`` hold at slow). The partition's ``rst_core_n`` ho
 14.8 ps, is now its largest input residue, and the outputs' early arrival is up to
 17.7 ps late (``beam_ovf`` at slow), both within the 20 ps allowed.
 
+Port groups on the rebuilt top
+------------------------------
+
+The views of the rebuilt partition are written at the input transition bound on the late
+side (specification, *Partition input transitions*). ``make port-groups`` on the final
+layouts of commit 0ccde99, after ``make handoff``, gives hierarchical less flat slack by
+port group (ns, worst path of each group; ``build/records/port_groups_*``):
+
+.. list-table:: Hierarchical less flat, worst slack by port group
+   :header-rows: 1
+
+   * - Group
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - beam inputs
+     - -0.049
+     - -0.031
+     - -0.046
+     - +0.016
+   * - north inputs
+     - -0.109
+     - -0.043
+     - -0.073
+     - +0.016
+   * - resets
+     - -0.108
+     - +0.035
+     - -0.066
+     - +0.033
+   * - scan inputs
+     - no path (func)
+     - -0.026
+     - no path (func)
+     - +0.014
+   * - beam_ovf (output)
+     - -0.012
+     - +0.021
+     - +0.020
+     - -0.014
+   * - north outputs
+     - -0.006
+     - -0.007
+     - +0.022
+     - -0.023
+   * - scan outputs
+     - no path (func)
+     - -0.004
+     - no path (func)
+     - -0.020
+
+These are the functional mode's figures. Shift mode gives the same hold figures; its
+setup differs at ``north inputs``, ``resets`` and the scan ports, where it times other
+paths, and is at most 20 ps better hierarchically there (``scan outputs`` at fast). At the
+partition's inputs setup is now never better hierarchically than flat (release 1.1: up to
+47 ps better), which is what the bound was for. Hold is not: at the inputs it reads up to
+35 ps better hierarchically (``resets`` at slow, 33 ps at fast), and 16 ps at the data
+inputs at fast; at the outputs setup at fast and hold at slow read up to 22 ps better, the
+size of the one-arc residue above. The views are written with the driving cell's own
+transition on the early side, as the specification says, and the clock pins with the
+transition that the views were written with (0.226 to 0.274 ns for ``clk_core`` at slow,
+where the top's leg gives 0.265 ns), so neither explains the hold side; its cause was not
+examined. Finding P3 of the design review is therefore met for setup and open for hold.
+Flat timing, which passes in both modes at both corners, stays the measure at the
+partition pins.
+
 Not covered
 -----------
 

@@ -113,8 +113,10 @@ Open beyond the sign-off checks:
   slowly. Hierarchical timing in the top reads up to 47 ps more slack than flat timing,
   which passes (record *Timing views against their netlists*). The views of the work
   toward release 1.2 are written at a bound that the top must keep (specification,
-  *Partition input transitions*); the comparison by port group on the rebuilt top is
-  still to run.
+  *Partition input transitions*). On the rebuilt top, hierarchical setup at the
+  partition's inputs is no longer better than flat, but hold reads up to 35 ps better
+  (`resets`), cause not examined; flat timing passes (record *Timing views against
+  their netlists*, *Port groups on the rebuilt top*).
 
 Work toward release 1.2, which recovers clock power at both levels against the power
 goals that the specification now sets (partition at most 11.0 mW with its clock network
