@@ -509,7 +509,9 @@ to G6). The review of release 1.1 added five more (P1 to P5).
        late side, and each view's input pins carry it as their limit, which the top's
        repairs and sign-off's slew check hold.
      - ``make port-groups`` (hierarchical against flat by port group), ``slew`` in the
-       top's whole sign-off run.
+       top's whole sign-off run. On the rebuilt top setup is met; hold at the inputs
+       reads up to 35 ps better hierarchically and stays open (record *Timing views
+       against their netlists*).
    * - P4
      - The README's partition insertion delay came from the flow's own extraction.
      - minor
