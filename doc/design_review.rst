@@ -510,8 +510,12 @@ to G6). The review of release 1.1 added five more (P1 to P5).
        repairs and sign-off's slew check hold.
      - ``make port-groups`` (hierarchical against flat by port group), ``slew`` in the
        top's whole sign-off run. On the rebuilt top setup is met; hold at the inputs
-       reads up to 35 ps better hierarchically and stays open (record *Timing views
-       against their netlists*).
+       reads up to 35 ps better hierarchically and stays open. Its causes were
+       measured on the two worst paths: the early input transition taken from the
+       driving cell, a long partition port wire timed from a ramp, and at fast the
+       clock pins' late transition, which the top's leg wires double (record *Timing
+       views against their netlists*, section *Why hold reads better
+       hierarchically*).
    * - P4
      - The README's partition insertion delay came from the flow's own extraction.
      - minor

@@ -64,9 +64,13 @@ Timing and clocks
   both levels agreed within 0.1 ps (``make handoff-transitions``, same record).
 - On the rebuilt top, with views written at the partition's input transition bound,
   hierarchical setup at the partition's inputs is never better than flat, but hold
-  reads up to 35 ps better (``resets``) and 16 ps at the data inputs at fast, cause not
-  examined (record *Timing views against their netlists*, *Port groups on the rebuilt
-  top*). Flat timing passes. In release 1.1's top, hierarchical timing through the
+  reads up to 35 ps better (``resets``) and 16 ps at the data inputs at fast (record
+  *Timing views against their netlists*, *Port groups on the rebuilt top*). Measured on
+  those two paths: at ``rst_core_n`` (slow) 17.6 ps come from the early transition
+  taken from the driving cell (0.202 ns, where the top gives 0.142 ns) and 17.7 ps from
+  the partition's 0.146 pF port wire, timed from a ramp at the port; at the data inputs
+  (fast) the views' ``clk_smp`` late transition is 0.106 ns and the top's leg wire gives
+  0.208 ns at the pin, which grows the hold arc by 23 ps. Not changed in this release. Flat timing passes. In release 1.1's top, hierarchical timing through the
   partition pins read up to 47 ps more setup slack (slow) and 27 ps more hold slack
   (fast) than flat timing, although the views agree with their netlist alone. The views' check arcs are scalars written at the
   transition that the constraints' ``sg13g2_buf_4`` gives at a lone pin (0.039 ns at

@@ -673,19 +673,64 @@ partition's inputs setup is now never better hierarchically than flat (release 1
 47 ps better), which is what the bound was for. Hold is not: at the inputs it reads up to
 35 ps better hierarchically (``resets`` at slow, 33 ps at fast), and 16 ps at the data
 inputs at fast; at the outputs setup at fast and hold at slow read up to 22 ps better, the
-size of the one-arc residue above. The views are written with the driving cell's own
-transition on the early side, as the specification says, and the clock pins with the
-transition that the views were written with (0.226 to 0.274 ns for ``clk_core`` at slow,
-where the top's leg gives 0.265 ns), so neither explains the hold side; its cause was not
-examined. Finding P3 of the design review is therefore met for setup and open for hold.
-Flat timing, which passes in both modes at both corners, stays the measure at the
-partition pins.
+size of the one-arc residue above.
+
+Why hold reads better hierarchically
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst path of each of the two groups was reported in full both ways
+(``REPORT_GROUP='resets hold'`` at slow and ``REPORT_GROUP='beam inputs hold'`` at fast,
+``scripts/port_groups.tcl``, functional mode), and the partition's routed database was
+timed alone with sign-off's extraction of it, the constraints and the port transition
+file of each view's session, once with the transition that the view was written with
+and once with the one that the top gives at the pin. These probe sessions are not
+kept as scripts. Each view arc below is the constraint that the top adds at the
+partition's clock pin, and the flat figure the constraint that gives flat timing's
+slack from the same pin arrivals.
+
+``resets``, slow: ``u_clkrst.core_sync_n_reg`` into ``u_beam0/rst_core_n``, and flat into
+``u_interp.sum_valid_reg/RESET_B`` (removal). The view's arc is 1.1213 ns and flat timing
+needs 1.1565 ns, 35 ps more. The partition alone gives 1.1213 ns at the view's early
+transition of 0.202 ns (the constraints' driving cell), and 1.1388 ns at the 0.142 ns
+that the top's ``sg13g2_buf_8`` gives at the pin: 17.6 ps of the 35 come from the early
+transition. The other 17.7 ps come from the partition's own port wire (0.146 pF to its
+first buffer, ``fanout1742``). Timed from a ramp at the port, that wire adds 28 ps and
+slows the edge to 0.202 ns at the buffer's input; driven by the top's buffer in flat
+timing, the edge there is 0.173 ns and the reset reaches the flop's pin 22 ps sooner.
+
+``beam inputs``, fast: ``beam0_data[29]`` into ``u_beam0/beam_data[29]``, flat into
+``sample_data[29]_reg/D`` (hold). The view's arc is 0.3400 ns and flat timing needs
+0.3565 ns, 16.5 ps more. Here the data side is not the cause: the view's early
+transition (0.011 ns) is sharper than the top's (0.031 ns), which makes the view
+pessimistic. The clock side is. The view is written with ``clk_smp`` at the driving
+cell's late transition, 0.106 ns at fast, and the top's last leg buffer drives 0.30 pF
+of wire to the pin, where the edge is 0.208 ns (0.022 ns at the buffer's output). At
+0.208 ns the partition's first clock buffer (``delaybuf_37_clk_smp``) is 21 ps slower, and
+the arc grows by 23.2 ps. ``clk_core`` at fast behaves the same way: from its view
+transition of 0.093 ns to 0.18 ns, the reset's removal arc grows by 23 ps. At slow the
+views' clock transitions (``clk_core`` 0.274 ns late) agree with the top's edge at the
+pin (0.272 to 0.276 ns), which is why the data inputs' hold at slow is not better
+hierarchically.
+
+So the views hold setup within the bound, as planned, but three things make their hold
+arcs optimistic in the top: the early transition taken from the constraints' driving
+cell at an input that the top drives faster; a long port wire inside the partition that
+the view times from an ideal ramp; and, at fast, the clock pins' late transition, which
+the top's leg wires exceed by a factor of two. None of them was changed in this release:
+each would change the views, and so the top that was built and signed off on them.
+A fix at the cause would bound the clock pins' transition as the data inputs' is bounded
+and write the views' late clock edge at that bound, write the early side of each input at
+a floor that the top cannot beat, and give the partition's long input wires a buffer at
+the port, as the top's inputs have. Finding P3 of the design review is therefore met
+for setup and open for hold. Flat timing, which passes in both modes at both corners,
+stays the measure at the partition pins.
 
 Not covered
 -----------
 
-- The in-context difference above is explained by reasoning, not by a measurement of
-  each stage.
+- The in-context difference of release 1.1's top is explained by reasoning, not by a
+  measurement of each stage. On the rebuilt top the two worst hold paths were measured
+  stage by stage; the other groups' paths were not.
 - The top's views leave out the register interface (``s_axi_*``), and the comparison
   of a view with its netlist lists those ports without comparing them.
 - The views were compared in functional mode only. Shift mode uses the same views.
