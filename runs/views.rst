@@ -734,3 +734,10 @@ Not covered
 - The top's views leave out the register interface (``s_axi_*``), and the comparison
   of a view with its netlist lists those ports without comparing them.
 - The views were compared in functional mode only. Shift mode uses the same views.
+- ``make trial-views`` was run on the rebuilt top to write views at the top's own pin
+  transitions, early and late, as for release 1.1. It stopped at its first check
+  (``FAIL diodes: 0 partition diodes on the net of u_beam1/scan_en``, ``PIN TRANSITIONS
+  FAIL (cannot run)``): the repair sessions put a buffer (``wire7562``) at that pin, and the
+  script reads each pin's transition at the partition diode on the pin's net, which is
+  now on the buffer's input side. No trial views were written for the rebuilt top, so the
+  fix proposed above is not shown by a run.
