@@ -173,6 +173,12 @@ Survivors in the partition, not observable at the ports:
   release a slot that is not pending, and a completion in that cycle takes priority
   over the release. The whole run before this one proved it equivalent; this run's
   proof did not finish within its time, so it stands as a survivor.
+  The same happened in both partition runs of release 1.2's clean build (the whole run
+  and ``--release``, 28 of 30): the proof (``mutants/proofs/proof15.log``) reached the
+  step that the earlier whole run on the same layouts passed at 1.49 s only at 2.26 s,
+  and was stopped at sign-off's 20 s CPU limit, where the earlier run had proved it in
+  11.95 s. Those runs shared the machine with the top's flow and with each other (about
+  20 threads on 15 cores).
 
 Checks at the partition ports inside the top were tried against 3, 109, 96, 97 and 102:
 the gated ``clk_core`` running while ``sch_enable`` is high and stopped from 34 cycles

@@ -1,6 +1,109 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 is to be commit 146ccb4, the last commit that changes the flow, the RTL or
+a check; the commits after it change documents and records only. Its clean build is
+not finished: the runs below are those that ended before the build had to stop, and
+the rest are listed as open at the end of this section.
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+A fresh clone of 146ccb4 with its ``build`` link pointing at an empty folder, the
+installed tools alone and the default of 8 threads, started ``make -k -j3 signoff`` on
+2026-12-26 at 23:15:47 UTC, with a watcher that started the partition's release run when
+``make`` started the partition's whole run, as for release 1.1. CI ran from another fresh
+clone of the same commit beside the partition's flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Wall time
+   * - ``make -k -j3 signoff``: the partition from synthesis to its views and GDS
+     - no failure
+     - 67 min, to the start of the partition's whole run at 00:22:32
+   * - the partition's whole run, ``signoff run signoff/brr_beam.toml -j 8`` within it
+     - SIGNOFF PASS, 30 checks (``record`` 17 of 17 items)
+     - 1,102 s (to 00:40:54)
+   * - ``signoff run signoff/brr_beam.toml --release -j 4``, from the start of the
+       partition's whole run
+     - SIGNOFF PASS, 30 checks, release bars
+     - 1,670 s (27.8 min)
+   * - the top from its floorplan to its GDS
+     - no failure
+     - about 269 min, from the partition's views at 00:22 to the GDS at 04:51: routed at 01:33, the ECO sessions and final hold rounds 3 h 18 min
+   * - CI, ``bash .ci/run`` with three jobs and an empty HOME
+     - 41 passed, 0 failed
+     - 1,880 s
+
+The partition's two runs shared the machine with the top's flow and with each other
+(about 20 threads on 15 cores), and CI with the partition's flow. Both partition runs
+read 28 of 30 mutants caught where the earlier whole run on the same layouts read 29:
+mutant 15's equivalence proof was stopped at sign-off's 20 s CPU limit (record *Testbench,
+coverage and mutant runs*). The bar is 26.
+
+The same layouts
+~~~~~~~~~~~~~~~~
+
+The clean build repeats the layouts of the record *Clock power profile*, section *After*,
+which were built at 8 threads in a build folder that earlier commits filled. Compared
+file by file with those (``cmp``): the partition's synthesis netlist, every database from
+the floorplan to the ECO, the global-route one included this time, its routed netlist,
+DEF, LEF, the three Liberty views and their port transition files are the same files,
+its SPEF differs only in the ``*DATE`` line, and ``scripts/compare_gds.py`` reads its GDS
+as SAME apart from the dates of the library and cell records. The top's synthesis netlist, databases from the floorplan
+to the tree, routed and final databases (``6_route.odb``, ``6_final.odb``), its ECO
+database ``7_eco.odb``, routed netlist and DEF are the same files, its SPEF differs only
+in the ``*DATE`` line, and ``scripts/compare_gds.py`` reads its GDS as SAME apart from the
+dates. Only its global-route database (``6_grt.odb``) differs in its bytes, as it did for
+releases 1.0 and 1.1, while every later database is the same file.
+
+Top release run on the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the top's whole run could not end within the build's time, ``signoff run
+signoff/brr_top.toml --release -j 6`` ran in a second checkout of 146ccb4 whose ``build``
+link points at the build folder of the earlier record, whose top layouts the clean build
+repeats as above (04:01:20, 4,523 s, beside the clean build's ECO): SIGNOFF PASS, 31
+checks, release bars, ``record`` 17 of 17 items, ``goals`` 4 of 4 items. Setup +1.1215 ns,
+hold +0.061 ns, power 48.448 mW, mutants 29 of 30 and 17 of 20 (survivors 3, and 109, 111
+and 112 of the control draw), DRC no marker (4,503 s), LVS pass (3,756 s). Its last
+lines (wrapped here):
+
+.. code-block:: text
+
+   figures: bench_line_cycles=2185 bench_cycles=2185 synth_cells=20234
+     die_area_um2=1.6203e+07 core_area_um2=1.6109e+07 cell_area_um2=5.3384e+05
+     wire_length_um=2.6355e+06 power_mw=48.448 period_ns=9.523 setup_slack_ns=1.1215
+     hold_slack_ns=0.061081 timed_endpoints=22411 exceptions=24 excepted_endpoints=154
+     max_delays_ns=32.023
+   SIGNOFF PASS brr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's release run's last lines:
+
+.. code-block:: text
+
+   figures: bench_line_cycles=2185 bench_cycles=2185 synth_cells=15376
+     die_area_um2=2.5988e+06 core_area_um2=2.5652e+06 cell_area_um2=3.0478e+05
+     wire_length_um=1.0287e+06 power_mw=7.7077 period_ns=9.523 setup_slack_ns=0.078478
+     hold_slack_ns=0.062631 timed_endpoints=12074 exceptions=13 excepted_endpoints=253
+     max_delays_ns=59.523
+   SIGNOFF PASS brr_beam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Open for release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+- In the clean checkout: the top's whole run, the own checks of ``make -k signoff`` that
+  read it, and ``make handoff``, with their wall times. ``make -k signoff`` in the same
+  build folder starts again at the top's whole run, since every stage before it is kept
+  and its inputs are unchanged.
+- The README's table stays release 1.1's until then.
+
 Release 1.1
 -----------
 

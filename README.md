@@ -115,8 +115,12 @@ Open beyond the sign-off checks:
   toward release 1.2 are written at a bound that the top must keep (specification,
   *Partition input transitions*). On the rebuilt top, hierarchical setup at the
   partition's inputs is no longer better than flat, but hold reads up to 35 ps better
-  (`resets`), cause not examined; flat timing passes (record *Timing views against
-  their netlists*, *Port groups on the rebuilt top*).
+  (`resets`), and 16 ps at the data inputs at fast. Both were measured: at `rst_core_n`
+  the early transition taken from the constraints' driving cell and a long port wire
+  timed from a ramp, at the data inputs the views' late clock transition at fast, which
+  the top's leg wires double at the partition's clock pins. Flat timing passes (record
+  *Timing views against their netlists*, sections *Port groups on the rebuilt top* and
+  *Why hold reads better hierarchically*).
 
 Work toward release 1.2, which recovers clock power at both levels against the power
 goals that the specification now sets (partition at most 11.0 mW with its clock network
@@ -162,10 +166,15 @@ at most 5.8 mW, whole block at most 64.0 mW, the top's own clock network at most
   every bad-input run. `make handoff` passes 317 of 317 items (1,070 s); each
   view of the top now agrees with its netlist within 3.7 ps at every input, and the
   partition's within 14.8 ps (`rst_core_n` hold, from the driving cell).
-- Open: the release runs from a clean checkout (`make -k signoff`, `make handoff`,
-  `signoff run --release` at both levels, CI) on the commit that carries these layouts.
-  Until then the table above stays release 1.1's, and `make` at the current commit
-  builds the new layouts, not release 1.1's.
+- The clean build of commit 146ccb4 for release 1.2 (record *Release 1.2*) repeated the
+  partition's layout, views and GDS file for file, and the top's layout to its GDS
+  (the top's ECO took 3 h 18 min); the partition's whole run and `signoff run --release` gave SIGNOFF PASS (30 checks, 1,102 s at 8 jobs
+  and 1,670 s at 4 jobs), and CI from a fresh clone passed 41 of 41 steps in 1,880 s. The
+  top's `signoff run --release` on the release commit, on the layouts that the clean
+  build repeats, gave SIGNOFF PASS (31 checks, 4,523 s at 6 jobs).
+- Open: the clean checkout's top whole run, the own checks that read it and `make
+  handoff`. Until then the table above stays release 1.1's, and `make` at the current
+  commit builds the new layouts, not release 1.1's.
 
 The weaknesses found by probes, reviews of the RTL or reasoning, and not yet settled,
 are listed in [Known weaknesses](doc/weaknesses.rst).
