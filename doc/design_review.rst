@@ -515,7 +515,10 @@ to G6). The review of release 1.1 added five more (P1 to P5).
        driving cell, a long partition port wire timed from a ramp, and at fast the
        clock pins' late transition, which the top's leg wires double (record *Timing
        views against their netlists*, section *Why hold reads better
-       hierarchically*).
+       hierarchically*). Trial views with an early floor at the data inputs and a late
+       bound at the clock pins leave no input group better than flat; the outputs'
+       one-valued delay arcs still read up to 29 ps better for hold and need an early
+       and a late view per corner (``make trial-bound-views``, same record). Open.
    * - P4
      - The README's partition insertion delay came from the flow's own extraction.
      - minor

@@ -70,16 +70,24 @@ Timing and clocks
   taken from the driving cell (0.202 ns, where the top gives 0.142 ns) and 17.7 ps from
   the partition's 0.146 pF port wire, timed from a ramp at the port; at the data inputs
   (fast) the views' ``clk_smp`` late transition is 0.106 ns and the top's leg wire gives
-  0.208 ns at the pin, which grows the hold arc by 23 ps. Not changed in this release. Flat timing passes. In release 1.1's top, hierarchical timing through the
-  partition pins read up to 47 ps more setup slack (slow) and 27 ps more hold slack
-  (fast) than flat timing, although the views agree with their netlist alone. The views' check arcs are scalars written at the
-  transition that the constraints' ``sg13g2_buf_4`` gives at a lone pin (0.039 ns at
+  0.208 ns at the pin, which grows the hold arc by 23 ps. Trial views with an early
+  floor at the data inputs and a late bound at the clock pins make every input group no
+  better than flat (``make trial-bound-views``, same record, section *Trial: views
+  bounded on both sides*), but not the outputs: a view's delay arc from a clock pin to
+  an output holds one value for early and late analysis, so at any one clock transition
+  either hold or setup at the outputs reads better hierarchically (release views: hold
+  21 ps at slow, setup 22 ps at fast; trial views: hold 29 ps at slow). That needs an
+  early and a late view for each corner. Not changed in this release, since it changes
+  the top built on the views. Flat timing passes in both modes at both corners.
+- In release 1.1's top, hierarchical timing through the partition pins read up to 47 ps
+  more setup slack (slow) and 27 ps more hold slack (fast) than flat timing, although
+  the views agree with their netlist alone. The views' check arcs are scalars written at
+  the transition that the constraints' ``sg13g2_buf_4`` gives at a lone pin (0.039 ns at
   ``rst_core_n``), and the top's reset tree gives 0.218 ns there, which slows the
-  partition's first buffer by 77 ps (record *Timing views against their netlists*). Flat
-  timing passes in both modes at both corners. Trial views written at the transitions
-  that the routed top gives left at most 5 ps of optimism at the inputs (``make
-  trial-views``, same record). The flow does not write them so, since they depend on the
-  top that is built on them.
+  partition's first buffer by 77 ps (record *Timing views against their netlists*).
+  Trial views written at the transitions that the routed top gives left at most 5 ps of
+  optimism at the inputs (``make trial-views``, same record). The flow does not write
+  them so, since they depend on the top that is built on them.
 - The top's views carry no arc for the register interface (``s_axi_*``), which is timed
   on ``clk_cfg``, a clock generated inside the block: ``write_timing_model`` writes no
   arc for it. The hand-off check lists those ports and does not compare them.

@@ -722,8 +722,104 @@ A fix at the cause would bound the clock pins' transition as the data inputs' is
 and write the views' late clock edge at that bound, write the early side of each input at
 a floor that the top cannot beat, and give the partition's long input wires a buffer at
 the port, as the top's inputs have. Finding P3 of the design review is therefore met
-for setup and open for hold. Flat timing, which passes in both modes at both corners,
+for setup and open for hold; the trial below measures the fix for the inputs. Flat timing, which passes in both modes at both corners,
 stays the measure at the partition pins.
+
+Trial: views bounded on both sides
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make trial-bound-views`` wrote the partition's slow and fast views again from the
+release's routed partition, its extraction and its port transition files, in the build
+of the record *Clock power profile*, section *After*, whose layouts the release build
+repeats (2026-12-27, 4 min 18 s at 4 threads). It changes five lines of each port
+transition file (``scripts/bound_port_slews.py``): every input but the clocks takes at
+most 0.04 ns (slow) or 0.02 ns (fast) on the early side, where the files hold the driving
+cell's 0.202, 0.190 and 0.256 ns at ``rst_core_n``, ``rst_smp_n`` and ``scan_en`` at slow
+(0.065, 0.061 and 0.083 ns at fast); and ``clk_core`` and ``clk_smp`` take at least 0.35 ns
+(slow) or 0.25 ns (fast) on the late side, where the files hold 0.274 and 0.317 ns (0.093
+and 0.106 ns). With the release's views loaded, the top gives 0.262 to 0.338 ns at the
+four partitions' clock pins at slow and 0.168 to 0.229 ns at fast. The port groups were
+then timed with the trial views in both modes at both corners and set against the flat
+figures of ``make port-groups``. Hierarchical minus flat slack in ns, functional mode (a
+negative figure: the view is the more pessimistic); shift mode gives the same
+differences within 0.1 ps, and its scan groups are listed from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, check
+     - slow, release views
+     - slow, trial views
+     - fast, release views
+     - fast, trial views
+   * - beam inputs, hold
+     - -0.031
+     - -0.040
+     - +0.016
+     - -0.015
+   * - north inputs, hold
+     - -0.043
+     - -0.069
+     - +0.016
+     - -0.020
+   * - scan inputs, hold
+     - -0.026
+     - -0.052
+     - +0.014
+     - -0.022
+   * - resets, hold
+     - +0.035
+     - -0.044
+     - +0.033
+     - -0.016
+   * - beam_ovf, hold
+     - +0.021
+     - +0.029
+     - -0.014
+     - +0.014
+   * - north outputs, hold
+     - -0.007
+     - +0.017
+     - -0.023
+     - +0.010
+   * - scan outputs, hold
+     - -0.004
+     - +0.004
+     - -0.020
+     - +0.005
+   * - beam_ovf, setup
+     - -0.012
+     - -0.021
+     - +0.020
+     - -0.011
+   * - north outputs, setup
+     - -0.006
+     - -0.032
+     - +0.022
+     - -0.014
+   * - scan outputs, setup
+     - -0.001
+     - -0.021
+     - +0.020
+     - -0.012
+
+The inputs' setup figures do not change (beam inputs -0.049 at slow, resets -0.108).
+With both bounds every input group is no better hierarchically than flat, in both modes
+at both corners, for setup and for hold: the early floor covers ``rst_core_n``'s port
+wire as well as its transition, and the clock bound covers the top's leg wires. The
+output groups are not. Their arcs from a clock pin to an output are delay tables indexed
+by load only, with one value for early and late analysis, which the view's session
+writes at the clock pin's late transition; the top then derates that one value early and
+late alike. At the release views' clock transitions the outputs read better
+hierarchically for hold at slow (``beam_ovf``, 21 ps) and for setup at fast (up to
+22 ps, where setup is not a sign-off check); at the trial's bound they are pessimistic
+for setup and read up to 29 ps better for hold (``beam_ovf`` at slow). No single value
+lies above flat timing's late delay and below its early one. So the outputs need an
+early and a late view for each corner, read by the top's flow, its hand-off and these
+reports as the minimum and maximum library (OpenSTA's ``read_liberty -min`` and
+``-max``), with the early view's delay arcs written at the clock pins' early transition.
+That was not tried. The trial views were not used for the top: they change the top
+that was built and signed off on the release's views.
 
 Not covered
 -----------
