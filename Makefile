@@ -665,26 +665,38 @@ trial-views: | $(signoff_runs)
 	$(call trial_view,fast)
 
 # trial, for the run records: the partition's views written with a bound on the early
-# transition at its data inputs and on the late transition at its clock inputs, and the
-# port groups timed with them in both modes; run after make handoff
+# transition at its data inputs and on the late transition at its clock inputs, and an
+# early view whose delay arcs to the outputs are written with the clock inputs at an early
+# transition; the port groups timed with the late views alone and with both, in both
+# modes; run after make handoff
 TRIAL_BOUND = $(RECORDS)/trial_bound_views
 trial_bound_early := slow:0.04 fast:0.02
 trial_bound_clock := slow:0.35 fast:0.25
+trial_bound_clock_early := slow:0.20 fast:0.12
 trial_bound_value = $(word 2,$(subst :, ,$(filter $(2):%,$(1))))
+trial_bound_session = $(beam_vars) THREADS=4 ABSTRACT_DB=$(ABSTRACT_DB) VIEW_DIR=$(2) \
+	  $(call view_vars,$(1),$(BEAM)/abstract_parasitics,$(2)/brr_beam) \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/abstract.tcl > $(TRIAL_BOUND)/logs/$(3)_$(1).log 2>&1
+trial_bound_groups = $(flat_inputs) VIEWS=hier MODE=$$mode CORNER=$(1) SDC_FILE=$(HANDOFF)/brr_top_$${mode}_$(1).sdc \
+	    PARTITION_VIEW=$(TRIAL_BOUND)/brr_beam_$(1).lib $(2) $(call sta_script,port_groups) \
+	    > $(TRIAL_BOUND)/port_groups_$(3)_$$mode-$(1).txt 2>&1 || exit 1
 trial_bound_view = python3 scripts/bound_port_slews.py $(BEAM)/brr_beam_port_slews_$(1).tcl \
 	  $(TRIAL_BOUND)/brr_beam_port_slews_$(1).tcl --early $(call trial_bound_value,$(trial_bound_early),$(1)) \
 	  --clock-late $(call trial_bound_value,$(trial_bound_clock),$(1)) && \
-	$(beam_vars) THREADS=4 ABSTRACT_DB=$(ABSTRACT_DB) VIEW_DIR=$(TRIAL_BOUND) \
-	  $(call view_vars,$(1),$(BEAM)/abstract_parasitics,$(TRIAL_BOUND)/brr_beam) \
-	  openroad -no_init -no_splash -exit $(FLOW_DIR)/abstract.tcl > $(TRIAL_BOUND)/logs/abstract_$(1).log 2>&1 && \
+	python3 scripts/bound_port_slews.py $(BEAM)/brr_beam_port_slews_$(1).tcl \
+	  $(TRIAL_BOUND)/early/brr_beam_port_slews_$(1).tcl --early $(call trial_bound_value,$(trial_bound_early),$(1)) \
+	  --clock-early $(call trial_bound_value,$(trial_bound_clock_early),$(1)) && \
+	$(call trial_bound_session,$(1),$(TRIAL_BOUND),abstract) && \
+	$(call trial_bound_session,$(1),$(TRIAL_BOUND)/early,abstract_early) && \
+	python3 scripts/merge_early_view.py $(TRIAL_BOUND)/brr_beam_$(1).lib $(TRIAL_BOUND)/early/brr_beam_$(1).lib \
+	  $(TRIAL_BOUND)/brr_beam_$(1)_early.lib && \
 	for mode in func shift; do \
-	  $(flat_inputs) VIEWS=hier MODE=$$mode CORNER=$(1) SDC_FILE=$(HANDOFF)/brr_top_$${mode}_$(1).sdc \
-	    PARTITION_VIEW=$(TRIAL_BOUND)/brr_beam_$(1).lib $(call sta_script,port_groups) \
-	    > $(TRIAL_BOUND)/port_groups_hier_$$mode-$(1).txt 2>&1 || exit 1; \
+	  $(call trial_bound_groups,$(1),,hier); \
+	  $(call trial_bound_groups,$(1),PARTITION_VIEW_EARLY=$(TRIAL_BOUND)/brr_beam_$(1)_early.lib,early_late); \
 	done
 .PHONY: trial-bound-views
 trial-bound-views: | $(signoff_runs)
-	mkdir -p $(TRIAL_BOUND)/logs
+	mkdir -p $(TRIAL_BOUND)/logs $(TRIAL_BOUND)/early
 	$(call trial_bound_view,slow)
 	$(call trial_bound_view,fast)
 

@@ -517,8 +517,10 @@ to G6). The review of release 1.1 added five more (P1 to P5).
        views against their netlists*, section *Why hold reads better
        hierarchically*). Trial views with an early floor at the data inputs and a late
        bound at the clock pins leave no input group better than flat; the outputs'
-       one-valued delay arcs still read up to 29 ps better for hold and need an early
-       and a late view per corner (``make trial-bound-views``, same record). Open.
+       one-valued delay arcs then read up to 29 ps better for hold, and an early view for
+       them as well leaves no group better than flat (``make trial-bound-views``, same
+       record). Not applied, since it changes the views that the top was built on; open
+       for hold.
    * - P4
      - The README's partition insertion delay came from the flow's own extraction.
      - minor

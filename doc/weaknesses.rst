@@ -76,9 +76,10 @@ Timing and clocks
   bounded on both sides*), but not the outputs: a view's delay arc from a clock pin to
   an output holds one value for early and late analysis, so at any one clock transition
   either hold or setup at the outputs reads better hierarchically (release views: hold
-  21 ps at slow, setup 22 ps at fast; trial views: hold 29 ps at slow). That needs an
-  early and a late view for each corner. Not changed in this release, since it changes
-  the top built on the views. Flat timing passes in both modes at both corners.
+  21 ps at slow, setup 22 ps at fast; trial views: hold 29 ps at slow). Early views
+  for the outputs as well leave every group no better than flat in the trial, but
+  sign-off takes one view a corner. Not changed in this release, since it changes the
+  top built on the views. Flat timing passes in both modes at both corners.
 - In release 1.1's top, hierarchical timing through the partition pins read up to 47 ps
   more setup slack (slow) and 27 ps more hold slack (fast) than flat timing, although
   the views agree with their netlist alone. The views' check arcs are scalars written at

@@ -722,7 +722,7 @@ A fix at the cause would bound the clock pins' transition as the data inputs' is
 and write the views' late clock edge at that bound, write the early side of each input at
 a floor that the top cannot beat, and give the partition's long input wires a buffer at
 the port, as the top's inputs have. Finding P3 of the design review is therefore met
-for setup and open for hold; the trial below measures the fix for the inputs. Flat timing, which passes in both modes at both corners,
+for setup and open for hold; the trial below measures a fix. Flat timing, which passes in both modes at both corners,
 stays the measure at the partition pins.
 
 Trial: views bounded on both sides
@@ -731,95 +731,128 @@ Trial: views bounded on both sides
 ``make trial-bound-views`` wrote the partition's slow and fast views again from the
 release's routed partition, its extraction and its port transition files, in the build
 of the record *Clock power profile*, section *After*, whose layouts the release build
-repeats (2026-12-27, 4 min 18 s at 4 threads). It changes five lines of each port
-transition file (``scripts/bound_port_slews.py``): every input but the clocks takes at
-most 0.04 ns (slow) or 0.02 ns (fast) on the early side, where the files hold the driving
-cell's 0.202, 0.190 and 0.256 ns at ``rst_core_n``, ``rst_smp_n`` and ``scan_en`` at slow
-(0.065, 0.061 and 0.083 ns at fast); and ``clk_core`` and ``clk_smp`` take at least 0.35 ns
-(slow) or 0.25 ns (fast) on the late side, where the files hold 0.274 and 0.317 ns (0.093
-and 0.106 ns). With the release's views loaded, the top gives 0.262 to 0.338 ns at the
-four partitions' clock pins at slow and 0.168 to 0.229 ns at fast. The port groups were
-then timed with the trial views in both modes at both corners and set against the flat
-figures of ``make port-groups``. Hierarchical minus flat slack in ns, functional mode (a
-negative figure: the view is the more pessimistic); shift mode gives the same
-differences within 0.1 ps, and its scan groups are listed from it:
+repeats (2026-12-27, 8 min 13 s at 4 threads). Its late views change five lines of each
+port transition file (``scripts/bound_port_slews.py``): every input but the clocks takes
+at most 0.04 ns (slow) or 0.02 ns (fast) on the early side, where the files hold the
+driving cell's 0.202, 0.190 and 0.256 ns at ``rst_core_n``, ``rst_smp_n`` and ``scan_en``
+at slow (0.065, 0.061 and 0.083 ns at fast); and ``clk_core`` and ``clk_smp`` take at least
+0.35 ns (slow) or 0.25 ns (fast) on the late side, where the files hold 0.274 and
+0.317 ns (0.093 and 0.106 ns). With the release's views loaded, the top gives 0.262 to
+0.338 ns at the four partitions' clock pins at slow and 0.168 to 0.229 ns at fast. Its
+early views are the late views with the 54 output pins' arcs taken from a session in
+which both clock pins are at most 0.20 ns (slow; 0.226 and 0.262 ns in the files) or
+0.12 ns (fast; the files' 0.076 to 0.106 ns stand) on both sides
+(``scripts/merge_early_view.py``). The port groups were timed with the late views alone,
+as sign-off and the top's flow read one view a corner, and with both, the early one
+read as OpenSTA's minimum library (``read_liberty -min``), in both modes at both corners,
+and set against the flat figures of ``make port-groups``. Hierarchical minus flat slack
+in ns, functional mode (a negative figure: the views are the more pessimistic); shift
+mode gives the same differences within 0.1 ps, and its scan groups are listed from it:
 
 .. list-table::
    :header-rows: 1
 
    * - Group, check
      - slow, release views
-     - slow, trial views
+     - slow, trial late views
+     - slow, trial early and late
      - fast, release views
-     - fast, trial views
+     - fast, trial late views
+     - fast, trial early and late
    * - beam inputs, hold
      - -0.031
      - -0.040
+     - -0.040
      - +0.016
+     - -0.015
      - -0.015
    * - north inputs, hold
      - -0.043
      - -0.069
+     - -0.069
      - +0.016
+     - -0.020
      - -0.020
    * - scan inputs, hold
      - -0.026
      - -0.052
+     - -0.052
      - +0.014
+     - -0.022
      - -0.022
    * - resets, hold
      - +0.035
      - -0.044
+     - -0.044
      - +0.033
+     - -0.016
      - -0.016
    * - beam_ovf, hold
      - +0.021
      - +0.029
+     - -0.019
      - -0.014
      - +0.014
+     - -0.014
    * - north outputs, hold
      - -0.007
      - +0.017
+     - -0.033
      - -0.023
      - +0.010
+     - -0.023
    * - scan outputs, hold
      - -0.004
      - +0.004
+     - -0.038
      - -0.020
      - +0.005
+     - -0.020
    * - beam_ovf, setup
      - -0.012
      - -0.021
+     - -0.021
      - +0.020
+     - -0.011
      - -0.011
    * - north outputs, setup
      - -0.006
      - -0.032
+     - -0.032
      - +0.022
+     - -0.014
      - -0.014
    * - scan outputs, setup
      - -0.001
      - -0.021
+     - -0.021
      - +0.020
+     - -0.012
      - -0.012
 
 The inputs' setup figures do not change (beam inputs -0.049 at slow, resets -0.108).
-With both bounds every input group is no better hierarchically than flat, in both modes
-at both corners, for setup and for hold: the early floor covers ``rst_core_n``'s port
-wire as well as its transition, and the clock bound covers the top's leg wires. The
-output groups are not. Their arcs from a clock pin to an output are delay tables indexed
-by load only, with one value for early and late analysis, which the view's session
-writes at the clock pin's late transition; the top then derates that one value early and
-late alike. At the release views' clock transitions the outputs read better
-hierarchically for hold at slow (``beam_ovf``, 21 ps) and for setup at fast (up to
-22 ps, where setup is not a sign-off check); at the trial's bound they are pessimistic
-for setup and read up to 29 ps better for hold (``beam_ovf`` at slow). No single value
-lies above flat timing's late delay and below its early one. So the outputs need an
-early and a late view for each corner, read by the top's flow, its hand-off and these
-reports as the minimum and maximum library (OpenSTA's ``read_liberty -min`` and
-``-max``), with the early view's delay arcs written at the clock pins' early transition.
-That was not tried. The trial views were not used for the top: they change the top
-that was built and signed off on the release's views.
+With the late views alone every input group is no better hierarchically than flat, in
+both modes at both corners, for setup and for hold: the early floor covers
+``rst_core_n``'s port wire as well as its transition, and the clock bound covers the top's
+leg wires. The output groups are not. Their arcs from a clock pin to an output are delay
+tables indexed by load only, with one value for early and late analysis, which the
+view's session writes at the clock pin's late transition, and the top derates that one
+value early and late alike. At the release views' clock transitions the outputs read
+better hierarchically for hold at slow (``beam_ovf``, 21 ps) and for setup at fast (up to
+22 ps, where setup is not a sign-off check); at the trial's late bound they are
+pessimistic for setup and read up to 29 ps better for hold (``beam_ovf`` at slow). With
+the early views as well, every group is no better hierarchically than flat, in both
+modes at both corners, by 11 to 109 ps.
+
+That is the fix that P3 still needs, and it was not applied to the release: it changes
+the views that the top was built and signed off on. Two limits stand in its way.
+Sign-off takes one Liberty file for each corner of a hardened block (``lib`` under its
+``[[macro]]``), so the top's sign-off could only read the late view at slow and either
+view at fast; its slack at the partitions' outputs would stay one-sided there, and flat
+timing (``scripts/flat_timing.tcl``) stays the measure, as sign-off itself leaves flat
+timing to the project. And the bounds are the trial's: the top's flow would have to hold
+its clock pins within the late bound and stay above the early floors, and neither is
+checked yet.
 
 Not covered
 -----------

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Port transition file for trial views, from a partition's own port transition file.
 
-Every input but the clocks takes at most EARLY on the early side (-min), and each clock
-input at least LATE on the late side (-max); the other lines stay as written. Written for
-the run records' trial of bound views (make trial-bound-views), not a check. A line that
-is not a set_input_transition of one port stops the script.
+Every input but the clocks takes at most EARLY on the early side (-min). Each clock input
+takes at least CLOCK_LATE on the late side (-max), for a late view; or, with
+--clock-early, at most CLOCK_EARLY on both sides, for the session whose delay arcs to the
+outputs give an early view. The other lines stay as written. Written for the run
+records' trial of bound views (make trial-bound-views), not a check. A line that is not
+a set_input_transition of one port stops the script.
 """
 import argparse
 import re
@@ -19,8 +21,11 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--early", type=float, required=True,
                         help="upper bound of the early transition at data inputs, ns")
-    parser.add_argument("--clock-late", type=float, required=True,
-                        help="lower bound of the late transition at clock inputs, ns")
+    clock = parser.add_mutually_exclusive_group(required=True)
+    clock.add_argument("--clock-late", type=float,
+                       help="lower bound of the late transition at clock inputs, ns")
+    clock.add_argument("--clock-early", type=float,
+                       help="upper bound of both transitions at clock inputs, ns")
     parser.add_argument("--clocks", nargs="+", default=["clk_core", "clk_smp"])
     args = parser.parse_args()
 
@@ -37,8 +42,10 @@ def main():
             new = value
             if side == "min" and port not in args.clocks:
                 new = min(value, args.early)
-            if side == "max" and port in args.clocks:
+            if port in args.clocks and args.clock_late is not None and side == "max":
                 new = max(value, args.clock_late)
+            if port in args.clocks and args.clock_early is not None:
+                new = min(value, args.clock_early)
             if new != value:
                 changed += 1
             lines.append(f"set_input_transition -{side} {new:.4f} [get_ports {{{port}}}]")

@@ -32,7 +32,13 @@ if {$views eq "flat"} {
   foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
     read_liberty $::env(SRAM_DIR)/lib/${macro}_$macro_suffix.lib
   }
-  read_liberty [setting PARTITION_VIEW build/beam/brr_beam_$corner.lib]
+  # with an early view as well (PARTITION_VIEW_EARLY, trial), each serves its side
+  if {[setting PARTITION_VIEW_EARLY ""] ne ""} {
+    read_liberty -max [setting PARTITION_VIEW build/beam/brr_beam_$corner.lib]
+    read_liberty -min $::env(PARTITION_VIEW_EARLY)
+  } else {
+    read_liberty [setting PARTITION_VIEW build/beam/brr_beam_$corner.lib]
+  }
   read_verilog [setting TOP_NETLIST build/top/7_eco.v]
   link_design brr_top
   read_spef [setting TOP_PARASITICS build/signoff/brr_top/parasitics]/$extraction_corner.spef
