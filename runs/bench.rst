@@ -178,7 +178,8 @@ Survivors in the partition, not observable at the ports:
   step that the earlier whole run on the same layouts passed at 1.49 s only at 2.26 s,
   and was stopped at sign-off's 20 s CPU limit, where the earlier run had proved it in
   11.95 s. Those runs shared the machine with the top's flow and with each other (about
-  20 threads on 15 cores).
+  20 threads on 15 cores). The partition's second whole run of the clean build, beside
+  development runs in another checkout, stopped at the same step (28 of 30 again).
 
 Checks at the partition ports inside the top were tried against 3, 109, 96, 97 and 102:
 the gated ``clk_core`` running while ``sch_enable`` is high and stopped from 34 cycles

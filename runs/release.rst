@@ -4,10 +4,10 @@ Release runs
 Release 1.2
 -----------
 
-Release 1.2 is to be commit 146ccb4, the last commit that changes the flow, the RTL or
-a check; the commits after it change documents and records only. Its clean build is
-not finished: the runs below are those that ended before the build had to stop, and
-the rest are listed as open at the end of this section.
+Release 1.2 is commit 146ccb4, the last commit that changes the flow, the RTL or a check.
+The commits after it change documents and records, and add the trial target ``make
+trial-bound-views`` with its two scripts and an option of ``scripts/port_groups.tcl``
+for the records; no stage, check or release target runs them.
 
 Clean checkout
 ~~~~~~~~~~~~~~
@@ -16,7 +16,12 @@ A fresh clone of 146ccb4 with its ``build`` link pointing at an empty folder, th
 installed tools alone and the default of 8 threads, started ``make -k -j3 signoff`` on
 2026-12-26 at 23:15:47 UTC, with a watcher that started the partition's release run when
 ``make`` started the partition's whole run, as for release 1.1. CI ran from another fresh
-clone of the same commit beside the partition's flow.
+clone of the same commit beside the partition's flow. The build had to stop after the
+top's GDS, while the top's whole run was going. On 2026-12-27 at 05:25:32 UTC
+``make -k -j3 signoff`` started again in the same checkout and build folder: it kept
+every stage of both levels, since their inputs' content had not changed, ran both whole
+runs again (``beam-signoff`` and ``top-signoff`` always run) and the own checks, and
+``make handoff`` followed.
 
 .. list-table::
    :header-rows: 1
@@ -37,15 +42,32 @@ clone of the same commit beside the partition's flow.
    * - the top from its floorplan to its GDS
      - no failure
      - about 269 min, from the partition's views at 00:22 to the GDS at 04:51: routed at 01:33, the ECO sessions and final hold rounds 3 h 18 min
+   * - ``make -k -j3 signoff`` again, in the same build folder: both whole runs, the own
+       checks and their bad inputs
+     - no failure (status 0); both whole runs SIGNOFF PASS
+     - 8,404 s (2 h 20 min, to 07:45:36)
+   * - the partition's whole run within it
+     - SIGNOFF PASS, 30 checks (``record`` 17 of 17 items)
+     - 1,153 s (05:26:58 to 05:46:11)
+   * - the top's whole run within it, ``signoff run signoff/brr_top.toml -j 8``
+     - SIGNOFF PASS, 31 checks (``goals`` 4 of 4, ``record`` 17 of 17 items)
+     - 5,724 s (05:46:15 to 07:21:39)
+   * - ``make handoff``, after it
+     - 317 of 317 items
+     - 1,660 s (27.7 min, to 08:13:16)
    * - CI, ``bash .ci/run`` with three jobs and an empty HOME
      - 41 passed, 0 failed
      - 1,880 s
 
-The partition's two runs shared the machine with the top's flow and with each other
-(about 20 threads on 15 cores), and CI with the partition's flow. Both partition runs
-read 28 of 30 mutants caught where the earlier whole run on the same layouts read 29:
-mutant 15's equivalence proof was stopped at sign-off's 20 s CPU limit (record *Testbench,
-coverage and mutant runs*). The bar is 26.
+The partition's two runs of the first part shared the machine with the top's flow and
+with each other (about 20 threads on 15 cores), and CI with the partition's flow. The
+second part shared it with development runs in another checkout (a rebuild of the
+partition and timing-view trials, 4 to 8 threads), which is why the top's whole run took
+5,724 s where release 1.1's took 4,096 s: its DRC alone ran 5,721 s of it. All three
+partition runs of the clean build read 28 of 30 mutants caught where the earlier whole
+run on the same layouts read 29: mutant 15's equivalence proof, which ended in 11.95 s
+there, was stopped at sign-off's 20 s CPU limit each time, after the same bounded step
+(record *Testbench, coverage and mutant runs*). The bar is 26.
 
 The same layouts
 ~~~~~~~~~~~~~~~~
@@ -66,8 +88,8 @@ releases 1.0 and 1.1, while every later database is the same file.
 Top release run on the release commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Since the top's whole run could not end within the build's time, ``signoff run
-signoff/brr_top.toml --release -j 6`` ran in a second checkout of 146ccb4 whose ``build``
+Since the top's whole run could not end within the first part of the build, ``signoff
+run signoff/brr_top.toml --release -j 6`` ran in a second checkout of 146ccb4 whose ``build``
 link points at the build folder of the earlier record, whose top layouts the clean build
 repeats as above (04:01:20, 4,523 s, beside the clean build's ECO): SIGNOFF PASS, 31
 checks, release bars, ``record`` 17 of 17 items, ``goals`` 4 of 4 items. Setup +1.1215 ns,
@@ -84,7 +106,8 @@ lines (wrapped here):
      max_delays_ns=32.023
    SIGNOFF PASS brr_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-The partition's release run's last lines:
+The clean checkout's own whole run of the top printed the same figures line, character
+for character. The partition's release run's last lines:
 
 .. code-block:: text
 
@@ -95,14 +118,88 @@ The partition's release run's last lines:
      max_delays_ns=59.523
    SIGNOFF PASS brr_beam: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Open for release 1.2
-~~~~~~~~~~~~~~~~~~~~
+Figures
+~~~~~~~
 
-- In the clean checkout: the top's whole run, the own checks of ``make -k signoff`` that
-  read it, and ``make handoff``, with their wall times. ``make -k signoff`` in the same
-  build folder starts again at the top's whole run, since every stage before it is kept
-  and its inputs are unchanged.
-- The README's table stays release 1.1's until then.
+.. list-table::
+   :header-rows: 1
+
+   * - Level, run
+     - Verdict
+     - Setup
+     - Hold
+     - Power (clock network)
+     - Mutants (all, control)
+     - Time
+   * - ``brr_beam``, whole (first part)
+     - SIGNOFF PASS, 30 checks
+     - +0.078 ns
+     - +0.063 ns
+     - 7.708 mW (4.099)
+     - 28 of 30, 16 of 20
+     - 1,102 s, 8 jobs
+   * - ``brr_beam``, release
+     - SIGNOFF PASS, 30 checks
+     - +0.078 ns
+     - +0.063 ns
+     - 7.708 mW (4.099)
+     - 28 of 30, 16 of 20
+     - 1,670 s, 4 jobs
+   * - ``brr_beam``, whole (second part)
+     - SIGNOFF PASS, 30 checks
+     - +0.078 ns
+     - +0.063 ns
+     - 7.708 mW (4.099)
+     - 28 of 30, 16 of 20
+     - 1,153 s, 8 jobs
+   * - ``brr_top``, whole (second part)
+     - SIGNOFF PASS, 31 checks
+     - +1.121 ns
+     - +0.061 ns
+     - 48.448 mW (8.414, the top's own cells)
+     - 29 of 30, 17 of 20
+     - 5,724 s, 8 jobs
+   * - ``brr_top``, release (second checkout)
+     - SIGNOFF PASS, 31 checks
+     - +1.121 ns
+     - +0.061 ns
+     - 48.448 mW (8.414)
+     - 29 of 30, 17 of 20
+     - 4,523 s, 6 jobs
+
+The partition's survivors are 10 and 15 (all) and 93, 96, 97 and 104 (control), the
+top's 3 (all) and 109, 111 and 112 (control), in every run. DRC found no marker and LVS
+passed in each; the notes that earlier release runs printed stand (the kit's extra rules
+and density not run, the partitions and memories black boxes at the top).
+
+Own checks under ``make -k signoff``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every own check passed, and each bad-input run stopped with the status and line that it
+must (``make`` ended with status 0 in both parts):
+
+- flat timing across the hierarchy, on sign-off's corner extractions of both whole
+  runs: setup +0.892 ns at slow in both modes, +3.016 ns (func) and +6.342 ns (shift) at
+  fast; hold +0.216 ns at slow and +0.061 ns at fast, in both modes;
+- insertion delay and skew across the four partitions, slow: ``clk_core`` 3.405 to
+  3.756 ns (0.351 ns), ``clk_smp`` 2.880 to 3.453 ns (0.573 ns), limits 5.1 ns and
+  0.7 ns; the top's own registers spread 0.606 ns on ``clk_core`` (3.308 to 3.914 ns,
+  2,928 registers), 0.547 ns on ``clk_fmt`` and 0.229 ns on ``clk_cfg``, limit 0.7 ns;
+- channels 30.00 um between neighbours (limit 30), partition utilization 53.07% routed
+  with filler left out (limit 54%);
+- static IR drop across the levels: worst 0.0975% on ``VSS`` at the top's cells,
+  0.0442% (``VDD``) and 0.0313% (``VSS``) inside the partitions, against 3% per rail;
+- scan shift on the routed netlists: both partition chains (1,348 and 573 flops) and all
+  ten chains of the top, each shifting at its traced length;
+- the partition's floorplan and flow checks in both modes;
+- four-state reset simulation on the RTL and both routed netlists (13 control outputs
+  of the top and 20 of the partition known after reset, idle and under traffic); reset
+  release 2 to 3 own edges in all four domains on the RTL and the top's netlist, and
+  1 edge from the partition's own pins on its netlist, 300 deassertions each;
+- read-to-FIFO latency: 12 core cycles for each of 194,483 cells in the 11 bench runs,
+  and the bad-input run at a limit of 11 fails as it must;
+- the stricter antenna deck: no marker at either level (1,281 s in the partition and
+  5,493 s at the top, on one thread).
 
 Release 1.1
 -----------

@@ -210,3 +210,19 @@ causes.
      - 0
      - 0 router markers, 0 antenna nets; DRC main rules no marker; stricter antenna deck: no marker at either level
      - 0.534 mm2 top cells
+   * - release 1.2, commit 146ccb4, from a clean checkout (*Release 1.2*)
+     - GDS, whole and release sign-off runs
+     - +1.121 ns top, +0.078 ns partition (sign-off); +0.892 ns flat
+     - 0
+     - +0.061 ns top (fast), +0.063 ns partition (fast, sign-off); flat +0.061 ns (fast), +0.216 ns (slow)
+     - 0
+     - 0 router markers, 0 antenna nets; DRC main rules no marker; stricter antenna deck: no marker at either level
+     - 0.534 mm2 top cells
+   * - trial views bounded on both sides, with early views, on release 1.2's layouts (*Timing views against their netlists*)
+     - partition views and port groups only, ``make trial-bound-views``
+     - no port group better hierarchically than flat
+     - not applicable
+     - every port group no better hierarchically than flat with the early and late views, by 11 to 109 ps; outputs up to 29 ps better with the late views alone
+     - not applicable
+     - not run
+     - not applicable
