@@ -59,6 +59,10 @@ runs again (``beam-signoff`` and ``top-signoff`` always run) and the own checks,
      - 41 passed, 0 failed
      - 1,880 s
 
+CI ran again from a fresh clone of commit 5b519f5, the first commit that states the
+release in the README, with three jobs and an empty HOME, beside a development flow in
+another checkout: 41 passed, 0 failed, in 2,388 s.
+
 The partition's two runs of the first part shared the machine with the top's flow and
 with each other (about 20 threads on 15 cores), and CI with the partition's flow. The
 second part shared it with development runs in another checkout (a rebuild of the
