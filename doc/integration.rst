@@ -488,12 +488,13 @@ Recovering from overrun
 
 An output stall longer than the stored headroom, five windows with TAPS = 3, makes a
 window find its slot still in use. The block recovers by itself. It raises ``beam_ovf``,
-finishes the current line and restarts every enabled partition at the next ``tx_event``.
-``OVERRUN_COUNT`` increments. The window of that event is not stored, the lines whose
-pulses span the stall are skipped, and output resumes three lines after the restart. No
-``tx_first`` and no register write is needed. The controller may read
-``OVERRUN_COUNT`` to log the event. An overrun is avoided by keeping every stall of
-``out_ready`` or ``clk_fmt`` shorter than five pulse intervals (about 105 us).
+finishes the current line and restarts every enabled partition at the first ``tx_event``
+after the current line has issued its last read. ``OVERRUN_COUNT`` increments. The window
+of that event is not stored, the lines whose pulses span the stall are skipped, and
+output resumes three lines after the restart. No ``tx_first`` and no register write is
+needed. The controller may read ``OVERRUN_COUNT`` to log the event. An overrun is avoided
+by keeping every stall of ``out_ready`` or ``clk_fmt`` shorter than five pulse intervals
+(about 105 us).
 
 Each reset alone
 ----------------
@@ -526,8 +527,10 @@ logic behind it is in reset.
      - 5 ``clk_core`` cycles to the first ``clk_cfg`` edge, 47.6 ns
      - Every register returns to 0, so after the line in progress every partition is
        disabled. The memories and counters keep their contents. AXI ready and valid
-       outputs and ``cfg_phase`` are low. After release, write the registers again and
-       then ``CTRL``. No priming event is needed.
+       outputs and ``cfg_phase`` are low. Events go on moving the stagger index against
+       ``SEQ_LAST`` = 0, so reload as in *Changing the stagger sequence*: wait for
+       ``STATUS`` to read 0, write the registers and the entries in use, write ``CTRL``,
+       and send ``tx_first`` with the next event.
    * - ``rst_smp_n``
      - 4 cycles, 50.0 ns, with ``clk_smp`` running
      - 3 cycles, 37.5 ns

@@ -204,7 +204,10 @@ the gap's ``clk_smp`` stop between them. For one segment it sends off0 to end.
 
 The window of event t has tag t mod 8. Its descriptor is made at event t - 1, so a window
 is written only if that event was processed with the partition enabled and the crossing
-open. The outcomes at a window's first sof are:
+open. Windows may lag their events. The first sof of the window of event t must come
+before event t + 7, and so must the sof of its second segment, because the descriptor of
+window t + 8, sent at event t + 7, has the same tag and replaces that of window t. The
+outcomes at a window's first sof are:
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +257,8 @@ about 21 us.
 The stagger index of the event after event t is 0 if ``tx_first`` came with event t,
 otherwise idx(t) + 1, wrapping from ``SEQ_LAST`` to 0. ``tx_first`` is therefore given with
 the event before the first event of a new sequence, and may come at any position in a
-sequence.
+sequence. An index above ``SEQ_LAST`` (after ``SEQ_LAST`` is lowered, or cleared by a cfg
+reset) counts on to 255 and wraps to 0.
 
 After a core reset the block ignores every ``tx_event`` until one arrives with
 ``tx_first``. That event is the priming event. It takes its tag as the block's numbering,
@@ -301,9 +305,9 @@ Registers
 =========
 
 The register port is AXI4-Lite with 12-bit byte addresses and 32-bit data on ``clk_cfg``.
-Every reset value is 0. Unmapped addresses read 0, and writes to them or to read-only
-registers are ignored, all with response OKAY. Bits not listed read 0 and ignore writes.
-Register writes honour ``WSTRB`` by byte.
+Address bits 1:0 are ignored. Every reset value is 0. Unmapped addresses read 0, and
+writes to them or to read-only registers are ignored, all with response OKAY. Bits not
+listed read 0 and ignore writes. Register writes honour ``WSTRB`` by byte.
 
 .. list-table::
    :header-rows: 1
@@ -457,8 +461,8 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - FIFO empty
      - ``out_valid`` low. A word is never read before it is written.
    * - Overrun during a line
-     - The line finishes normally, and all enabled partitions restart at the next
-       ``tx_event``.
+     - The line finishes normally, and all enabled partitions restart at the first
+       ``tx_event`` after it has issued its last read.
    * - Enable of a partition and the window of the enabling event
      - The window is lost, ignored or dropped with ``beam_ovf``, as for the priming event.
        The order is free.
@@ -469,12 +473,13 @@ Overrun
 
 A window that finds its slot still in use is dropped without completion, and the
 partition's overrun flag is set. The scheduler finishes the current line, starts no new
-line until the restart, and at the next ``tx_event`` restarts every enabled partition.
-``OVERRUN_COUNT`` increments once per restart. The window of that event is lost as for
-the priming event, and the first line after the restart is the one whose oldest pulse is
-the window of the next event. Lines whose pulses span the overrun are skipped. A pulse
-that completes while every line that would use it is skipped is released at once, so its
-slot is free for the window eight events later.
+line until the restart, and at the first ``tx_event`` after the current line has issued
+its last read restarts every enabled partition. ``OVERRUN_COUNT`` increments once per
+restart. The window of that event is lost as for the priming event, and the first line
+after the restart is the one whose oldest pulse is the window of the next event. Lines
+whose pulses span the overrun are skipped. A pulse that completes while every line that
+would use it is skipped is released at once, so its slot is free for the window eight
+events later.
 
 
 Resets

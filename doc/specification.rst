@@ -6,11 +6,11 @@ Petoskey-BRR is the blind-range resampler of a staggered-SAR digital beamforming
 receiver, built in IHP SG13G2 for a 105 MHz core clock. It serves four scan-on-receive
 elevation beams of 512 range cells each. For every transmit event it takes each beam's
 receive window from the beamformer, places the complex samples (16-bit I and Q) in range
-cells, keeps the last eight pulses, and interpolates each cell across four consecutive
-pulses with a fractional-delay filter whose coefficient set depends on which pulse, if
-any, was blinded by a transmit gap at that range. The four interpolated beam segments are
-then weighted and joined into one merged line of 2,048 cells, which leaves through an
-output FIFO to the downlink formatter.
+cells, keeps the last eight pulses, and interpolates each cell across three consecutive
+pulses (``TAPS``) with a fractional-delay filter whose coefficient set depends on which
+pulse, if any, was blinded by a transmit gap at that range. The four interpolated beam
+segments are then weighted and joined into one merged line of 2,048 cells, which leaves
+through an output FIFO to the downlink formatter.
 
 The design has two levels. Four identical beam partitions (``brr_beam``, instances
 ``u_beam0`` to ``u_beam3``) each hold one beam's pulse buffer and interpolator. The top
@@ -115,9 +115,10 @@ must be consecutive. The design does not check this.
 Each event has a stagger index idx(t) into the stagger sequence of ``SEQ_LAST`` + 1
 entries. The index of the next event is 0 if ``tx_first`` came with event t, and
 otherwise idx(t) + 1, wrapping from ``SEQ_LAST`` to 0. So ``tx_first`` is given with the
-event before the first event of a new sequence. After a core reset the scheduler ignores
-every ``tx_event`` until one arrives with ``tx_first``. That event, the priming event,
-has no index of its own.
+event before the first event of a new sequence. An index above ``SEQ_LAST`` (after
+``SEQ_LAST`` is lowered, or cleared by a cfg reset) counts on to 255 and wraps to 0.
+After a core reset the scheduler ignores every ``tx_event`` until one arrives with
+``tx_first``. That event, the priming event, has no index of its own.
 
 Stagger entry
 -------------
@@ -272,11 +273,13 @@ A partition that is not joined is treated as disabled for the line. Its reads ar
 issued and the merge ignores its beam. With no partition required, lines start on their
 events alone, and a line with no partition joined is output as 2,048 zero words.
 
-After a core reset, or after a restart of all partitions, the first line is the one whose
-oldest pulse is the window of the first descriptor sent afterwards. Earlier lines are
-skipped and not counted. A pulse that completes while every line that would use it is
-skipped is released at once, since no line end releases it. This covers the window of a
-priming or restart event.
+A restart of all partitions is an event at which every enabled partition restarts, that
+is an overrun restart, or the first event after an enable that is applied while no
+partition stays enabled. After a core reset, or after a restart of all partitions, the
+first line is the one whose oldest pulse is the window of the first descriptor sent
+afterwards. Earlier lines are skipped and not counted. A pulse that completes while every
+line that would use it is skipped is released at once, since no line end releases it.
+This covers the window of a priming or restart event.
 
 The good bit of tap j is the AND of good[pulse j] over the joined partitions. When line k
 has issued its last read, the scheduler releases pulse k - TAPS + 1 in every enabled
@@ -286,9 +289,10 @@ needs line k to have finished. This gives four windows of headroom against a sta
 output (five with TAPS = 3).
 
 When a partition reports overrun, the scheduler finishes the current line and starts no
-new line until the restart. At the next ``tx_event`` it sends every enabled partition a
-descriptor with restart = 1. The window of that descriptor is the first of the new regime.
-``OVERRUN_COUNT`` counts these restarts.
+new line until the restart. At the first ``tx_event`` after the current line has issued
+its last read it sends every enabled partition a descriptor with restart = 1. The window
+of that descriptor is the first of the new regime. ``OVERRUN_COUNT`` counts these
+restarts.
 
 A descriptor with restart = 1 makes the partition clear its crossing state on both sides
 (see Resets) before it stores the descriptor. A window in progress at that time is
@@ -821,7 +825,9 @@ join it), drives ``sch_enable[b]`` low and clears ``STATUS[b]``, and closes the 
 ``clk_core`` cycles later, after the partition's last command has left its pipeline. Once
 ``sch_enable[b]`` low reaches the sample side, the writer abandons its window in progress
 without a completion and stores and flags nothing more. Descriptors and releases that
-reach the partition are still taken.
+reach the partition are still taken. A partition disabled at the end of a line may or may
+not get that line's release, and the order is free, since only its next enable, which
+restarts it, could see the difference.
 
 To enable partition b the scheduler opens the gate between lines and raises
 ``sch_enable[b]`` and ``STATUS[b]``. At the next ``tx_event`` it sends the partition its
@@ -1358,7 +1364,8 @@ Sizing
 2 x ``TAPS`` multipliers, the ``sch_coef`` width (16 x ``TAPS``) and the line registers.
 Four taps are planned and three are accepted. ``TAPS`` is set at the first synthesis to
 the value whose partition cell count comes nearest 16,000. Function is neither padded
-nor cut to reach a count.
+nor cut to reach a count. ``TAPS`` is the default of both ``brr_beam`` and ``brr_top``,
+which must be equal, since the top passes no parameter to the hardened partition.
 
 The first synthesis gave 14,692 cells at ``TAPS`` = 3 and 19,005 at ``TAPS`` = 4 (run
 record *Partition placement and global route, TAPS = 3*), so three taps were taken. The
