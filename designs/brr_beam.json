@@ -46,6 +46,7 @@
       "rtl/brr_port.sv",
       "rtl/brr_clkrst.sv",
       "rtl/brr_regs.sv",
+      "rtl/brr_settings.sv",
       "rtl/brr_sched.sv",
       "rtl/brr_merge.sv",
       "rtl/brr_ofifo.sv",

@@ -409,9 +409,10 @@ AXI behaviour
 The bound of 16 cycles has ample margin. A register access completes in two ``clk_cfg``
 cycles. A memory access waits for at most the scheduler's own reads. These are one
 stagger read per event or the TAPS + 1 coefficient reads of a line start, at most six
-``clk_core`` cycles. The access itself takes one cycle and the read data register one
-more, and the return is aligned to ``clk_cfg``. The worst case is about 14 ``clk_core``
-cycles, or 7 ``clk_cfg`` cycles. The memories are never read during a line, so a stalled
+``clk_core`` cycles, and a coefficient access one cycle more for its turn. The access
+takes two cycles, since the memory's pins are registered, and the read data register one
+more, and the return is aligned to ``clk_cfg``. The worst case is about 16 ``clk_core``
+cycles, or 8 ``clk_cfg`` cycles. The memories are never read during a line, so a stalled
 line holds up no access.
 
 
@@ -430,8 +431,9 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The event's read goes first and the AXI access waits. A write to the entry being
        read leaves the event with the old entry.
    * - AXI access to the coefficient memory and the copy at line start
-     - The copy takes TAPS + 1 consecutive cycles and goes first. Each line uses each word
-       as it stood when the copy read it. A word written as two halves can be copied
+     - The copy takes TAPS + 1 consecutive cycles and goes first. An access that has taken
+       its turn holds off a line start for one cycle. Each line uses each word as it stood
+       when the copy read it. A word written as two halves can be copied
        between them, with one half new.
    * - AXI write to a stagger entry after its event
      - Lines use the entry as read at the event of their pulse, kept in registers by tag.
@@ -722,6 +724,12 @@ while it is disabled, so ``sch_enable`` goes straight into its ``clk_smp`` synch
      - 1
      - core
      - Crossing open (clear handshake finished).
+   * - ``st_smp_clear``
+     - out
+     - 1
+     - core
+     - One-cycle pulse as a clear requested by the sample side (an smp reset) begins on
+       the core side, two ``clk_core`` edges before the scheduler sees it.
    * - ``scan_en``, ``test_mode``
      - in
      - 1

@@ -266,7 +266,13 @@ Lines start in tag order. ``RUN`` = 0 stops new lines, and the line in progress 
 
 Each partition has a start point, which is its last restart or, after its crossing was
 cleared on its own (an smp reset), the first descriptor sent to it after the crossing
-reopened. An enabled partition is required for line k once window k's descriptor was sent
+reopened. The partition reports each clear from the sample side as it begins on the core
+side (``st_smp_clear``). A restart descriptor that reached the core side before that clear
+began is lost with it, and one that reached it later is kept and restarts the crossing
+again, so the start point follows whichever clear came last. A descriptor reaches the
+core side two cycles after the scheduler sends it, and the report reaches the scheduler
+two cycles after the clear began, so a restart descriptor sent at most four cycles before
+the report is taken as kept. An enabled partition is required for line k once window k's descriptor was sent
 at or after that point. It is joined to line k once the oldest pulse of line k has a
 descriptor sent at or after that point and it reports all TAPS pulses of the line pending.
 A partition that is not joined is treated as disabled for the line. Its reads are not
@@ -279,11 +285,20 @@ partition stays enabled. After a core reset, or after a restart of all partition
 first line is the one whose oldest pulse is the window of the first descriptor sent
 afterwards. Earlier lines are skipped and not counted. A pulse that completes while every
 line that would use it is skipped is released at once, since no line end releases it.
-This covers the window of a priming or restart event.
+This covers the window of a priming or restart event, and the window of any earlier event
+that completes after the restart. In a partition, a slot is stale when no descriptor for
+its tag has been sent to the partition since its last restart, and every slot is stale
+while the partition is disabled or waits for its restart. No line uses a stale slot, and
+the scheduler releases it once it is pending, taking the tags in turn, one a cycle.
 
 The good bit of tap j is the AND of good[pulse j] over the joined partitions. When line k
 has issued its last read, the scheduler releases pulse k - TAPS + 1 in every enabled
-partition, which is a no-op where that slot is not pending. With TAPS = 4, line k holds
+partition where that slot is pending and holds that pulse. A clear empties the slots, so
+after one a slot with the tag of pulse k - TAPS + 1 may hold the window eight pulses
+later. The scheduler numbers pulses modulo 16, and each slot takes, as it turns pending,
+the number of the latest descriptor sent for its tag, which is the pulse that it holds
+since every sof of a window comes before the event that sends the next descriptor for its
+tag. With TAPS = 4, line k holds
 slots k - 3 to k, so windows k + 1 to k + 4 can be written while it runs and window k + 5
 needs line k to have finished. This gives four windows of headroom against a stalled
 output (five with TAPS = 3).
@@ -508,7 +523,12 @@ Memories
      - A ``clk_core``, B ``clk_fmt``
 
 The design holds 19 macros. Every macro has ``A_DLY`` and ``B_DLY`` tied to 1 and its BIST
-inputs tied to 0, and its ``MEN`` is high only in a cycle with an access. No memory is
+inputs tied to 0, and its ``MEN`` is high only in a cycle with an access. The scheduler
+memories' enable, write and address pins are driven by registers without reset, loaded
+one cycle ahead of the access, and their data and mask pins by the register block's
+memory request fields, which have no reset either. No reset can then change a pin in the
+macro's setup window, and a reset can drop an AXI write but never move it to another word
+or mask. No memory is
 cleared by a reset. The write data register and the read data registers at the buffer
 macro pins have no reset either. They carry data only, and every use of them is qualified
 by a valid flag that is reset.
@@ -524,7 +544,11 @@ Each memory port is used by one agent at a time. The stagger memory is read once
 ``tx_event`` and otherwise serves AXI. The coefficient memory is read for TAPS + 1
 consecutive cycles at line start and otherwise serves AXI. The scheduler's reads have
 priority, and an AXI access waits for them (see the interface specification, section
-Shared resources).
+Shared resources). The port is chosen only from signals that no reset changes between
+edges. The stagger memory's read follows the ``tx_event`` pin, and an AXI access to it
+takes a cycle without one. An AXI access to the coefficient memory first takes a turn
+register, set in a cycle with no coefficient read due next, which holds off a line start
+for one cycle while the access takes the port.
 
 
 Clocks
@@ -588,7 +612,10 @@ descriptors of each partition (smp and core), the FIFO pointers (core and fmt), 
 crossing-clear handshakes, ``sch_enable`` into the sample side and the reset
 synchronizers. Each carries a two-flop synchronizer (``brr_sync2``) on flags that change
 once per transfer, or Gray code on the FIFO pointers. Data words that cross with a flag
-are held stable from before the flag changes until it is acknowledged. Every such path is
+are held stable from before the flag changes until it is acknowledged. No reset changes
+such a word while its flag is in flight: the good bit of a completed slot has no reset and
+is written only when the slot completes, since an smp reset that cleared it could
+otherwise reach the core side behind its done toggle. Every such path is
 bounded by a maximum delay of one period of the faster of its two clocks, ignoring clock
 latency, and has no hold check. ``clk_cfg`` is synchronous to ``clk_core`` and its paths
 are timed normally.
@@ -784,6 +811,16 @@ disabled). The scheduler finishes the line in progress with the settings it latc
 start and then applies the disabled state between lines. AXI accepts nothing while cfg is
 in reset.
 
+The cfg reset clears ``brr_regs`` at any moment against ``clk_core``, so no ``clk_core``
+register samples those registers. The scheduler works from a copy in ``clk_core``
+(``brr_settings``), which has no reset of its own and keeps its values through a core
+reset. The copy takes each register write into holding registers as the register block
+performs it and applies it three ``clk_core`` edges later. A two-flop synchronizer sees
+the cfg reset assert within two edges, which blocks a write taken in the meantime and
+returns the copy to the reset values, ``RUN`` and the enables one edge ahead of
+``SEG_START<b>``, ``WEIGHT<b>`` and ``SEQ_LAST``. A line that starts on the edge where
+``RUN`` falls therefore still latches the settings that stood before the reset.
+
 Minimum length
 --------------
 
@@ -825,14 +862,17 @@ join it), drives ``sch_enable[b]`` low and clears ``STATUS[b]``, and closes the 
 ``clk_core`` cycles later, after the partition's last command has left its pipeline. Once
 ``sch_enable[b]`` low reaches the sample side, the writer abandons its window in progress
 without a completion and stores and flags nothing more. Descriptors and releases that
-reach the partition are still taken. A partition disabled at the end of a line may or may
+reach the partition are still taken, and in the 32 cycles before the gate closes the
+scheduler releases every slot of the partition that is pending, since no line uses them. A partition disabled at the end of a line may or may
 not get that line's release, and the order is free, since only its next enable, which
 restarts it, could see the difference.
 
 To enable partition b the scheduler opens the gate between lines and raises
 ``sch_enable[b]`` and ``STATUS[b]``. At the next ``tx_event`` it sends the partition its
-first descriptor, which carries restart = 1. The partition clears its crossing and stores
-the descriptor. It joins the first line whose oldest pulse is that descriptor's window,
+first descriptor, which carries restart = 1. Until then it releases every slot of the
+partition that turns pending, so a window that meets a slot left from before the disable
+is dropped as having no descriptor and counted. The partition clears its crossing and
+stores the descriptor. It joins the first line whose oldest pulse is that descriptor's window,
 TAPS lines later. Until then the merge treats its beam as disabled.
 
 ``RUN`` gates only the start of lines and leaves the partition enables as they are.

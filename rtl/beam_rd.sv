@@ -41,7 +41,8 @@ module beam_rd #(
   output logic [7:0]             st_pend,
   output logic [7:0]             st_good,
   output logic                   st_overrun,
-  output logic                   st_open
+  output logic                   st_open,
+  output logic                   st_smp_clear
 );
 
   logic                  command_valid;
@@ -247,6 +248,7 @@ module beam_rd #(
       st_good <= '0;
       st_overrun <= 1'b0;
       st_open <= 1'b0;
+      st_smp_clear <= 1'b0;
     end else begin
       st_pend <= pending_now & ~release_now;
       for (int slot = 0; slot < 8; slot++) begin
@@ -254,6 +256,7 @@ module beam_rd #(
       end
       st_overrun <= core_open && overrun_synced;
       st_open <= core_open;
+      st_smp_clear <= core_clear_start;
     end
   end
 

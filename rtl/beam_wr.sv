@@ -175,7 +175,6 @@ module beam_wr (
       complete <= '0;
       complete_good <= '0;
       done_toggle <= '0;
-      slot_good <= '0;
       overrun <= 1'b0;
       active <= 1'b0;
       muted <= 1'b0;
@@ -188,7 +187,6 @@ module beam_wr (
       complete <= '0;
       complete_good <= '0;
       done_toggle <= '0;
-      slot_good <= '0;
       overrun <= 1'b0;
       active <= 1'b0;
       muted <= 1'b0;
@@ -210,9 +208,6 @@ module beam_wr (
         end else if (release_now[slot]) begin
           busy[slot] <= 1'b0;
         end
-        if (complete[slot]) begin
-          slot_good[slot] <= complete_good[slot];
-        end
       end
 
       complete <= complete_next;
@@ -233,6 +228,17 @@ module beam_wr (
         muted <= 1'b0;
       end else if (ignore) begin
         muted <= 1'b1;
+      end
+    end
+  end
+
+  // good bits of completed slots
+  // A good bit crosses with its done toggle and is read only while the slot is pending, so
+  // it has no reset or clear: an smp reset must not change it while its toggle is in flight.
+  always_ff @(posedge clk_smp) begin
+    for (int slot = 0; slot < 8; slot++) begin
+      if (complete[slot]) begin
+        slot_good[slot] <= complete_good[slot];
       end
     end
   end

@@ -30,6 +30,7 @@ module brr_beam #(
   output logic [7:0]         st_good,
   output logic               st_overrun,
   output logic               st_open,
+  output logic               st_smp_clear,
   input  logic               scan_en,
   input  logic               test_mode,
   input  logic [1:0]         scan_in,
@@ -238,7 +239,8 @@ module brr_beam #(
     .st_pend           (st_pend),
     .st_good           (st_good),
     .st_overrun        (st_overrun),
-    .st_open           (st_open)
+    .st_open           (st_open),
+    .st_smp_clear      (st_smp_clear)
   );
 
   beam_interp #(

@@ -20,11 +20,9 @@ module brr_regs (
   output logic         s_axi_rvalid,
   input  logic         s_axi_rready,
 
-  output logic         run,
-  output logic [3:0]   beam_enable,
-  output logic [7:0]   seq_last,
-  output logic [43:0]  segment_start,
-  output logic [63:0]  weight,
+  output logic         setting_write,
+  output logic [9:0]   setting_address,
+  output logic [31:0]  setting_data,
 
   input  logic [3:0]   status_enabled,
   input  logic         status_line_active,
@@ -44,6 +42,11 @@ module brr_regs (
   input  logic [31:0]  mem_rdata
 );
 
+  logic        run;
+  logic [3:0]  beam_enable;
+  logic [7:0]  seq_last;
+  logic [43:0] segment_start;
+  logic [63:0] weight;
   logic        accepting;
   logic        aw_full;
   logic [11:2] aw_address;
@@ -129,6 +132,9 @@ module brr_regs (
   end
 
   assign write_slot = aw_address[3:2];
+  assign setting_write = write_start & ~write_memory;
+  assign setting_address = aw_address;
+  assign setting_data = write_merged;
 
   always_ff @(posedge clk_cfg or negedge cfg_reset_n) begin
     if (!cfg_reset_n) begin
@@ -202,29 +208,28 @@ module brr_regs (
     if (!cfg_reset_n) begin
       mem_busy <= 1'b0;
       mem_request <= 1'b0;
-      mem_write <= 1'b0;
-      mem_coef <= 1'b0;
-      mem_index <= '0;
-      mem_half <= 1'b0;
-      mem_wdata <= '0;
-      mem_strobe <= '0;
     end else if (mem_busy) begin
       if (mem_done) begin
         mem_busy <= 1'b0;
         mem_request <= 1'b0;
       end
-    end else if (write_start && write_memory) begin
+    end else if ((write_start && write_memory) || (read_start && read_memory)) begin
       mem_busy <= 1'b1;
       mem_request <= 1'b1;
+    end
+  end
+
+  // The fields have no reset: a cfg reset clears only the request, so a write that
+  // the scheduler takes in that moment still goes to the word that was addressed.
+  always_ff @(posedge clk_cfg) begin
+    if (!mem_busy && write_start && write_memory) begin
       mem_write <= 1'b1;
       mem_coef <= aw_address[11];
       mem_index <= aw_address[11] ? aw_address[10:3] : aw_address[9:2];
       mem_half <= aw_address[2];
       mem_wdata <= w_data;
       mem_strobe <= w_strobe;
-    end else if (read_start && read_memory) begin
-      mem_busy <= 1'b1;
-      mem_request <= 1'b1;
+    end else if (!mem_busy && read_start && read_memory) begin
       mem_write <= 1'b0;
       mem_coef <= ar_address[11];
       mem_index <= ar_address[11] ? ar_address[10:3] : ar_address[9:2];

@@ -29,6 +29,7 @@ module brr_sched #(
   input  logic [31:0]          st_good,
   input  logic [3:0]           st_overrun,
   input  logic [3:0]           st_open,
+  input  logic [3:0]           st_smp_clear,
 
   output logic [3:0]           sch_enable,
   output logic [3:0]           clock_enable,
@@ -76,14 +77,13 @@ module brr_sched #(
   } line_state_t;
 
   // transmit event input register
+  logic       primed;
   logic       event_valid;
-  logic       event_first;
   logic [2:0] event_tag;
 
   // event pipeline
   logic [7:0]  sequence_index;
   logic [7:0]  sequence_next;
-  logic        stagger_read;
   logic        stagger_capture;
   logic [2:0]  capture_tag;
   logic        fetch_valid;
@@ -137,9 +137,16 @@ module brr_sched #(
   logic [3:0]      applied;
   logic [3:0]      restart_pending;
   logic [3:0]      synced;
-  logic [3:0]      restarting;
-  logic [3:0]      restart_closed;
-  logic [3:0]      closed_seen;
+  logic [3:0]      smp_cleared;
+  logic [3:0]      restart_sent;
+  logic [3:0][2:0] descriptor_age;
+  logic [3:0]      descriptor_kept;
+  logic [3:0]      restart_recent;
+  logic [3:0][7:0] pend_lap;
+  logic [3:0][7:0] stale;
+  logic [7:0]      tag_lap;
+  logic [3:0]      entry_last;
+  logic            entry_lap;
   logic [3:0][4:0] wait_lines;
   logic [3:0][4:0] drain;
   logic            resync_all;
@@ -152,6 +159,7 @@ module brr_sched #(
   logic [5:0]      credit_next;
   logic [4:0]      wait_next;
   logic [2:0]      next_line;
+  logic            next_lap;
   logic            resync;
   logic            apply_enable;
   logic            start_ready;
@@ -164,6 +172,7 @@ module brr_sched #(
 
   // line registers
   logic [2:0]                  line_tag;
+  logic                        line_lap;
   logic [3:0]                  line_joined;
   logic [TAPS-1:0]             line_good;
   logic [TAPS-1:0][10:0]       line_gap_lo;
@@ -174,7 +183,6 @@ module brr_sched #(
 
   // coefficient load
   logic [2:0]  load_count;
-  logic        coef_read;
   logic        coef_capture;
   logic [2:0]  capture_set;
   logic [63:0] coef_rdata;
@@ -206,12 +214,12 @@ module brr_sched #(
   logic       release_request;
   logic       release_delay;
   logic [2:0] release_tag;
+  logic       release_lap;
+  logic [3:0] release_to;
 
-  // stale slot of a resync event
-  logic [3:0] stale_wait;
-  logic [3:0] stale_closed;
+  // stale slot release
   logic [2:0] stale_tag;
-  logic [3:0] stale_found;
+  logic [3:0] stale_running;
   logic [3:0] stale_release;
 
   // descriptors
@@ -227,30 +235,46 @@ module brr_sched #(
   logic [5:0] drop_new;
 
   // memory window arbiter
+  logic        axi_pending;
+  logic        axi_issue;
   logic        axi_access;
   logic        axi_stagger;
   logic        axi_coef;
   logic [31:0] byte_mask;
+  logic        coef_turn;
+  logic        coef_read_next;
+  logic [2:0]  coef_set_next;
+  logic [4:0]  coef_phase_next;
+  logic        coef_load;
+  logic        stagger_enable;
+  logic        stagger_write;
+  logic [7:0]  stagger_address;
+  logic        coef_enable;
+  logic        coef_write;
+  logic [7:0]  coef_address;
 
   assign event_busy = event_valid | stagger_capture | fetch_valid | span_valid | entry_valid;
 
+  // after a core reset every event is ignored until one carries tx_first
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
+      primed <= 1'b0;
       event_valid <= 1'b0;
-      event_first <= 1'b0;
       event_tag <= '0;
     end else begin
-      event_valid <= tx_event;
-      event_first <= tx_first;
+      if (tx_event && tx_first) begin
+        primed <= 1'b1;
+      end
+      event_valid <= tx_event && (primed || tx_first);
       event_tag <= tx_tag;
     end
   end
 
   // sequence position of the next window, then its stagger entry
-  // the entry is read in the event's own cycle, which takes back one of the
-  // two cycles that the descriptor stages add
-  assign sequence_next = (event_first || sequence_index == seq_last) ? 8'd0 : sequence_index + 8'd1;
-  assign stagger_read = event_valid;
+  // the entry's address is registered from the event pins, so the memory reads it in the
+  // event register's cycle, which takes back one of the two cycles that the descriptor
+  // stages add
+  assign sequence_next = (tx_first || sequence_index == seq_last) ? 8'd0 : sequence_index + 8'd1;
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -274,9 +298,9 @@ module brr_sched #(
       entry_phase <= '0;
     end else begin
       if (event_valid) begin
-        sequence_index <= sequence_next;
+        sequence_index <= stagger_address;
       end
-      stagger_capture <= stagger_read;
+      stagger_capture <= event_valid;
       capture_tag <= event_tag + 3'd1;
       fetch_valid <= stagger_capture;
       if (stagger_capture) begin
@@ -370,12 +394,14 @@ module brr_sched #(
       pend_previous <= '0;
       overrun <= '0;
       open <= '0;
+      smp_cleared <= '0;
     end else begin
       pend <= st_pend;
       good <= st_good;
       pend_previous <= pend;
       overrun <= st_overrun;
       open <= st_open;
+      smp_cleared <= st_smp_clear;
     end
   end
 
@@ -387,7 +413,7 @@ module brr_sched #(
       assign history[j] = pend[b][next_line - 3'(j)];
     end
 
-    assign required[b] = applied[b] & synced[b] & open[b] & ~closed_seen[b] & (wait_lines[b] < WAIT_JOIN);
+    assign required[b] = applied[b] & synced[b] & open[b] & (wait_lines[b] < WAIT_JOIN);
     assign pend_ok[b] = ~required[b] | pend[b][next_line];
     assign history_ok[b] = &history;
     assign joined[b] = required[b] & (wait_lines[b] == 5'd0) & history_ok[b];
@@ -408,7 +434,7 @@ module brr_sched #(
 
   assign apply_enable = (line_state == LINE_IDLE) && !event_busy && (beam_enable != applied);
   assign start_ready = run && !credit[5] && (credit != 6'd0) && !event_busy && fifo_open && !overrun_pending && !resync_all;
-  assign line_start = (line_state == LINE_IDLE) && !apply_enable && start_ready && (&pend_ok);
+  assign line_start = (line_state == LINE_IDLE) && !apply_enable && !coef_turn && start_ready && (&pend_ok);
 
   // commit of an event: credit and restarts
   // a restart of every enabled partition at one event skips lines as a core
@@ -441,6 +467,7 @@ module brr_sched #(
     if (!core_reset_n) begin
       credit <= '0;
       next_line <= '0;
+      next_lap <= 1'b0;
       resync_all <= 1'b1;
       overrun_pending <= 1'b0;
       overrun_count <= '0;
@@ -448,7 +475,7 @@ module brr_sched #(
       if (entry_valid) begin
         credit <= credit_next;
         if (resync) begin
-          next_line <= entry_tag + TAG_SPAN;
+          {next_lap, next_line} <= {entry_lap, entry_tag} + 4'(TAG_SPAN);
           resync_all <= 1'b0;
         end
         if (overrun_pending && line_state == LINE_IDLE) begin
@@ -458,9 +485,9 @@ module brr_sched #(
       end else begin
         if (line_start) begin
           credit <= credit - 6'd1;
-          next_line <= next_line + 3'd1;
+          {next_lap, next_line} <= {next_lap, next_line} + 4'd1;
         end
-        if (|(applied & synced & ~restarting & overrun)) begin
+        if (|(applied & synced & ~restart_recent & overrun)) begin
           overrun_pending <= 1'b1;
         end
       end
@@ -554,16 +581,40 @@ module brr_sched #(
     end
   end
 
+  // pulse numbers modulo 16
+  // A slot is known by its tag, and the lap bit tells a pulse from the one eight later
+  // with the same tag. Each slot records the lap of its tag's latest descriptor when it
+  // turns pending, which is the pulse that it holds, since a window's first sof comes
+  // before the event that sends the next descriptor for its tag.
+  assign entry_lap = entry_last[3] ^ (entry_tag < entry_last[2:0]);
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      entry_last <= '0;
+      tag_lap <= '0;
+    end else if (entry_valid) begin
+      entry_last <= {entry_lap, entry_tag};
+      tag_lap[entry_tag] <= entry_lap;
+    end
+  end
+
   // partition enables, applied between lines
+  // A partition's start point is its last restart descriptor, or, once a clear from the
+  // sample side has lost that descriptor, the first descriptor sent while the crossing is
+  // open again. The partition keeps a descriptor that reaches its core side no earlier
+  // than such a clear begins there, which the scheduler sees as a descriptor sent at most
+  // four cycles before the clear's report.
   for (genvar b = 0; b < 4; b++) begin : g_track
+    assign descriptor_kept[b] = (descriptor_age[b] <= 3'd4);
+    assign restart_recent[b] = restart_sent[b] & descriptor_kept[b];
+
     always_ff @(posedge clk_core or negedge core_reset_n) begin
       if (!core_reset_n) begin
         applied[b] <= 1'b0;
         restart_pending[b] <= 1'b0;
         synced[b] <= 1'b0;
-        restarting[b] <= 1'b0;
-        restart_closed[b] <= 1'b0;
-        closed_seen[b] <= 1'b0;
+        restart_sent[b] <= 1'b0;
+        descriptor_age[b] <= 3'd7;
         wait_lines[b] <= '0;
         drain[b] <= '0;
         clock_enable[b] <= 1'b0;
@@ -577,9 +628,6 @@ module brr_sched #(
           if (!beam_enable[b]) begin
             restart_pending[b] <= 1'b0;
             synced[b] <= 1'b0;
-            restarting[b] <= 1'b0;
-            restart_closed[b] <= 1'b0;
-            closed_seen[b] <= 1'b0;
           end
           if (!beam_enable[b] && applied[b]) begin
             drain[b] <= 5'd31;
@@ -589,66 +637,70 @@ module brr_sched #(
         end
 
         if (entry_valid && applied[b]) begin
-          closed_seen[b] <= 1'b0;
+          descriptor_age[b] <= '0;
+        end else if (descriptor_age[b] != 3'd7) begin
+          descriptor_age[b] <= descriptor_age[b] + 3'd1;
+        end
+
+        if (applied[b] && smp_cleared[b] && !restart_recent[b]) begin
+          synced[b] <= 1'b0;
+        end
+
+        if (entry_valid && applied[b]) begin
+          restart_sent[b] <= resync | restart_pending[b];
           if (resync || restart_pending[b]) begin
             restart_pending[b] <= 1'b0;
             synced[b] <= 1'b1;
-            restarting[b] <= 1'b1;
-            restart_closed[b] <= 1'b0;
             wait_lines[b] <= wait_next;
-          end else if (!restarting[b] && (closed_seen[b] || !open[b] || !synced[b])) begin
-            synced[b] <= open[b];
+          end else if (!synced[b] && open[b] && !smp_cleared[b]) begin
+            synced[b] <= 1'b1;
             wait_lines[b] <= wait_next;
           end
-        end else begin
-          if (applied[b] && synced[b] && !restarting[b] && !open[b]) begin
-            closed_seen[b] <= 1'b1;
-          end
-          // a restart lasts until its crossing clear has closed and reopened,
-          // which can take longer than the next event while clk_smp is stopped
-          if (restarting[b] && !open[b]) begin
-            restart_closed[b] <= 1'b1;
-          end
-          if (restarting[b] && restart_closed[b] && open[b]) begin
-            restarting[b] <= 1'b0;
-            restart_closed[b] <= 1'b0;
-          end
-          if (line_start && wait_lines[b] != 5'd0) begin
-            wait_lines[b] <= wait_lines[b] - 5'd1;
-          end
+        end else if (line_start && wait_lines[b] != 5'd0) begin
+          wait_lines[b] <= wait_lines[b] - 5'd1;
         end
       end
     end
   end
 
-  // stale slot release
-  // the window of a resync event belongs only to skipped lines, so no line end
-  // releases it. Its slot is released once it turns pending after the crossing
-  // has cleared, until the tag's next descriptor is sent.
-  for (genvar b = 0; b < 4; b++) begin : g_stale
-    assign stale_found[b] = stale_wait[b] & stale_closed[b] & open[b] & pend[b][stale_tag];
+  // slot laps and stale slots
+  // A slot is stale when no descriptor for its tag has been sent since the partition's
+  // last restart, or while it is disabled or waiting for its restart. No line uses a
+  // stale slot, so it is released once it turns pending. This covers the windows of a
+  // priming or restart event and of earlier events that complete after it.
+  for (genvar b = 0; b < 4; b++) begin : g_slot
+    always_ff @(posedge clk_core or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        pend_lap[b] <= '0;
+        stale[b] <= '1;
+      end else begin
+        for (int t = 0; t < 8; t++) begin
+          if (pend[b][t] && !pend_previous[b][t]) begin
+            pend_lap[b][t] <= tag_lap[t];
+          end
+        end
+        if (apply_enable && (beam_enable[b] != applied[b])) begin
+          stale[b] <= '1;
+        end else if (entry_valid && applied[b]) begin
+          if (resync || restart_pending[b]) begin
+            stale[b] <= '1;
+          end
+          stale[b][entry_tag] <= 1'b0;
+        end
+      end
+    end
+
+    assign stale_running[b] = applied[b] | (drain[b] != 5'd0);
+    assign stale_release[b] = stale_running[b] & stale[b][stale_tag] & pend[b][stale_tag] & ~release_delay;
+    assign release_to[b] = applied[b] & pend[b][release_tag] & (pend_lap[b][release_tag] == release_lap);
   end
 
-  assign stale_release = stale_found & {4{~release_delay}};
-
+  // one tag a cycle in turn
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      stale_wait <= '0;
-      stale_closed <= '0;
       stale_tag <= '0;
     end else begin
-      if (entry_valid && resync) begin
-        stale_wait <= applied;
-        stale_closed <= '0;
-        stale_tag <= entry_tag - 3'd1;
-      end else begin
-        if (entry_valid && entry_tag == stale_tag) begin
-          stale_wait <= '0;
-        end else begin
-          stale_wait <= stale_wait & applied & ~stale_release;
-        end
-        stale_closed <= stale_closed | (stale_wait & ~open);
-      end
+      stale_tag <= stale_tag + 3'd1;
     end
   end
 
@@ -662,6 +714,7 @@ module brr_sched #(
     if (!core_reset_n) begin
       line_state <= LINE_IDLE;
       line_tag <= '0;
+      line_lap <= 1'b0;
       line_joined <= '0;
       line_good <= '0;
       line_gap_lo <= '0;
@@ -674,12 +727,13 @@ module brr_sched #(
       line_count <= '0;
       release_request <= 1'b0;
       release_tag <= '0;
+      release_lap <= 1'b0;
     end else begin
       release_request <= 1'b0;
       if (abandon) begin
         line_state <= LINE_IDLE;
         release_request <= 1'b1;
-        release_tag <= line_tag - TAG_SPAN;
+        {release_lap, release_tag} <= {line_lap, line_tag} - 4'(TAG_SPAN);
       end else begin
         // a partition whose crossing clears leaves the line for its remainder
         if (line_state != LINE_IDLE) begin
@@ -691,6 +745,7 @@ module brr_sched #(
             if (line_start) begin
               line_state <= LINE_LOAD;
               line_tag <= next_line;
+              line_lap <= next_lap;
               line_joined <= joined;
               line_good <= tap_good;
               line_phase <= table_phase[next_line];
@@ -722,7 +777,7 @@ module brr_sched #(
               line_state <= LINE_IDLE;
               line_count <= line_count + 16'd1;
               release_request <= 1'b1;
-              release_tag <= line_tag - TAG_SPAN;
+              {release_lap, release_tag} <= {line_lap, line_tag} - 4'(TAG_SPAN);
             end
           end
           default: begin
@@ -736,16 +791,14 @@ module brr_sched #(
   assign line_active = (line_state != LINE_IDLE);
 
   // coefficient sets of the line
-  assign coef_read = (line_state == LINE_LOAD) && fifo_open;
-
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
       coef_capture <= 1'b0;
       capture_set <= '0;
       line_coef <= '0;
     end else begin
-      coef_capture <= coef_read;
-      capture_set <= load_count;
+      coef_capture <= coef_load;
+      capture_set <= coef_address[2:0];
       if (coef_capture) begin
         line_coef[capture_set] <= coef_rdata[COEF_WIDTH-1:0];
       end
@@ -862,10 +915,10 @@ module brr_sched #(
       end
 
       if (release_delay) begin
-        sch_rel_valid <= applied;
+        sch_rel_valid <= release_to;
         sch_rel_tag <= release_tag;
       end else begin
-        sch_rel_valid <= applied & stale_release;
+        sch_rel_valid <= stale_release;
         sch_rel_tag <= stale_tag;
       end
       sch_enable <= applied;
@@ -909,21 +962,39 @@ module brr_sched #(
   end
 
   // scheduler memories
-  // event and line reads own the port in their cycle. A window access from
-  // the register block takes the next free cycle, and its read data is held
-  // in mem_rdata until the request drops.
-  assign axi_stagger = mem_request & ~axi_access & ~mem_done & ~mem_coef & ~stagger_read;
-  assign axi_coef = mem_request & ~axi_access & ~mem_done & mem_coef & ~coef_read;
+  // Every macro pin is driven by a register without reset, so no reset can change an
+  // address, enable or mask inside a macro's setup window: a reset may drop a write but
+  // never move it. The stagger port follows the tx_event pin and the coefficient port the
+  // line's load. A window access from the register block takes the port in a cycle that
+  // neither needs, and its fields are held without reset while it is requested, so the
+  // decision for it never depends on a register that a core reset clears.
+  assign axi_pending = mem_request & ~axi_issue & ~axi_access & ~mem_done;
+  assign axi_stagger = axi_pending & ~mem_coef & ~tx_event;
+  assign axi_coef = axi_pending & mem_coef & coef_turn;
+  assign coef_read_next = line_start | ((line_state == LINE_LOAD) && (load_count != 3'(TAPS)));
+  assign coef_set_next = line_start ? 3'd0 : load_count + 3'd1;
+  assign coef_phase_next = line_start ? table_phase[next_line] : line_phase;
 
   for (genvar i = 0; i < 4; i++) begin : g_byte
     assign byte_mask[8*i+7:8*i] = {8{mem_strobe[i]}};
   end
 
+  always_ff @(posedge clk_core) begin
+    stagger_enable <= tx_event | axi_stagger;
+    stagger_write <= axi_stagger & mem_write;
+    stagger_address <= tx_event ? sequence_next : mem_index;
+    coef_turn <= axi_pending & mem_coef & ~coef_turn & ~coef_read_next;
+    coef_load <= coef_read_next & fifo_open;
+    coef_enable <= axi_coef | (coef_read_next & fifo_open);
+    coef_write <= axi_coef & mem_write;
+    coef_address <= coef_turn ? mem_index : {coef_phase_next, coef_set_next};
+  end
+
   brr_sram_1p_256x32 u_stagger (
     .clk       (clk_core),
-    .enable    (stagger_read | axi_stagger),
-    .write     (axi_stagger & mem_write),
-    .address   (stagger_read ? sequence_next : mem_index),
+    .enable    (stagger_enable),
+    .write     (stagger_write),
+    .address   (stagger_address),
     .write_data(mem_wdata),
     .write_mask(byte_mask),
     .read_data (stagger_rdata)
@@ -931,9 +1002,9 @@ module brr_sched #(
 
   brr_sram_1p_256x64 u_coef (
     .clk       (clk_core),
-    .enable    (coef_read | axi_coef),
-    .write     (axi_coef & mem_write),
-    .address   (coef_read ? {line_phase, load_count} : mem_index),
+    .enable    (coef_enable),
+    .write     (coef_write),
+    .address   (coef_address),
     .write_data({mem_wdata, mem_wdata}),
     .write_mask(mem_half ? {byte_mask, 32'd0} : {32'd0, byte_mask}),
     .read_data (coef_rdata)
@@ -941,11 +1012,13 @@ module brr_sched #(
 
   always_ff @(posedge clk_core or negedge cfg_reset_n) begin
     if (!cfg_reset_n) begin
+      axi_issue <= 1'b0;
       axi_access <= 1'b0;
       mem_done <= 1'b0;
       mem_rdata <= '0;
     end else begin
-      axi_access <= axi_stagger | axi_coef;
+      axi_issue <= axi_stagger | axi_coef;
+      axi_access <= axi_issue;
       if (axi_access) begin
         mem_rdata <= mem_coef ? (mem_half ? coef_rdata[63:32] : coef_rdata[31:0]) : stagger_rdata;
       end

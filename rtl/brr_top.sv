@@ -82,6 +82,9 @@ module brr_top #(
   logic [7:0]            seq_last;
   logic [43:0]           segment_start;
   logic [63:0]           weight;
+  logic                  setting_write;
+  logic [9:0]            setting_address;
+  logic [31:0]           setting_data;
   logic                  line_active;
   logic [15:0]           drop_count;
   logic [15:0]           zero_count;
@@ -145,6 +148,7 @@ module brr_top #(
   logic [31:0]           st_good;
   logic [3:0]            st_overrun;
   logic [3:0]            st_open;
+  logic [3:0]            st_smp_clear;
   logic [3:0][1:0]       beam_scan_out;
 
   logic [3:0][31:0]      beam_data;
@@ -205,11 +209,9 @@ module brr_top #(
     .s_axi_rresp       (s_axi_rresp),
     .s_axi_rvalid      (s_axi_rvalid),
     .s_axi_rready      (s_axi_rready),
-    .run               (run),
-    .beam_enable       (beam_enable),
-    .seq_last          (seq_last),
-    .segment_start     (segment_start),
-    .weight            (weight),
+    .setting_write     (setting_write),
+    .setting_address   (setting_address),
+    .setting_data      (setting_data),
     .status_enabled    (command_enable),
     .status_line_active(line_active),
     .drop_count        (drop_count),
@@ -225,6 +227,19 @@ module brr_top #(
     .mem_strobe        (mem_strobe),
     .mem_done          (mem_done),
     .mem_rdata         (mem_rdata)
+  );
+
+  brr_settings u_settings (
+    .clk_core       (clk_core),
+    .cfg_reset_n    (cfg_reset_n),
+    .setting_write  (setting_write),
+    .setting_address(setting_address),
+    .setting_data   (setting_data),
+    .run            (run),
+    .beam_enable    (beam_enable),
+    .seq_last       (seq_last),
+    .segment_start  (segment_start),
+    .weight         (weight)
   );
 
   brr_sched #(
@@ -254,6 +269,7 @@ module brr_top #(
     .st_good          (st_good),
     .st_overrun       (st_overrun),
     .st_open          (st_open),
+    .st_smp_clear     (st_smp_clear),
     .sch_enable       (command_enable),
     .clock_enable     (clock_enable),
     .sch_rd_valid     (command_rd_valid),
@@ -383,6 +399,7 @@ module brr_top #(
     .st_good         (st_good[7:0]),
     .st_overrun      (st_overrun[0]),
     .st_open         (st_open[0]),
+    .st_smp_clear    (st_smp_clear[0]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[3:2]),
@@ -459,6 +476,7 @@ module brr_top #(
     .st_good         (st_good[15:8]),
     .st_overrun      (st_overrun[1]),
     .st_open         (st_open[1]),
+    .st_smp_clear    (st_smp_clear[1]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[5:4]),
@@ -535,6 +553,7 @@ module brr_top #(
     .st_good         (st_good[23:16]),
     .st_overrun      (st_overrun[2]),
     .st_open         (st_open[2]),
+    .st_smp_clear    (st_smp_clear[2]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[7:6]),
@@ -611,6 +630,7 @@ module brr_top #(
     .st_good         (st_good[31:24]),
     .st_overrun      (st_overrun[3]),
     .st_open         (st_open[3]),
+    .st_smp_clear    (st_smp_clear[3]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[9:8]),
