@@ -69,7 +69,8 @@
       "+test=axi",
       "+test=blind",
       "+test=sequence",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=repairs"
     ],
     "instance": "dut.u_beam0"
   },

@@ -84,7 +84,8 @@
       "+test=axi",
       "+test=blind",
       "+test=sequence",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=repairs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -448,7 +448,8 @@ The table gives the outcome wherever two requests can meet on one address or res
        ``SEG_START<b>`` and ``WEIGHT<b>`` as they stand at its start. ``SEQ_LAST`` applies
        from the next event. A change of ``SEG_START<b>`` while ``RUN`` = 1 therefore gives
        up to TAPS lines read with a start that differs from their windows' placement.
-       Change it while ``RUN`` = 0.
+       Change it while ``RUN`` = 0. The scheduler sees a register write two
+       ``clk_core`` cycles after ``BVALID`` rises.
    * - Counter read while it changes
      - Either the old or the new value. The order is free.
    * - Write and read at one buffer slot

@@ -82,6 +82,10 @@ Top ``brr_top``
    * - ``brr_regs``
      - cfg
      - AXI4-Lite slave, register file, access windows onto the two scheduler memories.
+   * - ``brr_settings``
+     - core
+     - The scheduler's copy of ``CTRL``, ``SEQ_LAST``, ``SEG_START<b>`` and ``WEIGHT<b>``
+       (see Reset of one domain alone).
    * - ``brr_sched``
      - core
      - Transmit events and tags, stagger sequence memory (``u_stagger``), coefficient

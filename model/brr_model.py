@@ -169,13 +169,18 @@ class Receiver:
             on = bool(enables >> b & 1)
             part = self.parts[b]
             if on and not part.enabled:
+                # not required before the restart descriptor of its next event
                 self.restart.add(b)
+                part.required_from = float("inf")
+                part.join_from = float("inf")
             if not on:
                 self.restart.discard(b)
                 if part.enabled:
+                    # a disabled partition gets no releases, and its slots serve no line
                     part.window = None
                     part.writing = False
                     part.decided = None
+                    part.pending = [False] * 8
             part.enabled = on
         self.advance()
 
@@ -184,9 +189,10 @@ class Receiver:
 
     # transmit events
     def event(self, number, first):
+        """Takes one transmit event, and returns False where the block ignores it."""
         if not self.primed:
             if not first:
-                raise ValueError("the first event after a reset must carry tx_first")
+                return False
             self.primed = True
             self.next_index = None
         current = self.next_index
@@ -231,6 +237,7 @@ class Receiver:
         if self.next_line is None:
             self.next_line = window + self.taps - 1
         self.advance()
+        return True
 
     def window_layout(self, number):
         return self.layouts[number]
@@ -327,8 +334,9 @@ class Receiver:
         if not good:
             self.drop_count += 1
             self.ovf[b] += 1
-        # a pulse that only skipped lines would use is released at once, as if they had run
-        if self.next_line is not None and number < self.next_line - self.taps + 1:
+        # a pulse that only skipped lines would use is released at once, as if they had run,
+        # and before the priming event every line is skipped
+        if not self.primed or number < self.next_line - self.taps + 1:
             return
         part.pending[tag] = True
         part.good[tag] = good
@@ -414,9 +422,12 @@ class Receiver:
             self.lines[-1]["abandoned"] = True
         else:
             self.line_count += 1
-        oldest = (k - self.taps + 1) % 8
+        oldest = k - self.taps + 1
         for b in self.enabled():
-            self.parts[b].pending[oldest] = False
+            part = self.parts[b]
+            # a slot refilled after a clear holds a later pulse of the same tag
+            if part.pulse[oldest % 8] == oldest:
+                part.pending[oldest % 8] = False
 
     def joined(self, k):
         pulses = [k - self.taps + 1 + j for j in range(self.taps)]

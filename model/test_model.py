@@ -114,6 +114,50 @@ def stagger_rewrite(after_event):
     return model.lines[0]["words"] == reference
 
 
+def events_after_core_reset(first_at):
+    """Events 110 to 113 after a core reset, window 110 sent after its event: which events
+    are taken, the next stagger index, the lines, and whether slot 110 stays pending."""
+    model = line_case(3)
+    model.reset_core()
+    taken = []
+    for number in range(110, 114):
+        taken.append(model.event(number, number == first_at))
+        if number == 110:
+            model.stream(110, 0, [(0, 512)], seed=5)
+    return taken, model.next_index, len(model.lines), model.parts[0].pending[110 % 8]
+
+
+def window_of_earlier_event(reset):
+    """Window 20 sent after event 21, a priming event after a core reset or an ordinary
+    one: (slot pending afterwards, DROP_COUNT)."""
+    model = one_beam()
+    for number in range(12, 21):
+        model.event(number, False)
+    if reset:
+        model.reset_core()
+    model.event(21, reset)
+    model.stream(20, 0, [(0, 512)], seed=3)
+    return model.parts[0].pending[20 % 8], model.drop_count
+
+
+def smp_reset_at_restart(reset_first):
+    """Members of lines 107 to 109 when both beams restart at event 104 and an smp reset
+    clears their crossings before the restart or after it."""
+    model = line_case(3)
+    model.write_ctrl(True, 0x0)
+    model.write_ctrl(True, 0x3)
+    if reset_first:
+        model.reset_smp()
+    model.event(104, False)
+    if not reset_first:
+        model.reset_smp()
+    for number in range(105, 110):
+        model.event(number, False)
+        for b in range(2):
+            model.stream(number, b, bm.segments(model.window_layout(number)[b]), seed=number * 8 + b)
+    return [len(line["joined"]) for line in model.lines if line["line"] >= 107]
+
+
 # hand-worked cases: name, function, arguments, expected, and arguments that must miss it
 CASES = [
     # 0.5 * 3 + 0.5 * 4 = 3.5 rounds up, -3.5 rounds up to -3
@@ -158,6 +202,17 @@ CASES = [
     ("stagger entry taken at the event", stagger_rewrite, (True,), True, (False,)),
     ("coefficient word", bm.coef_taps, (bm.coef_word([1, -1, 16384, -32768]), 4), [1, -1, 16384, -32768],
      (bm.coef_word([1, -1, 16384, -32768]) ^ (1 << 47), 4)),
+    # after a core reset only the event with tx_first is taken, and the next one has entry 0;
+    # a window that completes before it is released at once
+    ("events before the priming event", events_after_core_reset, (113,),
+     ([False, False, False, True], 0, 1, False), (110,)),
+    # the core reset cleared window 20's descriptor, so it is dropped, counted and released,
+    # since only skipped lines would use it
+    ("window of an event before the priming", window_of_earlier_event, (True,), (False, 1), (False,)),
+    # the smp reset after the restart loses window 105's descriptor, so line 107 is a zero
+    # line; before the restart the descriptor waits for the clear and line 107 has data
+    ("smp reset after a restart", smp_reset_at_restart, (False,), [0, 2, 2], (True,)),
+    ("smp reset before a restart", smp_reset_at_restart, (True,), [2, 2, 2], (False,)),
 ]
 
 
@@ -276,3 +331,56 @@ def test_overrun_restarts_at_the_next_event():
 def test_taps_three_first_line():
     model = line_case(taps=3)
     assert [line["line"] for line in model.lines] == [103]
+
+
+def beam_zero_lines(enables):
+    """Beam 0 alone with lines 13 to 15 run, then the enables written with no line active."""
+    model = bm.Receiver(3)
+    model.seq_last = 0
+    model.write_ctrl(True, 0x1)
+    model.event(10, True)
+    for number in range(11, 16):
+        model.event(number, False)
+        model.stream(number, 0, [(0, 512)], seed=number)
+    model.write_ctrl(True, enables)
+    return model
+
+
+def test_release_leaves_the_slot_refilled_after_a_restart():
+    model = beam_zero_lines(0x1)
+    model.stall(True)
+    model.event(16, False)
+    model.stream(16, 0, [(0, 512)], seed=16)
+    # line 16 holds pulses 14 to 16 while partition 1 replaces partition 0 and restarts
+    model.write_ctrl(True, 0x2)
+    for number in range(17, 23):
+        model.event(number, False)
+        if number > 17:
+            model.stream(number, 1, [(0, 512)], seed=number)
+    model.stall(False)
+    assert model.parts[1].pending[22 % 8]
+    assert [(line["line"], line["joined"]) for line in model.lines[-3:]] == [(20, [1]), (21, [1]), (22, [1])]
+
+
+def test_enable_finds_no_slot_of_before_the_disable_in_use():
+    model = beam_zero_lines(0x0)
+    for number in range(16, 22):
+        model.event(number, False)
+    model.write_ctrl(True, 0x1)
+    # window 22 has the tag of pulse 14, which partition 0 held when it was disabled
+    model.ovf = [0] * 4
+    model.stream(22, 0, [(0, 512)], seed=22)
+    assert not model.parts[0].overrun
+    assert model.ovf[0] == 1
+    assert model.drop_count == 1
+
+
+def test_enabled_partition_is_not_required_before_its_restart():
+    model = beam_zero_lines(0x0)
+    model.write_ctrl(False, 0x0)
+    model.event(16, False)
+    model.event(17, False)
+    model.write_ctrl(True, 0x2)
+    started = [line for line in model.lines if line["line"] in (16, 17)]
+    assert [(line["line"], line["joined"]) for line in started] == [(16, []), (17, [])]
+    assert not any(started[0]["words"])

@@ -12,7 +12,7 @@ module fourstate_beam_tb;
   localparam real START_NS = 23.3;
   localparam int IDLE_CYCLES = 600;
   localparam int WINDOW = 64;
-  localparam int CONTROLS = 20;
+  localparam int CONTROLS = 21;
 
   logic        core_source = 1'b0;
   logic        core_running = 1'b0;
@@ -44,6 +44,7 @@ module fourstate_beam_tb;
   logic [7:0]  st_good;
   logic        st_overrun;
   logic        st_open;
+  logic        st_smp_clear;
   logic [1:0]  scan_out;
 
   brr_beam dut (
@@ -76,6 +77,7 @@ module fourstate_beam_tb;
     .st_good         (st_good),
     .st_overrun      (st_overrun),
     .st_open         (st_open),
+    .st_smp_clear    (st_smp_clear),
     .scan_en         (1'b0),
     .test_mode       (1'b0),
     .scan_in         (2'd0),
@@ -88,7 +90,7 @@ module fourstate_beam_tb;
   assign clk_core = core_source & core_running;
 
   // control outputs
-  string       names [CONTROLS] = '{"beam_ovf", "ip_valid", "st_overrun", "st_open",
+  string       names [CONTROLS] = '{"beam_ovf", "ip_valid", "st_overrun", "st_open", "st_smp_clear",
                                     "st_pend[0]", "st_pend[1]", "st_pend[2]", "st_pend[3]",
                                     "st_pend[4]", "st_pend[5]", "st_pend[6]", "st_pend[7]",
                                     "st_good[0]", "st_good[1]", "st_good[2]", "st_good[3]",
@@ -102,7 +104,7 @@ module fourstate_beam_tb;
 
   `include "fourstate_checks.svh"
 
-  assign controls = {st_good, st_pend, st_open, st_overrun, ip_valid, beam_ovf};
+  assign controls = {st_good, st_pend, st_smp_clear, st_open, st_overrun, ip_valid, beam_ovf};
 
   always @(core_source) check_edge(core_source ? "clk_core rising" : "clk_core falling");
   always @(clk_smp) check_edge(clk_smp ? "clk_smp rising" : "clk_smp falling");

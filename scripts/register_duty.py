@@ -13,7 +13,7 @@ CLOCKS = ROOT_CLOCKS + ("clk_cfg",)
 DOMAIN_RESETS = ("core_reset_n", "cfg_reset_n", "smp_reset_n", "fmt_reset_n")
 PARTITION = re.compile(r"^u_beam\d+$")
 PARTITION_UNITS = ("beam_in", "beam_wr", "beam_buf", "beam_rd", "beam_interp", "beam_xclr")
-TOP_UNITS = ("brr_sched", "brr_merge", "brr_port", "brr_ofifo", "brr_regs", "brr_clkrst")
+TOP_UNITS = ("brr_sched", "brr_merge", "brr_port", "brr_ofifo", "brr_regs", "brr_settings", "brr_clkrst")
 FLOP_TYPES = {"$dff": False, "$adff": False, "$aldff": False, "$dffe": True, "$adffe": True, "$aldffe": True}
 LIST_COLUMNS = ("level", "unit", "instance", "module", "register", "bits", "width", "registered", "clock", "domain",
                 "enable")

@@ -7,8 +7,8 @@
 module brr_tb;
 
   localparam int TAPS = `BRR_TAPS;
-  localparam int PROGRAM_SIZE = 4096;
-  localparam int EXPECT_SIZE = 24 * 2048;
+  localparam int PROGRAM_SIZE = 16384;
+  localparam int EXPECT_SIZE = 192 * 2048;
   localparam int LINE_WORDS = 2048;
   localparam int LINE_LIMIT = 2300;
   localparam int AXI_BOUND = 16;
@@ -42,6 +42,10 @@ module brr_tb;
   localparam logic [7:0] OP_SOF_BURST = 8'h15;
   localparam logic [7:0] OP_SOF_AT = 8'h16;
   localparam logic [7:0] OP_WAIT_PS = 8'h17;
+  localparam logic [7:0] OP_CASE = 8'h18;
+  localparam logic [7:0] OP_BRANCH = 8'h19;
+  localparam logic [7:0] OP_SKIP = 8'h1A;
+  localparam logic [7:0] OP_ZERO_IF_WAITING = 8'h1C;
 
   localparam int ABANDON = 1;
   localparam int CONTINUE = 2;
@@ -154,8 +158,10 @@ module brr_tb;
   logic [31:0] expected_memory [EXPECT_SIZE];
   int errors;
   bit failed;
+  bit strict;
   int pc;
   realtime command_time;
+  realtime case_time;
 
   // $finish ends the run only after the current time step, so the verdict is latched here
   task automatic fail(input string message);
@@ -166,8 +172,12 @@ module brr_tb;
     $finish;
   endtask
 
+  // a repair case stops at its first mismatch, so that its verdict names the symptom
   task automatic mismatch(input string message);
     errors++;
+    if (strict) begin
+      fail(message);
+    end
     $display("mismatch: %s (%0t)", message, $realtime);
     if (errors >= 8) begin
       fail("too many mismatches");
@@ -584,6 +594,7 @@ module brr_tb;
   int expect_kind [$];
   int expect_slot [$];
   int expect_measure [$];
+  int expect_optional [$];
   int position;
   int lines_done;
   bit head_valid;
@@ -631,6 +642,7 @@ module brr_tb;
     void'(expect_kind.pop_front());
     void'(expect_slot.pop_front());
     void'(expect_measure.pop_front());
+    void'(expect_optional.pop_front());
     lines_done++;
     position = 0;
     head_valid = 1'b0;
@@ -722,6 +734,7 @@ module brr_tb;
     void'(expect_kind.pop_front());
     void'(expect_slot.pop_front());
     void'(expect_measure.pop_front());
+    void'(expect_optional.pop_front());
     lines_done++;
     position = 0;
     head_valid = 1'b0;
@@ -753,14 +766,49 @@ module brr_tb;
     if ((which & 8) != 0) rst_fmt_n = 1'b1;
   endtask
 
-  // watchdog
-  initial begin
-    #(RUN_LIMIT_NS);
-    fail("watchdog: run longer than its limit");
-  end
+  // each case of a joined run starts from all four resets, as after power-up
+  task automatic start_case(input int number, input bit stop_at_mismatch);
+    smp_hold = 1'b0;
+    wait (!smp_held);
+    smp_exact = 1'b0;
+    #3000;
+    wait (streams_active == 0);
+    if (expect_kind.size() != 0) begin
+      fail($sformatf("%0d expected lines never arrived before case %0d (cell %0d of the next)", expect_kind.size(), number, position));
+    end
+    ready_mode = 1;
+    assert_resets(15, 0);
+    #100;
+    rst_cfg_n = 1'b1;
+    #13;
+    rst_core_n = 1'b1;
+    #7;
+    rst_smp_n = 1'b1;
+    #11;
+    rst_fmt_n = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      armed[b] = 1'b0;
+      ovf_count[b] = 0;
+    end
+    window_end.delete();
+    lines_done = 0;
+    position = 0;
+    continue_left = 0;
+    head_valid = 1'b0;
+    zero_tail = 1'b0;
+    zero_mode = 1'b0;
+    strict = stop_at_mismatch;
+    case_time = $realtime;
+    $display("case %0d at %0t", number, $realtime);
+    #300;
+  endtask
 
+  // watchdog, with the run limit counted for each case of a joined run
   always begin
     #10000;
+    if ($realtime - case_time > RUN_LIMIT_NS) begin
+      fail("watchdog: run longer than its limit");
+    end
     if ($realtime - command_time > COMMAND_LIMIT_NS) begin
       fail($sformatf("watchdog: command %0d (%032h) did not finish", pc, program_memory[pc]));
     end
@@ -854,6 +902,7 @@ module brr_tb;
         expect_kind.push_back(int'(sub));
         expect_slot.push_back(int'(b));
         expect_measure.push_back(int'(c[0]));
+        expect_optional.push_back(int'(c[1]));
       end
       OP_RESET: begin
         #2;
@@ -956,6 +1005,44 @@ module brr_tb;
       OP_WAIT_PS: begin
         #(b * 1.0e-3);
       end
+      OP_CASE: begin
+        start_case(int'(a), b[0]);
+      end
+      // where a race has two legal outcomes, the beam_ovf pulses since the last check pick
+      // the commands that follow, and the second outcome's commands lie d commands on
+      OP_BRANCH: begin
+        automatic bit first = 1'b1;
+        automatic bit second = 1'b1;
+        automatic string counts = "";
+        for (int beam = 0; beam < 4; beam++) begin
+          if (a[beam]) begin
+            first &= ovf_count[beam] == int'(b[8 * beam +: 8]);
+            second &= ovf_count[beam] == int'(c[8 * beam +: 8]);
+            counts = {counts, $sformatf(" %0d", ovf_count[beam])};
+          end
+          ovf_count[beam] = 0;
+        end
+        if (first) begin
+          $display("branch at command %0d: first outcome, beam_ovf pulses%s", pc, counts);
+        end else if (second) begin
+          $display("branch at command %0d: second outcome, beam_ovf pulses%s", pc, counts);
+          pc += int'(d);
+        end else begin
+          mismatch($sformatf("beam_ovf pulses%s fit neither outcome (%08h or %08h)", counts, b, c));
+        end
+      end
+      OP_SKIP: begin
+        pc += int'(d);
+      end
+      // a line marked in its expectation may also come later, as a zero line, if it has
+      // not started yet
+      OP_ZERO_IF_WAITING: begin
+        if (expect_kind.size() != 0 && expect_optional[0] != 0 && position == 0 && !head_valid) begin
+          $display("line %0d not started, expected as a zero line", lines_done);
+          expect_kind[0] = 1;
+          expect_optional[0] = 0;
+        end
+      end
       OP_NOTE: begin
         $display("step %0d at %0t", pc, $realtime);
       end
@@ -967,6 +1054,8 @@ module brr_tb;
 
   initial begin
     bit done;
+    bit skipping;
+    int only_case;
     string path;
     string folder;
 
@@ -1008,6 +1097,8 @@ module brr_tb;
     streams_active = 0;
     errors = 0;
     failed = 1'b0;
+    strict = 1'b0;
+    case_time = 0;
     position = 0;
     lines_done = 0;
     continue_left = 0;
@@ -1063,9 +1154,20 @@ module brr_tb;
     rst_fmt_n = 1'b1;
     #300;
 
+    // +case=N runs only case N of a joined run
+    only_case = -1;
+    void'($value$plusargs("case=%d", only_case));
+    skipping = only_case >= 0;
     done = 1'b0;
     while (!done) begin
       command_time = $realtime;
+      if (program_memory[pc][127:120] == OP_CASE) begin
+        skipping = only_case >= 0 && int'(program_memory[pc][111:96]) != only_case;
+      end
+      if (skipping && program_memory[pc][127:120] != OP_END) begin
+        pc++;
+        continue;
+      end
       execute(program_memory[pc], done);
       if (!done) begin
         pc++;
