@@ -170,6 +170,13 @@ step bad-antenna-strict make bad-antenna-strict BUILD=build
 step top-function function_run signoff/brr_top.toml "$out/top-function"
 step beam-function function_run signoff/brr_beam.toml "$out/beam-function"
 
+# repair cases at TAPS = 4, and on release 1.2's RTL, where each of them must fail
+repair_cases="events_before_priming priming_after_reset smp_reset_after_restart late_window_release
+  release_enable_swap release_reload release_smp_reset drop_stale_slot drop_smp_reset cfg_reset_line_start"
+step repairs-taps4 scripts/bench_cases.sh rtl 4 "$out/repairs-taps4" repairs
+step bad-release12-repairs expect_failure "FAIL cases: 10 of 10 at TAPS = 3" "$out/bad/release12.txt" \
+  scripts/bench_cases.sh 146ccb4 3 "$out/bad/release12" $repair_cases
+
 # partition flow through global placement
 step beam-synth make beam-synth THREADS="$jobs"
 step beam-floorplan make beam-floorplan THREADS="$jobs"

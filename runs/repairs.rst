@@ -1,0 +1,157 @@
+Repairs of release 1.2
+======================
+
+Release 1.2 (commit 146ccb4) broke the interface specification and the specification in
+eight cases: events taken before the priming event, a first line lost after a restart
+whose crossing was still clearing, late windows left pending after a restart, releases
+that freed a window stored after a clear, a stale slot that turned a dropped window into
+an uncounted overrun, an smp reset that counted a good window as dropped, a cfg reset
+that zeroed the settings of the line starting at that edge, and a reset at a memory write
+that could write another word. This record gives each cause, its mend and the bench run
+that shows it.
+
+Bench runs
+----------
+
+The testbench run ``repairs`` joins one case for each fault, each from a full reset of
+all four domains. ``scripts/bench_cases.sh`` builds the bench on the RTL of a given
+revision and runs the named cases one by one. On release 1.2 every case fails with the
+symptom of its fault, at both TAPS settings. On the repaired RTL (commit eccd9e3) every
+case passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Case
+     - Fault
+     - Failure on 146ccb4 at TAPS = 3 (TAPS = 4 differs only in data words)
+   * - ``events_before_priming``
+     - 1
+     - ``output word 24541c95 with no line expected (after 2 lines)``
+   * - ``priming_after_reset``
+     - 2a
+     - ``line 2 cell 0: out_data 00000000, expected effb5081``
+   * - ``smp_reset_after_restart``
+     - 2b
+     - ``line 2 cell 0: out_data fff4038d, expected 00000000``
+   * - ``late_window_release``
+     - 3
+     - ``beam0_ovf high for 1 clk_smp cycles, expected 0``
+   * - ``release_enable_swap``
+     - 4a
+     - ``line 3 cell 480: out_data 00000000, expected fa16b1b3``
+   * - ``release_reload``
+     - 4b
+     - ``line 2 cell 1000: out_data 00000000, expected c1ce62bc``
+   * - ``release_smp_reset``
+     - 4c
+     - ``beam0_ovf high for 0 clk_smp cycles, expected 1``
+   * - ``drop_stale_slot``
+     - 5
+     - ``read 044: 00000000, expected 00000001 under mask 0000ffff``
+   * - ``drop_smp_reset``
+     - 6
+     - ``read 044: 00000001, expected 00000000 under mask 0000ffff``
+   * - ``cfg_reset_line_start``
+     - 7
+     - ``line 2 cell 0: out_data 00000000, expected 7fff5186``
+
+::
+
+    scripts/bench_cases.sh 146ccb4 3 ... (ten cases)   FAIL cases: 10 of 10 at TAPS = 3
+    scripts/bench_cases.sh 146ccb4 4 ... (ten cases)   FAIL cases: 10 of 10 at TAPS = 4
+    scripts/bench_cases.sh eccd9e3 3 ... (ten cases)   PASS, 0.3 to 1.0 s a case
+    scripts/bench_cases.sh eccd9e3 4 ... (ten cases)   PASS
+
+CI repeats the failing run on 146ccb4 as a bad input and runs ``repairs`` at TAPS = 4.
+With the twelve runs the sign-off bench takes 19 s, against 10 s for release 1.2's eleven.
+
+Where two asynchronous events meet within a few cycles (an smp reset against a restart
+descriptor, a cfg reset against a line start), the case sweeps a few fixed points across
+the boundary and the bench takes the outcome from what it sees at the pins, for example
+the ``beam_ovf`` of the window whose descriptor the reset may have cleared. In
+``smp_reset_after_restart`` the reset at 3 ns after the event lands on the side where
+release 1.2 was already right and stays in as a guard.
+
+Causes and mends
+----------------
+
+**1. Events before the priming event.** The scheduler started every core reset with a
+resynchronization that the first event of any kind took. It now takes an event only once
+one has arrived with ``tx_first`` since the core reset, so neither the sequence index nor
+a descriptor moves before the priming event.
+
+**2. Start points across two clears.** The scheduler inferred a partition's clears from
+``st_open`` and masked those that fell inside a restart. A restart sent while the core
+reset's clear was still closing the crossing took that clear as its own, and a following
+clear counted as an smp reset. The partition now reports each clear from the sample side
+as it begins on its core side (new output ``st_smp_clear``), and only that report moves a
+start point. A restart descriptor that reached the core side before that clear began is
+lost with it, so the start point becomes the first descriptor sent while the crossing is
+open again. One that reached it later is kept. The scheduler tells the two apart by the
+fixed latency of four cycles between sending a descriptor and seeing a report of a clear
+that began when the descriptor arrived.
+
+**3. Late windows after a restart.** The stale release watched only the tag before the
+restart's own. Each partition now has a stale bit per tag, set at a restart for every
+tag but the restart descriptor's and cleared by the tag's next descriptor. A pending
+stale slot is released at once, the tags taken in turn, one a cycle.
+
+**4. Releases across a clear.** A release named only a tag, so a line older than a clear
+freed the window of the same tag stored after it. The scheduler now numbers pulses
+modulo 16. Each slot takes, as it turns pending, the lap bit of the latest descriptor
+sent for its tag, and a line's release goes only to partitions whose slot is pending and
+holds that line's oldest pulse.
+
+**5. A stale slot from before a disable.** A disabled partition got no releases, so its
+last pulses stayed pending, and a window without a descriptor that met one was judged an
+overrun, which the scheduler ignored as the partition was not synchronized. Every slot of
+a partition is now stale while it is disabled and until its restart, and is released
+during the 32 cycles before its clock gate closes and after the gate opens again. The
+window then meets a free slot and is dropped and counted. The writer still judges a busy
+slot before the descriptor, since a dropped window completes into its slot and can only
+do so into a free one.
+
+**6. An smp reset after a completion.** The reset cleared the slot's good bit while its
+done toggle was still crossing, so the core side saw the completion with good = 0. The
+good bit now has no reset or clear. It is written only when its slot completes and read
+only while the slot is pending.
+
+**7. A cfg reset at a line start.** The scheduler latched the line's placement and
+weights one edge after the start, from registers that the cfg reset clears at any moment.
+The scheduler now works from a copy in ``clk_core`` (``brr_settings``) that takes each
+register write three edges after the register block performs it and returns to the
+reset values two to three edges after the reset asserts, ``RUN`` and the enables one edge
+ahead of the settings. No ``clk_core`` register samples a register that the cfg reset
+clears, so one edge can no longer split between ``applied``, ``drain`` and the other
+registers that read ``RUN`` and ``BEAM_EN``.
+
+**8. A reset at a memory write.** Zero-delay simulation cannot show this fault: there a
+reset lands between two edges, never inside a macro's setup window, so no run can fail
+on it. The structure shows it. In release 1.2 the scheduler memories' enable, write,
+address, data and mask pins were driven through logic from the register block's request
+fields, which the cfg reset cleared asynchronously, and from the scheduler's read
+requests, which the core reset cleared asynchronously and which steered the address mux.
+A reset just before an edge could let the macro write with part of the address, data or
+mask already changed. Now the enable, write and address pins are outputs of registers
+without reset, loaded only at ``clk_core`` edges one cycle ahead of the access. The data
+and mask pins come from the request fields, which no longer have a reset and are held
+from the request until its completion. The address select depends only on the
+``tx_event`` pin and a turn register for coefficient accesses, so a reset can change only
+the enable and write bits, and a write is done whole at the addressed word or not at all.
+
+Not settled
+-----------
+
+- ``reset_sweep`` fails at TAPS = 4 on release 1.2 and on the repaired RTL alike
+  (``1 mismatches`` at command 417, a ``beam3_ovf`` expected in the reopening gap and not
+  seen). It passes at TAPS = 3, the built configuration. It was not examined.
+- A window whose drop completes after the next descriptor for its tag has been sent (a
+  sof just before the bound of the interface specification, or ``clk_smp`` stopped
+  between the sof and the completion) takes the newer lap, is not released by its own
+  line, and makes the window eight events later an overrun, which the restart recovers.
+- A window that meets a slot left from before a disable within about 150 ns of the enable,
+  before the stale release has crossed, is still judged an overrun and not counted. It
+  needs the slot's completion to have reached the core side only after the gate closed,
+  that is ``clk_smp`` stopped through the 32 cycles of the drain.
