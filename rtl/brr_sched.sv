@@ -142,11 +142,12 @@ module brr_sched #(
   logic [3:0][2:0] descriptor_age;
   logic [3:0]      descriptor_kept;
   logic [3:0]      restart_recent;
-  logic [3:0][7:0] pend_lap;
+  logic [3:0][7:0] fresh;
+  logic [3:0][7:0] late;
+  logic [3:0][4:0] since_clear;
   logic [3:0][7:0] stale;
-  logic [7:0]      tag_lap;
-  logic [3:0]      entry_last;
-  logic            entry_lap;
+  logic [4:0]      entry_last;
+  logic [1:0]      entry_lap;
   logic [3:0][4:0] wait_lines;
   logic [3:0][4:0] drain;
   logic            resync_all;
@@ -159,7 +160,7 @@ module brr_sched #(
   logic [5:0]      credit_next;
   logic [4:0]      wait_next;
   logic [2:0]      next_line;
-  logic            next_lap;
+  logic [1:0]      next_lap;
   logic            resync;
   logic            apply_enable;
   logic            start_ready;
@@ -172,7 +173,7 @@ module brr_sched #(
 
   // line registers
   logic [2:0]                  line_tag;
-  logic                        line_lap;
+  logic [1:0]                  line_lap;
   logic [3:0]                  line_joined;
   logic [TAPS-1:0]             line_good;
   logic [TAPS-1:0][10:0]       line_gap_lo;
@@ -214,7 +215,8 @@ module brr_sched #(
   logic       release_request;
   logic       release_delay;
   logic [2:0] release_tag;
-  logic       release_lap;
+  logic [1:0] release_lap;
+  logic [4:0] release_age;
   logic [3:0] release_to;
 
   // stale slot release
@@ -241,7 +243,9 @@ module brr_sched #(
   logic        axi_stagger;
   logic        axi_coef;
   logic [31:0] byte_mask;
+  logic [1:0]  pending_seen;
   logic        coef_turn;
+  logic        coef_granted;
   logic        coef_read_next;
   logic [2:0]  coef_set_next;
   logic [4:0]  coef_phase_next;
@@ -434,7 +438,7 @@ module brr_sched #(
 
   assign apply_enable = (line_state == LINE_IDLE) && !event_busy && (beam_enable != applied);
   assign start_ready = run && !credit[5] && (credit != 6'd0) && !event_busy && fifo_open && !overrun_pending && !resync_all;
-  assign line_start = (line_state == LINE_IDLE) && !apply_enable && !coef_turn && start_ready && (&pend_ok);
+  assign line_start = (line_state == LINE_IDLE) && !apply_enable && !coef_turn && !coef_granted && start_ready && (&pend_ok);
 
   // commit of an event: credit and restarts
   // a restart of every enabled partition at one event skips lines as a core
@@ -467,7 +471,7 @@ module brr_sched #(
     if (!core_reset_n) begin
       credit <= '0;
       next_line <= '0;
-      next_lap <= 1'b0;
+      next_lap <= '0;
       resync_all <= 1'b1;
       overrun_pending <= 1'b0;
       overrun_count <= '0;
@@ -475,7 +479,7 @@ module brr_sched #(
       if (entry_valid) begin
         credit <= credit_next;
         if (resync) begin
-          {next_lap, next_line} <= {entry_lap, entry_tag} + 4'(TAG_SPAN);
+          {next_lap, next_line} <= {entry_lap, entry_tag} + 5'(TAG_SPAN);
           resync_all <= 1'b0;
         end
         if (overrun_pending && line_state == LINE_IDLE) begin
@@ -485,7 +489,7 @@ module brr_sched #(
       end else begin
         if (line_start) begin
           credit <= credit - 6'd1;
-          {next_lap, next_line} <= {next_lap, next_line} + 4'd1;
+          {next_lap, next_line} <= {next_lap, next_line} + 5'd1;
         end
         if (|(applied & synced & ~restart_recent & overrun)) begin
           overrun_pending <= 1'b1;
@@ -581,20 +585,16 @@ module brr_sched #(
     end
   end
 
-  // pulse numbers modulo 16
-  // A slot is known by its tag, and the lap bit tells a pulse from the one eight later
-  // with the same tag. Each slot records the lap of its tag's latest descriptor when it
-  // turns pending, which is the pulse that it holds, since a window's first sof comes
-  // before the event that sends the next descriptor for its tag.
-  assign entry_lap = entry_last[3] ^ (entry_tag < entry_last[2:0]);
+  // pulse numbers modulo 32
+  // Tags count pulses modulo 8. The scheduler extends them by two lap bits, so a line's
+  // release can tell how many events ago its oldest pulse's descriptor went out.
+  assign entry_lap = entry_last[4:3] + 2'(entry_tag < entry_last[2:0]);
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
       entry_last <= '0;
-      tag_lap <= '0;
     end else if (entry_valid) begin
       entry_last <= {entry_lap, entry_tag};
-      tag_lap[entry_tag] <= entry_lap;
     end
   end
 
@@ -663,7 +663,14 @@ module brr_sched #(
     end
   end
 
-  // slot laps and stale slots
+  // slots after a clear
+  // A clear empties a partition's slots, so a release by tag could free a window stored
+  // after it. The scheduler counts the descriptors sent to each partition since its last
+  // clear, and notes which tags had one when each slot turned pending. A line's oldest
+  // pulse is released where its descriptor came after the clear, and where it came
+  // within the eight before the clear and its slot turned pending before the next
+  // descriptor of its tag, which holds a window that missed its descriptor.
+  //
   // A slot is stale when no descriptor for its tag has been sent since the partition's
   // last restart, or while it is disabled or waiting for its restart. No line uses a
   // stale slot, so it is released once it turns pending. This covers the windows of a
@@ -671,14 +678,38 @@ module brr_sched #(
   for (genvar b = 0; b < 4; b++) begin : g_slot
     always_ff @(posedge clk_core or negedge core_reset_n) begin
       if (!core_reset_n) begin
-        pend_lap[b] <= '0;
+        fresh[b] <= '0;
+        late[b] <= '0;
+        since_clear[b] <= '0;
         stale[b] <= '1;
       end else begin
         for (int t = 0; t < 8; t++) begin
           if (pend[b][t] && !pend_previous[b][t]) begin
-            pend_lap[b][t] <= tag_lap[t];
+            late[b][t] <= ~fresh[b][t];
           end
         end
+
+        if (apply_enable && (beam_enable[b] != applied[b])) begin
+          fresh[b] <= '0;
+          since_clear[b] <= '0;
+        end else if (entry_valid && applied[b] && (resync || restart_pending[b])) begin
+          fresh[b] <= 8'd1 << entry_tag;
+          since_clear[b] <= 5'd1;
+        end else begin
+          if (applied[b] && smp_cleared[b]) begin
+            fresh[b] <= descriptor_kept[b] ? (8'd1 << sch_desc_tag) : 8'd0;
+            since_clear[b] <= 5'(descriptor_kept[b]);
+          end
+          if (entry_valid && applied[b]) begin
+            fresh[b][entry_tag] <= 1'b1;
+            if (smp_cleared[b]) begin
+              since_clear[b] <= 5'(descriptor_kept[b]) + 5'd1;
+            end else if (since_clear[b] != 5'd31) begin
+              since_clear[b] <= since_clear[b] + 5'd1;
+            end
+          end
+        end
+
         if (apply_enable && (beam_enable[b] != applied[b])) begin
           stale[b] <= '1;
         end else if (entry_valid && applied[b]) begin
@@ -692,8 +723,11 @@ module brr_sched #(
 
     assign stale_running[b] = applied[b] | (drain[b] != 5'd0);
     assign stale_release[b] = stale_running[b] & stale[b][stale_tag] & pend[b][stale_tag] & ~release_delay;
-    assign release_to[b] = applied[b] & pend[b][release_tag] & (pend_lap[b][release_tag] == release_lap);
+    assign release_to[b] = applied[b] & pend[b][release_tag]
+                           & ((release_age < since_clear[b]) | (late[b][release_tag] & ({1'b0, release_age} < {1'b0, since_clear[b]} + 6'd8)));
   end
+
+  assign release_age = {entry_last[4:3], entry_last[2:0]} - {release_lap, release_tag};
 
   // one tag a cycle in turn
   always_ff @(posedge clk_core or negedge core_reset_n) begin
@@ -714,7 +748,7 @@ module brr_sched #(
     if (!core_reset_n) begin
       line_state <= LINE_IDLE;
       line_tag <= '0;
-      line_lap <= 1'b0;
+      line_lap <= '0;
       line_joined <= '0;
       line_good <= '0;
       line_gap_lo <= '0;
@@ -727,13 +761,13 @@ module brr_sched #(
       line_count <= '0;
       release_request <= 1'b0;
       release_tag <= '0;
-      release_lap <= 1'b0;
+      release_lap <= '0;
     end else begin
       release_request <= 1'b0;
       if (abandon) begin
         line_state <= LINE_IDLE;
         release_request <= 1'b1;
-        {release_lap, release_tag} <= {line_lap, line_tag} - 4'(TAG_SPAN);
+        {release_lap, release_tag} <= {line_lap, line_tag} - 5'(TAG_SPAN);
       end else begin
         // a partition whose crossing clears leaves the line for its remainder
         if (line_state != LINE_IDLE) begin
@@ -777,7 +811,7 @@ module brr_sched #(
               line_state <= LINE_IDLE;
               line_count <= line_count + 16'd1;
               release_request <= 1'b1;
-              {release_lap, release_tag} <= {line_lap, line_tag} - 4'(TAG_SPAN);
+              {release_lap, release_tag} <= {line_lap, line_tag} - 5'(TAG_SPAN);
             end
           end
           default: begin
@@ -964,13 +998,14 @@ module brr_sched #(
   // scheduler memories
   // Every macro pin is driven by a register without reset, so no reset can change an
   // address, enable or mask inside a macro's setup window: a reset may drop a write but
-  // never move it. The stagger port follows the tx_event pin and the coefficient port the
-  // line's load. A window access from the register block takes the port in a cycle that
-  // neither needs, and its fields are held without reset while it is requested, so the
-  // decision for it never depends on a register that a core reset clears.
+  // never move it. The address selects come from the tx_event pin and from a turn that
+  // has passed two registers without reset since any signal that a reset clears, so a
+  // turn caught by a reset has settled before it selects. A window access from the
+  // register block takes the port in a cycle that neither read needs, and its fields are
+  // held without reset while it is requested.
   assign axi_pending = mem_request & ~axi_issue & ~axi_access & ~mem_done;
   assign axi_stagger = axi_pending & ~mem_coef & ~tx_event;
-  assign axi_coef = axi_pending & mem_coef & coef_turn;
+  assign axi_coef = axi_pending & mem_coef & coef_granted;
   assign coef_read_next = line_start | ((line_state == LINE_LOAD) && (load_count != 3'(TAPS)));
   assign coef_set_next = line_start ? 3'd0 : load_count + 3'd1;
   assign coef_phase_next = line_start ? table_phase[next_line] : line_phase;
@@ -983,11 +1018,13 @@ module brr_sched #(
     stagger_enable <= tx_event | axi_stagger;
     stagger_write <= axi_stagger & mem_write;
     stagger_address <= tx_event ? sequence_next : mem_index;
-    coef_turn <= axi_pending & mem_coef & ~coef_turn & ~coef_read_next;
+    pending_seen <= {pending_seen[0], axi_pending};
+    coef_turn <= pending_seen[1] & mem_coef & ~coef_turn & ~coef_granted & ~coef_read_next;
+    coef_granted <= coef_turn;
     coef_load <= coef_read_next & fifo_open;
     coef_enable <= axi_coef | (coef_read_next & fifo_open);
     coef_write <= axi_coef & mem_write;
-    coef_address <= coef_turn ? mem_index : {coef_phase_next, coef_set_next};
+    coef_address <= coef_granted ? mem_index : {coef_phase_next, coef_set_next};
   end
 
   brr_sram_1p_256x32 u_stagger (

@@ -60,11 +60,11 @@ module brr_settings (
   end
 
   always_ff @(posedge clk_core) begin
-    if (cfg_in_reset || cfg_in_reset_late) begin
+    if (cfg_in_reset_late) begin
       seq_last <= '0;
       segment_start <= '0;
       weight <= '0;
-    end else if (taken_delay[2]) begin
+    end else if (taken_delay[2] && !cfg_in_reset) begin
       if (taken_address == 10'h001) begin
         seq_last <= taken_data[7:0];
       end
