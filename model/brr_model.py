@@ -315,6 +315,9 @@ class Receiver:
         # the table is empty there, so the window is dropped with a beam_ovf pulse, and the
         # second clear wipes its completion before the core side sees it
         part = self.parts[b]
+        if part.decided == number % 8:
+            # the last decided tag outlives both clears, so its sof is ignored
+            return
         part.decided = number % 8
         part.window = None
         part.writing = False

@@ -41,6 +41,7 @@ WAIT_PS = 0x17
 CASE = 0x18
 BRANCH = 0x19
 SKIP = 0x1A
+WRITE_CUT = 0x1B
 
 CORE = 1
 CFG = 2
@@ -562,7 +563,8 @@ def rewrite_registers(sc, starts):
     sc.write(SEQ_LAST, 5)
 
 
-def run_reset_each(sc, sections=("fmt", "core", "cfg", "stopped", "smp", "smp_window", "smp_queued")):
+def run_reset_each(sc, sections=("fmt", "core", "cfg", "stopped", "smp", "smp_window", "smp_queued",
+                                  "cfg_write")):
     standard(sc, starts=STARTS_APART)
     prime(sc, 10)
     for _ in range(sc.taps):
@@ -582,6 +584,8 @@ def run_reset_each(sc, sections=("fmt", "core", "cfg", "stopped", "smp", "smp_wi
         reset_each_smp_window(sc)
     if "smp_queued" in sections:
         reset_each_smp_queued(sc)
+    if "cfg_write" in sections:
+        reset_each_cfg_write(sc)
 
 
 def reset_each_fmt(sc):
@@ -733,6 +737,31 @@ def reset_each_smp_queued(sc):
     sc.counters()
 
 
+def reset_each_cfg_write(sc):
+    # The cfg reset asserts 3 ns after the clk_cfg edge that performs a WEIGHT0 write, too
+    # late to keep the scheduler's copy from applying it one edge before the reset values.
+    # The write must reach WEIGHT0 alone, not RUN and BEAM_EN, which its data would set
+    # while RUN = 0 holds back a line ready to start. Once CTRL is written again that line
+    # starts on its event alone as a zero line.
+    sc.note("cfg reset as a WEIGHT0 write is performed, a line held back by RUN = 0")
+    sc.write(CTRL, 0xF0)
+    sc.event()
+    sc.window()
+    sc.wait_ns(1000)
+    sc.command(WRITE_CUT, a=weight_reg(0), b=0xF1, c=0xF | (RESET_NS[CFG] << 16), d=3000)
+    sc.model.reset_cfg()
+    sc.read(CTRL, 0)
+    sc.poll(STATUS, 0, 0x10F)
+    rewrite_registers(sc, STARTS_APART)
+    sc.enable(0xF)
+    sc.event(first=True)
+    sc.wait_ns(2000)
+    for _ in range(sc.taps + 1):
+        pulse(sc)
+    sc.ovf_model()
+    sc.counters()
+
+
 def run_reset_sweep(sc):
     standard(sc)
     prime(sc, 3)
@@ -799,7 +828,10 @@ def core_reset_after_clear(sc, offsets=CLEAR_OFFSETS):
         sc.model.reset_core()
         sc.wait_ns(300)
         sc.command(SMP_HOLD, b=2, d=CLEAR_PHASE)
+        # the sample side ignores a sof with its last decided tag, also across clears
         tag = sc.rng.randrange(8)
+        while tag == sc.model.parts[3].decided:
+            tag = sc.rng.randrange(8)
         sc.command(SOF_AT, 3, a=tag, b=ACK_EDGE - 2)
         sc.command(WAIT_CYCLES, 1, b=ACK_EDGE + 1)
         sc.command(WAIT_PS, b=offset)
@@ -972,6 +1004,14 @@ def write_check(sc, addr, data, strb=0xF, order=0):
 def run_axi(sc):
     standard(sc)
     model = sc.model
+    sc.note("CTRL read back at once with RUN either way, and merged by byte")
+    write_check(sc, CTRL, 0x000000A0)
+    sc.poll(STATUS, 0xA, 0xF)
+    write_check(sc, CTRL, 0xFFFFFF5F, 0x1, order=2)
+    write_check(sc, CTRL, 0x000000F0, 0xE, order=1)
+    sc.poll(STATUS, 0x5, 0xF)
+    sc.enable(0xF)
+
     sc.note("registers by byte, in either order")
     write_check(sc, seg_start(2), 0x00000500, 0x2)
     write_check(sc, seg_start(2), 0xFFFFFF11, 0x1, order=1)
@@ -1451,7 +1491,11 @@ def restart_to_other_partitions(sc):
 # On release 1.2 its clear reaches the partitions' core side ahead of the restart descriptor
 # up to 53 ns, and behind it from 58 ns, when the window after the restart loses its
 # descriptor. The case takes either outcome from that window's beam_ovf pulses.
-SMP_RESET_OFFSETS = [3, 83, 123]
+# The points from 48 to 68 ns lie less than a clk_core cycle apart, so that at least one
+# of them (58 to 66 ns) has the descriptor reach the core side exactly one cycle before
+# the clear begins there. The descriptor is lost with the clear, and line E + TAPS must be
+# a zero line, not one joined with its tap 0 blind.
+SMP_RESET_OFFSETS = [3, 48, 53, 58, 63, 68, 83, 123]
 
 
 def case_smp_reset_after_restart(sc):

@@ -65,6 +65,15 @@ def sof_between_clears(in_gap):
     return model.ovf[0], model.drop_count, model.parts[0].pending[4]
 
 
+def sof_between_clears_again(number):
+    """Sofs of window 12 and then window number, each between two core resets: beam_ovf."""
+    model = one_beam()
+    for window in (12, number):
+        model.reset_core()
+        model.gap_sof(0, window)
+    return model.ovf[0]
+
+
 def decided_tag_again(events_between):
     """Window 11 stored, then sent again after more events: (beam_ovf, overrun)."""
     model = one_beam()
@@ -194,6 +203,8 @@ CASES = [
      ([(0, 300), (300, 212)],)),
     # a sof between two clears is dropped with beam_ovf, and its completion never counts
     ("sof between two clears", sof_between_clears, (True,), (1, 0, False), (False,)),
+    # the last decided tag outlives the clears, so a later sof with it raises no beam_ovf
+    ("sof between clears with the decided tag", sof_between_clears_again, (20,), 1, (13,)),
     # the tag is forgotten once its next descriptor arrives (event 18 for window 19)
     ("decided tag ignored", decided_tag_again, (6,), (0, False), (7,)),
     # the first line is 13 (window 11 oldest), and it starts once the reset frees it of window 13

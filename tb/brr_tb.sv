@@ -45,6 +45,7 @@ module brr_tb;
   localparam logic [7:0] OP_CASE = 8'h18;
   localparam logic [7:0] OP_BRANCH = 8'h19;
   localparam logic [7:0] OP_SKIP = 8'h1A;
+  localparam logic [7:0] OP_WRITE_CUT = 8'h1B;
   localparam logic [7:0] OP_ZERO_IF_WAITING = 8'h1C;
 
   localparam int ABANDON = 1;
@@ -1004,6 +1005,33 @@ module brr_tb;
       end
       OP_WAIT_PS: begin
         #(b * 1.0e-3);
+      end
+      // a register write whose response is never accepted, cut by a cfg reset that asserts
+      // d ps after the clk_cfg edge that raises BVALID and lasts c[31:16] ns
+      OP_WRITE_CUT: begin
+        cfg_edge();
+        #1;
+        s_axi_awaddr = a[11:0];
+        s_axi_wdata = b;
+        s_axi_wstrb = c[3:0];
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+        s_axi_bready = 1'b0;
+        do begin
+          cfg_edge();
+          #1;
+          if (awready_seen) begin
+            s_axi_awvalid = 1'b0;
+          end
+          if (wready_seen) begin
+            s_axi_wvalid = 1'b0;
+          end
+        end while (s_axi_awvalid || s_axi_wvalid);
+        @(posedge s_axi_bvalid);
+        #(d * 1.0e-3);
+        assert_resets(2, 0);
+        #(c[31:16]);
+        release_resets(2);
       end
       OP_CASE: begin
         start_case(int'(a), b[0]);
