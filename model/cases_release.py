@@ -14,8 +14,11 @@ SMP_RESET_POINTS = [(0, 2, 0), (1, 3, 0), (2, 3, 6000), (3, 4, 0), (0, 5, 0)]
 # rst_cfg_n, which follows the edge by 2 ns, and the delay in ps after a clk_core edge
 # (1 ns more) at which clk_smp restarts before the window. Delays of 1.5 to 5 ns start the
 # line on the same edge, and 3 ns lies in the middle.
-CFG_RESET_EDGES = range(6, 11)
+CFG_RESET_EDGES = range(4, 11)
 CFG_RESET_PHASE = 3000
+
+# first of those edges from which the line must start before RUN falls, or on that edge
+CFG_RESET_STARTED = 5
 
 
 def may_wait(sc):
@@ -257,14 +260,18 @@ def drop_smp_reset(sc):
 # a cfg reset in the first cycle of a line
 
 def cfg_reset_line_start(sc):
-    # The line starts about 8 clk_core cycles after the last sample of its newest window.
+    # The line starts on clk_core edge 8 after the last sample of its newest window.
     # clk_smp restarts at a fixed phase of clk_core before each window, and the windows
     # have no gap and no idle cycle, so the line starts on the same clk_core edge each
-    # time. The reset is swept over the edges around that start, one line each. A line
-    # that starts before the reset must carry the settings of before it. A reset before
-    # the start leaves RUN = 0, and once CTRL is written again the line starts on its
-    # event alone as a zero line, since the partitions are not required before their
-    # restart. Both give the same counts. The beams overlap, so that the weights count.
+    # time. The reset is swept over the edges around that start, one line each. Asserted
+    # 2 ns after edge e, it reaches the settings' synchronizer output on edge e + 2, and
+    # RUN falls on edge e + 3. From edge 5 on the line therefore starts no later than the
+    # edge where RUN falls and must carry the settings of before the reset, so a zero line
+    # is a miss there. At edge 4 RUN falls first, and once CTRL is written again the line
+    # starts on its event alone as a zero line, since the partitions are not required
+    # before their restart. That zero line is accepted only where no word of the line was
+    # seen before STATUS read 0. Both give the same counts. The beams overlap, so that the
+    # weights count.
     taps = sc.taps
     phases = [3, 17, 30]
     entries = [gc.entry(0, 0, phases[i % 3]) for i in range(6)]
@@ -280,7 +287,8 @@ def cfg_reset_line_start(sc):
         before = sc.lines_seen()
         sc.window(number, bubbles=0)
         assert sc.lines_seen() == before + 1
-        may_wait(sc)
+        if edges < CFG_RESET_STARTED:
+            may_wait(sc)
         sc.command(gc.WAIT_CYCLES, 0, b=edges)
         sc.reset(gc.CFG)
         sc.model.reset_cfg()

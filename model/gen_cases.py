@@ -1391,10 +1391,9 @@ def case_events_before_priming(sc):
         sc.window()
         sc.wait_ns(15000)
     sc.read(LINE_COUNT, 0, 0xFFFF)
-    # The windows of the ignored events have no descriptor. The interface specification drops
-    # them with beam_ovf and counts them, the integration notes ignore them, so neither their
-    # pulses nor DROP_COUNT are checked.
-    sc.ovf([0, 0, 0, 0], mask=0)
+    # the windows of the ignored events have no descriptor, so each is dropped and counted
+    sc.ovf_model()
+    sc.read(DROP_COUNT, sc.model.drop_count & 0xFFFF, 0xFFFF)
 
     sc.note("the priming event, then entry 0 from the next")
     sc.event(first=True)
@@ -1403,7 +1402,22 @@ def case_events_before_priming(sc):
     # eight events on from the first ignored one, the tags of the ignored windows return
     for _ in range(7):
         pulse_checked(sc)
-    sc.counters(drops=False)
+    sc.counters()
+
+    sc.fresh_start()
+    full_setup(sc)
+    sc.note("events from power-up without tx_first, each with its windows")
+    sc.wait_ns(3000)
+    for _ in range(3):
+        sc.event()
+        sc.window()
+        sc.ovf_model()
+    sc.read(DROP_COUNT, sc.model.drop_count & 0xFFFF, 0xFFFF)
+    sc.read(LINE_COUNT, 0, 0xFFFF)
+    prime(sc, sc.number + 1)
+    for _ in range(sc.taps + 1):
+        pulse_checked(sc)
+    sc.counters()
 
 
 # clk_smp phase for the priming cases, in ps after a clk_core edge. With it every one of the
@@ -1613,6 +1627,42 @@ def late_window_overrun(sc):
     sc.counters()
 
 
+# clk_core cycles between the events of a burst, both short of the window's own length
+BURST_SPACINGS = [40, 84]
+
+
+def case_late_completion(sc):
+    for step, spacing in enumerate(BURST_SPACINGS):
+        if step:
+            sc.fresh_start()
+        late_completion(sc, spacing)
+
+
+def late_completion(sc, spacing):
+    # The window of event t completes only after event t + 7 has sent the descriptor of
+    # window t + 8, which has the same tag. No clear came between, so the slot holds pulse t
+    # and the end of line t must release it for window t + 8.
+    full_setup(sc)
+    prime(sc, 40)
+    for _ in range(sc.taps + 1):
+        pulse(sc)
+    sc.note("window t 400 ns after its event, seven events %d cycles apart before it completes" % spacing)
+    late = sc.event(stop_ns=0)
+    sc.window(late, blocking=False)
+    for _ in range(7):
+        sc.command(WAIT_CYCLES, 0, b=spacing)
+        sc.event(stop_ns=0)
+    sc.join()
+    sc.ovf_model()
+    for number in range(late + 1, late + 8):
+        sc.window(number)
+        sc.ovf_model()
+        sc.wait_ns(15000)
+    for _ in range(sc.taps + 4):
+        pulse_checked(sc)
+    sc.counters()
+
+
 # Repair cases, joined in the run "repairs", where +case=N runs case N alone. Each starts
 # from a reset of all four domains and stops at its first mismatch.
 REPAIRS = [
@@ -1620,6 +1670,7 @@ REPAIRS = [
     ("priming_after_reset", case_priming_after_reset),
     ("smp_reset_after_restart", case_smp_reset_after_restart),
     ("late_window_release", case_late_window_release),
+    ("late_completion", case_late_completion),
 ]
 
 # repair cases of other modules
