@@ -532,3 +532,58 @@ to G6). The review of release 1.1 added five more (P1 to P5).
      - The README's picture shows the partitions, memories and the top's units, and a
        record holds pictures of both levels' clock trees.
      - ``make top-unit-image clock-tree-images``.
+
+Repairs of release 1.2
+----------------------
+
+The repairs of eight faults of release 1.2 (record *Repairs of release 1.2*) change the
+scheduler's partition tracking and releases, the register copy in ``clk_core``, the
+scheduler memories' pins and one partition output. One fresh reviewer worked cases
+through the changed plan and RTL before the top was laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A window that starts 400 ns after its event completes after seven more events
+       40 ``clk_core`` cycles apart. Its slot took, as it turned pending, the number of
+       the latest descriptor for its tag, which was the window's eight events later, so
+       its line did not release it and that window overran on every beam.
+     - major
+     - A release checks which pulse a slot holds only where the partition was cleared
+       since the pulse's descriptor went out. Without a clear the slot holds its pulse
+       until the release.
+     - Run ``repairs``, the late-completion cases at 40 and 84 cycles.
+   * - R2
+     - A cfg reset 2 ns after the fifth ``clk_core`` edge after a line's last sample
+       cleared the line settings on the edge on which ``RUN`` fell, so a line that
+       started on it latched zero placement and weights.
+     - major
+     - The settings clear one edge after ``RUN`` and the enables.
+     - Run ``repairs``, ``cfg_reset_line_start`` at that edge.
+   * - R3
+     - The coefficient memory's turn register sampled the request and the line's load,
+       which resets clear between edges, and drove the address select and the write
+       enable. Caught by a reset in its setup window, it could resolve differently in
+       the two, and move a write.
+     - minor
+     - The request passes two registers without reset before the turn, and the turn one
+       more before it selects and enables.
+     - Structure only: zero-delay simulation cannot show it.
+   * - R4
+     - The specification said the copy of the registers takes a write as the register
+       block performs it, the settings clear with ``RUN``, a slot's pulse is the latest
+       descriptor's, and the memory port is chosen from signals that no reset changes.
+       The integration notes said windows before the priming event raise no
+       ``beam_ovf``.
+     - minor
+     - The documents state what the RTL does: the copy takes a write one edge ahead, the
+       settings clear one edge after ``RUN``, the release rule of R1, the turn of R3,
+       and windows before the priming event are dropped and counted.
+     - Run ``repairs``, ``events_before_priming`` (``beam_ovf`` and ``DROP_COUNT``).

@@ -421,7 +421,8 @@ Power-up
    event after the priming event on are stored, and the first line leaves once three of
    them have completed.
 
-Windows that arrive before the priming event are ignored without ``beam_ovf``.
+A window that arrives before the priming event, in an enabled partition, has no
+descriptor. It is dropped with one ``beam_ovf`` pulse and counted in ``DROP_COUNT``.
 
 Stopping ``clk_smp`` for a transmit event
 -----------------------------------------

@@ -297,12 +297,15 @@ the scheduler releases it once it is pending, taking the tags in turn, one a cyc
 
 The good bit of tap j is the AND of good[pulse j] over the joined partitions. When line k
 has issued its last read, the scheduler releases pulse k - TAPS + 1 in every enabled
-partition where that slot is pending and holds that pulse. A clear empties the slots, so
-after one a slot with the tag of pulse k - TAPS + 1 may hold the window eight pulses
-later. The scheduler numbers pulses modulo 16, and each slot takes, as it turns pending,
-the number of the latest descriptor sent for its tag, which is the pulse that it holds
-since every sof of a window comes before the event that sends the next descriptor for its
-tag. With TAPS = 4, line k holds
+partition where that slot is pending and holds that pulse. Without a clear, the slot holds
+the pulse until its release. A clear empties the slots, so after one a slot with the tag
+of pulse k - TAPS + 1 may hold the window eight pulses later. The scheduler numbers
+pulses modulo 32 and counts the descriptors sent to each partition since its last clear
+(a restart, or a clear from the sample side, which keeps a descriptor sent at most four
+cycles before its report). The release goes to a partition where the pulse's descriptor
+came after the clear, or where it came within the eight before the clear and the slot
+turned pending while no descriptor for its tag had been sent since the clear, so that it
+holds the window that missed its descriptor. With TAPS = 4, line k holds
 slots k - 3 to k, so windows k + 1 to k + 4 can be written while it runs and window k + 5
 needs line k to have finished. This gives four windows of headroom against a stalled
 output (five with TAPS = 3).
@@ -548,11 +551,12 @@ Each memory port is used by one agent at a time. The stagger memory is read once
 ``tx_event`` and otherwise serves AXI. The coefficient memory is read for TAPS + 1
 consecutive cycles at line start and otherwise serves AXI. The scheduler's reads have
 priority, and an AXI access waits for them (see the interface specification, section
-Shared resources). The port is chosen only from signals that no reset changes between
-edges. The stagger memory's read follows the ``tx_event`` pin, and an AXI access to it
-takes a cycle without one. An AXI access to the coefficient memory first takes a turn
-register, set in a cycle with no coefficient read due next, which holds off a line start
-for one cycle while the access takes the port.
+Shared resources). The stagger memory's read follows the ``tx_event`` pin, and an AXI
+access to it takes a cycle without one. An AXI access to the coefficient memory takes a
+turn, set in a cycle with no coefficient read due next and from a request that has passed
+two registers without reset. The turn passes one more such register before it selects
+the address and enables the write, so a turn that a core reset catches in its setup
+window has settled before it acts. The turn holds off a line start for two cycles.
 
 
 Clocks
@@ -818,11 +822,11 @@ in reset.
 The cfg reset clears ``brr_regs`` at any moment against ``clk_core``, so no ``clk_core``
 register samples those registers. The scheduler works from a copy in ``clk_core``
 (``brr_settings``), which has no reset of its own and keeps its values through a core
-reset. The copy takes each register write into holding registers as the register block
-performs it and applies it three ``clk_core`` edges later. A two-flop synchronizer sees
-the cfg reset assert within two edges, which blocks a write taken in the meantime and
-returns the copy to the reset values, ``RUN`` and the enables one edge ahead of
-``SEG_START<b>``, ``WEIGHT<b>`` and ``SEQ_LAST``. A line that starts on the edge where
+reset. The copy takes each register write into holding registers on the ``clk_core`` edge
+before the register block performs it and applies it three edges later. A two-flop
+synchronizer sees the cfg reset assert within two edges, which blocks a write taken in
+the meantime and returns ``RUN`` and the enables to 0, and ``SEG_START<b>``,
+``WEIGHT<b>`` and ``SEQ_LAST`` one edge later. A line that starts on the edge where
 ``RUN`` falls therefore still latches the settings that stood before the reset.
 
 Minimum length

@@ -25,21 +25,20 @@ Design and testbench
   since the partition's clk_core is gated while it is disabled.
 - The cases for TAPS = 4 are generated and kept, but the design is built with
   TAPS = 3, so the sign-off bench does not run them. ``scripts/bench_cases.sh`` runs
-  them on a copy of the RTL with TAPS = 4, and CI runs ``repairs`` so. ``reset_sweep``
-  fails there (one ``beam3_ovf`` expected in a reopening gap is not seen), as it did on
-  release 1.2. It was not examined.
-- Each slot takes the lap of its tag's latest descriptor as it turns pending. A window
-  whose drop reaches the core side only after the next descriptor for its tag was sent
-  (a sof just before the interface specification's bound, or ``clk_smp`` stopped between
-  the sof and the completion) takes the newer lap and is not released by its own line,
-  so the window eight events later overruns and the restart recovers.
+  them on a copy of the RTL with TAPS = 4, and CI runs ``repairs`` so.
+- After a clear, a line's release goes to a slot of a pulse from before the clear only
+  if the slot turned pending before the next descriptor for its tag was sent. A window
+  that missed its descriptor and whose drop reaches the core side only after that
+  descriptor (a sof just before the interface specification's bound, or ``clk_smp``
+  stopped between the sof and the drop) stays pending, so the window eight events later
+  overruns and the restart recovers.
 - A window that meets a slot left from before a disable within about 150 ns of the
   enable, before the stale release has crossed, is judged an overrun and not counted.
   This needs the slot's completion to reach the core side after the partition's clock
   gate closed, that is with ``clk_smp`` stopped through the 32 cycles of the drain.
-- Pulses are numbered modulo 16, so a line must end less than 16 events after its own
-  event for its release to be exact. The stagger table already limits the lead of the
-  events to seven.
+- Pulses are numbered modulo 32, so a line's release is exact only while the line ends
+  fewer than 32 events after the event of its oldest pulse. The stagger table already
+  limits the lead of the events to seven where a partition is joined.
 - The scheduler's copy of the registers (``brr_settings``) takes a write two
   ``clk_core`` cycles after ``BVALID`` rises, and the cfg reset two to three cycles after
   it asserts, so a cfg reset applied while ``clk_core`` is stopped reaches the scheduler

@@ -100,9 +100,13 @@ stale slot is released at once, the tags taken in turn, one a cycle.
 
 **4. Releases across a clear.** A release named only a tag, so a line older than a clear
 freed the window of the same tag stored after it. The scheduler now numbers pulses
-modulo 16. Each slot takes, as it turns pending, the lap bit of the latest descriptor
-sent for its tag, and a line's release goes only to partitions whose slot is pending and
-holds that line's oldest pulse.
+modulo 32 and counts the descriptors sent to each partition since its last clear. A
+line's release goes to a partition where its oldest pulse's descriptor came after that
+clear, or where it came within the eight before it and the slot turned pending before
+the next descriptor for its tag, so that the slot holds a window that missed its
+descriptor. A first form took, for every slot, the number of the latest descriptor of
+its tag as the slot turned pending. The review below found that a long window completing
+after seven quick events then took the number of the window eight later, and overran.
 
 **5. A stale slot from before a disable.** A disabled partition got no releases, so its
 last pulses stayed pending, and a window without a descriptor that met one was judged an
@@ -141,16 +145,39 @@ from the request until its completion. The address select depends only on the
 ``tx_event`` pin and a turn register for coefficient accesses, so a reset can change only
 the enable and write bits, and a write is done whole at the addressed word or not at all.
 
+Review
+------
+
+A fresh reviewer worked cases through the changed plan and RTL (design review, section
+*Repairs of release 1.2*). It found three faults, which were mended before the top was
+laid out, and four statements of the documents that the RTL did not bear out:
+
+- R1, the late-completion case of fault 4 above (``overrun`` on all four beams at the
+  window eight events after a window that completed after seven events 40 cycles apart).
+- R2, a cfg reset 2 ns after the fifth edge after the last sample: the copy cleared the
+  line settings with ``RUN``, so a line starting on that edge came out as 2,048 zero
+  words. The settings now clear one edge later.
+- R3, the coefficient memory's turn register, which a reset could catch in its setup
+  window while it drove both the address select and the write enable. It now sits two
+  registers without reset after the request, and one before the select.
+
+Its trial cases joined ``repairs``. Three survivors of the top's mutant draw on the
+repaired RTL got a case each: the kept-descriptor boundary swept in 5 ns steps (a limit
+of five cycles in place of four then fails), a read-back and byte merge of ``CTRL``, and
+a cfg reset just after a register write. A fourth (a lap bit of the entry number stuck)
+changes nothing under legal inputs, since both sides of every comparison take the same
+numbering. ``reset_sweep`` failed at TAPS = 4 on release 1.2 and on the repair alike: the
+case placed two sofs with the same tag in reopening gaps, and by the specification the
+second, with the partition's last decided tag, is ignored. The case now draws another
+tag and passes at both TAPS.
+
 Not settled
 -----------
-
-- ``reset_sweep`` fails at TAPS = 4 on release 1.2 and on the repaired RTL alike
-  (``1 mismatches`` at command 417, a ``beam3_ovf`` expected in the reopening gap and not
-  seen). It passes at TAPS = 3, the built configuration. It was not examined.
-- A window whose drop completes after the next descriptor for its tag has been sent (a
-  sof just before the bound of the interface specification, or ``clk_smp`` stopped
-  between the sof and the completion) takes the newer lap, is not released by its own
-  line, and makes the window eight events later an overrun, which the restart recovers.
+- After a clear, a window that missed its descriptor and whose drop reaches the core side
+  only after the next descriptor for its tag was sent (a sof just before the bound of the
+  interface specification, or ``clk_smp`` stopped between the sof and the drop) is not
+  released by its own line, and the window eight events later overruns, which the
+  restart recovers.
 - A window that meets a slot left from before a disable within about 150 ns of the enable,
   before the stale release has crossed, is still judged an overrun and not counted. It
   needs the slot's completion to have reached the core side only after the gate closed,
