@@ -136,9 +136,8 @@ proc antenna_targets {report} {
 set diodes 0
 set diode_pins {}
 proc add_diodes {targets} {
-  global diodes diode_pins
+  global diode_pins
   set block [ord::get_db_block]
-  set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
   set terms {}
   foreach target $targets {
     lassign $target net_name pin_name
@@ -156,6 +155,15 @@ proc add_diodes {targets} {
       }
     }
   }
+  set placed [place_diodes $terms]
+  puts "eco: [llength $placed] diodes for [llength $targets] pins over the ratio"
+}
+
+# a diode at each pin of a list of nets and pins, once for each pin
+proc place_diodes {terms} {
+  global diodes diode_pins
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
   set placed {}
   foreach {net term} $terms {
     if {[lsearch -exact $placed [$term getName]] >= 0} continue
@@ -171,7 +179,7 @@ proc add_diodes {targets} {
     [$diode findITerm A] connect $net
     incr diodes
   }
-  puts "eco: [llength $placed] diodes for [llength $targets] pins over the ratio"
+  return $placed
 }
 
 # rounds of diodes and routing while inputs stay over the antenna ratio
