@@ -184,6 +184,53 @@ def release_smp_reset(sc):
     sc.counters()
 
 
+def release_smp_reset_resumed(sc):
+    # Window 6 loses its descriptor to an smp reset and is dropped, and its slot stays
+    # pending while out_ready is low and the events run on to 13, which sends the
+    # descriptor of window 14 on the same tag. The output then resumes, and event 14 waits
+    # until every line has been sent, so the line whose oldest pulse is 6 has released the
+    # slot and window 14 must be stored. Only the first line joined after the reset and the
+    # lines that hold pulse 14 have nonzero coefficients, to keep the stored lines few.
+    taps = sc.taps
+    dropped = 6
+    later = dropped + 8
+    first_window = dropped - 1
+    data_lines = [dropped + taps] + [later + j for j in range(taps)]
+    data_phase, zero_phase = 17, 5
+    phases = [data_phase if any((line - first_window) % 8 == i for line in data_lines) else zero_phase
+              for i in range(8)]
+    coefs = sc.random_coefs([data_phase])
+    for s in range(taps + 1):
+        coefs[(zero_phase << 3) | s] = 0
+    sc.setup(gc.STARTS, gc.WEIGHTS, [gc.entry(0, 0, phase) for phase in phases], coefs)
+    gc.prime(sc, first_window - 1)
+    sc.event()
+    sc.window()
+    sc.note("smp reset with window %d's descriptor sent, out_ready low" % dropped)
+    sc.ready(0)
+    sc.wait_ns(1000)
+    sc.reset(gc.SMP)
+    sc.model.reset_smp()
+    sc.wait_ns(1000)
+    while sc.number < later - 1:
+        sc.event()
+        sc.window(delay_ns=2500 if sc.number == dropped else 400)
+        if sc.number == dropped:
+            sc.ovf_model()
+    assert sc.model.parts[0].pulse[dropped % 8] == dropped
+    sc.note("output resumed, window %d after every line" % later)
+    sc.ready(1)
+    sc.settle()
+    assert not any(part.pending[dropped % 8] for part in sc.model.parts)
+    sc.event()
+    sc.window()
+    sc.ovf_model()
+    while sc.number < later + taps - 1:
+        gc.pulse(sc)
+    sc.ovf_model()
+    sc.counters()
+
+
 # a window on a slot left pending by a disable
 
 def drop_stale_slot(sc):
@@ -309,6 +356,7 @@ CASES = [
     ("release_enable_swap", release_enable_swap),
     ("release_reload", release_reload),
     ("release_smp_reset", release_smp_reset),
+    ("release_smp_reset_resumed", release_smp_reset_resumed),
     ("drop_stale_slot", drop_stale_slot),
     ("drop_smp_reset", drop_smp_reset),
     ("cfg_reset_line_start", cfg_reset_line_start),
