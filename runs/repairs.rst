@@ -13,11 +13,12 @@ that shows it.
 Bench runs
 ----------
 
-The testbench run ``repairs`` joins one case for each fault, each from a full reset of
-all four domains. ``scripts/bench_cases.sh`` builds the bench on the RTL of a given
-revision and runs the named cases one by one. On release 1.2 every case fails with the
-symptom of its fault, at both TAPS settings. On the repaired RTL (commit eccd9e3) every
-case passes.
+The testbench run ``repairs`` joins one case for each fault, and the review's cases
+below, each from a full reset of all four domains. ``scripts/bench_cases.sh`` builds the
+bench on the RTL of a given revision and runs the named cases one by one. On release 1.2
+every case of a fault fails with the symptom of that fault, at both TAPS settings. On
+the repaired RTL (commit c897599) every case passes. ``late_completion`` guards the
+release rule against the review's finding R1 and passes on release 1.2 as well.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ case passes.
 
    * - Case
      - Fault
-     - Failure on 146ccb4 at TAPS = 3 (TAPS = 4 differs only in data words)
+     - Failure on 146ccb4 at TAPS = 3 (TAPS = 4 differs only in data words and commands)
    * - ``events_before_priming``
      - 1
      - ``output word 24541c95 with no line expected (after 2 lines)``
@@ -34,7 +35,7 @@ case passes.
      - ``line 2 cell 0: out_data 00000000, expected effb5081``
    * - ``smp_reset_after_restart``
      - 2b
-     - ``line 2 cell 0: out_data fff4038d, expected 00000000``
+     - ``line 2 cell 0: out_data e155e961, expected 00000000``
    * - ``late_window_release``
      - 3
      - ``beam0_ovf high for 1 clk_smp cycles, expected 0``
@@ -47,6 +48,10 @@ case passes.
    * - ``release_smp_reset``
      - 4c
      - ``beam0_ovf high for 0 clk_smp cycles, expected 1``
+   * - ``release_smp_reset_resumed``
+     - 4
+     - ``watchdog: command 3962 ... did not finish`` (a line whose slot a release freed never
+       starts)
    * - ``drop_stale_slot``
      - 5
      - ``read 044: 00000000, expected 00000001 under mask 0000ffff``
@@ -55,17 +60,21 @@ case passes.
      - ``read 044: 00000001, expected 00000000 under mask 0000ffff``
    * - ``cfg_reset_line_start``
      - 7
-     - ``line 2 cell 0: out_data 00000000, expected 7fff5186``
+     - ``line 1 cell 0: out_data 00000000, expected 4e48c93e``
+   * - ``late_completion``
+     - review R1
+     - passes
 
 ::
 
-    scripts/bench_cases.sh 146ccb4 3 ... (ten cases)   FAIL cases: 10 of 10 at TAPS = 3
-    scripts/bench_cases.sh 146ccb4 4 ... (ten cases)   FAIL cases: 10 of 10 at TAPS = 4
-    scripts/bench_cases.sh eccd9e3 3 ... (ten cases)   PASS, 0.3 to 1.0 s a case
-    scripts/bench_cases.sh eccd9e3 4 ... (ten cases)   PASS
+    scripts/bench_cases.sh 146ccb4 3 ... (twelve cases)   FAIL cases: 11 of 12 at TAPS = 3
+    scripts/bench_cases.sh 146ccb4 4 ... (twelve cases)   FAIL cases: 11 of 12 at TAPS = 4
+    scripts/bench_cases.sh c897599 3 ... (twelve cases)   PASS
+    scripts/bench_cases.sh c897599 4 ... (twelve cases)   PASS
 
-CI repeats the failing run on 146ccb4 as a bad input and runs ``repairs`` at TAPS = 4.
-With the twelve runs the sign-off bench takes 19 s, against 10 s for release 1.2's eleven.
+CI repeats the eleven failing cases on 146ccb4 as a bad input and runs ``repairs`` at
+TAPS = 4. With the twelve runs the sign-off bench takes 15 to 20 s, against 10 s for
+release 1.2's eleven.
 
 Where two asynchronous events meet within a few cycles (an smp reset against a restart
 descriptor, a cfg reset against a line start), the case sweeps a few fixed points across
@@ -161,15 +170,19 @@ laid out, and four statements of the documents that the RTL did not bear out:
   window while it drove both the address select and the write enable. It now sits two
   registers without reset after the request, and one before the select.
 
-Its trial cases joined ``repairs``. Three survivors of the top's mutant draw on the
-repaired RTL got a case each: the kept-descriptor boundary swept in 5 ns steps (a limit
-of five cycles in place of four then fails), a read-back and byte merge of ``CTRL``, and
-a cfg reset just after a register write. A fourth (a lap bit of the entry number stuck)
-changes nothing under legal inputs, since both sides of every comparison take the same
-numbering. ``reset_sweep`` failed at TAPS = 4 on release 1.2 and on the repair alike: the
-case placed two sofs with the same tag in reopening gaps, and by the specification the
-second, with the partition's last decided tag, is ignored. The case now draws another
-tag and passes at both TAPS.
+Its trial cases joined ``repairs``. The survivors of the top's mutant draw on the
+repaired RTL then got a case each: the kept-descriptor boundary swept in 5 ns steps (a
+limit of five cycles in place of four fails there), a read-back and byte merge of
+``CTRL``, a cfg reset just after a register write, and a window that missed its
+descriptor in an smp reset and must still be released by its own line after the next
+descriptor of its tag went out during a stall. The draw on the final RTL
+(``signoff run --only lock,design,bench,coverage,mutants``) leaves one survivor, the test
+enable of the ``clk_cfg`` gate inverted, which acts only in scan mode.
+
+``reset_sweep`` failed at TAPS = 4 on release 1.2 and on the repair alike: the case placed
+two sofs with the same tag in reopening gaps, and by the specification the second, with
+the partition's last decided tag, is ignored. The case now draws another tag and passes
+at both TAPS.
 
 Not settled
 -----------

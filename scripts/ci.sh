@@ -172,9 +172,10 @@ step beam-function function_run signoff/brr_beam.toml "$out/beam-function"
 
 # repair cases at TAPS = 4, and on release 1.2's RTL, where each of them must fail
 repair_cases="events_before_priming priming_after_reset smp_reset_after_restart late_window_release
-  release_enable_swap release_reload release_smp_reset drop_stale_slot drop_smp_reset cfg_reset_line_start"
+  release_enable_swap release_reload release_smp_reset release_smp_reset_resumed drop_stale_slot drop_smp_reset
+  cfg_reset_line_start"
 step repairs-taps4 scripts/bench_cases.sh rtl 4 "$out/repairs-taps4" repairs
-step bad-release12-repairs expect_failure "FAIL cases: 10 of 10 at TAPS = 3" "$out/bad/release12.txt" \
+step bad-release12-repairs expect_failure "FAIL cases: 11 of 11 at TAPS = 3" "$out/bad/release12.txt" \
   scripts/bench_cases.sh 146ccb4 3 "$out/bad/release12" $repair_cases
 
 # partition flow through global placement
