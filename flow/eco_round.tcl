@@ -81,9 +81,11 @@ proc destroy_changed_wires {before} {
   puts "eco: $changed nets changed"
 }
 
+# An incremental global route may end with congestion, which detailed routing clears: the
+# top's 231 port buffers and clock-pin buffers once left it over capacity.
 proc route_changed {before drc_report} {
   destroy_changed_wires $before
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc $drc_report -verbose 1
 }
 
