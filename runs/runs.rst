@@ -226,3 +226,11 @@ causes.
      - not applicable
      - not run
      - not applicable
+   * - partition on the repaired RTL, commit c897599 (*Repairs of release 1.2*, Layout)
+     - GDS, whole sign-off run
+     - +0.090 ns (sign-off, ``rst_core_n`` recovery)
+     - 0
+     - +0.063 ns (fast, sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets; DRC main rules no marker; stricter antenna deck: 2 nets at 200.14 and 200.66 over 200
+     - 0.306 mm2 placed cells

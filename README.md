@@ -9,10 +9,15 @@ top schedules the lines, merges the four beam segments into one 2,048-cell line,
 sends it out through a FIFO, with AXI4-Lite registers on a divided clock. The flow is
 Yosys and OpenROAD Tcl, one script per stage, driven by make.
 
-This is release 1.2, commit 146ccb4. It recovers clock power at both levels. Every figure
-in the table below comes from that commit, built from a clean checkout with an empty
-build folder (record *Release 1.2*). The commits after it change documents and records,
-and add a trial target for the records.
+This is release 1.2 with the repairs of eight faults that release 1.2 (commit 146ccb4)
+had against the interface specification and the specification: events taken before the
+priming event, a start point lost between two clears, late windows left pending, releases
+that freed a window stored after a clear, a stale slot after a disable, a good window
+counted as dropped, a cfg reset at a line start, and a reset at a memory write (record
+*Repairs of release 1.2*). Both levels were laid out again on the repaired RTL, in a
+cached build folder with 8 threads, and the table below gives that build's figures. The
+partition misses the stricter antenna deck by two nets (see Status), and the repaired
+design has not yet been built from a clean checkout.
 
 ![routed top by unit](runs/top_units.png)
 
@@ -54,32 +59,30 @@ a clock gate, where the read pipeline and interpolator load at their valid duty 
 
 ## Targets and results
 
-Figures come from the runs named in the last column, in the build of release 1.2 from a
-clean checkout, unless the row names a record. The whole sign-off runs are those of
-`make beam-signoff` and `make top-signoff` within its `make -k signoff`, the own checks
-those of the targets that `make signoff` runs, and the hand-off that of `make handoff`.
-That build repeated the layouts of the record *Clock power profile*, section *After*, file
-for file, so the figures of the records written on those layouts hold for the release.
-The run records are in `runs/`.
+Figures come from the runs named in the last column, on the layouts of the repaired
+design in this build (record *Repairs of release 1.2*, section *Layout*), unless the row
+names a record or release 1.2. The whole sign-off runs are `signoff run
+signoff/NAME.toml`, which `make beam-signoff` and `make top-signoff` run, and the own
+checks those of the targets that `make signoff` runs.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | line time, output always ready | at most 2,300 core cycles | 2,185 | bench run `workload` |
 | random-phase clk_smp stops | 20 in one run, nothing lost | about 30, no word wrong | bench run `smp_stops` |
-| read-to-FIFO latency | at most 14 core cycles | 12 for every cell, 194,483 cells in the 11 bench runs (RTL) | `scripts/check_latency.sh`; record *Read-to-FIFO latency* for the method |
-| partition power, typical, workload | at most 11.0 mW | 7.708 mW | `beam-signoff` |
-| partition clock network power | at most 5.8 mW | 4.099 mW | `beam-signoff` |
+| read-to-FIFO latency | at most 14 core cycles | 12 for every cell, 512,998 cells in the 12 bench runs (RTL) | `scripts/check_latency.sh`; record *Read-to-FIFO latency* for the method |
+| partition power, typical, workload | at most 11.0 mW | 7.755 mW | partition's whole run |
+| partition clock network power | at most 5.8 mW | 4.109 mW | partition's whole run |
 | whole block power, typical, workload | at most 64.0 mW | 48.448 mW, each partition at its own run's power | `top-signoff` |
 | top's own clock network power | at most 9.0 mW | 8.414 mW | `top-signoff` |
 | power by kind | none | 48.45 mW: clock networks 24.81 (partitions 4 x 4.10, top 8.41), registers 14.78, combinational 5.33, memories 3.53 | `make power-split`, record *Power by kind* |
 | partition cells by unit, synthesis | plan 15,340 (first plan 16,000) | 15,376: interpolator 12,309, read side 1,675, write side 817, macro-side registers 308, input 38, crossing clear 18, shared 211 | `make unit-cells`, record *Cell counts by unit* |
 | top cells by unit, synthesis | plan 20,075 (first plan 13,000) | 20,234: merge 12,880, scheduler 5,417, registers 787, FIFO 570, four port sets 536, clkrst 18, shared 26 | `make unit-cells`, record *Cell counts by unit*, sign-off `size` |
 | whole design cells | plan 81,435 (first plan 77,000) | 81,738 at synthesis; 112,245 routed (partition 20,338, top 30,893), filler aside | `make unit-cells` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets | `beam-signoff` (1,102 s, 8 jobs) |
-| partition setup, slow corner | WNS >= 0 | +0.078 ns (recovery, `rst_core_n` into `u_rd.descriptor_offset0[8]_reg`) | `beam-signoff`, record *Worst paths* |
-| partition hold | >= 0 at every corner | +0.063 ns (fast, `macro_write_data[97]_reg` into `u_buf3.u_ram`), above the ECO's 0.06 ns margin | `beam-signoff`, record *Worst paths* |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets | partition's whole run, `signoff run signoff/brr_beam.toml` (1,053 s, 6 jobs) |
+| partition setup, slow corner | WNS >= 0 | +0.090 ns (recovery, `rst_core_n` into `u_interp.product[48]_reg`) | partition's whole run |
+| partition hold | >= 0 at every corner | +0.063 ns (fast, `macro_write_address[32]_reg` into `u_wr.release_seen[7]_reg`), above the ECO's 0.06 ns margin | partition's whole run |
 | partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.736 to 1.999 ns (0.263, mean 1.842; memory clock pins 1.837 to 1.937), clk_smp 1.552 to 2.024 ns (0.472, mean 1.755), one partition from its clock pins, sign-off's slow extraction | `make partition-insertion` on the partition's whole run |
-| partition utilization | 54% | 53.07% routed, filler left out | `scripts/check_channels.tcl` |
+| partition utilization | 54% | 53.11% routed, filler left out | `scripts/check_channels.tcl` |
 | channels between partitions | at most 30 um | 30.0 um | `scripts/check_channels.tcl` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, DRC main rules without the extra sets | `top-signoff` (5,724 s, 8 jobs, beside other runs) |
 | release run, both levels | SIGNOFF PASS | SIGNOFF PASS: partition 30 checks, top 31 checks, `record` 17 of 17 items at both | `signoff run --release` (partition 1,670 s at 4 jobs in the clean checkout; top 4,523 s at 6 jobs in a second checkout of the release commit, on layouts that the clean build repeats file for file) |
@@ -91,7 +94,7 @@ The run records are in `runs/`.
 | DRC, kit's main rules | no marker | none at either level | `beam-signoff`, `top-signoff` |
 | global-route overflow | 0 | 0 at both levels | `beam-grt`, `top-grt` |
 | mutants caught, top | 26 of 30, 14 of 20 control | 29, 17 | `top-signoff` |
-| mutants caught, partition | 26 of 30, 14 of 20 control | 28, 16 (mutant 15 undecided: its proof ran past sign-off's CPU limit in this build, and was proved equivalent in the earlier whole run) | `beam-signoff` |
+| mutants caught, partition | 26 of 30, 14 of 20 control | 29, 16 (survivors 10; 93, 96, 97, 104) | partition's whole run |
 | coverage, lines and branches | 90% | top 99.1%, 96.7%; partition 100%, 98.5% | signoff `coverage` in the whole runs and in CI |
 | insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.405 to 3.756 ns (0.351), clk_smp 2.880 to 3.453 ns (0.573), flat, sign-off's slow extraction | `scripts/clock_skew.tcl` |
 | spread of the top's own registers, slow | 0.7 ns per clock | clk_core 0.606 ns (3.308 to 3.914, 2,928 registers), clk_fmt 0.547 ns, clk_cfg 0.229 ns | `scripts/clock_skew.tcl` |
@@ -105,13 +108,61 @@ The run records are in `runs/`.
 
 ## Status
 
-Release 1.2 passes both whole sign-off runs and both release runs (SIGNOFF PASS), with
-the four power goals of the specification met, every own check of `make -k signoff` and
-the hand-off check. `signoff/pending` is empty: no item is open against sign-off, no
-limit of the specification was found to misstate the requirements, and no `tool:` row
-is open.
+The repaired design passes the partition's whole sign-off run (SIGNOFF PASS, 30 checks)
+and {TOP_STATUS} The own checks of `make -k signoff` {OWN_STATUS} `signoff/pending` holds
+one row: the partition misses the stricter antenna deck by two nets (200.14 and 200.66
+against 200 at Metal4, none may stand), which the kit's checker passes; a pass that
+diodes them after the partition's ECO cleared both on a copy of this build and comes with
+the next build, since it changes the partition's views on which this top was laid out.
+No limit of the specification was found to misstate the requirements, and no `tool:`
+row is open.
 
-Changed since release 1.1 (commit 00f851f):
+Changed since release 1.2 (commit 146ccb4), all in the record *Repairs of release 1.2*:
+
+- The scheduler ignores events until one carries `tx_first` after a core reset.
+- Each partition reports a clear from its sample side (`st_smp_clear`, a new partition
+  output), and its start point follows the clear that came last, restart or smp reset.
+- A slot that no line uses (no descriptor since the partition's restart, or the partition
+  disabled or waiting for its restart) is released once pending, one tag a cycle.
+- A line's release goes only where the slot holds its pulse: the scheduler numbers pulses
+  modulo 32 and counts the descriptors sent to each partition since its last clear.
+- A slot's good bit has no reset, so an smp reset cannot change it while its done toggle
+  crosses.
+- The scheduler works from a `clk_core` copy of the registers (`brr_settings`), which a
+  cfg reset clears in step with `clk_core`, and the scheduler memories' pins come from
+  registers without reset, so a reset can drop a memory write but never move it.
+- The testbench has a twelfth run, `repairs`, with a case for each fault and for the
+  review's findings; every case of a fault fails on 146ccb4. Survivors of the top's
+  mutant draw got cases of their own, and `reset_sweep` at TAPS = 4 no longer places two
+  sofs with the same tag in reopening gaps.
+- A fresh review of the changes found three faults, mended before the top was laid out
+  (design review, R1 to R4).
+- The ECO's incremental global route may end with congestion and leave it to detailed
+  routing, since the top's finish stage stopped on it (record, section *Layout*).
+
+Open beyond the sign-off checks:
+
+- The partition's stricter antenna deck, as above.
+- The repaired design is not yet built from a clean checkout, and no release run was
+  made on it.
+- Design review P3 stays open for hold, as in release 1.2: with the partition's views,
+  hold at its inputs reads better in the top than flat timing (record *Timing views
+  against their netlists*). Flat timing stays the measure at the partition pins.
+- Survivors of the mutant draws on the repaired design: partition 1 of 30 and 4 of 20
+  control (10; 93, 96, 97, 104), top 1 of 30 (3, scan mode only). Their cases are in the
+  record *Testbench, coverage and mutant runs* and the known weaknesses.
+- The kit's density rules are not run at either level, and its extra DRC rule sets are
+  left out as a release run of over 10,000 cells leaves them out. The GDS carries no
+  metal or active fill, which is left to the chip.
+- Partition setup margin is +0.090 ns, on a reset recovery path through the partition's
+  reset fan-out.
+
+The weaknesses found by probes, reviews of the RTL or reasoning, and not yet settled,
+are listed in [Known weaknesses](doc/weaknesses.rst).
+
+## Release 1.2
+
+Release 1.2 changed, since release 1.1 (commit 00f851f):
 
 - The clock power profile of release 1.1 (record *Clock power profile*, `make
   clock-profile`, `make register-duty`) found 8.1 of the partition's 8.32 mW of clock
@@ -147,41 +198,7 @@ Changed since release 1.1 (commit 00f851f):
   in the partition (release 1.1: +0.466 ns; now a reset recovery path) and +1.121 ns at
   the top (+1.214 ns); hold +0.063 ns (+0.077 ns) and +0.061 ns (+0.051 ns).
 
-Open beyond the sign-off checks:
 
-- Design review P3 is met for setup and open for hold. With the partition's views, hold
-  at its inputs reads up to 35 ps better in the top than flat timing (`rst_core_n` at
-  slow) and 16 ps at the data inputs at fast. Both causes were measured: the early input
-  transition taken from the constraints' driving cell and a long port wire timed from a
-  ramp, and at fast the views' late clock transition, which the top's leg wires double at
-  the partition's clock pins (record *Timing views against their netlists*, section
-  *Why hold reads better hierarchically*). Trial views with an early floor at the data
-  inputs and a late bound at the clock pins leave no input group better than flat, but
-  a view's delay arc to an output holds one value for early and late analysis, so the
-  outputs then read up to 29 ps better for hold; an early view for the outputs as well
-  leaves every group no better than flat (`make trial-bound-views`, same record, section
-  *Trial: views bounded on both sides*). Closing P3 needs those views, a top built on
-  them and bounds that its flow checks; sign-off takes one view a corner, so flat timing
-  stays the measure at the partition pins. Flat timing passes in both modes at both
-  corners with +0.061 ns of hold.
-- Survivors of both levels' mutant draws (partition 2 of 30 and 4 of 20 control, top 1
-  of 30 and 3 of 20 in the release build): see the record *Testbench, coverage and mutant
-  runs*. The bench is locked for this release. One of the partition's, mutant 15 (a
-  constant bit of `u_wr.release_seen` inverted on `smp_clear`), was proved equivalent
-  by sign-off in 12 s in the earlier whole run, and in all three partition runs of the
-  release build its proof was stopped at sign-off's 20 s CPU limit, so it counts as a
-  survivor there. Those runs shared the machine with other runs (up to 20 threads on
-  15 cores).
-- The kit's density rules are not run at either level, and its extra DRC rule sets are
-  left out as a release run of over 10,000 cells leaves them out. The GDS carries no
-  metal or active fill, which is left to the chip.
-- Partition setup margin is +0.078 ns, on a reset recovery path through the partition's
-  reset fan-out (record *Worst paths*).
-
-The weaknesses found by probes, reviews of the RTL or reasoning, and not yet settled,
-are listed in [Known weaknesses](doc/weaknesses.rst).
-
-## Release 1.2
 
 Release 1.2 is commit 146ccb4, built from a fresh clone whose `build/` link pointed at an
 empty folder, with the installed tools and the default of 8 threads (record *Release
@@ -264,7 +281,7 @@ at which the recorded layouts were built); runs repeat exactly only at the same 
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/brr_tb.sv` | self-checking top-level testbench, 11 runs |
+| `tb/brr_tb.sv` | self-checking top-level testbench, 12 runs |
 | `model/` | bit-exact reference model, the case generator and its pytest checks |
 | `tests/cases/` | generated test inputs and expected lines |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
