@@ -2,7 +2,7 @@
 
 Power of both levels on the bench run test=workload, mode func, corner typ_1p20V_25C, in mW, from the whole sign-off run ``build/signoff/brr_beam`` (signoff 1.6d) and the whole sign-off run ``build/signoff/brr_top`` (signoff 1.6d). The top's total is the power of the whole design.
 
-The top's macro figure (32.995 mW) contains its 3 memories, 2.164 mW in the top's own instance power, and 4 instances of brr_beam at 7.708 mW each, the total of the partition run, which the top's power check counts for every copy. Internal, switching and leakage power cover each level's own cells only. Every split adds up to its total within 0.5%.
+The top's macro figure (33.169 mW) contains its 3 memories, 2.148 mW in the top's own instance power, and 4 instances of brr_beam at 7.755 mW each, the total of the partition run, which the top's power check counts for every copy. Internal, switching and leakage power cover each level's own cells only. Every split adds up to its total within 0.5%.
 
 .. list-table:: Power by level
    :header-rows: 1
@@ -11,26 +11,26 @@ The top's macro figure (32.995 mW) contains its 3 memories, 2.164 mW in the top'
      - brr_beam
      - brr_top
    * - Clock network
-     - 4.099
-     - 8.414
+     - 4.109
+     - 8.652
    * - Registers
-     - 2.369
-     - 5.302
+     - 2.397
+     - 6.402
    * - Combinational
-     - 0.898
-     - 1.737
+     - 0.912
+     - 1.869
    * - Memories
-     - 0.342 (4 SRAMs)
-     - 2.164 (3 SRAMs)
+     - 0.338 (4 SRAMs)
+     - 2.148 (3 SRAMs)
    * - Partitions
      - none
-     - 30.831 (4 x 7.708)
+     - 31.021 (4 x 7.755)
    * - Pads
      - 0.000
      - 0.000
    * - Total
-     - 7.708
-     - 48.448
+     - 7.755
+     - 50.092
 
 .. list-table:: Own cells by kind
    :header-rows: 1
@@ -39,11 +39,11 @@ The top's macro figure (32.995 mW) contains its 3 memories, 2.164 mW in the top'
      - brr_beam
      - brr_top
    * - Internal
-     - 5.404
-     - 12.450
+     - 5.365
+     - 13.625
    * - Switching
-     - 2.297
-     - 5.158
+     - 2.384
+     - 5.438
    * - Leakage
      - 0.007
      - 0.009

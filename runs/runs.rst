@@ -234,3 +234,11 @@ causes.
      - 0
      - 0 router markers, 0 antenna nets; DRC main rules no marker; stricter antenna deck: 2 nets at 200.14 and 200.66 over 200
      - 0.306 mm2 placed cells
+   * - top on the repaired RTL and partition (*Repairs of release 1.2*, Layout)
+     - GDS, whole sign-off run (``record`` against release 1.2's figures failed)
+     - +1.081 ns top (sign-off, ``beam2_tag[0]`` into ``u_beam2``); +0.912 ns flat
+     - 0
+     - +0.060 ns top (fast, sign-off), +0.166 ns (slow); flat +0.053 ns (fast), +0.166 ns (slow)
+     - 0 at global route; the finish stage's incremental route ended with congestion, cleared by detailed routing
+     - 0 router markers, 0 antenna nets; DRC main rules no marker
+     - 0.568 mm2 top cells

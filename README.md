@@ -29,29 +29,30 @@ registers at each partition's north pins (green), and the register block and clo
 reset logic at the west end. The clock trees of both levels are pictured in the record
 *Clock power profile*, section *After*.
 
-## Power, release 1.1 and release 1.2
+## Power, releases 1.1 and 1.2, and the repaired design
 
 On the bench's workload at the typical corner, in mW, from the whole sign-off runs of
-each release (`make power-split`; release 1.1 from record *Release 1.1*'s build):
+each (`make power-split`; release 1.1 from record *Release 1.1*'s build, release 1.2 from
+its clean build, the repaired design from this build):
 
-| Level and kind | Release 1.1 | Release 1.2 | Goal |
-|---|---|---|---|
-| partition, whole | 14.741 | 7.708 | at most 11.0 |
-| partition, clock network | 8.322 | 4.099 | at most 5.8 |
-| partition, registers | 5.148 | 2.369 | |
-| partition, combinational | 0.926 | 0.898 | |
-| partition, memories (4) | 0.345 | 0.342 | |
-| partition, internal / switching / leakage | 11.288 / 3.446 / 0.007 | 5.404 / 2.297 / 0.007 | |
-| top's own cells, clock network | 10.531 | 8.414 | at most 9.0 |
-| top's own cells, registers | 7.833 | 5.302 | |
-| top's own cells, combinational | 1.660 | 1.737 | |
-| top's own memories (3) | 2.165 | 2.164 | |
-| top's own cells, internal / switching / leakage | 16.616 / 5.564 / 0.009 | 12.450 / 5.158 / 0.009 | |
-| four partitions | 58.965 | 30.831 | |
-| whole block | 81.153 | 48.448 | at most 64.0 |
-| whole block, clock networks | 43.82 | 24.81 | |
+| Level and kind | Release 1.1 | Release 1.2 | Repaired | Goal |
+|---|---|---|---|---|
+| partition, whole | 14.741 | 7.708 | 7.755 | at most 11.0 |
+| partition, clock network | 8.322 | 4.099 | 4.109 | at most 5.8 |
+| partition, registers | 5.148 | 2.369 | 2.397 | |
+| partition, combinational | 0.926 | 0.898 | 0.912 | |
+| partition, memories (4) | 0.345 | 0.342 | 0.338 | |
+| partition, internal / switching / leakage | 11.288 / 3.446 / 0.007 | 5.404 / 2.297 / 0.007 | 5.365 / 2.384 / 0.007 | |
+| top's own cells, clock network | 10.531 | 8.414 | 8.652 | at most 9.0 |
+| top's own cells, registers | 7.833 | 5.302 | 6.402 | |
+| top's own cells, combinational | 1.660 | 1.737 | 1.869 | |
+| top's own memories (3) | 2.165 | 2.164 | 2.148 | |
+| top's own cells, internal / switching / leakage | 16.616 / 5.564 / 0.009 | 12.450 / 5.158 / 0.009 | 13.625 / 5.438 / 0.009 | |
+| four partitions | 58.965 | 30.831 | 31.021 | |
+| whole block | 81.153 | 48.448 | 50.092 | at most 64.0 |
+| whole block, clock networks | 43.82 | 24.81 | 25.09 | |
 
-All four goals are met. The top's own clock network has the least to spare (0.59 mW).
+All four goals are met. The top's own clock network has the least to spare (0.35 mW in the repaired design). The repairs add about 300 registers to the top (the scheduler's copy of the registers, the slot notes and the memory pin registers), which cost 1.1 mW of register power and 0.24 mW of clock network.
 The partition's clock network fell by half: its trees use `sg13g2_buf_8` and
 `sg13g2_buf_4` in place of `sg13g2_buf_16`, and 83% of its `clk_core` flops now sit under
 a clock gate, where the read pipeline and interpolator load at their valid duty of 14.5%
@@ -72,44 +73,51 @@ checks those of the targets that `make signoff` runs.
 | read-to-FIFO latency | at most 14 core cycles | 12 for every cell, 512,998 cells in the 12 bench runs (RTL) | `scripts/check_latency.sh`; record *Read-to-FIFO latency* for the method |
 | partition power, typical, workload | at most 11.0 mW | 7.755 mW | partition's whole run |
 | partition clock network power | at most 5.8 mW | 4.109 mW | partition's whole run |
-| whole block power, typical, workload | at most 64.0 mW | 48.448 mW, each partition at its own run's power | `top-signoff` |
-| top's own clock network power | at most 9.0 mW | 8.414 mW | `top-signoff` |
-| power by kind | none | 48.45 mW: clock networks 24.81 (partitions 4 x 4.10, top 8.41), registers 14.78, combinational 5.33, memories 3.53 | `make power-split`, record *Power by kind* |
-| partition cells by unit, synthesis | plan 15,340 (first plan 16,000) | 15,376: interpolator 12,309, read side 1,675, write side 817, macro-side registers 308, input 38, crossing clear 18, shared 211 | `make unit-cells`, record *Cell counts by unit* |
-| top cells by unit, synthesis | plan 20,075 (first plan 13,000) | 20,234: merge 12,880, scheduler 5,417, registers 787, FIFO 570, four port sets 536, clkrst 18, shared 26 | `make unit-cells`, record *Cell counts by unit*, sign-off `size` |
-| whole design cells | plan 81,435 (first plan 77,000) | 81,738 at synthesis; 112,245 routed (partition 20,338, top 30,893), filler aside | `make unit-cells` |
+| whole block power, typical, workload | at most 64.0 mW | 50.092 mW, each partition at its own run's power | top's whole run |
+| top's own clock network power | at most 9.0 mW | 8.652 mW | top's whole run |
+| power by kind | none | 50.09 mW: clock networks 25.09 (partitions 4 x 4.11, top 8.65), registers 15.99, combinational 5.52, memories 3.50 | `make power-split`, record *Power by kind* |
+| partition cells by unit, synthesis | plan 15,340 (first plan 16,000) | 15,490 at synthesis (sign-off `size`); by unit not counted again (release 1.2: 15,376) | partition's whole run |
+| top cells by unit, synthesis | plan 20,075 (first plan 13,000) | 21,571 at synthesis (sign-off `size`); by unit not counted again (release 1.2: 20,234) | top's whole run |
+| whole design cells | plan 81,435 (first plan 77,000) | 83,531 at synthesis; 114,390 placed (partition 20,403, top 32,778), filler aside | the whole runs' `size` and `placement` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets | partition's whole run, `signoff run signoff/brr_beam.toml` (1,053 s, 6 jobs) |
 | partition setup, slow corner | WNS >= 0 | +0.090 ns (recovery, `rst_core_n` into `u_interp.product[48]_reg`) | partition's whole run |
 | partition hold | >= 0 at every corner | +0.063 ns (fast, `macro_write_address[32]_reg` into `u_wr.release_seen[7]_reg`), above the ECO's 0.06 ns margin | partition's whole run |
-| partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.736 to 1.999 ns (0.263, mean 1.842; memory clock pins 1.837 to 1.937), clk_smp 1.552 to 2.024 ns (0.472, mean 1.755), one partition from its clock pins, sign-off's slow extraction | `make partition-insertion` on the partition's whole run |
+| partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.670 to 2.106 ns (0.436, mean 1.811; memory clock pins 1.814 to 1.968), clk_smp 1.512 to 2.037 ns (0.525, mean 1.726), one partition from its clock pins, sign-off's slow extraction | `make partition-insertion` on the partition's whole run |
 | partition utilization | 54% | 53.11% routed, filler left out | `scripts/check_channels.tcl` |
 | channels between partitions | at most 30 um | 30.0 um | `scripts/check_channels.tcl` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, DRC main rules without the extra sets | `top-signoff` (5,724 s, 8 jobs, beside other runs) |
-| release run, both levels | SIGNOFF PASS | SIGNOFF PASS: partition 30 checks, top 31 checks, `record` 17 of 17 items at both | `signoff run --release` (partition 1,670 s at 4 jobs in the clean checkout; top 4,523 s at 6 jobs in a second checkout of the release commit, on layouts that the clean build repeats file for file) |
-| top setup, sign-off | WNS >= 0 | +1.121 ns (func, slow, `beam2_data[25]` into `u_beam2`) | `top-signoff` |
-| top hold, sign-off | >= 0 at every corner and mode | +0.061 ns (func and shift, fast, `u_sched.good[24]_reg` into `u_merge.input_sample[74]_reg`); +0.216 ns at slow | `top-signoff` |
-| top clocks, electrical, crossings, structure, LVS | pass | pass | `top-signoff` |
-| gate-level simulation | every bench run on both netlists | both levels pass | `beam-signoff`, `top-signoff` |
-| antenna | no net over the rule | none at either level in sign-off; the stricter deck finds no marker at either level | `beam-signoff`, `top-signoff`, `make check-antenna-strict` |
-| DRC, kit's main rules | no marker | none at either level | `beam-signoff`, `top-signoff` |
-| global-route overflow | 0 | 0 at both levels | `beam-grt`, `top-grt` |
-| mutants caught, top | 26 of 30, 14 of 20 control | 29, 17 | `top-signoff` |
+| top sign-off | SIGNOFF PASS | not passed: 30 of 31 checks pass; `record` fails, since runs/signoff.csv held release 1.2's figures (power 48.448 against 50.092 mW, cells, wire length, endpoints); the figures were then renewed with `--record --only` | top's whole run, `signoff run signoff/brr_top.toml` (2,666 s, 8 jobs) |
+| release run, both levels | SIGNOFF PASS | not run on the repaired design (release 1.2: SIGNOFF PASS at both levels) | |
+| top setup, sign-off | WNS >= 0 | +1.081 ns (func, slow, `beam2_tag[0]` into `u_beam2`) | top's whole run |
+| top hold, sign-off | >= 0 at every corner and mode | +0.060 ns (func and shift, fast, `segment_start[3]_reg` into `u_sched.line_segment_start[3]_reg`); +0.166 ns at slow | top's whole run |
+| top clocks, electrical, crossings, structure, LVS | pass | pass | top's whole run |
+| gate-level simulation | every bench run on both netlists | both levels pass | both whole runs |
+| antenna | no net over the rule | none at either level in sign-off; the stricter deck flags 2 partition nets at 200.14 and 200.66 (none may stand, see Status); the top's deck run {TOP_ANT} | both whole runs, `scripts/check_antenna_strict.sh` |
+| DRC, kit's main rules | no marker | none at either level | both whole runs |
+| global-route overflow | 0 | 0 at both levels at their global route; the top's finish stage left congestion to detailed routing, which ended with no violation | `beam-grt`, `top-grt`, record *Repairs of release 1.2* |
+| mutants caught, top | 26 of 30, 14 of 20 control | 29, 20 (survivor 3) | top's whole run |
 | mutants caught, partition | 26 of 30, 14 of 20 control | 29, 16 (survivors 10; 93, 96, 97, 104) | partition's whole run |
-| coverage, lines and branches | 90% | top 99.1%, 96.7%; partition 100%, 98.5% | signoff `coverage` in the whole runs and in CI |
-| insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.405 to 3.756 ns (0.351), clk_smp 2.880 to 3.453 ns (0.573), flat, sign-off's slow extraction | `scripts/clock_skew.tcl` |
-| spread of the top's own registers, slow | 0.7 ns per clock | clk_core 0.606 ns (3.308 to 3.914, 2,928 registers), clk_fmt 0.547 ns, clk_cfg 0.229 ns | `scripts/clock_skew.tcl` |
-| static IR drop | 2.0% partition, 1.0% top | 0.044% partition, 0.098% top (the top with the partitions' power from their own run) | `beam-signoff`, `top-signoff` |
-| static IR drop across the levels | 3% per rail | 0.0975% (VSS, top cells); 0.044% VDD and 0.031% VSS inside the partitions | `scripts/ir_levels.py`, record *Static IR drop across the levels* |
+| coverage, lines and branches | 90% | top 99.4%, 97.0%; partition 100%, 98.5% | signoff `coverage` in the whole runs and in CI |
+| insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.324 to 3.808 ns (0.484), clk_smp 2.790 to 3.406 ns (0.616), flat, sign-off's slow extraction | `scripts/clock_skew.tcl` |
+| spread of the top's own registers, slow | 0.7 ns per clock | clk_core 0.617 ns (3.393 to 4.010, 3,232 registers), clk_fmt 0.589 ns, clk_cfg 0.156 ns | `scripts/clock_skew.tcl` |
+| static IR drop | 2.0% partition, 1.0% top | 0.046% partition, 0.080% top (the top with the partitions' power from their own run) | both whole runs |
+| static IR drop across the levels | 3% per rail | 0.0801% (VDD, top cells); 0.054% VDD and 0.036% VSS inside the partitions | `scripts/ir_levels.py` |
 | hand-off views agree | ports, worst slacks within 1%, each view no better than its netlist | 317 of 317 items: ports, the worst slacks of both levels in both modes at three corners within 1%, and each view against its netlist at its own corner (the top's inputs within 3.7 ps, the partition's data inputs within 0.4 ps and its resets 14.8 ps from the driving cell; outputs' early arrival up to 17.7 ps late; 20 ps allowed); the top's 106 register-interface ports, on `clk_cfg`, have no arc in its views and are not compared | `make handoff` (1,660 s), `make handoff-transitions`; records *Hand-off views and their check*, *Timing views against their netlists* |
 | scan shift through every chain | every chain | top 10 of 10 chains and partition 2 of 2, routed | `scripts/check_scan_shift.sh` |
-| flat timing across the hierarchy | slack >= 0, both modes and corners | passes: setup +0.892 ns (slow, both modes), hold +0.216 ns (slow) and +0.061 ns (fast), both modes | `scripts/flat_timing.tcl`, sign-off's corner extractions of the whole runs |
-| reset release per domain | 3 own cycles | 2 to 3 edges at the top, 300 deassertions per reset, on the RTL and the routed netlist; the partition's netlist alone 1 edge from its pins | `scripts/check_reset_release.sh`, record *Reset checks on the routed netlists* |
-| no unknown control output after reset | none | none, idle and under register traffic, on the RTL and both routed netlists | `scripts/check_fourstate.sh`, record *Reset checks on the routed netlists* |
+| flat timing across the hierarchy | slack >= 0, both modes and corners | passes: setup +0.912 ns (slow, both modes), hold +0.166 ns (slow) and +0.053 ns (fast), both modes | `scripts/flat_timing.tcl`, sign-off's corner extractions of the whole runs |
+| reset release per domain | 3 own cycles | 2 to 3 edges at the top, 300 deassertions per reset, on the RTL and the routed netlist; the partition's netlist alone 1 edge from its pins | `scripts/check_reset_release.sh` |
+| no unknown control output after reset | none | none, idle and under register traffic, on the RTL and both routed netlists | `scripts/check_fourstate.sh` |
 
 ## Status
 
 The repaired design passes the partition's whole sign-off run (SIGNOFF PASS, 30 checks)
-and {TOP_STATUS} The own checks of `make -k signoff` {OWN_STATUS} `signoff/pending` holds
+and all checks of the top's whole run but `record`, which compares the run's main figures with
+runs/signoff.csv and failed because the file still held release 1.2's (the repairs move
+the top's power from 48.448 to 50.092 mW, its synthesized cells by 7% and its timed
+endpoints by 6%). The figures were renewed with `signoff run --record --only`, as
+sign-off's help asks after a change that moves them, so the top is not signed off in this
+build: a whole run on these layouts with the renewed file is the next step. Every own
+check of `make -k signoff` that ran passes but the partition's stricter antenna deck
+(see the table). `signoff/pending` holds
 one row: the partition misses the stricter antenna deck by two nets (200.14 and 200.66
 against 200 at Metal4, none may stand), which the kit's checker passes; a pass that
 diodes them after the partition's ECO cleared both on a copy of this build and comes with
@@ -161,6 +169,9 @@ The weaknesses found by probes, reviews of the RTL or reasoning, and not yet set
 are listed in [Known weaknesses](doc/weaknesses.rst).
 
 ## Release 1.2
+
+Release 1.2 is the design before the repairs. Its figures are those of the record
+*Release 1.2* and the power table above.
 
 Release 1.2 changed, since release 1.1 (commit 00f851f):
 
@@ -249,7 +260,8 @@ makes. The kit is IHP SG13G2 with its SRAMs (`$PDK_ROOT`, `$FLOW_HOME`).
 The test command is `bash .ci/run`. It runs `scripts/ci.sh`: the model's checks, the
 four-state and reset release checks with a bad input each, the read-to-FIFO latency
 check with its bad input, the lock, design, bench, coverage and mutant checks of both
-levels, the partition's flow through placement, the project's floorplan, flow and scan
+levels, the run `repairs` at TAPS = 4 and its fault cases on release 1.2's RTL, where
+each must fail, the partition's flow through placement, the project's floorplan, flow and scan
 shift checks with a bad input each, and `signoff run --early` on both levels (the top's
 on its synthesized netlist). It ends with a line `N passed, N failed`.
 
