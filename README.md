@@ -91,7 +91,7 @@ checks those of the targets that `make signoff` runs.
 | top hold, sign-off | >= 0 at every corner and mode | +0.060 ns (func and shift, fast, `segment_start[3]_reg` into `u_sched.line_segment_start[3]_reg`); +0.166 ns at slow | top's whole run |
 | top clocks, electrical, crossings, structure, LVS | pass | pass | top's whole run |
 | gate-level simulation | every bench run on both netlists | both levels pass | both whole runs |
-| antenna | no net over the rule | none at either level in sign-off; the stricter deck flags 2 partition nets at 200.14 and 200.66 (none may stand, see Status); the top's deck run {TOP_ANT} | both whole runs, `scripts/check_antenna_strict.sh` |
+| antenna | no net over the rule | none at either level in sign-off; the stricter deck flags 2 partition nets at 200.14 and 200.66 (none may stand, see Status); at the top, where 220 may stand, 3 nets stand within it, worst 200.66 (the partition's two and one top net at 200.12; 2,543 s) | both whole runs, `scripts/check_antenna_strict.sh` |
 | DRC, kit's main rules | no marker | none at either level | both whole runs |
 | global-route overflow | 0 | 0 at both levels at their global route; the top's finish stage left congestion to detailed routing, which ended with no violation | `beam-grt`, `top-grt`, record *Repairs of release 1.2* |
 | mutants caught, top | 26 of 30, 14 of 20 control | 29, 20 (survivor 3) | top's whole run |
@@ -113,9 +113,10 @@ The repaired design passes the partition's whole sign-off run (SIGNOFF PASS, 30 
 and all checks of the top's whole run but `record`, which compares the run's main figures with
 runs/signoff.csv and failed because the file still held release 1.2's (the repairs move
 the top's power from 48.448 to 50.092 mW, its synthesized cells by 7% and its timed
-endpoints by 6%). The figures were renewed with `signoff run --record --only`, as
-sign-off's help asks after a change that moves them, so the top is not signed off in this
-build: a whole run on these layouts with the renewed file is the next step. Every own
+endpoints by 6%). The figures were renewed with `signoff run --record --only
+size,placement,routing,constrained,exceptions,power`, as sign-off's help asks after a
+change that moves them, so the top is not signed off in this build: a whole run on these
+layouts with the renewed file is the next step. Every own
 check of `make -k signoff` that ran passes but the partition's stricter antenna deck
 (see the table). `signoff/pending` holds
 one row: the partition misses the stricter antenna deck by two nets (200.14 and 200.66
