@@ -101,7 +101,7 @@ checks those of the targets that `make signoff` runs.
 | spread of the top's own registers, slow | 0.7 ns per clock | clk_core 0.617 ns (3.393 to 4.010, 3,232 registers), clk_fmt 0.589 ns, clk_cfg 0.156 ns | `scripts/clock_skew.tcl` |
 | static IR drop | 2.0% partition, 1.0% top | 0.046% partition, 0.080% top (the top with the partitions' power from their own run) | both whole runs |
 | static IR drop across the levels | 3% per rail | 0.0801% (VDD, top cells); 0.054% VDD and 0.036% VSS inside the partitions | `scripts/ir_levels.py` |
-| hand-off views agree | ports, worst slacks within 1%, each view no better than its netlist | 317 of 317 items: ports, the worst slacks of both levels in both modes at three corners within 1%, and each view against its netlist at its own corner (the top's inputs within 3.7 ps, the partition's data inputs within 0.4 ps and its resets 14.8 ps from the driving cell; outputs' early arrival up to 17.7 ps late; 20 ps allowed); the top's 106 register-interface ports, on `clk_cfg`, have no arc in its views and are not compared | `make handoff` (1,660 s), `make handoff-transitions`; records *Hand-off views and their check*, *Timing views against their netlists* |
+| hand-off views agree | ports, worst slacks within 1%, each view no better than its netlist | 314 of 317 items: the top's views at each corner have no hold check at `scan_in[0]`, where its netlist has one; not examined (release 1.2: 317 of 317) | `make handoff` (about 11 min) |
 | scan shift through every chain | every chain | top 10 of 10 chains and partition 2 of 2, routed | `scripts/check_scan_shift.sh` |
 | flat timing across the hierarchy | slack >= 0, both modes and corners | passes: setup +0.912 ns (slow, both modes), hold +0.166 ns (slow) and +0.053 ns (fast), both modes | `scripts/flat_timing.tcl`, sign-off's corner extractions of the whole runs |
 | reset release per domain | 3 own cycles | 2 to 3 edges at the top, 300 deassertions per reset, on the RTL and the routed netlist; the partition's netlist alone 1 edge from its pins | `scripts/check_reset_release.sh` |
@@ -118,11 +118,13 @@ size,placement,routing,constrained,exceptions,power`, as sign-off's help asks af
 change that moves them, so the top is not signed off in this build: a whole run on these
 layouts with the renewed file is the next step. Every own
 check of `make -k signoff` that ran passes but the partition's stricter antenna deck
-(see the table). `signoff/pending` holds
-one row: the partition misses the stricter antenna deck by two nets (200.14 and 200.66
+(see the table), and the hand-off check passes 314 of its 317 items. `signoff/pending`
+holds both. The partition misses the stricter antenna deck by two nets (200.14 and 200.66
 against 200 at Metal4, none may stand), which the kit's checker passes; a pass that
 diodes them after the partition's ECO cleared both on a copy of this build and comes with
 the next build, since it changes the partition's views on which this top was laid out.
+The hand-off's three misses are one hold check at `scan_in[0]` that the top's views lack
+at each corner, not yet examined.
 No limit of the specification was found to misstate the requirements, and no `tool:`
 row is open.
 
@@ -151,7 +153,8 @@ Changed since release 1.2 (commit 146ccb4), all in the record *Repairs of releas
 
 Open beyond the sign-off checks:
 
-- The partition's stricter antenna deck, as above.
+- The partition's stricter antenna deck and the hand-off's `scan_in[0]` hold check, as
+  above.
 - The repaired design is not yet built from a clean checkout, and no release run was
   made on it.
 - Design review P3 stays open for hold, as in release 1.2: with the partition's views,
