@@ -162,14 +162,32 @@ export ECO_HOLD_MARGIN := 0.06
 
 beam-eco: $(BEAM)/7_eco.odb
 
-$(BEAM)/eco.sha256: flow/eco.tcl flow/eco_round.tcl flow/timing_reports.tcl flow/libraries.tcl flow/constraints.tcl \
-		constraints/brr_beam_func.sdc FORCE
-	$(call stamp,$(ECO_HOLD_MARGIN) $(FILL_CELLS) $(DONT_USE_CELLS))
+$(BEAM)/eco.sha256: flow/eco.tcl flow/eco_round.tcl flow/antenna_strict.tcl flow/timing_reports.tcl flow/libraries.tcl \
+		flow/constraints.tcl flow/gds.py scripts/check_antenna_strict.sh constraints/brr_beam_func.sdc FORCE
+	$(call stamp,$(ECO_HOLD_MARGIN) $(FILL_CELLS) $(DONT_USE_CELLS) $(STRICT_ROUNDS))
+
+# The kit's checker credits a driver's diffusion to every layer of its net, where the
+# stricter deck credits it only from the layer that joins it, and in the partition no net
+# may stand over the ratio. After the ECO the stricter deck runs on the layout, and each
+# net that it flags gets a diode at every input, for up to STRICT_ROUNDS rounds.
+STRICT_ROUNDS := 2
+STRICT_DIR := $(BEAM)/antenna_strict
 
 $(BEAM)/7_eco.odb: $(BEAM)/6_final.odb $(BEAM)/eco.sha256
 	@mkdir -p $(@D)/logs
 	$(call signoff_parasitics,brr_beam,6_final,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics.log)
 	$(call openroad,eco,$(beam_vars) STAGE=eco ECO_INPUT=6_final ECO_PARASITICS=$(@D)/eco_parasitics)
+	@rm -rf $(STRICT_DIR) && mkdir -p $(STRICT_DIR)
+	@for round in $$(seq $(STRICT_ROUNDS)); do \
+	  klayout -zz -r $(FLOW_DIR)/gds.py -rd design=brr_beam -rd def_file=$(@D)/7_eco.def -rd gds=$(STRICT_DIR)/round$$round.gds \
+	    -rd macros="$(beam_macros)" > $(@D)/logs/antenna_strict_gds$$round.log 2>&1 || { tail -20 $(@D)/logs/antenna_strict_gds$$round.log; rm -f $@; exit 1; }; \
+	  if scripts/check_antenna_strict.sh $(STRICT_DIR)/round$$round.gds brr_beam 0 $(STRICT_DIR)/round$$round \
+	      > $(STRICT_DIR)/round$$round.txt 2>&1; then break; fi; \
+	  grep -q '^FAIL net: ' $(STRICT_DIR)/round$$round.txt || { tail -20 $(STRICT_DIR)/round$$round.txt; rm -f $@; exit 1; }; \
+	  $(beam_vars) STRICT_REPORT=$(STRICT_DIR)/round$$round.txt openroad -no_init -no_splash -exit $(FLOW_DIR)/antenna_strict.tcl \
+	    > $(@D)/logs/antenna_strict$$round.log 2>&1 || { tail -20 $(@D)/logs/antenna_strict$$round.log; rm -f $@; exit 1; }; \
+	done
+	@rm -f $(STRICT_DIR)/round*.gds
 
 $(BEAM)/7_eco.v $(BEAM)/7_eco.spef $(BEAM)/7_eco.def: $(BEAM)/7_eco.odb
 
