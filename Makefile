@@ -571,8 +571,8 @@ handoff: $(TOP)/7_eco.gds $(TOP)/7_eco.odb $(TOP)/7_eco.v $(BEAM)/7_eco.gds $(BE
 	python3 scripts/handoff_manifest.py $(HANDOFF) --top $(TOP) --partition $(BEAM) --signoff $(SIGNOFF_DIR)
 
 # the check must stop on a partition netlist whose beam_tag has lost a bit, on a partition
-# SDC whose late derate has grown, and on a partition view with optimistic checks at
-# beam_valid; run after make handoff
+# SDC whose late derate has grown, on a partition view with optimistic checks at
+# beam_valid, and on one without the checks at beam_valid; run after make handoff
 HANDOFF_BAD := $(HANDOFF)-bad
 
 .PHONY: handoff-bad
@@ -590,6 +590,9 @@ handoff-bad:
 	ln -s $$(realpath $(HANDOFF)/brr_beam_func_slow.sdc) $(HANDOFF_BAD)/
 	sed '/pin("beam_valid")/,/^    }/ s/values("[-0-9.]*")/values("-1.0")/' $(HANDOFF)/brr_beam_slow.lib > $(HANDOFF_BAD)/brr_beam_slow.lib
 	$(call expect_failure,python3 scripts/check_handoff.py $(HANDOFF_BAD) --signoff $(SIGNOFF_DIR) --only views --levels brr_beam --corners slow --logs $(HANDOFF_BAD)/logs,$(HANDOFF_BAD)/views.txt,FAIL views: brr_beam slow beam_valid input setup,1)
+	rm $(HANDOFF_BAD)/brr_beam_slow.lib
+	sed '/pin("beam_valid")/,/^    }/{/timing()/,/^    }/{/^    }/!d}}' $(HANDOFF)/brr_beam_slow.lib > $(HANDOFF_BAD)/brr_beam_slow.lib
+	$(call expect_failure,python3 scripts/check_handoff.py $(HANDOFF_BAD) --signoff $(SIGNOFF_DIR) --only views --levels brr_beam --corners slow --logs $(HANDOFF_BAD)/logs,$(HANDOFF_BAD)/arcs.txt,FAIL views: brr_beam slow: 2 port checks of the netlist missing from the view,1)
 
 # cells by unit in both levels' synthesized netlists, and by kind and band in their routed
 # databases, as the record of cell counts by unit gives them

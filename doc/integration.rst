@@ -599,8 +599,11 @@ Not in the views, not checked
   flat, or keep that margin.
 - The top's views carry no arc for the register interface (``s_axi_*``), which is timed
   on ``clk_cfg``, a clock generated inside the block, since ``write_timing_model``
-  writes none for such a clock. Time that interface from ``brr_top.v``, its SPEF and the
-  SDC.
+  writes none for such a clock. Nor do they carry the functional-mode hold check of a
+  scan input whose first register of the chain is a ``clk_cfg`` register
+  (``scan_in[0]``, whose chain starts at a register of the register interface): the
+  port is timed on ``clk_core``, the register on ``clk_cfg``. Time that interface and
+  those scan inputs from ``brr_top.v``, its SPEF and the SDC.
 - A port budget counts from one register of the block, the one nearest the clock's mean
   arrival at that corner. The top's own ``clk_core`` registers spread over 0.61 ns at
   slow, so a chip team that balances its own registers to another register of the

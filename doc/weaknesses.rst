@@ -109,7 +109,9 @@ Timing and clocks
   them so, since they depend on the top that is built on them.
 - The top's views carry no arc for the register interface (``s_axi_*``), which is timed
   on ``clk_cfg``, a clock generated inside the block: ``write_timing_model`` writes no
-  arc for it. The hand-off check lists those ports and does not compare them.
+  arc for it. Nor do they carry the functional-mode hold check at ``scan_in[0]``, a
+  ``clk_core`` port whose chain starts at a ``clk_cfg`` register. The hand-off check
+  lists those ports and checks and does not compare them.
 - Release 1.1's top spreads its own clk_core registers over 1.012 ns at slow, flat
   (3.249 to 4.261 ns over 2,928 registers, its three memories' clock pins apart at 2.867
   to 2.892 ns). The specification now holds each clock's own registers of the top to

@@ -317,8 +317,8 @@ def view_run(folder, level, corner, masters, form, drive, log):
     status = run_sta("view_timing.tcl", environment, log)
     text = Path(log).read_text()
     slacks = {}
-    for kind, port, direction, side, value in re.findall(r"^(slack|bounded) (\S+) (input|output) (max|min) (\S+)$",
-                                                         text, re.M):
+    for kind, port, direction, side, value in re.findall(
+            r"^(slack|bounded|inner_\w+) (\S+) (input|output) (max|min) (\S+)$", text, re.M):
         slacks[kind, port, direction, side] = float(value)
     for port, direction, clock in re.findall(r"^port (\S+) (input|output) clock (\S+) absent$", text, re.M):
         slacks["absent", port, direction, clock] = 0.0
@@ -362,6 +362,17 @@ def check_views(folder, memories, levels, corners, logs, jobs, drive):
             for clock, ports in sorted(inner.items()):
                 print(f"  {level} {corner}: {len(ports)} ports timed on {clock}, a clock generated inside the "
                       f"block, have no arc in the view and are not compared ({' '.join(sorted(ports)[:3])} ...)")
+            # a port timed on a port's clock whose register is clocked by a clock generated
+            # inside the block: the view can carry no arc for that check either
+            captured = {}
+            for key in netlist:
+                if key[0].startswith("inner_") and key[1] not in apart:
+                    captured.setdefault(key[0][len("inner_"):], set()).add(f"{key[1]} {key[2]} "
+                                                                            f"{'setup' if key[3] == 'max' else 'hold'}")
+            for clock, checks in sorted(captured.items()):
+                print(f"  {level} {corner}: {len(checks)} port checks whose registers are clocked by {clock}, a clock "
+                      f"generated inside the block, have no arc in the view and are not compared "
+                      f"({', '.join(sorted(checks)[:4])}{' ...' if len(checks) > 4 else ''})")
             groups = {}
             for key, own in netlist.items():
                 if key[0] != "slack" or key not in view or key[1] in apart:

@@ -185,7 +185,21 @@ dict for {port entry} $port_clocks {
 }
 
 # Worst slack from each input and to each output. A path bounded by set_max_delay (a
-# crossing) has no counterpart in a view, so it is listed apart.
+# crossing) has no counterpart in a view, so it is listed apart, and so is one whose
+# register is clocked by a clock generated inside the block, for which the view can
+# carry no arc.
+set inner_clocks {}
+foreach clock [all_clocks] {
+  set on_port 0
+  foreach source [get_property $clock sources] {
+    if {[get_ports -quiet [get_full_name $source]] ne ""} {
+      set on_port 1
+    }
+  }
+  if {!$on_port && [llength [get_property $clock sources]]} {
+    dict set inner_clocks [get_name $clock] 1
+  }
+}
 foreach port [lsort [dict keys $port_clocks]] {
   foreach direction [dict keys [dict get $port_clocks $port]] {
     set option [dict get {input -from output -to} $direction]
@@ -193,6 +207,12 @@ foreach port [lsort [dict keys $port_clocks]] {
       set worst {}
       foreach path [find_timing_paths $option [get_ports $port] -path_delay $side -group_path_count 1000] {
         set kind [expr {[$path is_path_delay] ? "bounded" : "slack"}]
+        if {$kind eq "slack"} {
+          set end_clock [get_property $path endpoint_clock]
+          if {$end_clock ne "" && [dict exists $inner_clocks [get_name $end_clock]]} {
+            set kind "inner_[get_name $end_clock]"
+          }
+        }
         set slack [get_property $path slack]
         if {![dict exists $worst $kind] || $slack < [dict get $worst $kind]} {
           dict set worst $kind $slack
