@@ -187,57 +187,47 @@ at both TAPS.
 Layout
 ------
 
-Both levels were laid out again on the repaired RTL with 8 threads, in a cached build
-folder.
+Both levels were built from a fresh checkout of commit 2bd5167 into an empty build
+folder, with 8 threads, by ``make -k -j2 signoff`` (04:36 to 09:32, no failure). The
+commits after 2bd5167 change the hand-off check, documents and records only.
 
 - The partition changes in two places, the good bit without reset and the new output
-  ``st_smp_clear``. It went from synthesis to its views in 31 minutes. Its whole
-  sign-off run on the final testbench gave SIGNOFF PASS with 30 checks in 1,053 s
-  (6 jobs): power 7.755 mW, of which 4.109 mW is clock network, setup +0.090 ns, hold
-  +0.063 ns at fast, mutants 29 of 30 and 16 of 20 control.
-- The stricter antenna deck (``scripts/check_antenna_strict.sh``) flags two of its nets at
-  200.14 and 200.66 at Metal4, where none may stand: a buffer input, and inputs of a scan
-  flop beside a buffer memory. The kit's checker in OpenROAD passes both, since it
-  credits the driver's diffusion to every layer of the net. A pass that puts a diode at
-  each input pin under the flagged gate shapes after the ECO, and runs the deck again,
-  cleared both on a copy of the build (10 diodes, no marker in the second round), but it
-  changes the partition's views by up to 0.1 ps, on which the top of this build was
-  already placed. It is left for the next build, and the miss stands in the pending list.
-- The top went from synthesis to its routed database in 33 minutes and through its ECO
-  sessions to the finish stage in 80 minutes. The finish stage, which puts a buffer
-  beside each of the 231 data input ports and three at early register clock pins,
-  stopped in its incremental global route:
+  ``st_smp_clear``. It went from synthesis to its views in 57 minutes. After its ECO the
+  stricter antenna deck (``scripts/check_antenna_strict.sh``, none may stand) flagged two
+  nets at 200.14 and 200.66 at Metal4, a buffer input and inputs of a scan flop beside a
+  buffer memory, which the kit's checker in OpenROAD passes, since it credits the
+  driver's diffusion to every layer of the net. The flow's pass
+  (``flow/antenna_strict.tcl``) put a diode at each of the 10 input pins under their
+  gate shapes, and the deck's second round found no marker; the own check on the final
+  GDS finds none either. Its whole sign-off run gave SIGNOFF PASS with 30 checks in
+  789 s (8 jobs): power 7.755 mW, of which 4.109 mW is clock network, setup +0.090 ns,
+  hold +0.063 ns at fast, mutants 29 of 30 and 16 of 20 control. Its release run gave
+  SIGNOFF PASS with 30 checks in 1,191 s (6 jobs).
+- The top went from its floorplan to its routed database in 33 minutes and through its
+  ECO sessions in 133 minutes. The finish stage, which puts a buffer beside each of the
+  231 data input ports and three at early register clock pins, ended its incremental
+  global route with congestion (GRT-0115), which its detailed routing cleared: 158
+  violations after the first iteration, one through most of the later ones, and none
+  at the end.
+  The hold rounds then added one buffer at fast and ended in their second round.
 
-  ::
+The top's whole run (``signoff run signoff/brr_top.toml``, 3,440 s at 8 jobs, beside its
+release run) gave SIGNOFF PASS with 31 checks: power 50.096 mW against the goal of 64.0,
+the top's own clock network 8.655 mW against 9.0, setup +1.086 ns, hold +0.060 ns at
+fast, mutants 29 of 30 and 20 of 20, ``record`` within 2% of ``runs/signoff.csv``. The
+top's release run ended after 1,838 s with its ``macros`` check, without a verdict or a
+report; the cause was not examined, and the top has no release run on this build. The
+own checks pass (README table); the top's stricter antenna run leaves one top net at
+200.12 within the 220 that may stand (3,174 s, one thread). ``make handoff`` passed 317
+of 317 items in 15 minutes. The hold check at ``scan_in[0]`` in functional mode, which
+the top's netlist has and its views lack, starts at a ``clk_cfg`` register of the
+register interface (``u_regs.w_data[16]_reg``), while the port is timed on ``clk_core``;
+the views carry no arc for a clock generated inside the block, and the check now lists
+it apart, as it lists the register interface's ports.
 
-      finish: 231 input ports given a buffer
-      finish: 3 register clock pins given a buffer
-      [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
-
-  The congestion map was not read. The ECO's routing now lets the incremental global
-  route end with congestion and leaves it to detailed routing, which ended the stage
-  with no violation. The finish stage and the final hold rounds were then run with the
-  recipe's own commands on the saved database. The flag only lets a route end that
-  would otherwise stop, so the earlier sessions, none of which stopped, route the same
-  with it.
-
-The top's whole run (``signoff run signoff/brr_top.toml``, 2,666 s at 8 jobs) passed 30
-of its 31 checks: power 50.092 mW against the goal of 64.0, the top's own clock network
-8.652 mW against 9.0, setup +1.081 ns, hold +0.060 ns at fast, mutants 29 of 30 and 20 of
-20. ``record`` failed, since ``runs/signoff.csv`` held release 1.2's figures:
-
-::
-
-    fail power_mw: 50.092, recorded as 48.448 (within 0.969)
-    fail synth_cells: 21571, recorded as 20234 (within 405)
-    fail timed_endpoints: 23792, recorded as 22411 (within 448)
-
-The figures were renewed with ``signoff run --record --only
-size,placement,routing,constrained,exceptions,power``. The own checks on the new layouts
-pass (README table), the top's stricter antenna run too (3 nets within 220, 2,543 s with
-one thread), but not the partition's (above). ``make handoff`` passed 314 of 317 items:
-the top's views at each corner have no hold check at ``scan_in[0]``, where its netlist
-has one. That was not examined.
+An earlier build of the same RTL, in a cached folder and without the stricter antenna
+pass, had left the two partition nets standing, and its top's ``record`` check had
+failed against release 1.2's figures, which were then renewed.
 
 Not settled
 -----------

@@ -242,3 +242,19 @@ causes.
      - 0 at global route; the finish stage's incremental route ended with congestion, cleared by detailed routing
      - 0 router markers, 0 antenna nets; DRC main rules no marker
      - 0.568 mm2 top cells
+   * - partition on the repaired RTL, clean build of commit 2bd5167 with the stricter antenna pass (*Repairs of release 1.2*, Layout)
+     - GDS, whole sign-off run and release run, SIGNOFF PASS
+     - +0.090 ns (sign-off, ``rst_core_n`` recovery)
+     - 0
+     - +0.063 ns (fast, sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets; DRC main rules no marker; stricter antenna deck: no marker (10 diodes at the 2 nets of its first round)
+     - 0.306 mm2 placed cells
+   * - top on the repaired RTL, clean build of commit 2bd5167 (*Repairs of release 1.2*, Layout)
+     - GDS, whole sign-off run, SIGNOFF PASS; release run ended without a verdict
+     - +1.086 ns top (sign-off, ``u_merge.input_sample[65]_reg`` into ``u_merge.product_low[123]_reg``); +0.912 ns flat
+     - 0
+     - +0.060 ns top (fast, sign-off), +0.166 ns (slow); flat +0.053 ns (fast), +0.166 ns (slow)
+     - 0 at global route; the finish stage's incremental route ended with congestion, cleared by detailed routing
+     - 0 router markers, 0 antenna nets; DRC main rules no marker; stricter antenna deck: 1 net at 200.12 within 220
+     - 0.568 mm2 top cells
