@@ -217,13 +217,15 @@ outcomes at a window's first sof are:
      - Outcome at the ports
    * - Descriptor valid, slot free
      - Window stored. No ``beam_ovf``.
-   * - No valid descriptor for the tag
-     - Dropped, one ``beam_ovf`` pulse, counted in ``DROP_COUNT``, and every line using
-       the pulse treats it as blind over the whole line.
    * - Slot still in use by an unfinished line (overrun)
      - Dropped without completion, one ``beam_ovf`` pulse, not counted in
        ``DROP_COUNT``. The block restarts all enabled partitions after the current line
        (see Overrun).
+   * - No valid descriptor for the tag
+     - Dropped, one ``beam_ovf`` pulse, counted in ``DROP_COUNT``, and every line using
+       the pulse treats it as blind over the whole line. A slot still held from before
+       the partition was disabled is in use by no line, so such a window is dropped and
+       counted, not overrun.
    * - Previous window still incomplete
      - Previous window dropped with one ``beam_ovf`` pulse and counted. The new window is
        then judged as above.
@@ -243,6 +245,13 @@ writer remembers the tag of the last window it decided (stored, dropped, overrun
 completed or abandoned by a clear): a later sof with that tag, and its samples, are ignored
 without ``beam_ovf`` until a descriptor for that tag arrives or the partition is disabled.
 Samples that belong to no window are ignored without ``beam_ovf``.
+
+The descriptor of window t reaches the partition's sample side about 10 ``clk_core`` and
+6 ``clk_smp`` cycles after event t - 1. A window whose first sof comes earlier, because
+``clk_smp`` stopped across event t - 1, is dropped as having no descriptor. After a
+crossing clear (a restart, an smp or a core reset) the first window of each tag must not
+come that early. The block takes such a window for one whose descriptor the clear took,
+which no line reads, and releases its slot before the lines that would use it.
 
 
 Transmit events
@@ -675,6 +684,11 @@ while it is disabled, so ``sch_enable`` goes straight into its ``clk_smp`` synch
      - 3
      - core
      -
+   * - ``sch_desc_lap``
+     - in
+     - 2
+     - core
+     - Bits 4:3 of the window's pulse number, whose bits 2:0 are the tag.
    * - ``sch_desc_off0``, ``sch_desc_off1``, ``sch_desc_end``
      - in
      - 9
@@ -715,11 +729,28 @@ while it is disabled, so ``sch_enable`` goes straight into its ``clk_smp`` synch
      - 8
      - core
      - Per tag: 1 written, 0 dropped. Valid where ``st_pend`` is 1.
+   * - ``st_known``
+     - out
+     - 8
+     - core
+     - Per tag: the slot's pulse is known. Valid where ``st_pend`` is 1.
+   * - ``st_lap``
+     - out
+     - 16
+     - core
+     - Per tag t, bits [2t + 1:2t]: bits 4:3 of the pulse that the slot holds. Valid where
+       ``st_known`` is 1.
    * - ``st_overrun``
      - out
      - 1
      - core
      - Sticky until the next restart.
+   * - ``st_drop``
+     - out
+     - 1
+     - core
+     - One-cycle pulse for each window dropped without a descriptor on a slot held from
+       before a disable.
    * - ``st_open``
      - out
      - 1

@@ -197,7 +197,8 @@ For partition b, with g0 = gap_lo - start_b and g1 = gap_lo + gap_len - start_b 
      - off0 = 0, end = g0 - 1
 
 The rows are tried in order. Fields not named are 0. The descriptor sent to the partition
-is {tag[2:0], off0[8:0], off1[8:0], end[8:0], two, restart}. The restart bit is set on the
+is {tag[2:0], lap[1:0], off0[8:0], off1[8:0], end[8:0], two, restart}, where lap is bits 4:3
+of the window's pulse number modulo 32. The restart bit is set on the
 first descriptor sent to a partition after it is enabled, and on the descriptor sent to
 every enabled partition after an overrun (see Lines).
 
@@ -222,10 +223,14 @@ The writer decides each window at its first sof:
      - Outcome
    * - Valid descriptor for the tag, slot free
      - Window is written and completes with good = 1.
-   * - No valid descriptor for the tag
-     - Dropped at once, completes with good = 0, ``beam_ovf`` pulse.
-   * - Slot of the tag still busy (not released)
+   * - Slot of the tag still busy (not released), unless the next row applies
      - Overrun. Dropped without a completion, ``beam_ovf`` pulse, overrun flag set.
+   * - No valid descriptor for the tag, slot busy since before the partition was last
+       disabled
+     - Dropped at once, ``beam_ovf`` pulse. The slot is left as it is, and the drop is
+       reported on ``st_drop`` for ``DROP_COUNT``.
+   * - No valid descriptor for the tag, slot free
+     - Dropped at once, completes with good = 0, ``beam_ovf`` pulse.
    * - Another window still incomplete
      - The old window completes as dropped (good = 0) with a ``beam_ovf`` pulse. The new
        window is then decided as above.
@@ -256,8 +261,17 @@ address {t[2], c[8:0]}. The write data is the beam word as received (I in 31:16,
 cell happen in one cycle. The eight tags fill exactly the eight halves of the four macros.
 
 Each slot (one per tag) is free, busy (being written or pending) or released. A completed
-window stays pending until the scheduler releases it. A slot is written only when free,
-and read only while pending, so port A and port B of a macro never address the same word
+window stays pending until the scheduler releases it. The slot records the pulse that the
+window holds, as bits 4:3 of its number (the descriptor's ``lap``) and a known bit:
+
+* A window decided with a descriptor holds that descriptor's pulse.
+* A window without a descriptor holds the pulse eight after the last descriptor of its tag.
+* A window without a descriptor, with no descriptor of its tag since the partition's last
+  clear, holds the pulse whose descriptor that clear took. Its pulse is unknown.
+
+The partition reports the pulse of each pending slot on ``st_known`` and ``st_lap``.
+
+A slot is written only when free, and read only while pending, so port A and port B of a macro never address the same word
 in the same cycle. The RTL carries an assertion on this.
 
 Lines
@@ -297,15 +311,25 @@ the scheduler releases it once it is pending, taking the tags in turn, one a cyc
 
 The good bit of tap j is the AND of good[pulse j] over the joined partitions. When line k
 has issued its last read, the scheduler releases pulse k - TAPS + 1 in every enabled
-partition where that slot is pending and holds that pulse. Without a clear, the slot holds
-the pulse until its release. A clear empties the slots, so after one a slot with the tag
-of pulse k - TAPS + 1 may hold the window eight pulses later. The scheduler numbers
-pulses modulo 32 and counts the descriptors sent to each partition since its last clear
-(a restart, or a clear from the sample side, which keeps a descriptor sent at most four
-cycles before its report). The release goes to a partition where the pulse's descriptor
-came after the clear, or where it came within the eight before the clear and the slot
-turned pending while no descriptor for its tag had been sent since the clear, so that it
-holds the window that missed its descriptor. With TAPS = 4, line k holds
+partition where that slot is pending and holds that pulse. The scheduler numbers pulses
+modulo 32 by tag and two lap bits, sends the number with each descriptor and reads back
+the pulse of each pending slot (see Buffer placement). A clear empties the slots, and the
+lines still to end may then release pulses whose descriptors came before it. The
+scheduler counts these releases for each partition when the clear happens (a restart,
+or a clear from the sample side, which keeps a descriptor sent at most four cycles
+before its report):
+
+* At a restart, the line in progress and every line still to start whose oldest pulse
+  comes before the restart descriptor's window.
+* At a clear from the sample side, the line in progress and every line still to start
+  whose oldest pulse comes before the first descriptor that the clear keeps.
+
+A counted release goes only to a slot of unknown pulse, and only if no counted release of
+the same tag follows it, since such a slot holds the last pulse of its tag whose
+descriptor the clear took. Every other release goes only to the slot that holds its
+pulse. A slot of unknown pulse whose tag has no counted release left is released at once,
+like a stale slot. The count is exact in lines, so a line that ends any number of events
+after its oldest pulse frees only its own slot. With TAPS = 4, line k holds
 slots k - 3 to k, so windows k + 1 to k + 4 can be written while it runs and window k + 5
 needs line k to have finished. This gives four windows of headroom against a stalled
 output (five with TAPS = 3).
@@ -878,8 +902,9 @@ restarts it, could see the difference.
 To enable partition b the scheduler opens the gate between lines and raises
 ``sch_enable[b]`` and ``STATUS[b]``. At the next ``tx_event`` it sends the partition its
 first descriptor, which carries restart = 1. Until then it releases every slot of the
-partition that turns pending, so a window that meets a slot left from before the disable
-is dropped as having no descriptor and counted. The partition clears its crossing and
+partition that turns pending. A window that comes before the restart has no descriptor, so
+it is dropped and counted, also where it meets a slot left from before the disable that
+the release has not yet reached. The partition clears its crossing and
 stores the descriptor. It joins the first line whose oldest pulse is that descriptor's window,
 TAPS lines later. Until then the merge treats its beam as disabled.
 
@@ -977,7 +1002,7 @@ synthesized netlists (``TAPS`` = 3).
      - ``tap_valid``, ``high_valid``, ``product_valid``
    * - ``brr_port``
      - Retiming of read commands and descriptors to each partition
-     - 4 x 92
+     - 4 x 94
      - ``rd_valid``, ``desc_valid``
    * - ``brr_merge``
      - Input, product, sum and write registers

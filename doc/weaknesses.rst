@@ -25,20 +25,25 @@ Design and testbench
   since the partition's clk_core is gated while it is disabled.
 - The cases for TAPS = 4 are generated and kept, but the design is built with
   TAPS = 3, so the sign-off bench does not run them. ``scripts/bench_cases.sh`` runs
-  them on a copy of the RTL with TAPS = 4, and CI runs ``repairs`` so.
-- After a clear, a line's release goes to a slot of a pulse from before the clear only
-  if the slot turned pending before the next descriptor for its tag was sent. A window
-  that missed its descriptor and whose drop reaches the core side only after that
-  descriptor (a sof just before the interface specification's bound, or ``clk_smp``
-  stopped between the sof and the drop) stays pending, so the window eight events later
-  overruns and the restart recovers.
-- A window that meets a slot left from before a disable within about 150 ns of the
-  enable, before the stale release has crossed, is judged an overrun and not counted.
-  This needs the slot's completion to reach the core side after the partition's clock
-  gate closed, that is with ``clk_smp`` stopped through the 32 cycles of the drain.
-- Pulses are numbered modulo 32, so a line's release is exact only while the line ends
-  fewer than 32 events after the event of its oldest pulse. The stagger table already
-  limits the lead of the events to seven where a partition is joined.
+  them on a copy of the RTL with TAPS = 4, and CI runs ``repairs``, ``smp_stops``,
+  ``beam_gate``, ``reset_each``, ``reset_sweep``, ``reset_all`` and ``overrun`` so.
+- A window is identified by its descriptor. One that comes without a descriptor and is
+  the first of its tag since the partition's last clear is taken for the last window of
+  its tag whose descriptor the clear took. A window that is in fact later, because its
+  first sof came before its descriptor crossed (``clk_smp`` stopped across the event
+  that sent it), is then released before the lines that use it, so they may read the
+  window eight pulses later. The interface specification rules such input out.
+- Two paths of the writer have no bench case: the pulse of a window that comes without a
+  descriptor after an earlier descriptor of its tag (the pulse eight after it), and the
+  overrun of a window with a descriptor on a slot held from before a disable. A mutant
+  that drops either passes every run.
+- Where lines lag the events by eight or more, two pulses of one tag may both come
+  before a clear. A window of unknown pulse is then taken for the later one and freed by
+  its release, so the older one's window, if it comes after the clear too, holds its slot
+  one release longer than needed.
+- A window dropped without a descriptor on a slot held from before a disable reaches
+  ``DROP_COUNT`` through a two-bit Gray count, so four or more such drops within one
+  crossing (about three ``clk_core`` and three ``clk_smp`` cycles) would be counted short.
 - The scheduler's copy of the registers (``brr_settings``) takes a write two
   ``clk_core`` cycles after ``BVALID`` rises, and the cfg reset two to three cycles after
   it asserts, so a cfg reset applied while ``clk_core`` is stopped reaches the scheduler

@@ -9,6 +9,7 @@ module beam_rd #(
   input  logic [16*TAPS-1:0]     sch_coef,
   input  logic                   sch_desc_valid,
   input  logic [2:0]             sch_desc_tag,
+  input  logic [1:0]             sch_desc_lap,
   input  logic [8:0]             sch_desc_off0,
   input  logic [8:0]             sch_desc_off1,
   input  logic [8:0]             sch_desc_end,
@@ -29,10 +30,14 @@ module beam_rd #(
   output logic [TAPS-1:0][15:0]  tap_coef,
   input  logic [7:0]             done_toggle,
   input  logic [7:0]             slot_good,
+  input  logic [7:0]             slot_known,
+  input  logic [7:0][1:0]        slot_lap,
   input  logic                   overrun,
+  input  logic [1:0]             drop_count,
   input  logic                   mailbox_seen,
   output logic                   mailbox_toggle,
   output logic [2:0]             mailbox_tag,
+  output logic [1:0]             mailbox_lap,
   output logic [8:0]             mailbox_offset0,
   output logic [8:0]             mailbox_offset1,
   output logic [8:0]             mailbox_end,
@@ -40,7 +45,10 @@ module beam_rd #(
   output logic [7:0]             release_toggle,
   output logic [7:0]             st_pend,
   output logic [7:0]             st_good,
+  output logic [7:0]             st_known,
+  output logic [15:0]            st_lap,
   output logic                   st_overrun,
+  output logic                   st_drop,
   output logic                   st_open,
   output logic                   st_smp_clear
 );
@@ -51,6 +59,7 @@ module beam_rd #(
   logic [TAPS-1:0][15:0] command_coef;
   logic                  descriptor_valid;
   logic [2:0]            descriptor_tag;
+  logic [1:0]            descriptor_lap;
   logic [8:0]            descriptor_offset0;
   logic [8:0]            descriptor_offset1;
   logic [8:0]            descriptor_end;
@@ -73,6 +82,10 @@ module beam_rd #(
   logic [7:0]            pending_now;
   logic [7:0]            release_now;
   logic                  overrun_synced;
+  logic [1:0]            drop_synced;
+  logic [1:0]            drop_delayed;
+  logic [1:0]            drop_seen;
+  logic                  drop_now;
   logic                  mailbox_synced;
   logic                  mailbox_delayed;
   logic                  mailbox_busy;
@@ -83,6 +96,7 @@ module beam_rd #(
   logic [7:0][8:0]       queue_offset1;
   logic [7:0][8:0]       queue_end;
   logic [7:0]            queue_two;
+  logic [7:0][1:0]       queue_lap;
   logic [2:0]            queue_head;
   logic [7:0]            queued_from_head;
   logic [2:0]            send_distance;
@@ -99,6 +113,7 @@ module beam_rd #(
       command_coef <= '0;
       descriptor_valid <= 1'b0;
       descriptor_tag <= '0;
+      descriptor_lap <= '0;
       descriptor_offset0 <= '0;
       descriptor_offset1 <= '0;
       descriptor_end <= '0;
@@ -113,6 +128,7 @@ module beam_rd #(
       command_coef <= sch_coef;
       descriptor_valid <= sch_desc_valid;
       descriptor_tag <= sch_desc_tag;
+      descriptor_lap <= sch_desc_lap;
       descriptor_offset0 <= sch_desc_off0;
       descriptor_offset1 <= sch_desc_off1;
       descriptor_end <= sch_desc_end;
@@ -200,6 +216,15 @@ module beam_rd #(
     .q    (overrun_synced)
   );
 
+  brr_sync2 #(
+    .WIDTH(2)
+  ) u_drop (
+    .clk  (clk_core),
+    .rst_n(rst_core_n),
+    .d    (drop_count),
+    .q    (drop_synced)
+  );
+
   brr_sync2 u_mailbox (
     .clk  (clk_core),
     .rst_n(rst_core_n),
@@ -212,15 +237,18 @@ module beam_rd #(
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       done_delayed <= '0;
+      drop_delayed <= '0;
       mailbox_delayed <= 1'b0;
     end else begin
       done_delayed <= done_synced;
+      drop_delayed <= drop_synced;
       mailbox_delayed <= mailbox_synced;
     end
   end
 
   // slot status
   assign pending_now = {8{core_open}} & (done_delayed ^ done_seen);
+  assign drop_now = core_open && (drop_delayed != drop_seen);
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
@@ -231,30 +259,41 @@ module beam_rd #(
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       done_seen <= '0;
+      drop_seen <= '0;
       release_toggle <= '0;
     end else if (core_clear) begin
       done_seen <= '0;
+      drop_seen <= '0;
       release_toggle <= '0;
     end else begin
       done_seen <= done_seen ^ release_now;
+      if (drop_now) begin
+        drop_seen <= {drop_seen[0], !drop_seen[1]};
+      end
       release_toggle <= release_toggle ^ release_now;
     end
   end
 
-  // status outputs, good bits taken only while the slot is pending
+  // status outputs, good bits and pulses taken only while the slot is pending
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       st_pend <= '0;
       st_good <= '0;
+      st_known <= '0;
+      st_lap <= '0;
       st_overrun <= 1'b0;
+      st_drop <= 1'b0;
       st_open <= 1'b0;
       st_smp_clear <= 1'b0;
     end else begin
       st_pend <= pending_now & ~release_now;
       for (int slot = 0; slot < 8; slot++) begin
         st_good[slot] <= (pending_now[slot] && !release_now[slot]) ? slot_good[slot] : 1'b0;
+        st_known[slot] <= (pending_now[slot] && !release_now[slot]) ? slot_known[slot] : 1'b0;
+        st_lap[2*slot +: 2] <= (pending_now[slot] && !release_now[slot]) ? slot_lap[slot] : 2'd0;
       end
       st_overrun <= core_open && overrun_synced;
+      st_drop <= drop_now;
       st_open <= core_open;
       st_smp_clear <= core_clear_start;
     end
@@ -307,11 +346,13 @@ module beam_rd #(
       queue_offset1 <= '0;
       queue_end <= '0;
       queue_two <= '0;
+      queue_lap <= '0;
     end else if (descriptor_valid) begin
       queue_offset0[descriptor_tag] <= descriptor_offset0;
       queue_offset1[descriptor_tag] <= descriptor_offset1;
       queue_end[descriptor_tag] <= descriptor_end;
       queue_two[descriptor_tag] <= descriptor_two;
+      queue_lap[descriptor_tag] <= descriptor_lap;
     end
   end
 
@@ -329,12 +370,14 @@ module beam_rd #(
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       mailbox_tag <= '0;
+      mailbox_lap <= '0;
       mailbox_offset0 <= '0;
       mailbox_offset1 <= '0;
       mailbox_end <= '0;
       mailbox_two <= 1'b0;
     end else if (send) begin
       mailbox_tag <= send_tag;
+      mailbox_lap <= queue_lap[send_tag];
       mailbox_offset0 <= queue_offset0[send_tag];
       mailbox_offset1 <= queue_offset1[send_tag];
       mailbox_end <= queue_end[send_tag];

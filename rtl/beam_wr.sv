@@ -9,6 +9,7 @@ module beam_wr (
   input  logic [2:0] sample_tag,
   input  logic       mailbox_toggle,
   input  logic [2:0] mailbox_tag,
+  input  logic [1:0] mailbox_lap,
   input  logic [8:0] mailbox_offset0,
   input  logic [8:0] mailbox_offset1,
   input  logic [8:0] mailbox_end,
@@ -19,7 +20,10 @@ module beam_wr (
   output logic [9:0] write_address,
   output logic [7:0] done_toggle,
   output logic [7:0] slot_good,
+  output logic [7:0] slot_known,
+  output logic [7:0][1:0] slot_lap,
   output logic       overrun,
+  output logic [1:0] drop_count,
   output logic       mailbox_seen,
   output logic       ovf_request
 );
@@ -35,6 +39,7 @@ module beam_wr (
 
   logic             staged_valid;
   logic [2:0]       staged_tag;
+  logic [1:0]       staged_lap;
   logic [8:0]       staged_offset0;
   logic [8:0]       staged_offset1;
   logic [8:0]       staged_end;
@@ -45,21 +50,32 @@ module beam_wr (
   logic [7:0][8:0]  table_offset1;
   logic [7:0][8:0]  table_end;
   logic [7:0]       table_two;
+  logic [7:0][1:0]  table_lap;
+  logic [7:0]       seen;
 
   logic             active;
   logic             window_known;
   logic             muted;
   logic [2:0]       window_tag;
+  logic [1:0]       window_lap;
   logic [9:0]       next_cell;
   logic             last_segment;
   logic [8:0]       end_cell;
   logic [8:0]       offset1;
 
   logic [7:0]       busy;
+  logic [7:0]       left;
   logic [7:0]       complete;
   logic [7:0]       complete_good;
   logic [7:0]       complete_next;
   logic [7:0]       complete_good_next;
+  logic [7:0]       complete_known;
+  logic [7:0][1:0]  complete_lap;
+  logic [7:0]       complete_known_next;
+  logic [7:0][1:0]  complete_lap_next;
+  logic             drop_busy;
+  logic             start_known;
+  logic [1:0]       start_lap;
 
   logic [2:0]       ovf_count;
   logic             ovf_gap;
@@ -132,10 +148,14 @@ module beam_wr (
   assign ignore = accept && sample_sof && same_window && !next_segment;
   assign proceed = accept && !sample_sof && active && !muted;
 
+  // A slot still busy from before a disable serves no line until its stale release comes
+  // back, so a window without a descriptor that meets it is dropped as having none. It
+  // leaves the slot alone and is counted through a Gray count of its own.
   assign drop_old = start && active;
-  assign overrun_now = start && busy[sample_tag];
-  assign drop_new = start && !busy[sample_tag] && !descriptor_valid[sample_tag];
-  assign open_new = start && !busy[sample_tag] && descriptor_valid[sample_tag];
+  assign overrun_now = start && busy[sample_tag] && (descriptor_valid[sample_tag] || !left[sample_tag]);
+  assign drop_new = start && !descriptor_valid[sample_tag] && (!busy[sample_tag] || left[sample_tag]);
+  assign drop_busy = drop_new && busy[sample_tag];
+  assign open_new = start && descriptor_valid[sample_tag] && !busy[sample_tag];
   assign store = open_new || next_segment || proceed;
 
   always_comb begin
@@ -157,10 +177,26 @@ module beam_wr (
   assign write_macro = write_tag[1:0];
   assign write_address = {write_tag[2], write_cell[8:0]};
 
+  // pulse held by a window
+  // A window with a descriptor holds that descriptor's pulse. One without a descriptor holds
+  // the pulse after the last descriptor of its tag, or, with none since the last clear, the
+  // pulse whose descriptor the clear took (unknown here).
+  assign start_known = descriptor_valid[sample_tag] || seen[sample_tag];
+  assign start_lap = descriptor_valid[sample_tag] ? table_lap[sample_tag] : table_lap[sample_tag] + 2'd1;
+
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
-      complete_next[slot] = (drop_old && (window_tag == 3'(slot))) || (drop_new && (sample_tag == 3'(slot))) || (finish && (write_tag == 3'(slot)));
+      complete_next[slot] = (drop_old && (window_tag == 3'(slot)))
+                            || (drop_new && !busy[slot] && (sample_tag == 3'(slot)))
+                            || (finish && (write_tag == 3'(slot)));
       complete_good_next[slot] = finish && (write_tag == 3'(slot));
+      if (start && (sample_tag == 3'(slot))) begin
+        complete_known_next[slot] = start_known;
+        complete_lap_next[slot] = start_lap;
+      end else begin
+        complete_known_next[slot] = 1'b1;
+        complete_lap_next[slot] = window_lap;
+      end
     end
   end
 
@@ -171,9 +207,14 @@ module beam_wr (
       staged_valid <= 1'b0;
       release_seen <= '0;
       descriptor_valid <= '0;
+      seen <= '0;
       busy <= '0;
+      left <= '0;
+      drop_count <= '0;
       complete <= '0;
       complete_good <= '0;
+      complete_known <= '0;
+      complete_lap <= '0;
       done_toggle <= '0;
       overrun <= 1'b0;
       active <= 1'b0;
@@ -183,9 +224,14 @@ module beam_wr (
       staged_valid <= 1'b0;
       release_seen <= '0;
       descriptor_valid <= '0;
+      seen <= '0;
       busy <= '0;
+      left <= '0;
+      drop_count <= '0;
       complete <= '0;
       complete_good <= '0;
+      complete_known <= '0;
+      complete_lap <= '0;
       done_toggle <= '0;
       overrun <= 1'b0;
       active <= 1'b0;
@@ -200,6 +246,7 @@ module beam_wr (
       for (int slot = 0; slot < 8; slot++) begin
         if (staged_valid && (staged_tag == 3'(slot))) begin
           descriptor_valid[slot] <= 1'b1;
+          seen[slot] <= 1'b1;
         end else if (start && (sample_tag == 3'(slot))) begin
           descriptor_valid[slot] <= 1'b0;
         end
@@ -208,14 +255,20 @@ module beam_wr (
         end else if (release_now[slot]) begin
           busy[slot] <= 1'b0;
         end
+        left[slot] <= busy[slot] && (left[slot] || !enabled) && !release_now[slot];
       end
 
       complete <= complete_next;
       complete_good <= complete_good_next;
+      complete_known <= complete_known_next;
+      complete_lap <= complete_lap_next;
       done_toggle <= done_toggle ^ complete;
 
       if (overrun_now) begin
         overrun <= 1'b1;
+      end
+      if (drop_busy) begin
+        drop_count <= {drop_count[0], !drop_count[1]};
       end
 
       if (!enabled || finish) begin
@@ -232,13 +285,15 @@ module beam_wr (
     end
   end
 
-  // good bits of completed slots
-  // A good bit crosses with its done toggle and is read only while the slot is pending, so
-  // it has no reset or clear: an smp reset must not change it while its toggle is in flight.
+  // good bits and pulses of completed slots
+  // These cross with the done toggle and are read only while the slot is pending, so they
+  // have no reset or clear: an smp reset must not change them while the toggle is in flight.
   always_ff @(posedge clk_smp) begin
     for (int slot = 0; slot < 8; slot++) begin
       if (complete[slot]) begin
         slot_good[slot] <= complete_good[slot];
+        slot_known[slot] <= complete_known[slot];
+        slot_lap[slot] <= complete_lap[slot];
       end
     end
   end
@@ -247,12 +302,14 @@ module beam_wr (
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       staged_tag <= '0;
+      staged_lap <= '0;
       staged_offset0 <= '0;
       staged_offset1 <= '0;
       staged_end <= '0;
       staged_two <= 1'b0;
     end else if (capture) begin
       staged_tag <= mailbox_tag;
+      staged_lap <= mailbox_lap;
       staged_offset0 <= mailbox_offset0;
       staged_offset1 <= mailbox_offset1;
       staged_end <= mailbox_end;
@@ -267,11 +324,13 @@ module beam_wr (
       table_offset1 <= '0;
       table_end <= '0;
       table_two <= '0;
+      table_lap <= '0;
     end else if (staged_valid) begin
       table_offset0[staged_tag] <= staged_offset0;
       table_offset1[staged_tag] <= staged_offset1;
       table_end[staged_tag] <= staged_end;
       table_two[staged_tag] <= staged_two;
+      table_lap[staged_tag] <= staged_lap;
     end
   end
 
@@ -282,6 +341,7 @@ module beam_wr (
     if (!rst_smp_n) begin
       window_known <= 1'b0;
       window_tag <= '0;
+      window_lap <= '0;
       next_cell <= '0;
       last_segment <= 1'b0;
       end_cell <= '0;
@@ -294,6 +354,7 @@ module beam_wr (
         window_known <= 1'b0;
       end
       if (open_new) begin
+        window_lap <= table_lap[sample_tag];
         end_cell <= table_end[sample_tag];
         offset1 <= table_offset1[sample_tag];
       end

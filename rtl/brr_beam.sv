@@ -17,6 +17,7 @@ module brr_beam #(
   input  logic [16*TAPS-1:0] sch_coef,
   input  logic               sch_desc_valid,
   input  logic [2:0]         sch_desc_tag,
+  input  logic [1:0]         sch_desc_lap,
   input  logic [8:0]         sch_desc_off0,
   input  logic [8:0]         sch_desc_off1,
   input  logic [8:0]         sch_desc_end,
@@ -28,7 +29,10 @@ module brr_beam #(
   output logic [31:0]        ip_data,
   output logic [7:0]         st_pend,
   output logic [7:0]         st_good,
+  output logic [7:0]         st_known,
+  output logic [15:0]        st_lap,
   output logic               st_overrun,
+  output logic               st_drop,
   output logic               st_open,
   output logic               st_smp_clear,
   input  logic               scan_en,
@@ -64,10 +68,14 @@ module brr_beam #(
 
   logic [7:0]            done_toggle;
   logic [7:0]            slot_good;
+  logic [7:0]            slot_known;
+  logic [7:0][1:0]       slot_lap;
   logic                  overrun;
+  logic [1:0]            drop_count;
   logic                  mailbox_seen;
   logic                  mailbox_toggle;
   logic [2:0]            mailbox_tag;
+  logic [1:0]            mailbox_lap;
   logic [8:0]            mailbox_offset0;
   logic [8:0]            mailbox_offset1;
   logic [8:0]            mailbox_end;
@@ -107,6 +115,7 @@ module brr_beam #(
     .sample_tag     (sample_tag),
     .mailbox_toggle (mailbox_toggle),
     .mailbox_tag    (mailbox_tag),
+    .mailbox_lap    (mailbox_lap),
     .mailbox_offset0(mailbox_offset0),
     .mailbox_offset1(mailbox_offset1),
     .mailbox_end    (mailbox_end),
@@ -117,7 +126,10 @@ module brr_beam #(
     .write_address  (write_address),
     .done_toggle    (done_toggle),
     .slot_good      (slot_good),
+    .slot_known     (slot_known),
+    .slot_lap       (slot_lap),
     .overrun        (overrun),
+    .drop_count     (drop_count),
     .mailbox_seen   (mailbox_seen),
     .ovf_request    (ovf_request)
   );
@@ -207,6 +219,7 @@ module brr_beam #(
     .sch_coef          (sch_coef),
     .sch_desc_valid    (sch_desc_valid),
     .sch_desc_tag      (sch_desc_tag),
+    .sch_desc_lap      (sch_desc_lap),
     .sch_desc_off0     (sch_desc_off0),
     .sch_desc_off1     (sch_desc_off1),
     .sch_desc_end      (sch_desc_end),
@@ -227,10 +240,14 @@ module brr_beam #(
     .tap_coef          (tap_coef),
     .done_toggle       (done_toggle),
     .slot_good         (slot_good),
+    .slot_known        (slot_known),
+    .slot_lap          (slot_lap),
     .overrun           (overrun),
+    .drop_count        (drop_count),
     .mailbox_seen      (mailbox_seen),
     .mailbox_toggle    (mailbox_toggle),
     .mailbox_tag       (mailbox_tag),
+    .mailbox_lap       (mailbox_lap),
     .mailbox_offset0   (mailbox_offset0),
     .mailbox_offset1   (mailbox_offset1),
     .mailbox_end       (mailbox_end),
@@ -238,7 +255,10 @@ module brr_beam #(
     .release_toggle    (release_toggle),
     .st_pend           (st_pend),
     .st_good           (st_good),
+    .st_known          (st_known),
+    .st_lap            (st_lap),
     .st_overrun        (st_overrun),
+    .st_drop           (st_drop),
     .st_open           (st_open),
     .st_smp_clear      (st_smp_clear)
   );

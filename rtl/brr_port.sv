@@ -11,6 +11,7 @@ module brr_port #(
   input  logic [16*TAPS-1:0] coef,
   input  logic               desc_valid,
   input  logic [2:0]         desc_tag,
+  input  logic [1:0]         desc_lap,
   input  logic [8:0]         desc_off0,
   input  logic [8:0]         desc_off1,
   input  logic [8:0]         desc_end,
@@ -26,6 +27,7 @@ module brr_port #(
   output logic [16*TAPS-1:0] sch_coef,
   output logic               sch_desc_valid,
   output logic [2:0]         sch_desc_tag,
+  output logic [1:0]         sch_desc_lap,
   output logic [8:0]         sch_desc_off0,
   output logic [8:0]         sch_desc_off1,
   output logic [8:0]         sch_desc_end,
@@ -75,6 +77,7 @@ module brr_port #(
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
       sch_desc_tag <= '0;
+      sch_desc_lap <= '0;
       sch_desc_off0 <= '0;
       sch_desc_off1 <= '0;
       sch_desc_end <= '0;
@@ -82,6 +85,7 @@ module brr_port #(
       sch_desc_restart <= 1'b0;
     end else if (desc_valid) begin
       sch_desc_tag <= desc_tag;
+      sch_desc_lap <= desc_lap;
       sch_desc_off0 <= desc_off0;
       sch_desc_off1 <= desc_off1;
       sch_desc_end <= desc_end;

@@ -27,7 +27,10 @@ module brr_sched #(
 
   input  logic [31:0]          st_pend,
   input  logic [31:0]          st_good,
+  input  logic [31:0]          st_known,
+  input  logic [63:0]          st_lap,
   input  logic [3:0]           st_overrun,
+  input  logic [3:0]           st_drop,
   input  logic [3:0]           st_open,
   input  logic [3:0]           st_smp_clear,
 
@@ -39,6 +42,7 @@ module brr_sched #(
   output logic [16*TAPS-1:0]   sch_coef,
   output logic [3:0]           sch_desc_valid,
   output logic [2:0]           sch_desc_tag,
+  output logic [1:0]           sch_desc_lap,
   output logic [35:0]          sch_desc_off0,
   output logic [35:0]          sch_desc_off1,
   output logic [35:0]          sch_desc_end,
@@ -129,8 +133,11 @@ module brr_sched #(
   // partition status inputs
   logic [3:0][7:0] pend;
   logic [3:0][7:0] good;
+  logic [3:0][7:0] known;
+  logic [3:0][7:0][1:0] pulse_lap;
   logic [3:0][7:0] pend_previous;
   logic [3:0]      overrun;
+  logic [3:0]      dropped_busy;
   logic [3:0]      open;
 
   // partition tracking
@@ -142,9 +149,11 @@ module brr_sched #(
   logic [3:0][2:0] descriptor_age;
   logic [3:0]      descriptor_kept;
   logic [3:0]      restart_recent;
-  logic [3:0][7:0] fresh;
-  logic [3:0][7:0] late;
-  logic [3:0][4:0] since_clear;
+  logic [3:0][4:0] before_clear;
+  logic [4:0]      lines_unreleased;
+  logic [5:0]      lines_ahead;
+  logic [4:0]      lines_before;
+  logic [2:0]      release_base;
   logic [3:0][7:0] stale;
   logic [4:0]      entry_last;
   logic [1:0]      entry_lap;
@@ -216,12 +225,12 @@ module brr_sched #(
   logic       release_delay;
   logic [2:0] release_tag;
   logic [1:0] release_lap;
-  logic [4:0] release_age;
   logic [3:0] release_to;
 
   // stale slot release
   logic [2:0] stale_tag;
   logic [3:0] stale_running;
+  logic [3:0] orphan_free;
   logic [3:0] stale_release;
 
   // descriptors
@@ -395,15 +404,21 @@ module brr_sched #(
     if (!core_reset_n) begin
       pend <= '0;
       good <= '0;
+      known <= '0;
+      pulse_lap <= '0;
       pend_previous <= '0;
       overrun <= '0;
+      dropped_busy <= '0;
       open <= '0;
       smp_cleared <= '0;
     end else begin
       pend <= st_pend;
       good <= st_good;
+      known <= st_known;
+      pulse_lap <= st_lap;
       pend_previous <= pend;
       overrun <= st_overrun;
+      dropped_busy <= st_drop;
       open <= st_open;
       smp_cleared <= st_smp_clear;
     end
@@ -586,8 +601,8 @@ module brr_sched #(
   end
 
   // pulse numbers modulo 32
-  // Tags count pulses modulo 8. The scheduler extends them by two lap bits, so a line's
-  // release can tell how many events ago its oldest pulse's descriptor went out.
+  // Tags count pulses modulo 8. The scheduler extends them by two lap bits, which go out
+  // with each descriptor and come back with the slot that holds its window.
   assign entry_lap = entry_last[4:3] + 2'(entry_tag < entry_last[2:0]);
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin
@@ -664,50 +679,40 @@ module brr_sched #(
   end
 
   // slots after a clear
-  // A clear empties a partition's slots, so a release by tag could free a window stored
-  // after it. The scheduler counts the descriptors sent to each partition since its last
-  // clear, and notes which tags had one when each slot turned pending. A line's oldest
-  // pulse is released where its descriptor came after the clear, and where it came
-  // within the eight before the clear and its slot turned pending before the next
-  // descriptor of its tag, which holds a window that missed its descriptor.
+  // A partition reports the pulse (modulo 32) that each pending slot holds, or that it holds
+  // a window that came without a descriptor before any descriptor of its tag since the last
+  // clear, which is taken as the last pulse of its tag whose descriptor the clear took. The
+  // scheduler counts, for each partition, the line releases still to come whose pulse had
+  // its descriptor before the partition's last clear. The last such release of a tag frees
+  // only a slot of the second kind, and a release of a later pulse only the slot that holds
+  // that pulse. A slot of the second kind whose tag has no such release left is released
+  // at once.
   //
   // A slot is stale when no descriptor for its tag has been sent since the partition's
   // last restart, or while it is disabled or waiting for its restart. No line uses a
   // stale slot, so it is released once it turns pending. This covers the windows of a
   // priming or restart event and of earlier events that complete after it.
+  assign lines_unreleased = 5'((line_state != LINE_IDLE) || release_request);
+  assign lines_ahead = credit + 6'(TAPS - 1);
+  assign lines_before = lines_ahead[5] ? 5'd0 : lines_ahead[4:0];
+  assign release_base = ((line_state != LINE_IDLE) || release_request) ? line_tag - TAG_SPAN : next_line - TAG_SPAN;
+
   for (genvar b = 0; b < 4; b++) begin : g_slot
+    logic [2:0] orphan_distance;
+
     always_ff @(posedge clk_core or negedge core_reset_n) begin
       if (!core_reset_n) begin
-        fresh[b] <= '0;
-        late[b] <= '0;
-        since_clear[b] <= '0;
+        before_clear[b] <= '0;
         stale[b] <= '1;
       end else begin
-        for (int t = 0; t < 8; t++) begin
-          if (pend[b][t] && !pend_previous[b][t]) begin
-            late[b][t] <= ~fresh[b][t];
-          end
-        end
-
         if (apply_enable && (beam_enable[b] != applied[b])) begin
-          fresh[b] <= '0;
-          since_clear[b] <= '0;
+          before_clear[b] <= beam_enable[b] ? 5'd31 : 5'd0;
         end else if (entry_valid && applied[b] && (resync || restart_pending[b])) begin
-          fresh[b] <= 8'd1 << entry_tag;
-          since_clear[b] <= 5'd1;
-        end else begin
-          if (applied[b] && smp_cleared[b]) begin
-            fresh[b] <= descriptor_kept[b] ? (8'd1 << sch_desc_tag) : 8'd0;
-            since_clear[b] <= 5'(descriptor_kept[b]);
-          end
-          if (entry_valid && applied[b]) begin
-            fresh[b][entry_tag] <= 1'b1;
-            if (smp_cleared[b]) begin
-              since_clear[b] <= 5'(descriptor_kept[b]) + 5'd1;
-            end else if (since_clear[b] != 5'd31) begin
-              since_clear[b] <= since_clear[b] + 5'd1;
-            end
-          end
+          before_clear[b] <= lines_unreleased + wait_next;
+        end else if (applied[b] && !restart_pending[b] && smp_cleared[b] && !restart_recent[b]) begin
+          before_clear[b] <= lines_unreleased + lines_before + 5'(!descriptor_kept[b]);
+        end else if (release_delay && (before_clear[b] != 5'd0)) begin
+          before_clear[b] <= before_clear[b] - 5'd1;
         end
 
         if (apply_enable && (beam_enable[b] != applied[b])) begin
@@ -721,13 +726,14 @@ module brr_sched #(
       end
     end
 
+    assign orphan_distance = stale_tag - release_base;
+    assign orphan_free[b] = applied[b] & ~known[b][stale_tag] & (before_clear[b] < 5'd8) & ({2'b00, orphan_distance} >= before_clear[b]);
     assign stale_running[b] = applied[b] | (drain[b] != 5'd0);
-    assign stale_release[b] = stale_running[b] & stale[b][stale_tag] & pend[b][stale_tag] & ~release_delay;
+    assign stale_release[b] = stale_running[b] & pend[b][stale_tag] & (stale[b][stale_tag] | orphan_free[b]) & ~release_delay;
     assign release_to[b] = applied[b] & pend[b][release_tag]
-                           & ((release_age < since_clear[b]) | (late[b][release_tag] & ({1'b0, release_age} < {1'b0, since_clear[b]} + 6'd8)));
+                           & ((before_clear[b] == 5'd0) ? (known[b][release_tag] & (pulse_lap[b][release_tag] == release_lap))
+                                                        : (~known[b][release_tag] & (before_clear[b] <= 5'd8)));
   end
-
-  assign release_age = {entry_last[4:3], entry_last[2:0]} - {release_lap, release_tag};
 
   // one tag a cycle in turn
   always_ff @(posedge clk_core or negedge core_reset_n) begin
@@ -918,6 +924,7 @@ module brr_sched #(
       merge_overlap <= 1'b0;
       sch_desc_valid <= '0;
       sch_desc_tag <= '0;
+      sch_desc_lap <= '0;
       sch_desc_off0 <= '0;
       sch_desc_off1 <= '0;
       sch_desc_end <= '0;
@@ -941,6 +948,7 @@ module brr_sched #(
       sch_desc_valid <= applied & {4{entry_valid}};
       if (entry_valid) begin
         sch_desc_tag <= entry_tag;
+        sch_desc_lap <= entry_lap;
         sch_desc_off0 <= desc_off0;
         sch_desc_off1 <= desc_off1;
         sch_desc_end <= desc_end;
@@ -977,6 +985,7 @@ module brr_sched #(
     dropped = pend & ~pend_previous & ~good;
     drop_new = '0;
     for (int b = 0; b < 4; b++) begin
+      drop_new = drop_new + {5'd0, dropped_busy[b]};
       for (int t = 0; t < 8; t++) begin
         drop_new = drop_new + {5'd0, dropped[b][t]};
       end

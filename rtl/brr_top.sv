@@ -108,6 +108,7 @@ module brr_top #(
   logic [COEF_WIDTH-1:0] command_coef;
   logic [3:0]            command_desc_valid;
   logic [2:0]            command_desc_tag;
+  logic [1:0]            command_desc_lap;
   logic [35:0]           command_desc_off0;
   logic [35:0]           command_desc_off1;
   logic [35:0]           command_desc_end;
@@ -133,6 +134,7 @@ module brr_top #(
   logic [3:0][COEF_WIDTH-1:0] sch_coef;
   logic [3:0]            sch_desc_valid;
   logic [3:0][2:0]       sch_desc_tag;
+  logic [3:0][1:0]       sch_desc_lap;
   logic [3:0][8:0]       sch_desc_off0;
   logic [3:0][8:0]       sch_desc_off1;
   logic [3:0][8:0]       sch_desc_end;
@@ -146,7 +148,10 @@ module brr_top #(
   logic [3:0][31:0]      sample_data;
   logic [31:0]           st_pend;
   logic [31:0]           st_good;
+  logic [31:0]           st_known;
+  logic [63:0]           st_lap;
   logic [3:0]            st_overrun;
+  logic [3:0]            st_drop;
   logic [3:0]            st_open;
   logic [3:0]            st_smp_clear;
   logic [3:0][1:0]       beam_scan_out;
@@ -267,7 +272,10 @@ module brr_top #(
     .mem_rdata        (mem_rdata),
     .st_pend          (st_pend),
     .st_good          (st_good),
+    .st_known         (st_known),
+    .st_lap           (st_lap),
     .st_overrun       (st_overrun),
+    .st_drop          (st_drop),
     .st_open          (st_open),
     .st_smp_clear     (st_smp_clear),
     .sch_enable       (command_enable),
@@ -278,6 +286,7 @@ module brr_top #(
     .sch_coef         (command_coef),
     .sch_desc_valid   (command_desc_valid),
     .sch_desc_tag     (command_desc_tag),
+    .sch_desc_lap     (command_desc_lap),
     .sch_desc_off0    (command_desc_off0),
     .sch_desc_off1    (command_desc_off1),
     .sch_desc_end     (command_desc_end),
@@ -342,6 +351,7 @@ module brr_top #(
     .coef            (command_coef),
     .desc_valid      (command_desc_valid[0]),
     .desc_tag        (command_desc_tag),
+    .desc_lap        (command_desc_lap),
     .desc_off0       (command_desc_off0[8:0]),
     .desc_off1       (command_desc_off1[8:0]),
     .desc_end        (command_desc_end[8:0]),
@@ -356,6 +366,7 @@ module brr_top #(
     .sch_coef        (sch_coef[0]),
     .sch_desc_valid  (sch_desc_valid[0]),
     .sch_desc_tag    (sch_desc_tag[0]),
+    .sch_desc_lap    (sch_desc_lap[0]),
     .sch_desc_off0   (sch_desc_off0[0]),
     .sch_desc_off1   (sch_desc_off1[0]),
     .sch_desc_end    (sch_desc_end[0]),
@@ -386,6 +397,7 @@ module brr_top #(
     .sch_coef        (sch_coef[0]),
     .sch_desc_valid  (sch_desc_valid[0]),
     .sch_desc_tag    (sch_desc_tag[0]),
+    .sch_desc_lap    (sch_desc_lap[0]),
     .sch_desc_off0   (sch_desc_off0[0]),
     .sch_desc_off1   (sch_desc_off1[0]),
     .sch_desc_end    (sch_desc_end[0]),
@@ -397,7 +409,10 @@ module brr_top #(
     .ip_data         (ip_data[0]),
     .st_pend         (st_pend[7:0]),
     .st_good         (st_good[7:0]),
+    .st_known        (st_known[7:0]),
+    .st_lap          (st_lap[15:0]),
     .st_overrun      (st_overrun[0]),
+    .st_drop         (st_drop[0]),
     .st_open         (st_open[0]),
     .st_smp_clear    (st_smp_clear[0]),
     .scan_en         (scan_en),
@@ -419,6 +434,7 @@ module brr_top #(
     .coef            (command_coef),
     .desc_valid      (command_desc_valid[1]),
     .desc_tag        (command_desc_tag),
+    .desc_lap        (command_desc_lap),
     .desc_off0       (command_desc_off0[17:9]),
     .desc_off1       (command_desc_off1[17:9]),
     .desc_end        (command_desc_end[17:9]),
@@ -433,6 +449,7 @@ module brr_top #(
     .sch_coef        (sch_coef[1]),
     .sch_desc_valid  (sch_desc_valid[1]),
     .sch_desc_tag    (sch_desc_tag[1]),
+    .sch_desc_lap    (sch_desc_lap[1]),
     .sch_desc_off0   (sch_desc_off0[1]),
     .sch_desc_off1   (sch_desc_off1[1]),
     .sch_desc_end    (sch_desc_end[1]),
@@ -463,6 +480,7 @@ module brr_top #(
     .sch_coef        (sch_coef[1]),
     .sch_desc_valid  (sch_desc_valid[1]),
     .sch_desc_tag    (sch_desc_tag[1]),
+    .sch_desc_lap    (sch_desc_lap[1]),
     .sch_desc_off0   (sch_desc_off0[1]),
     .sch_desc_off1   (sch_desc_off1[1]),
     .sch_desc_end    (sch_desc_end[1]),
@@ -474,7 +492,10 @@ module brr_top #(
     .ip_data         (ip_data[1]),
     .st_pend         (st_pend[15:8]),
     .st_good         (st_good[15:8]),
+    .st_known        (st_known[15:8]),
+    .st_lap          (st_lap[31:16]),
     .st_overrun      (st_overrun[1]),
+    .st_drop         (st_drop[1]),
     .st_open         (st_open[1]),
     .st_smp_clear    (st_smp_clear[1]),
     .scan_en         (scan_en),
@@ -496,6 +517,7 @@ module brr_top #(
     .coef            (command_coef),
     .desc_valid      (command_desc_valid[2]),
     .desc_tag        (command_desc_tag),
+    .desc_lap        (command_desc_lap),
     .desc_off0       (command_desc_off0[26:18]),
     .desc_off1       (command_desc_off1[26:18]),
     .desc_end        (command_desc_end[26:18]),
@@ -510,6 +532,7 @@ module brr_top #(
     .sch_coef        (sch_coef[2]),
     .sch_desc_valid  (sch_desc_valid[2]),
     .sch_desc_tag    (sch_desc_tag[2]),
+    .sch_desc_lap    (sch_desc_lap[2]),
     .sch_desc_off0   (sch_desc_off0[2]),
     .sch_desc_off1   (sch_desc_off1[2]),
     .sch_desc_end    (sch_desc_end[2]),
@@ -540,6 +563,7 @@ module brr_top #(
     .sch_coef        (sch_coef[2]),
     .sch_desc_valid  (sch_desc_valid[2]),
     .sch_desc_tag    (sch_desc_tag[2]),
+    .sch_desc_lap    (sch_desc_lap[2]),
     .sch_desc_off0   (sch_desc_off0[2]),
     .sch_desc_off1   (sch_desc_off1[2]),
     .sch_desc_end    (sch_desc_end[2]),
@@ -551,7 +575,10 @@ module brr_top #(
     .ip_data         (ip_data[2]),
     .st_pend         (st_pend[23:16]),
     .st_good         (st_good[23:16]),
+    .st_known        (st_known[23:16]),
+    .st_lap          (st_lap[47:32]),
     .st_overrun      (st_overrun[2]),
+    .st_drop         (st_drop[2]),
     .st_open         (st_open[2]),
     .st_smp_clear    (st_smp_clear[2]),
     .scan_en         (scan_en),
@@ -573,6 +600,7 @@ module brr_top #(
     .coef            (command_coef),
     .desc_valid      (command_desc_valid[3]),
     .desc_tag        (command_desc_tag),
+    .desc_lap        (command_desc_lap),
     .desc_off0       (command_desc_off0[35:27]),
     .desc_off1       (command_desc_off1[35:27]),
     .desc_end        (command_desc_end[35:27]),
@@ -587,6 +615,7 @@ module brr_top #(
     .sch_coef        (sch_coef[3]),
     .sch_desc_valid  (sch_desc_valid[3]),
     .sch_desc_tag    (sch_desc_tag[3]),
+    .sch_desc_lap    (sch_desc_lap[3]),
     .sch_desc_off0   (sch_desc_off0[3]),
     .sch_desc_off1   (sch_desc_off1[3]),
     .sch_desc_end    (sch_desc_end[3]),
@@ -617,6 +646,7 @@ module brr_top #(
     .sch_coef        (sch_coef[3]),
     .sch_desc_valid  (sch_desc_valid[3]),
     .sch_desc_tag    (sch_desc_tag[3]),
+    .sch_desc_lap    (sch_desc_lap[3]),
     .sch_desc_off0   (sch_desc_off0[3]),
     .sch_desc_off1   (sch_desc_off1[3]),
     .sch_desc_end    (sch_desc_end[3]),
@@ -628,7 +658,10 @@ module brr_top #(
     .ip_data         (ip_data[3]),
     .st_pend         (st_pend[31:24]),
     .st_good         (st_good[31:24]),
+    .st_known        (st_known[31:24]),
+    .st_lap          (st_lap[63:48]),
     .st_overrun      (st_overrun[3]),
+    .st_drop         (st_drop[3]),
     .st_open         (st_open[3]),
     .st_smp_clear    (st_smp_clear[3]),
     .scan_en         (scan_en),

@@ -12,7 +12,7 @@ module fourstate_beam_tb;
   localparam real START_NS = 23.3;
   localparam int IDLE_CYCLES = 600;
   localparam int WINDOW = 64;
-  localparam int CONTROLS = 21;
+  localparam int CONTROLS = 46;
 
   logic        core_source = 1'b0;
   logic        core_running = 1'b0;
@@ -30,6 +30,7 @@ module fourstate_beam_tb;
   logic        sch_enable;
   logic        sch_desc_valid;
   logic [2:0]  sch_desc_tag;
+  logic [1:0]  sch_desc_lap;
   logic [8:0]  sch_desc_off0;
   logic [8:0]  sch_desc_off1;
   logic [8:0]  sch_desc_end;
@@ -42,7 +43,10 @@ module fourstate_beam_tb;
   logic [31:0] ip_data;
   logic [7:0]  st_pend;
   logic [7:0]  st_good;
+  logic [7:0]  st_known;
+  logic [15:0] st_lap;
   logic        st_overrun;
+  logic        st_drop;
   logic        st_open;
   logic        st_smp_clear;
   logic [1:0]  scan_out;
@@ -64,6 +68,7 @@ module fourstate_beam_tb;
     .sch_coef        (48'd0),
     .sch_desc_valid  (sch_desc_valid),
     .sch_desc_tag    (sch_desc_tag),
+    .sch_desc_lap    (sch_desc_lap),
     .sch_desc_off0   (sch_desc_off0),
     .sch_desc_off1   (sch_desc_off1),
     .sch_desc_end    (sch_desc_end),
@@ -75,7 +80,10 @@ module fourstate_beam_tb;
     .ip_data         (ip_data),
     .st_pend         (st_pend),
     .st_good         (st_good),
+    .st_known        (st_known),
+    .st_lap          (st_lap),
     .st_overrun      (st_overrun),
+    .st_drop         (st_drop),
     .st_open         (st_open),
     .st_smp_clear    (st_smp_clear),
     .scan_en         (1'b0),
@@ -90,11 +98,18 @@ module fourstate_beam_tb;
   assign clk_core = core_source & core_running;
 
   // control outputs
-  string       names [CONTROLS] = '{"beam_ovf", "ip_valid", "st_overrun", "st_open", "st_smp_clear",
-                                    "st_pend[0]", "st_pend[1]", "st_pend[2]", "st_pend[3]",
-                                    "st_pend[4]", "st_pend[5]", "st_pend[6]", "st_pend[7]",
-                                    "st_good[0]", "st_good[1]", "st_good[2]", "st_good[3]",
-                                    "st_good[4]", "st_good[5]", "st_good[6]", "st_good[7]"};
+  string       names [CONTROLS] = '{"beam_ovf", "ip_valid", "st_overrun", "st_open",
+                                    "st_smp_clear", "st_drop", "st_pend[0]", "st_pend[1]",
+                                    "st_pend[2]", "st_pend[3]", "st_pend[4]", "st_pend[5]",
+                                    "st_pend[6]", "st_pend[7]", "st_good[0]", "st_good[1]",
+                                    "st_good[2]", "st_good[3]", "st_good[4]", "st_good[5]",
+                                    "st_good[6]", "st_good[7]", "st_known[0]", "st_known[1]",
+                                    "st_known[2]", "st_known[3]", "st_known[4]", "st_known[5]",
+                                    "st_known[6]", "st_known[7]", "st_lap[0]", "st_lap[1]",
+                                    "st_lap[2]", "st_lap[3]", "st_lap[4]", "st_lap[5]",
+                                    "st_lap[6]", "st_lap[7]", "st_lap[8]", "st_lap[9]",
+                                    "st_lap[10]", "st_lap[11]", "st_lap[12]", "st_lap[13]",
+                                    "st_lap[14]", "st_lap[15]"};
 
   function automatic string unknown_data();
     if (ip_valid === 1'b1 && $isunknown(ip_data))
@@ -104,7 +119,7 @@ module fourstate_beam_tb;
 
   `include "fourstate_checks.svh"
 
-  assign controls = {st_good, st_pend, st_smp_clear, st_open, st_overrun, ip_valid, beam_ovf};
+  assign controls = {st_lap, st_known, st_good, st_pend, st_drop, st_smp_clear, st_open, st_overrun, ip_valid, beam_ovf};
 
   always @(core_source) check_edge(core_source ? "clk_core rising" : "clk_core falling");
   always @(clk_smp) check_edge(clk_smp ? "clk_smp rising" : "clk_smp falling");
@@ -115,6 +130,7 @@ module fourstate_beam_tb;
     #1;
     sch_desc_valid = 1'b1;
     sch_desc_tag = tag;
+    sch_desc_lap = 2'd0;
     sch_desc_off0 = 9'd0;
     sch_desc_off1 = 9'd0;
     sch_desc_end = 9'(WINDOW - 1);
@@ -170,6 +186,7 @@ module fourstate_beam_tb;
     sch_enable = 1'b0;
     sch_desc_valid = 1'b0;
     sch_desc_tag = '0;
+    sch_desc_lap = 2'd0;
     sch_desc_off0 = '0;
     sch_desc_off1 = '0;
     sch_desc_end = '0;

@@ -84,15 +84,20 @@ reason = "mailbox and release toggles and the clear handshake, from clk_core int
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["drop_count"]
+reason = "count of windows dropped on a slot held from before a disable, two bits in Gray code from clk_smp into a two-flop synchronizer on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["sch_enable"]
 reason = "partition enable, a level from the top's ungated clk_core, synchronized into clk_smp"
 
 [[crossing]]
 scheme = "qualified"
-from = ["slot_good"]
-reason = "a slot's good bit is written with its completion toggle and read on clk_core only after that toggle is synchronized"
+from = ["slot_good", "slot_known", "slot_lap"]
+reason = "a slot's good bit and pulse are written with its completion toggle and read on clk_core only after that toggle is synchronized"
 
 [[crossing]]
 scheme = "qualified"
-from = ["mailbox_tag", "mailbox_offset0", "mailbox_offset1", "mailbox_end", "mailbox_two"]
+from = ["mailbox_tag", "mailbox_lap", "mailbox_offset0", "mailbox_offset1", "mailbox_end", "mailbox_two"]
 reason = "descriptor mailbox, held on clk_core from the toggle until the synchronized acknowledge returns"
