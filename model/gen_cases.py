@@ -1675,25 +1675,35 @@ REPAIRS = [
 
 # repair cases of other modules
 import cases_release  # noqa: E402
+import cases_stale  # noqa: E402
 
 REPAIRS += cases_release.CASES
 
+# Cases that follow a run's own commands, numbered and started like repair cases. The
+# sign-off bench holds twelve runs at most, so later cases join runs with room left.
+APPENDED = {
+    "smp_stops": [("drop_busy_slot_beams", cases_stale.case_drop_busy_slot_beams)],
+    "beam_gate": [("drop_busy_slot", cases_stale.case_drop_busy_slot)],
+    "reset_each": [("release_late_drop", cases_stale.case_release_late_drop)],
+    "reset_sweep": [("smp_reset_restart_overrun", cases_stale.case_smp_reset_restart_overrun)],
+    "reset_all": [("release_late_drop_tags", cases_stale.case_release_late_drop_tags)],
+    "overrun": [("release_lap_later", cases_stale.case_release_lap_later)],
+}
 
-def repair_runs(taps):
-    joined = Scenario("repairs", taps, 0)
-    for number, (name, build) in enumerate(REPAIRS):
-        sc = Scenario(name, taps, zlib.crc32(name.encode()) + taps)
+
+def append_cases(run, cases):
+    for number, (name, build) in enumerate(cases):
+        sc = Scenario(name, run.taps, zlib.crc32(name.encode()) + run.taps)
         sc.case_number = number
         sc.command(CASE, a=number, b=1, text="case %s" % name)
         build(sc)
-        base = len(joined.slots)
+        base = len(run.slots)
         for word, text in sc.commands:
             if word >> 112 == EXPECT << 8:
                 word += base << 64
-            joined.commands.append((word, text))
-        joined.slots.extend(sc.slots)
-        joined.model.lines.extend(sc.model.lines)
-    return joined
+            run.commands.append((word, text))
+        run.slots.extend(sc.slots)
+        run.model.lines.extend(sc.model.lines)
 
 
 def main():
@@ -1707,9 +1717,12 @@ def main():
         for index, (name, build) in enumerate(RUNS):
             sc = Scenario(name, taps, 1000 * taps + index)
             build(sc)
+            append_cases(sc, APPENDED.get(name, []))
             runs.append(sc)
         if REPAIRS:
-            runs.append(repair_runs(taps))
+            repairs = Scenario("repairs", taps, 0)
+            append_cases(repairs, REPAIRS)
+            runs.append(repairs)
         for sc in runs:
             sc.save(folder)
             print("%s taps%d: %d commands, %d lines, %d stored" % (sc.name, taps, len(sc.commands), len(sc.model.lines), len(sc.slots)))

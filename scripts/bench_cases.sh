@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/bench_cases.sh RTL TAPS OUT_DIR [CASE...]
-# RTL is a folder or a git revision, CASE a bench run or a case of the run "repairs"
-# (default: the runs of designs/brr_top.json); the bench and cases come from this checkout
+# RTL is a folder or a git revision, CASE a bench run or a case in one (those of "repairs" and
+# the cases appended to other runs), by default the runs of designs/brr_top.json; the bench
+# and cases come from this checkout
 set -uo pipefail
 source "$(dirname "$0")/check_common.sh" || { echo "FAIL setup: scripts/check_common.sh not read"; echo FAIL; exit 1; }
 cd "$(dirname "$0")/.."
@@ -79,11 +80,13 @@ failed=0
 cases=tests/cases/taps$taps
 for case in "$@"; do
   log=$out/$case.log
-  # a case of the joined run is found by its command's comment, and its number in field a
+  # a case is found by its command's comment, and its number within its run in field a
+  found=$(grep -H -m 1 -E "^[0-9a-f]{32} // case $case\$" "$cases"/*.cmd 2> /dev/null | head -1)
   if [ -f "$cases/$case.cmd" ]; then
     run="+test=$case"
-  elif number=$(grep -m 1 -E "^[0-9a-f]{32} // case $case\$" "$cases/repairs.cmd" 2> /dev/null); then
-    run="+test=repairs +case=$((16#${number:4:4}))"
+  elif [ -n "$found" ]; then
+    number=${found#*:}
+    run="+test=$(basename "${found%%:*}" .cmd) +case=$((16#${number:4:4}))"
   else
     echo "FAIL $case: no run or case of that name in $cases"
     failed=$((failed + 1))

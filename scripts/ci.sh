@@ -178,6 +178,13 @@ step repairs-taps4 scripts/bench_cases.sh rtl 4 "$out/repairs-taps4" repairs
 step bad-release12-repairs expect_failure "FAIL cases: 11 of 11 at TAPS = 3" "$out/bad/release12.txt" \
   scripts/bench_cases.sh 146ccb4 3 "$out/bad/release12" $repair_cases
 
+# runs with appended cases at TAPS = 4, and on the RTL before the stale-slot repair, where
+# each of them must fail but reset_sweep, whose case passes there too
+step appended-taps4 scripts/bench_cases.sh rtl 4 "$out/appended-taps4" smp_stops beam_gate reset_each \
+  reset_sweep reset_all overrun
+step bad-stale-slots expect_failure "FAIL cases: 5 of 5 at TAPS = 3" "$out/bad/stale-slots.txt" \
+  scripts/bench_cases.sh 5c388c0 3 "$out/bad/stale-slots" smp_stops beam_gate reset_each reset_all overrun
+
 # partition flow through global placement
 step beam-synth make beam-synth THREADS="$jobs"
 step beam-floorplan make beam-floorplan THREADS="$jobs"
