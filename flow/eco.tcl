@@ -15,7 +15,8 @@ remove_fillers
 global_route -start_incremental
 set locked [lock_placed]
 if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
-  repair_timing -setup -repair_tns 100 -max_passes 200
+  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 legalize_changed $locked
