@@ -38,10 +38,7 @@ def pass_oldest(taps, phase):
 # a release 32 or more events after its pulse
 
 def case_release_lap_later(sc):
-    for early in (0, 1):
-        if early:
-            sc.fresh_start()
-        release_lap_later(sc, early)
+    gc.sweep(sc, (0, 1), release_lap_later)
 
 
 def release_lap_later(sc, early):
@@ -111,10 +108,7 @@ def release_lap_later(sc, early):
 # a window dropped after an smp reset and completed after the next descriptor of its tag
 
 def case_release_late_drop(sc):
-    for step, edges in enumerate(LOST_STOP_EDGES):
-        if step:
-            sc.fresh_start()
-        release_late_drop(sc, edges, 30 + 10 * step)
+    gc.sweep(sc, LOST_STOP_EDGES, release_late_drop, 30)
 
 
 def release_late_drop(sc, edges, start):
@@ -173,10 +167,7 @@ def release_late_drop(sc, edges, start):
 # a window without a descriptor on a slot left busy by a disable
 
 def case_drop_busy_slot(sc):
-    for step, cycles in enumerate(SOF_CYCLES):
-        if step:
-            sc.fresh_start()
-        drop_busy_slot(sc, cycles, 50 + 10 * step)
+    gc.sweep(sc, SOF_CYCLES, drop_busy_slot, 50)
 
 
 def drop_busy_slot(sc, cycles, start, beam=0):
@@ -253,10 +244,7 @@ def case_drop_busy_slot_beams(sc):
 # a clear from the sample side one cycle after a restart descriptor reached the core side
 
 def case_smp_reset_restart_overrun(sc):
-    for step, offset in enumerate(RESTART_RESET_OFFSETS):
-        if step:
-            sc.fresh_start()
-        smp_reset_restart_overrun(sc, offset, 30 + 10 * step)
+    gc.sweep(sc, RESTART_RESET_OFFSETS, smp_reset_restart_overrun, 30)
 
 
 def smp_reset_restart_overrun(sc, offset, start):
@@ -297,14 +285,7 @@ def restart_overrun_outcome(sc, offset, kept):
         gc.pulse_checked(sc)
 
     sc.note("line E + %d stalled until window E + 8 meets the slot of window E" % (taps - 1))
-    gc.stall_line(sc)
-    for _ in range(9 - taps):
-        sc.event()
-        sc.window()
-    sc.ovf_model()
-    sc.ready(1)
-    sc.settle()
-    sc.wait_ns(6000)
+    gc.overrun_after_stall(sc)
     gc.restart_after_overrun(sc)
 
 

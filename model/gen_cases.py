@@ -1137,14 +1137,7 @@ def run_overrun(sc):
     for _ in range(sc.taps - 1):
         pulse(sc)
     sc.note("stall until a window meets a busy slot")
-    stall_line(sc)
-    for _ in range(9 - sc.taps):
-        sc.event()
-        sc.window()
-    sc.ovf_model()
-    sc.ready(1)
-    sc.settle()
-    sc.wait_ns(6000)
+    overrun_after_stall(sc)
     sc.note("restart at the next event")
     sc.event()
     sc.window(delay_ns=2500)
@@ -1248,6 +1241,18 @@ def restart_sweep(sc, delays=range(0, 16)):
         number = sc.event(stop_ns=0)
     sc.wait_ns(1000)
     sc.counters()
+
+
+def overrun_after_stall(sc):
+    """Stalls the line in progress until a window meets its oldest slot, then resumes."""
+    stall_line(sc)
+    for _ in range(9 - sc.taps):
+        sc.event()
+        sc.window()
+    sc.ovf_model()
+    sc.ready(1)
+    sc.settle()
+    sc.wait_ns(6000)
 
 
 def resume_one_line(sc):
@@ -1512,11 +1517,19 @@ def restart_to_other_partitions(sc):
 SMP_RESET_OFFSETS = [3, 48, 53, 58, 63, 68, 83, 123]
 
 
-def case_smp_reset_after_restart(sc):
-    for step, offset in enumerate(SMP_RESET_OFFSETS):
+def sweep(sc, values, run, first=None):
+    """Runs a case once for each value, each after the first from a fresh start."""
+    for step, value in enumerate(values):
         if step:
             sc.fresh_start()
-        smp_reset_after_restart(sc, offset, 20 + 10 * step)
+        if first is None:
+            run(sc, value)
+        else:
+            run(sc, value, first + 10 * step)
+
+
+def case_smp_reset_after_restart(sc):
+    sweep(sc, SMP_RESET_OFFSETS, smp_reset_after_restart, 20)
 
 
 def smp_reset_after_restart(sc, offset, start):
@@ -1632,10 +1645,7 @@ BURST_SPACINGS = [40, 84]
 
 
 def case_late_completion(sc):
-    for step, spacing in enumerate(BURST_SPACINGS):
-        if step:
-            sc.fresh_start()
-        late_completion(sc, spacing)
+    sweep(sc, BURST_SPACINGS, late_completion)
 
 
 def late_completion(sc, spacing):
