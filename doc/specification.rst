@@ -197,10 +197,10 @@ For partition b, with g0 = gap_lo - start_b and g1 = gap_lo + gap_len - start_b 
      - off0 = 0, end = g0 - 1
 
 The rows are tried in order. Fields not named are 0. The descriptor sent to the partition
-is {tag[2:0], lap[1:0], off0[8:0], off1[8:0], end[8:0], two, restart}, where lap is bits 4:3
-of the window's pulse number modulo 32. The restart bit is set on the
-first descriptor sent to a partition after it is enabled, and on the descriptor sent to
-every enabled partition after an overrun (see Lines).
+is {tag[2:0], lap[1:0], off0[8:0], off1[8:0], end[8:0], two, restart}, where lap is
+bits 4:3 of the window's pulse number modulo 32. The restart bit is set on the first
+descriptor sent to a partition after it is enabled, and on the descriptor sent to every
+enabled partition after an overrun (see Lines).
 
 Windows and segments
 --------------------
@@ -271,8 +271,9 @@ window holds, as bits 4:3 of its number (the descriptor's ``lap``) and a known b
 
 The partition reports the pulse of each pending slot on ``st_known`` and ``st_lap``.
 
-A slot is written only when free, and read only while pending, so port A and port B of a macro never address the same word
-in the same cycle. The RTL carries an assertion on this.
+A slot is written only when free, and read only while pending, so port A and port B of a
+macro never address the same word in the same cycle. The RTL carries an assertion on
+this.
 
 Lines
 -----
@@ -328,11 +329,14 @@ A counted release goes only to a slot of unknown pulse, and only if no counted r
 the same tag follows it, since such a slot holds the last pulse of its tag whose
 descriptor the clear took. Every other release goes only to the slot that holds its
 pulse. A slot of unknown pulse whose tag has no counted release left is released at once,
-like a stale slot. The count is exact in lines, so a line that ends any number of events
-after its oldest pulse frees only its own slot. With TAPS = 4, line k holds
-slots k - 3 to k, so windows k + 1 to k + 4 can be written while it runs and window k + 5
-needs line k to have finished. This gives four windows of headroom against a stalled
-output (five with TAPS = 3).
+like a stale slot. The count is kept in lines, so a line that ends any number of events
+after its oldest pulse frees only its own slot. It is taken from the line credit, which
+stops at 15 events ahead of the next line, a lead that only zero lines reach (see
+Descriptors).
+
+With TAPS = 4, line k holds slots k - 3 to k, so windows k + 1 to k + 4 can be written
+while it runs and window k + 5 needs line k to have finished. This gives four windows of
+headroom against a stalled output (five with TAPS = 3).
 
 When a partition reports overrun, the scheduler finishes the current line and starts no
 new line until the restart. At the first ``tx_event`` after the current line has issued
@@ -902,10 +906,10 @@ restarts it, could see the difference.
 To enable partition b the scheduler opens the gate between lines and raises
 ``sch_enable[b]`` and ``STATUS[b]``. At the next ``tx_event`` it sends the partition its
 first descriptor, which carries restart = 1. Until then it releases every slot of the
-partition that turns pending. A window that comes before the restart has no descriptor, so
-it is dropped and counted, also where it meets a slot left from before the disable that
-the release has not yet reached. The partition clears its crossing and
-stores the descriptor. It joins the first line whose oldest pulse is that descriptor's window,
+partition that turns pending. A window that comes before the restart has no descriptor,
+so it is dropped and counted, also where it meets a slot left from before the disable
+that the release has not yet reached. The partition clears its crossing and stores the
+descriptor. It joins the first line whose oldest pulse is that descriptor's window,
 TAPS lines later. Until then the merge treats its beam as disabled.
 
 ``RUN`` gates only the start of lines and leaves the partition enables as they are.

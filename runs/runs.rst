@@ -258,3 +258,19 @@ causes.
      - 0 at global route; the finish stage's incremental route ended with congestion, cleared by detailed routing
      - 0 router markers, 0 antenna nets; DRC main rules no marker; stricter antenna deck: 1 net at 200.12 within 220
      - 0.568 mm2 top cells
+   * - partition on the mended RTL, first whole run (*Releases by pulse*, Layout)
+     - GDS, whole sign-off run, SIGNOFF FAIL (slack, crossings, record)
+     - -0.121 ns (sign-off, ``rst_core_n`` recovery into ``tap_data[78]_reg``)
+     - not kept
+     - not kept
+     - 0
+     - 0 router markers, 0 antenna nets; stricter antenna deck: no marker in its first round
+     - 0.318 mm2 placed cells
+   * - partition on the mended RTL, ECO with setup repair, commit 25b6587 (*Releases by pulse*, Layout)
+     - GDS, whole sign-off run SIGNOFF PASS (``--record``)
+     - +0.111 ns (sign-off, ``rst_core_n`` recovery into ``u_rd.queue_offset1[39]_reg``)
+     - 0
+     - +0.055 ns (fast, sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets; DRC main rules no marker; stricter antenna deck: no marker in its first round
+     - 0.318 mm2 placed cells

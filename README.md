@@ -14,14 +14,18 @@ had against the interface specification and the specification: events taken befo
 priming event, a start point lost between two clears, late windows left pending, releases
 that freed a window stored after a clear, a stale slot after a disable, a good window
 counted as dropped, a cfg reset at a line start, and a reset at a memory write (record
-*Repairs of release 1.2*). Both levels were built from a fresh checkout into an empty
-build folder with 8 threads (commit 2bd5167, whose layout flow the later commits leave
-unchanged), and the table below gives that build's figures. Both whole sign-off runs
-give SIGNOFF PASS, and so does the partition's release run (see Status).
+*Repairs of release 1.2*). Three more cases of two of those causes are mended since: a
+line that ended 32 or more events after its oldest pulse and freed a younger window, a
+window that lost its descriptor to an smp reset and was never released, and a window
+without a descriptor that overran on a slot left from before a disable (record *Releases
+by pulse*). The mended RTL is commit fd5ee05. Its partition is laid out and signed off;
+its top was being laid out when these figures were taken, so the table below gives the
+partition of the mended design and, where a row says so, the top and the levels together
+from the build of commit 2bd5167, the design before this mend (see Status).
 
 ![routed top by unit](runs/top_units.png)
 
-The routed top of this build (`make top-unit-image`, supply grid left out) has the four
+The routed top of the build of commit 2bd5167 (`make top-unit-image`, supply grid left out) has the four
 partitions, each with its four buffer memories, in a row along the south edge. The
 scheduler (blue) and merge (orange) sit at the centre of the strip above them, the
 output FIFO (purple) at the north edge beside the top's three memories, the retiming
@@ -29,30 +33,31 @@ registers at each partition's north pins (green), and the register block and clo
 reset logic at the west end. The clock trees of both levels are pictured in the record
 *Clock power profile*, section *After*.
 
-## Power, releases 1.1 and 1.2, and the repaired design
+## Power, releases 1.1 and 1.2, the repaired and the mended design
 
 On the bench's workload at the typical corner, in mW, from the whole sign-off runs of
 each (`make power-split`; release 1.1 from record *Release 1.1*'s build, release 1.2 from
-its clean build, the repaired design from this build):
+its clean build, the repaired design from the build of commit 2bd5167, the mended
+partition from its whole run in the build of commit 25b6587):
 
-| Level and kind | Release 1.1 | Release 1.2 | Repaired | Goal |
-|---|---|---|---|---|
-| partition, whole | 14.741 | 7.708 | 7.755 | at most 11.0 |
-| partition, clock network | 8.322 | 4.099 | 4.109 | at most 5.8 |
-| partition, registers | 5.148 | 2.369 | 2.397 | |
-| partition, combinational | 0.926 | 0.898 | 0.912 | |
-| partition, memories (4) | 0.345 | 0.342 | 0.338 | |
-| partition, internal / switching / leakage | 11.288 / 3.446 / 0.007 | 5.404 / 2.297 / 0.007 | 5.365 / 2.384 / 0.007 | |
-| top's own cells, clock network | 10.531 | 8.414 | 8.655 | at most 9.0 |
-| top's own cells, registers | 7.833 | 5.302 | 6.402 | |
-| top's own cells, combinational | 1.660 | 1.737 | 1.869 | |
-| top's own memories (3) | 2.165 | 2.164 | 2.148 | |
-| top's own cells, internal / switching / leakage | 16.616 / 5.564 / 0.009 | 12.450 / 5.158 / 0.009 | 13.625 / 5.440 / 0.009 | |
-| four partitions | 58.965 | 30.831 | 31.022 | |
-| whole block | 81.153 | 48.448 | 50.096 | at most 64.0 |
-| whole block, clock networks | 43.82 | 24.81 | 25.09 | |
+| Level and kind | Release 1.1 | Release 1.2 | Repaired | Mended | Goal |
+|---|---|---|---|---|---|
+| partition, whole | 14.741 | 7.708 | 7.755 | 7.983 | at most 11.0 |
+| partition, clock network | 8.322 | 4.099 | 4.109 | 4.101 | at most 5.8 |
+| partition, registers | 5.148 | 2.369 | 2.397 | 2.645 | |
+| partition, combinational | 0.926 | 0.898 | 0.912 | 0.898 | |
+| partition, memories (4) | 0.345 | 0.342 | 0.338 | 0.338 | |
+| partition, internal / switching / leakage | 11.288 / 3.446 / 0.007 | 5.404 / 2.297 / 0.007 | 5.365 / 2.384 / 0.007 | 5.606 / 2.370 / 0.007 | |
+| top's own cells, clock network | 10.531 | 8.414 | 8.655 | not yet run | at most 9.0 |
+| top's own cells, registers | 7.833 | 5.302 | 6.402 | not yet run | |
+| top's own cells, combinational | 1.660 | 1.737 | 1.869 | not yet run | |
+| top's own memories (3) | 2.165 | 2.164 | 2.148 | not yet run | |
+| top's own cells, internal / switching / leakage | 16.616 / 5.564 / 0.009 | 12.450 / 5.158 / 0.009 | 13.625 / 5.440 / 0.009 | not yet run | |
+| four partitions | 58.965 | 30.831 | 31.022 | 31.933 | |
+| whole block | 81.153 | 48.448 | 50.096 | not yet run | at most 64.0 |
+| whole block, clock networks | 43.82 | 24.81 | 25.09 | not yet run | |
 
-All four goals are met. The top's own clock network has the least to spare (0.345 mW in the repaired design). The repairs add about 300 registers to the top (the scheduler's copy of the registers, the slot notes and the memory pin registers), which cost 1.1 mW of register power and 0.24 mW of clock network.
+All four goals are met in the repaired design, and the partition's two in the mended one. The top's own clock network has the least to spare (0.345 mW in the repaired design). The mend adds 139 registers to each partition (the slots' pulse records, the descriptors' lap bits and the status outputs), which cost 0.25 mW of register power there. The repairs add about 300 registers to the top (the scheduler's copy of the registers, the slot notes and the memory pin registers), which cost 1.1 mW of register power and 0.24 mW of clock network.
 The partition's clock network fell by half: its trees use `sg13g2_buf_8` and
 `sg13g2_buf_4` in place of `sg13g2_buf_16`, and 83% of its `clk_core` flops now sit under
 a clock gate, where the read pipeline and interpolator load at their valid duty of 14.5%
@@ -60,9 +65,12 @@ a clock gate, where the read pipeline and interpolator load at their valid duty 
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the layouts of the repaired
-design in this build (record *Repairs of release 1.2*, section *Layout*), unless the row
-names a record or release 1.2. The whole sign-off runs are `signoff run
+Rows on the partition alone, the bench and the RTL come from the mended design (commit
+fd5ee05), its partition laid out in the build of commit 25b6587 (record *Releases by
+pulse*). Rows marked 2bd5167 come from the layouts of the repaired design before the mend
+(record *Repairs of release 1.2*, section *Layout*), since the top of the mended design
+was not yet laid out to its end (see Status). A row that names a record or release 1.2
+takes its figure from there. The whole sign-off runs are `signoff run
 signoff/NAME.toml`, which `make beam-signoff` and `make top-signoff` run, and the own
 checks those of the targets that `make signoff` runs.
 
@@ -70,60 +78,68 @@ checks those of the targets that `make signoff` runs.
 |---|---|---|---|
 | line time, output always ready | at most 2,300 core cycles | 2,185 | bench run `workload` |
 | random-phase clk_smp stops | 20 in one run, nothing lost | about 30, no word wrong | bench run `smp_stops` |
-| read-to-FIFO latency | at most 14 core cycles | 12 for every cell, 512,998 cells in the 12 bench runs (RTL) | `scripts/check_latency.sh`; record *Read-to-FIFO latency* for the method |
-| partition power, typical, workload | at most 11.0 mW | 7.755 mW | partition's whole run |
-| partition clock network power | at most 5.8 mW | 4.109 mW | partition's whole run |
+| read-to-FIFO latency | at most 14 core cycles | 12 for every cell, 1,057,126 cells in the 12 bench runs (RTL) | `scripts/check_latency.sh`; record *Read-to-FIFO latency* for the method |
+| partition power, typical, workload | at most 11.0 mW | 7.983 mW | partition's whole run |
+| partition clock network power | at most 5.8 mW | 4.101 mW | partition's whole run |
 | whole block power, typical, workload | at most 64.0 mW | 50.096 mW, each partition at its own run's power | top's whole run |
 | top's own clock network power | at most 9.0 mW | 8.655 mW | top's whole run |
-| power by kind | none | 50.10 mW: clock networks 25.09 (partitions 4 x 4.11, top 8.66), registers 15.99, combinational 5.52, memories 3.50 | `make power-split`, record *Power by kind* |
-| partition cells by unit, synthesis | plan 15,340 (first plan 16,000) | 15,490 at synthesis (sign-off `size`); by unit not counted again (release 1.2: 15,376) | partition's whole run |
-| top cells by unit, synthesis | plan 20,075 (first plan 13,000) | 21,571 at synthesis (sign-off `size`); by unit not counted again (release 1.2: 20,234) | top's whole run |
-| whole design cells | plan 81,435 (first plan 77,000) | 83,531 at synthesis; 114,413 placed (partition 20,408, top 32,781), filler aside | the whole runs' `size` and `placement` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC main rules without the extra sets | partition's whole run, `signoff run signoff/brr_beam.toml` (789 s, 8 jobs) |
-| partition setup, slow corner | WNS >= 0 | +0.090 ns (recovery, `rst_core_n` into `u_interp.product[48]_reg`) | partition's whole run |
-| partition hold | >= 0 at every corner | +0.063 ns (fast, `macro_write_address[32]_reg` into `u_wr.release_seen[7]_reg`), above the ECO's 0.06 ns margin | partition's whole run |
-| partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.670 to 2.106 ns (0.436, mean 1.811; memory clock pins 1.814 to 1.968), clk_smp 1.512 to 2.037 ns (0.525, mean 1.726), one partition from its clock pins, sign-off's slow extraction | `make partition-insertion` on the partition's whole run |
-| partition utilization | 54% | 53.11% routed, filler left out | `scripts/check_channels.tcl` |
-| channels between partitions | at most 30 um | 30.0 um | `scripts/check_channels.tcl` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `record` within 2% of runs/signoff.csv | top's whole run, `signoff run signoff/brr_top.toml` (3,440 s, 8 jobs) |
-| release run, both levels | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks (1,191 s, 6 jobs); top: not run to its end (see Status; release 1.2: SIGNOFF PASS) | `signoff run --release` |
-| top setup, sign-off | WNS >= 0 | +1.086 ns (func, slow, `u_merge.input_sample[65]_reg` into `u_merge.product_low[123]_reg`) | top's whole run |
-| top hold, sign-off | >= 0 at every corner and mode | +0.060 ns (func and shift, fast, `segment_start[3]_reg` into `u_sched.line_segment_start[3]_reg`); +0.166 ns at slow | top's whole run |
-| top clocks, electrical, crossings, structure, LVS | pass | pass | top's whole run |
-| gate-level simulation | every bench run on both netlists | both levels pass | both whole runs |
-| antenna | no net over the rule | none at either level in sign-off; the stricter deck flags no partition net (none may stand) after the partition flow's pass put 10 diodes at the 2 nets that it flagged at 200.14 and 200.66; at the top, where 220 may stand, 1 top net stands within it at 200.12 (3,174 s, one thread) | both whole runs, `scripts/check_antenna_strict.sh` |
-| DRC, kit's main rules | no marker | none at either level | both whole runs |
-| global-route overflow | 0 | 0 at both levels at their global route; the top's finish stage left congestion to detailed routing, which ended with no violation | `beam-grt`, `top-grt`, record *Repairs of release 1.2* |
-| mutants caught, top | 26 of 30, 14 of 20 control | 29, 20 (survivor 3) | top's whole run |
-| mutants caught, partition | 26 of 30, 14 of 20 control | 29, 16 (survivors 10; 93, 96, 97, 104) | partition's whole run |
-| coverage, lines and branches | 90% | top 99.4%, 97.0%; partition 100%, 98.5% | signoff `coverage` in the whole runs and in CI |
-| insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.322 to 3.808 ns (0.486), clk_smp 2.791 to 3.406 ns (0.615), flat, sign-off's slow extraction | `scripts/clock_skew.tcl` |
-| spread of the top's own registers, slow | 0.7 ns per clock | clk_core 0.617 ns (3.393 to 4.010, 3,232 registers), clk_fmt 0.589 ns, clk_cfg 0.156 ns | `scripts/clock_skew.tcl` |
-| static IR drop | 2.0% partition, 1.0% top | 0.046% partition, 0.080% top (the top with the partitions' power from their own run) | both whole runs |
-| static IR drop across the levels | 3% per rail | 0.0799% (VDD, top cells); 0.054% VDD and 0.036% VSS inside the partitions | `scripts/ir_levels.py` |
-| hand-off views agree | ports, worst slacks within 1%, each view no better than its netlist | 317 of 317 items; the top's register interface ports and the hold check at `scan_in[0]`, whose register is a `clk_cfg` one, have no arc in its views and are listed, not compared | `make handoff` (15 min) |
-| scan shift through every chain | every chain | top 10 of 10 chains and partition 2 of 2, routed | `scripts/check_scan_shift.sh` |
-| flat timing across the hierarchy | slack >= 0, both modes and corners | passes: setup +0.912 ns (slow, both modes), hold +0.166 ns (slow) and +0.053 ns (fast), both modes | `scripts/flat_timing.tcl`, sign-off's corner extractions of the whole runs |
-| reset release per domain | 3 own cycles | 2 to 3 edges at the top, 300 deassertions per reset, on the RTL and the routed netlist; the partition's netlist alone 1 edge from its pins | `scripts/check_reset_release.sh` |
-| no unknown control output after reset | none | none, idle and under register traffic, on the RTL and both routed netlists | `scripts/check_fourstate.sh` |
+| power by kind | none | 50.10 mW: clock networks 25.09 (partitions 4 x 4.11, top 8.66), registers 15.99, combinational 5.52, memories 3.50 | `make power-split`, record *Power by kind*; 2bd5167 |
+| partition cells by unit, synthesis | plan 15,340 (first plan 16,000) | 15,749 at synthesis (sign-off `size`), 2,109 registers; by unit not counted again (release 1.2: 15,376) | partition's whole run |
+| top cells by unit, synthesis | plan 20,075 (first plan 13,000) | 21,571 at synthesis (sign-off `size`); by unit not counted again (release 1.2: 20,234) | top's whole run; 2bd5167 |
+| whole design cells | plan 81,435 (first plan 77,000) | 83,531 at synthesis; 114,413 placed (partition 20,408, top 32,781), filler aside; the mended partition 20,840 placed | the whole runs' `size` and `placement`; 2bd5167 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, DRC main rules without the extra sets; `record` wrote the mended partition's figures to runs/signoff.csv | partition's whole run, `signoff run signoff/brr_beam.toml --record` (6 jobs, beside the top's flow) |
+| partition setup, slow corner | WNS >= 0 | +0.111 ns (recovery, `rst_core_n` into `u_rd.queue_offset1[39]_reg`) | partition's whole run |
+| partition hold | >= 0 at every corner | +0.055 ns (fast, removal, `rst_core_n` into `u_rd.descriptor_end[4]_reg`) | partition's whole run |
+| partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.707 to 2.266 ns (0.559, mean 1.906; memory clock pins 1.897 to 1.949), clk_smp 1.486 to 1.972 ns (0.486, mean 1.730), one partition from its clock pins, sign-off's slow extraction | `make partition-insertion` on the partition's whole run |
+| partition utilization | 54% | 53.58% routed (sign-off `placement`); 53.11% by the own check | sign-off's `placement` in the partition's whole run; `scripts/check_channels.tcl` on 2bd5167 |
+| channels between partitions | at most 30 um | 30.0 um | `scripts/check_channels.tcl`; 2bd5167 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `record` within 2% of runs/signoff.csv | top's whole run, `signoff run signoff/brr_top.toml` (3,440 s, 8 jobs); 2bd5167 |
+| release run, both levels | SIGNOFF PASS | mended partition SIGNOFF PASS, 30 checks (about 2,100 s, 6 jobs); top: not yet run on the mended design, and on 2bd5167 not run to its end (see Status; release 1.2: SIGNOFF PASS) | `signoff run --release` |
+| top setup, sign-off | WNS >= 0 | +1.086 ns (func, slow, `u_merge.input_sample[65]_reg` into `u_merge.product_low[123]_reg`) | top's whole run; 2bd5167 |
+| top hold, sign-off | >= 0 at every corner and mode | +0.060 ns (func and shift, fast, `segment_start[3]_reg` into `u_sched.line_segment_start[3]_reg`); +0.166 ns at slow | top's whole run; 2bd5167 |
+| top clocks, electrical, crossings, structure, LVS | pass | pass | top's whole run; 2bd5167 |
+| gate-level simulation | every bench run on both netlists | the mended partition passes; the top passes on 2bd5167 | both whole runs |
+| antenna | no net over the rule | none in the mended partition in sign-off, and the stricter deck flags no partition net in the flow's first round, so no diode went in; at the top on 2bd5167 none in sign-off, and 1 top net within the 220 that may stand there, at 200.12 (3,174 s, one thread) | both whole runs, `scripts/check_antenna_strict.sh` |
+| DRC, kit's main rules | no marker | none in the mended partition; none at the top on 2bd5167 | both whole runs |
+| global-route overflow | 0 | 0 at both levels of the mended design at their global route; on 2bd5167 the top's finish stage left congestion to detailed routing, which ended with no violation | `beam-grt`, `top-grt`, records *Releases by pulse* and *Repairs of release 1.2* |
+| mutants caught, top | 26 of 30, 14 of 20 control | 29, 20 (survivor 3) on the mended RTL | `signoff run signoff/brr_top.toml --only lock,design,bench,coverage,mutants` |
+| mutants caught, partition | 26 of 30, 14 of 20 control | 28, 16 (survivors 10, 11; 97, 100, 101, 110) | partition's whole run |
+| coverage, lines and branches | 90% | partition 100%, 98.6%; top 99.4%, 97.0% on 2bd5167 | signoff `coverage` in the whole runs and in CI |
+| insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.322 to 3.808 ns (0.486), clk_smp 2.791 to 3.406 ns (0.615), flat, sign-off's slow extraction | `scripts/clock_skew.tcl`; 2bd5167 |
+| spread of the top's own registers, slow | 0.7 ns per clock | clk_core 0.617 ns (3.393 to 4.010, 3,232 registers), clk_fmt 0.589 ns, clk_cfg 0.156 ns | `scripts/clock_skew.tcl`; 2bd5167 |
+| static IR drop | 2.0% partition, 1.0% top | 0.044% partition; 0.080% top on 2bd5167 (the top with the partitions' power from their own run) | both whole runs |
+| static IR drop across the levels | 3% per rail | 0.0799% (VDD, top cells); 0.054% VDD and 0.036% VSS inside the partitions | `scripts/ir_levels.py`; 2bd5167 |
+| hand-off views agree | ports, worst slacks within 1%, each view no better than its netlist | 317 of 317 items; the top's register interface ports and the hold check at `scan_in[0]`, whose register is a `clk_cfg` one, have no arc in its views and are listed, not compared | `make handoff` (15 min); 2bd5167 |
+| scan shift through every chain | every chain | top 10 of 10 chains and partition 2 of 2, routed | `scripts/check_scan_shift.sh`; 2bd5167 |
+| flat timing across the hierarchy | slack >= 0, both modes and corners | passes: setup +0.912 ns (slow, both modes), hold +0.166 ns (slow) and +0.053 ns (fast), both modes | `scripts/flat_timing.tcl`, sign-off's corner extractions of the whole runs; 2bd5167 |
+| reset release per domain | 3 own cycles | 2 to 3 edges at the top, 300 deassertions per reset, on the mended RTL and on the routed netlist of 2bd5167; the mended partition's netlist alone 1 edge from its pins | `scripts/check_reset_release.sh` |
+| no unknown control output after reset | none | none, idle and under register traffic, on the mended RTL and partition netlist (46 control outputs) and on the top's routed netlist of 2bd5167 | `scripts/check_fourstate.sh` |
 
 ## Status
 
-The repaired design was built from a fresh checkout of commit 2bd5167 into an empty
-build folder with the installed tools and 8 threads: `make -k -j2 signoff` ran both
-levels from synthesis to GDS, both whole sign-off runs and every own check, with no
-failure, in 4 h 56 min (04:36 to 09:32). The partition went to its views in 57 min, two
-rounds of its stricter antenna pass among them (the deck flagged the same two nets at
-200.14 and 200.66, 10 diodes went in, and the second round found no marker); the top
-went from its floorplan to its routed database in 33 min and through its ECO sessions in
-133 min. Both whole runs give SIGNOFF PASS: the partition with 30 checks (789 s), the
-top with 31 (3,440 s), its `record` within 2% of runs/signoff.csv. `make handoff` passes
-317 of 317 items (15 min). `signoff run --release` gives SIGNOFF PASS for the partition
-(30 checks, 1,191 s, 6 jobs). The top's release run, started beside its whole run, ended
-after 1,838 s with its `macros` check, without a verdict and without a report; the cause
-was not examined, and the top has no release run on this build. `signoff/pending` is
-empty. No limit of the specification was found to misstate the requirements, and no
-`tool:` row is open.
+The mended design (RTL of commit fd5ee05, flow of commit 25b6587) was built into an
+empty build folder with the installed tools and 8 threads, by `make beam-abstract` and
+then `make -k -j2 signoff`. The partition went from synthesis to its routed database in
+about 30 min; with the ECO below, its ECO, stricter antenna pass and views took 35 min
+(18:07 to 18:42), and the stricter antenna deck found no marker in its first round. Its first whole
+run missed reset recovery by 0.121 ns (`rst_core_n` into `tap_data[78]_reg`, 20
+endpoints) and listed the new crossings as unlisted; the partition's ECO now repairs
+setup as well, to a 0.15 ns margin on sign-off's extraction (9 cells upsized), and the
+crossings are listed. The partition's whole run then gives SIGNOFF PASS with 29 checks,
+and `--record` wrote its figures to runs/signoff.csv, since cells, power, wire length
+and endpoints all moved with the mend (record *Releases by pulse*, section *Layout*).
+`signoff run --release` then gave SIGNOFF PASS for the partition with 30 checks (about 2,100 s, 6 jobs, beside the top's ECO). The top of the mended design was in its ECO sessions when
+these files were written, after a global route with no overflow; its whole run, its
+release run, the flat and cross-level checks and the hand-off are still to run on it,
+and the rows marked 2bd5167 stand for them until then. CI passed 45 of 45 steps from a
+fresh clone of commit 25b6587. `signoff/pending` is empty. No limit of the specification
+was found to misstate the requirements, and no `tool:` row is open.
+
+The repaired design before the mend was built from a fresh checkout of commit 2bd5167
+the same way, with both whole runs giving SIGNOFF PASS (the partition with 30 checks,
+the top with 31), the partition's release run SIGNOFF PASS, every own check passing and
+`make handoff` passing 317 of 317 items. Its top's release run ended after 1,838 s with
+its `macros` check, without a verdict and without a report, and was not run again.
 
 Changed since release 1.2 (commit 146ccb4), all in the record *Repairs of release 1.2*:
 
@@ -154,20 +170,39 @@ Changed since release 1.2 (commit 146ccb4), all in the record *Repairs of releas
   `clk_cfg` register), as it lists the register interface's ports; the views can carry
   no arc for either (integration notes).
 
+Changed since commit 5c388c0, all in the record *Releases by pulse*:
+
+- Each descriptor carries bits 4:3 of its pulse number (`sch_desc_lap`), and each
+  partition reports the pulse that each pending slot holds (`st_known`, `st_lap`). A
+  line's release frees only the slot that holds its pulse; the scheduler counts, in
+  lines, the releases still to come whose pulse came before a partition's last clear,
+  and these free only a window whose pulse the clear took. This replaces the count
+  modulo 32 of the repairs above.
+- A window without a descriptor on a slot held from before a disable is dropped and
+  counted (`st_drop`, a new partition output), not overrun.
+- The bench has six cases more, appended to six sign-off runs; five of those runs fail
+  on 5c388c0, and the cases catch the mutants of the new logic that survived at first.
+- The partition's ECO repairs setup before hold, to a 0.15 ns margin.
+- No ECO script or metal patch belongs to the old layout alone, so none is left outside
+  the build.
+
 Open beyond the sign-off checks:
 
-- The top's release run on this build (see Status).
+- The top of the mended design: its layout, whole run and release run, the flat and
+  cross-level checks and the hand-off (see Status).
 - Design review P3 stays open for hold, as in release 1.2: with the partition's views,
   hold at its inputs reads better in the top than flat timing (record *Timing views
   against their netlists*). Flat timing stays the measure at the partition pins.
-- Survivors of the mutant draws on the repaired design: partition 1 of 30 and 4 of 20
-  control (10; 93, 96, 97, 104), top 1 of 30 (3, scan mode only). Their cases are in the
-  record *Testbench, coverage and mutant runs* and the known weaknesses.
+- Survivors of the mutant draws on the mended design: partition 2 of 30 and 4 of 20
+  control (10, 11; 97, 100, 101, 110), top 1 of 30 (3, scan mode only). Survivor 11
+  changes `st_lap` only where the slot is not pending, which the top never reads (record
+  *Releases by pulse*); the others are in the record *Testbench, coverage and mutant
+  runs* and the known weaknesses.
 - The kit's density rules are not run at either level, and its extra DRC rule sets are
   left out as a release run of over 10,000 cells leaves them out. The GDS carries no
   metal or active fill, which is left to the chip.
-- Partition setup margin is +0.090 ns, on a reset recovery path through the partition's
-  reset fan-out.
+- Partition setup margin is +0.111 ns and hold +0.055 ns, both on reset paths through
+  the partition's reset fan-out.
 
 The weaknesses found by probes, reviews of the RTL or reasoning, and not yet settled,
 are listed in [Known weaknesses](doc/weaknesses.rst).
