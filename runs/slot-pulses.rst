@@ -200,5 +200,7 @@ length, endpoints), so its whole run was repeated with ``--record``: SIGNOFF PAS
 (``signoff run signoff/brr_beam.toml --release``, 6 jobs) then gave SIGNOFF PASS with 30
 checks, its ``record`` within 2%. The top's global
 route ended with no overflow, slack +0.209 ns setup and +0.081 ns hold at slow before its
-repairs; its ECO sessions, whole run and the checks across the levels were not finished
-when this record was written.
+repairs. After its ECO sessions its own timing on sign-off's extraction reads setup
++0.772 ns at slow and hold +0.061 ns at fast, and scan shift, reset release and
+four-state pass on its routed netlist. Its whole run and the checks across the levels
+were not run when this record was written.

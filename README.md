@@ -110,10 +110,10 @@ checks those of the targets that `make signoff` runs.
 | static IR drop | 2.0% partition, 1.0% top | 0.044% partition; 0.080% top on 2bd5167 (the top with the partitions' power from their own run) | both whole runs |
 | static IR drop across the levels | 3% per rail | 0.0799% (VDD, top cells); 0.054% VDD and 0.036% VSS inside the partitions | `scripts/ir_levels.py`; 2bd5167 |
 | hand-off views agree | ports, worst slacks within 1%, each view no better than its netlist | 317 of 317 items; the top's register interface ports and the hold check at `scan_in[0]`, whose register is a `clk_cfg` one, have no arc in its views and are listed, not compared | `make handoff` (15 min); 2bd5167 |
-| scan shift through every chain | every chain | top 10 of 10 chains and partition 2 of 2, routed | `scripts/check_scan_shift.sh`; 2bd5167 |
+| scan shift through every chain | every chain | top 10 of 10 chains (11,850 scan flops) and partition 2 of 2, routed, on the mended layouts | `scripts/check_scan_shift.sh` |
 | flat timing across the hierarchy | slack >= 0, both modes and corners | passes: setup +0.912 ns (slow, both modes), hold +0.166 ns (slow) and +0.053 ns (fast), both modes | `scripts/flat_timing.tcl`, sign-off's corner extractions of the whole runs; 2bd5167 |
-| reset release per domain | 3 own cycles | 2 to 3 edges at the top, 300 deassertions per reset, on the mended RTL and on the routed netlist of 2bd5167; the mended partition's netlist alone 1 edge from its pins | `scripts/check_reset_release.sh` |
-| no unknown control output after reset | none | none, idle and under register traffic, on the mended RTL and partition netlist (46 control outputs) and on the top's routed netlist of 2bd5167 | `scripts/check_fourstate.sh` |
+| reset release per domain | 3 own cycles | 2 to 3 edges at the top, 300 deassertions per reset, on the mended RTL and routed netlist; the mended partition's netlist alone 1 edge from its pins | `scripts/check_reset_release.sh` |
+| no unknown control output after reset | none | none, idle and under register traffic, on the mended RTL and both routed netlists (the partition's 46 control outputs) | `scripts/check_fourstate.sh` |
 
 ## Status
 
@@ -128,10 +128,13 @@ setup as well, to a 0.15 ns margin on sign-off's extraction (9 cells upsized), a
 crossings are listed. The partition's whole run then gives SIGNOFF PASS with 29 checks,
 and `--record` wrote its figures to runs/signoff.csv, since cells, power, wire length
 and endpoints all moved with the mend (record *Releases by pulse*, section *Layout*).
-`signoff run --release` then gave SIGNOFF PASS for the partition with 30 checks (about 2,100 s, 6 jobs, beside the top's ECO). The top of the mended design was in its ECO sessions when
-these files were written, after a global route with no overflow; its whole run, its
-release run, the flat and cross-level checks and the hand-off are still to run on it,
-and the rows marked 2bd5167 stand for them until then. CI passed 45 of 45 steps from a
+`signoff run --release` then gave SIGNOFF PASS for the partition with 30 checks (about 2,100 s, 6 jobs, beside the top's ECO). The top of the mended design went through its global route
+with no overflow and through its ECO sessions (its own timing on sign-off's extraction:
+setup +0.772 ns at slow, hold +0.061 ns at fast), and to its GDS; scan shift on every
+chain, reset release and four-state pass on its routed netlist. Its whole run, its
+release run, its stricter antenna run, the flat and cross-level checks and the hand-off
+were still to run on it when these files were written, and the rows marked 2bd5167
+stand for them until then. CI passed 45 of 45 steps from a
 fresh clone of commit 25b6587. `signoff/pending` is empty. No limit of the specification
 was found to misstate the requirements, and no `tool:` row is open.
 
