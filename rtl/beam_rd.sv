@@ -36,6 +36,7 @@ module beam_rd #(
   input  logic [1:0]             drop_count,
   input  logic                   mailbox_seen,
   output logic                   mailbox_toggle,
+  output logic [7:0]             posted,
   output logic [2:0]             mailbox_tag,
   output logic [1:0]             mailbox_lap,
   output logic [8:0]             mailbox_offset0,
@@ -337,6 +338,17 @@ module beam_rd #(
       end else if (send) begin
         queue_head <= send_tag + 3'd1;
       end
+    end
+  end
+
+  // tags with a descriptor taken since the clear, cleared with the queue; the smp side reads
+  // them through a synchronizer to tell which pulse a window without a descriptor holds
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      posted <= '0;
+    end else begin
+      posted <= ((core_restart || core_clear_start) ? 8'd0 : posted)
+                | (descriptor_valid ? 8'(1) << descriptor_tag : 8'd0);
     end
   end
 

@@ -15,6 +15,7 @@ module beam_wr (
   input  logic [8:0] mailbox_end,
   input  logic       mailbox_two,
   input  logic [7:0] release_toggle,
+  input  logic [7:0] posted,
   output logic       write_enable,
   output logic [1:0] write_macro,
   output logic [9:0] write_address,
@@ -35,6 +36,7 @@ module beam_wr (
   logic [7:0]       release_delayed;
   logic [7:0]       release_seen;
   logic [7:0]       release_now;
+  logic [7:0]       posted_synced;
   logic             capture;
 
   logic             staged_valid;
@@ -74,6 +76,12 @@ module beam_wr (
   logic [7:0]       complete_known_next;
   logic [7:0][1:0]  complete_lap_next;
   logic             drop_busy;
+  logic             wait_new;
+  logic [7:0]       waiting;
+  logic [7:0]       waiting_now;
+  logic [7:0]       probe;
+  logic [7:0]       consume;
+  logic [7:0]       decide;
   logic             start_known;
   logic [1:0]       start_lap;
 
@@ -121,6 +129,15 @@ module beam_wr (
     .rst_n(rst_smp_n),
     .d    (release_toggle),
     .q    (release_synced)
+  );
+
+  brr_sync2 #(
+    .WIDTH(8)
+  ) u_posted (
+    .clk  (clk_smp),
+    .rst_n(rst_smp_n),
+    .d    (posted),
+    .q    (posted_synced)
   );
 
   // Toggles from the core side take one stage more than the clear request, so that after a
@@ -179,20 +196,41 @@ module beam_wr (
 
   // pulse held by a window
   // A window with a descriptor holds that descriptor's pulse. One without a descriptor holds
-  // the pulse after the last descriptor of its tag, or, with none since the last clear, the
-  // pulse whose descriptor the clear took (unknown here).
+  // the pulse after the last descriptor of its tag. With none of its tag crossed since the
+  // last clear, it waits: if the core side had taken a descriptor of its tag since the clear
+  // when its sof came, the window holds that descriptor's pulse, and its slot completes when
+  // the descriptor crosses; otherwise it holds the pulse whose descriptor the clear took, and
+  // its slot completes as unknown. The core side's record enters its two-flop synchronizer
+  // at the edge that takes the sof, and is read as it leaves, one cycle after the start,
+  // so a stop of clk_smp between the sof and that read changes nothing.
   assign start_known = descriptor_valid[sample_tag] || seen[sample_tag];
   assign start_lap = descriptor_valid[sample_tag] ? table_lap[sample_tag] : table_lap[sample_tag] + 2'd1;
+  assign wait_new = drop_new && !busy[sample_tag] && !seen[sample_tag];
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      waiting_now[slot] = waiting[slot] || (wait_new && (sample_tag == 3'(slot)));
+      consume[slot] = waiting_now[slot] && staged_valid && (staged_tag == 3'(slot));
+      decide[slot] = waiting[slot] && probe[slot] && !posted_synced[slot] && !consume[slot];
+    end
+  end
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
       complete_next[slot] = (drop_old && (window_tag == 3'(slot)))
-                            || (drop_new && !busy[slot] && (sample_tag == 3'(slot)))
-                            || (finish && (write_tag == 3'(slot)));
+                            || (drop_new && !busy[slot] && seen[slot] && (sample_tag == 3'(slot)))
+                            || (finish && (write_tag == 3'(slot)))
+                            || consume[slot] || decide[slot];
       complete_good_next[slot] = finish && (write_tag == 3'(slot));
-      if (start && (sample_tag == 3'(slot))) begin
+      if (consume[slot]) begin
+        complete_known_next[slot] = 1'b1;
+        complete_lap_next[slot] = staged_lap;
+      end else if (start && (sample_tag == 3'(slot))) begin
         complete_known_next[slot] = start_known;
         complete_lap_next[slot] = start_lap;
+      end else if (decide[slot]) begin
+        complete_known_next[slot] = 1'b0;
+        complete_lap_next[slot] = window_lap;
       end else begin
         complete_known_next[slot] = 1'b1;
         complete_lap_next[slot] = window_lap;
@@ -204,6 +242,8 @@ module beam_wr (
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       mailbox_seen <= 1'b0;
+      waiting <= '0;
+      probe <= '0;
       staged_valid <= 1'b0;
       release_seen <= '0;
       descriptor_valid <= '0;
@@ -221,6 +261,8 @@ module beam_wr (
       muted <= 1'b0;
     end else if (smp_clear) begin
       mailbox_seen <= 1'b0;
+      waiting <= '0;
+      probe <= '0;
       staged_valid <= 1'b0;
       release_seen <= '0;
       descriptor_valid <= '0;
@@ -243,14 +285,20 @@ module beam_wr (
       staged_valid <= capture;
       release_seen <= release_seen ^ release_now;
 
+      probe <= wait_new ? 8'(1) << sample_tag : '0;
+      waiting <= waiting_now & ~consume & ~decide;
+
       for (int slot = 0; slot < 8; slot++) begin
-        if (staged_valid && (staged_tag == 3'(slot))) begin
+        // a descriptor that crosses for a waiting window is that window's, and serves no other
+        if (staged_valid && (staged_tag == 3'(slot)) && !consume[slot]) begin
           descriptor_valid[slot] <= 1'b1;
-          seen[slot] <= 1'b1;
         end else if (start && (sample_tag == 3'(slot))) begin
           descriptor_valid[slot] <= 1'b0;
         end
-        if (complete_next[slot]) begin
+        if (staged_valid && (staged_tag == 3'(slot))) begin
+          seen[slot] <= 1'b1;
+        end
+        if (complete_next[slot] || (wait_new && (sample_tag == 3'(slot)))) begin
           busy[slot] <= 1'b1;
         end else if (release_now[slot]) begin
           busy[slot] <= 1'b0;
@@ -336,7 +384,8 @@ module beam_wr (
 
   // window in progress
   // The last window's tag outlives a clear, so the rest of an abandoned window stays
-  // ignored. A new descriptor for that tag, or a disable, forgets it.
+  // ignored. A new descriptor for that tag, or a disable, forgets it; a descriptor taken by
+  // the waiting window itself does not.
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       window_known <= 1'b0;
@@ -350,7 +399,7 @@ module beam_wr (
       if (start) begin
         window_known <= 1'b1;
         window_tag <= sample_tag;
-      end else if (!enabled || (staged_valid && (staged_tag == window_tag))) begin
+      end else if (!enabled || (staged_valid && (staged_tag == window_tag) && !consume[window_tag])) begin
         window_known <= 1'b0;
       end
       if (open_new) begin

@@ -81,6 +81,7 @@ module brr_beam #(
   logic [8:0]            mailbox_end;
   logic                  mailbox_two;
   logic [7:0]            release_toggle;
+  logic [7:0]            posted;
 
   logic                  tap_valid;
   logic [TAPS-1:0][31:0] tap_data;
@@ -121,6 +122,7 @@ module brr_beam #(
     .mailbox_end    (mailbox_end),
     .mailbox_two    (mailbox_two),
     .release_toggle (release_toggle),
+    .posted         (posted),
     .write_enable   (write_enable),
     .write_macro    (write_macro),
     .write_address  (write_address),
@@ -253,6 +255,7 @@ module brr_beam #(
     .mailbox_end       (mailbox_end),
     .mailbox_two       (mailbox_two),
     .release_toggle    (release_toggle),
+    .posted            (posted),
     .st_pend           (st_pend),
     .st_good           (st_good),
     .st_known          (st_known),

@@ -79,8 +79,8 @@ reason = "completion toggles, the overrun flag, the mailbox acknowledge and the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["mailbox_toggle", "release_toggle", "u_xclr.core_request_reg", "u_xclr.core_acknowledge"]
-reason = "mailbox and release toggles and the clear handshake, from clk_core into two-flop synchronizers on clk_smp"
+from = ["mailbox_toggle", "release_toggle", "posted", "u_xclr.core_request_reg", "u_xclr.core_acknowledge"]
+reason = "mailbox and release toggles, the tags with a descriptor taken since the clear (each bit rises at most once between clears) and the clear handshake, from clk_core into two-flop synchronizers on clk_smp"
 
 [[crossing]]
 scheme = "synchroniser"
