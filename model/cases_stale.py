@@ -1,10 +1,11 @@
 import gen_cases as gc
 
-# clk_smp edges counted from the start of a dropped window to the one after which clk_smp
-# stops. The sof is driven after the first edge and taken at the second, and a stop after
-# the second or third holds the drop's completion in the sample domain until clk_smp runs
-# again.
-LOST_STOP_EDGES = [2, 3]
+# clk_smp edges counted from the start command of a dropped window to the one after which
+# clk_smp stops. The bench drives the sof after the second edge and takes it at the third, so
+# a stop after the third or fourth comes after the sof and holds the drop's completion in the
+# sample domain until clk_smp runs again. (A stop after the second edge puts the sof after
+# the events of the stop, where the window holds the pulse of its tag's next descriptor.)
+LOST_STOP_EDGES = [3, 4]
 
 # clk_smp cycles from BVALID of the enable to the sof on the slot held from before the
 # disable. A sof up to about five cycles after BVALID can come before the enable reaches

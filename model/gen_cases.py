@@ -54,6 +54,8 @@ ZERO_TAIL = 4
 
 CUT = 2
 TAIL = 4
+LEAD = 8
+NOW = 0x80
 
 CTRL = 0x000
 SEQ_LAST = 0x004
@@ -221,7 +223,8 @@ class Scenario:
         self.command(EVENT, a=self.number % 8, b=int(first), c=0, text="event %d, core in reset" % self.number)
 
     def window(self, number=None, delay_ns=400, stops=0, bubbles=3, measure=False,
-               blocking=True, cut=None, skip=(), extra=0, layout=None, apply=True, tail=False):
+               blocking=True, cut=None, skip=(), extra=0, layout=None, apply=True, tail=False, lead=None,
+               now=False):
         if number is None:
             number = self.number
         model = self.model
@@ -244,6 +247,13 @@ class Scenario:
             n2 = seg_list[2][1] if len(seg_list) > 2 else 0
             assert len(seg_list) <= 3 and n2 < 256 and (n1 or not n2)
             flags = (0 if beam_cut is None else CUT) | (TAIL if tail else 0)
+            if lead is not None:
+                # one sample with a sof of window lead's tag on the cycle before the first
+                assert not apply
+                flags |= LEAD | (lead % 8) << 4
+            if now:
+                # the first sample driven at once, for a window started while clk_smp is stopped
+                flags |= NOW
             gap = self.rng.randint(20, 90) if n1 else 0
             self.command(BEAM, b, a=number % 8, b=seed,
                          c=n0 | (n1 << 10) | ((beam_cut or 0) << 20),
@@ -1686,6 +1696,7 @@ REPAIRS = [
 # repair cases of other modules
 import cases_release  # noqa: E402
 import cases_stale  # noqa: E402
+import cases_early  # noqa: E402
 
 REPAIRS += cases_release.CASES
 
@@ -1694,10 +1705,13 @@ REPAIRS += cases_release.CASES
 APPENDED = {
     "smp_stops": [("drop_busy_slot_beams", cases_stale.case_drop_busy_slot_beams)],
     "beam_gate": [("drop_busy_slot", cases_stale.case_drop_busy_slot)],
-    "reset_each": [("release_late_drop", cases_stale.case_release_late_drop)],
+    "reset_each": [("release_late_drop", cases_stale.case_release_late_drop),
+                   ("early_window_smp", cases_early.case_early_window_smp)],
     "reset_sweep": [("smp_reset_restart_overrun", cases_stale.case_smp_reset_restart_overrun)],
-    "reset_all": [("release_late_drop_tags", cases_stale.case_release_late_drop_tags)],
-    "overrun": [("release_lap_later", cases_stale.case_release_lap_later)],
+    "reset_all": [("release_late_drop_tags", cases_stale.case_release_late_drop_tags),
+                  ("early_window_core", cases_early.case_early_window_core)],
+    "overrun": [("release_lap_later", cases_stale.case_release_lap_later),
+                ("early_window_restart", cases_early.case_early_window_restart)],
 }
 
 

@@ -185,6 +185,11 @@ step appended-taps4 scripts/bench_cases.sh rtl 4 "$out/appended-taps4" smp_stops
 step bad-stale-slots expect_failure "FAIL cases: 5 of 5 at TAPS = 3" "$out/bad/stale-slots.txt" \
   scripts/bench_cases.sh 5c388c0 3 "$out/bad/stale-slots" smp_stops beam_gate reset_each reset_all overrun
 
+# windows whose sof comes before their own descriptor has crossed, after an smp reset, a
+# restart and a core reset: each case must fail on the RTL before the writer waited for them
+step bad-early-windows expect_failure "FAIL cases: 3 of 3 at TAPS = 3" "$out/bad/early-windows.txt" \
+  scripts/bench_cases.sh 3cbea9e 3 "$out/bad/early-windows" early_window_smp early_window_restart early_window_core
+
 # partition flow through global placement
 step beam-synth make beam-synth THREADS="$jobs"
 step beam-floorplan make beam-floorplan THREADS="$jobs"

@@ -463,6 +463,9 @@ module brr_tb;
   int          arm_gap [4];
   bit          arm_cutting [4];
   bit          arm_tail [4];
+  bit          arm_lead [4];
+  bit          arm_now [4];
+  logic [2:0]  arm_lead_tag [4];
   bit          armed [4];
   int          streams_active;
   realtime     last_edge [4];
@@ -492,13 +495,30 @@ module brr_tb;
     int count;
     int next_stop;
     int spacing;
+    bit now;
 
     state = arm_seed[b];
+    // a stream started now drives its first sample at once, not after the next edge, so
+    // that started while clk_smp is stopped, the first edge that follows takes it
+    now = arm_now[b];
     total = arm_first[b] + arm_second[b] + arm_third[b];
     limit = arm_cutting[b] ? arm_cut[b] : total;
     spacing = stops > 0 ? total / stops : 0;
     next_stop = spacing > 0 ? $urandom_range(1, spacing) : -1;
     sent = 0;
+    // a lead is one sample with a sof of another tag, the start of a window cut at once,
+    // on the cycle before this window's first sample
+    if (arm_lead[b]) begin
+      if (!now) begin
+        @(posedge clk_smp);
+      end
+      now = 1'b0;
+      #1;
+      beam_valid[b] = 1'b1;
+      beam_sof[b] = 1'b1;
+      beam_tag[b] = arm_lead_tag[b];
+      beam_data[b] = $urandom;
+    end
     // a third segment is a sof more than any descriptor allows
     for (int segment = 0; segment < 3; segment++) begin
       count = segment == 0 ? arm_first[b] : segment == 1 ? arm_second[b] : arm_third[b];
@@ -517,7 +537,10 @@ module brr_tb;
           next_stop += $urandom_range(spacing / 2, spacing);
         end
         state = xorshift(state);
-        @(posedge clk_smp);
+        if (!now) begin
+          @(posedge clk_smp);
+        end
+        now = 1'b0;
         #1;
         beam_valid[b] = 1'b1;
         beam_sof[b] = n == 0 && !arm_tail[b];
@@ -566,15 +589,18 @@ module brr_tb;
     end
   endtask
 
-  // beam_ovf pulses, each 2 to 4 clk_smp cycles after a sof
+  // beam_ovf pulses, each 2 to 4 clk_smp cycles after one of the last two sofs (two windows
+  // dropped on consecutive cycles give two pulses, the first one cycle after the second sof)
   int ovf_count [4];
   int smp_cycle;
   int sof_cycle [4];
+  int sof_before [4];
 
   always @(posedge clk_smp) begin
     smp_cycle++;
     for (int b = 0; b < 4; b++) begin
       if (beam_valid[b] && beam_sof[b]) begin
+        sof_before[b] = sof_cycle[b];
         sof_cycle[b] = smp_cycle;
       end
     end
@@ -584,7 +610,8 @@ module brr_tb;
     for (int b = 0; b < 4; b++) begin
       if (reset_applied && beam_ovf[b] === 1'b1) begin
         ovf_count[b]++;
-        if (smp_cycle - sof_cycle[b] < 2 || smp_cycle - sof_cycle[b] > 4) begin
+        if ((smp_cycle - sof_cycle[b] < 2 || smp_cycle - sof_cycle[b] > 4)
+            && (smp_cycle - sof_before[b] < 2 || smp_cycle - sof_before[b] > 4)) begin
           mismatch($sformatf("beam%0d_ovf %0d clk_smp cycles after the last sof", b, smp_cycle - sof_cycle[b]));
         end
       end
@@ -872,6 +899,9 @@ module brr_tb;
         arm_third[sub] = int'(d[23:16]);
         arm_cutting[sub] = d[25];
         arm_tail[sub] = d[26];
+        arm_lead[sub] = d[27];
+        arm_lead_tag[sub] = d[30:28];
+        arm_now[sub] = d[31];
         armed[sub] = 1'b1;
       end
       OP_GO: begin
@@ -1099,6 +1129,7 @@ module brr_tb;
       armed[b] = 1'b0;
       ovf_count[b] = 0;
       sof_cycle[b] = -100;
+      sof_before[b] = -100;
     end
     smp_cycle = 0;
     tx_event = 1'b0;

@@ -1,0 +1,146 @@
+import gen_cases as gc
+
+# Windows whose sof comes after a crossing clear and before their own descriptor has
+# crossed, with that descriptor sent after the clear. clk_smp is stopped over the event that
+# sends it and the next, and runs again 0.2 to 1.2 us after the second. Each such window is
+# dropped, and holds the pulse of that descriptor: its slot stays pending until the last line
+# that uses the pulse releases it, and those lines join every partition with the pulse blind.
+#
+# How each variant's sofs come, counted in clk_smp edges after clk_smp runs again. Every
+# window is started while clk_smp is stopped, after the events.
+#   first   the window's sof is driven at once and taken at the first edge
+#   second  the window's sof is driven after the first edge and taken at the second
+#   lead    the window before it is cut after its sof, taken at the first edge, and the
+#           window's own sof follows on the second
+#   lead2   as lead, one edge later (the cut sof at the second edge, its own at the third)
+SMP_VARIANTS = ["first", "second", "lead"]
+RESTART_VARIANTS = ["lead", "lead2"]
+CORE_VARIANTS = ["lead", "lead2"]
+
+PHASE = 17
+FULL = [[(0, 512)]] * 4
+
+
+def setup(sc, start):
+    sc.setup(gc.STARTS, gc.WEIGHTS, [gc.entry(0, 0, PHASE)], sc.random_coefs([PHASE]))
+    gc.prime(sc, start)
+    gc.pulses_paced(sc, sc.taps + 1)
+
+
+def run_again(sc, number, variant):
+    """Starts the window while clk_smp is stopped, then clk_smp."""
+    lead = number - 1 if variant.startswith("lead") else None
+    sc.window(number, delay_ns=0, bubbles=0, blocking=False, apply=False, lead=lead, layout=FULL,
+              now=variant in ("first", "lead"))
+    sc.wait_ns(sc.rng.randint(200, 1200))
+    sc.command(gc.SMP_HOLD, b=2, d=sc.rng.randint(0, 9000))
+
+
+def model_sofs(sc, number, variant):
+    # the model takes the window's descriptor as not yet crossed at its sof; a cut window
+    # before it has one sample, which is never read
+    assert sc.model.layouts[number] and all(gc.bm.segments(d) == [(0, 512)] for d in sc.model.window_layout(number))
+    for b in range(4):
+        part = sc.model.parts[b]
+        if variant.startswith("lead"):
+            sc.model.sof(b, number - 1)
+            sc.model.sample(b, 0, 0)
+        part.descriptors[number % 8] = None
+        sc.model.sof(b, number)
+    sc.flush_lines()
+
+
+def events_on(sc, number):
+    # window number takes about 7 us, then events go on 22 us apart, until window number + 8
+    # has come and the lines that use it have come out
+    sc.join()
+    sc.ovf_model()
+    sc.wait_ns(14000)
+    gc.pulses_paced(sc, 10)
+    sc.ovf_model()
+    sc.counters()
+
+
+def case_early_window_smp(sc):
+    gc.sweep(sc, SMP_VARIANTS, early_window_smp, 30)
+
+
+def early_window_smp(sc, variant, start):
+    setup(sc, start)
+    sc.note("smp reset 9 us after an event, the crossing reopens, then clk_smp stops (%s)" % variant)
+    sc.event()
+    sc.window(bubbles=0)
+    sc.wait_ns(sc.rng.randint(1500, 2500))
+    # the line of window number - 2 runs, and ends in zeros once the partitions' data is gone
+    sc.reset(gc.SMP, gc.ZERO_TAIL)
+    sc.model.reset_smp()
+    sc.flush_lines()
+    sc.wait_ns(sc.rng.randint(2000, 3000))
+    number = sc.number + 2
+    sc.command(gc.SMP_HOLD, b=7)
+    sc.wait_ns(8000)
+    sc.event(stop_ns=0)
+    sc.wait_ns(22000)
+    sc.event(stop_ns=0)
+    sc.note("window %d's sof before its descriptor has crossed" % number)
+    run_again(sc, number, variant)
+    model_sofs(sc, number, variant)
+    events_on(sc, number)
+
+
+def case_early_window_restart(sc):
+    gc.sweep(sc, RESTART_VARIANTS, early_window_restart, 40)
+
+
+def early_window_restart(sc, variant, start):
+    setup(sc, start)
+    sc.note("every partition disabled and enabled again with no line active")
+    sc.write(gc.CTRL, 0x01)
+    sc.poll(gc.STATUS, 0, 0x10F)
+    sc.settle()
+    sc.write(gc.CTRL, 0xF1)
+    sc.read(gc.STATUS, 0xF, 0xF)
+    sc.wait_ns(5000)
+    restart = sc.event()
+    sc.note("event %d restarts every partition, clk_smp stops 9 us after it (%s)" % (restart, variant))
+    sc.wait_ns(9000)
+    number = restart + 2
+    sc.command(gc.SMP_HOLD, b=7)
+    sc.wait_ns(12000)
+    sc.event(stop_ns=0)
+    sc.wait_ns(22000)
+    sc.event(stop_ns=0)
+    sc.note("window %d cut after its sof, window %d's sof before its descriptor has crossed"
+            % (number - 1, number))
+    run_again(sc, number, variant)
+    model_sofs(sc, number, variant)
+    events_on(sc, number)
+
+
+def case_early_window_core(sc):
+    gc.sweep(sc, CORE_VARIANTS, early_window_core, 50)
+
+
+def early_window_core(sc, variant, start):
+    setup(sc, start)
+    sc.settle()
+    sc.note("core reset with no line active, then the priming event")
+    sc.reset(gc.CORE)
+    sc.model.reset_core()
+    sc.poll(gc.STATUS, 0xF, 0xF)
+    sc.ovf([0, 0, 0, 0])
+    sc.wait_ns(2000)
+    priming = sc.event(first=True)
+    sc.note("clk_smp stops 9 us after the priming event %d (%s)" % (priming, variant))
+    sc.wait_ns(9000)
+    number = priming + 2
+    sc.command(gc.SMP_HOLD, b=7)
+    sc.wait_ns(12000)
+    sc.event(stop_ns=0)
+    sc.wait_ns(22000)
+    sc.event(stop_ns=0)
+    sc.note("window %d cut after its sof, window %d's sof before its descriptor has crossed"
+            % (number - 1, number))
+    run_again(sc, number, variant)
+    model_sofs(sc, number, variant)
+    events_on(sc, number)
