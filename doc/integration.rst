@@ -437,8 +437,7 @@ the cell.
 
 The descriptor of a window goes out at the event before it and crosses into the sample
 domain in about 10 ``clk_core`` and 6 ``clk_smp`` cycles while ``clk_smp`` runs. A window
-whose first sof comes earlier is dropped as having no descriptor. After a restart or a
-reset, the first window of each tag must not come that early (interface specification,
+whose first sof comes earlier is dropped as having no descriptor (interface specification,
 section Beam bus).
 
 ``clk_fmt`` may stop under the same rule. This acts as ``out_ready`` held low.

@@ -248,10 +248,7 @@ Samples that belong to no window are ignored without ``beam_ovf``.
 
 The descriptor of window t reaches the partition's sample side about 10 ``clk_core`` and
 6 ``clk_smp`` cycles after event t - 1. A window whose first sof comes earlier, because
-``clk_smp`` stopped across event t - 1, is dropped as having no descriptor. After a
-crossing clear (a restart, an smp or a core reset) the first window of each tag must not
-come that early. The block takes such a window for one whose descriptor the clear took,
-which no line reads, and releases its slot before the lines that would use it.
+``clk_smp`` stopped across event t - 1, is dropped as having no descriptor.
 
 
 Transmit events

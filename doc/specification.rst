@@ -230,7 +230,9 @@ The writer decides each window at its first sof:
      - Dropped at once, ``beam_ovf`` pulse. The slot is left as it is, and the drop is
        reported on ``st_drop`` for ``DROP_COUNT``.
    * - No valid descriptor for the tag, slot free
-     - Dropped at once, completes with good = 0, ``beam_ovf`` pulse.
+     - Dropped at once, ``beam_ovf`` pulse. Completes with good = 0 at once, or, where
+       the window waits for its descriptor (see Buffer placement), when that descriptor
+       crosses.
    * - Another window still incomplete
      - The old window completes as dropped (good = 0) with a ``beam_ovf`` pulse. The new
        window is then decided as above.
@@ -265,9 +267,23 @@ window stays pending until the scheduler releases it. The slot records the pulse
 window holds, as bits 4:3 of its number (the descriptor's ``lap``) and a known bit:
 
 * A window decided with a descriptor holds that descriptor's pulse.
-* A window without a descriptor holds the pulse eight after the last descriptor of its tag.
-* A window without a descriptor, with no descriptor of its tag since the partition's last
-  clear, holds the pulse whose descriptor that clear took. Its pulse is unknown.
+* A window without a descriptor holds the pulse eight after the last descriptor of its tag
+  that crossed.
+* A window without a descriptor, with none of its tag crossed since the partition's last
+  clear, holds the pulse of the descriptor of its tag that reached the partition's core
+  side after that clear and before the window's sof. Its slot stays busy until that
+  descriptor crosses, and then completes with that pulse. The descriptor serves this window
+  alone.
+* A window without a descriptor, with no descriptor of its tag at the partition since its
+  last clear when its sof came, holds the pulse whose descriptor that clear took. Its pulse
+  is unknown.
+
+The core side keeps the tags with a descriptor since the clear, and the sample side reads
+them through a two-flop synchronizer whose first stage samples them at the edge that takes
+the sof. The writer reads them as they leave it, one cycle after the window's start. A
+descriptor that reaches the core side within about a ``clk_core`` cycle of that edge may
+be counted either way. Since the sample is taken at the sof, a stop of ``clk_smp`` after
+it changes nothing.
 
 The partition reports the pulse of each pending slot on ``st_known`` and ``st_lap``.
 

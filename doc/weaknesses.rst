@@ -27,12 +27,12 @@ Design and testbench
   TAPS = 3, so the sign-off bench does not run them. ``scripts/bench_cases.sh`` runs
   them on a copy of the RTL with TAPS = 4, and CI runs ``repairs``, ``smp_stops``,
   ``beam_gate``, ``reset_each``, ``reset_sweep``, ``reset_all`` and ``overrun`` so.
-- A window is identified by its descriptor. One that comes without a descriptor and is
-  the first of its tag since the partition's last clear is taken for the last window of
-  its tag whose descriptor the clear took. A window that is in fact later, because its
-  first sof came before its descriptor crossed (``clk_smp`` stopped across the event
-  that sent it), is then released before the lines that use it, so they may read the
-  window eight pulses later. The interface specification rules such input out.
+- After a clear, a window without a descriptor holds the pulse of a descriptor of its tag
+  only if that descriptor reached the partition's core side before the sof. The sample
+  side takes that record through a synchronizer at the sof's edge, so a descriptor that
+  arrives within about a ``clk_core`` cycle of that edge may be counted either way. That
+  needs a sof that comes with the event sending the next descriptor of its tag, seven
+  events after the window's own; the bench has no case of it.
 - Two paths of the writer have no bench case: the pulse of a window that comes without a
   descriptor after an earlier descriptor of its tag (the pulse eight after it), and the
   overrun of a window with a descriptor on a slot held from before a disable. A mutant

@@ -42,6 +42,8 @@ the descriptor and records with each completed slot the pulse that the window ho
 the partition reports it on ``st_known`` and ``st_lap``. A window without a descriptor
 holds the pulse eight after the last descriptor of its tag, or, with no descriptor of its
 tag since the last clear, the pulse that the clear took, which is reported as unknown.
+(Commit 7052ba8 narrows that last case to windows whose tag had no descriptor at the
+partition's core side when the sof came: record *Windows before their descriptor*.)
 
 In place of the modular ages the scheduler counts, for each partition, the line releases
 still to come whose pulse had its descriptor before the partition's last clear: at a
@@ -79,7 +81,8 @@ stored per run stay within the bench's 192.
      - 15 to 25
      - 17 to 29
    * - ``reset_each``
-     - ``release_late_drop`` (B, ``clk_smp`` stopping at the second or third edge)
+     - ``release_late_drop`` (B, ``clk_smp`` stopping at the third or fourth edge of the
+       window's start command; the second or third before commit 7cc5b81)
      - 15 to 39
      - 15 to 39
    * - ``reset_all``

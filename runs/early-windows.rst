@@ -1,0 +1,106 @@
+Windows before their descriptor
+===============================
+
+The releases by pulse (commit fd5ee05, record *Releases by pulse*) mended three cases, and
+broke one that commit 5c388c0 handled as the interface specification says: after a
+crossing clear, a window whose sof comes before its own descriptor has crossed. That
+commit also narrowed the interface specification to rule such windows out. This record
+gives the case, its cause, the mend and the runs that show it.
+
+Case
+----
+
+The configuration is one stagger entry without a gap, all four partitions enabled,
+``RUN`` = 1, events 22 us apart and full windows on every beam.
+
+- After an smp reset: ``rst_smp_n`` is held low 9 us after event t - 2, which takes the
+  descriptor of window t - 1. ``clk_smp`` runs 2 to 3 us, so the crossing reopens, and
+  stops. Events t - 1 (the descriptor of window t) and t come while it is stopped, and it
+  runs again 0.2 to 1.2 us after event t. Window t's sof comes on the first or second
+  edge, or on the second after window t - 1's sof, cut, on the first.
+- After a restart of all partitions: event E restarts every partition, ``clk_smp`` stops
+  9 us later over events E + 1 and E + 2, and runs again after E + 2. Window E + 1, whose
+  restart descriptor crossed before the stop, is cut after its sof on the first edge, and
+  window E + 2's sof comes on the next.
+- After a core reset: the same after the priming event.
+
+Window t (E + 2) is dropped with ``beam_ovf``, which is right. On commit 3cbea9e its slot
+was then freed before the lines that use it: after the smp reset a later window overran
+(window t + 9 in the first variant), and after the restart or the core reset line E + 3
+(TAPS = 3) came out as 2,048 zero words without the partitions.
+
+Cause
+-----
+
+The writer took every window that came without a descriptor, and was the first of its tag
+since the last clear, for the window whose descriptor the clear took, and marked its pulse
+unknown. The scheduler frees such a slot at once when its tag has no counted release left,
+and otherwise with the counted release of that older pulse. A window whose own descriptor
+was sent after the clear, but had not crossed when its sof came, holds the new pulse. The
+time at which the drop reaches the core side cannot tell the two apart (case B of
+*Releases by pulse*); the order of the sof and of the event that sends the descriptor can.
+
+Mend
+----
+
+The core side of each partition keeps, per tag, whether a descriptor reached it since the
+clear (``posted``), cleared with its descriptor queue. The writer reads it through a
+two-flop synchronizer whose first stage samples it at the edge that takes the sof, and
+decides one cycle after the window's start (commit 7052ba8):
+
+- no descriptor of the tag by the sof: the window holds the pulse that the clear took,
+  unknown, as before;
+- one reached the core side: the window holds that descriptor's pulse. Its slot stays busy
+  until the descriptor crosses, then completes with that pulse and good = 0. The
+  descriptor serves that window alone.
+
+Every other window is judged as before. The partition's ports are unchanged; the top's RTL
+is unchanged.
+
+Bench runs
+----------
+
+Three cases, appended to three sign-off runs after their earlier cases (commit 7cc5b81).
+Each is a sweep of how the sofs come once ``clk_smp`` runs again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - Run
+     - Appended case
+     - Variants
+   * - ``reset_each``
+     - ``early_window_smp``, after an smp reset
+     - sof at the first edge, at the second, at the second after a cut sof
+   * - ``overrun``
+     - ``early_window_restart``, after a restart of all partitions
+     - cut sof at the first edge and own sof at the second, or one edge later
+   * - ``reset_all``
+     - ``early_window_core``, after a core reset and the priming event
+     - as ``early_window_restart``
+
+The bench gained two stream options for these: a window led by one sample with another
+tag's sof, and a first sample driven at once, so that a window started while ``clk_smp``
+is stopped is taken at the first edge. Its ``beam_ovf`` check now times a pulse from either
+of the last two sofs, since two windows dropped on consecutive cycles give a pulse one
+cycle after the second sof.
+
+``scripts/bench_cases.sh 3cbea9e 3 OUT early_window_smp early_window_restart
+early_window_core``, which CI repeats as a bad input::
+
+   FAIL early_window_smp: beam0_ovf high for 1 clk_smp cycles, expected 0 (command 1024, 353763114)
+   FAIL early_window_restart: line 3 cell 0: out_data 00000000, expected b605cf9c (command 1091, 203986700)
+   FAIL early_window_core: line 3 cell 0: out_data 00000000, expected e1b53230 (command 1824, 200726700)
+   FAIL cases: 3 of 3 at TAPS = 3
+
+The same three cases pass on commit 5c388c0 and on the mended RTL, where all twelve runs
+pass at TAPS = 3 and 4.
+
+``release_late_drop`` (case B of *Releases by pulse*) stopped ``clk_smp`` after the second
+or third edge from its window's start command. After the second, the bench's sof was in
+fact taken at the first edge after the stop, so after event t + 7 had sent the next
+descriptor of its tag: by the rule above such a window holds pulse t + 8, and the mended
+RTL then overruns window t + 8, as the rule says. The case describes a sof before the
+stop, so its points are now the third and fourth edges, where the sof is taken before the
+stop; the runs with it still fail on commit 5c388c0 at that case.
