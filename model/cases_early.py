@@ -62,7 +62,14 @@ def events_on(sc, number):
 
 
 def case_early_window_smp(sc):
-    gc.sweep(sc, SMP_VARIANTS, early_window_smp, 30)
+    # on each tag in turn, with the variants in turn, so that every slot waits once
+    for tag in range(8):
+        if tag:
+            sc.fresh_start()
+        base = 30 + 8 * tag
+        number = early_window_smp(sc, SMP_VARIANTS[tag % len(SMP_VARIANTS)],
+                                  base + (tag - sc.taps - 4 - base) % 8)
+        assert number % 8 == tag
 
 
 def early_window_smp(sc, variant, start):
@@ -86,6 +93,7 @@ def early_window_smp(sc, variant, start):
     run_again(sc, number, variant)
     model_sofs(sc, number, variant)
     events_on(sc, number)
+    return number
 
 
 def case_early_window_restart(sc):

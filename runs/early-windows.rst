@@ -71,8 +71,8 @@ Each is a sweep of how the sofs come once ``clk_smp`` runs again.
      - Appended case
      - Variants
    * - ``reset_each``
-     - ``early_window_smp``, after an smp reset
-     - sof at the first edge, at the second, at the second after a cut sof
+     - ``early_window_smp``, after an smp reset, on each of the eight tags
+     - sof at the first edge, at the second, at the second after a cut sof, in turn
    * - ``overrun``
      - ``early_window_restart``, after a restart of all partitions
      - cut sof at the first edge and own sof at the second, or one edge later
