@@ -96,6 +96,50 @@ def early_window_smp(sc, variant, start):
     return number
 
 
+def case_early_window_overrun(sc):
+    # on each tag in turn: while window t waits for its descriptor, window t - 1's sof and
+    # then a new sof of tag t come on the next two edges
+    for tag in range(8):
+        if tag:
+            sc.fresh_start()
+        base = 30 + 8 * tag
+        number = early_window_overrun(sc, base + (tag - sc.taps - 4 - base) % 8)
+        assert number % 8 == tag
+
+
+def early_window_overrun(sc, start):
+    # The window's slot is busy while it waits, so the second sof of its tag, no longer the
+    # writer's last decided tag, is an overrun, and an overrun restart follows.
+    setup(sc, start)
+    sc.note("smp reset 9 us after an event, the crossing reopens, then clk_smp stops")
+    sc.event()
+    sc.window(bubbles=0)
+    sc.wait_ns(sc.rng.randint(1500, 2500))
+    sc.reset(gc.SMP, gc.ZERO_TAIL)
+    sc.model.reset_smp()
+    sc.flush_lines()
+    sc.wait_ns(sc.rng.randint(2000, 3000))
+    number = sc.number + 2
+    sc.command(gc.SMP_HOLD, b=7)
+    sc.wait_ns(8000)
+    sc.event(stop_ns=0)
+    sc.wait_ns(22000)
+    sc.event(stop_ns=0)
+    sc.note("sofs of windows %d, %d and %d on the first three edges" % (number, number - 1, number))
+    sc.window(number, delay_ns=0, bubbles=0, blocking=False, apply=False, lead=number, lead2=number - 1,
+              layout=FULL, now=True)
+    sc.wait_ns(sc.rng.randint(200, 1200))
+    sc.command(gc.SMP_HOLD, b=2, d=sc.rng.randint(0, 9000))
+    for b in range(4):
+        sc.model.parts[b].descriptors[number % 8] = None
+        sc.model.sof(b, number)
+        sc.model.sof(b, number - 1)
+        sc.model.sof(b, number)
+    sc.flush_lines()
+    events_on(sc, number)
+    return number
+
+
 def case_early_window_restart(sc):
     gc.sweep(sc, RESTART_VARIANTS, early_window_restart, 40)
 

@@ -224,7 +224,7 @@ class Scenario:
 
     def window(self, number=None, delay_ns=400, stops=0, bubbles=3, measure=False,
                blocking=True, cut=None, skip=(), extra=0, layout=None, apply=True, tail=False, lead=None,
-               now=False):
+               now=False, lead2=None):
         if number is None:
             number = self.number
         model = self.model
@@ -251,11 +251,16 @@ class Scenario:
                 # one sample with a sof of window lead's tag on the cycle before the first
                 assert not apply
                 flags |= LEAD | (lead % 8) << 4
+            tag_field = number % 8
+            if lead2 is not None:
+                # a second such sample, of window lead2's tag, after the first
+                assert lead is not None
+                tag_field |= 8 | (lead2 % 8) << 4
             if now:
                 # the first sample driven at once, for a window started while clk_smp is stopped
                 flags |= NOW
             gap = self.rng.randint(20, 90) if n1 else 0
-            self.command(BEAM, b, a=number % 8, b=seed,
+            self.command(BEAM, b, a=tag_field, b=seed,
                          c=n0 | (n1 << 10) | ((beam_cut or 0) << 20),
                          d=gap | (n2 << 16) | (flags << 24))
         self.flush_lines(measure)
@@ -1711,7 +1716,8 @@ APPENDED = {
     "reset_all": [("release_late_drop_tags", cases_stale.case_release_late_drop_tags),
                   ("early_window_core", cases_early.case_early_window_core)],
     "overrun": [("release_lap_later", cases_stale.case_release_lap_later),
-                ("early_window_restart", cases_early.case_early_window_restart)],
+                ("early_window_restart", cases_early.case_early_window_restart),
+                ("early_window_overrun", cases_early.case_early_window_overrun)],
 }
 
 

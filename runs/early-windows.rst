@@ -79,12 +79,18 @@ Each is a sweep of how the sofs come once ``clk_smp`` runs again.
    * - ``reset_all``
      - ``early_window_core``, after a core reset and the priming event
      - as ``early_window_restart``
+   * - ``overrun``
+     - ``early_window_overrun``, after an smp reset, on each of the eight tags
+     - window t's sof at the first edge, window t - 1's at the second and a new sof of
+       tag t at the third: an overrun, since window t's slot is busy while it waits
 
-The bench gained two stream options for these: a window led by one sample with another
-tag's sof, and a first sample driven at once, so that a window started while ``clk_smp``
-is stopped is taken at the first edge. Its ``beam_ovf`` check now times a pulse from either
-of the last two sofs, since two windows dropped on consecutive cycles give a pulse one
-cycle after the second sof.
+The bench gained two stream options for these: a window led by one or two samples with
+another tag's sof, and a first sample driven at once, so that a window started while
+``clk_smp`` is stopped is taken at the first edge. Its ``beam_ovf`` check now times a pulse
+from any sof 2 to 4 cycles before it, not only from the last, since windows dropped on
+consecutive cycles give pulses one or more cycles after a later sof. On a copy of the RTL
+whose ``beam_ovf`` comes three cycles late, the ``overrun`` run fails on that check
+(``beam0_ovf 5 clk_smp cycles after the last sof``).
 
 ``scripts/bench_cases.sh 3cbea9e 3 OUT early_window_smp early_window_restart
 early_window_core``, which CI repeats as a bad input::
@@ -95,7 +101,20 @@ early_window_core``, which CI repeats as a bad input::
    FAIL cases: 3 of 3 at TAPS = 3
 
 The same three cases pass on commit 5c388c0 and on the mended RTL, where all twelve runs
-pass at TAPS = 3 and 4.
+pass at TAPS = 3 and 4. ``early_window_overrun`` passes on 3cbea9e as well, where window t
+is freed at once and its slot is busy too; it is there for the mutants below.
+
+Mutants
+-------
+
+The function runs of both levels on the mended RTL with the first form of the cases (tag
+5 only in ``early_window_smp``) left two survivors in the new logic, each acting on one
+slot of the eight: partition 28 (the posted bit ignored in a slot's decision) and top 27
+(a slot not marked busy while its window waits, in ``u_beam0``). ``early_window_smp`` now
+runs on every tag, which catches partition 28 in the partition's mutant run. For top 27 a
+copy of the RTL with the mutation on every slot passes every run but fails
+``early_window_overrun``, added for it; the three original cases do not see it, since
+only a new sof of the waiting window's tag reads the busy bit during the wait.
 
 ``release_late_drop`` (case B of *Releases by pulse*) stopped ``clk_smp`` after the second
 or third edge from its window's start command. After the second, the bench's sof was in

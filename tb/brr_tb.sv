@@ -466,6 +466,8 @@ module brr_tb;
   bit          arm_lead [4];
   bit          arm_now [4];
   logic [2:0]  arm_lead_tag [4];
+  bit          arm_lead2 [4];
+  logic [2:0]  arm_lead2_tag [4];
   bit          armed [4];
   int          streams_active;
   realtime     last_edge [4];
@@ -507,17 +509,19 @@ module brr_tb;
     next_stop = spacing > 0 ? $urandom_range(1, spacing) : -1;
     sent = 0;
     // a lead is one sample with a sof of another tag, the start of a window cut at once,
-    // on the cycle before this window's first sample
-    if (arm_lead[b]) begin
-      if (!now) begin
-        @(posedge clk_smp);
+    // on the cycle before this window's first sample; a second lead follows the first
+    for (int lead = 0; lead < 2; lead++) begin
+      if (lead == 0 ? arm_lead[b] : arm_lead2[b]) begin
+        if (!now) begin
+          @(posedge clk_smp);
+        end
+        now = 1'b0;
+        #1;
+        beam_valid[b] = 1'b1;
+        beam_sof[b] = 1'b1;
+        beam_tag[b] = lead == 0 ? arm_lead_tag[b] : arm_lead2_tag[b];
+        beam_data[b] = $urandom;
       end
-      now = 1'b0;
-      #1;
-      beam_valid[b] = 1'b1;
-      beam_sof[b] = 1'b1;
-      beam_tag[b] = arm_lead_tag[b];
-      beam_data[b] = $urandom;
     end
     // a third segment is a sof more than any descriptor allows
     for (int segment = 0; segment < 3; segment++) begin
@@ -589,18 +593,18 @@ module brr_tb;
     end
   endtask
 
-  // beam_ovf pulses, each 2 to 4 clk_smp cycles after one of the last two sofs (two windows
-  // dropped on consecutive cycles give two pulses, the first one cycle after the second sof)
+  // beam_ovf pulses, each 2 to 4 clk_smp cycles after a sof (windows dropped on consecutive
+  // cycles give pulses one or more cycles after a later sof, so every recent sof counts)
   int ovf_count [4];
   int smp_cycle;
   int sof_cycle [4];
-  int sof_before [4];
+  logic [4:0] sof_recent [4];
 
   always @(posedge clk_smp) begin
     smp_cycle++;
     for (int b = 0; b < 4; b++) begin
+      sof_recent[b] = {sof_recent[b][3:0], beam_valid[b] && beam_sof[b]};
       if (beam_valid[b] && beam_sof[b]) begin
-        sof_before[b] = sof_cycle[b];
         sof_cycle[b] = smp_cycle;
       end
     end
@@ -610,8 +614,7 @@ module brr_tb;
     for (int b = 0; b < 4; b++) begin
       if (reset_applied && beam_ovf[b] === 1'b1) begin
         ovf_count[b]++;
-        if ((smp_cycle - sof_cycle[b] < 2 || smp_cycle - sof_cycle[b] > 4)
-            && (smp_cycle - sof_before[b] < 2 || smp_cycle - sof_before[b] > 4)) begin
+        if (sof_recent[b][4:2] == 3'b000) begin
           mismatch($sformatf("beam%0d_ovf %0d clk_smp cycles after the last sof", b, smp_cycle - sof_cycle[b]));
         end
       end
@@ -901,6 +904,8 @@ module brr_tb;
         arm_tail[sub] = d[26];
         arm_lead[sub] = d[27];
         arm_lead_tag[sub] = d[30:28];
+        arm_lead2[sub] = a[3];
+        arm_lead2_tag[sub] = a[6:4];
         arm_now[sub] = d[31];
         armed[sub] = 1'b1;
       end
@@ -1129,7 +1134,7 @@ module brr_tb;
       armed[b] = 1'b0;
       ovf_count[b] = 0;
       sof_cycle[b] = -100;
-      sof_before[b] = -100;
+      sof_recent[b] = '0;
     end
     smp_cycle = 0;
     tx_event = 1'b0;
