@@ -98,7 +98,7 @@ def early_window_smp(sc, variant, start):
 
 def case_early_window_overrun(sc):
     # on each tag in turn: while window t waits for its descriptor, window t - 1's sof and
-    # then a new sof of tag t come on the next two edges
+    # then a new sof of tag t come on the next two edges of beam 0
     for tag in range(8):
         if tag:
             sc.fresh_start()
@@ -125,16 +125,20 @@ def early_window_overrun(sc, start):
     sc.event(stop_ns=0)
     sc.wait_ns(22000)
     sc.event(stop_ns=0)
-    sc.note("sofs of windows %d, %d and %d on the first three edges" % (number, number - 1, number))
+    # on partition 0 alone, so that its overrun alone restarts the partitions
+    sc.note("sofs of windows %d, %d and %d on the first three edges of beam 0, of window %d on the "
+            "first edge of the others" % (number, number - 1, number, number))
     sc.window(number, delay_ns=0, bubbles=0, blocking=False, apply=False, lead=number, lead2=number - 1,
-              layout=FULL, now=True)
+              layout=FULL, now=True, skip=(1, 2, 3))
+    sc.window(number, delay_ns=0, bubbles=0, blocking=False, apply=False, layout=FULL, now=True, skip=(0,))
     sc.wait_ns(sc.rng.randint(200, 1200))
     sc.command(gc.SMP_HOLD, b=2, d=sc.rng.randint(0, 9000))
     for b in range(4):
         sc.model.parts[b].descriptors[number % 8] = None
         sc.model.sof(b, number)
-        sc.model.sof(b, number - 1)
-        sc.model.sof(b, number)
+        if b == 0:
+            sc.model.sof(b, number - 1)
+            sc.model.sof(b, number)
     sc.flush_lines()
     events_on(sc, number)
     return number

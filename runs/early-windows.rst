@@ -81,8 +81,9 @@ Each is a sweep of how the sofs come once ``clk_smp`` runs again.
      - as ``early_window_restart``
    * - ``overrun``
      - ``early_window_overrun``, after an smp reset, on each of the eight tags
-     - window t's sof at the first edge, window t - 1's at the second and a new sof of
-       tag t at the third: an overrun, since window t's slot is busy while it waits
+     - on beam 0, window t's sof at the first edge, window t - 1's at the second and a
+       new sof of tag t at the third: an overrun, since window t's slot is busy while it
+       waits; on the other beams window t's sof alone
 
 The bench gained two stream options for these: a window led by one or two samples with
 another tag's sof, and a first sample driven at once, so that a window started while
@@ -114,7 +115,10 @@ slot of the eight: partition 28 (the posted bit ignored in a slot's decision) an
 runs on every tag, which catches partition 28 in the partition's mutant run. For top 27 a
 copy of the RTL with the mutation on every slot passes every run but fails
 ``early_window_overrun``, added for it; the three original cases do not see it, since
-only a new sof of the waiting window's tag reads the busy bit during the wait.
+only a new sof of the waiting window's tag reads the busy bit during the wait. With that
+sequence on every beam, the top's draw still left 27 alive, since the other partitions'
+overruns restart the block as partition 0's would. The sequence now comes on beam 0
+alone, and a copy with the mutation in partition 0's slot 3 only fails the case.
 
 ``release_late_drop`` (case B of *Releases by pulse*) stopped ``clk_smp`` after the second
 or third edge from its window's start command. After the second, the bench's sof was in
