@@ -10,10 +10,14 @@ set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 read_signoff_parasitics $level/$::env(ECO_INPUT).odb
 set before [net_snapshot]
 
-# hold repair, and setup repair where asked for
+# hold repair, and design and setup repair where asked for
 remove_fillers
 global_route -start_incremental
 set locked [lock_placed]
+# slew and capacitance on sign-off's extraction, where asked for, to a margin in percent
+if {[info exists ::env(ECO_DESIGN_MARGIN)]} {
+  repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+}
 if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
   set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
