@@ -163,15 +163,17 @@ $(BEAM)/6_final.spef: $(BEAM)/6_final.odb
 export ECO_HOLD_MARGIN := 0.06
 BEAM_SETUP_MARGIN := 0.15
 # The routed partition of the RTL with the waiting writer read 0.603 ns of slew at a
-# memory's address pin on sign-off's extraction, over its 0.595 ns, where the flow's
-# estimate had passed it; the ECO repairs slew and capacitance there to a 10% margin.
+# memory's address pin on sign-off's extraction, over the memory's 0.5952 ns, where the
+# flow's estimate had passed it. The ECO repairs slew and capacitance to a 10% margin, and
+# gives each memory input over 0.54 ns on sign-off's extraction a driver one size up.
 BEAM_DESIGN_MARGIN := 10
+BEAM_MACRO_SLEW := 0.54
 
 beam-eco: $(BEAM)/7_eco.odb
 
 $(BEAM)/eco.sha256: flow/eco.tcl flow/eco_round.tcl flow/antenna_strict.tcl flow/timing_reports.tcl flow/libraries.tcl \
 		flow/constraints.tcl flow/gds.py scripts/check_antenna_strict.sh constraints/brr_beam_func.sdc FORCE
-	$(call stamp,$(ECO_HOLD_MARGIN) $(BEAM_SETUP_MARGIN) $(BEAM_DESIGN_MARGIN) $(FILL_CELLS) $(DONT_USE_CELLS) $(STRICT_ROUNDS))
+	$(call stamp,$(ECO_HOLD_MARGIN) $(BEAM_SETUP_MARGIN) $(BEAM_DESIGN_MARGIN) $(BEAM_MACRO_SLEW) $(FILL_CELLS) $(DONT_USE_CELLS) $(STRICT_ROUNDS))
 
 # The kit's checker credits a driver's diffusion to every layer of its net, where the
 # stricter deck credits it only from the layer that joins it, and in the partition no net
@@ -184,7 +186,8 @@ $(BEAM)/7_eco.odb: $(BEAM)/6_final.odb $(BEAM)/eco.sha256
 	@mkdir -p $(@D)/logs
 	$(call signoff_parasitics,brr_beam,6_final,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics.log)
 	$(call openroad,eco,$(beam_vars) STAGE=eco ECO_INPUT=6_final ECO_PARASITICS=$(@D)/eco_parasitics \
-		ECO_SETUP=1 ECO_SETUP_MARGIN=$(BEAM_SETUP_MARGIN) ECO_DESIGN_MARGIN=$(BEAM_DESIGN_MARGIN))
+		ECO_SETUP=1 ECO_SETUP_MARGIN=$(BEAM_SETUP_MARGIN) ECO_DESIGN_MARGIN=$(BEAM_DESIGN_MARGIN) \
+		ECO_MACRO_SLEW=$(BEAM_MACRO_SLEW))
 	@rm -rf $(STRICT_DIR) && mkdir -p $(STRICT_DIR)
 	@for round in $$(seq $(STRICT_ROUNDS)); do \
 	  klayout -zz -r $(FLOW_DIR)/gds.py -rd design=brr_beam -rd def_file=$(@D)/7_eco.def -rd gds=$(STRICT_DIR)/round$$round.gds \
