@@ -274,3 +274,11 @@ causes.
      - 0
      - 0 router markers, 0 antenna nets; DRC main rules no marker; stricter antenna deck: no marker in its first round
      - 0.318 mm2 placed cells
+   * - partition of the RTL with the waiting writer, commit 7052ba8, flow of commit 72b7542 (*Windows before their descriptor*, Layout)
+     - GDS, whole sign-off run SIGNOFF PASS (``--record``), after two runs that failed ``electrical`` at a memory address pin (0.603 ns over 0.5952)
+     - +0.216 ns (sign-off, ``u_buf3.u_ram/B_DOUT[15]`` into ``read_data[111]_reg``)
+     - 0
+     - +0.047 ns (fast, sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets; DRC main rules no marker; stricter antenna deck: no marker in its first round
+     - 0.322 mm2 placed cells

@@ -1,19 +1,19 @@
 name,figure,value
 brr_beam,bench_cycles,2185
 brr_beam,bench_line_cycles,2185
-brr_beam,cell_area_um2,317868
+brr_beam,cell_area_um2,321804
 brr_beam,core_area_um2,2.56525e+06
 brr_beam,die_area_um2,2.5988e+06
-brr_beam,excepted_endpoints,365
+brr_beam,excepted_endpoints,397
 brr_beam,exceptions,13
-brr_beam,hold_slack_ns,0.0547
+brr_beam,hold_slack_ns,0.046851
 brr_beam,max_delays_ns,59.523
 brr_beam,period_ns,9.523
-brr_beam,power_mw,7.9832
-brr_beam,setup_slack_ns,0.111013
-brr_beam,synth_cells,15749
-brr_beam,timed_endpoints,12912
-brr_beam,wire_length_um,1.11407e+06
+brr_beam,power_mw,7.95007
+brr_beam,setup_slack_ns,0.215642
+brr_beam,synth_cells,15954
+brr_beam,timed_endpoints,13108
+brr_beam,wire_length_um,1.13875e+06
 brr_top,bench_cycles,2185
 brr_top,bench_line_cycles,2185
 brr_top,cell_area_um2,567867

@@ -18,10 +18,13 @@ counted as dropped, a cfg reset at a line start, and a reset at a memory write (
 line that ended 32 or more events after its oldest pulse and freed a younger window, a
 window that lost its descriptor to an smp reset and was never released, and a window
 without a descriptor that overran on a slot left from before a disable (record *Releases
-by pulse*). The mended RTL is commit fd5ee05. Its partition is laid out and signed off;
-its top was being laid out when these figures were taken, so the table below gives the
-partition of the mended design and, where a row says so, the top and the levels together
-from the build of commit 2bd5167, the design before this mend (see Status).
+by pulse*). One more case of that cause is mended since: after a clear, a window whose
+sof came before its own descriptor had crossed was taken for the window whose descriptor
+the clear took, and its slot was freed before its lines (record *Windows before their
+descriptor*). The RTL is commit 7052ba8. Its partition is laid out again and signed off;
+its top is not yet laid out on it, so the table below gives the partition of this RTL
+and, where a row says so, the top and the levels together from the build of commit
+2bd5167, the design before both mends (see Status).
 
 ![routed top by unit](runs/top_units.png)
 
@@ -38,22 +41,23 @@ reset logic at the west end. The clock trees of both levels are pictured in the 
 On the bench's workload at the typical corner, in mW, from the whole sign-off runs of
 each (`make power-split`; release 1.1 from record *Release 1.1*'s build, release 1.2 from
 its clean build, the repaired design from the build of commit 2bd5167, the mended
-partition from its whole run in the build of commit 25b6587):
+partition from its whole run on the RTL of commit 7052ba8, flow of commit 72b7542, from
+the report's figures, not from `make power-split`):
 
 | Level and kind | Release 1.1 | Release 1.2 | Repaired | Mended | Goal |
 |---|---|---|---|---|---|
-| partition, whole | 14.741 | 7.708 | 7.755 | 7.983 | at most 11.0 |
-| partition, clock network | 8.322 | 4.099 | 4.109 | 4.101 | at most 5.8 |
-| partition, registers | 5.148 | 2.369 | 2.397 | 2.645 | |
-| partition, combinational | 0.926 | 0.898 | 0.912 | 0.898 | |
+| partition, whole | 14.741 | 7.708 | 7.755 | 7.950 | at most 11.0 |
+| partition, clock network | 8.322 | 4.099 | 4.109 | 3.912 | at most 5.8 |
+| partition, registers | 5.148 | 2.369 | 2.397 | 2.806 | |
+| partition, combinational | 0.926 | 0.898 | 0.912 | 0.894 | |
 | partition, memories (4) | 0.345 | 0.342 | 0.338 | 0.338 | |
-| partition, internal / switching / leakage | 11.288 / 3.446 / 0.007 | 5.404 / 2.297 / 0.007 | 5.365 / 2.384 / 0.007 | 5.606 / 2.370 / 0.007 | |
+| partition, internal / switching / leakage | 11.288 / 3.446 / 0.007 | 5.404 / 2.297 / 0.007 | 5.365 / 2.384 / 0.007 | 5.585 / 2.358 / 0.007 | |
 | top's own cells, clock network | 10.531 | 8.414 | 8.655 | not yet run | at most 9.0 |
 | top's own cells, registers | 7.833 | 5.302 | 6.402 | not yet run | |
 | top's own cells, combinational | 1.660 | 1.737 | 1.869 | not yet run | |
 | top's own memories (3) | 2.165 | 2.164 | 2.148 | not yet run | |
 | top's own cells, internal / switching / leakage | 16.616 / 5.564 / 0.009 | 12.450 / 5.158 / 0.009 | 13.625 / 5.440 / 0.009 | not yet run | |
-| four partitions | 58.965 | 30.831 | 31.022 | 31.933 | |
+| four partitions | 58.965 | 30.831 | 31.022 | 31.800 | |
 | whole block | 81.153 | 48.448 | 50.096 | not yet run | at most 64.0 |
 | whole block, clock networks | 43.82 | 24.81 | 25.09 | not yet run | |
 
@@ -65,9 +69,9 @@ a clock gate, where the read pipeline and interpolator load at their valid duty 
 
 ## Targets and results
 
-Rows on the partition alone, the bench and the RTL come from the mended design (commit
-fd5ee05), its partition laid out in the build of commit 25b6587 (record *Releases by
-pulse*). Rows marked 2bd5167 come from the layouts of the repaired design before the mend
+Rows on the partition alone, the bench and the RTL come from the RTL of commit 7052ba8,
+its partition laid out with the flow of commit 72b7542 (record *Windows before their
+descriptor*), unless they name the build of commit 25b6587 (the RTL of fd5ee05). Rows marked 2bd5167 come from the layouts of the repaired design before the mend
 (record *Repairs of release 1.2*, section *Layout*), since the top of the mended design
 was not yet laid out to its end (see Status). A row that names a record or release 1.2
 takes its figure from there. The whole sign-off runs are `signoff run
@@ -79,22 +83,22 @@ checks those of the targets that `make signoff` runs.
 | line time, output always ready | at most 2,300 core cycles | 2,185 | bench run `workload` |
 | random-phase clk_smp stops | 20 in one run, nothing lost | about 30, no word wrong | bench run `smp_stops` |
 | read-to-FIFO latency | at most 14 core cycles | 12 for every cell, 1,057,126 cells in the 12 bench runs (RTL) | `scripts/check_latency.sh`; record *Read-to-FIFO latency* for the method |
-| partition power, typical, workload | at most 11.0 mW | 7.983 mW | partition's whole run |
-| partition clock network power | at most 5.8 mW | 4.101 mW | partition's whole run |
+| partition power, typical, workload | at most 11.0 mW | 7.950 mW | partition's whole run |
+| partition clock network power | at most 5.8 mW | 3.912 mW | partition's whole run |
 | whole block power, typical, workload | at most 64.0 mW | 50.096 mW, each partition at its own run's power | top's whole run |
 | top's own clock network power | at most 9.0 mW | 8.655 mW | top's whole run |
 | power by kind | none | 50.10 mW: clock networks 25.09 (partitions 4 x 4.11, top 8.66), registers 15.99, combinational 5.52, memories 3.50 | `make power-split`, record *Power by kind*; 2bd5167 |
-| partition cells by unit, synthesis | plan 15,340 (first plan 16,000) | 15,749 at synthesis (sign-off `size`), 2,109 registers; by unit not counted again (release 1.2: 15,376) | partition's whole run |
+| partition cells by unit, synthesis | plan 15,340 (first plan 16,000) | 15,954 at synthesis (sign-off `size`), 2,149 registers; by unit not counted again (release 1.2: 15,376) | partition's whole run |
 | top cells by unit, synthesis | plan 20,075 (first plan 13,000) | 21,571 at synthesis (sign-off `size`); by unit not counted again (release 1.2: 20,234) | top's whole run; 2bd5167 |
-| whole design cells | plan 81,435 (first plan 77,000) | 83,531 at synthesis; 114,413 placed (partition 20,408, top 32,781), filler aside; the mended partition 20,840 placed | the whole runs' `size` and `placement`; 2bd5167 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, DRC main rules without the extra sets; `record` wrote the mended partition's figures to runs/signoff.csv | partition's whole run, `signoff run signoff/brr_beam.toml --record` (6 jobs, beside the top's flow) |
-| partition setup, slow corner | WNS >= 0 | +0.111 ns (recovery, `rst_core_n` into `u_rd.queue_offset1[39]_reg`) | partition's whole run |
-| partition hold | >= 0 at every corner | +0.055 ns (fast, removal, `rst_core_n` into `u_rd.descriptor_end[4]_reg`) | partition's whole run |
-| partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.707 to 2.266 ns (0.559, mean 1.906; memory clock pins 1.897 to 1.949), clk_smp 1.486 to 1.972 ns (0.486, mean 1.730), one partition from its clock pins, sign-off's slow extraction | `make partition-insertion` on the partition's whole run |
-| partition utilization | 54% | 53.58% routed (sign-off `placement`); 53.11% by the own check | sign-off's `placement` in the partition's whole run; `scripts/check_channels.tcl` on 2bd5167 |
+| whole design cells | plan 81,435 (first plan 77,000) | 83,531 at synthesis; 114,413 placed (partition 20,408, top 32,781), filler aside; this RTL's partition 21,133 placed | the whole runs' `size` and `placement`; 2bd5167 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, DRC main rules without the extra sets; `record` wrote this partition's figures to runs/signoff.csv | partition's whole run, `signoff run signoff/brr_beam.toml --record` (9 jobs, beside the top's flow) |
+| partition setup, slow corner | WNS >= 0 | +0.216 ns (`u_buf3.u_ram/B_DOUT[15]` into `read_data[111]_reg`) | partition's whole run |
+| partition hold | >= 0 at every corner | +0.047 ns (fast, `beam_data[24]` into `sample_data[24]_reg`) | partition's whole run |
+| partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.707 to 2.266 ns (0.559, mean 1.906; memory clock pins 1.897 to 1.949), clk_smp 1.486 to 1.972 ns (0.486, mean 1.730), one partition from its clock pins, sign-off's slow extraction | `make partition-insertion` on the partition's whole run in the build of 25b6587 |
+| partition utilization | 54% | 53.74% routed (sign-off `placement`); 53.11% by the own check | sign-off's `placement` in the partition's whole run; `scripts/check_channels.tcl` on 2bd5167 |
 | channels between partitions | at most 30 um | 30.0 um | `scripts/check_channels.tcl`; 2bd5167 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `record` within 2% of runs/signoff.csv | top's whole run, `signoff run signoff/brr_top.toml` (3,440 s, 8 jobs); 2bd5167 |
-| release run, both levels | SIGNOFF PASS | mended partition SIGNOFF PASS, 30 checks (about 2,100 s, 6 jobs); top: not yet run on the mended design, and on 2bd5167 not run to its end (see Status; release 1.2: SIGNOFF PASS) | `signoff run --release` |
+| release run, both levels | SIGNOFF PASS | partition of fd5ee05 SIGNOFF PASS, 30 checks (about 2,100 s, 6 jobs, build of 25b6587); not run on this RTL at either level, and on 2bd5167 not run to its end (see Status; release 1.2: SIGNOFF PASS) | `signoff run --release` |
 | top setup, sign-off | WNS >= 0 | +1.086 ns (func, slow, `u_merge.input_sample[65]_reg` into `u_merge.product_low[123]_reg`) | top's whole run; 2bd5167 |
 | top hold, sign-off | >= 0 at every corner and mode | +0.060 ns (func and shift, fast, `segment_start[3]_reg` into `u_sched.line_segment_start[3]_reg`); +0.166 ns at slow | top's whole run; 2bd5167 |
 | top clocks, electrical, crossings, structure, LVS | pass | pass | top's whole run; 2bd5167 |
@@ -102,12 +106,12 @@ checks those of the targets that `make signoff` runs.
 | antenna | no net over the rule | none in the mended partition in sign-off, and the stricter deck flags no partition net in the flow's first round, so no diode went in; at the top on 2bd5167 none in sign-off, and 1 top net within the 220 that may stand there, at 200.12 (3,174 s, one thread) | both whole runs, `scripts/check_antenna_strict.sh` |
 | DRC, kit's main rules | no marker | none in the mended partition; none at the top on 2bd5167 | both whole runs |
 | global-route overflow | 0 | 0 at both levels of the mended design at their global route; on 2bd5167 the top's finish stage left congestion to detailed routing, which ended with no violation | `beam-grt`, `top-grt`, records *Releases by pulse* and *Repairs of release 1.2* |
-| mutants caught, top | 26 of 30, 14 of 20 control | 29, 20 (survivor 3) on the mended RTL | `signoff run signoff/brr_top.toml --only lock,design,bench,coverage,mutants` |
-| mutants caught, partition | 26 of 30, 14 of 20 control | 28, 16 (survivors 10, 11; 97, 100, 101, 110) | partition's whole run |
-| coverage, lines and branches | 90% | partition 100%, 98.6%; top 99.4%, 97.0% on 2bd5167 | signoff `coverage` in the whole runs and in CI |
+| mutants caught, top | 26 of 30, 14 of 20 control | 29, 20 (survivor 3) on this RTL and bench | `signoff run signoff/brr_top.toml --only lock,design,bench,coverage,mutants` |
+| mutants caught, partition | 26 of 30, 14 of 20 control | 28, 16 (survivors 12, 13; 97, 100, 101, 110) | partition's whole run |
+| coverage, lines and branches | 90% | partition 100%, 98.7%; top 99.7%, 97.5% (function run on this RTL) | signoff `coverage` in the whole runs and in CI |
 | insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.322 to 3.808 ns (0.486), clk_smp 2.791 to 3.406 ns (0.615), flat, sign-off's slow extraction | `scripts/clock_skew.tcl`; 2bd5167 |
 | spread of the top's own registers, slow | 0.7 ns per clock | clk_core 0.617 ns (3.393 to 4.010, 3,232 registers), clk_fmt 0.589 ns, clk_cfg 0.156 ns | `scripts/clock_skew.tcl`; 2bd5167 |
-| static IR drop | 2.0% partition, 1.0% top | 0.044% partition; 0.080% top on 2bd5167 (the top with the partitions' power from their own run) | both whole runs |
+| static IR drop | 2.0% partition, 1.0% top | 0.033% partition; 0.080% top on 2bd5167 (the top with the partitions' power from their own run) | both whole runs |
 | static IR drop across the levels | 3% per rail | 0.0799% (VDD, top cells); 0.054% VDD and 0.036% VSS inside the partitions | `scripts/ir_levels.py`; 2bd5167 |
 | hand-off views agree | ports, worst slacks within 1%, each view no better than its netlist | 317 of 317 items; the top's register interface ports and the hold check at `scan_in[0]`, whose register is a `clk_cfg` one, have no arc in its views and are listed, not compared | `make handoff` (15 min); 2bd5167 |
 | scan shift through every chain | every chain | top 10 of 10 chains (11,850 scan flops) and partition 2 of 2, routed, on the mended layouts | `scripts/check_scan_shift.sh` |
@@ -117,26 +121,29 @@ checks those of the targets that `make signoff` runs.
 
 ## Status
 
-The mended design (RTL of commit fd5ee05, flow of commit 25b6587) was built into an
-empty build folder with the installed tools and 8 threads, by `make beam-abstract` and
-then `make -k -j2 signoff`. The partition went from synthesis to its routed database in
-about 30 min; with the ECO below, its ECO, stricter antenna pass and views took 35 min
-(18:07 to 18:42), and the stricter antenna deck found no marker in its first round. Its first whole
-run missed reset recovery by 0.121 ns (`rst_core_n` into `tap_data[78]_reg`, 20
-endpoints) and listed the new crossings as unlisted; the partition's ECO now repairs
-setup as well, to a 0.15 ns margin on sign-off's extraction (9 cells upsized), and the
-crossings are listed. The partition's whole run then gives SIGNOFF PASS with 29 checks,
-and `--record` wrote its figures to runs/signoff.csv, since cells, power, wire length
-and endpoints all moved with the mend (record *Releases by pulse*, section *Layout*).
-`signoff run --release` then gave SIGNOFF PASS for the partition with 30 checks (about 2,100 s, 6 jobs, beside the top's ECO). The top of the mended design went through its global route
-with no overflow and through its ECO sessions (its own timing on sign-off's extraction:
-setup +0.772 ns at slow, hold +0.061 ns at fast), and to its GDS; scan shift on every
-chain, reset release and four-state pass on its routed netlist. Its whole run, its
-release run, its stricter antenna run, the flat and cross-level checks and the hand-off
-were still to run on it when these files were written, and the rows marked 2bd5167
-stand for them until then. CI passed 45 of 45 steps from a
-fresh clone of commit 25b6587. `signoff/pending` is empty. No limit of the specification
-was found to misstate the requirements, and no `tool:` row is open.
+The RTL of commit 7052ba8 (the writer's wait for the pulse of a window before its
+descriptor) was built into an empty build folder with the installed tools and 8 threads.
+Its partition went through synthesis, layout, ECO, the stricter antenna pass and its views
+in about 35 min. Its first whole run failed `electrical` (a memory address pin at 0.603 ns
+of slew on sign-off's slow extraction, over the memory's 0.5952 ns) and `record`; the
+partition's ECO now repairs slew and capacitance to a 10% margin and gives each memory
+input over 0.54 ns on sign-off's extraction a driver one size up (two buffers). The
+partition's whole run with `--record` then gave SIGNOFF PASS with 29 checks, `record` writing its figures to runs/signoff.csv (setup +0.216 ns, hold +0.047 ns, 7.950 mW) (record *Windows before their
+descriptor*, section *Layout*). Its release run was not run in this stop.
+
+The top of this RTL went from floorplan through its ECO sessions on the partition's first
+views, and its last hold rounds left two endpoints at +0.0546 ns (fast, both modes,
+`u_sched.stagger_address[7]_reg` into `u_sched.sequence_index[7]_reg`), under the flow's
+own 0.06 ns margin, so that stage stopped; the partition's views then changed with its
+ECO, and the top was started again on them, which did not end in this stop. The top's
+whole run and release run, its stricter antenna run, the flat and cross-level checks and
+the hand-off are therefore not run on this RTL, nor on that of commit fd5ee05, and the
+rows marked 2bd5167 stand for them. The top's function run (`signoff run
+signoff/brr_top.toml --only lock,design,bench,coverage,mutants`) passes on this RTL and
+bench. CI passed 46 of 46 steps from a fresh clone of commit 2d4c633 (1,752 s of steps, 3
+jobs); the commits after it change the partition's ECO script and the documents.
+`signoff/pending` is empty. No limit of the specification was found to misstate the
+requirements, and no `tool:` row is open.
 
 The repaired design before the mend was built from a fresh checkout of commit 2bd5167
 the same way, with both whole runs giving SIGNOFF PASS (the partition with 30 checks,
@@ -189,23 +196,41 @@ Changed since commit 5c388c0, all in the record *Releases by pulse*:
 - No ECO script or metal patch belongs to the old layout alone, so none is left outside
   the build.
 
+Changed since commit 3cbea9e, all in the record *Windows before their descriptor*:
+
+- After a clear, a window without a crossed descriptor, the first of its tag, waits: the
+  partition's core side keeps the tags with a descriptor since the clear (`posted`), the
+  writer samples them through a synchronizer at the sof's edge, and a window whose tag had
+  one holds that descriptor's pulse and completes when it crosses. Only a window whose tag
+  had none holds the pulse that the clear took. The interface specification's rule that
+  ruled such windows out is gone. The partition's ports are unchanged.
+- The bench has four cases more, appended to `reset_each`, `overrun` and `reset_all`;
+  three of them fail on 3cbea9e and pass on 5c388c0, and the fourth catches a mutant of
+  the new logic. `release_late_drop` stops `clk_smp` one edge later, so that its sof comes
+  before the stop, as the case describes.
+- The partition's ECO repairs slew and capacitance to a 10% margin, and resizes the
+  drivers of memory inputs over 0.54 ns of slew on sign-off's extraction.
+- No ECO script or metal patch belongs to an old layout alone, so none is left outside
+  the build.
+
 Open beyond the sign-off checks:
 
-- The top of the mended design: its layout, whole run and release run, the flat and
-  cross-level checks and the hand-off (see Status).
+- The top of the RTL of commit 7052ba8: its layout to GDS, whole run and release run, its
+  stricter antenna run, the flat and cross-level checks and the hand-off; and the
+  partition's release run on its final layout (see Status).
 - Design review P3 stays open for hold, as in release 1.2: with the partition's views,
   hold at its inputs reads better in the top than flat timing (record *Timing views
   against their netlists*). Flat timing stays the measure at the partition pins.
-- Survivors of the mutant draws on the mended design: partition 2 of 30 and 4 of 20
-  control (10, 11; 97, 100, 101, 110), top 1 of 30 (3, scan mode only). Survivor 11
-  changes `st_lap` only where the slot is not pending, which the top never reads (record
-  *Releases by pulse*); the others are in the record *Testbench, coverage and mutant
-  runs* and the known weaknesses.
+- Survivors of the mutant draws on this RTL: partition 2 of 30 and 4 of 20 control (12, 13; 97, 100, 101, 110), top 1 of 30 (3, scan
+  mode only). Partition survivors 12 and 13 change `st_good` and `st_lap` only where the
+  slot is not pending or is being released, which the top never reads (as 10 and 11 did
+  on commit fd5ee05, record *Releases by pulse*); the others are in the record
+  *Testbench, coverage and mutant runs* and the known weaknesses.
 - The kit's density rules are not run at either level, and its extra DRC rule sets are
   left out as a release run of over 10,000 cells leaves them out. The GDS carries no
   metal or active fill, which is left to the chip.
-- Partition setup margin is +0.111 ns and hold +0.055 ns, both on reset paths through
-  the partition's reset fan-out.
+- Partition setup margin is +0.216 ns (a memory read) and hold +0.047 ns (fast, the
+  `beam_data[24]` input into its sample register).
 
 The weaknesses found by probes, reviews of the RTL or reasoning, and not yet settled,
 are listed in [Known weaknesses](doc/weaknesses.rst).
