@@ -61,34 +61,49 @@ def events_on(sc, number):
     sc.counters()
 
 
-def case_early_window_smp(sc):
-    # on each tag in turn, with the variants in turn, so that every slot waits once
-    for tag in range(8):
-        if tag:
-            sc.fresh_start()
-        base = 30 + 8 * tag
-        number = early_window_smp(sc, SMP_VARIANTS[tag % len(SMP_VARIANTS)],
-                                  base + (tag - sc.taps - 4 - base) % 8)
-        assert number % 8 == tag
+def stop_over_events(sc, wait_ns):
+    """Stops clk_smp, and sends two events 22 us apart while it is stopped."""
+    sc.command(gc.SMP_HOLD, b=7)
+    sc.wait_ns(wait_ns)
+    sc.event(stop_ns=0)
+    sc.wait_ns(22000)
+    sc.event(stop_ns=0)
 
 
-def early_window_smp(sc, variant, start):
+def smp_reset_stop(sc, start, text):
+    """The smp reset 9 us after event t - 2, then clk_smp stopped over t - 1 and t; gives t."""
     setup(sc, start)
-    sc.note("smp reset 9 us after an event, the crossing reopens, then clk_smp stops (%s)" % variant)
+    sc.note("smp reset 9 us after an event, the crossing reopens, then clk_smp stops" + text)
     sc.event()
     sc.window(bubbles=0)
     sc.wait_ns(sc.rng.randint(1500, 2500))
-    # the line of window number - 2 runs, and ends in zeros once the partitions' data is gone
+    # the line of window t - 2 runs, and ends in zeros once the partitions' data is gone
     sc.reset(gc.SMP, gc.ZERO_TAIL)
     sc.model.reset_smp()
     sc.flush_lines()
     sc.wait_ns(sc.rng.randint(2000, 3000))
     number = sc.number + 2
-    sc.command(gc.SMP_HOLD, b=7)
-    sc.wait_ns(8000)
-    sc.event(stop_ns=0)
-    sc.wait_ns(22000)
-    sc.event(stop_ns=0)
+    stop_over_events(sc, 8000)
+    return number
+
+
+def on_each_tag(sc, run):
+    """Runs a case once for each tag of its window, each after the first from a fresh start."""
+    for tag in range(8):
+        if tag:
+            sc.fresh_start()
+        base = 30 + 8 * tag
+        number = run(sc, tag, base + (tag - sc.taps - 4 - base) % 8)
+        assert number % 8 == tag
+
+
+def case_early_window_smp(sc):
+    # on each tag in turn, with the variants in turn, so that every slot waits once
+    on_each_tag(sc, lambda sc, tag, start: early_window_smp(sc, SMP_VARIANTS[tag % len(SMP_VARIANTS)], start))
+
+
+def early_window_smp(sc, variant, start):
+    number = smp_reset_stop(sc, start, " (%s)" % variant)
     sc.note("window %d's sof before its descriptor has crossed" % number)
     run_again(sc, number, variant)
     model_sofs(sc, number, variant)
@@ -99,32 +114,13 @@ def early_window_smp(sc, variant, start):
 def case_early_window_overrun(sc):
     # on each tag in turn: while window t waits for its descriptor, window t - 1's sof and
     # then a new sof of tag t come on the next two edges of beam 0
-    for tag in range(8):
-        if tag:
-            sc.fresh_start()
-        base = 30 + 8 * tag
-        number = early_window_overrun(sc, base + (tag - sc.taps - 4 - base) % 8)
-        assert number % 8 == tag
+    on_each_tag(sc, lambda sc, tag, start: early_window_overrun(sc, start))
 
 
 def early_window_overrun(sc, start):
     # The window's slot is busy while it waits, so the second sof of its tag, no longer the
     # writer's last decided tag, is an overrun, and an overrun restart follows.
-    setup(sc, start)
-    sc.note("smp reset 9 us after an event, the crossing reopens, then clk_smp stops")
-    sc.event()
-    sc.window(bubbles=0)
-    sc.wait_ns(sc.rng.randint(1500, 2500))
-    sc.reset(gc.SMP, gc.ZERO_TAIL)
-    sc.model.reset_smp()
-    sc.flush_lines()
-    sc.wait_ns(sc.rng.randint(2000, 3000))
-    number = sc.number + 2
-    sc.command(gc.SMP_HOLD, b=7)
-    sc.wait_ns(8000)
-    sc.event(stop_ns=0)
-    sc.wait_ns(22000)
-    sc.event(stop_ns=0)
+    number = smp_reset_stop(sc, start, "")
     # on partition 0 alone, so that its overrun alone restarts the partitions
     sc.note("sofs of windows %d, %d and %d on the first three edges of beam 0, of window %d on the "
             "first edge of the others" % (number, number - 1, number, number))
@@ -144,6 +140,18 @@ def early_window_overrun(sc, start):
     return number
 
 
+def cut_then_early(sc, number, variant):
+    """From 9 us after the restarting event number - 2: the stop, and windows number - 1, cut,
+    and number."""
+    sc.wait_ns(9000)
+    stop_over_events(sc, 12000)
+    sc.note("window %d cut after its sof, window %d's sof before its descriptor has crossed"
+            % (number - 1, number))
+    run_again(sc, number, variant)
+    model_sofs(sc, number, variant)
+    events_on(sc, number)
+
+
 def case_early_window_restart(sc):
     gc.sweep(sc, RESTART_VARIANTS, early_window_restart, 40)
 
@@ -159,18 +167,7 @@ def early_window_restart(sc, variant, start):
     sc.wait_ns(5000)
     restart = sc.event()
     sc.note("event %d restarts every partition, clk_smp stops 9 us after it (%s)" % (restart, variant))
-    sc.wait_ns(9000)
-    number = restart + 2
-    sc.command(gc.SMP_HOLD, b=7)
-    sc.wait_ns(12000)
-    sc.event(stop_ns=0)
-    sc.wait_ns(22000)
-    sc.event(stop_ns=0)
-    sc.note("window %d cut after its sof, window %d's sof before its descriptor has crossed"
-            % (number - 1, number))
-    run_again(sc, number, variant)
-    model_sofs(sc, number, variant)
-    events_on(sc, number)
+    cut_then_early(sc, restart + 2, variant)
 
 
 def case_early_window_core(sc):
@@ -188,15 +185,4 @@ def early_window_core(sc, variant, start):
     sc.wait_ns(2000)
     priming = sc.event(first=True)
     sc.note("clk_smp stops 9 us after the priming event %d (%s)" % (priming, variant))
-    sc.wait_ns(9000)
-    number = priming + 2
-    sc.command(gc.SMP_HOLD, b=7)
-    sc.wait_ns(12000)
-    sc.event(stop_ns=0)
-    sc.wait_ns(22000)
-    sc.event(stop_ns=0)
-    sc.note("window %d cut after its sof, window %d's sof before its descriptor has crossed"
-            % (number - 1, number))
-    run_again(sc, number, variant)
-    model_sofs(sc, number, variant)
-    events_on(sc, number)
+    cut_then_early(sc, priming + 2, variant)
