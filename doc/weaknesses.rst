@@ -61,6 +61,12 @@ Design and testbench
   aside. Release 1.1's survivors 97 (``sum_valid``) and 102 (``read_valid``) are of this
   kind. A bench of the partition alone that checks ``ip_valid`` against ``sch_rd_valid``
   would, but sign-off counts extra benches only outside a release run.
+- The writer's record of the releases it has taken (``release_seen``) is cleared at each
+  clear. A mutant that sets one of its bits there instead makes one release of that slot
+  when the writer opens again, when the slot is idle, so that it changes nothing that the
+  bench can see; it survives every bench run (mutant 18 of the partition's draw), and
+  sign-off's proof does not decide it. That it changes nothing rests on reasoning (record
+  *Windows before their descriptor*, section *Layout*), not on a proof.
 - Every copy of a clock gate made for the tree (``flow/clone_gates.tcl``) takes the clock
   at its latch on every edge, whether its enable is set or not, so the copies cost clock
   power of their own.

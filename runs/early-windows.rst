@@ -188,7 +188,27 @@ that writes runs/signoff.csv:
      - 100%, 98.7%
 
 Reset release and four-state pass on its routed netlist (``make beam-reset-release
-beam-fourstate``). Its release run was not run.
+beam-fourstate``).
+
+The same commit's tree (935c2c1, whose later commits change the case generator's code and
+the documents only) was then built again into an empty build folder on a new machine, with
+7 threads (``make -j2 THREADS=7 top-gds beam-gds``): the partition reached its GDS and
+views in 35 minutes, with the same figures as above. Its whole run (``signoff run
+signoff/brr_beam.toml --record``, 4 jobs, beside the top's flow) gave SIGNOFF PASS with 29
+checks in 2,764 s and left runs/signoff.csv unchanged. Its release run (``signoff run
+signoff/brr_beam.toml --release``, 4 jobs, beside the top's flow) gave SIGNOFF PASS with
+30 checks in 3,052 s. In both, the mutant draw over all modules read 27 of 30, not 28:
+mutant 18 (the constant of ``release_seen`` under ``smp_clear`` in ``beam_wr``, bit 0
+set) survived every run of the bench, where the earlier run had counted it caught. Set at
+a clear, that bit makes one release of slot 0 when the writer opens again, provided the
+core side's release toggles are back at zero by then, as the clear handshake is built to
+ensure. At that cycle the clear has left slot 0 idle, nothing can have set it since (no
+sample is accepted before the opening), and a set in that cycle wins over the release,
+so the release changes nothing but the bit itself. By this reasoning, which is not a
+proof (sign-off's own proof did not decide it), no test can catch it, and none was added. Why the
+earlier run caught it was not found; its bench runs with the mutant build take up to
+39 s here, close to a hang, so a load-dependent hang is the likely cause, not a
+confirmed one.
 
 .. image:: beam_layout.png
 

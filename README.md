@@ -98,7 +98,7 @@ checks those of the targets that `make signoff` runs.
 | partition utilization | 54% | 53.74% routed (sign-off `placement`); 53.11% by the own check | sign-off's `placement` in the partition's whole run; `scripts/check_channels.tcl` on 2bd5167 |
 | channels between partitions | at most 30 um | 30.0 um | `scripts/check_channels.tcl`; 2bd5167 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `record` within 2% of runs/signoff.csv | top's whole run, `signoff run signoff/brr_top.toml` (3,440 s, 8 jobs); 2bd5167 |
-| release run, both levels | SIGNOFF PASS | partition of fd5ee05 SIGNOFF PASS, 30 checks (about 2,100 s, 6 jobs, build of 25b6587); not run on this RTL at either level, and on 2bd5167 not run to its end (see Status; release 1.2: SIGNOFF PASS) | `signoff run --release` |
+| release run, both levels | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks (3,052 s, 4 jobs, clean build of commit 935c2c1); the top's not run on this RTL, and on 2bd5167 not run to its end (see Status; release 1.2: SIGNOFF PASS) | `signoff run --release` |
 | top setup, sign-off | WNS >= 0 | +1.086 ns (func, slow, `u_merge.input_sample[65]_reg` into `u_merge.product_low[123]_reg`) | top's whole run; 2bd5167 |
 | top hold, sign-off | >= 0 at every corner and mode | +0.060 ns (func and shift, fast, `segment_start[3]_reg` into `u_sched.line_segment_start[3]_reg`); +0.166 ns at slow | top's whole run; 2bd5167 |
 | top clocks, electrical, crossings, structure, LVS | pass | pass | top's whole run; 2bd5167 |
@@ -107,7 +107,7 @@ checks those of the targets that `make signoff` runs.
 | DRC, kit's main rules | no marker | none in the mended partition; none at the top on 2bd5167 | both whole runs |
 | global-route overflow | 0 | 0 at both levels of the mended design at their global route; on 2bd5167 the top's finish stage left congestion to detailed routing, which ended with no violation | `beam-grt`, `top-grt`, records *Releases by pulse* and *Repairs of release 1.2* |
 | mutants caught, top | 26 of 30, 14 of 20 control | 29, 20 (survivor 3) on this RTL and bench | `signoff run signoff/brr_top.toml --only lock,design,bench,coverage,mutants` |
-| mutants caught, partition | 26 of 30, 14 of 20 control | 28, 16 (survivors 12, 13; 97, 100, 101, 110) | partition's whole run |
+| mutants caught, partition | 26 of 30, 14 of 20 control | 27, 16 (survivors 12, 13, 18; 97, 100, 101, 110) in the whole and release runs of the clean build of commit 935c2c1; 28, 16 in the earlier whole run, which counted 18 caught | partition's whole run and release run |
 | coverage, lines and branches | 90% | partition 100%, 98.7%; top 99.7%, 97.5% (function run on this RTL) | signoff `coverage` in the whole runs and in CI |
 | insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.322 to 3.808 ns (0.486), clk_smp 2.791 to 3.406 ns (0.615), flat, sign-off's slow extraction | `scripts/clock_skew.tcl`; 2bd5167 |
 | spread of the top's own registers, slow | 0.7 ns per clock | clk_core 0.617 ns (3.393 to 4.010, 3,232 registers), clk_fmt 0.589 ns, clk_cfg 0.156 ns | `scripts/clock_skew.tcl`; 2bd5167 |
@@ -129,7 +129,11 @@ of slew on sign-off's slow extraction, over the memory's 0.5952 ns) and `record`
 partition's ECO now repairs slew and capacitance to a 10% margin and gives each memory
 input over 0.54 ns on sign-off's extraction a driver one size up (two buffers). The
 partition's whole run with `--record` then gave SIGNOFF PASS with 29 checks, `record` writing its figures to runs/signoff.csv (setup +0.216 ns, hold +0.047 ns, 7.950 mW) (record *Windows before their
-descriptor*, section *Layout*). Its release run was not run in this stop.
+descriptor*, section *Layout*). A clean build of commit 935c2c1 on a new machine, with 7
+threads, gave the same partition: its whole run SIGNOFF PASS with 29 checks and
+runs/signoff.csv unchanged, and its release run SIGNOFF PASS with 30 checks (3,052 s, 4
+jobs). Both read 27 of 30 mutants over all modules, mutant 18 surviving (known
+weaknesses).
 
 The top of this RTL went from floorplan through its ECO sessions on the partition's first
 views, and its last hold rounds left two endpoints at +0.0546 ns (fast, both modes,
