@@ -373,16 +373,34 @@ top-eco: $(TOP)/7_eco.odb
 # capacitance, shift-mode hold, antennas, clock-pin slew at typical). A session at slow then
 # puts a buffer beside each data input port, and gives each of the top's own registers that
 # arrives more than TOP_SPREAD_TARGET ahead of its clock's latest top register a buffer at
-# its clock pin. Then, after the last
+# its clock pin. Hold rounds follow; then a session at slow sizes up each port buffer that
+# drives its routed wire over the slew limit or misses setup, and a second takes out each
+# such buffer that still does where its loads lie near its port. Then, after the last
 # routing change, rounds at slow and fast check hold in both modes on sign-off's extraction
 # and repair until the margin holds; the last line fails where it does not.
 $(TOP)/eco.sha256: flow/eco.tcl flow/eco_round.tcl flow/top_repair.tcl flow/hold_final.tcl flow/timing_reports.tcl \
 		flow/libraries.tcl flow/constraints.tcl constraints/brr_top_func.sdc constraints/brr_top_shift.sdc FORCE
-	$(call stamp,$(ECO_HOLD_MARGIN) $(TOP_SPREAD_TARGET) $(FILL_CELLS) $(DONT_USE_CELLS) $(top_cts) $(top_slew))
+	$(call stamp,$(ECO_HOLD_MARGIN) $(TOP_SPREAD_TARGET) $(PORT_STUB_REACH) $(FILL_CELLS) $(DONT_USE_CELLS) $(top_cts) $(top_slew))
 
 # the specification's 0.7 ns for the top's own registers, less 50 ps for the routing after
 TOP_SPREAD_TARGET := 0.65
+# a port buffer that still drives a long wire after its resizing is taken out where its
+# loads lie this near the port (um)
+PORT_STUB_REACH := 20
 top_eco_vars = $(top_vars) $(top_cts) ECO_PARASITICS=$(@D)/eco_parasitics
+
+# rounds at slow and fast until neither adds a cell, at most three; $(1) names their logs
+define top_hold_rounds
+	@for round in 1 2 3; do \
+	  for corner in slow fast; do \
+	    if [ $(@D)/7_eco.odb -nt $(@D)/eco_parasitics/report.json ]; then \
+	      $(call signoff_parasitics,brr_top,7_eco,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics_hold$(1)_$${corner}_$$round.log); fi; \
+	    $(call openroad,top_repair,$(top_eco_vars) STAGE=hold_final CORNER=$$corner); \
+	    mv $(@D)/logs/top_repair.log $(@D)/logs/hold_final$(1)_$${corner}_$$round.log; \
+	  done; \
+	  if grep -qx 'cells 0' $(@D)/reports/hold_final_slow.txt && grep -qx 'cells 0' $(@D)/reports/hold_final_fast.txt; then break; fi; \
+	done
+endef
 
 $(TOP)/7_eco.odb: $(TOP)/6_final.odb $(TOP)/eco.sha256
 	@mkdir -p $(@D)/logs
@@ -407,15 +425,19 @@ $(TOP)/7_eco.odb: $(TOP)/6_final.odb $(TOP)/eco.sha256
 	$(call signoff_parasitics,brr_top,7_eco,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics_finish.log)
 	$(call openroad,top_repair,$(top_eco_vars) STAGE=finish CORNER=slow TOP_SPREAD_TARGET=$(TOP_SPREAD_TARGET))
 	@mv $(@D)/logs/top_repair.log $(@D)/logs/finish.log
+	$(call top_hold_rounds,)
+	@if [ $(@D)/7_eco.odb -nt $(@D)/eco_parasitics/report.json ]; then \
+	  $(call signoff_parasitics,brr_top,7_eco,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics_port_drive.log); fi
+	$(call openroad,top_repair,$(top_eco_vars) STAGE=port_drive CORNER=slow)
+	@mv $(@D)/logs/top_repair.log $(@D)/logs/port_drive.log
 	@for round in 1 2 3; do \
-	  for corner in slow fast; do \
-	    if [ $(@D)/7_eco.odb -nt $(@D)/eco_parasitics/report.json ]; then \
-	      $(call signoff_parasitics,brr_top,7_eco,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics_hold_$${corner}_$$round.log); fi; \
-	    $(call openroad,top_repair,$(top_eco_vars) STAGE=hold_final CORNER=$$corner); \
-	    mv $(@D)/logs/top_repair.log $(@D)/logs/hold_final_$${corner}_$$round.log; \
-	  done; \
-	  if grep -qx 'cells 0' $(@D)/reports/hold_final_slow.txt && grep -qx 'cells 0' $(@D)/reports/hold_final_fast.txt; then break; fi; \
+	  if [ $(@D)/7_eco.odb -nt $(@D)/eco_parasitics/report.json ]; then \
+	    $(call signoff_parasitics,brr_top,7_eco,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics_port_stub_$$round.log); fi; \
+	  $(call openroad,top_repair,$(top_eco_vars) STAGE=port_stub CORNER=slow PORT_STUB_REACH=$(PORT_STUB_REACH)); \
+	  mv $(@D)/logs/top_repair.log $(@D)/logs/port_stub_$$round.log; \
+	  [ $(@D)/7_eco.odb -nt $(@D)/eco_parasitics/report.json ] || break; \
 	done
+	$(call top_hold_rounds,_port_stub)
 	@if [ $(@D)/7_eco.odb -nt $(@D)/eco_parasitics/report.json ]; then \
 	  $(call signoff_parasitics,brr_top,7_eco,$(@D)/eco_parasitics,$(@D)/logs/eco_parasitics_hold_check.log); fi
 	LEVEL_DIR=$(TOP) ECO_PARASITICS=$(@D)/eco_parasitics tclsh $(FLOW_DIR)/hold_final.tcl

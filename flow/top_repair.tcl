@@ -8,7 +8,8 @@
 # antenna ratio; at the typical corner, last, a buffer for register clock pins over the
 # slew limit. STAGE=finish, at slow, then puts a buffer at each data input port and delays
 # the top's own registers that arrive early against the specification's spread target.
-# STAGE=hold_final, after all of them, checks
+# STAGE=port_drive, after the first final hold rounds, sizes up port buffers that drive
+# long wires, and STAGE=port_stub takes out those that still do. STAGE=hold_final, after all of them, checks
 # hold once more at its corner on sign-off's extraction and repairs only a mode that is
 # under the margin.
 source $::env(FLOW_DIR)/libraries.tcl
@@ -438,7 +439,169 @@ if {$stage eq "finish"} {
   puts "finish: $count register clock pins given a buffer"
 }
 
-if {$corner eq "slow" && $stage ni {balance finish hold_final}} {
+# STAGE=port_drive, at slow after the first final hold rounds, on sign-off's extraction of
+# the routed result. The finish stage times each port buffer before its output net has a
+# wire of its own: the port's extracted wire stays on the port's net, so a buffer that
+# then drives a wire across the strip to a partition reads as driving nothing. Routed,
+# such a buf_4 drove 0.79 pF at 0.89 ns of slew, over the flow's slew limit, into a hold
+# delay cell that took 2.6 ns, and five beam inputs missed setup by up to 0.97 ns. Here
+# each port buffer whose output slew is over FLOW_MAX_SLEW, or whose port misses setup,
+# becomes the first of buf_8 and buf_16 that brings both within bounds (buf_16 where none
+# does, named in the record), and the nets of each resized buffer are routed again. Hold
+# is then left to the final hold rounds that follow. With nothing to resize the session
+# ends without writing.
+set resized_nets {}
+if {$stage eq "port_drive"} {
+  set limit $::env(FLOW_MAX_SLEW)
+  set record [open $level/reports/port_drive.txt w]
+  set count 0
+  sta::worst_slack_cmd max
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^port_buffer\d+$} $name]} continue
+    set cell [get_cells $name]
+    set output [get_pins $name/X]
+    set master [get_property $cell ref_name]
+    set port [get_ports -quiet [[[$inst findITerm A] getNet] getName]]
+    set slew [get_property $output slew_max]
+    set slack [expr {$port eq "" ? 1e30 : [port_setup_slack $port]}]
+    if {$slew <= $limit && $slack >= 0} continue
+    set chosen ""
+    foreach bigger {sg13g2_buf_8 sg13g2_buf_16} {
+      replace_cell $cell [lindex [get_lib_cells $bigger] 0]
+      sta::worst_slack_cmd max
+      set slew_after [get_property $output slew_max]
+      set slack_after [expr {$port eq "" ? 1e30 : [port_setup_slack $port]}]
+      set chosen $bigger
+      if {$slew_after <= $limit && $slack_after >= 0} break
+    }
+    set verdict [expr {$slew_after <= $limit && $slack_after >= 0 ? "resized" : "left"}]
+    puts $record [format "%s %s %s to %s, slew %.3f to %.3f ns, setup from the port %.3f to %.3f ns" \
+      $verdict $name $master $chosen $slew $slew_after $slack $slack_after]
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend resized_nets [$net getName]
+      }
+    }
+    incr count
+  }
+  puts $record "cells $count"
+  close $record
+  puts "port_drive: $count port buffers resized"
+  if {!$count} {
+    exit
+  }
+}
+
+# STAGE=port_stub, at slow after STAGE=port_drive, on sign-off's extraction of its result.
+# The strip below the partitions is 20 um high and full, so a port buffer is legalised up
+# to 150 um from its port, and a net rerouted there can go round a whole partition: after
+# STAGE=port_drive, four of its six buffers, now buf_16, still drove such wires and their
+# ports missed setup by up to 3.6 ns. Each port buffer whose output slew is still over
+# FLOW_MAX_SLEW, or whose port still misses setup, is taken out where every load that it
+# drives lies within PORT_STUB_REACH of the port, so that the port drives them over a stub
+# as the finish stage meant; the port's net is routed again. Others are named in the
+# record. With nothing to take out the session ends without writing. The stage runs in
+# rounds, each on a new extraction, until a round takes nothing out.
+if {$stage eq "port_stub"} {
+  set limit $::env(FLOW_MAX_SLEW)
+  set reach $::env(PORT_STUB_REACH)
+  set record [open $level/reports/port_stub.txt w]
+  set count 0
+  set taken_ports {}
+  sta::worst_slack_cmd max
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^port_buffer\d+$} $name]} continue
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    set bterm [$block findBTerm [$input_net getName]]
+    if {$bterm eq "NULL"} continue
+    set port [get_ports [$bterm getName]]
+    set slew [get_property [get_pins $name/X] slew_max]
+    set slack [port_setup_slack $port]
+    if {$slew <= $limit && $slack >= 0} continue
+    set box [$bterm getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set farthest 0
+    foreach term [$output_net getITerms] {
+      if {[$term getInst] eq $inst} continue
+      set load_box [[$term getInst] getBBox]
+      set dx [expr {max(0, max([$load_box xMin] - $port_x, $port_x - [$load_box xMax]))}]
+      set dy [expr {max(0, max([$load_box yMin] - $port_y, $port_y - [$load_box yMax]))}]
+      set farthest [expr {max($farthest, [ord::dbu_to_microns [expr {$dx + $dy}]])}]
+    }
+    if {$farthest > $reach} {
+      puts $record [format "left %s %s: slew %.3f ns, setup from the port %.3f ns, a load %.1f um from the port" \
+        $name [$bterm getName] $slew $slack $farthest]
+      continue
+    }
+    # the cell leaves the list of locked cells before it is destroyed, since legalisation
+    # reads every cell on that list afterwards
+    set kept {}
+    foreach {locked_inst locked_master} $unchanged {
+      if {$locked_inst ne $inst} {
+        lappend kept $locked_inst $locked_master
+      }
+    }
+    set unchanged $kept
+    take_out $name
+    lappend taken_ports [$bterm getName]
+    puts $record [format "taken out %s %s: slew %.3f ns, setup from the port %.3f ns, loads within %.1f um of the port" \
+      $name [$bterm getName] $slew $slack $farthest]
+    incr count
+  }
+  # A port that drove its loads itself before this round and still misses setup loses each antenna diode on
+  # its net that lies beyond PORT_STUB_REACH of the port: such a diode was put beside a
+  # buffer's input for the long wire that the buffer's place called for, and it keeps the
+  # port's net as long. The antenna rounds after routing add what the new wire needs.
+  set diodes 0
+  foreach port [get_ports -filter "direction == input"] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [$bterm getName] in $taken_ports} continue
+    set net [$bterm getNet]
+    set buffered 0
+    foreach term [$net getITerms] {
+      if {[regexp {^port_buffer\d+$} [[$term getInst] getName]]} {
+        set buffered 1
+      }
+    }
+    if {$buffered || [port_setup_slack $port] >= 0} continue
+    set box [$bterm getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[[$inst getMaster] getName] ne $::env(ANTENNA_CELL)} continue
+      set load_box [$inst getBBox]
+      set dx [expr {max(0, max([$load_box xMin] - $port_x, $port_x - [$load_box xMax]))}]
+      set dy [expr {max(0, max([$load_box yMin] - $port_y, $port_y - [$load_box yMax]))}]
+      set distance [ord::dbu_to_microns [expr {$dx + $dy}]]
+      if {$distance <= $reach} continue
+      set kept {}
+      foreach {locked_inst locked_master} $unchanged {
+        if {$locked_inst ne $inst} {
+          lappend kept $locked_inst $locked_master
+        }
+      }
+      set unchanged $kept
+      puts $record [format "diode taken out %s on %s, %.1f um from the port" [$inst getName] [get_full_name $port] $distance]
+      odb::dbInst_destroy $inst
+      incr diodes
+    }
+  }
+  puts $record "cells $count"
+  puts $record "diodes $diodes"
+  close $record
+  puts "port_stub: $count port buffers and $diodes antenna diodes taken out"
+  if {!$count && !$diodes} {
+    exit
+  }
+}
+
+if {$corner eq "slow" && $stage ni {balance finish hold_final port_drive port_stub}} {
   # In shift mode each reset pin is timed as a clk_core or clk_smp input, and the
   # synchronizers at the split are clocked about 0.9 ns after the mean arrival that its
   # input delay counts from, so their removal check fails by up to 0.5 ns. Two delay cells
@@ -547,7 +710,7 @@ proc add_shift_port_delays {} {
   puts "repair: $added shift-mode port delays added for the second hold pass"
 }
 
-if {$stage ni {balance finish hold_final}} {
+if {$stage ni {balance finish hold_final port_drive port_stub}} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
   add_shift_port_delays
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
@@ -671,10 +834,16 @@ if {$stage eq "hold_final"} {
 
 add_diodes $targets
 legalize_changed $unchanged
+foreach name [lsort -unique $resized_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 route_changed $before $level/reports/${stage}_drc.rpt
 
 # at most two more rounds for the inputs still over the antenna ratio
-if {$corner eq "fast" || $stage in {finish hold_final}} {
+if {$corner eq "fast" || $stage in {finish hold_final port_drive port_stub}} {
   antenna_rounds $level $stage 2
 }
 check_antennas -report_file $level/reports/eco_antennas.rpt
