@@ -216,4 +216,52 @@ The top of this RTL was built on the partition's first views: its ECO sessions e
 two endpoints at +0.0546 ns in the final hold rounds (fast, both modes,
 ``u_sched.stagger_address[7]_reg`` into ``u_sched.sequence_index[7]_reg``), under the
 flow's 0.06 ns margin, so that stage stopped. The partition's views changed with its ECO,
-and the top, started again on them, had not reached its GDS when this record was written.
+and the top, started again on them, did not reach its GDS in that stop.
+
+Top
+~~~
+
+In the clean build of commit 935c2c1 the top went on the partition's final views from its
+floorplan to its routed database in about 30 minutes, and through its ECO sessions up to
+the finish stage and the first final hold rounds in about 110. Those rounds added no cell
+(hold at or above 0.0601 ns at fast, both modes), but the check after them failed setup::
+
+   hold_final: slow   func         0.2091      -0.9725
+   FAIL hold_final: slow func: worst setup -0.973 ns
+
+Five beam data inputs missed setup, up to -0.973 ns at ``beam1_data[21]``. The finish
+stage had put its ``sg13g2_buf_4`` port buffers into the 20 um strip between the die's
+lower edge and the partitions, which is full, so legalisation set some of them 150 um
+from their ports, and their output nets, routed after the stage, went round a whole
+partition (``port_buffer_net8525``: 0.79 pF, from y = 0.8 to 1,952 um, for loads 80 um
+apart). The buffer then drove 0.89 ns of slew into a hold delay cell, which took 2.6 ns.
+The finish stage had timed each buffer with the port's extracted wire still on the port's
+net and none on the buffer's, so it had read +1.43 ns there.
+
+Two sessions now follow the first final hold rounds (commit b0cb117):
+
+- ``port_drive`` sized each port buffer over the flow's 0.6 ns slew limit, or whose port
+  missed setup, up to ``sg13g2_buf_16`` (six of them), and routed their nets again. The
+  new routes went round the partitions as well, the input nets too, and the ports then
+  missed setup by up to 3.6 ns.
+- ``port_stub`` took out each such buffer whose loads lie within 20 um of its port (all
+  five left, loads within 3.4 to 7.2 um), so that the port drives its hold cell over a
+  stub, and routed the ports' nets again. A port without a buffer that still misses setup
+  loses the antenna diodes on its net beyond 20 um of the port; in its second round none
+  missed setup, so it ended there.
+
+The final hold rounds then added no cell, and the check passed: setup +0.643 ns at slow,
+hold at or above 0.06 ns at both corners in both modes, on sign-off's extraction. Two of
+the ports whose buffer was taken out, ``beam1_data[12]`` and ``beam0_data[17]``, still
+drive wires that run round their partition (antenna diodes placed beside the old buffer
+keep the net long), and meet setup with the port's driving cell. In this build the
+sessions after the first final hold rounds were run from a make file that includes the
+project's and repeats the recipe's lines from ``port_drive`` on, in three steps, since the
+stage was written while the build ran: ``port_drive`` and one round of ``port_stub`` ran
+in the form of their first version, whose outcome the final form gives too (the diode
+rule applies only to ports that had no buffer at the start of a round, and none missed
+setup in the first round), and a round of the final form then found nothing. Between
+``port_drive`` and ``port_stub`` a round of final hold checks ran and added no cell, so the
+database was the one that the recipe hands on; the first attempt at ``port_stub`` stopped
+with a segmentation fault before writing, since a cell that it destroyed stayed on the
+list of locked cells that legalisation reads, which the stage now prevents.

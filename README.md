@@ -135,17 +135,18 @@ runs/signoff.csv unchanged, and its release run SIGNOFF PASS with 30 checks (3,0
 jobs). Both read 27 of 30 mutants over all modules, mutant 18 surviving (known
 weaknesses).
 
-The top of this RTL went from floorplan through its ECO sessions on the partition's first
-views, and its last hold rounds left two endpoints at +0.0546 ns (fast, both modes,
-`u_sched.stagger_address[7]_reg` into `u_sched.sequence_index[7]_reg`), under the flow's
-own 0.06 ns margin, so that stage stopped; the partition's views then changed with its
-ECO, and the top was started again on them, which did not end in this stop. The top's
-whole run and release run, its stricter antenna run, the flat and cross-level checks and
-the hand-off are therefore not run on this RTL, nor on that of commit fd5ee05, and the
-rows marked 2bd5167 stand for them. The top's function run (`signoff run
-signoff/brr_top.toml --only lock,design,bench,coverage,mutants`) passes on this RTL and
-bench. CI passed 46 of 46 steps from a fresh clone of commit 2d4c633 (1,752 s of steps, 3
-jobs); the commits after it change the partition's ECO script and the documents.
+The top of this RTL, in the same clean build of commit 935c2c1 on the partition's final
+views, reached its GDS: its first final hold check failed setup at five beam data inputs
+(-0.973 ns at slow), whose port buffers had been legalised far from their ports in the
+full strip below the partitions and whose routed wires went round a partition. The top's
+ECO now sizes such buffers up and then takes them out where their loads lie beside the
+port (commit b0cb117), and its last check read setup +0.643 ns at slow and hold at or
+above 0.06 ns at both corners in both modes (record *Windows before their descriptor*,
+section *Top*). At this commit the top's whole run and release run on that GDS, and the
+checks across the levels that read them, had not finished, so the rows marked 2bd5167
+still stand for them. The top's function run (`signoff run signoff/brr_top.toml --only
+lock,design,bench,coverage,mutants`) passes on this RTL and bench. CI passed 46 of 46
+steps from a fresh clone of commit 935c2c1 (1,960 s of steps, 3 jobs, 33 minutes).
 `signoff/pending` is empty. No limit of the specification was found to misstate the
 requirements, and no `tool:` row is open.
 
