@@ -147,8 +147,12 @@ checks across the levels that read them, had not finished, so the rows marked 2b
 still stand for them. The top's function run (`signoff run signoff/brr_top.toml --only
 lock,design,bench,coverage,mutants`) passes on this RTL and bench. CI passed 46 of 46
 steps from a fresh clone of commit 935c2c1 (1,960 s of steps, 3 jobs, 33 minutes).
-`signoff/pending` is empty. No limit of the specification was found to misstate the
-requirements, and no `tool:` row is open.
+The first whole run of this top, beside its release run, was killed by the kernel for
+want of memory after 1,911 s, with 23 checks passed, among them `slack`, `electrical`,
+`gatesim`, `power` and `ir`; the release run, stopped then, had passed 17. The likely
+cause of the release run without a verdict on commit 2bd5167, which also ran beside the
+whole run, is the same. `signoff/pending` is empty. No limit of the specification was
+found to misstate the requirements, and no `tool:` row is open.
 
 The repaired design before the mend was built from a fresh checkout of commit 2bd5167
 the same way, with both whole runs giving SIGNOFF PASS (the partition with 30 checks,
@@ -355,7 +359,10 @@ clock and register power by stage and unit, `make partition-insertion` the parti
 insertion delay on sign-off's extraction, and `make top-unit-image clock-tree-images`
 the pictures of the top by unit and of both levels' clock trees. The whole sign-off
 runs go to `build/signoff/NAME`, where the top's `levels` check and the IR-drop script
-read the partition's. The SDCs set no slew limit on clock
+read the partition's. Run the top's whole run and its release run one after the other:
+side by side on this machine's 47 GB they ran out of memory, and the kernel killed the
+whole run's sign-off process (12 GB resident, in its `drc` and `mutants` checks), which
+then ended without a verdict. The SDCs set no slew limit on clock
 paths, so no clock-slew script of the project's own is needed. A stage is redone when
 the content of its inputs changes. `THREADS` sets the thread count (default 8, the count
 at which the recorded layouts were built); runs repeat exactly only at the same count.
