@@ -16,16 +16,16 @@ brr_beam,timed_endpoints,13108
 brr_beam,wire_length_um,1.13875e+06
 brr_top,bench_cycles,2185
 brr_top,bench_line_cycles,2185
-brr_top,cell_area_um2,567867
+brr_top,cell_area_um2,580497
 brr_top,core_area_um2,1.61085e+07
 brr_top,die_area_um2,1.62026e+07
 brr_top,excepted_endpoints,152
 brr_top,exceptions,24
-brr_top,hold_slack_ns,0.061081
+brr_top,hold_slack_ns,0.060109
 brr_top,max_delays_ns,32.023
 brr_top,period_ns,9.523
-brr_top,power_mw,50.0923
-brr_top,setup_slack_ns,1.12149
-brr_top,synth_cells,21571
-brr_top,timed_endpoints,23792
-brr_top,wire_length_um,2.69159e+06
+brr_top,power_mw,51.4708
+brr_top,setup_slack_ns,0.642641
+brr_top,synth_cells,22334
+brr_top,timed_endpoints,24062
+brr_top,wire_length_um,2.84374e+06

@@ -41,8 +41,11 @@ reset logic at the west end. The clock trees of both levels are pictured in the 
 On the bench's workload at the typical corner, in mW, from the whole sign-off runs of
 each (`make power-split`; release 1.1 from record *Release 1.1*'s build, release 1.2 from
 its clean build, the repaired design from the build of commit 2bd5167, the mended
-partition from its whole run on the RTL of commit 7052ba8, flow of commit 72b7542, from
-the report's figures, not from `make power-split`):
+partition from its whole run on the RTL of commit 7052ba8, flow of commit 72b7542, and
+the mended top from its whole run in the clean build of commit 935c2c1 with the ECO of
+commit b0cb117 (a run that failed its `rtl` check, see Status), both from the reports'
+figures, not from `make power-split`; the top's memories are the report's memory power
+less the four partitions'):
 
 | Level and kind | Release 1.1 | Release 1.2 | Repaired | Mended | Goal |
 |---|---|---|---|---|---|
@@ -52,16 +55,16 @@ the report's figures, not from `make power-split`):
 | partition, combinational | 0.926 | 0.898 | 0.912 | 0.894 | |
 | partition, memories (4) | 0.345 | 0.342 | 0.338 | 0.338 | |
 | partition, internal / switching / leakage | 11.288 / 3.446 / 0.007 | 5.404 / 2.297 / 0.007 | 5.365 / 2.384 / 0.007 | 5.585 / 2.358 / 0.007 | |
-| top's own cells, clock network | 10.531 | 8.414 | 8.655 | not yet run | at most 9.0 |
-| top's own cells, registers | 7.833 | 5.302 | 6.402 | not yet run | |
-| top's own cells, combinational | 1.660 | 1.737 | 1.869 | not yet run | |
-| top's own memories (3) | 2.165 | 2.164 | 2.148 | not yet run | |
-| top's own cells, internal / switching / leakage | 16.616 / 5.564 / 0.009 | 12.450 / 5.158 / 0.009 | 13.625 / 5.440 / 0.009 | not yet run | |
+| top's own cells, clock network | 10.531 | 8.414 | 8.655 | 8.904 | at most 9.0 |
+| top's own cells, registers | 7.833 | 5.302 | 6.402 | 6.469 | |
+| top's own cells, combinational | 1.660 | 1.737 | 1.869 | 2.150 | |
+| top's own memories (3) | 2.165 | 2.164 | 2.148 | 2.147 | |
+| top's own cells, internal / switching / leakage | 16.616 / 5.564 / 0.009 | 12.450 / 5.158 / 0.009 | 13.625 / 5.440 / 0.009 | 13.772 / 5.889 / 0.009 | |
 | four partitions | 58.965 | 30.831 | 31.022 | 31.800 | |
-| whole block | 81.153 | 48.448 | 50.096 | not yet run | at most 64.0 |
-| whole block, clock networks | 43.82 | 24.81 | 25.09 | not yet run | |
+| whole block | 81.153 | 48.448 | 50.096 | 51.471 | at most 64.0 |
+| whole block, clock networks | 43.82 | 24.81 | 25.09 | 24.55 | |
 
-All four goals are met in the repaired design, and the partition's two in the mended one. The top's own clock network has the least to spare (0.345 mW in the repaired design). The mend adds 139 registers to each partition (the slots' pulse records, the descriptors' lap bits and the status outputs), which cost 0.25 mW of register power there. The repairs add about 300 registers to the top (the scheduler's copy of the registers, the slot notes and the memory pin registers), which cost 1.1 mW of register power and 0.24 mW of clock network.
+All four goals are met in the repaired design and in the mended one. The top's own clock network has the least to spare (0.345 mW in the repaired design, 0.096 mW in the mended one). The mend adds 139 registers to each partition (the slots' pulse records, the descriptors' lap bits and the status outputs), which cost 0.25 mW of register power there. The repairs add about 300 registers to the top (the scheduler's copy of the registers, the slot notes and the memory pin registers), which cost 1.1 mW of register power and 0.24 mW of clock network.
 The partition's clock network fell by half: its trees use `sg13g2_buf_8` and
 `sg13g2_buf_4` in place of `sg13g2_buf_16`, and 83% of its `clk_core` flops now sit under
 a clock gate, where the read pipeline and interpolator load at their valid duty of 14.5%
@@ -71,9 +74,11 @@ a clock gate, where the read pipeline and interpolator load at their valid duty 
 
 Rows on the partition alone, the bench and the RTL come from the RTL of commit 7052ba8,
 its partition laid out with the flow of commit 72b7542 (record *Windows before their
-descriptor*), unless they name the build of commit 25b6587 (the RTL of fd5ee05). Rows marked 2bd5167 come from the layouts of the repaired design before the mend
-(record *Repairs of release 1.2*, section *Layout*), since the top of the mended design
-was not yet laid out to its end (see Status). A row that names a record or release 1.2
+descriptor*), unless they name the build of commit 25b6587 (the RTL of fd5ee05). Rows
+marked (mended) come from the clean build of commit 935c2c1 with the top's ECO of commit
+b0cb117, whose top's whole run failed its `rtl` check (see Status). Rows marked 2bd5167
+come from the layouts of the repaired design before the mend (record *Repairs of release
+1.2*, section *Layout*), where nothing was run on the mended design. A row that names a record or release 1.2
 takes its figure from there. The whole sign-off runs are `signoff run
 signoff/NAME.toml`, which `make beam-signoff` and `make top-signoff` run, and the own
 checks those of the targets that `make signoff` runs.
@@ -85,37 +90,37 @@ checks those of the targets that `make signoff` runs.
 | read-to-FIFO latency | at most 14 core cycles | 12 for every cell, 1,057,126 cells in the 12 bench runs (RTL) | `scripts/check_latency.sh`; record *Read-to-FIFO latency* for the method |
 | partition power, typical, workload | at most 11.0 mW | 7.950 mW | partition's whole run |
 | partition clock network power | at most 5.8 mW | 3.912 mW | partition's whole run |
-| whole block power, typical, workload | at most 64.0 mW | 50.096 mW, each partition at its own run's power | top's whole run |
-| top's own clock network power | at most 9.0 mW | 8.655 mW | top's whole run |
+| whole block power, typical, workload | at most 64.0 mW | 51.471 mW, each partition at its own run's power | top's whole run (mended, see Status) |
+| top's own clock network power | at most 9.0 mW | 8.904 mW | top's whole run (mended) |
 | power by kind | none | 50.10 mW: clock networks 25.09 (partitions 4 x 4.11, top 8.66), registers 15.99, combinational 5.52, memories 3.50 | `make power-split`, record *Power by kind*; 2bd5167 |
 | partition cells by unit, synthesis | plan 15,340 (first plan 16,000) | 15,954 at synthesis (sign-off `size`), 2,149 registers; by unit not counted again (release 1.2: 15,376) | partition's whole run |
-| top cells by unit, synthesis | plan 20,075 (first plan 13,000) | 21,571 at synthesis (sign-off `size`); by unit not counted again (release 1.2: 20,234) | top's whole run; 2bd5167 |
-| whole design cells | plan 81,435 (first plan 77,000) | 83,531 at synthesis; 114,413 placed (partition 20,408, top 32,781), filler aside; this RTL's partition 21,133 placed | the whole runs' `size` and `placement`; 2bd5167 |
+| top cells by unit, synthesis | plan 20,075 (first plan 13,000) | 22,334 at synthesis (sign-off `size`: 22,324 without buffers and ties); by unit not counted again (release 1.2: 20,234) | top's whole run (mended) |
+| whole design cells | plan 81,435 (first plan 77,000) | 86,116 at synthesis (sign-off's count over all levels); 118,583 placed (partition 21,133, top 34,051), filler aside | the whole runs' `size` and `placement` (mended) |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, DRC main rules without the extra sets; `record` wrote this partition's figures to runs/signoff.csv | partition's whole run, `signoff run signoff/brr_beam.toml --record` (9 jobs, beside the top's flow) |
 | partition setup, slow corner | WNS >= 0 | +0.216 ns (`u_buf3.u_ram/B_DOUT[15]` into `read_data[111]_reg`) | partition's whole run |
 | partition hold | >= 0 at every corner | +0.047 ns (fast, `beam_data[24]` into `sample_data[24]_reg`) | partition's whole run |
 | partition insertion delay and skew, slow | 5.1 ns, 0.7 ns (across partitions) | clk_core 1.707 to 2.266 ns (0.559, mean 1.906; memory clock pins 1.897 to 1.949), clk_smp 1.486 to 1.972 ns (0.486, mean 1.730), one partition from its clock pins, sign-off's slow extraction | `make partition-insertion` on the partition's whole run in the build of 25b6587 |
 | partition utilization | 54% | 53.74% routed (sign-off `placement`); 53.11% by the own check | sign-off's `placement` in the partition's whole run; `scripts/check_channels.tcl` on 2bd5167 |
-| channels between partitions | at most 30 um | 30.0 um | `scripts/check_channels.tcl`; 2bd5167 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `record` within 2% of runs/signoff.csv | top's whole run, `signoff run signoff/brr_top.toml` (3,440 s, 8 jobs); 2bd5167 |
-| release run, both levels | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks (3,052 s, 4 jobs, clean build of commit 935c2c1); the top's not run on this RTL, and on 2bd5167 not run to its end (see Status; release 1.2: SIGNOFF PASS) | `signoff run --release` |
-| top setup, sign-off | WNS >= 0 | +1.086 ns (func, slow, `u_merge.input_sample[65]_reg` into `u_merge.product_low[123]_reg`) | top's whole run; 2bd5167 |
-| top hold, sign-off | >= 0 at every corner and mode | +0.060 ns (func and shift, fast, `segment_start[3]_reg` into `u_sched.line_segment_start[3]_reg`); +0.166 ns at slow | top's whole run; 2bd5167 |
-| top clocks, electrical, crossings, structure, LVS | pass | pass | top's whole run; 2bd5167 |
-| gate-level simulation | every bench run on both netlists | the mended partition passes; the top passes on 2bd5167 | both whole runs |
-| antenna | no net over the rule | none in the mended partition in sign-off, and the stricter deck flags no partition net in the flow's first round, so no diode went in; at the top on 2bd5167 none in sign-off, and 1 top net within the 220 that may stand there, at 200.12 (3,174 s, one thread) | both whole runs, `scripts/check_antenna_strict.sh` |
-| DRC, kit's main rules | no marker | none in the mended partition; none at the top on 2bd5167 | both whole runs |
-| global-route overflow | 0 | 0 at both levels of the mended design at their global route; on 2bd5167 the top's finish stage left congestion to detailed routing, which ended with no violation | `beam-grt`, `top-grt`, records *Releases by pulse* and *Repairs of release 1.2* |
+| channels between partitions | at most 30 um | 30.0 um | `scripts/check_channels.tcl` (mended) |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, `rtl` failed (156 of 3,679 registers' next states and 2 memory inputs differ from the RTL; 15 RTL registers and 4 netlist registers without a partner, among them `sch_desc_lap` and `command_desc_lap`); `record` wrote the figures to runs/signoff.csv. On 2bd5167: SIGNOFF PASS, 31 checks | top's whole run, `signoff run signoff/brr_top.toml --record` (12 jobs, alone, 2,507 s) |
+| release run, both levels | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks (3,052 s, 4 jobs, clean build of commit 935c2c1); the top's not run to its end on this RTL (stopped after 1,826 s and 17 passed checks when its whole run beside it ran out of memory) nor on 2bd5167 (release 1.2: SIGNOFF PASS) | `signoff run --release` |
+| top setup, sign-off | WNS >= 0 | +0.643 ns (func, slow) | top's whole run (mended) |
+| top hold, sign-off | >= 0 at every corner and mode | +0.060 ns (func and shift, fast); +0.209 ns at slow | top's whole run (mended) |
+| top clocks, electrical, crossings, structure, LVS | pass | pass | top's whole run (mended) |
+| gate-level simulation | every bench run on both netlists | pass at both levels of the mended design | both whole runs |
+| antenna | no net over the rule | none at either level of the mended design in sign-off; the stricter deck flags no partition net in the flow's first round, and at the top 1 net within the 220 that may stand there, at 201.93 | both whole runs, `scripts/check_antenna_strict.sh` (mended) |
+| DRC, kit's main rules | no marker | none at either level of the mended design | both whole runs |
+| global-route overflow | 0 | 0 at both levels of the mended design at their global route; the top's ECO sessions route with congestion left to detailed routing, which ended with no violation each time | `beam-grt`, `top-grt`, record *Windows before their descriptor* |
 | mutants caught, top | 26 of 30, 14 of 20 control | 29, 20 (survivor 3) on this RTL and bench | `signoff run signoff/brr_top.toml --only lock,design,bench,coverage,mutants` |
 | mutants caught, partition | 26 of 30, 14 of 20 control | 27, 16 (survivors 12, 13, 18; 97, 100, 101, 110) in the whole and release runs of the clean build of commit 935c2c1; 28, 16 in the earlier whole run, which counted 18 caught | partition's whole run and release run |
 | coverage, lines and branches | 90% | partition 100%, 98.7%; top 99.7%, 97.5% (function run on this RTL) | signoff `coverage` in the whole runs and in CI |
-| insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.322 to 3.808 ns (0.486), clk_smp 2.791 to 3.406 ns (0.615), flat, sign-off's slow extraction | `scripts/clock_skew.tcl`; 2bd5167 |
-| spread of the top's own registers, slow | 0.7 ns per clock | clk_core 0.617 ns (3.393 to 4.010, 3,232 registers), clk_fmt 0.589 ns, clk_cfg 0.156 ns | `scripts/clock_skew.tcl`; 2bd5167 |
-| static IR drop | 2.0% partition, 1.0% top | 0.033% partition; 0.080% top on 2bd5167 (the top with the partitions' power from their own run) | both whole runs |
-| static IR drop across the levels | 3% per rail | 0.0799% (VDD, top cells); 0.054% VDD and 0.036% VSS inside the partitions | `scripts/ir_levels.py`; 2bd5167 |
+| insertion delay and skew across partitions, slow | 5.1 ns, 0.7 ns | clk_core 3.485 to 3.867 ns (0.382), clk_smp 2.965 to 3.477 ns (0.511), flat, sign-off's slow extraction | `scripts/clock_skew.tcl` (mended) |
+| spread of the top's own registers, slow | 0.7 ns per clock | clk_core 0.615 ns (3.478 to 4.093, 3,276 registers), clk_fmt 0.570 ns, clk_cfg 0.310 ns | `scripts/clock_skew.tcl` (mended) |
+| static IR drop | 2.0% partition, 1.0% top | 0.033% partition; 0.091% top (the top with the partitions' power from their own run) | both whole runs (mended) |
+| static IR drop across the levels | 3% per rail | 0.0911% worst (VSS, top cells); 0.041% VDD inside each partition | `scripts/ir_levels.py` (mended) |
 | hand-off views agree | ports, worst slacks within 1%, each view no better than its netlist | 317 of 317 items; the top's register interface ports and the hold check at `scan_in[0]`, whose register is a `clk_cfg` one, have no arc in its views and are listed, not compared | `make handoff` (15 min); 2bd5167 |
-| scan shift through every chain | every chain | top 10 of 10 chains (11,850 scan flops) and partition 2 of 2, routed, on the mended layouts | `scripts/check_scan_shift.sh` |
-| flat timing across the hierarchy | slack >= 0, both modes and corners | passes: setup +0.912 ns (slow, both modes), hold +0.166 ns (slow) and +0.053 ns (fast), both modes | `scripts/flat_timing.tcl`, sign-off's corner extractions of the whole runs; 2bd5167 |
+| scan shift through every chain | every chain | top 10 of 10 chains (11,946 scan flops) and partition 2 of 2 (2,081), routed, on the mended layouts | `scripts/check_scan_shift.sh` |
+| flat timing across the hierarchy | slack >= 0, both modes and corners | passes: setup +0.643 ns (func, slow), +0.970 ns (shift, slow); hold +0.143 ns (slow) and +0.052 ns (fast), both modes | `scripts/flat_timing.tcl`, sign-off's corner extractions of the whole runs (mended) |
 | reset release per domain | 3 own cycles | 2 to 3 edges at the top, 300 deassertions per reset, on the mended RTL and routed netlist; the mended partition's netlist alone 1 edge from its pins | `scripts/check_reset_release.sh` |
 | no unknown control output after reset | none | none, idle and under register traffic, on the mended RTL and both routed netlists (the partition's 46 control outputs) | `scripts/check_fourstate.sh` |
 
@@ -142,17 +147,38 @@ full strip below the partitions and whose routed wires went round a partition. T
 ECO now sizes such buffers up and then takes them out where their loads lie beside the
 port (commit b0cb117), and its last check read setup +0.643 ns at slow and hold at or
 above 0.06 ns at both corners in both modes (record *Windows before their descriptor*,
-section *Top*). At this commit the top's whole run and release run on that GDS, and the
-checks across the levels that read them, had not finished, so the rows marked 2bd5167
-still stand for them. The top's function run (`signoff run signoff/brr_top.toml --only
-lock,design,bench,coverage,mutants`) passes on this RTL and bench. CI passed 46 of 46
-steps from a fresh clone of commit 935c2c1 (1,960 s of steps, 3 jobs, 33 minutes).
+section *Top*).
+
+**The mended design is not signed off.** The top's whole run on that GDS (`signoff run
+signoff/brr_top.toml --record`, 12 jobs, alone) gave SIGNOFF FAIL: 29 checks passed
+(among them slack, electrical, gatesim, power, ir, lvs, drc, mutants and goals) and
+`rtl` failed, the final netlist's registers against the RTL: 156 of 3,679 registers'
+next states and two memory inputs of the output FIFO differ, and 15 registers of the RTL
+and 4 of the netlist (`command_desc_lap[0]`, `command_desc_lap[1]`,
+`u_sched.next_lap[0]`, `u_sched.next_lap[1]`) have no partner. The registers that the
+mend added (`sch_desc_lap`, `command_desc_lap`, the scheduler's `next_lap`) are among
+them, so synthesis has most likely merged or renamed them; the cause was not found in
+this stop, and `equiv` (RTL against the synthesized netlist) passes. The top's release
+run was not run to its end: a first try beside the first whole run stopped when that run
+ran out of memory, and there was no time for it after. `record` wrote the top's figures
+to runs/signoff.csv. The own checks on this build pass: scan shift (10 of 10 chains at
+the top, 2 of 2 in the partition), flat timing in both modes at slow and fast, insertion
+delay and skew across partitions and the spread of the top's registers, channels and
+utilization, IR drop across the levels, reset release and four-state on both routed
+netlists with their bad inputs, and the stricter antenna deck (no partition net, one top
+net at 201.93 within 220). `make handoff` was not run on it. The last finished layout at
+both levels is this build's (RTL of commit 7052ba8); the last whose whole runs passed at
+both levels is that of commit 2bd5167, and the last whose release runs passed at both
+levels is release 1.2's.
+
 The first whole run of this top, beside its release run, was killed by the kernel for
-want of memory after 1,911 s, with 23 checks passed, among them `slack`, `electrical`,
-`gatesim`, `power` and `ir`; the release run, stopped then, had passed 17. The likely
-cause of the release run without a verdict on commit 2bd5167, which also ran beside the
-whole run, is the same. `signoff/pending` is empty. No limit of the specification was
-found to misstate the requirements, and no `tool:` row is open.
+want of memory after 1,911 s, with 23 checks passed. The likely cause of the release run
+without a verdict on commit 2bd5167, which also ran beside the whole run, is the same.
+The top's function run passes on this RTL and bench. CI passed 46 of 46 steps from a
+fresh clone of commit 935c2c1 (1,960 s of steps, 3 jobs, 33 minutes); the commits after
+it change the top's ECO script, the Makefile's ECO recipe and the documents.
+`signoff/pending` is empty. No limit of the specification was found to misstate the
+requirements, and no `tool:` row is open.
 
 The repaired design before the mend was built from a fresh checkout of commit 2bd5167
 the same way, with both whole runs giving SIGNOFF PASS (the partition with 30 checks,
@@ -219,14 +245,21 @@ Changed since commit 3cbea9e, all in the record *Windows before their descriptor
   before the stop, as the case describes.
 - The partition's ECO repairs slew and capacitance to a 10% margin, and resizes the
   drivers of memory inputs over 0.54 ns of slew on sign-off's extraction.
+- The top's ECO, after its first final hold rounds, sizes up each port buffer whose
+  routed wire is over the slew limit or whose port misses setup (`port_drive`), then
+  takes out each such buffer that still is, where its loads lie within 20 um of the port
+  (`port_stub`, in rounds, which also takes far antenna diodes off such ports).
 - No ECO script or metal patch belongs to an old layout alone, so none is left outside
   the build.
 
 Open beyond the sign-off checks:
 
-- The top of the RTL of commit 7052ba8: its layout to GDS, whole run and release run, its
-  stricter antenna run, the flat and cross-level checks and the hand-off; and the
-  partition's release run on its final layout (see Status).
+- The top of the RTL of commit 7052ba8 fails sign-off's `rtl` check (see Status); its
+  release run and the hand-off were not run on it.
+- Two beam data ports whose buffers the top's ECO took out, `beam1_data[12]` and
+  `beam0_data[17]`, still drive wires that run round their partition, kept long by
+  antenna diodes placed beside the old buffers; they meet setup, but their views and
+  netlist differ there, which `make handoff` would have to show.
 - Design review P3 stays open for hold, as in release 1.2: with the partition's views,
   hold at its inputs reads better in the top than flat timing (record *Timing views
   against their netlists*). Flat timing stays the measure at the partition pins.
