@@ -265,3 +265,33 @@ setup in the first round), and a round of the final form then found nothing. Bet
 database was the one that the recipe hands on; the first attempt at ``port_stub`` stopped
 with a segmentation fault before writing, since a cell that it destroyed stayed on the
 list of locked cells that legalisation reads, which the stage now prevents.
+
+The top's whole run (``signoff run signoff/brr_top.toml --record``, 12 jobs, alone,
+2,507 s) gave SIGNOFF FAIL with 29 checks passed and ``rtl`` failed::
+
+   fail registers: 156 of 3679 registers' next states differ from the RTL: sch_desc_lap[0], ...
+   fail macros: 2 of 1336 macro inputs differ from the RTL: u_ofifo.u_ram.u_ram/B_MEN, u_ofifo.u_ram.u_ram/B_REN
+   note: 15 registers of the RTL have no partner: command_desc_lap[1], u_ofifo.write_pointer[8], u_sched.entry_last[4], ...
+   note: 4 registers of the final netlist have no partner: command_desc_lap[0], command_desc_lap[1], u_sched.next_lap[0], u_sched.next_lap[1]
+
+``equiv`` (the RTL against the synthesized netlist) passed in the same run. The
+registers without a partner include the lap registers that the mend added, the output
+FIFO's write pointer and the scheduler's ``entry_last`` and ``gap_start``, and the
+differing next states follow from them (``sch_desc_lap``, ``drop_count``, the output
+FIFO's read side); that synthesis merged or renamed them is the likely cause, not a
+confirmed one, and it was not examined further in this stop. Figures of the run:
+setup +0.643 ns (slow), hold +0.060 ns (fast), 51.471 mW (top's own clock network
+8.904 mW), 22,334 cells at synthesis, 34,051 placed, wire 2.844 m, IR drop 0.091%,
+mutants 29 of 30 (survivor 3) and 20 of 20, coverage 99.695% and 97.546%. A first whole
+run beside the release run was killed by the kernel for want of memory (a 12 GB sign-off
+process, 45 GB in use) after 23 checks had passed.
+
+The own checks on this build pass (``make -k check-scan-shift check-channels
+top-reset-release top-fourstate bad-netlist-resets flat-timing clock-skew
+partition-insertion ir-levels``, and ``build/antenna/brr_top.txt``): flat setup +0.643 ns
+and hold +0.052 ns (fast); clk_core 3.485 to 3.867 ns across partitions (0.382 ns) and
+clk_smp 2.965 to 3.477 ns (0.511 ns); the top's own registers within 0.615 ns (clk_core);
+IR drop across the levels 0.0911% at worst; channels 30.0 um; 10 of 10 chains shift;
+reset release 2 to 3 edges; the stricter antenna deck leaves one top net at 201.93.
+
+.. image:: top_layout.png
