@@ -286,6 +286,10 @@ mutants 29 of 30 (survivor 3) and 20 of 20, coverage 99.695% and 97.546%. A firs
 run beside the release run was killed by the kernel for want of memory (a 12 GB sign-off
 process, 45 GB in use) after 23 checks had passed.
 
+The top's release run (``signoff run signoff/brr_top.toml --release``, 12 jobs, alone)
+then reached its verdict: SIGNOFF FAIL, 30 checks passed, ``record`` among them, and
+``rtl`` failed as in the whole run. Run alone, neither run ran out of memory.
+
 The own checks on this build pass (``make -k check-scan-shift check-channels
 top-reset-release top-fourstate bad-netlist-resets flat-timing clock-skew
 partition-insertion ir-levels``, and ``build/antenna/brr_top.txt``): flat setup +0.643 ns

@@ -283,7 +283,7 @@ causes.
      - 0 router markers, 0 antenna nets; DRC main rules no marker; stricter antenna deck: no marker in its first round
      - 0.322 mm2 placed cells
    * - top of the RTL with the waiting writer, clean build of commit 935c2c1, ECO of commit b0cb117 (*Windows before their descriptor*, Top)
-     - GDS, whole sign-off run SIGNOFF FAIL (``rtl`` alone; 29 checks passed, ``--record``); release run not run to its end
+     - GDS, whole sign-off run SIGNOFF FAIL (``rtl`` alone; 29 checks passed, ``--record``); release run SIGNOFF FAIL (``rtl`` alone; 30 passed)
      - +0.643 ns top (sign-off, func, slow); flat +0.643 ns
      - 0
      - +0.060 ns top (fast, sign-off), +0.209 ns (slow); flat +0.052 ns (fast), +0.143 ns (slow)

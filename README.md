@@ -103,7 +103,7 @@ checks those of the targets that `make signoff` runs.
 | partition utilization | 54% | 53.74% routed (sign-off `placement`); 53.11% by the own check | sign-off's `placement` in the partition's whole run; `scripts/check_channels.tcl` on 2bd5167 |
 | channels between partitions | at most 30 um | 30.0 um | `scripts/check_channels.tcl` (mended) |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, `rtl` failed (156 of 3,679 registers' next states and 2 memory inputs differ from the RTL; 15 RTL registers and 4 netlist registers without a partner, among them `sch_desc_lap` and `command_desc_lap`); `record` wrote the figures to runs/signoff.csv. On 2bd5167: SIGNOFF PASS, 31 checks | top's whole run, `signoff run signoff/brr_top.toml --record` (12 jobs, alone, 2,507 s) |
-| release run, both levels | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks (3,052 s, 4 jobs, clean build of commit 935c2c1); the top's not run to its end on this RTL (stopped after 1,826 s and 17 passed checks when its whole run beside it ran out of memory) nor on 2bd5167 (release 1.2: SIGNOFF PASS) | `signoff run --release` |
+| release run, both levels | SIGNOFF PASS | partition SIGNOFF PASS, 30 checks (3,052 s, 4 jobs, clean build of commit 935c2c1); top SIGNOFF FAIL, 30 checks passed (`record` among them) and `rtl` failed as in its whole run (12 jobs, alone, about 2,600 s); on 2bd5167 the top's had no verdict (release 1.2: SIGNOFF PASS) | `signoff run --release` |
 | top setup, sign-off | WNS >= 0 | +0.643 ns (func, slow) | top's whole run (mended) |
 | top hold, sign-off | >= 0 at every corner and mode | +0.060 ns (func and shift, fast); +0.209 ns at slow | top's whole run (mended) |
 | top clocks, electrical, crossings, structure, LVS | pass | pass | top's whole run (mended) |
@@ -159,8 +159,9 @@ and 4 of the netlist (`command_desc_lap[0]`, `command_desc_lap[1]`,
 mend added (`sch_desc_lap`, `command_desc_lap`, the scheduler's `next_lap`) are among
 them, so synthesis has most likely merged or renamed them; the cause was not found in
 this stop, and `equiv` (RTL against the synthesized netlist) passes. The top's release
-run was not run to its end: a first try beside the first whole run stopped when that run
-ran out of memory, and there was no time for it after. `record` wrote the top's figures
+run, alone after it (12 jobs), reached its verdict: SIGNOFF FAIL, 30 checks passed and
+`rtl` failed in the same way; a first try beside the first whole run had been stopped
+when that run ran out of memory. `record` wrote the top's figures
 to runs/signoff.csv. The own checks on this build pass: scan shift (10 of 10 chains at
 the top, 2 of 2 in the partition), flat timing in both modes at slow and fast, insertion
 delay and skew across partitions and the spread of the top's registers, channels and
@@ -254,8 +255,8 @@ Changed since commit 3cbea9e, all in the record *Windows before their descriptor
 
 Open beyond the sign-off checks:
 
-- The top of the RTL of commit 7052ba8 fails sign-off's `rtl` check (see Status); its
-  release run and the hand-off were not run on it.
+- The top of the RTL of commit 7052ba8 fails sign-off's `rtl` check in its whole and
+  release runs (see Status); the hand-off was not run on it.
 - Two beam data ports whose buffers the top's ECO took out, `beam1_data[12]` and
   `beam0_data[17]`, still drive wires that run round their partition, kept long by
   antenna diodes placed beside the old buffers; they meet setup, but their views and
